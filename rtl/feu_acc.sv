@@ -1,0 +1,400 @@
+// Block accumulator: per-pose sums of H_pp and g_p in four single-port macros.
+//
+// Slice updates from the Hessian former wait in a short queue and then run a
+// fixed five-cycle loop: read (or take the word being written), select, two
+// add stages, write back the whole slice. An update is only started when
+// every sum it depends on will be ready in its select cycle, so nothing ever
+// stalls between read and write-back. A drain waits for the queue and the
+// loop to empty, then reads every entry and hands four beats per pose to the
+// outbound port, clearing the slice-valid bits as it goes.
+module feu_acc #(
+  parameter int LANES = 4
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         upd_valid,
+  input  logic [5:0]   upd_pose,
+  input  logic [1:0]   upd_slice,
+  input  logic [7:0]   upd_mask,
+  input  logic [255:0] upd_data,
+
+  input  logic         drain_start,
+  output logic         acc_hold,
+  output logic         drain_busy,
+
+  output logic         drain_valid,
+  output logic [1:0]   drain_beat,
+  output logic [5:0]   drain_pose,
+  output logic [255:0] drain_data,
+  input  logic         drain_ready,
+
+  output logic         event_forward,
+  output logic         event_drain,
+  output logic         acc_busy
+);
+
+  localparam int QUEUE_DEPTH = 8;
+  localparam int SLOT_BITS = 36;
+  localparam int ENTRY_BITS = 8 + LANES * SLOT_BITS;
+
+  // Queue entry: pose, slice and up to LANES (valid, word, value) slots
+  function automatic logic [ENTRY_BITS-1:0] compact(input logic [5:0] pose,
+                                                    input logic [1:0] slice,
+                                                    input logic [7:0] mask,
+                                                    input logic [255:0] data);
+    logic [ENTRY_BITS-1:0] entry;
+    int slot;
+    entry = '0;
+    entry[5:0] = pose;
+    entry[7:6] = slice;
+    slot = 0;
+    for (int word = 0; word < 8; word++) begin
+      if (mask[word] && slot < LANES) begin
+        entry[8 + slot*SLOT_BITS] = 1'b1;
+        entry[8 + slot*SLOT_BITS + 1 +: 3] = 3'(word);
+        entry[8 + slot*SLOT_BITS + 4 +: 32] = data[32*word +: 32];
+        slot = slot + 1;
+      end
+    end
+    return entry;
+  endfunction
+
+  // Update queue
+  logic [ENTRY_BITS-1:0] queue [QUEUE_DEPTH];
+  logic [2:0] queue_head;
+  logic [2:0] queue_tail;
+  logic [3:0] queue_count;
+  logic       queue_push;
+  logic       queue_pop;
+  logic [3:0] queue_count_next;
+
+  logic [ENTRY_BITS-1:0] head_entry;
+  logic [5:0] head_pose;
+  logic [1:0] head_slice;
+
+  assign queue_push = upd_valid && (upd_mask != 8'd0);
+  assign head_entry = queue[queue_head];
+  assign head_pose = head_entry[5:0];
+  assign head_slice = head_entry[7:6];
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue[queue_tail] <= compact(upd_pose, upd_slice, upd_mask, upd_data);
+    end
+  end
+
+  assign queue_count_next = queue_count + {3'd0, queue_push} - {3'd0, queue_pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+      acc_hold <= 1'b0;
+    end else begin
+      if (queue_push) begin
+        queue_tail <= queue_tail + 3'd1;
+      end
+      if (queue_pop) begin
+        queue_head <= queue_head + 3'd1;
+      end
+      queue_count <= queue_count_next;
+      acc_hold <= (queue_count_next >= 4'(QUEUE_DEPTH - 1));
+    end
+  end
+
+  // Loop stages: read (issue cycle), select (read_*), add 1, add 2, write
+  logic       read_valid;
+  logic [5:0] read_pose;
+  logic [1:0] read_slice;
+  logic [LANES*SLOT_BITS-1:0] read_slots;
+  logic       read_captured;
+  logic       read_slice_valid;
+  logic [255:0] captured_slice;
+
+  logic       add1_valid;
+  logic [5:0] add1_pose;
+  logic [1:0] add1_slice;
+  logic [LANES*SLOT_BITS-1:0] add1_slots;
+  logic [255:0] add1_old;
+
+  logic       add2_valid;
+  logic [5:0] add2_pose;
+  logic [1:0] add2_slice;
+  logic [LANES*SLOT_BITS-1:0] add2_slots;
+  logic [255:0] add2_old;
+
+  logic       write_valid;
+  logic [5:0] write_pose;
+  logic [1:0] write_slice;
+  logic [LANES*SLOT_BITS-1:0] write_slots;
+  logic [255:0] write_old;
+  logic [255:0] write_new;
+
+  // Issue rule
+  logic write_port_busy;
+  logic write_same_entry;
+  logic sum_pending;
+  logic issue;
+  logic draining;
+  logic drain_reading;
+
+  assign write_same_entry = write_valid && (write_slice == head_slice) && (write_pose == head_pose);
+  assign write_port_busy = write_valid && (write_slice == head_slice) && (write_pose != head_pose);
+  // The updates read one and two cycles ago have no sums yet for this one's select
+  assign sum_pending = (read_valid && (read_pose == head_pose) && (read_slice == head_slice))
+                    || (add1_valid && (add1_pose == head_pose) && (add1_slice == head_slice));
+  assign issue = (queue_count != 4'd0) && !write_port_busy && !sum_pending && !drain_reading;
+  assign queue_pop = issue;
+
+  // Slice-valid bits, one per pose and slice
+  logic [3:0] slice_valid [64];
+  logic       drain_clear;
+  logic [5:0] drain_clear_pose;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int pose = 0; pose < 64; pose++) begin
+        slice_valid[pose] <= 4'd0;
+      end
+    end else begin
+      if (issue) begin
+        slice_valid[head_pose][head_slice] <= 1'b1;
+      end
+      if (drain_clear) begin
+        slice_valid[drain_clear_pose] <= 4'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      read_pose <= head_pose;
+      read_slice <= head_slice;
+      read_slots <= head_entry[ENTRY_BITS-1:8];
+      read_captured <= write_same_entry;
+      read_slice_valid <= slice_valid[head_pose][head_slice];
+    end
+    if (issue && write_same_entry) begin
+      captured_slice <= write_new;
+    end
+  end
+
+  // Macros, slice s in u_acc_s
+  logic [255:0] macro_read_data [4];
+  logic [3:0]   macro_read;
+  logic [3:0]   macro_write;
+  logic [5:0]   macro_address [4];
+  logic [5:0]   drain_read_pose;
+  logic         drain_read;
+
+  for (genvar s = 0; s < 4; s++) begin : g_macro
+    assign macro_read[s] = (issue && !write_same_entry && (head_slice == 2'(s))) || drain_read;
+    assign macro_write[s] = write_valid && (write_slice == 2'(s));
+    assign macro_address[s] = macro_write[s] ? write_pose : (drain_read ? drain_read_pose : head_pose);
+  end
+
+  feu_sram_64x256 u_acc_0 (
+    .clk          (clk),
+    .read_enable  (macro_read[0]),
+    .write_enable (macro_write[0]),
+    .address      (macro_address[0]),
+    .write_data   (write_new),
+    .read_data    (macro_read_data[0])
+  );
+
+  feu_sram_64x256 u_acc_1 (
+    .clk          (clk),
+    .read_enable  (macro_read[1]),
+    .write_enable (macro_write[1]),
+    .address      (macro_address[1]),
+    .write_data   (write_new),
+    .read_data    (macro_read_data[1])
+  );
+
+  feu_sram_64x256 u_acc_2 (
+    .clk          (clk),
+    .read_enable  (macro_read[2]),
+    .write_enable (macro_write[2]),
+    .address      (macro_address[2]),
+    .write_data   (write_new),
+    .read_data    (macro_read_data[2])
+  );
+
+  feu_sram_64x256 u_acc_3 (
+    .clk          (clk),
+    .read_enable  (macro_read[3]),
+    .write_enable (macro_write[3]),
+    .address      (macro_address[3]),
+    .write_data   (write_new),
+    .read_data    (macro_read_data[3])
+  );
+
+  // Select: newest in-flight slice, else the macro, else zeros
+  logic [255:0] old_slice;
+  logic         forward_from_write;
+  logic [255:0] stored_slice;
+
+  assign forward_from_write = write_valid && (write_pose == read_pose) && (write_slice == read_slice);
+  assign stored_slice = read_slice_valid ? macro_read_data[read_slice] : 256'd0;
+
+  always_comb begin
+    if (forward_from_write) begin
+      old_slice = write_new;
+    end else if (read_captured) begin
+      old_slice = captured_slice;
+    end else begin
+      old_slice = stored_slice;
+    end
+  end
+
+  assign event_forward = read_valid && (forward_from_write || read_captured);
+
+  // Adder operands, one adder per slot
+  logic [31:0] old_word [LANES];
+  logic [31:0] sum_word [LANES];
+
+  for (genvar slot = 0; slot < LANES; slot++) begin : g_slot
+    logic [2:0] word_index;
+    assign word_index = read_slots[slot*SLOT_BITS + 1 +: 3];
+
+    always_ff @(posedge clk) begin
+      old_word[slot] <= old_slice[32*word_index +: 32];
+    end
+
+    feu_fp_add u_add (
+      .clk (clk),
+      .a   (old_word[slot]),
+      .b   (add1_slots[slot*SLOT_BITS + 4 +: 32]),
+      .sum (sum_word[slot])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      add1_valid <= 1'b0;
+      add2_valid <= 1'b0;
+      write_valid <= 1'b0;
+    end else begin
+      add1_valid <= read_valid;
+      add2_valid <= add1_valid;
+      write_valid <= add2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    add1_pose <= read_pose;
+    add1_slice <= read_slice;
+    add1_slots <= read_slots;
+    add1_old <= old_slice;
+    add2_pose <= add1_pose;
+    add2_slice <= add1_slice;
+    add2_slots <= add1_slots;
+    add2_old <= add1_old;
+    write_pose <= add2_pose;
+    write_slice <= add2_slice;
+    write_slots <= add2_slots;
+    write_old <= add2_old;
+  end
+
+  // Write-back slice: sums into their words, the rest unchanged
+  always_comb begin
+    write_new = write_old;
+    for (int slot = 0; slot < LANES; slot++) begin
+      if (write_slots[slot*SLOT_BITS]) begin
+        write_new[32*write_slots[slot*SLOT_BITS + 1 +: 3] +: 32] = sum_word[slot];
+      end
+    end
+  end
+
+  // Drain sequencer
+  typedef enum logic [1:0] {
+    DRAIN_IDLE,
+    DRAIN_WAIT,
+    DRAIN_READ,
+    DRAIN_SEND
+  } drain_state_t;
+
+  drain_state_t drain_state;
+  logic [5:0]   drain_counter;
+  logic [1:0]   beat_counter;
+  logic [3:0]   drain_slice_valid;
+  logic         loop_empty;
+  logic         beat_accepted;
+
+  assign loop_empty = (queue_count == 4'd0) && !read_valid && !add1_valid
+                   && !add2_valid && !write_valid;
+  assign draining = (drain_state != DRAIN_IDLE);
+  assign drain_reading = (drain_state == DRAIN_READ) || (drain_state == DRAIN_SEND);
+  assign drain_read = (drain_state == DRAIN_READ);
+  assign drain_read_pose = drain_counter;
+  assign drain_clear = drain_read;
+  assign drain_clear_pose = drain_counter;
+  assign drain_valid = (drain_state == DRAIN_SEND);
+  assign drain_beat = beat_counter;
+  assign drain_pose = drain_counter;
+  assign drain_data = drain_slice_valid[beat_counter] ? macro_read_data[beat_counter] : 256'd0;
+  assign beat_accepted = drain_valid && drain_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_state <= DRAIN_IDLE;
+      drain_counter <= '0;
+      beat_counter <= '0;
+      drain_slice_valid <= '0;
+      drain_busy <= 1'b0;
+      event_drain <= 1'b0;
+    end else begin
+      event_drain <= 1'b0;
+      case (drain_state)
+        DRAIN_IDLE: begin
+          if (drain_start) begin
+            drain_state <= DRAIN_WAIT;
+            drain_busy <= 1'b1;
+          end
+        end
+        DRAIN_WAIT: begin
+          if (loop_empty) begin
+            drain_state <= DRAIN_READ;
+            drain_counter <= '0;
+          end
+        end
+        DRAIN_READ: begin
+          drain_slice_valid <= slice_valid[drain_counter];
+          beat_counter <= '0;
+          drain_state <= DRAIN_SEND;
+        end
+        DRAIN_SEND: begin
+          if (beat_accepted) begin
+            beat_counter <= beat_counter + 2'd1;
+            if (beat_counter == 2'd3) begin
+              if (drain_counter == 6'd63) begin
+                drain_state <= DRAIN_IDLE;
+                drain_busy <= 1'b0;
+                event_drain <= 1'b1;
+              end else begin
+                drain_counter <= drain_counter + 6'd1;
+                drain_state <= DRAIN_READ;
+              end
+            end
+          end
+        end
+        default: begin
+          drain_state <= DRAIN_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign acc_busy = !loop_empty || draining;
+
+endmodule
