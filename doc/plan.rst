@@ -1,0 +1,362 @@
+Plan of the factor evaluation unit
+==================================
+
+The factor evaluation unit (``feu``) evaluates pose-graph factors for the
+sparse solver of the headset SoC. For each factor it computes the SE(3) error
+between the measured and the current relative pose of two keyframes, the
+Jacobians of that error, the information-weighted 12x12 Hessian block and the
+gradient. The off-diagonal 6x6 block and the error go to the solver on the
+outbound stream; the two diagonal blocks and the two gradients are added into
+per-pose accumulator entries, which a drain sends out. The block is hardened
+flat on ASAP7 with the metal stack cut to M1 to M7, at 800 MHz at the slow
+corner (SS, 0.63 V, 100 C). The ports, packets, records and registers are in
+``interface.rst``; this document is the specification of how the block
+computes them and how it is built.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   s_axis -> feu_axis_in -+-> feu_pose_store (u_pose_a, u_pose_b)
+                          +-> feu_factor_buf (u_factor_0..3)
+                                   |
+                     feu_front + feu_sfu   (factor k, periods k and k+1)
+                                   |  hand-off half
+                     feu_orf + feu_hessian (LANES x feu_fma, period k+2)
+                          |                       |
+                   feu_axis_out <- H_ij, e    feu_acc (u_acc_0..3) <- H_ii, H_jj, g_i, g_j
+                          |                       |
+                        m_axis  <--- drain records
+
+The inbound port parses packets. A pose packet is written into both copies
+of the pose store, so that the front end reads pose i from copy A and pose j
+from copy B in one cycle. A factor is written beat by beat into the factor
+buffer, beat n into macro ``u_factor_n`` at the tail slot. A drain takes a
+slot too, as a barrier in the queue.
+
+The evaluation runs in lockstep periods of P = floor(1280 / LANES) cycles
+(320 at four lanes). At the start of every period the pipeline advances by
+one factor: the front end takes the factor at the head of the buffer, the
+factor that the front end finished moves on to the Hessian former, and so
+on. The front end is a scalar FMA machine that runs a fixed program,
+software-pipelined over two periods, so in every period it runs the first
+half of factor k's program and the second half of factor k-1's. Its results
+(the error, the Jacobian and adjoint terms) go into one half of a double
+hand-off buffer. In the next period the Hessian former's lanes read that half
+and the factor's information matrix and produce, as results finish, the words
+of the outbound record and the accumulator's slice updates. A period with no
+factor to take carries a bubble, which produces nothing.
+
+The whole evaluation pipeline (front end, hand-off, lanes) stops while the
+outbound port or the accumulator's input queue cannot take what the next
+cycle may produce, so back-pressure loses nothing and changes no value.
+
+Numerics
+--------
+
+Every arithmetic operation is IEEE 754 binary32 fused multiply-add
+fma(a, b, c) = (+/-)a*b + (+/-)c or an addition, with these rules, which the
+lanes (``feu_fma``), the accumulator's adders (``feu_fp_add``) and the model
+(``model/fp32.py``) share:
+
+- an input with a zero exponent field (zero or subnormal) is a zero of its
+  sign;
+- any NaN input, Inf times zero, or an infinite product plus an infinite
+  addend of the other sign gives the canonical quiet NaN 0x7FC00000;
+- otherwise an infinite product or addend gives that infinity;
+- otherwise the exact value is formed without intermediate rounding; an exact
+  zero is -0 only when product and addend are both zeros of negative sign,
+  else +0;
+- otherwise it is rounded to 24 significant bits, to nearest with ties to
+  even, with an unbounded exponent; a rounded magnitude of 2^128 or more is an
+  infinity, and one below 2^-126 a zero of the value's sign.
+
+An addition a + b is fma(a, 1.0, b). Results are therefore independent of
+how many lanes there are and of stalls.
+
+Factor evaluation
+-----------------
+
+The error is taken with translation first, e = (rho, phi), and so are the
+information matrix, the Jacobians and the Hessian. For a 3-vector x, x^ is
+the skew matrix [[0, -x3, x2], [x3, 0, -x1], [-x2, x1, 0]]. R(q) is the
+rotation matrix of the unit quaternion q = (w, x, y, z):
+
+.. code-block:: text
+
+   R(q) = [[1 - 2(y^2 + z^2), 2(xy - wz),        2(xz + wy)],
+           [2(xy + wz),        1 - 2(x^2 + z^2), 2(yz - wx)],
+           [2(xz - wy),        2(yz + wx),        1 - 2(x^2 + y^2)]]
+
+For the factor's poses T_i = (q_i, t_i), T_j = (q_j, t_j) and the measurement
+(phi_z, t_z), the front end computes:
+
+1. The relative pose: q_ij = conj(q_i) * q_j and t_ij = R(q_i)^T (t_j - t_i).
+2. The measured rotation: q_z = Exp(phi_z), with theta^2 = phi_z . phi_z.
+   For theta^2 >= 2^-12, q_z = (cos(theta/2), sin(theta/2)/theta * phi_z),
+   where sin and cos come from the SFU's table and a short polynomial, and
+   1/theta from the SFU's reciprocal square root. Below 2^-12 it uses the
+   even series cos(theta/2) = 1 - theta^2/8 + theta^4/384 and
+   sin(theta/2)/theta = 1/2 - theta^2/48 + theta^4/3840, so no reciprocal of
+   a small angle is formed.
+3. The error transform: q_e = conj(q_z) * q_ij and t_e = R(q_z)^T (t_ij - t_z);
+   q_e is negated when its w is negative.
+4. The logarithm. With q_e = (w, v) and s = v . v, the half angle is
+   a = atan2(sqrt(s), w), phi = k v with k = 2a / sqrt(s). When w^2 >= s
+   (a rotation of at most 90 degrees, which covers every small angle) the
+   front end uses k = (2/w) Pa(s/w^2), where atan(t) = t Pa(t^2) is a fitted
+   even polynomial on [0, 1] and 1/w comes from the SFU's reciprocal; no
+   division by sqrt(s) is formed. Otherwise, with y = 1/sqrt(s) from the
+   reciprocal square root, a = pi/2 - (wy) Pa((wy)^2) and k = 2 a y. Both
+   forms are computed and the right one is selected; the reciprocal square
+   root takes max(s, 1/4), so it never sees a zero.
+5. rho = t_e - (1/2) phi^ t_e + gamma phi^ (phi^ t_e), with
+   gamma = Pg(k^2 s / 4), where Pg is a fitted polynomial of
+   (1 - a cot a) / (4 a^2) on a^2 in [0, (pi/2)^2], so gamma(0) = 1/12.
+6. The hand-off: e = (rho, phi), h = e / 2, R = R(q_ij)^T and
+   M = (t_ji)^ R with t_ji = -R t_ij.
+
+The Hessian former then forms, with J_j = Jinv = I + (1/2) ad(e) and
+ad(e) = [[phi^, rho^], [0, phi^]], Ad = [[R, M], [0, R]]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Items
+     - Each item
+   * - A
+     - 36
+     - J_i[a][b] = -sum_k Jinv[a][k] Ad[k][b]
+   * - B
+     - 72
+     - W[a][b] = sum_k Omega[a][k] J[k][b], J = [J_i | J_j], b in 0..11
+   * - C
+     - 78
+     - H[a][b] = sum_k J[k][a] W[k][b], a <= b, a and b in 0..11
+   * - D
+     - 12
+     - g[a] = sum_k W[k][a] e[k]
+
+Every item is one chain of six FMAs in order k = 0 to 5, starting from +0:
+x = fma(A_k, B_k, x), with the product negated in phase A. Jinv is made of
+the constants 0 and 1 and the hand-off words +/-h, and Ad of R, M and 0, as
+the formulas give; the chain multiplies by them like any other operand.
+H_ij is H[0..5][6..11], H_ii is H[0..5][0..5] and H_jj is H[6..11][6..11];
+g_i is g[0..5] and g_j is g[6..11]. Nothing is approximated beyond the
+first-order Jinv, which is the usual form in pose-graph back ends.
+
+Front end
+---------
+
+``feu_front`` is a scalar machine with one ``feu_fma``, the SFU, a compare
+and a select, a 64-word register file f0 to f63 and a 64-word constant table
+k0 to k63. Its program is one instruction per cycle for P cycles, indexed by
+the period's cycle counter. The program, the constants and the SFU's tables
+are generated by ``model/gen_tables.py`` from the model's own description of
+the computation above, which is also what the model executes; the generated
+listing is ``doc/front_program.rst``.
+
+Instruction fields: op (NOP, FMA, SFU, CMP, SEL), function (the SFU
+operation), destination (0 to 63 a register, 64 to 93 a hand-off slot),
+sources a, b and c (0 to 63 a register, 64 to 127 a constant), two negate
+flags and a stage bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Op
+     - Result
+     - Latency
+   * - FMA
+     - fma(a, b, c) with the product negated by the first flag and the
+       addend by the second
+     - 6
+   * - SFU
+     - the function of a (below)
+     - 2
+   * - CMP
+     - sets the flag to (a < b), false if either is NaN, with -0 equal to +0
+     - 2 (to the SEL that reads it)
+   * - SEL
+     - flag ? a : b, each negated by its flag; a NaN becomes 0x7FC00000 and a
+       subnormal a zero of its sign
+     - 2
+
+An instruction issued in cycle t whose latency is L gives a result that an
+instruction issued in cycle t + L reads; the register file forwards a value
+in the cycle it is written. The program is scheduled so that no two results
+arrive in one cycle and nothing is read before it is ready; the hardware has
+no interlock. The factor's inputs (q_i, t_i, q_j, t_j, phi_z, t_z in f0 to
+f19, in that order) are loaded at the end of cycle 0 of its first period, and
+no result is written in cycle 0. Instructions of a factor's second period
+carry the stage bit; only they write hand-off slots, which go to the half of
+the factor that the lanes read in the next period.
+
+Hand-off slots 0 to 29: e (0 to 5), h (6 to 11), R row by row (12 to 20),
+M row by row (21 to 29).
+
+Special-function unit
+---------------------
+
+``feu_sfu`` gives table seeds that the program refines with FMAs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Result for a normal x = 1.f * 2^E
+     - Special inputs
+   * - RCP
+     - T_rcp[f[22:16]] * 2^-E, T_rcp[i] = 1/(1 + (i + 0.5)/128) rounded to 8
+       significant bits
+     - zero: infinity of its sign; infinity: zero of its sign; NaN: NaN
+   * - RSQ
+     - x > 0: T_rsq[E mod 2][f[22:17]] * 2^-floor(E/2),
+       T_rsq[p][j] = 1/sqrt(2^p (1 + (j + 0.5)/64)) rounded to 8 significant
+       bits
+     - +0: +Inf; -0: -Inf; negative or NaN: NaN; +Inf: +0
+   * - RNDI
+     - x rounded to an integer, ties to even, clamped to [0, 64]
+     - NaN: +0
+   * - STAB
+     - sin(n pi / 64) rounded to binary32, n the integer part of x clamped
+       to [0, 64]
+     - NaN: n = 0
+   * - CTAB
+     - cos(n pi / 64), n as for STAB
+     - NaN: n = 0
+
+A result below 2^-126 is flushed to zero.
+
+Hessian former and operand register file
+-----------------------------------------
+
+``feu_hessian`` drives LANES lanes of ``feu_fma``. Each lane runs five
+independent chains interleaved, so that a chain's next FMA issues exactly
+when the previous result leaves the pipeline five cycles later and takes it
+as the addend; a group of five items thus takes 30 cycles. A round is one
+such group in every lane. Rounds start at cycle 4 of the period, one every 30
+cycles; at four lanes the 198 items fill 10 rounds (300 cycles of 320).
+
+Which item runs in which round, lane and chain is fixed by a schedule that
+``model/gen_tables.py`` computes and writes into ``rtl/feu_hessian_rom.sv``.
+The schedule meets these rules, which the generator checks:
+
+- an item that reads a J_i or W word issues the step that reads it at least
+  8 cycles after the step that finished that word issued (5 in the FMA, 1 to
+  write, 2 to read through the operand register file);
+- items whose results go to the accumulator and finish in the same cycle
+  belong to one pose and one slice, so they form one slice update;
+- H_ij items that finish in the same cycle belong to one beat of the record,
+  and the beats complete in order.
+
+``feu_orf`` holds the operands in flops: the two hand-off halves (30 words
+each), the information matrix of the factor in the lanes (21 words, loaded
+from the factor buffer at the start of the period), J_i (36 words) and W (72
+words). Every cycle it selects, for the current step k, row k of J, W, Ad and
+Omega and column k of Jinv into a broadcast register, and from that each lane
+selects its own pair of operands.
+
+Accumulator
+-----------
+
+Entry p of the accumulator is four 256-bit slices, slice s in macro
+``u_acc_s`` at address p. Slices 0 to 2 hold H_pp entries 0 to 20 in words 1
+to 7; slice 3 holds g_p in words 1 to 6. Word 0 of each slice and word 7 of
+slice 3 are zero. A drain record's beats are the four slices, with the
+control words put into word 0.
+
+A slice update carries a pose ID, a slice number, an 8-bit word mask and the
+words. Updates enter a queue in order and go through a loop of exactly five
+cycles: read (macro read or forward), select, two add stages, write. Nothing
+stalls once an update has been read. An update U for (p, s) reads in cycle t
+only when:
+
+- no update for another pose writes macro s in cycle t; if the one that
+  writes macro s in cycle t is for (p, s), U takes its write data instead of
+  reading, so a read and a write never share a cycle;
+- no update for (p, s) read in cycle t-1 or t-2, because its sums are not
+  ready for U's select.
+
+Otherwise U waits in the queue. In its select cycle U takes, as the old slice,
+the full slice of the newest update for (p, s) in its write stage or written
+in cycle t, else the macro's data, else zeros when the slice's valid bit is
+clear. Each masked word is added with ``feu_fp_add``; the others pass
+through. Updates therefore add in queue order, and every write-back carries
+every word of the slice. FORWARD_COUNT counts the updates whose old slice
+came from an earlier update.
+
+Each (pose, slice) has a valid bit, cleared by ``rst_n`` and by a drain, so
+the macros need no clearing sweep. A drain waits until the queue and the loop
+are empty, then reads entry 0 to 63 (all four macros at once) and sends four
+beats each, clearing the valid bits as it goes.
+
+Memories
+--------
+
+All ten macros are fakeram7_64x256, behind ``feu_sram_64x256``, whose
+simulation model is the project's own (the kit ships an empty stub) and which
+asserts that a read and a write never share a cycle. Read data is valid in
+the cycle after the read. The Liberty view is typical only, so timing derates
+it by 10%; its clock-to-output is 218 ps. Figures that rest on it are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macros
+     - Address
+     - Word
+   * - Pose store copy A, copy B
+     - ``u_pose_a``, ``u_pose_b``
+     - pose ID
+     - the pose packet's beat
+   * - Factor buffer
+     - ``u_factor_0`` to ``u_factor_3``
+     - queue slot
+     - beat n of the packet
+   * - Accumulator
+     - ``u_acc_0`` to ``u_acc_3``
+     - pose ID
+     - slice s of the entry
+
+The factor buffer's macros have one port too. When the front end's head read
+and an inbound tail write meet on one macro, the read goes first and the beat
+waits one cycle in the inbound skid buffer. A factor's information matrix is
+read from macros 1 to 3 two periods after beat 0, and its slot is freed then.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Func
+     - Shift
+   * - core_clk
+     - clk
+     - 1.25 ns
+     - 10 ns
+   * - lite_clk
+     - lite_clk
+     - 2.5 ns, edges on every other core edge
+     - 10 ns, in phase with clk
+
+The lite clock is divided from the core clock at the chip top and is
+synchronous to it, so every path between the domains is an ordinary timed
+path and there are no synchronizers. The top may deliver the two clock ports
+up to 20 ps apart, which the constraints add to the uncertainty of the paths
+between the clocks. The core domain keeps the counters and event sources;
+the lite domain compares each counter with its own copy to set IRQ_STATUS,
+and loads zero into the copies while it sees ``rst_n`` low.
+
+In func mode ``scan_en`` is 0. In shift mode both clock ports carry the
+100 MHz tester clock in phase and ``scan_en`` is timed. Eight scan chains,
+balanced within 2%, are stitched in placement order after the first global
+placement; a chain that passes from one clock tree to the other gets a
+lockup latch. ASAP7's scan flops have only QN, so the chains invert.
