@@ -36,9 +36,14 @@ def main():
     generator = random.Random(20261222)
     updates = []
 
+    # W (slice 1), A (slice 0), V (slice 0), U (slice 1) of one pose on
+    # consecutive cycles: V needs A's sums, and U must still see W's
+    for slice_number in (1, 0, 0, 1):
+        updates.append((0, 5, slice_number, random_mask(generator)))
+
     # same pose and slice at every spacing 1 to 6
     for spacing in range(1, 7):
-        pose = spacing
+        pose = 40 + spacing
         for index in range(6):
             updates.append((spacing if index else 3, pose, spacing % 4, random_mask(generator)))
 
