@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it,
+each looking for one class of fault (ordinary operation, limits and mode
+changes, budgets) by working concrete cases through it. A second reading
+later added the cases R2-1 to R2-3. Each row gives the failing case, the fix
+now in the specification, and the test or run in this repository that shows
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR-1
+     - high
+     - With one slice update a cycle and a five-cycle loop, update n+4
+       reads the macro that update n writes in that cycle. If the write
+       wins, the read is lost and the entry is built on stale data.
+     - A read that meets a write on its macro takes the written data when
+       pose and slice match, and otherwise waits before it reads. Updates
+       carry a word mask and leave the lanes as words finish, so
+       forwarding at distances 1 to 4 is ordinary traffic.
+     - Assertion in ``feu_sram_64x256``; ``tests/cases/feu_acc_tb.sv`` at
+       every spacing 1 to 6; bench runs ``test=odometry`` and
+       ``test=workload``.
+   * - DR-2
+     - medium
+     - A zero measured rotation or an identity error gives sqrt(0) = 0 and a
+       reciprocal of +Inf, and 0 x Inf = NaN spreads into the record and
+       both accumulator entries.
+     - Exp uses even series below theta^2 = 2^-12. Log uses the form
+       (2/w) Pa(s/w^2) for rotations up to 90 degrees, which has no
+       division by the angle, and the reciprocal square root of the other
+       form takes max(s, 1/4). No reciprocal of a zero angle is formed.
+     - Bench run ``test=small_angle``; ``model/check_double.py`` against a
+       double-precision reference.
+   * - DR-3
+     - medium
+     - The operand register file's own word counts give far more cells
+       than its budget, and four lanes came to about 60,000 cells.
+     - Budgets redone, the register file split into a broadcast register
+       and per-lane selects, LANES set from the first synthesis.
+     - First synthesis with cells per module, recorded in ``runs/``.
+   * - DR-4
+     - low
+     - At one factor per 256 or more cycles no port sequence reached the
+       accumulator's forwarding path.
+     - Slice updates leave word by word as the lanes finish them, so
+       forwarding happens in every factor.
+     - FORWARD_COUNT checked non-zero in ``test=workload``; coverage and
+       mutants of ``feu_acc``.
+   * - DR-5
+     - medium
+     - A clearing sweep after reset lets a drain in the first cycle after
+       ``rst_n`` read entries before they are cleared.
+     - A valid bit for every pose and slice, cleared by ``rst_n`` and by a
+       drain; an invalid slice reads as zero. There is no sweep.
+     - Bench run ``test=reset_core`` (drain in the first cycle after the
+       reset, 64 zero records).
+   * - DR-6
+     - medium
+     - A registered ready is still 1 at the first edge at which a reset is
+       sampled low, so a beat or an address is taken into logic that is
+       resetting and lost.
+     - Each ready output is its register ANDed with its domain's reset
+       input. These are the only input-to-output paths, and the reset ports
+       get input budgets that fit the gate.
+     - The bench's handshake monitor in ``test=reset_core`` and
+       ``test=reset_lite``.
+   * - DR-7
+     - medium
+     - With the chip top's own drop above the feed points, the chip total
+       could exceed 3%.
+     - Not adopted as a change of limit: the 3% is the block's, measured
+       from its M7 feed points, and the block is one level. The grid is
+       sized for about 2%.
+     - ``signoff`` ir on the routed grid with the 50 um feed lattice as
+       ``power.sources``.
+   * - DR-8
+     - low
+     - The plan put the macro pins on a short edge; they are all on M4
+       along the 46.8 um west edge.
+     - Orientations R0 and MY only, with the pin edge facing its channel.
+     - ``scripts/check_floorplan.py`` in CI.
+   * - DR-9
+     - low
+     - Clocks that the sign-off configuration does not relate are taken as
+       unrelated, so every path between core_clk and lite_clk would be
+       flagged as a crossing.
+     - ``related_clocks`` names the two clocks in ``signoff/feu.toml``.
+     - ``signoff`` crossings in the first full run.
+   * - DR-10
+     - low
+     - A head read by the front end and a tail write of an inbound beat can
+       meet on one factor-buffer macro.
+     - The read goes first and the beat waits one cycle in the skid buffer.
+     - Assertion in ``feu_sram_64x256``; bench run ``test=full``.
+   * - R2-1
+     - high
+     - Updates W (slice 1), A, V (slice 0) and U (slice 1) of one pose read
+       in consecutive cycles. If V waits after its read for A's sum, the
+       loop takes seven cycles, U's select no longer sees W in flight, and
+       U's write-back erases W's contribution.
+     - Held before the read: an update starts only when the sums it needs
+       will be ready in its select cycle, and nothing stalls between read
+       and write-back, so the loop is always five cycles.
+     - The first sequence of ``tests/cases/feu_acc_tb.sv`` (slices 1, 0, 0,
+       1 on consecutive cycles).
+   * - R2-2
+     - medium
+     - The top can deliver ``lite_clk`` up to tens of picoseconds after
+       ``clk``. With both port edges taken as aligned, a path between the
+       clocks that closes with zero hold slack fails in silicon, and the
+       Liberty view hides it from the top.
+     - The integration notes allow at most 20 ps between the two clock
+       ports in either direction, and the constraints add 20 ps to the setup
+       and hold uncertainty of every path between the clocks.
+     - ``signoff`` timing in both modes and corners with
+       ``constraints/feu_func.sdc``.
+   * - R2-3
+     - medium
+     - A core reset in the middle of a factor packet: afterwards the rest
+       of the packet is parsed as new packets, and a record cut short has no
+       tlast.
+     - ``rst_n`` resets both stream partners, by the integration rules.
+       Every beat also starts with a control word, and a beat that starts
+       with a continuation word is never a packet's first, so the rest of a
+       cut packet is dropped as one malformed packet.
+     - Bench runs ``test=malformed`` (continuation words where a header is
+       expected) and ``test=reset_core``.
