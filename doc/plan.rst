@@ -142,7 +142,9 @@ ad(e) = [[phi^, rho^], [0, phi^]], Ad = [[R, M], [0, R]]:
 Every item is one chain of six FMAs in order k = 0 to 5, starting from +0:
 x = fma(A_k, B_k, x), with the product negated in phase A. Jinv is made of
 the constants 0 and 1 and the hand-off words +/-h, and Ad of R, M and 0, as
-the formulas give; the chain multiplies by them like any other operand.
+the formulas give; the chain multiplies by them like any other operand. The
+constant 0 is +0 (0x00000000), and -h is the word h with its sign bit
+inverted.
 H_ij is H[0..5][6..11], H_ii is H[0..5][0..5] and H_jj is H[6..11][6..11];
 g_i is g[0..5] and g_j is g[6..11]. Nothing is approximated beyond the
 first-order Jinv, which is the usual form in pose-graph back ends.
@@ -241,8 +243,9 @@ such group in every lane. Rounds start at cycle 4 of the period, one every 30
 cycles; at four lanes the 198 items fill 10 rounds (300 cycles of 320).
 
 Which item runs in which round, lane and chain is fixed by a schedule that
-``model/gen_tables.py`` computes and writes into ``rtl/feu_hessian_rom.sv``.
-The schedule meets these rules, which the generator checks:
+``model/hessian_schedule.py`` computes and writes into
+``rtl/feu_hessian_rom.sv``; ``doc/hessian_schedule.rst`` lists it. The
+schedule meets these rules, which the generator checks:
 
 - an item that reads a J_i or W word issues the step that reads it at least
   8 cycles after the step that finished that word issued (5 in the FMA, 1 to
@@ -250,7 +253,10 @@ The schedule meets these rules, which the generator checks:
 - items whose results go to the accumulator and finish in the same cycle
   belong to one pose and one slice, so they form one slice update;
 - H_ij items that finish in the same cycle belong to one beat of the record,
-  and the beats complete in order.
+  and every word of a beat finishes before any word of the next beat, so the
+  beats complete in order and the outbound port assembles one beat at a time;
+- every result is written in the period of its factor, so the finish cycle
+  4 + 30r + 30 + c is at most P - 1.
 
 ``feu_orf`` holds the operands in flops: the two hand-off halves (30 words
 each), the information matrix of the factor in the lanes (21 words, loaded
