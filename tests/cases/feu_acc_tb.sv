@@ -30,21 +30,17 @@ module feu_acc_tb;
 
   logic [287:0] updates [UPDATES_MAX];
   logic [255:0] expected [256];
+  logic [31:0] size [1];
   int update_count;
   int forward_count;
   int errors;
   int beats;
 
   initial begin
-    for (int index = 0; index < UPDATES_MAX; index++) begin
-      updates[index] = 'x;
-    end
+    $readmemh("tests/cases/vectors/acc/size.hex", size);
     $readmemh("tests/cases/vectors/acc/updates.hex", updates);
     $readmemh("tests/cases/vectors/acc/expected.hex", expected);
-    update_count = 0;
-    while (update_count < UPDATES_MAX && !$isunknown(updates[update_count])) begin
-      update_count++;
-    end
+    update_count = int'(size[0]);
   end
 
   always @(posedge clk) begin
@@ -93,9 +89,11 @@ module feu_acc_tb;
     drain_start <= 1'b1;
     @(posedge clk);
     drain_start <= 1'b0;
+    // Ready and the beat are taken at the falling edge, half a cycle before
+    // the rising edge that completes the handshake.
     while (beats < 256) begin
-      drain_ready <= ($urandom_range(0, 3) != 0);
-      @(posedge clk);
+      @(negedge clk);
+      drain_ready = ($urandom_range(0, 3) != 0);
       if (drain_valid && drain_ready) begin
         if (drain_pose != 6'(beats / 4) || drain_beat != 2'(beats % 4)) begin
           $error("drain beat %0d came as pose %0d beat %0d", beats, drain_pose, drain_beat);
@@ -108,7 +106,8 @@ module feu_acc_tb;
         beats++;
       end
     end
-    drain_ready <= 1'b1;
+    @(negedge clk);
+    drain_ready = 1'b1;
     repeat (4) @(posedge clk);
     if (drain_busy) begin
       $error("drain_busy still high after the last beat");

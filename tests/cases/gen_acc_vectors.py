@@ -4,7 +4,8 @@
 updates.hex holds one slice update per line as {gap, pose, slice, mask, data}
 (72 hex digits: gap in cycles before the update, then 2'b0 + pose, 6'b0 +
 slice, the word mask and the 256-bit data). expected.hex holds the 256
-slices that the following drain must send, pose 0 slice 0 first.
+slices that the following drain must send, pose 0 slice 0 first, and
+size.hex the number of updates.
 """
 
 import os
@@ -86,6 +87,8 @@ def main():
         handle.write("\n".join(lines) + "\n")
     with open(os.path.join(folder, "expected.hex"), "w") as handle:
         handle.write("\n".join(expected) + "\n")
+    with open(os.path.join(folder, "size.hex"), "w") as handle:
+        handle.write("%s\n%08x\n" % (HEADER, len(updates)))
     print("%d updates" % len(updates))
 
 
