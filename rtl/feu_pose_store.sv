@@ -1,0 +1,52 @@
+// Pose store: two copies of the 64 poses, so that poses i and j are read in one cycle.
+module feu_pose_store (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  input  logic          pose_write_valid,
+  input  logic [5:0]    pose_write_id,
+  input  logic [255:0]  pose_write_data,
+
+  input  logic          pose_read,
+  input  logic [5:0]    pose_read_i,
+  input  logic [5:0]    pose_read_j,
+  output logic [255:0]  pose_a_data,
+  output logic [255:0]  pose_b_data,
+
+  output logic [63:0]   pose_valid
+);
+
+  logic [5:0] address_a;
+  logic [5:0] address_b;
+
+  assign address_a = pose_read ? pose_read_i : pose_write_id;
+  assign address_b = pose_read ? pose_read_j : pose_write_id;
+
+  feu_sram_64x256 u_pose_a (
+    .clk          (clk),
+    .read_enable  (pose_read),
+    .write_enable (pose_write_valid),
+    .address      (address_a),
+    .write_data   (pose_write_data),
+    .read_data    (pose_a_data)
+  );
+
+  feu_sram_64x256 u_pose_b (
+    .clk          (clk),
+    .read_enable  (pose_read),
+    .write_enable (pose_write_valid),
+    .address      (address_b),
+    .write_data   (pose_write_data),
+    .read_data    (pose_b_data)
+  );
+
+  // Loaded-pose flags
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pose_valid <= '0;
+    end else if (pose_write_valid) begin
+      pose_valid[pose_write_id] <= 1'b1;
+    end
+  end
+
+endmodule
