@@ -1,0 +1,41 @@
+{
+  "top": "feu",
+  "files": [
+    "rtl/feu_clock_gate.sv",
+    "rtl/feu_sram_64x256.sv",
+    "rtl/feu_fma.sv",
+    "rtl/feu_fp_add.sv",
+    "rtl/feu_front_rom.sv",
+    "rtl/feu_front_constants.sv",
+    "rtl/feu_sfu_tables.sv",
+    "rtl/feu_sfu.sv",
+    "rtl/feu_front.sv",
+    "rtl/feu_hessian_rom.sv",
+    "rtl/feu_orf.sv",
+    "rtl/feu_hessian.sv",
+    "rtl/feu_acc.sv",
+    "rtl/feu_axis_out.sv",
+    "rtl/feu_axis_in.sv",
+    "rtl/feu_pose_store.sv",
+    "rtl/feu_factor_buf.sv",
+    "rtl/feu_csr.sv",
+    "rtl/feu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "lite_clk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [
+    {"port": "lite_rst_n", "active": "low", "sync": true}
+  ],
+  "bench": null,
+  "spec": "doc/interface.rst",
+  "model": "model/feu_model.py",
+  "macros": ["fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/feu_func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
