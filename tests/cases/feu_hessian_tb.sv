@@ -161,6 +161,9 @@ module feu_hessian_tb;
         || rec_tag !== word_of(lane_index, 0)[27:12]) begin
       report($sformatf("period %0d: record header fields %0d %0d %h", lane_index, rec_pose_i, rec_pose_j, rec_tag));
     end
+    if (rec_beat == 3'd0 && rec_mask[6:1] != 6'd0 && (rec_mask[6:1] != 6'h3F || period_cycle != 9'd1)) begin
+      report($sformatf("period %0d: e words %b in cycle %0d", lane_index, rec_mask, period_cycle));
+    end
     if (int'(rec_beat) != next_beat) begin
       report($sformatf("period %0d: words of beat %0d while beat %0d is open", lane_index, rec_beat, next_beat));
     end
@@ -243,6 +246,7 @@ module feu_hessian_tb;
   int stall_left;
   int period_index;
   int lane_index;
+  int cycle_index;
   int cycles;
 
   initial begin
@@ -295,8 +299,41 @@ module feu_hessian_tb;
     rst_n = 1'b1;
 
     // Period p runs vector p - 1 in the lanes and writes vector p's hand-off half.
+    // Each pass drives the inputs of one cycle, checks its outputs and then
+    // follows the edge at its end.
+    cycle_index = 0;
     while (period_index <= vector_count) begin
       lane_index = period_index - 1;
+
+      // Inputs of this cycle
+      period_cycle = 9'(cycle_index);
+      lane_half    = 1'(period_index % 2);
+      s2_factor    = is_factor(lane_index);
+      if (lane_index >= 0 && lane_index < vector_count) begin
+        s2_pose_i = word_of(lane_index, 0)[5:0];
+        s2_pose_j = word_of(lane_index, 0)[11:6];
+        s2_tag    = word_of(lane_index, 0)[27:12];
+        for (int n = 0; n < 21; n++) begin
+          factor_omega_data[256 * (n / 7) + 32 * (1 + n % 7) +: 32] = word_of(lane_index, INFORMATION + n);
+        end
+      end
+      if (stall_left > 0) begin
+        stall_left--;
+      end else if (($urandom % 100) < stall_percent) begin
+        stall_left = $urandom % 4;
+      end else begin
+        stall_left = -1;
+      end
+      stall         = stall_left >= 0;
+      handoff_write = 1'b0;
+      if (!stall && period_index < vector_count && cycle_index >= HANDOFF_WRITE
+          && cycle_index < HANDOFF_WRITE + 30) begin
+        handoff_write = 1'b1;
+        handoff_half  = !lane_half;
+        handoff_slot  = 5'(cycle_index - HANDOFF_WRITE);
+        handoff_data  = word_of(period_index, HANDOFF + int'(handoff_slot));
+      end
+      #0.1;
 
       // Outputs of this cycle
       if (stall && (rec_valid || upd_valid)) begin
@@ -317,47 +354,16 @@ module feu_hessian_tb;
         end
       end
 
-      // Next cycle
-      if (!stall) begin
-        if (period_cycle == 9'(PERIOD - 1)) begin
-          close_period(lane_index);
-          open_period();
-          period_index++;
-          period_cycle = 9'd0;
-          lane_half    = !lane_half;
-          s2_factor    = is_factor(period_index - 1);
-          if (period_index - 1 < vector_count) begin
-            s2_pose_i = word_of(period_index - 1, 0)[5:0];
-            s2_pose_j = word_of(period_index - 1, 0)[11:6];
-            s2_tag    = word_of(period_index - 1, 0)[27:12];
-            for (int n = 0; n < 21; n++) begin
-              factor_omega_data[256 * (n / 7) + 32 * (1 + n % 7) +: 32] = word_of(period_index - 1, INFORMATION + n);
-            end
-          end
-        end else begin
-          period_cycle = period_cycle + 9'd1;
-        end
-      end
-
-      if (stall_left > 0) begin
-        stall_left--;
-      end else if (($urandom % 100) < stall_percent) begin
-        stall_left = $urandom % 4;
-      end else begin
-        stall_left = -1;
-      end
-      stall = stall_left >= 0;
+      // The edge at the end of this cycle
       if (stall) begin
         stalls++;
-      end
-
-      handoff_write = 1'b0;
-      if (!stall && period_index < vector_count && period_cycle >= 9'(HANDOFF_WRITE)
-          && period_cycle < 9'(HANDOFF_WRITE + 30)) begin
-        handoff_write = 1'b1;
-        handoff_half  = !lane_half;
-        handoff_slot  = 5'(period_cycle - 9'(HANDOFF_WRITE));
-        handoff_data  = word_of(period_index, HANDOFF + int'(handoff_slot));
+      end else if (cycle_index == PERIOD - 1) begin
+        close_period(lane_index);
+        open_period();
+        period_index++;
+        cycle_index = 0;
+      end else begin
+        cycle_index++;
       end
 
       cycles++;
