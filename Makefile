@@ -1,0 +1,95 @@
+# feu on ASAP7 cut to M1-M7
+
+B := build
+
+include tools/tools.mk
+
+# Design
+DESIGN_JSON := design.json
+TOP := $(shell $(TCLSH) scripts/design_json.tcl $(DESIGN_JSON) top 2>/dev/null)
+RTL_FILES := $(shell $(TCLSH) scripts/design_json.tcl $(DESIGN_JSON) files 2>/dev/null)
+
+# Kit views at the slow corner
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LIB := $(KIT)/lib/NLDM
+VT_FLAVOURS := LVT RVT SLVT
+LIB_GROUPS := AO INVBUF OA SEQ SIMPLE
+SLOW_LIBS := $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(LIB_GROUPS),$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+MACRO_LIBS := $(KIT_LIB)/fakeram7_64x256.lib
+CELL_LEFS := $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(KIT)/lef/fakeram7_64x256.lef
+SIGNOFF_DIR := /opt/signoff
+
+# Stage folders
+TECH := $(B)/tech
+SYNTH_DIR := $(B)/synth
+
+# Synthesis settings
+# Every flop maps to DFFHQN*, which the scan swap after the floorplan replaces
+# pin for pin with SDFH*, so flops without that twin are barred, as are scan
+# flops, latches and the x1p/xp cells the platform bars.
+SYNTH_SDC := constraints/feu_func.sdc
+SYNTH_SDC_FILES := $(SYNTH_SDC) constraints/feu_common.tcl
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx* DFFL* DFFASR* DHL* DLL*
+SLVT_LIMIT_PCT := 35
+
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+.PHONY: FORCE tech synth eq ci ci-checks
+FORCE:
+
+include tools/eq.mk
+include flow/flow.mk
+
+# Technology set-up
+TECH_KIT_FILES := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules \
+	$(KIT)/openRoad/make_tracks.tcl $(KIT)/fastroute.tcl $(KIT)/KLayout/asap7.lyt $(KIT)/KLayout/asap7.lyp \
+	$(KIT)/config.mk $(CELL_LEFS) $(MACRO_LEFS)
+
+tech: $(TECH)/layers.mk
+
+$(TECH)/stamp: FORCE
+	@scripts/stamp $@ flow/tech.tcl $(TECH_KIT_FILES)
+
+$(TECH)/layers.mk: $(TECH)/stamp
+	$(TCLSH) flow/tech.tcl $(TECH) $(KIT)
+
+# Synthesis
+synth: $(SYNTH_DIR)/feu.v
+
+$(SYNTH_DIR)/stamp: FORCE | $(TECH)/layers.mk
+	@test -n "$(TOP)" -a -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_JSON) gives no top or files" >&2; exit 1; }
+	@test $(words $(SLOW_LIBS)) -eq 15 || { echo "synth: found $(words $(SLOW_LIBS)) of 15 slow libraries" >&2; exit 1; }
+	@STAMP_SETTINGS='$(SYNTH_SETTINGS) slvt=$(SLVT_LIMIT_PCT)' scripts/stamp $@ $(DESIGN_JSON) $(RTL_FILES) \
+		$(SYNTH_SDC_FILES) $(SIGNOFF_DIR)/sdc.tcl tools/synth.tcl tools/tools.mk scripts/cell_report.tcl \
+		$(TECH)/asap7_tech_m7.lef $(TECH)/setRC.tcl $(SLOW_LIBS) $(MACRO_LIBS) $(CELL_LEFS) $(MACRO_LEFS)
+
+$(SYNTH_DIR)/feu.v: $(SYNTH_DIR)/stamp
+	@rm -rf $(SYNTH_DIR)/stages $@
+	@echo "synth: $(TOP) from $(DESIGN_JSON), log in $(SYNTH_DIR)/synth.log"
+	@start=$$(date +%s); \
+	$(call synthesize,$(SYNTH_DIR),$@) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	echo "synth: $$(( $$(date +%s) - start )) s"
+	cp $(SYNTH_SDC) $(SYNTH_DIR)/feu.sdc
+	cp constraints/feu_common.tcl $(SYNTH_DIR)/
+	$(TCLSH) scripts/cell_report.tcl -netlist $@ -out $(SYNTH_DIR)/cells_by_module.txt \
+		-lefs '$(CELL_LEFS) $(MACRO_LEFS)' -max_slvt $(SLVT_LIMIT_PCT)
+	@sed 's/^/synth: /' $(SYNTH_DIR)/summary.txt
+
+# Equivalence of EQ_NETLIST with the RTL (tools/eq.mk)
+eq: $(EQ_DIR)/pass
+
+# CI: the bench, the flow to global placement, equivalence of its netlist and
+# the early sign-off of its layout. flow/flow.mk adds its own checks to
+# CI_CHECKS; the run fails while none is listed.
+CI_PLACE_TARGET ?= place
+ci:
+	$(MAKE) tools-check
+	$(SIGNOFF) run signoff/feu.toml --only lock,design,bench
+	$(MAKE) $(CI_PLACE_TARGET)
+	$(MAKE) eq
+	$(SIGNOFF) run signoff/feu.toml --early $(B)/pnr/placed.def
+	$(MAKE) ci-checks
+
+ci-checks: $(CI_CHECKS)
+	@test -n "$(strip $(CI_CHECKS))" || { echo "ci-checks: flow/flow.mk lists no check in CI_CHECKS" >&2; exit 1; }
