@@ -65,6 +65,30 @@ module feu_csr #(
 
   localparam logic [31:0] CAPABILITY_VALUE = {8'h01, 8'd64, 8'd64, 8'(LANES)};
 
+  // Event samples. We register the pulses before counting, which takes their source logic
+  // off the counter and copy paths.
+  logic factor_record_pulse;
+  logic packet_error_pulse;
+  logic factor_error_pulse;
+  logic forward_pulse;
+  logic drain_pulse;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      factor_record_pulse <= 1'b0;
+      packet_error_pulse  <= 1'b0;
+      factor_error_pulse  <= 1'b0;
+      forward_pulse       <= 1'b0;
+      drain_pulse         <= 1'b0;
+    end else begin
+      factor_record_pulse <= event_factor_record;
+      packet_error_pulse  <= event_packet_error;
+      factor_error_pulse  <= event_factor_error;
+      forward_pulse       <= event_forward;
+      drain_pulse         <= event_drain;
+    end
+  end
+
   // Core-domain counters
   logic [31:0] factor_count;
   logic [31:0] packet_errors;
@@ -76,9 +100,9 @@ module feu_csr #(
   logic [31:0] factor_errors_next;
   logic [31:0] drain_count_next;
 
-  assign packet_errors_next = packet_errors + 32'(event_packet_error);
-  assign factor_errors_next = factor_errors + 32'(event_factor_error);
-  assign drain_count_next   = drain_count + 32'(event_drain);
+  assign packet_errors_next = packet_errors + 32'(packet_error_pulse);
+  assign factor_errors_next = factor_errors + 32'(factor_error_pulse);
+  assign drain_count_next   = drain_count + 32'(drain_pulse);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -88,10 +112,10 @@ module feu_csr #(
       forward_count <= '0;
       drain_count   <= '0;
     end else begin
-      if (event_factor_record) begin
+      if (factor_record_pulse) begin
         factor_count <= factor_count + 32'd1;
       end
-      if (event_forward) begin
+      if (forward_pulse) begin
         forward_count <= forward_count + 32'd1;
       end
       packet_errors <= packet_errors_next;
@@ -115,12 +139,20 @@ module feu_csr #(
     status_occupancy <= occupancy;
   end
 
-  // Counter copies. During a lite reset they take the counters' next values, so that a
-  // change made in the last cycle of the reset does not show after it.
+  // Counter copies. During a lite reset they take the counts that include every event
+  // already raised, also one still in its pulse register or on its input, so that an
+  // event of the reset's last cycle sets no bit once the reset is over.
   logic [31:0] drain_copy;
   logic [31:0] packet_error_copy;
   logic [31:0] factor_error_copy;
+  logic [31:0] drain_settled;
+  logic [31:0] packet_errors_settled;
+  logic [31:0] factor_errors_settled;
   logic [2:0]  irq_set;
+
+  assign drain_settled         = drain_count_next + 32'(event_drain);
+  assign packet_errors_settled = packet_errors_next + 32'(event_packet_error);
+  assign factor_errors_settled = factor_errors_next + 32'(event_factor_error);
 
   always_ff @(posedge lite_clk) begin
     if (core_reset) begin
@@ -128,9 +160,9 @@ module feu_csr #(
       packet_error_copy <= '0;
       factor_error_copy <= '0;
     end else if (!lite_rst_n) begin
-      drain_copy        <= drain_count_next;
-      packet_error_copy <= packet_errors_next;
-      factor_error_copy <= factor_errors_next;
+      drain_copy        <= drain_settled;
+      packet_error_copy <= packet_errors_settled;
+      factor_error_copy <= factor_errors_settled;
     end else begin
       drain_copy        <= drain_count;
       packet_error_copy <= packet_errors;

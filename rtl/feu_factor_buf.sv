@@ -24,10 +24,10 @@ module feu_factor_buf (
   output logic [6:0]    occupancy
 );
 
-  // Slot pointers with a wrap bit
+  // Slot pointers; the wrap bit tells a full buffer from an empty one
   logic [6:0] tail_slot;
   logic [6:0] take_slot;
-  logic [6:0] free_slot;
+  logic [5:0] free_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -42,12 +42,23 @@ module feu_factor_buf (
         take_slot <= take_slot + 7'd1;
       end
       if (factor_omega_read) begin
-        free_slot <= free_slot + 7'd1;
+        free_slot <= free_slot + 6'd1;
       end
     end
   end
 
-  assign occupancy         = tail_slot - free_slot;
+  // The occupancy is counted in a register of its own, so that full comes straight from
+  // a flop into the inbound port's write decision.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      occupancy <= '0;
+    end else if (write_commit && !factor_omega_read) begin
+      occupancy <= occupancy + 7'd1;
+    end else if (!write_commit && factor_omega_read) begin
+      occupancy <= occupancy - 7'd1;
+    end
+  end
+
   assign full              = occupancy[6];
   assign all_taken         = take_slot == tail_slot;
   assign factor_head_valid = !all_taken;
@@ -68,7 +79,7 @@ module feu_factor_buf (
     .clk          (clk),
     .read_enable  (factor_omega_read),
     .write_enable (write_valid && write_beat == 2'd1),
-    .address      (factor_omega_read ? free_slot[5:0] : tail_slot[5:0]),
+    .address      (factor_omega_read ? free_slot : tail_slot[5:0]),
     .write_data   (write_data),
     .read_data    (factor_omega_data[255:0])
   );
@@ -77,7 +88,7 @@ module feu_factor_buf (
     .clk          (clk),
     .read_enable  (factor_omega_read),
     .write_enable (write_valid && write_beat == 2'd2),
-    .address      (factor_omega_read ? free_slot[5:0] : tail_slot[5:0]),
+    .address      (factor_omega_read ? free_slot : tail_slot[5:0]),
     .write_data   (write_data),
     .read_data    (factor_omega_data[511:256])
   );
@@ -86,7 +97,7 @@ module feu_factor_buf (
     .clk          (clk),
     .read_enable  (factor_omega_read),
     .write_enable (write_valid && write_beat == 2'd3),
-    .address      (factor_omega_read ? free_slot[5:0] : tail_slot[5:0]),
+    .address      (factor_omega_read ? free_slot : tail_slot[5:0]),
     .write_data   (write_data),
     .read_data    (factor_omega_data[767:512])
   );

@@ -425,7 +425,6 @@ module feu_csr_tb;
                && !(u_csr.data_held && s_axil_awvalid && s_axil_awready)) begin
           lite_step();
         end
-        @(posedge lite_clk);
         core_step();
         event_drain = 1'b1;
         core_step();
