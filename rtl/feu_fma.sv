@@ -135,14 +135,14 @@ module feu_fma (
   end
 
   // Add or subtract
-  // For a subtraction both differences are formed and the non-negative one is kept. When addend
-  // bits were shifted out, the product minus the addend is taken one lower and the sticky bit
-  // stands for the fraction left over.
+  // The product and the addend with its sign are summed. A subtraction also forms the addend
+  // minus the product, which is kept when the sum is negative. When addend bits were shifted
+  // out, the difference is taken one lower and the sticky bit stands for the fraction left over.
   logic [74:0] product_window;
   logic [74:0] addend_window;
   logic        subtract;
-  logic [73:0] sum_window;
-  logic [74:0] product_minus_addend;
+  logic [74:0] addend_operand;
+  logic [74:0] signed_sum;
   logic [73:0] addend_minus_product;
   logic        addend_larger;
   logic [73:0] magnitude;
@@ -151,14 +151,12 @@ module feu_fma (
   assign product_window       = {27'd0, product_align};
   assign addend_window        = {1'b0, addend_align};
   assign subtract             = product_sign_align != addend_sign_align;
-  assign sum_window           = product_window[73:0] + addend_window[73:0];
-  assign product_minus_addend = product_window - addend_window - 75'(sticky_align);
+  assign addend_operand       = subtract ? ~addend_window : addend_window;
+  assign signed_sum           = product_window + addend_operand + 75'(subtract && !sticky_align);
   assign addend_minus_product = addend_window[73:0] - product_window[73:0];
-  assign addend_larger        = product_minus_addend[74];
-  assign magnitude            = !subtract      ? sum_window
-                              : addend_larger  ? addend_minus_product
-                              :                  product_minus_addend[73:0];
-  assign magnitude_sign       = subtract && addend_larger ? addend_sign_align : product_sign_align;
+  assign addend_larger        = subtract && signed_sum[74];
+  assign magnitude            = addend_larger ? addend_minus_product : signed_sum[73:0];
+  assign magnitude_sign       = addend_larger ? addend_sign_align : product_sign_align;
 
   // Leading zeros
   logic [6:0] leading_zeros;
