@@ -96,10 +96,11 @@ For the factor's poses T_i = (q_i, t_i), T_j = (q_j, t_j) and the measurement
 2. The measured rotation: q_z = Exp(phi_z), with theta^2 = phi_z . phi_z.
    For theta^2 >= 2^-12, q_z = (cos(theta/2), sin(theta/2)/theta * phi_z),
    where sin and cos come from the SFU's table and a short polynomial, and
-   1/theta from the SFU's reciprocal square root. Below 2^-12 it uses the
-   even series cos(theta/2) = 1 - theta^2/8 + theta^4/384 and
-   sin(theta/2)/theta = 1/2 - theta^2/48 + theta^4/3840, so no reciprocal of
-   a small angle is formed.
+   1/theta from the SFU's reciprocal square root. The table step is
+   n = RNDI(64/pi * theta/2), so measured angles up to 2 pi are covered.
+   Below 2^-12 it uses the even series cos(theta/2) = 1 - theta^2/8 +
+   theta^4/384 and sin(theta/2)/theta = 1/2 - theta^2/48 + theta^4/3840, so
+   no reciprocal of a small angle is formed.
 3. The error transform: q_e = conj(q_z) * q_ij and t_e = R(q_z)^T (t_ij - t_z);
    q_e is negated when its w is negative.
 4. The logarithm. With q_e = (w, v) and s = v . v, the half angle is
@@ -179,7 +180,8 @@ flags and a stage bit.
      - the function of a (below)
      - 2
    * - CMP
-     - sets the flag to (a < b), false if either is NaN, with -0 equal to +0
+     - sets the flag to (a < b), false if either is NaN, with -0, +0 and the
+       subnormals all equal
      - 2 (to the SEL that reads it)
    * - SEL
      - flag ? a : b, each negated by its flag; a NaN becomes 0x7FC00000 and a
@@ -190,8 +192,10 @@ An instruction issued in cycle t whose latency is L gives a result that an
 instruction issued in cycle t + L reads; the register file forwards a value
 in the cycle it is written. The program is scheduled so that no two results
 arrive in one cycle and nothing is read before it is ready; the hardware has
-no interlock. The factor's inputs (q_i, t_i, q_j, t_j, phi_z, t_z in f0 to
-f19, in that order) are loaded at the end of cycle 0 of its first period, and
+no interlock. A CMP writes only the flag, so it takes no result cycle, and no
+CMP of either factor in flight sets the flag between another CMP and the last
+SEL that reads that CMP's flag. The factor's inputs (q_i, t_i, q_j, t_j,
+phi_z, t_z in f0 to f19, in that order) are loaded at the end of cycle 0 of its first period, and
 no result is written in cycle 0. Instructions of a factor's second period
 carry the stage bit; only they write hand-off slots, which go to the half of
 the factor that the lanes read in the next period.
@@ -220,7 +224,8 @@ Special-function unit
        bits
      - +0: +Inf; -0: -Inf; negative or NaN: NaN; +Inf: +0
    * - RNDI
-     - x rounded to an integer, ties to even, clamped to [0, 64]
+     - x rounded to an integer, ties to even, clamped to [0, 64], as a
+       binary32 integer (+0 for 0)
      - NaN: +0
    * - STAB
      - sin(n pi / 64) rounded to binary32, n the integer part of x clamped
