@@ -240,6 +240,21 @@ module feu_front #(
     end
   end
 
+  // Issue stage
+  logic [31:0] operand_a;
+  logic [31:0] operand_b;
+  logic [31:0] operand_c;
+  logic        issue_negate_first;
+  logic        issue_negate_second;
+  logic        issue_flag;
+  logic [6:0]  issue_destination;
+  logic        issue_half;
+  logic        issue_fma;
+  logic        issue_sfu;
+  logic        issue_cmp;
+  logic        issue_sel;
+  logic        flag;
+
   // Write port
   logic        write_from_fma;
   logic        write_valid;
@@ -386,20 +401,6 @@ module feu_front #(
   // Issue registers
   // Hand-off slots go to the half of the factor that the instruction belongs
   // to, fixed at issue, because a result may land after the wrap.
-  logic [31:0] operand_a;
-  logic [31:0] operand_b;
-  logic [31:0] operand_c;
-  logic        issue_negate_first;
-  logic        issue_negate_second;
-  logic        issue_flag;
-  logic [6:0]  issue_destination;
-  logic        issue_half;
-  logic        issue_fma;
-  logic        issue_sfu;
-  logic        issue_cmp;
-  logic        issue_sel;
-  logic        flag;
-
   always_ff @(posedge pipe_clk) begin
     operand_a           <= read_a;
     operand_b           <= read_b;
@@ -545,8 +546,8 @@ module feu_front #(
     if (rst_n && !stall) begin
       assert (!(write_from_fma && short_valid))
         else $error("front end: two results in cycle %0d", period_cycle);
-      assert (!(load_inputs && write_register && write_destination[5:0] < 6'd20))
-        else $error("front end: result written into an input register in cycle 0");
+      assert (!(period_cycle == 9'd0 && write_valid && write_destination != 7'd127))
+        else $error("front end: result written in cycle 0");
     end
   end
 
