@@ -171,7 +171,8 @@ module feu_fma_tb;
           negate_product = vectors[issued][128];
           negate_addend  = vectors[issued][129];
           if (c_from_result && result !== c_drive) begin
-            report($sformatf("vector %0d: chained addend %h is not the expected %h", issued, result, c_drive));
+            report($sformatf("vector %0d: chained addend %h is not the expected %h", issued, result,
+                             c_drive));
           end
           stage[0] = issued;
           issued++;

@@ -197,7 +197,7 @@ class FmaCases:
         half_ulp_max = pack(0, 254 - 24, 0)
         for flags in range(4):
             self.add(MAX_NORMAL, ONE, MAX_NORMAL, flags)
-            self.add(MAX_NORMAL, MAX_NORMAL, NEG_INF ^ 0x80000000, flags)
+            self.add(MAX_NORMAL, MAX_NORMAL, POS_INF, flags)
             self.add(MAX_NORMAL, ONE, half_ulp_max, flags)
             self.add(MAX_NORMAL, ONE, half_ulp_max - (1 << 23), flags)
             self.add(MAX_NORMAL, ONE, half_ulp_max + 1, flags)
@@ -239,7 +239,7 @@ class FmaCases:
             self.add(random_normal(self.rng), random_normal(self.rng), random_normal(self.rng))
 
     def chains(self):
-        # Dot products in five interleaved chains; the testbench feeds result back into c
+        # Dot products in five interleaved chains, whose addend the testbench takes from the result port
         for _ in range(4):
             for step in range(60):
                 a = random_normal(self.rng, 120, 132)
@@ -302,8 +302,10 @@ class AddCases:
     def exponent_spread(self):
         for _ in range(800):
             a = random_normal(self.rng, 30, 225)
-            distance = self.rng.choice([self.rng.randint(-30, 30),
-                                        self.rng.choice([-26, -25, -24, -23, -2, -1, 0, 1, 2, 23, 24, 25, 26])])
+            distance = self.rng.choice([
+                self.rng.randint(-30, 30),
+                self.rng.choice([-26, -25, -24, -23, -2, -1, 0, 1, 2, 23, 24, 25, 26]),
+            ])
             exponent = fields(a)[1] + distance
             if not 1 <= exponent <= 254:
                 continue
