@@ -3,7 +3,7 @@
 foreach {key value} $argv {
     dict set option [string trimleft $key -] $value
 }
-foreach key {out netlist top sdc sdc_dir tech lefs libs dont_use threads files} {
+foreach key {out netlist top sdc sdc_dir tech lefs libs dont_use leak_price threads files} {
     if {![dict exists $option $key]} { error "synth.tcl: missing -$key" }
 }
 set out [dict get $option out]
@@ -23,6 +23,11 @@ foreach lef [dict get $option lefs] {
     read_lef $lef
 }
 flow_source [file join [dict get $option tech] setRC.tcl]
+
+# Vt mix
+# The leakiest twin of a cell counts as larger by this share, which is what
+# keeps SLVT down. The default of 0.04 is written out so that a change shows.
+set_layout_estimate -figures [list leak_price [dict get $option leak_price]]
 
 # Registers as the RTL names them
 # Sign-off follows registers by name, and the equivalence check pairs them, so

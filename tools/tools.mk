@@ -23,11 +23,12 @@ STA_RUN = $(STA) -no_init -exit
 # for its wire estimate, and the functional constraints, with the sign-off
 # helper's folder readable from the SDC.
 SYNTH_THREADS := 4
-SYNTH_SETTINGS = $(SYNTH_VERSION) top=$(TOP) threads=$(SYNTH_THREADS) dont_use=$(SYNTH_DONT_USE) sdc=$(SYNTH_SDC)
+SYNTH_LEAK_PRICE := 0.04
+SYNTH_SETTINGS = $(SYNTH_VERSION) top=$(TOP) threads=$(SYNTH_THREADS) leak_price=$(SYNTH_LEAK_PRICE) dont_use=$(SYNTH_DONT_USE) sdc=$(SYNTH_SDC)
 synthesize = $(SYNTH) tools/synth.tcl -out $(1) -netlist $(2) -top $(TOP) \
 	-sdc $(SYNTH_SDC) -sdc_dir $(SIGNOFF_DIR) -tech $(TECH) \
 	-lefs '$(CELL_LEFS) $(MACRO_LEFS)' -libs '$(SLOW_LIBS) $(MACRO_LIBS)' \
-	-dont_use '$(SYNTH_DONT_USE)' -threads $(SYNTH_THREADS) -files '$(RTL_FILES)'
+	-dont_use '$(SYNTH_DONT_USE)' -leak_price $(SYNTH_LEAK_PRICE) -threads $(SYNTH_THREADS) -files '$(RTL_FILES)'
 
 
 # Every tool the flow calls must be on PATH, with the kit in FLOW_HOME.
