@@ -420,10 +420,16 @@ module feu_csr_tb;
     fork
       write_register(IRQ_STATUS, 32'h1, 4'h1);
       begin
-        while (!(s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready)
-               && !(u_csr.address_held && s_axil_wvalid && s_axil_wready)
-               && !(u_csr.data_held && s_axil_awvalid && s_axil_awready)) begin
+        // Find the falling edge before the last part of the write is taken, once the
+        // drivers have set their valids for it
+        forever begin
           lite_step();
+          #0.01;
+          if ((s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready)
+              || (u_csr.address_held && s_axil_wvalid && s_axil_wready)
+              || (u_csr.data_held && s_axil_awvalid && s_axil_awready)) begin
+            break;
+          end
         end
         core_step();
         event_drain = 1'b1;
