@@ -195,10 +195,10 @@ arrive in one cycle and nothing is read before it is ready; the hardware has
 no interlock. A CMP writes only the flag, so it takes no result cycle, and no
 CMP of either factor in flight sets the flag between another CMP and the last
 SEL that reads that CMP's flag. The factor's inputs (q_i, t_i, q_j, t_j,
-phi_z, t_z in f0 to f19, in that order) are loaded at the end of cycle 0 of its first period, and
-no result is written in cycle 0. Instructions of a factor's second period
-carry the stage bit; only they write hand-off slots, which go to the half of
-the factor that the lanes read in the next period.
+phi_z, t_z in f0 to f19, in that order) are loaded at the end of cycle 0 of
+its first period, and no result is written in cycle 0. Instructions of a
+factor's second period carry the stage bit; only they write hand-off slots,
+which go to the half of the factor that the lanes read in the next period.
 
 Hand-off slots 0 to 29: e (0 to 5), h (6 to 11), R row by row (12 to 20),
 M row by row (21 to 29).

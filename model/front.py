@@ -44,6 +44,14 @@ SELECT_SPREAD = 8
 # First-period look-ahead of the list scheduler, in cycles, tried in turn
 STAGE_SLACKS = (16, 24, 32, 48, 64, 96, 128)
 
+# Conflict search after a failed list schedule: deadlines before the end of the
+# second period, look-aheads, steps per try, and the reach and size of a shift
+SEARCH_DEADLINE_MARGINS = (1, 16, 32)
+SEARCH_SLACKS = (96, 128, 64)
+SEARCH_STEPS = 20000
+SHIFT_REACH = 10
+SHIFT_LIMIT = 30
+
 # Series and reduction limits
 EXP_SERIES_LIMIT = Fraction(1, 2 ** 12)
 TRIG_STEPS = sfu.TRIG_STEPS
@@ -487,6 +495,7 @@ class Schedule:
     max_live: int
     critical_path: int
     last_write: int
+    method: str
 
 
 class _Placer:
@@ -767,6 +776,121 @@ class _Placer:
             assert self._recompute_windows()
         return False
 
+    def place_remaining(self):
+        """After a failed list schedule, puts the unplaced operations at the end of their windows."""
+        self._recompute_windows()
+        for index in _topological(self.predecessors):
+            if self.times[index] is None:
+                time = self.high[index]
+                self.times[index] = time
+                self.low[index] = self.high[index] = time
+                if not self._propagate([index]):
+                    raise ScheduleError("no window left for the remaining operations")
+
+    def _conflicts_at(self, index, time, issue_count, write_count):
+        cost = issue_count[time % self.period]
+        if self.operations[index].code != CMP:
+            slot = (time + self.latency[index]) % self.period
+            cost += write_count[slot] + (4 if slot == 0 else 0)
+        if self.operations[index].code in (CMP, SEL) and not self._flags_ok(index, time):
+            cost += 4
+        return cost
+
+    def _shifted(self, index, delta):
+        """New times when `index` moves by delta and pushes whatever its constraints push."""
+        new = {index: self.times[index] + delta}
+        work = [index]
+        while work:
+            u = work.pop()
+            if delta > 0:
+                for v, weight in self.outgoing[u]:
+                    if new.get(v, self.times[v]) < new[u] + weight:
+                        new[v] = new[u] + weight
+                        work.append(v)
+            else:
+                for p, weight in self.incoming[u]:
+                    if new.get(p, self.times[p]) > new[u] - weight:
+                        new[p] = new[u] - weight
+                        work.append(p)
+            if len(new) > SHIFT_LIMIT:
+                return None
+        if all(self.static_low[n] <= t <= self.static_high[n] for n, t in new.items()):
+            return new
+        return None
+
+    def resolve_conflicts(self, iterations, noise=0.05):
+        """Min-conflicts search from a placement that overlaps in slots.
+
+        Each step takes one operation in conflict and applies the shift, of
+        up to SHIFT_REACH cycles with everything it pushes, that removes
+        the most conflicts; a few steps are random to leave local minima.
+        """
+        period = self.period
+        count = len(self.operations)
+        issue_count = [0] * period
+        write_count = [0] * period
+        writes = [op.code != CMP for op in self.operations]
+
+        def add(index, sign):
+            time = self.times[index]
+            issue_count[time % period] += sign
+            if writes[index]:
+                write_count[(time + self.latency[index]) % period] += sign
+
+        def cost_of(nodes):
+            for node in nodes:
+                add(node, -1)
+            total = 0
+            for node in nodes:
+                total += self._conflicts_at(node, self.times[node], issue_count, write_count)
+                add(node, 1)
+            return total
+
+        def move(new):
+            for node, time in new.items():
+                add(node, -1)
+                self.times[node] = time
+                add(node, 1)
+
+        for index in range(count):
+            add(index, 1)
+        for _ in range(iterations):
+            conflicted = []
+            for index in range(count):
+                add(index, -1)
+                if self._conflicts_at(index, self.times[index], issue_count, write_count):
+                    conflicted.append(index)
+                add(index, 1)
+            if not conflicted:
+                times = self.times
+                self.times = [None] * count
+                self.issue = [None] * period
+                self.write = [None] * period
+                for index, time in enumerate(times):
+                    self._set(index, time)
+                return True
+            index = self.rng.choice(conflicted)
+            moves = [new for delta in range(-SHIFT_REACH, SHIFT_REACH + 1) if delta
+                     for new in [self._shifted(index, delta)] if new]
+            if not moves:
+                continue
+            if self.rng.random() < noise:
+                move(self.rng.choice(moves))
+                continue
+            best = None
+            for new in moves:
+                old = {node: self.times[node] for node in new}
+                before = cost_of(new)
+                move(new)
+                after = cost_of(new)
+                move(old)
+                key = (after - before + 0.01 * len(new), self.rng.random())
+                if best is None or key < best[0]:
+                    best = (key, new)
+            if best[0][0] <= 0.5:
+                move(best[1])
+        return False
+
     # lifetimes
 
     def _value_span(self, value, times):
@@ -875,8 +999,26 @@ def critical_path(program=PROGRAM):
     return max(s + LATENCY[op.code] for s, op in zip(start, program.operations))
 
 
+def _finish(placer, program, lanes, period, critical, method):
+    placer.improve()
+    spans = placer.spans()
+    registers = _allocate(spans, period)
+    constant_index = {name: index for index, name in enumerate(program.constants)}
+    times = list(placer.times)
+    result = Schedule(lanes, period, times, registers, constant_index, [], spans,
+                      _max_live(spans, period), critical,
+                      max(t + placer.latency[i] for i, t in enumerate(times)), method)
+    result.rom = encode(program, result)
+    return result
+
+
 def schedule(lanes, program=PROGRAM):
-    """Schedules the program for one LANES value; raises ScheduleError when it does not fit."""
+    """Schedules the program for one LANES value; raises ScheduleError when it does not fit.
+
+    List scheduling is tried over a range of deadlines and look-aheads
+    first. When none fits, a conflict search starts from a few of the
+    failed list schedules.
+    """
     period = period_of(lanes)
     if len(program.operations) > period:
         raise ScheduleError(f"LANES={lanes}: {len(program.operations)} operations "
@@ -889,23 +1031,24 @@ def schedule(lanes, program=PROGRAM):
             try:
                 placer = _Placer(program, period, deadline, rng)
                 placer.place_all(stage_slack, jitter=4)
+                return _finish(placer, program, lanes, period, critical, "list scheduling")
             except ScheduleError as error:
                 failures.append(str(error))
-                continue
-            placer.improve()
-            spans = placer.spans()
+    for margin in SEARCH_DEADLINE_MARGINS:
+        deadline = 2 * period - margin
+        for stage_slack in SEARCH_SLACKS:
+            rng = random.Random(7919 * lanes + 31 * deadline + stage_slack)
             try:
-                registers = _allocate(spans, period)
+                placer = _Placer(program, period, deadline, rng)
+                try:
+                    placer.place_all(stage_slack, jitter=0)
+                except ScheduleError:
+                    placer.place_remaining()
+                if placer.resolve_conflicts(SEARCH_STEPS):
+                    return _finish(placer, program, lanes, period, critical, "conflict search")
+                failures.append("conflict search did not converge")
             except ScheduleError as error:
                 failures.append(str(error))
-                continue
-            constant_index = {name: index for index, name in enumerate(program.constants)}
-            times = placer.times
-            result = Schedule(lanes, period, list(times), registers, constant_index, [], spans,
-                              _max_live(spans, period), critical,
-                              max(t + placer.latency[i] for i, t in enumerate(times)))
-            result.rom = encode(program, result)
-            return result
     raise ScheduleError(f"LANES={lanes}: no schedule found; last failure: {failures[-1]}")
 
 

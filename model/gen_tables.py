@@ -13,6 +13,7 @@ import random
 import re
 import subprocess
 import sys
+import textwrap
 from collections import Counter
 from pathlib import Path
 
@@ -361,9 +362,17 @@ def listing_text(schedules, missing, errors):
     for lanes, sched in schedules.items():
         f = figures(sched)
         rows.append([lanes, f["period"], f["operations"], f["idle"], f["last_write"],
-                     f["time_slack"], f["max_live"], f["registers"]])
+                     f["time_slack"], f["max_live"], f["registers"], sched.method])
     out += _simple_table(["LANES", "Period", "Instructions", "Idle slots", "Last write",
-                          "Time slack", "Live values (max)", "Registers used"], rows)
+                          "Time slack", "Live values (max)", "Registers used", "Found by"], rows)
+    out += [
+        "",
+        "The list scheduler places operations in time order, earliest deadline first, and "
+        "holds back first-period operations whose deadline is far so that the second period "
+        "keeps slots. When it finds no placement, as at five lanes where only a few slots stay "
+        "idle, a min-conflicts search starts from its partial placement and shifts operations, "
+        "with everything their dependences push, until no slot, write cycle or flag is shared.",
+    ]
     for lanes in missing:
         out += ["", f"LANES = {lanes} has no schedule yet; the list scheduler finds no placement "
                 f"of the {len(program.operations)} instructions in {front.period_of(lanes)} slots, "
@@ -376,7 +385,13 @@ def listing_text(schedules, missing, errors):
         out += _simple_table(["Cycle", "Address", "Stage", "Op", "Result", "A", "B", "C", "Value"],
                              rows)
     out.append("")
-    return "\n".join(out)
+    return "\n".join(_wrap(line) for line in out)
+
+
+def _wrap(line):
+    if len(line) <= 78 or line.startswith(("=", " ")) or "  " in line:
+        return line
+    return textwrap.fill(line, width=78, break_on_hyphens=False)
 
 
 # Main
