@@ -10,7 +10,6 @@ ROM cycle by cycle with overlapping factors to check it against `evaluate`.
 
 import os
 import random
-import sys
 from dataclasses import dataclass
 from fractions import Fraction
 
