@@ -44,7 +44,8 @@ module feu_front #(
   output logic [31:0]  handoff_data
 );
 
-  localparam int PERIOD = 1280 / LANES;
+  localparam int PERIOD      = 1280 / LANES;
+  localparam int DRAIN_CYCLE = 16;
 
   localparam logic [2:0] OP_NOP = 3'd0;
   localparam logic [2:0] OP_FMA = 3'd1;
@@ -157,9 +158,12 @@ module feu_front #(
     s2_header <= s1_header;
   end
 
+  // A drain token in S2 is done with once it has started the drain, which the
+  // accumulator's drain_busy covers from the next cycle on.
   assign factor_omega_read = last_cycle && !stall && s1_valid;
-  assign drain_start       = period_cycle == 9'd16 && !stall && s2_valid && s2_drain;
-  assign pipe_busy         = s0_valid || s1_valid || s2_valid;
+  assign drain_start       = period_cycle == 9'(DRAIN_CYCLE) && !stall && s2_valid && s2_drain;
+  assign pipe_busy         = s0_valid || s1_valid
+                             || (s2_valid && (!s2_drain || period_cycle <= 9'(DRAIN_CYCLE)));
   assign s2_factor         = s2_valid && !s2_drain;
   assign s2_pose_i         = s2_header[5:0];
   assign s2_pose_j         = s2_header[11:6];

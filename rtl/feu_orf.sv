@@ -46,55 +46,45 @@ module feu_orf #(
   localparam logic [1:0] PHASE_C = 2'd2;
 
   // Hand-off halves
-  // The front end writes the factor in S1 into the staging half. Its program
-  // writes every hand-off word within the factor's two periods and nothing in
-  // cycle 0, so the lanes' half is a copy taken at the end of cycle 0, when
-  // the information matrix loads too.
-  logic [29:0][31:0] staging;
+  logic [29:0][31:0] handoff_word [2];
   logic [29:0][31:0] current;
-  logic              current_clk;
 
-  for (genvar slot = 0; slot < 30; slot++) begin : g_staging
-    logic        word_clk;
-    logic [31:0] word;
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    for (genvar slot = 0; slot < 30; slot++) begin : g_slot
+      logic        word_clk;
+      logic [31:0] word;
 
-    feu_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (handoff_write && handoff_slot == 5'(slot)),
-      .test_enable (scan_en),
-      .gated_clk   (word_clk)
-    );
+      feu_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (handoff_write && handoff_half == 1'(half) && handoff_slot == 5'(slot)),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+      );
 
-    always_ff @(posedge word_clk) begin
-      word <= handoff_data;
+      always_ff @(posedge word_clk) begin
+        word <= handoff_data;
+      end
+
+      assign handoff_word[half][slot] = word;
     end
-
-    assign staging[slot] = word;
   end
 
-  feu_clock_gate u_current_gate (
-    .clk         (clk),
-    .enable      (omega_load),
-    .test_enable (scan_en),
-    .gated_clk   (current_clk)
-  );
-
-  always_ff @(posedge current_clk) begin
-    current <= staging;
-  end
-
+  assign current    = lane_half ? handoff_word[1] : handoff_word[0];
   assign error_word = current[5:0];
-
-  always_ff @(posedge clk) begin
-    assert (!(handoff_write && handoff_half == lane_half))
-      else $error("operand register file: hand-off write for the factor in the lanes");
-  end
 
   // Information matrix
   // Entry n of the upper triangle is word 1 + n mod 7 of beat 1 + n / 7.
   logic [20:0][31:0] omega;
+  logic              omega_clk;
 
-  always_ff @(posedge current_clk) begin
+  feu_clock_gate u_omega_gate (
+    .clk         (clk),
+    .enable      (omega_load),
+    .test_enable (scan_en),
+    .gated_clk   (omega_clk)
+  );
+
+  always_ff @(posedge omega_clk) begin
     for (int n = 0; n < 21; n++) begin
       omega[n] <= factor_omega_data[256 * (n / 7) + 32 * (1 + n % 7) +: 32];
     end

@@ -263,7 +263,8 @@ module feu_front_tb;
       if (drain_start !== (expected_cycle == DRAIN_CYCLE && !stall && is_drain(stage[2]))) begin
         report($sformatf("drain_start %b in cycle %0d", drain_start, expected_cycle));
       end
-      if (pipe_busy !== (stage[0] >= 0 || stage[1] >= 0 || stage[2] >= 0)) begin
+      if (pipe_busy !== (stage[0] >= 0 || stage[1] >= 0 || is_factor(stage[2])
+                         || (is_drain(stage[2]) && expected_cycle <= DRAIN_CYCLE))) begin
         report($sformatf("pipe_busy %b", pipe_busy));
       end
       if (s2_factor !== is_factor(stage[2])) begin
@@ -273,16 +274,16 @@ module feu_front_tb;
         report($sformatf("entry %0d: S2 fields %0d %0d %h", stage[2], s2_pose_i, s2_pose_j, s2_tag));
       end
 
-      // The lanes copy the hand-off half at the end of cycle 0 and send e in
-      // cycle 1, so every word of a factor is written in its second period.
-      if (!stall && expected_cycle == 1 && is_factor(stage[2])) begin
+      // The lanes send e in cycle 1 and read their first operands in cycle 2,
+      // so e must be written by the end of cycle 0 and the rest by the end of cycle 1.
+      if (!stall && expected_cycle == 2 && is_factor(stage[2])) begin
         check_handoff(stage[2]);
       end
       if (handoff_write) begin
         if (stall) begin
           report("hand-off write during a stall");
         end
-        if (handoff_half == lane_half) begin
+        if (handoff_half == lane_half && expected_cycle >= (handoff_slot < 5'd6 ? 1 : 2)) begin
           report($sformatf("hand-off slot %0d of the lanes' half written in cycle %0d", handoff_slot,
                            expected_cycle));
         end
