@@ -139,6 +139,7 @@ module feu #(
     .head_read_macros   (head_read_macros),
     .full               (full),
     .all_taken          (all_taken),
+    .occupancy          (occupancy),
     .pose_write_valid   (pose_write_valid),
     .pose_write_id      (pose_write_id),
     .pose_write_data    (pose_write_data),

@@ -1,9 +1,9 @@
 // Inbound stream port: a two-entry skid buffer and the packet parser behind it.
-// The parser works on the head entry of the buffer. Pose packets go to the pose store once
-// the fence is open, factor beats go to the factor buffer's tail slot as they come and are
-// committed on a good last beat, and a drain takes a slot of its own. Malformed packets are
-// dropped through tlast and counted once, and factors naming equal or unloaded poses are
-// dropped at their last beat.
+// The parser works on the head entry of the buffer. Pose packets go to the pose store,
+// factor beats go to the factor buffer's tail slot as they come and are committed on a good
+// last beat, and a drain takes a slot of its own. Malformed packets are dropped through
+// tlast and counted once, and factors naming equal or unloaded poses are dropped at their
+// last beat. A pose packet is held on the port until the fence opens.
 module feu_axis_in (
   input  logic          clk,
   input  logic          rst_n,
@@ -21,6 +21,7 @@ module feu_axis_in (
   input  logic [3:0]    head_read_macros,
   input  logic          full,
   input  logic          all_taken,
+  input  logic [6:0]    occupancy,
 
   output logic          pose_write_valid,
   output logic [5:0]    pose_write_id,
@@ -73,11 +74,9 @@ module feu_axis_in (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready       <= 1'b1;
       head_valid  <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
-      ready       <= !(head_valid_next && spare_valid_next);
       head_valid  <= head_valid_next;
       spare_valid <= spare_valid_next;
     end
@@ -129,6 +128,36 @@ module feu_axis_in (
   end
 
   assign fence_open = all_taken && !pose_read_pending;
+
+  // Ready. The ready is a register, so the port cannot refuse a beat that it has not seen.
+  // After the last beat of a packet we therefore lower it while the fence is closed, look
+  // at the header that the source puts on the port, and raise it again unless that is a
+  // pose packet. The fence counts as clear for the next cycle only when nothing is left in
+  // the buffer and no commit or pending pose read can close it. The ready also stays low
+  // while the factor buffer is full; an information read in that cycle is not counted.
+  logic boundary;
+  logic boundary_next;
+  logic pose_on_port;
+  logic header_waits;
+  logic fence_clear_next;
+  logic full_next;
+
+  assign boundary_next    = push ? s_axis_tlast : boundary;
+  assign pose_on_port     = s_axis_tvalid && boundary && s_axis_tdata[31:28] == TYPE_POSE && s_axis_tlast;
+  assign header_waits     = s_axis_tvalid && !s_axis_tready && boundary && !pose_on_port;
+  assign fence_clear_next = fence_open && !write_commit && !head_valid_next && !spare_valid_next;
+  assign full_next        = full || (occupancy == 7'd63 && write_commit);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready    <= 1'b1;
+      boundary <= 1'b1;
+    end else begin
+      ready    <= !(head_valid_next && spare_valid_next) && !full_next
+               && (!boundary_next || fence_clear_next || header_waits);
+      boundary <= boundary_next;
+    end
+  end
 
   // Beat decode
   parse_state_t parse_state;
@@ -184,13 +213,15 @@ module feu_axis_in (
 
   assign event_packet_error = (in_header && !header_good) || (in_factor && !beat_good);
   assign event_factor_error = factor_drop;
-  assign fence_hold         = in_header && pose_packet && !fence_open;
+  assign fence_hold         = pose_on_port && !fence_open;
 
   always_comb begin
     pop = 1'b0;
     if (head_valid) begin
       case (parse_state)
         PARSE_HEADER: begin
+          // The port lets a pose in only with the fence open, so this check matters only
+          // for a source that changes a beat before it is taken.
           if (pose_packet) begin
             pop = fence_open;
           end else if (factor_start || drain_packet) begin

@@ -60,6 +60,7 @@ module feu_ports_tb;
     .head_read_macros   (head_read_macros),
     .full               (full),
     .all_taken          (all_taken),
+    .occupancy          (occupancy),
     .pose_write_valid   (pose_write_valid),
     .pose_write_id      (pose_write_id),
     .pose_write_data    (pose_write_data),
@@ -133,9 +134,11 @@ module feu_ports_tb;
   int           expected_factor_errors = 0;
 
   // Stream driver
+  // A pose beat carries the number of pose reads that must be done before the port takes it
   typedef struct {
     logic [255:0] data;
     logic         last;
+    int           reads_before;
   } beat_t;
 
   beat_t stream [$];
@@ -160,10 +163,14 @@ module feu_ports_tb;
     return value;
   endfunction
 
-  function automatic void send(input logic [255:0] data, input logic last);
+  int factors_queued = 0;
+  int pose_reads = 0;
+
+  function automatic void send(input logic [255:0] data, input logic last, input int reads_before = -1);
     beat_t beat;
-    beat.data = data;
-    beat.last = last;
+    beat.data         = data;
+    beat.last         = last;
+    beat.reads_before = reads_before;
     stream.push_back(beat);
   endfunction
 
@@ -171,7 +178,7 @@ module feu_ports_tb;
   function automatic void send_pose(input logic [5:0] id);
     logic [255:0] data;
     data = with_word0(random_words(), control_word(TYPE_POSE, {$urandom_range(0, 2**22 - 1), id}));
-    send(data, 1'b1);
+    send(data, 1'b1, factors_queued);
     model_pose[id]   = data;
     model_loaded[id] = 1'b1;
   endfunction
@@ -194,6 +201,7 @@ module feu_ports_tb;
       entry.pose_i = model_pose[i];
       entry.pose_j = model_pose[j];
       expected.push_back(entry);
+      factors_queued++;
     end else begin
       expected_factor_errors++;
     end
@@ -267,7 +275,14 @@ module feu_ports_tb;
   always @(posedge clk) begin
     beat_accepted <= s_axis_tvalid && s_axis_tready;
     if (s_axis_tvalid && s_axis_tready) begin
+      if (stream[0].reads_before > pose_reads) begin
+        fail($sformatf("a pose was taken after %0d of the %0d pose reads ahead of it",
+                       pose_reads, stream[0].reads_before));
+      end
       void'(stream.pop_front());
+    end
+    if (rst_n && full && s_axis_tready) begin
+      fail("s_axis_tready high with the factor buffer full");
     end
   end
 
@@ -292,7 +307,6 @@ module feu_ports_tb;
   bit  front_enable = 1'b1;
   int  taken = 0;
   int  freed = 0;
-  int  pose_reads = 0;
   int  factor_count = 0;
   int  drain_count = 0;
 
@@ -426,6 +440,8 @@ module feu_ports_tb;
     end
     taken = 0;
     freed = 0;
+    factors_queued = 0;
+    pose_reads = 0;
     packet_errors = 0;
     factor_errors = 0;
     expected_packet_errors = 0;
@@ -510,9 +526,6 @@ module feu_ports_tb;
     repeat (200) @(negedge clk);
     if (!full || occupancy !== 7'd64 || s_axis_tready !== 1'b0) begin
       fail($sformatf("full: full %b, occupancy %0d, tready %b", full, occupancy, s_axis_tready));
-    end
-    if (stream.size() != 0) begin
-      fail($sformatf("full: %0d beats left in the stream, expected 0 with two in the skid buffer", stream.size()));
     end
     front_enable = 1'b1;
     wait_idle();
