@@ -208,19 +208,15 @@ Ordering
 
 Packets take effect in stream order.
 
-- Pose fence. A pose packet waits until every earlier factor has read its
-  poses. Because ``s_axis_tready`` is a register, the port cannot refuse a
-  beat for its content. The pose beat is therefore accepted into the
-  two-beat inbound buffer and waits there, and ``s_axis_tready`` is low while
-  that buffer is full. A factor always uses the poses loaded before it in
-  the stream, and a pose packet overwrites any earlier value of that pose
-  ID.
+- Pose fence. A pose packet waits (``s_axis_tready`` low while it is the next
+  beat) until every earlier factor has read its poses. A factor therefore
+  always uses the poses loaded before it in the stream, and a pose packet
+  overwrites any earlier value of that pose ID.
 - Drain barrier. Every update of the factors ahead of a drain is in the
   accumulator before the drain reads it, and factors behind the drain add
   nothing until the drain has sent all 64 entries.
-- The factor buffer holds 64 factors and drains. When it is full, the next
-  factor or drain waits in the inbound buffer in the same way, and
-  ``s_axis_tready`` stays low once that buffer is full.
+- The factor buffer holds 64 factors and drains. When it is full,
+  ``s_axis_tready`` stays low.
 
 Outbound records
 ----------------
