@@ -1,0 +1,67 @@
+# Layout stages of feu, from the floorplan to detailed placement: make place
+
+LAYOUT_DIR := $(B)/pnr
+LAYOUT_NETLIST ?= $(SYNTH_DIR)/feu.v
+LAYOUT_SDC := constraints/feu_func.sdc
+LAYOUT_SDC_FILES := $(LAYOUT_SDC) constraints/feu_common.tcl $(SIGNOFF_DIR)/sdc.tcl
+LAYOUT_COMMON := flow/layout_setup.tcl flow/layout_settings.tcl tools/tools.mk $(TECH)/layers.tcl \
+	$(TECH)/asap7_tech_m7.lef $(TECH)/setRC.tcl $(TECH)/make_tracks.tcl $(CELL_LEFS) $(MACRO_LEFS) \
+	$(SLOW_LIBS) $(MACRO_LIBS)
+LAYOUT_SETTINGS = $(shell $(PNR) -version 2>/dev/null | tail -n 1)
+
+layout_env = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_TECH=$(TECH) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
+	LAYOUT_SDC=$(LAYOUT_SDC) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
+	SLOW_LIBS='$(SLOW_LIBS)' MACRO_LIBS='$(MACRO_LIBS)'
+
+# One stage: $(1) the database it writes, $(2) its script, $(3) its inputs.
+# Each stage reruns only when the content of its inputs changes.
+define layout_stage
+$(LAYOUT_DIR)/$(1).stamp: FORCE $(3) | $(TECH)/layers.mk
+	@STAMP_SETTINGS='$$(LAYOUT_SETTINGS)' scripts/stamp $$@ flow/$(2).tcl $(LAYOUT_COMMON) $(3)
+
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).stamp
+	@echo "layout: $(1), log in $(LAYOUT_DIR)/$(1).log"
+	@$(layout_env) $(PNR_RUN) flow/$(2).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 || \
+		{ rm -f $$@; tail -n 20 $(LAYOUT_DIR)/$(1).log; exit 1; }
+	@grep -h "^$(2): \|^layout: " $(LAYOUT_DIR)/$(1).log
+endef
+
+$(eval $(call layout_stage,floorplan,floorplan,$(LAYOUT_NETLIST)))
+$(eval $(call layout_stage,pdn,pdn,$(LAYOUT_DIR)/floorplan.odb))
+$(eval $(call layout_stage,scan_swap,scan_swap,$(LAYOUT_DIR)/pdn.odb))
+$(eval $(call layout_stage,global_place,global_place,$(LAYOUT_DIR)/scan_swap.odb $(LAYOUT_SDC_FILES)))
+$(eval $(call layout_stage,stitch,scan_stitch,$(LAYOUT_DIR)/global_place.odb $(LAYOUT_SDC_FILES)))
+$(eval $(call layout_stage,placed,detail_place,$(LAYOUT_DIR)/stitch.odb $(LAYOUT_SDC_FILES)))
+
+$(LAYOUT_DIR)/floorplan.json: $(LAYOUT_DIR)/floorplan.odb
+$(LAYOUT_DIR)/feed_points.json: $(LAYOUT_DIR)/pdn.odb
+$(LAYOUT_DIR)/scan_chains.json: $(LAYOUT_DIR)/stitch.odb
+$(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.v $(LAYOUT_DIR)/placed.json: $(LAYOUT_DIR)/placed.odb
+
+# Picture
+$(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/placed.def flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ $(layout_env) \
+		$(OPENROAD_RUN) flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || \
+		{ rm -f $@; tail -n 20 $(LAYOUT_DIR)/picture.log; exit 1; }
+	@test -s $@ || { echo "layout: no picture in $@" >&2; exit 1; }
+	@echo "layout: picture in $@"
+
+# Floorplan and scan check
+LAYOUT_CHECK_INPUTS := $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/scan_chains.json flow/layout_settings.tcl \
+	$(TECH)/layers.tcl $(TECH)/asap7_tech_m7.lef $(CELL_LEFS) $(MACRO_LEFS)
+
+.PHONY: place layout-check layout-report
+place: $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.png layout-check layout-report
+
+layout-check: $(LAYOUT_CHECK_INPUTS) scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/placed.def --chains $(LAYOUT_DIR)/scan_chains.json \
+		--settings flow/layout_settings.tcl --tech $(TECH)/layers.tcl \
+		--lef $(TECH)/asap7_tech_m7.lef $(CELL_LEFS) $(MACRO_LEFS)
+
+layout-report: $(LAYOUT_DIR)/placed.json
+	@cat $(LAYOUT_DIR)/placed.json
+	@for stage in floorplan pdn scan_swap global_place stitch placed; do \
+		printf 'layout: %-12s %8s s\n' $$stage "$$(cat $(LAYOUT_DIR)/$$stage.time)"; \
+	done
+
+CI_CHECKS += layout-check

@@ -1,0 +1,241 @@
+# Floorplan of feu: L-shaped outline, pins, macros, channels and taps
+
+source [file join [file dirname [info script]] layout_setup.tcl]
+read_views
+read_verilog $::env(LAYOUT_NETLIST)
+link_design feu
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Cell, scan and macro area
+# Each DFFHQN flop becomes the SDFH flop of the same drive and Vt after this
+# stage, so the core is sized for the scan flops already.
+set cell_area 0.0
+set scan_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [master_area $master]}]
+    continue
+  }
+  set cell_area [expr {$cell_area + [master_area $master]}]
+  if {[regexp {^DFFHQNx(\d+)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    if {$twin eq "NULL"} {
+      error "floorplan: no scan twin for [$master getName]"
+    }
+    set scan_area [expr {$scan_area + [master_area $twin] - [master_area $master]}]
+    incr flops
+  }
+}
+
+# Outline
+# The L-shaped core is the die less the margin all round, notch edges
+# included: (W - 2m)(H - 2m) - nw nh W H = area, with H = W / aspect.
+set margin $layout(core_margin)
+set aspect $layout(aspect)
+set notch_share [expr {$layout(notch_width) * $layout(notch_height)}]
+set core_target [expr {($cell_area + $scan_area + $macro_area) / $layout(utilization)}]
+set qa [expr {(1.0 - $notch_share) / $aspect}]
+set qb [expr {-2.0 * $margin * (1.0 + 1.0 / $aspect)}]
+set qc [expr {4.0 * $margin * $margin - $core_target}]
+set width [expr {(-$qb + sqrt($qb * $qb - 4.0 * $qa * $qc)) / (2.0 * $qa)}]
+set width [snap_up $width $layout(die_grid_x)]
+set height [snap_up [expr {$width / $aspect}] $layout(die_grid_y)]
+set notch_x [snap_up [expr {$width * (1.0 - $layout(notch_width))}] $layout(die_grid_x)]
+set notch_y [snap_up [expr {$height * (1.0 - $layout(notch_height))}] $layout(die_grid_y)]
+set core_x0 $margin
+set core_y0 $margin
+set core_x1 [expr {$width - $margin}]
+set core_y1 [expr {$height - $margin}]
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - ($width - $notch_x) * ($height - $notch_y)}]
+set utilization [expr {($cell_area + $scan_area + $macro_area) / $core_area}]
+
+puts [format "floorplan: cells %.1f um2 (%d flops, scan adds %.1f), macros %.1f um2" \
+  $cell_area $flops $scan_area $macro_area]
+puts [format "floorplan: die %.3f x %.3f um, notch %.3f x %.3f um at (%.3f, %.3f)" \
+  $width $height [expr {$width - $notch_x}] [expr {$height - $notch_y}] $notch_x $notch_y]
+puts [format "floorplan: L core %.1f um2, utilization %.1f%% with scan" $core_area [expr {100.0 * $utilization}]]
+
+# The die is a true L: OpenROAD takes a polygon for the die and the core.
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y0 $core_x1 [expr {$notch_y - $margin}] \
+    [expr {$notch_x - $margin}] [expr {$notch_y - $margin}] [expr {$notch_x - $margin}] $core_y1 $core_x0 $core_y1]
+source $tech(make_tracks)
+
+# Macro grid
+# Macro corners sit on 0.432 um in x (sites and M5 tracks) and 2.16 um in y
+# (rows and M4 tracks), so every fakeram pin lands on an M4 track.
+set macro [$db findMaster $layout(macro_master)]
+set macro_width [microns [$macro getWidth]]
+set macro_height [microns [$macro getHeight]]
+set channel $layout(channel)
+set grid_x $layout(die_grid_x)
+set grid_y $layout(die_grid_y)
+set macro_places {}
+
+proc place_ram {path x y orientation} {
+  set inst [find_macro $path]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  lappend ::macro_places [format {{"path": "%s", "instance": "%s", "x": %.3f, "y": %.3f, "orientation": "%s"}} \
+    $path [$inst getName] $x $y $orientation]
+}
+
+# Factor buffer
+# Two columns west in the south leg, the first mirrored, so that both face
+# the channel between them. The inbound logic sits west of the first column.
+set stack_y [snap_up [expr {$core_y0 + $macro_height}] $grid_y]
+set factor_x0 [snap_up [expr {$core_x0 + $layout(inbound_width)}] $grid_x]
+set factor_x1 [snap_up [expr {$factor_x0 + $macro_width + $channel}] $grid_x]
+place_ram u_factor_buf/u_factor_0 $factor_x0 $stack_y MY
+place_ram u_factor_buf/u_factor_1 $factor_x0 $core_y0 MY
+place_ram u_factor_buf/u_factor_2 $factor_x1 $stack_y R0
+place_ram u_factor_buf/u_factor_3 $factor_x1 $core_y0 R0
+
+# Accumulator
+# Two columns at the east end of the south leg, the adders between them.
+set acc_x1 [snap_down [expr {$core_x1 - $macro_width}] $grid_x]
+set acc_x0 [snap_down [expr {$acc_x1 - $channel - $macro_width}] $grid_x]
+place_ram u_acc/u_acc_0 $acc_x0 $stack_y MY
+place_ram u_acc/u_acc_1 $acc_x0 $core_y0 MY
+place_ram u_acc/u_acc_2 $acc_x1 $stack_y R0
+place_ram u_acc/u_acc_3 $acc_x1 $core_y0 R0
+
+# Pose store
+# Along the north edge of the northwest part, above the front end.
+set pose_y [snap_down [expr {$core_y1 - $macro_height}] $grid_y]
+set pose_x0 [snap_up [expr {$core_x0 + $layout(csr_width)}] $grid_x]
+set pose_x1 [snap_up [expr {$pose_x0 + $macro_width + $channel}] $grid_x]
+place_ram u_pose_store/u_pose_a $pose_x0 $pose_y MY
+place_ram u_pose_store/u_pose_b $pose_x1 $pose_y R0
+
+# Room checks
+set leg_top [expr {$notch_y - $margin}]
+if {$stack_y + $macro_height > $leg_top - $layout(macro_halo)} {
+  error "floorplan: the south leg is too low for two macros"
+}
+if {$pose_y < $notch_y + $layout(macro_halo)} {
+  error "floorplan: the pose store reaches into the south leg"
+}
+if {$pose_x1 + $macro_width > $notch_x - $margin - $channel} {
+  error "floorplan: the northwest part is too narrow for the pose store"
+}
+if {$acc_x0 < $factor_x1 + $macro_width + 2.0 * $channel} {
+  error "floorplan: no room for the lanes between factor buffer and accumulator"
+}
+
+# Channel keep-outs
+# Partial blockages keep the channels in front of the macro pins for the
+# macros' own logic and buffers, not for the logic of the lanes. They stop
+# short of the halos, since the detailed placer rejects a fixed endcap under
+# a blockage.
+set channel_boxes {}
+set inset [expr {$layout(macro_halo) + 1.0}]
+foreach {x0 y0 x1 y1} [list \
+  [expr {$factor_x0 + $macro_width}] $core_y0 $factor_x1 [expr {$stack_y + $macro_height}] \
+  [expr {$pose_x0 + $macro_width}] $pose_y $pose_x1 $core_y1] {
+  lappend channel_boxes [format {[%.3f, %.3f, %.3f, %.3f]} $x0 $y0 $x1 $y1]
+  set keep_out [list [expr {$x0 + $inset}] $y0 [expr {$x1 - $inset}] $y1]
+  create_blockage -region $keep_out -max_density $layout(channel_density)
+}
+
+# Pins
+# Each group is spread evenly over its stretch of edge, buses whole and in
+# bit order, alternating between the two layers and snapped to their tracks.
+# The inbound stream faces the inbound logic in the south leg, the AXI4-Lite
+# port the CSR in the northwest part, and the outbound stream lies between
+# the lanes and the accumulator.
+proc ports_in_order {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set group {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set name [$bterm getName]
+      if {[string match $pattern $name] && $name ni $names} {
+        lappend group $name
+      }
+    }
+    if {$group eq {}} {
+      error "floorplan: no port matches $pattern"
+    }
+    lappend names {*}[lsort -dictionary $group]
+  }
+  return $names
+}
+
+proc track_near {layer_name position} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    set tracks [$grid getGridY]
+  } else {
+    set tracks [$grid getGridX]
+  }
+  set first [microns [lindex $tracks 0]]
+  set pitch [expr {[microns [lindex $tracks 1]] - $first}]
+  return [expr {$first + round(($position - $first) / $pitch) * $pitch}]
+}
+
+proc spread_pins {edge patterns from to layers} {
+  set names [ports_in_order $patterns]
+  set count [llength $names]
+  set step [expr {($to - $from) / max(1, $count - 1)}]
+  set index 0
+  foreach name $names {
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    set width [microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
+    set position [track_near $layer [expr {$from + $index * $step}]]
+    if {$edge eq "west"} {
+      place_pin -pin_name $name -layer $layer -location [list 0 $position] -pin_size [list 0.3 $width] -force_to_die_boundary
+    } else {
+      place_pin -pin_name $name -layer $layer -location [list $position 0] -pin_size [list $width 0.3] -force_to_die_boundary
+    }
+    incr index
+  }
+  return $count
+}
+
+set control_y0 [expr {$notch_y - $margin}]
+set control_y1 [expr {$notch_y + 12.0}]
+set outbound_x1 [expr {$acc_x0 - 2.0}]
+set outbound_x0 [expr {$outbound_x1 - $layout(outbound_span)}]
+set pin_count 0
+incr pin_count [spread_pins west {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tready} \
+  [expr {$core_y0 + 2.0}] [expr {$control_y0 - 1.0}] $layout(west_layers)]
+incr pin_count [spread_pins west {clk rst_n scan_en scan_in*} $control_y0 $control_y1 $layout(west_layers)]
+incr pin_count [spread_pins west {lite_clk lite_rst_n s_axil_aw* s_axil_w* s_axil_b* s_axil_ar* s_axil_r* irq} \
+  [expr {$control_y1 + 1.0}] [expr {$core_y1 - 2.0}] $layout(west_layers)]
+incr pin_count [spread_pins south {scan_out*} [expr {$outbound_x0 - 10.0}] [expr {$outbound_x0 - 2.0}] $layout(south_layers)]
+incr pin_count [spread_pins south {m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tready} \
+  $outbound_x0 $outbound_x1 $layout(south_layers)]
+if {$pin_count != [llength [$block getBTerms]]} {
+  error "floorplan: placed $pin_count of [llength [$block getBTerms]] pins"
+}
+
+# Taps
+# Endcaps are taps too, so a short row beside a macro still gets one.
+tapcell -distance $layout(tap_distance) -tapcell_master $layout(tap_master) \
+  -endcap_master $layout(tap_master) -halo_width_x $layout(macro_halo) -halo_width_y $layout(macro_halo)
+
+# Figures
+write_json [file join $layout_dir floorplan.json] [format {{
+  "die": [%.3f, %.3f],
+  "notch": [%.3f, %.3f, %.3f, %.3f],
+  "core_margin": %.3f,
+  "core_area_um2": %.1f,
+  "cell_area_um2": %.1f,
+  "scan_area_um2": %.1f,
+  "macro_area_um2": %.1f,
+  "utilization": %.4f,
+  "channels": [%s],
+  "macros": [
+    %s
+  ]
+}} $width $height $notch_x $notch_y $width $height $margin $core_area $cell_area $scan_area $macro_area \
+  $utilization [join $channel_boxes ", "] [join $macro_places ",\n    "]]
+
+save_stage floorplan

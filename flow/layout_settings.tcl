@@ -1,0 +1,58 @@
+# Layout settings of feu, read by the layout stages and by scripts/check_floorplan.py
+
+# Outline
+# Utilization counts cells, taps and macros over the L-shaped core. The flow
+# sizes the core for the target with the scan flops' extra area included.
+set layout(utilization) 0.50
+set layout(utilization_band) {0.45 0.58}
+set layout(aspect) 1.5
+set layout(notch_width) 0.35
+set layout(notch_height) 0.40
+set layout(core_margin) 2.16
+set layout(die_grid_x) 0.432
+set layout(die_grid_y) 2.16
+
+# Macros
+set layout(macro_master) fakeram7_64x256
+set layout(macro_orientations) {R0 MY}
+set layout(channel) 25.0
+set layout(channel_min) 20.0
+set layout(inbound_width) 25.0
+set layout(csr_width) 25.0
+set layout(macro_halo) 2.0
+set layout(channel_density) 30
+
+# Pins
+set layout(west_pins) {s_axis_* s_axil_* irq clk rst_n lite_clk lite_rst_n scan_en scan_in*}
+set layout(south_pins) {m_axis_* scan_out*}
+set layout(west_layers) {M4 M6}
+set layout(south_layers) {M5 M7}
+set layout(outbound_span) 55.0
+
+# Taps
+set layout(tap_master) TAPCELL_ASAP7_75t_R
+set layout(tap_distance) 25
+
+# Power grid
+set layout(rail_width) 0.018
+set layout(m5_width) 0.504
+set layout(m5_pitch) 5.4
+set layout(m6_width) 0.544
+set layout(m6_pitch) 10.0
+set layout(m7_width) 0.544
+set layout(m7_pitch) 10.0
+set layout(max_track_share) 0.15
+set layout(feed_pitch) 50.0
+set layout(macro_mw) 2.5
+
+# Scan
+set layout(scan_chains) 8
+set layout(scan_balance) 0.02
+set layout(lockup_latch) DLLx1_ASAP7_75t_R
+
+# Placement
+# Repairs in placement may size and buffer, but never with the cells that
+# the platform bars, nor with new flops, latches or clock gates.
+set layout(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+set layout(threads) 8
+set layout(density) 0.62

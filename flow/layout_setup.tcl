@@ -1,0 +1,84 @@
+# Views, settings and helpers shared by the layout stages
+
+source [file join [file dirname [info script]] layout_settings.tcl]
+source $::env(LAYOUT_TECH)/layers.tcl
+set layout_dir $::env(LAYOUT_DIR)
+set stage_start [clock milliseconds]
+set_thread_count $layout(threads)
+
+proc read_libraries {} {
+  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
+}
+
+proc read_views {} {
+  read_lef $::tech(lef)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  read_libraries
+}
+
+# Later stages start from the previous stage's database.
+proc load_stage {name} {
+  read_libraries
+  read_db [file join $::layout_dir $name.odb]
+  set_dont_use $::layout(dont_use)
+  source $::tech(set_rc)
+  set_routing_layers -signal $::tech(min_routing_layer)-$::tech(max_routing_layer)
+}
+
+proc save_stage {name} {
+  write_db [file join $::layout_dir $name.odb]
+  set seconds [expr {([clock milliseconds] - $::stage_start) / 1000.0}]
+  puts [format "layout: %s written after %.1f s" $name $seconds]
+  set out [open [file join $::layout_dir $name.time] w]
+  puts $out [format "%.1f" $seconds]
+  close $out
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+proc master_area {master} {
+  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# Names in a flat netlist keep their hierarchy joined by dots or slashes.
+proc find_macro {path} {
+  set pattern "^[string map {/ {[./]}} $path]\[./\]u_ram$"
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::layout(macro_master) && [regexp $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "layout: [llength $found] instances of $::layout(macro_master) match $path"
+  }
+  return [lindex $found 0]
+}
+
+proc json_string {text} {
+  return "\"[string map {\\ \\\\ \" \\\"} $text]\""
+}
+
+proc write_json {file text} {
+  set out [open $file w]
+  puts $out $text
+  close $out
+}
