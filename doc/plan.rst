@@ -199,6 +199,8 @@ phi_z, t_z in f0 to f19, in that order) are loaded at the end of cycle 0 of
 its first period, and no result is written in cycle 0. Instructions of a
 factor's second period carry the stage bit; only they write hand-off slots,
 which go to the half of the factor that the lanes read in the next period.
+The lanes send e in cycle 1 of that period and read the other words from
+cycle 2, so every hand-off word is written within the factor's second period.
 
 Hand-off slots 0 to 29: e (0 to 5), h (6 to 11), R row by row (12 to 20),
 M row by row (21 to 29).
