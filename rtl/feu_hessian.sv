@@ -252,6 +252,8 @@ module feu_hessian #(
 
   // Record words
   // Beat 0 gets e in words 1 to 6 in cycle 1; the lanes add H_ij as it finishes.
+  // The schedule finishes every result within the period, so all words and
+  // updates belong to the factor in S2.
   logic             error_beat;
   logic [LANES-1:0] record_hit;
 
@@ -268,11 +270,11 @@ module feu_hessian #(
     for (int lane = 0; lane < LANES; lane++) begin
       record_hit[lane] = done_valid[lane] && done_destination[lane] == TO_RECORD;
       if (record_hit[lane]) begin
-        rec_beat                           = rec_beat | done_group[lane];
-        rec_mask[done_word[lane]]          = 1'b1;
+        rec_beat                             = rec_beat | done_group[lane];
+        rec_mask[done_word[lane]]            = 1'b1;
         rec_data[32 * done_word[lane] +: 32] = lane_result[lane];
-        rec_beat_done                      = rec_beat_done || done_complete[lane];
-        rec_last                           = rec_last || done_last[lane];
+        rec_beat_done                        = rec_beat_done || done_complete[lane];
+        rec_last                             = rec_last || done_last[lane];
       end
     end
   end
