@@ -153,7 +153,9 @@ output.
 A **pose packet** is one beat with ``tlast`` high: word 0 pose header, words
 1 to 4 the quaternion (w, x, y, z), words 5 to 7 the translation (x, y, z).
 The quaternion is expected to be of unit length, and the block does not
-normalize it.
+normalize it. The measured rotation vector of a factor must have a length of
+at most 2 pi; a longer one still gives a result bit-exact to the model, but
+not the error that the formulas describe.
 
 A **factor packet** is four beats, with ``tlast`` high on the fourth only.
 
@@ -217,6 +219,8 @@ Packets take effect in stream order.
   nothing until the drain has sent all 64 entries.
 - The factor buffer holds 64 factors and drains. When it is full,
   ``s_axis_tready`` stays low.
+- Outbound order. A drain's 64 records leave after the record of every factor
+  ahead of it and before the record of any factor behind it.
 
 Outbound records
 ----------------
@@ -339,7 +343,9 @@ during and after a core reset.
 ``irq`` is high while (IRQ_STATUS AND IRQ_ENABLE) is not zero. An IRQ_STATUS
 bit is set when the matching counter (DRAIN_COUNT, PACKET_ERRORS,
 FACTOR_ERRORS) changes, and cleared by writing 1 to it. A set and a clear of
-the same bit in one cycle leave it set.
+the same bit in one cycle leave it set. An event in the last ``lite_clk``
+cycle before ``rst_n`` goes low may or may not set its bit, because the
+counters are cleared by the reset.
 
 Writes honour ``wstrb`` on IRQ_STATUS, IRQ_ENABLE and SCRATCH. A write to a
 read-only register is ignored and answered with OKAY. An access to an address

@@ -269,8 +269,8 @@ schedule meets these rules, which the generator checks:
 each), the information matrix of the factor in the lanes (21 words, loaded
 from the factor buffer at the start of the period), J_i (36 words) and W (72
 words). Every cycle it selects, for the current step k, row k of J, W, Ad and
-Omega and column k of Jinv into a broadcast register, and from that each lane
-selects its own pair of operands.
+Omega, column k of Jinv and e[k] into a broadcast register of 43 words, and
+from that each lane selects its own pair of operands.
 
 Accumulator
 -----------
@@ -302,9 +302,23 @@ every word of the slice. FORWARD_COUNT counts the updates whose old slice
 came from an earlier update.
 
 Each (pose, slice) has a valid bit, cleared by ``rst_n`` and by a drain, so
-the macros need no clearing sweep. A drain waits until the queue and the loop
-are empty, then reads entry 0 to 63 (all four macros at once) and sends four
-beats each, clearing the valid bits as it goes.
+the macros need no clearing sweep.
+
+Drains
+------
+
+A drain moves through the pipeline as a token in the factor slot that it
+took: it occupies the front end's two periods and the lanes' period like a
+factor, and produces no record and no update. In cycle 16 of the token's
+lanes period, when every update of the factors ahead of it has left the
+lanes, the pipeline stops and the accumulator starts the drain. It first
+waits until its queue and loop are empty, then reads entry 0 to 63 (all four
+macros at once) and hands four beats each to the outbound port, clearing the
+valid bits as it goes. The pipeline stays stopped until the last drain beat
+is in the outbound FIFO, so no update and no record beat of a factor behind
+the drain can come before it. The drain never waits for a later update, and
+the outbound port only takes beats in order, so back-pressure delays a drain
+but cannot deadlock it.
 
 Memories
 --------
@@ -365,8 +379,10 @@ synchronous to it, so every path between the domains is an ordinary timed
 path and there are no synchronizers. The top may deliver the two clock ports
 up to 20 ps apart, which the constraints add to the uncertainty of the paths
 between the clocks. The core domain keeps the counters and event sources;
-the lite domain compares each counter with its own copy to set IRQ_STATUS,
-and loads zero into the copies while it sees ``rst_n`` low.
+the lite domain compares each counter with its own copy to set IRQ_STATUS.
+It loads zero into the copies while it sees ``rst_n`` low, and loads the
+counters' values into them while ``lite_rst_n`` is low, so neither reset sets
+a status bit by itself.
 
 In func mode ``scan_en`` is 0. In shift mode both clock ports carry the
 100 MHz tester clock in phase and ``scan_en`` is timed. Eight scan chains,

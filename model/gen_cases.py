@@ -453,8 +453,26 @@ def case_reset_post():
     return traffic.beats
 
 
+def case_drain_barrier():
+    traffic = Traffic(909)
+    for pose in range(8):
+        traffic.random_pose(pose)
+
+    # Factors right behind each drain, and two drains back to back
+    for block in range(3):
+        for index in range(2):
+            pose_i, pose_j = traffic.rng.sample(range(8), 2)
+            traffic.factor(pose_i, pose_j, rotation_noise=0.02, translation_noise=0.05)
+        traffic.drain()
+    traffic.drain()
+    traffic.factor(1, 2, rotation_noise=0.02, translation_noise=0.05)
+    traffic.drain()
+    return traffic.beats
+
+
 CASES = {
     "workload": case_workload,
+    "drain_barrier": case_drain_barrier,
     "odometry": case_odometry,
     "small_angle": case_small_angle,
     "specials": case_specials,
