@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it,
 each looking for one class of fault (ordinary operation, limits and mode
 changes, budgets) by working concrete cases through it. A second reading
-later added the cases R2-1 to R2-3. Each row gives the failing case, the fix
+later added the cases R2-1 to R2-3. The specification then changed the
+architecture (lockstep periods, a scheduled front end, control words in every
+beat, the accumulator's hold-before-read rule), and an independent review of
+it added R3-1 to R3-8. Each row gives the failing case, the fix
 now in the specification, and the test or run in this repository that shows
 it.
 
@@ -134,3 +137,61 @@ it.
        cut packet is dropped as one malformed packet.
      - Bench runs ``test=malformed`` (continuation words where a header is
        expected) and ``test=reset_core``.
+   * - R3-1
+     - high
+     - The plan said how a drain reads the accumulator but not how it passes
+       through the lockstep periods. Read literally, a drain at the head of
+       the buffer could start while the factors ahead of it were still in
+       the lanes, or wait for an empty queue that already held a later
+       factor's update while that update waited for the drain.
+     - The drain is a token in its factor slot. It starts in cycle 16 of its
+       lanes period, after every earlier update has left the lanes, and the
+       pipeline stops until its last beat is in the outbound FIFO. It never
+       waits for a later update.
+     - Bench run ``test=backpressure +case=drain_barrier`` (drains right
+       behind factors and factors right behind drains, with random
+       back-pressure).
+   * - R3-2
+     - medium
+     - The order of a drain's records against the record of a factor behind
+       it was not stated, and under back-pressure a later factor's record
+       could overtake the last drain records.
+     - The interface states the order, and the pipeline stays stopped until
+       the last drain beat is in the outbound FIFO.
+     - Same run as R3-1, compared beat by beat.
+   * - R3-3
+     - medium
+     - The plan had no floorplan, pins or power grid to hold the layout to.
+     - The floorplan, pin edges, grid and technology set-up are in
+       ``plan.rst``, with sizes from the first synthesis.
+     - ``scripts/check_floorplan.py`` in CI.
+   * - R3-4
+     - low
+     - An event in the last lite cycle before a core reset can be cleared by
+       the reset before the lite domain compares the counter.
+     - Stated in the interface as an event that may or may not set its bit.
+     - None needed beyond the stated rule; ``test=reset_core`` checks that the
+       reset itself sets no bit.
+   * - R3-5
+     - low
+     - The counter copies under a lite reset were unspecified, and either
+       natural choice set a status bit without an event or lost the rule.
+     - The copies take the counters' values while ``lite_rst_n`` is low.
+     - ``tests/cases/feu_csr_tb.sv`` and bench run ``test=reset_lite``.
+   * - R3-6
+     - low
+     - Phase D needs e[k], which the broadcast register did not list.
+     - The broadcast register carries e[k] (43 words).
+     - Gradients compared in every drain record of the bench.
+   * - R3-7
+     - low
+     - At five lanes the front end's program held only NOPs.
+     - The program is scheduled at five lanes too (a conflict search after
+       list scheduling), with 2 cycles of slack.
+     - The cycle-by-cycle schedule check in ``model/gen_tables.py``.
+   * - R3-8
+     - low
+     - No range was given for the measured rotation; beyond 2 pi the table
+       step clamps and q_z is far from unit length.
+     - The interface limits the measured rotation to 2 pi.
+     - ``model/check_double.py`` with angles up to 2 pi.
