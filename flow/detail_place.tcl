@@ -6,6 +6,14 @@ set block [ord::get_db_block]
 set reports [file join $layout_dir reports]
 file mkdir $reports
 
+# The detailed placer treats a partial blockage as a full one and would
+# empty the channels, so the keep-outs go once global placement is done.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 detailed_placement
 improve_placement
 check_placement -verbose -report_file_name [file join $reports check_placement.rpt]

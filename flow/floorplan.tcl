@@ -129,18 +129,20 @@ if {$acc_x0 < $factor_x1 + $macro_width + 2.0 * $channel} {
 }
 
 # Channel keep-outs
-# Partial blockages keep the channels in front of the macro pins for the
-# macros' own logic and buffers, not for the logic of the lanes. They stop
-# short of the halos, since the detailed placer rejects a fixed endcap under
-# a blockage.
+# Partial blockages keep the channels in front of the factor buffer's and
+# the pose store's pins for their own logic and buffers, not for the bulk of
+# the front end or the lanes. The global placer counts a blockage's free
+# share against its target density, so the blockage is set to leave exactly
+# the channel density under that target. They stop short of the halos, where
+# the endcaps stand.
 set channel_boxes {}
 set inset [expr {$layout(macro_halo) + 1.0}]
+set keep_out_density [expr {100.0 * (1.0 - $layout(density)) + $layout(channel_density)}]
 foreach {x0 y0 x1 y1} [list \
   [expr {$factor_x0 + $macro_width}] $core_y0 $factor_x1 [expr {$stack_y + $macro_height}] \
   [expr {$pose_x0 + $macro_width}] $pose_y $pose_x1 $core_y1] {
   lappend channel_boxes [format {[%.3f, %.3f, %.3f, %.3f]} $x0 $y0 $x1 $y1]
-  set keep_out [list [expr {$x0 + $inset}] $y0 [expr {$x1 - $inset}] $y1]
-  create_blockage -region $keep_out -max_density $layout(channel_density)
+  create_blockage -region [list [expr {$x0 + $inset}] $y0 [expr {$x1 - $inset}] $y1] -max_density $keep_out_density
 }
 
 # Pins

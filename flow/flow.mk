@@ -39,8 +39,10 @@ $(LAYOUT_DIR)/scan_chains.json: $(LAYOUT_DIR)/stitch.odb
 $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.v $(LAYOUT_DIR)/placed.json: $(LAYOUT_DIR)/placed.odb
 
 # Picture
-$(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/placed.def flow/picture.tcl
-	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ $(layout_env) \
+# The DEF comes with the placed database, which is the prerequisite that make
+# can date.
+$(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/placed.odb flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/placed.def PICTURE=$@ $(layout_env) \
 		$(OPENROAD_RUN) flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || \
 		{ rm -f $@; tail -n 20 $(LAYOUT_DIR)/picture.log; exit 1; }
 	@test -s $@ || { echo "layout: no picture in $@" >&2; exit 1; }

@@ -21,6 +21,7 @@ set layout(inbound_width) 25.0
 set layout(csr_width) 25.0
 set layout(macro_halo) 2.0
 set layout(channel_density) 30
+set layout(channel_keepouts) {u_factor_buf.* u_pose_store.*}
 
 # Pins
 set layout(west_pins) {s_axis_* s_axil_* irq clk rst_n lite_clk lite_rst_n scan_en scan_in*}

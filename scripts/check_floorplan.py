@@ -394,6 +394,34 @@ def check(args):
            f"{len(macros)} macros in {'/'.join(sorted(allowed))}, pins facing logic channels of "
            f"{channel_min:.0f} um or more" + (f": {macro_faults}" if macro_faults else ""))
 
+    # Channel keep-outs
+    # Each pair of macros that face each other bounds a channel. The factor
+    # buffer's and the pose store's hold at most the keep-out density, with
+    # 10 points for legalization.
+    limit = setting(settings, "channel_density") / 100 + 0.10
+    kept = setting(settings, "channel_keepouts")
+    densities = []
+    keepout_faults = []
+    facing_east = [(n, component_box(c, masters)) for n, c in macros.items() if c[4] == "FN"]
+    facing_west = [(n, component_box(c, masters)) for n, c in macros.items() if c[4] == "N"]
+    for east_name, east in facing_east:
+        for west_name, west in facing_west:
+            low_y, high_y = max(east[1], west[1]), min(east[3], west[3])
+            if west[0] <= east[2] or high_y - low_y < 1.0 or west[0] - east[2] > 2 * setting(settings, "channel"):
+                continue
+            channel = (east[2], low_y, west[0], high_y)
+            area = 0.0
+            for _, cell_box in cells:
+                area += max(0.0, min(cell_box[2], channel[2]) - max(cell_box[0], channel[0])) \
+                    * max(0.0, min(cell_box[3], channel[3]) - max(cell_box[1], channel[1]))
+            density = area / ((channel[2] - channel[0]) * (channel[3] - channel[1]))
+            densities.append(f"{east_name.split('.')[0]} {100 * density:.0f}%")
+            if any(fnmatch.fnmatchcase(east_name, p) for p in kept) and density > limit:
+                keepout_faults.append(f"channel beside {east_name} is {100 * density:.0f}% full")
+    report(densities and not keepout_faults,
+           f"channel densities {', '.join(densities)}; kept-out channels at most {100 * limit:.0f}%"
+           + (f": {keepout_faults}" if keepout_faults else ""))
+
     # Taps
     taps = [n for n, c in components.items() if masters[c[0]]["class"] == "CORE WELLTAP"]
     report(len(taps) > 0, f"{len(taps)} tap cells")
