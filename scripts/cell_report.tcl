@@ -89,7 +89,7 @@ foreach group $groups {
     lappend lines [format "%-34s %8d %11.1f %6.1f%%" $group $count [dict get $area $group] [expr {100.0 * $count / $instances}]]
     foreach inner [lsort -dictionary [lsearch -all -inline -glob [dict keys $cells] $group.*]] {
         set inner_count [dict get $cells $inner]
-        if {$inner_count < 0.02 * $instances} continue
+        if {$inner_count < 0.002 * $instances} continue
         lappend lines [format "  %-32s %8d %11.1f %6.1f%%" $inner $inner_count [dict get $area $inner] [expr {100.0 * $inner_count / $instances}]]
     }
 }
