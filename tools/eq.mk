@@ -12,7 +12,7 @@ EQ_BUDGET_S := 1800
 EQ_THREADS := 4
 EQ_SETTINGS = $(SYNTH_VERSION) $(EQCHECK_VERSION) top=$(TOP) clocks=$(EQ_CLOCKS) removed=$(EQ_REMOVED_PORTS) constants=$(EQ_CONSTANTS) budget=$(EQ_BUDGET_S) threads=$(EQ_THREADS)
 
-$(EQ_DIR)/stamp: FORCE | $(SYNTH_DIR)/feu.v
+$(EQ_DIR)/stamp: FORCE $(EQ_NETLIST) | $(SYNTH_DIR)/feu.v
 	@STAMP_SETTINGS='$(EQ_SETTINGS)' scripts/stamp $@ $(EQ_NETLIST) $(DESIGN_JSON) $(RTL_FILES) \
 		$(SYNTH_DIR)/stages tools/eq.mk tools/eq_job.yaml scripts/drop_ports.tcl $(SLOW_LIBS) $(MACRO_LIBS)
 
