@@ -49,33 +49,53 @@ puts [format "detail_place: %d cells, %.1f um2 with taps, macros %.1f um2, L cor
   $cells $cell_area $macro_area $core_area [expr {100.0 * $utilization}]]
 
 # Power and static drop
-# Cells toggle at 0.1 of their clock per cycle; the SRAMs' own Liberty power
-# stands in for their 2.5 mW. The drop is solved from the M7 feed points, a
-# source a point, with placement wires and no clock tree yet. Until the tree
-# exists each clock gate carries its whole gated net's power, so the drop is
-# also given away from the gates, over pins more than 10 um from any of them.
+# Cells toggle at 0.1 of their clock per cycle, and each SRAM draws 2.5 mW.
+# The drop is solved from the M7 feed points, a source a point, with
+# placement wires and no clock tree yet. Until the trees exist a clock gate
+# drives its whole gated net, so its switching power is handed to the cells
+# it clocks, where the leaf buffers will draw it.
 set_power_activity -input -activity 0.1
 set_power_activity -global -activity 0.1
 report_power > [file join $reports place_power.rpt]
-set power [lindex [sta::design_power [sta::cmd_corner]] 3]
-puts [format "detail_place: power %.1f mW" [expr {1e3 * $power}]]
-
-set gates {}
+set corner [sta::cmd_corner]
+set cell_power [lindex [sta::design_power $corner] 3]
+set macro_power 0.0
+set grid_power {}
+set extra {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lassign [$inst getLocation] x y
-    lappend gates [microns $x] [microns $y]
-  }
-}
-
-proc near_gate {x y} {
-  foreach {gate_x gate_y} $::gates {
-    if {abs($x - $gate_x) < 10.0 && abs($y - $gate_y) < 10.0} {
-      return 1
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    dict set grid_power [$inst getName] [expr {$layout(macro_mw) * 1e-3}]
+    set cell_power [expr {$cell_power - [lindex [sta::instance_power [get_cells [$inst getName]] $corner] 3]}]
+    set macro_power [expr {$macro_power + $layout(macro_mw) * 1e-3}]
+  } elseif {[string match ICG* [$master getName]]} {
+    lassign [sta::instance_power [get_cells [$inst getName]] $corner] internal switching leakage
+    dict set grid_power [$inst getName] [expr {$internal + $leakage}]
+    set loads {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [[$iterm getInst] getName]
+      }
+    }
+    foreach load $loads {
+      if {![dict exists $extra $load]} {
+        dict set extra $load 0.0
+      }
+      dict set extra $load [expr {[dict get $extra $load] + $switching / [llength $loads]}]
     }
   }
-  return 0
 }
+dict for {name share} $extra {
+  if {![dict exists $grid_power $name]} {
+    dict set grid_power $name [lindex [sta::instance_power [get_cells $name] $corner] 3]
+  }
+  dict set grid_power $name [expr {[dict get $grid_power $name] + $share}]
+}
+dict for {name watts} $grid_power {
+  set_pdnsim_inst_power -inst $name -power $watts
+}
+set power [expr {$cell_power + $macro_power}]
+puts [format "detail_place: power %.1f mW, %.1f of it in cells" [expr {1e3 * $power}] [expr {1e3 * $cell_power}]]
 
 set feed_json [open [file join $layout_dir feed_points.json]]
 set feed_text [read $feed_json]
@@ -91,25 +111,16 @@ foreach {net_name volts} {VDD 0.63 VSS 0.0} {
   close $out
   analyze_power_grid -net $net_name -vsrc $source_file \
     -voltage_file [file join $reports ir_$net_name.csv] > [file join $reports ir_$net_name.rpt]
-  set worst_all 0.0
-  set worst_away 0.0
+  set worst 0.0
   set csv [open [file join $reports ir_$net_name.csv]]
   gets $csv
   while {[gets $csv line] >= 0} {
-    lassign [split $line ,] inst pin layer x y value
-    set drop [expr {abs($volts - $value)}]
-    if {$drop > $worst_all} {
-      set worst_all $drop
-    }
-    if {$drop > $worst_away && ![near_gate $x $y]} {
-      set worst_away $drop
-    }
+    set worst [expr {max($worst, abs($volts - [lindex [split $line ,] end]))}]
   }
   close $csv
-  set all_pct [expr {$worst_all / 0.63 * 100.0}]
-  set away_pct [expr {$worst_away / 0.63 * 100.0}]
-  puts [format "detail_place: static drop on %s %.2f%%, %.2f%% away from clock gates" $net_name $all_pct $away_pct]
-  lappend drops [format {"%s": [%.3f, %.3f]} $net_name $all_pct $away_pct]
+  set drop [expr {$worst / 0.63 * 100.0}]
+  puts [format "detail_place: static drop on %s %.2f%%" $net_name $drop]
+  lappend drops [format {"%s": %.3f} $net_name $drop]
 }
 
 # Placed views
@@ -126,7 +137,7 @@ write_json [file join $layout_dir placed.json] [format {{
   "core_area_um2": %.1f,
   "utilization": %.4f,
   "power_mw": %.2f,
-  "ir_drop_pct_all_and_away_from_gates": {%s}
+  "ir_drop_pct": {%s}
 }} [expr {$worst * 1e9}] [expr {$total * 1e9}] $cells $cell_area $macro_area $core_area $utilization \
   [expr {$power * 1e3}] [join $drops ", "]]
 

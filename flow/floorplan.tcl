@@ -59,7 +59,9 @@ puts [format "floorplan: die %.3f x %.3f um, notch %.3f x %.3f um at (%.3f, %.3f
   $width $height [expr {$width - $notch_x}] [expr {$height - $notch_y}] $notch_x $notch_y]
 puts [format "floorplan: L core %.1f um2, utilization %.1f%% with scan" $core_area [expr {100.0 * $utilization}]]
 
-# The die is a true L: OpenROAD takes a polygon for the die and the core.
+# OpenROAD takes a polygon for the die and the core here, so the die is a true
+# L. Rows, straps and global routes all stay out of the notch without any
+# blockage there.
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y0 $core_x1 [expr {$notch_y - $margin}] \

@@ -27,7 +27,12 @@ set feed_y0 [expr {fmod($die_height, $half) / 2.0}]
 # M6 and M7 carry a strap of each rail every 10 um, which divides the 50 um
 # lattice an odd number of times, so VDD straps pass every VDD point and VSS
 # straps every VSS point, and each point sits on an M6-M7 crossing of its net.
-# Offsets count from the core's lower left corner to a strap's edge.
+# At the widest strap (0.544 um) that is just under the 15% track budget, so
+# M5 (0.504 um every 5.4 um a rail) carries most of the vertical current. The
+# placement stage solves the drop from the feed points, about 2% at its power
+# estimate. With M6 and M7 at their budget the drop grows with the power, and
+# 3% holds up to about half as much again. Offsets count from the core's
+# lower left corner to a strap's edge.
 set core [$block getCoreArea]
 set core_x0 [microns [$core xMin]]
 set core_y0 [microns [$core yMin]]
