@@ -24,3 +24,27 @@ reason = "the scan chains are stitched after the first global placement"
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tests/models/fakeram7_64x256.sv"]
+
+# Budgets the locked limits leave to the specification: the resets leave room
+# for the AND gate into each ready output, irq is a lite-domain output, and
+# the tester takes 20% of the shift period at every port.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "lite_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.9]
+
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
