@@ -22,8 +22,8 @@ check_placement -verbose -report_file_name [file join $reports check_placement.r
 # The constraints are read again on the placed design, clocks still ideal.
 read_sdc $::env(LAYOUT_SDC)
 estimate_parasitics -placement
-set worst [sta::time_ui_sta [sta::worst_slack -max]]
-set total [sta::time_ui_sta [sta::total_negative_slack -max]]
+set setup_wns [sta::time_ui_sta [sta::worst_slack -max]]
+set setup_tns [sta::time_ui_sta [sta::total_negative_slack -max]]
 report_checks -path_delay max -group_path_count 5 -digits 1 > [file join $reports place_setup.rpt]
 report_worst_slack -max -digits 1
 report_tns -digits 1
@@ -111,14 +111,14 @@ foreach {net_name volts} {VDD 0.63 VSS 0.0} {
   close $out
   analyze_power_grid -net $net_name -vsrc $source_file \
     -voltage_file [file join $reports ir_$net_name.csv] > [file join $reports ir_$net_name.rpt]
-  set worst 0.0
+  set worst_drop 0.0
   set csv [open [file join $reports ir_$net_name.csv]]
   gets $csv
   while {[gets $csv line] >= 0} {
-    set worst [expr {max($worst, abs($volts - [lindex [split $line ,] end]))}]
+    set worst_drop [expr {max($worst_drop, abs($volts - [lindex [split $line ,] end]))}]
   }
   close $csv
-  set drop [expr {$worst / 0.63 * 100.0}]
+  set drop [expr {$worst_drop / 0.63 * 100.0}]
   puts [format "detail_place: static drop on %s %.2f%%" $net_name $drop]
   lappend drops [format {"%s": %.3f} $net_name $drop]
 }
@@ -138,7 +138,7 @@ write_json [file join $layout_dir placed.json] [format {{
   "utilization": %.4f,
   "power_mw": %.2f,
   "ir_drop_pct": {%s}
-}} [expr {$worst * 1e9}] [expr {$total * 1e9}] $cells $cell_area $macro_area $core_area $utilization \
+}} [expr {$setup_wns * 1e9}] [expr {$setup_tns * 1e9}] $cells $cell_area $macro_area $core_area $utilization \
   [expr {$power * 1e3}] [join $drops ", "]]
 
 save_stage placed
