@@ -123,7 +123,10 @@ def read_def(path):
     for row in re.finditer(r"^ROW (\S+) (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         name, site, x, y, orient, nx, ny, sx, sy = row.groups()
         design["rows"].append((name, int(x) / scale, int(y) / scale, int(nx) * int(sx) / scale))
-    design["tracks"] = set(re.findall(r"^TRACKS [XY] .* LAYER (\S+)", text, re.M))
+    design["tracks"] = defaultdict(list)
+    for axis, start, count, step, layer in re.findall(
+            r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+)", text, re.M):
+        design["tracks"][(layer, axis)].append((int(start) / scale, int(count), int(step) / scale))
 
     components = def_statements(text, "COMPONENTS")
     if components is None:
@@ -319,7 +322,12 @@ def check(args):
         elif wanted is None:
             pin_faults.append(f"{name} has no edge in the settings")
         else:
-            edges[wanted].append(((y0 + y1) / 2 if wanted == "west" else (x0 + x1) / 2, name))
+            position = (y0 + y1) / 2 if wanted == "west" else (x0 + x1) / 2
+            grids = design["tracks"].get((layer, "Y" if wanted == "west" else "X"), [])
+            if not any(abs((position - start) / step - round((position - start) / step)) < 1e-3
+                       and 0 <= round((position - start) / step) < count for start, count, step in grids):
+                pin_faults.append(f"{name} is off the {layer} tracks")
+            edges[wanted].append((position, name))
     for edge, placed in edges.items():
         placed.sort()
         order = [name for _, name in placed]
@@ -335,7 +343,7 @@ def check(args):
             elif [b for _, b in bits] != sorted(b for _, b in bits):
                 pin_faults.append(f"bus {bus} is out of bit order on the {edge} edge")
     signal_pins = sum(1 for p in design["pins"].values() if not p["special"])
-    report(not pin_faults, f"{signal_pins} pins on their edges, buses whole and in order"
+    report(not pin_faults, f"{signal_pins} pins on their edges and tracks, buses whole and in order"
            + (f": {len(pin_faults)} faults, such as {pin_faults[0]}" if pin_faults else ""))
 
     # Macros
@@ -437,7 +445,7 @@ def check(args):
     for section, layer, _, _, _ in design["wires"]:
         if layer not in (stack if section == "SPECIALNETS" else routing):
             bad_layers.add(layer)
-    bad_layers |= design["tracks"] - set(stack)
+    bad_layers |= {layer for layer, _ in design["tracks"]} - set(stack)
     report(not bad_layers, f"pins, wires and tracks within {routing[0]}-{routing[-1]} (rails on M1)"
            + (f": found {sorted(bad_layers)}" if bad_layers else ""))
 
