@@ -3,7 +3,6 @@
 source [file join [file dirname [info script]] layout_setup.tcl]
 load_stage floorplan
 set block [ord::get_db_block]
-set tech_db [ord::get_db_tech]
 
 # Supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -107,7 +106,7 @@ proc track_share {layer_name} {
   return [expr {$taken / ($::core_area / $pitch)}]
 }
 
-set core_area 0.0
+# The track share counts over the L core that the floorplan stage measured.
 set floorplan_json [open [file join $layout_dir floorplan.json]]
 regexp {"core_area_um2": ([0-9.]+)} [read $floorplan_json] -> core_area
 close $floorplan_json
@@ -117,7 +116,6 @@ foreach layer_name {M6 M7} {
   if {$share > $layout(max_track_share)} {
     error "pdn: straps take more than [expr {100.0 * $layout(max_track_share)}]% of the $layer_name tracks"
   }
-  set shares($layer_name) $share
 }
 
 # Feed points
