@@ -23,19 +23,70 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "lite_clk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "lite_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "lite_rst_n", "active": "low", "sync": true}
+    {
+      "port": "lite_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
-  "bench": null,
+  "bench": {
+    "top": "feu_tb",
+    "files": [
+      "tests/cases/feu_tb_axis_rules.sv",
+      "tests/cases/feu_tb_lite_rules.sv",
+      "tests/cases/feu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/vectors"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=odometry",
+      "+test=small_angle",
+      "+test=specials",
+      "+test=malformed",
+      "+test=full",
+      "+test=backpressure",
+      "+test=backpressure +case=drain_barrier +seed=2",
+      "+test=reset_core",
+      "+test=reset_lite",
+      "+test=axil"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/feu_model.py",
-  "macros": ["fakeram7_64x256"],
+  "macros": [
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/feu_func.sdc"]},
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/feu_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -2,7 +2,7 @@
 // outbound port and registers. Every port is registered in the block below it, except
 // the four ready outputs, which are their registers ANDed with the domain's reset.
 module feu #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
