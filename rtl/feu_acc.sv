@@ -38,27 +38,35 @@ module feu_acc #(
   localparam int SLOT_BITS = 36;
   localparam int ENTRY_BITS = 8 + LANES * SLOT_BITS;
 
-  // Queue entry: pose, slice and up to LANES (valid, word, value) slots
-  function automatic logic [ENTRY_BITS-1:0] compact(input logic [5:0] pose,
-                                                    input logic [1:0] slice,
-                                                    input logic [7:0] mask,
-                                                    input logic [255:0] data);
-    logic [ENTRY_BITS-1:0] entry;
-    int slot;
-    entry = '0;
-    entry[5:0] = pose;
-    entry[7:6] = slice;
-    slot = 0;
+  // Queue entry: pose, slice and up to LANES (valid, word, value) slots. Slot
+  // n takes the masked word that has n masked words below it; every index
+  // here is a constant, so synthesis and simulation read it alike.
+  logic [2:0] word_rank [8];
+  logic [ENTRY_BITS-1:0] upd_entry;
+
+  always_comb begin
     for (int word = 0; word < 8; word++) begin
-      if (mask[word] && slot < LANES) begin
-        entry[8 + slot*SLOT_BITS] = 1'b1;
-        entry[8 + slot*SLOT_BITS + 1 +: 3] = 3'(word);
-        entry[8 + slot*SLOT_BITS + 4 +: 32] = data[32*word +: 32];
-        slot = slot + 1;
+      word_rank[word] = 3'd0;
+      for (int below = 0; below < word; below++) begin
+        word_rank[word] = word_rank[word] + {2'd0, upd_mask[below]};
       end
     end
-    return entry;
-  endfunction
+  end
+
+  always_comb begin
+    upd_entry = '0;
+    upd_entry[5:0] = upd_pose;
+    upd_entry[7:6] = upd_slice;
+    for (int slot = 0; slot < LANES; slot++) begin
+      for (int word = 0; word < 8; word++) begin
+        if (upd_mask[word] && word_rank[word] == 3'(slot)) begin
+          upd_entry[8 + slot*SLOT_BITS] = 1'b1;
+          upd_entry[8 + slot*SLOT_BITS + 1 +: 3] = 3'(word);
+          upd_entry[8 + slot*SLOT_BITS + 4 +: 32] = upd_data[32*word +: 32];
+        end
+      end
+    end
+  end
 
   // Update queue
   logic [ENTRY_BITS-1:0] queue [QUEUE_DEPTH];
@@ -80,7 +88,7 @@ module feu_acc #(
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
-      queue[queue_tail] <= compact(upd_pose, upd_slice, upd_mask, upd_data);
+      queue[queue_tail] <= upd_entry;
     end
   end
 
@@ -264,11 +272,21 @@ module feu_acc #(
   logic [31:0] sum_word [LANES];
 
   for (genvar slot = 0; slot < LANES; slot++) begin : g_slot
-    logic [2:0] word_index;
+    logic [2:0]  word_index;
+    logic [31:0] selected;
     assign word_index = read_slots[slot*SLOT_BITS + 1 +: 3];
 
+    always_comb begin
+      selected = old_slice[31:0];
+      for (int word = 1; word < 8; word++) begin
+        if (word_index == 3'(word)) begin
+          selected = old_slice[32*word +: 32];
+        end
+      end
+    end
+
     always_ff @(posedge clk) begin
-      old_word[slot] <= old_slice[32*word_index +: 32];
+      old_word[slot] <= selected;
     end
 
     feu_fp_add u_add (
@@ -309,9 +327,11 @@ module feu_acc #(
   // Write-back slice: sums into their words, the rest unchanged
   always_comb begin
     write_new = write_old;
-    for (int slot = 0; slot < LANES; slot++) begin
-      if (write_slots[slot*SLOT_BITS]) begin
-        write_new[32*write_slots[slot*SLOT_BITS + 1 +: 3] +: 32] = sum_word[slot];
+    for (int word = 0; word < 8; word++) begin
+      for (int slot = 0; slot < LANES; slot++) begin
+        if (write_slots[slot*SLOT_BITS] && write_slots[slot*SLOT_BITS + 1 +: 3] == 3'(word)) begin
+          write_new[32*word +: 32] = sum_word[slot];
+        end
       end
     end
   end
