@@ -57,15 +57,16 @@
     "data": [
       "tests/cases/vectors"
     ],
-    "seconds": 40,
+    "seconds": 12,
     "plusargs": [
       "+test=workload",
       "+test=odometry",
       "+test=small_angle",
       "+test=specials",
       "+test=malformed",
+      "+test=drain_barrier",
       "+test=full",
-      "+test=backpressure",
+      "+test=backpressure +seed=3",
       "+test=backpressure +case=drain_barrier +seed=2",
       "+test=reset_core",
       "+test=reset_lite",

@@ -270,11 +270,16 @@ module feu_hessian #(
     for (int lane = 0; lane < LANES; lane++) begin
       record_hit[lane] = done_valid[lane] && done_destination[lane] == TO_RECORD;
       if (record_hit[lane]) begin
-        rec_beat                             = rec_beat | done_group[lane];
-        rec_mask[done_word[lane]]            = 1'b1;
-        rec_data[32 * done_word[lane] +: 32] = lane_result[lane];
-        rec_beat_done                        = rec_beat_done || done_complete[lane];
-        rec_last                             = rec_last || done_last[lane];
+        rec_beat      = rec_beat | done_group[lane];
+        rec_beat_done = rec_beat_done || done_complete[lane];
+        rec_last      = rec_last || done_last[lane];
+      end
+      // Constant word indices, so that every RTL reader builds the same muxes
+      for (int word = 0; word < 8; word++) begin
+        if (record_hit[lane] && done_word[lane] == 3'(word)) begin
+          rec_mask[word]            = 1'b1;
+          rec_data[32 * word +: 32] = lane_result[lane];
+        end
       end
     end
   end
@@ -298,10 +303,14 @@ module feu_hessian #(
     for (int lane = 0; lane < LANES; lane++) begin
       update_hit[lane] = done_valid[lane] && done_destination[lane] == TO_UPDATE;
       if (update_hit[lane]) begin
-        update_pose_j                        = update_pose_j || done_pose_j[lane];
-        upd_slice                            = upd_slice | done_group[lane][1:0];
-        upd_mask[done_word[lane]]            = 1'b1;
-        upd_data[32 * done_word[lane] +: 32] = lane_result[lane];
+        update_pose_j = update_pose_j || done_pose_j[lane];
+        upd_slice     = upd_slice | done_group[lane][1:0];
+      end
+      for (int word = 0; word < 8; word++) begin
+        if (update_hit[lane] && done_word[lane] == 3'(word)) begin
+          upd_mask[word]            = 1'b1;
+          upd_data[32 * word +: 32] = lane_result[lane];
+        end
       end
     end
   end

@@ -119,13 +119,16 @@ module feu_orf #(
     for (int lane = 0; lane < LANES; lane++) begin
       for (int round = 0; round < ROUNDS; round++) begin
         for (int chain = 0; chain < 5; chain++) begin
-          if (schedule_item[lane][round][chain][0] && schedule_item[lane][round][chain][12:11] == 2'd0) begin
-            if (schedule_item[lane][round][chain][2:1] == PHASE_A) begin
-              owns_jacobian[lane][6 * schedule_item[lane][round][chain][6:3]
-                                  + schedule_item[lane][round][chain][10:7]] = 1'b1;
-            end else begin
-              owns_weighted[lane][12 * schedule_item[lane][round][chain][6:3]
-                                  + schedule_item[lane][round][chain][10:7]] = 1'b1;
+          for (int word = 0; word < 72; word++) begin
+            if (schedule_item[lane][round][chain][0] && schedule_item[lane][round][chain][12:11] == 2'd0) begin
+              if (schedule_item[lane][round][chain][2:1] == PHASE_A && word < 36
+                  && 7'(6 * schedule_item[lane][round][chain][6:3]) + 7'(schedule_item[lane][round][chain][10:7]) == 7'(word)) begin
+                owns_jacobian[lane][word] = 1'b1;
+              end
+              if (schedule_item[lane][round][chain][2:1] != PHASE_A
+                  && 7'(12 * schedule_item[lane][round][chain][6:3]) + 7'(schedule_item[lane][round][chain][10:7]) == 7'(word)) begin
+                owns_weighted[lane][word] = 1'b1;
+              end
             end
           end
         end
