@@ -35,7 +35,7 @@ SLVT_LIMIT_PCT := 35
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE tech synth eq ci ci-checks
+.PHONY: FORCE tech synth eq ci ci-checks test
 FORCE:
 
 include tools/eq.mk
@@ -76,6 +76,10 @@ $(SYNTH_DIR)/feu.v: $(SYNTH_DIR)/stamp
 		-lefs '$(CELL_LEFS) $(MACRO_LEFS)' -max_slvt $(SLVT_LIMIT_PCT)
 	@sed 's/^/synth: /' $(SYNTH_DIR)/summary.txt
 
+# The project's own tests (model, generated files, unit benches)
+test:
+	scripts/run_tests.sh $(B)/tests
+
 # Equivalence of EQ_NETLIST with the RTL (tools/eq.mk)
 eq: $(EQ_DIR)/pass
 
@@ -85,7 +89,8 @@ eq: $(EQ_DIR)/pass
 CI_PLACE_TARGET ?= place
 ci:
 	$(MAKE) tools-check
-	$(SIGNOFF) run signoff/feu.toml --only lock,design,bench
+	$(MAKE) test
+	$(SIGNOFF) run signoff/feu.toml --only lock,design,bench,mutants -j 8 --out $(B)/signoff/ci
 	$(MAKE) $(CI_PLACE_TARGET)
 	$(MAKE) eq
 	$(SIGNOFF) run signoff/feu.toml --early $(B)/pnr/placed.def

@@ -1,0 +1,62 @@
+#!/bin/bash
+# The project's own tests: model checks, generated files, unit benches
+set -u
+cd "$(dirname "$0")/.." || exit 1
+out=${1:-build/tests}
+mkdir -p "$out"
+passed=0
+failed=0
+
+# run NAME COMMAND...: one test, its output in $out/NAME.log
+run() {
+  local name=$1
+  shift
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "$name: PASS"
+    passed=$((passed + 1))
+  else
+    echo "$name: FAIL, see $out/$name.log"
+    tail -n 5 "$out/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# Generators leave the committed files unchanged
+generated() {
+  python3 model/gen_tables.py &&
+    python3 tests/cases/gen_fp_vectors.py &&
+    python3 tests/cases/gen_acc_vectors.py &&
+    python3 tests/cases/gen_front_vectors.py &&
+    python3 tests/cases/gen_sfu_vectors.py &&
+    python3 tests/cases/gen_hessian_vectors.py &&
+    git diff --exit-code --stat -- rtl doc tests/cases/vectors
+}
+
+# One unit bench in the simulator: bench TOP FILES...
+bench() {
+  local top=$1
+  shift
+  local dir=$out/$top
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module "$top" \
+    -Mdir "$dir" "$@" > "$dir.build.log" 2>&1 || { cat "$dir.build.log"; return 1; }
+  "$dir/V$top" > "$dir.run.log" 2>&1
+  local status=$?
+  cat "$dir.run.log"
+  [ $status -eq 0 ] && ! grep -q 'BENCH FAIL\|%Error' "$dir.run.log" &&
+    [ "$(grep -v '^- \|Verilog \$finish' "$dir.run.log" | tail -n 1)" = "BENCH PASS" ]
+}
+
+run fp32 python3 tests/cases/test_fp32.py
+run model_vectors python3 tests/cases/test_model.py
+run front_double python3 model/check_double.py
+run hessian_double python3 model/check_hessian_double.py
+run generated_files generated
+run fma_bench bench feu_fma_tb tests/cases/feu_fma_tb.sv rtl/feu_fma.sv
+run fp_add_bench bench feu_fp_add_tb tests/cases/feu_fp_add_tb.sv rtl/feu_fp_add.sv
+run acc_bench bench feu_acc_tb tests/cases/feu_acc_tb.sv rtl/feu_acc.sv rtl/feu_fp_add.sv \
+  rtl/feu_sram_64x256.sv tests/models/fakeram7_64x256.sv
+run pipe_benches tests/cases/run_pipe_benches.sh "$out/pipe"
+run port_benches tests/cases/run_port_benches.sh "$out/ports"
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
