@@ -389,3 +389,74 @@ In func mode ``scan_en`` is 0. In shift mode both clock ports carry the
 balanced within 2%, are stitched in placement order after the first global
 placement; a chain that passes from one clock tree to the other gets a
 lockup latch. ASAP7's scan flops have only QN, so the chains invert.
+
+Technology set-up
+-----------------
+
+``flow/tech.tcl`` reads the installed ASAP7 platform at build time and
+writes, under ``build/tech/``, a technology LEF without V7, M8, V8, M9, V9 and
+the pad layer, the routing layers M2 to M7, the grid layers, the RC and
+extraction set-up without those layers, and a KLayout technology file that
+points at the reduced LEF. V9 goes too, because it would otherwise join M7 to
+the pad layer. Nothing that stays is edited, so the kit's DRC and LVS decks
+apply unchanged.
+
+Floorplan
+---------
+
+The outline is an L: a 1.5:1 rectangle with its northeast corner (35% of the
+width by 40% of the height) cut out for the feature tracker's SRAM column.
+The die and core are drawn as polygons, so rows, straps and routing stay out
+of the notch without blockages. ``flow/floorplan.tcl`` sizes the L for 50%
+utilization, counting cells (with the scan flops' extra area) and macros over
+the L-shaped core. At three lanes the netlist has 9,830 um2 of cells, 1,200
+um2 more after the scan swap and 15,560 um2 of macros, which gives a core of
+53,340 um2 inside a die of 311.0 x 207.4 um, and a notch of 108.9 x 82.1 um.
+
+.. code-block:: text
+
+   +-----+--------+--+--------+------+
+   | CSR | pose A |ch| pose B |      |   notch: no cells, wires or pins
+   |     +--------+  +--------+      |
+   | front end, SFU, register file   +--------------------------+
+   | in | F0 |ch| F2 | ORF, lanes, | acc0 | adders  | acc2 |
+   |    | F1 |  | F3 | sequencer   | acc1 | forward | acc3 |
+   +----+----+--+----+-------------+------+---------+------+
+   west: s_axis, s_axil, irq, clocks, resets, scan_en, scan_in
+   south: m_axis, scan_out
+
+Each pair of macros faces a channel of about 25 um with its pins, in R0 or MY
+only (a fakeram's pins are all on its west edge in R0). The inbound logic sits
+against the west pins with the factor buffer just east of it, the pose store
+along the north edge above the front end that reads it, the lanes and the
+operand register file in the middle of the south leg, and the accumulator at
+the east end with its adders between its two columns. The outbound pins sit
+on the south edge between the lanes and the accumulator. During global
+placement the factor buffer's and the pose store's channels are held to
+about 30% density, so that they stay open for the macros' buses.
+
+Power grid
+----------
+
+M1 and M2 carry the cell rails. Straps of 0.504 um on M5 run every 5.4 um for
+each rail and cross the SRAMs onto their M4 supply pins. M6 and M7 straps are
+0.544 um wide every 10 um for each rail, VSS 5 um from VDD, which takes 14.3%
+of the tracks on each layer against the budget of 15%. The M6 to M7 vias use
+a cut pitch of 0.078 um to keep V6 spacing.
+
+The chip top feeds the block at points on the M7 straps, on a 50 um lattice
+for each rail, with the VSS lattice offset by 25 um in both directions. A
+lattice point is a feed point where it lies on an M7 strap of its own net,
+which gives 29 points on VDD and 20 on VSS. With 2.5 mW in each SRAM and the
+cells' placement estimate (57 mW in all) the static drop is 1.5% on VDD and
+1.8% on VSS, against the limit of 3%, and the limit is reached near 90 mW.
+
+Scan
+----
+
+After the floorplan every DFFHQN flop is swapped for the SDFH flop of the
+same drive and threshold. After the first global placement eight chains are
+stitched in 10 um serpentine columns, 2,063 or 2,064 flops each. The lite
+domain's flops come first, so only chain 0 passes between the clock trees,
+once, through a DLLx1 lockup latch. scan_en drives every SE pin and every
+clock gate's test enable.

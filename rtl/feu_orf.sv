@@ -113,24 +113,37 @@ module feu_orf #(
     end
   end
 
+  // One-hot of the word that each (round, chain) slot of a lane writes
+  logic [35:0] jacobian_hit [LANES][ROUNDS][5];
+  logic [71:0] weighted_hit [LANES][ROUNDS][5];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_owner_word_lane
+    for (genvar round = 0; round < ROUNDS; round++) begin : g_owner_word_round
+      for (genvar chain = 0; chain < 5; chain++) begin : g_owner_word_chain
+        logic [31:0] item;
+        logic        to_file;
+        logic [6:0]  jacobian_index;
+        logic [6:0]  weighted_index;
+        assign item = schedule_item[lane][round][chain];
+        assign to_file = item[0] && item[12:11] == 2'd0;
+        assign jacobian_index = 7'(6 * item[6:3]) + 7'(item[10:7]);
+        assign weighted_index = 7'(12 * item[6:3]) + 7'(item[10:7]);
+        assign jacobian_hit[lane][round][chain] = (to_file && item[2:1] == PHASE_A)
+                                                  ? (36'd1 << jacobian_index) : 36'd0;
+        assign weighted_hit[lane][round][chain] = (to_file && item[2:1] != PHASE_A)
+                                                  ? (72'd1 << weighted_index) : 72'd0;
+      end
+    end
+  end
+
   always_comb begin
     owns_jacobian = '0;
     owns_weighted = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int round = 0; round < ROUNDS; round++) begin
         for (int chain = 0; chain < 5; chain++) begin
-          for (int word = 0; word < 72; word++) begin
-            if (schedule_item[lane][round][chain][0] && schedule_item[lane][round][chain][12:11] == 2'd0) begin
-              if (schedule_item[lane][round][chain][2:1] == PHASE_A && word < 36
-                  && 7'(6 * schedule_item[lane][round][chain][6:3]) + 7'(schedule_item[lane][round][chain][10:7]) == 7'(word)) begin
-                owns_jacobian[lane][word] = 1'b1;
-              end
-              if (schedule_item[lane][round][chain][2:1] != PHASE_A
-                  && 7'(12 * schedule_item[lane][round][chain][6:3]) + 7'(schedule_item[lane][round][chain][10:7]) == 7'(word)) begin
-                owns_weighted[lane][word] = 1'b1;
-              end
-            end
-          end
+          owns_jacobian[lane] = owns_jacobian[lane] | jacobian_hit[lane][round][chain];
+          owns_weighted[lane] = owns_weighted[lane] | weighted_hit[lane][round][chain];
         end
       end
     end
