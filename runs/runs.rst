@@ -31,3 +31,12 @@ Runs
      - not run
      - not run
      - 27,107
+   * - R03 (``r03_mutants.rst``)
+     - a96f352
+     - bench and mutants on the RTL, CI from a clean clone
+     - as R02
+     - as R02
+     - not run
+     - not run
+     - not run
+     - as R02
