@@ -2,6 +2,7 @@
 """Stream a placed or routed DEF out to GDS with the standard cells' own layouts."""
 
 import argparse
+import re
 import sys
 import time
 from collections import Counter
@@ -10,6 +11,7 @@ from pathlib import Path
 import klayout.db as db
 
 VIA_CELL_PREFIX = "VIA_"
+MASK_SUFFIX = re.compile(r"_\d+_\d+_\d+$")
 
 
 def stop(message):
@@ -116,6 +118,21 @@ def count_vias(tokens, vias):
         index += 1
 
 
+# Via of a via cell
+# The reader names a via cell VIA_ and the via name, and adds the three mask
+# numbers (_1_0_0) where the wiring gives a MASK.
+def via_of_cell(cell_name, known_vias):
+    if not cell_name.startswith(VIA_CELL_PREFIX):
+        return None
+    name = cell_name[len(VIA_CELL_PREFIX):]
+    if name in known_vias:
+        return name
+    unmasked = MASK_SUFFIX.sub("", name)
+    if unmasked != name and unmasked in known_vias:
+        return unmasked
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
@@ -184,8 +201,13 @@ def main():
     placed = Counter()
     for instance in top.each_inst():
         placed[layout.cell(instance.cell_index).name] += instance.size()
-    via_names = {VIA_CELL_PREFIX + name for name in known_vias}
-    via_cells = {name: count for name, count in placed.items() if name in via_names}
+    via_cells = {}
+    via_placed = Counter()
+    for name, count in placed.items():
+        via = via_of_cell(name, known_vias)
+        if via is not None:
+            via_cells[name] = count
+            via_placed[via] += count
     macro_cells = {name: count for name, count in placed.items() if name not in via_cells}
 
     # Every macro has a layout, bar the allowed empty ones
@@ -212,10 +234,9 @@ def main():
         if layout.cell(name).is_empty():
             stop(f"via cell {name} has no shapes")
     short = []
-    for name in sorted(set(def_vias) | {cell[len(VIA_CELL_PREFIX):] for cell in via_cells}):
-        found = via_cells.get(VIA_CELL_PREFIX + name, 0)
-        if found != def_vias[name]:
-            short.append(f"{name} {found} of {def_vias[name]}")
+    for name in sorted(set(def_vias) | set(via_placed)):
+        if via_placed[name] != def_vias[name]:
+            short.append(f"{name} {via_placed[name]} of {def_vias[name]}")
     if short:
         stop(f"vias placed against the DEF's wiring: {', '.join(short)}")
     via_total = sum(via_cells.values())
