@@ -25,7 +25,7 @@ def need_file(path, what):
     return str(Path(path).resolve())
 
 
-# Via names that the DEF and the technology LEF define
+# Via names of the technology LEF
 def lef_via_names(lef_path):
     names = set()
     with open(lef_path) as lef:
@@ -154,6 +154,11 @@ def main():
         stop("give at least one --lef and one --gds")
     started = time.time()
 
+    # A failed run leaves no output behind
+    out_path = Path(args.out)
+    out_path.unlink(missing_ok=True)
+    partial_path = out_path.with_name(out_path.name + ".partial")
+
     known_vias = lef_via_names(tech_lef)
     design, components, def_vias = scan_def(def_path, known_vias)
     if design != args.top:
@@ -251,20 +256,20 @@ def main():
             stop(f"layer {info.name} has no GDS number in {lyt_path}")
 
     # GDS write, top tree only
-    out_path = Path(args.out)
     out_path.parent.mkdir(parents=True, exist_ok=True)
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
     save.gds2_write_timestamps = False
     save.select_cell(top.cell_index())
-    layout.write(str(out_path), save)
+    layout.write(str(partial_path), save)
 
     # Written file read back
     check = db.Layout()
-    check.read(str(out_path))
+    check.read(str(partial_path))
     tops = [cell.name for cell in check.top_cells()]
     if tops != [args.top]:
-        stop(f"{out_path} has top cells {tops}")
+        stop(f"{partial_path} has top cells {tops}")
+    partial_path.replace(out_path)
 
     libraries = Counter(source[name] for name in macro_cells if name in source)
     print(f"{macro_total} cells placed ({len(macro_cells)} masters), as the DEF's COMPONENTS")
