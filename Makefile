@@ -9,13 +9,16 @@ DESIGN_JSON := design.json
 TOP := $(shell $(TCLSH) scripts/design_json.tcl $(DESIGN_JSON) top 2>/dev/null)
 RTL_FILES := $(shell $(TCLSH) scripts/design_json.tcl $(DESIGN_JSON) files 2>/dev/null)
 
-# Kit views at the slow corner
+# Kit views at the slow and fast corners
 KIT := $(FLOW_HOME)/platforms/asap7
 KIT_LIB := $(KIT)/lib/NLDM
 VT_FLAVOURS := LVT RVT SLVT
 LIB_GROUPS := AO INVBUF OA SEQ SIMPLE
 SLOW_LIBS := $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(LIB_GROUPS),$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 MACRO_LIBS := $(KIT_LIB)/fakeram7_64x256.lib
+# The kit has two fast views of the RVT simple cells; the older one matches
+# the slow view's release.
+FAST_LIBS := $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(LIB_GROUPS),$(firstword $(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*))))
 CELL_LEFS := $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS := $(KIT)/lef/fakeram7_64x256.lef
 SIGNOFF_DIR := /opt/signoff

@@ -3,15 +3,16 @@
 LAYOUT_DIR := $(B)/pnr
 LAYOUT_NETLIST ?= $(SYNTH_DIR)/feu.v
 LAYOUT_SDC := constraints/feu_func.sdc
-LAYOUT_SDC_FILES := $(LAYOUT_SDC) constraints/feu_common.tcl $(SIGNOFF_DIR)/sdc.tcl
+LAYOUT_SHIFT_SDC := constraints/feu_shift.sdc
+LAYOUT_SDC_FILES := $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) constraints/feu_common.tcl $(SIGNOFF_DIR)/sdc.tcl
 LAYOUT_COMMON := flow/layout_setup.tcl flow/layout_settings.tcl tools/tools.mk $(TECH)/layers.tcl \
 	$(TECH)/asap7_tech_m7.lef $(TECH)/setRC.tcl $(TECH)/make_tracks.tcl $(CELL_LEFS) $(MACRO_LEFS) \
 	$(SLOW_LIBS) $(MACRO_LIBS)
 LAYOUT_SETTINGS = $(shell $(PNR) -version 2>/dev/null | tail -n 1)
 
 layout_env = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_TECH=$(TECH) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
-	LAYOUT_SDC=$(LAYOUT_SDC) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
-	SLOW_LIBS='$(SLOW_LIBS)' MACRO_LIBS='$(MACRO_LIBS)'
+	LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
+	SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' MACRO_LIBS='$(MACRO_LIBS)'
 
 # One stage: $(1) the database it writes, $(2) its script, $(3) its inputs.
 # Each stage reruns only when the content of its inputs changes.
@@ -32,6 +33,8 @@ $(eval $(call layout_stage,scan_swap,scan_swap,$(LAYOUT_DIR)/pdn.odb))
 $(eval $(call layout_stage,global_place,global_place,$(LAYOUT_DIR)/scan_swap.odb $(LAYOUT_SDC_FILES)))
 $(eval $(call layout_stage,stitch,scan_stitch,$(LAYOUT_DIR)/global_place.odb $(LAYOUT_SDC_FILES)))
 $(eval $(call layout_stage,placed,detail_place,$(LAYOUT_DIR)/stitch.odb $(LAYOUT_SDC_FILES)))
+$(eval $(call layout_stage,repaired,repair_design,$(LAYOUT_DIR)/placed.odb $(LAYOUT_SDC_FILES)))
+$(eval $(call layout_stage,cts,clock_tree,$(LAYOUT_DIR)/repaired.odb $(LAYOUT_SDC_FILES) $(FAST_LIBS)))
 
 $(LAYOUT_DIR)/floorplan.json: $(LAYOUT_DIR)/floorplan.odb
 $(LAYOUT_DIR)/feed_points.json: $(LAYOUT_DIR)/pdn.odb

@@ -57,3 +57,27 @@ set layout(lockup_latch) DLLx1_ASAP7_75t_R
 set layout(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 set layout(threads) 8
 set layout(density) 0.62
+
+# Repair
+set layout(max_fanout) 32
+set layout(slew_margin) 10
+set layout(cap_margin) 10
+
+# Clock trees
+# Trees of LVT buffers on the clock layers M4 to M7. The SRAM clock pins
+# join the register tree one level above its leaves, which makes them about
+# 30 ps early against the flops that launch into them, so that their 50 ps
+# hold needs fewer buffers.
+set layout(clock_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set layout(clock_root_buffer) BUFx16f_ASAP7_75t_L
+set layout(clock_wire_layer) M5
+set layout(clock_max_skew) 30
+set layout(clock_cluster_size) 24
+set layout(clock_cluster_diameter) 40
+set layout(clock_ndr) half
+set layout(ram_clock_lead) 30
+set layout(tree_balance) 15
+set layout(tree_balance_cell) BUFx4_ASAP7_75t_L
+set layout(tree_balance_buffers) 40
+set layout(hold_margin) 10
+set layout(setup_margin) 10

@@ -20,9 +20,25 @@ proc read_views {} {
   read_libraries
 }
 
-# Later stages start from the previous stage's database.
-proc load_stage {name} {
-  read_libraries
+# Later stages start from the previous stage's database. From the clock
+# trees on, the stages time the slow and the fast corner together, the macro's
+# typical view in both.
+proc read_corners {} {
+  define_corners slow fast
+  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner fast $lib
+  }
+}
+
+proc load_stage {name {corners slow}} {
+  if {$corners eq "both"} {
+    read_corners
+  } else {
+    read_libraries
+  }
   read_db [file join $::layout_dir $name.odb]
   set_dont_use $::layout(dont_use)
   source $::tech(set_rc)

@@ -1,0 +1,196 @@
+# Clock trees of core_clk and lite_clk, then setup and hold repair at both corners
+
+source [file join [file dirname [info script]] layout_setup.tcl]
+load_stage repaired both
+set block [ord::get_db_block]
+set reports [file join $layout_dir reports]
+read_sdc $::env(LAYOUT_SDC)
+set_wire_rc -clock -layer $layout(clock_wire_layer)
+estimate_parasitics -placement
+
+# SRAM clock pins
+# The tree builder would give the ten macros a tree of their own, clocked
+# far from the flops. They come off the net here and join the register tree
+# once it is built.
+set rams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend rams [list $inst [$pin getNet]]
+    $pin disconnect
+  }
+}
+
+clock_tree_synthesis -root_buf $layout(clock_root_buffer) -buf_list $layout(clock_buffers) \
+  -sink_clustering_size $layout(clock_cluster_size) -sink_clustering_max_diameter $layout(clock_cluster_diameter) \
+  -max_skew $layout(clock_max_skew) -apply_ndr $layout(clock_ndr)
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_register_pin {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$iterm getMTerm] eq [$master findMTerm CLK] && [string match SDFH* [$master getName]]}]
+}
+
+# A leaf net drives flop clock pins from a tree buffer. Its parent is the net
+# into that buffer, one buffer delay earlier.
+set leaf_parents {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clk* [$net getName]]} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {[is_register_pin $iterm]} {
+      incr flops
+    }
+  }
+  if {$flops == 0} {
+    continue
+  }
+  set buffer [$driver getInst]
+  set parent [[$buffer findITerm A] getNet]
+  lassign [$buffer getLocation] x y
+  lappend leaf_parents [list $parent $x $y]
+}
+puts "clock_tree: [llength $leaf_parents] leaf buffers with flops"
+
+proc tree_root {net} {
+  while {1} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      return gated
+    }
+    set net [$input getNet]
+  }
+}
+
+# Each SRAM joins the parent net of the nearest ungated leaf buffer of the
+# clk tree, and moves a level further up until it is clocked at least
+# ram_clock_lead ahead of the mean register arrival at the slow corner.
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+proc pin_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "clock_tree: no arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+set ram_nets {}
+foreach ram $rams {
+  lassign $ram inst old_net
+  set box [$inst getBBox]
+  set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 1e30
+  foreach candidate $leaf_parents {
+    lassign $candidate net x y
+    if {[tree_root $net] ne "clk"} {
+      continue
+    }
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "clock_tree: no leaf of the clk tree for [$inst getName]"
+  }
+  [$inst findITerm clk] connect $best
+  lappend ram_nets [list $inst $best]
+}
+
+estimate_parasitics -placement
+set core_mean [mean_clock_arrival core_clk slow]
+foreach entry $ram_nets {
+  lassign $entry inst net
+  set pin [get_pins [$inst getName]/clk]
+  for {set level 0} {$level < 4} {incr level} {
+    set arrival [pin_arrival $pin slow]
+    if {$arrival <= $core_mean - $layout(ram_clock_lead)} {
+      break
+    }
+    set driver [driver_of $net]
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    [$inst findITerm clk] disconnect
+    set net [$input getNet]
+    [$inst findITerm clk] connect $net
+    estimate_parasitics -placement
+  }
+  puts [format "clock_tree: %s on %s, %.1f ps against a mean of %.1f ps" [$inst getName] [$net getName] \
+    [pin_arrival $pin slow] $core_mean]
+}
+
+# Tree balance
+# The lite tree has 236 sinks and comes out far shorter than the core tree.
+# Buffers between the lite_clk port and its tree bring its mean arrival to
+# within tree_balance of the core tree's at the slow corner, so paths between
+# the domains see no more skew than paths inside one.
+set lite_net [[$block findBTerm lite_clk] getNet]
+set lite_root [[lindex [$lite_net getITerms] 0] getInst]
+lassign [$lite_root getLocation] lite_x lite_y
+set balance_buffers 0
+while {[mean_clock_arrival lite_clk slow] < [mean_clock_arrival core_clk slow] - $layout(tree_balance)} {
+  if {$balance_buffers >= $layout(tree_balance_buffers)} {
+    error "clock_tree: lite tree still early after $balance_buffers buffers"
+  }
+  insert_buffer -net [$lite_net getName] -buffer_cell $layout(tree_balance_cell) \
+    -location [list [microns $lite_x] [microns $lite_y]] -buffer_name lite_balance -net_name lite_balance
+  incr balance_buffers
+  estimate_parasitics -placement
+}
+foreach corner {slow fast} {
+  puts [format "clock_tree: %s mean arrival core_clk %.1f ps, lite_clk %.1f ps after %d buffers" $corner \
+    [mean_clock_arrival core_clk $corner] [mean_clock_arrival lite_clk $corner] $balance_buffers]
+}
+detailed_placement
+
+# Port budgets count from the built tree.
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1 > [file join $reports cts_skew_before_repair.rpt]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair
+repair_timing -setup -setup_margin $layout(setup_margin)
+repair_timing -hold -hold_margin $layout(hold_margin)
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -digits 1 > [file join $reports cts_setup.rpt]
+report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast > [file join $reports cts_hold.rpt]
+report_clock_skew -digits 1 > [file join $reports cts_skew.rpt]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+save_stage cts
