@@ -35,11 +35,39 @@ $(eval $(call layout_stage,stitch,scan_stitch,$(LAYOUT_DIR)/global_place.odb $(L
 $(eval $(call layout_stage,placed,detail_place,$(LAYOUT_DIR)/stitch.odb $(LAYOUT_SDC_FILES)))
 $(eval $(call layout_stage,repaired,repair_design,$(LAYOUT_DIR)/placed.odb $(LAYOUT_SDC_FILES)))
 $(eval $(call layout_stage,cts,clock_tree,$(LAYOUT_DIR)/repaired.odb $(LAYOUT_SDC_FILES) $(FAST_LIBS)))
+$(eval $(call layout_stage,grt,global_route,$(LAYOUT_DIR)/cts.odb $(LAYOUT_SDC_FILES) $(FAST_LIBS)))
+$(eval $(call layout_stage,routed,detail_route,$(LAYOUT_DIR)/grt.odb $(LAYOUT_SDC_FILES) $(FAST_LIBS)))
+$(eval $(call layout_stage,final,final,$(LAYOUT_DIR)/routed.odb $(LAYOUT_SDC_FILES) $(FAST_LIBS) scripts/clock_report.tcl))
 
 $(LAYOUT_DIR)/floorplan.json: $(LAYOUT_DIR)/floorplan.odb
 $(LAYOUT_DIR)/feed_points.json: $(LAYOUT_DIR)/pdn.odb
 $(LAYOUT_DIR)/scan_chains.json: $(LAYOUT_DIR)/stitch.odb
 $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.v $(LAYOUT_DIR)/placed.json: $(LAYOUT_DIR)/placed.odb
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef $(LAYOUT_DIR)/final.json: $(LAYOUT_DIR)/final.odb
+
+# GDS
+# The kit's cell layouts are merged into the routed DEF. The SRAM macro has
+# no layout in the kit and stays an empty cell.
+GDS_DIR := $(B)/gds
+GDS_LYT := $(KIT)/KLayout/asap7.lyt
+GDS_CELLS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= python3
+
+$(GDS_DIR)/feu.gds: $(LAYOUT_DIR)/final.odb scripts/gds_merge.py $(GDS_LYT) $(GDS_CELLS)
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(LAYOUT_DIR)/final.def --lyt $(GDS_LYT) \
+		--tech-lef $(TECH)/asap7_tech_m7.lef $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+		$(foreach gds,$(GDS_CELLS),--gds $(gds)) --empty $(layout_macro) --top $(TOP) --out $@ \
+		> $(GDS_DIR)/merge.log 2>&1 || { tail -n 20 $(GDS_DIR)/merge.log; exit 1; }
+	@tail -n 3 $(GDS_DIR)/merge.log
+
+.PHONY: gds gds-check
+gds: $(GDS_DIR)/feu.gds gds-check
+
+gds-check: $(GDS_DIR)/feu.gds scripts/check_gds_layers.py
+	$(PYTHON_EXE) scripts/check_gds_layers.py --lyt $(GDS_LYT) $(GDS_DIR)/feu.gds
+
+layout_macro := fakeram7_64x256
 
 # Picture
 # The DEF comes with the placed database, which is the prerequisite that make

@@ -81,3 +81,7 @@ set layout(tree_balance_cell) BUFx4_ASAP7_75t_L
 set layout(tree_balance_buffers) 40
 set layout(hold_margin) 10
 set layout(setup_margin) 10
+
+# Routing
+set layout(route_adjustments) {M2 0.45 M3 0.3 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
+set layout(fillers) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,20 @@
+# Detailed routing, fillers and the routed views
+
+source [file join [file dirname [info script]] layout_setup.tcl]
+load_stage grt both
+set block [ord::get_db_block]
+set reports [file join $layout_dir reports]
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_routing_layers -signal $tech(min_routing_layer)-$tech(max_routing_layer) \
+  -clock $tech(min_clock_routing_layer)-$tech(max_routing_layer)
+
+detailed_route -output_drc [file join $reports route_drc.rpt] -bottom_routing_layer $tech(min_routing_layer) \
+  -top_routing_layer $tech(max_routing_layer) -verbose 1
+
+# Fillers close every row, so the n-wells and rails run unbroken.
+filler_placement $layout(fillers)
+global_connect
+check_placement
+
+save_stage routed

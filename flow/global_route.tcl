@@ -1,0 +1,37 @@
+# Global routing on M2-M7 and repair on the routes' parasitics
+
+source [file join [file dirname [info script]] layout_setup.tcl]
+load_stage cts both
+set reports [file join $layout_dir reports]
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+
+# Crowding is held lowest on M2, whose tracks the cells' pins block most.
+foreach {layer adjustment} $layout(route_adjustments) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $tech(min_routing_layer)-$tech(max_routing_layer) \
+  -clock $tech(min_clock_routing_layer)-$tech(max_routing_layer)
+
+global_route -congestion_iterations 50 -congestion_report_file [file join $reports congestion.rpt] -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $layout(setup_margin)
+repair_timing -hold -hold_margin $layout(hold_margin)
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file [file join $reports congestion_repaired.rpt]
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -digits 1 > [file join $reports grt_setup.rpt]
+report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast > [file join $reports grt_hold.rpt]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+save_stage grt
