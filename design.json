@@ -66,11 +66,11 @@
       "+test=malformed",
       "+test=drain_barrier",
       "+test=full",
-      "+test=backpressure +seed=3",
-      "+test=backpressure +case=drain_barrier +seed=2",
+      "+test=backpressure +case=workload,drain_barrier +seed=3",
       "+test=reset_core",
       "+test=reset_lite",
-      "+test=axil"
+      "+test=axil",
+      "+test=edges"
     ]
   },
   "spec": "doc/interface.rst",
