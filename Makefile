@@ -42,7 +42,9 @@ SLVT_LIMIT_PCT := 35
 FORCE:
 
 include tools/eq.mk
+include tools/netlist_sim.mk
 include flow/flow.mk
+include tests/cases/netlist.mk
 
 # Technology set-up
 TECH_KIT_FILES := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules \
@@ -101,3 +103,38 @@ ci:
 
 ci-checks: $(CI_CHECKS)
 	@test -n "$(strip $(CI_CHECKS))" || { echo "ci-checks: flow/flow.mk lists no check in CI_CHECKS" >&2; exit 1; }
+
+# Whole sign-off, outside CI
+# The layout is rebuilt from the checkout to GDS. The project's own checks
+# cover what the sign-off run does not measure: the feed points it is given,
+# the floorplan and chains of the routed layout, the SLVT share of the routed
+# netlist, the GDS layers, the scan shift and the four-state reset runs on
+# the routed netlist. The sign-off run goes last and runs even when an own
+# check fails; make fails if any of them does.
+SIGNOFF_OUT := $(B)/signoff/feu
+FINAL_DIR := $(B)/pnr
+
+.PHONY: signoff own-checks power-sources-check final-layout-check final-cells-check
+signoff:
+	$(MAKE) tools-check
+	$(MAKE) gds
+	@status=0; \
+	$(MAKE) -k own-checks || status=1; \
+	$(SIGNOFF) run signoff/feu.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	exit $$status
+
+own-checks: power-sources-check final-layout-check final-cells-check gds-check
+	$(MAKE) netlist-sims NETLIST=$(FINAL_DIR)/final.v
+
+power-sources-check: $(FINAL_DIR)/feed_points.json scripts/power_sources.py
+	python3 scripts/power_sources.py $(FINAL_DIR)/feed_points.json --check signoff/feu.toml
+
+final-layout-check: $(FINAL_DIR)/final.def $(FINAL_DIR)/scan_chains.json scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --def $(FINAL_DIR)/final.def --chains $(FINAL_DIR)/scan_chains.json \
+		--settings flow/layout_settings.tcl --tech $(TECH)/layers.tcl \
+		--lef $(TECH)/asap7_tech_m7.lef $(CELL_LEFS) $(MACRO_LEFS)
+
+final-cells-check: $(FINAL_DIR)/final.v scripts/cell_report.tcl
+	$(TCLSH) scripts/cell_report.tcl -netlist $(FINAL_DIR)/final.v -out $(FINAL_DIR)/final_cells.txt \
+		-lefs '$(CELL_LEFS) $(MACRO_LEFS)' -max_slvt $(SLVT_LIMIT_PCT)
+	@tail -n 5 $(FINAL_DIR)/final_cells.txt

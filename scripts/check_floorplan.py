@@ -442,11 +442,17 @@ def check(args):
         for shape in pin["shapes"]:
             if shape[0] not in (stack if pin["special"] else routing):
                 bad_layers.add(shape[0])
-    for section, layer, _, _, _ in design["wires"]:
+    # A signal net's via down to a cell pin on M1 is written as a one-point
+    # M1 entry; only wire pieces and patches count as routing on M1.
+    pin_vias = 0
+    for section, layer, _, wire, via in design["wires"]:
+        if section == "NETS" and layer == stack[0] and len(wire) == 1 and via and via.upper().startswith("VIA"):
+            pin_vias += 1
+            continue
         if layer not in (stack if section == "SPECIALNETS" else routing):
             bad_layers.add(layer)
     bad_layers |= {layer for layer, _ in design["tracks"]} - set(stack)
-    report(not bad_layers, f"pins, wires and tracks within {routing[0]}-{routing[-1]} (rails on M1)"
+    report(not bad_layers, f"pins, wires and tracks within {routing[0]}-{routing[-1]} (rails and {pin_vias} pin vias on M1)"
            + (f": found {sorted(bad_layers)}" if bad_layers else ""))
 
     # Scan chains
@@ -472,16 +478,20 @@ def check_chains(design, masters, chains, settings, report):
                 return (instance, pin)
         return None
 
+    # Repair may build the scan_en tree of buffers and pairs of inverters.
     def source_port(net, through):
+        inversions = 0
         for _ in range(200):
             found = driver(net)
             if found is None:
                 return None
             instance, pin = found
             if instance == "PIN":
-                return pin
+                return pin if inversions % 2 == 0 else None
             master = components[instance][0]
-            if not any(master.startswith(prefix) for prefix in through):
+            if master.startswith("INV") and "INV" in through:
+                inversions += 1
+            elif not any(master.startswith(prefix) for prefix in through):
                 return None
             input_pin = "CLK" if master.startswith("ICG") else "A"
             net = pin_net.get((instance, input_pin))
@@ -576,7 +586,7 @@ def check_chains(design, masters, chains, settings, report):
     for name, component in components.items():
         if component[0].startswith("SDFH") or component[0].startswith("ICG"):
             net = pin_net.get((name, "SE"))
-            if net is None or source_port(net, ("BUF", "HB")) != "scan_en":
+            if net is None or source_port(net, ("BUF", "HB", "INV")) != "scan_en":
                 enable_faults.append(name)
     report(not enable_faults, "every SE pin of the scan flops and clock gates is driven from scan_en"
            + (f": {len(enable_faults)} are not, such as {enable_faults[0]}" if enable_faults else ""))
