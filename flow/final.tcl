@@ -38,7 +38,7 @@ set slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
-  if {[$master isBlock] || [string match FILLER* $name] || [string match TAPCELL* $name]} {
+  if {[$master isBlock] || [string match FILLER* $name] || [string match DECAP* $name] || [string match TAPCELL* $name]} {
     continue
   }
   set cell_area [expr {$cell_area + [master_area $master]}]

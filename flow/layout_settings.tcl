@@ -64,7 +64,9 @@ set layout(slew_margin) 10
 set layout(cap_margin) 10
 
 # Clock trees
-# Trees of LVT buffers on the clock layers M4 to M7. The SRAM clock pins
+# Trees of LVT buffers on the clock layers M4 to M7. The trunks get no
+# non-default rule: a rule written from the M1-M7 technology has no M8 and
+# M9 entries, and the sign-off reads the DEF against the kit's full stack. The SRAM clock pins
 # join the register tree one level above its leaves, which makes them about
 # 30 ps early against the flops that launch into them, so that their 50 ps
 # hold needs fewer buffers.
@@ -74,7 +76,7 @@ set layout(clock_wire_layer) M5
 set layout(clock_max_skew) 30
 set layout(clock_cluster_size) 24
 set layout(clock_cluster_diameter) 40
-set layout(clock_ndr) half
+set layout(clock_ndr) none
 set layout(ram_clock_lead) 30
 set layout(tree_balance) 15
 set layout(tree_balance_cell) BUFx4_ASAP7_75t_L
@@ -84,4 +86,11 @@ set layout(setup_margin) 10
 
 # Routing
 set layout(route_adjustments) {M2 0.45 M3 0.3 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
-set layout(fillers) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# Decap cells fill the wider gaps, so the rows close with about 80,000
+# cells instead of 800,000 one-site fillers, and the grid gains capacitance.
+set layout(fillers) {}
+foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach flavour {R L SL} {
+    lappend layout(fillers) ${size}_ASAP7_75t_$flavour
+  }
+}
