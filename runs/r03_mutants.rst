@@ -30,22 +30,29 @@ survived, within the bars:
 
    * - Mutant
      - Where
-     - Why no run catches it
+     - Outcome
    * - 7
      - ``feu_axis_in.sv:149``, occupancy bit 6 stuck at 0 in full_next
-     - a better test is needed: fill the buffer to exactly 64 by a commit
+     - still survives (``test=edges`` fills the buffer to 64 and checks that
+       tready stays low): the mutant differs only at an occupancy of 127, and
+       the occupancy never passes 64, so it is equivalent in every reachable
+       state
    * - 10
      - ``feu_fp_add.sv:49``, ``!zero_b`` stuck at 1
-     - a better test is needed at block level: an update whose value is zero
+     - caught by ``test=edges``: zero updates into gradient words near
+       2^-110, checked in the drain record
    * - 16
      - ``feu_pose_store.sv:46``, reset value of pose_valid bit 15
-     - a better test is needed: a factor on pose 15 unloaded after rst_n
+     - caught by ``test=edges``: after rst_n only pose 0 is loaded, and a
+       factor on each other pose is dropped
    * - 93
      - ``feu_acc.sv:355``, write_valid left out of loop_empty
      - the drain starts 16 cycles into the period, long after the last write
    * - 97
      - ``feu_csr.sv:107``, FACTOR_COUNT bit 23
-     - a long counter that no short run reaches
+     - a long counter that no short run reaches: bit 23 needs 2^23 factor
+       records (about 3.6e9 cycles at 426 a factor), FACTOR_COUNT is read-only
+       and only rst_n clears it, so no run can preload it
    * - 106, 110
      - ``feu_hessian.sv:224``, the cycle of omega_load
      - the macros hold their read data, so loading Omega in other cycles loads
@@ -56,3 +63,8 @@ The whole CI script ran from a clean clone with an empty HOME in 22 minutes
 synthesis and placement, equivalence of the placed netlist (38 s), the early
 sign-off run (placement, sdc, constrained, exceptions) and the floorplan and
 scan check.
+
+A third mutant run (``signoff run signoff/feu.toml --only mutants -j 4``,
+after the edges run was added, 771 s) drew the same mutants. Mutants 10 and
+16 are now caught by ``test=edges``, and 7, 93, 97, 106 and 110 survive:
+29 of 30 caught over all modules and 16 of 20 in control logic.
