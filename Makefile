@@ -95,7 +95,7 @@ CI_PLACE_TARGET ?= place
 ci:
 	$(MAKE) tools-check
 	$(MAKE) test
-	$(SIGNOFF) run signoff/feu.toml --only lock,design,bench,mutants -j 8 --out $(B)/signoff/ci
+	$(SIGNOFF) run signoff/feu.toml --only lock,design,bench,coverage,mutants -j 8 --out $(B)/signoff/ci
 	$(MAKE) $(CI_PLACE_TARGET)
 	$(MAKE) eq
 	$(SIGNOFF) run signoff/feu.toml --early $(B)/pnr/placed.def
@@ -120,7 +120,7 @@ signoff:
 	$(MAKE) gds
 	@status=0; \
 	$(MAKE) -k own-checks || status=1; \
-	$(SIGNOFF) run signoff/feu.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run signoff/feu.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 own-checks: power-sources-check final-layout-check final-cells-check gds-check

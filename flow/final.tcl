@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] layout_setup.tcl]
 source [file join [file dirname [info script]] .. scripts clock_report.tcl]
-load_stage routed both
+load_stage route_eco both
 set block [ord::get_db_block]
 set reports [file join $layout_dir reports]
 set ::clock_tree_built 1
@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
   }
 }
 set violations 0
-set drc_file [file join $reports route_drc.rpt]
+set drc_file [file join $reports route_eco_drc.rpt]
 if {[file exists $drc_file]} {
   set violations [regexp -all -line {^\s*violation type:} [read [open $drc_file]]]
 }

@@ -13,6 +13,29 @@ foreach {layer adjustment} $layout(route_adjustments) {
 set_routing_layers -signal $tech(min_routing_layer)-$tech(max_routing_layer) \
   -clock $tech(min_clock_routing_layer)-$tech(max_routing_layer)
 
+# SRAM pin faces
+# The macros' pins sit on M4 along one edge, and wires to the next column's
+# pins ran along that face, leaving the router end-of-line faults at the
+# pins. A strip in front of each face keeps most of its M4 and M3 tracks for
+# the pins' own wires.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set strip [dbu $layout(pin_face_strip)]
+  if {[$inst getOrient] in {MY FN}} {
+    set region [list [$box xMax] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]]
+  } else {
+    set region [list [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]]
+  }
+  set region [lmap value $region {microns $value}]
+  foreach {layer adjustment} $layout(pin_face_adjustments) {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+  }
+}
+
 global_route -congestion_iterations 50 -congestion_report_file [file join $reports congestion.rpt] -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1

@@ -86,6 +86,9 @@ set layout(setup_margin) 10
 
 # Routing
 set layout(route_adjustments) {M2 0.45 M3 0.3 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
+set layout(pin_face_strip) 3.0
+set layout(pin_face_adjustments) {M3 0.6 M4 0.7}
+set layout(eco_pin_reach) 2.0
 # Decap cells fill the wider gaps, so the rows close with about 80,000
 # cells instead of 800,000 one-site fillers, and the grid gains capacitance.
 set layout(fillers) {}

@@ -12,6 +12,10 @@ set block [ord::get_db_block]
 read_sdc $::env(LAYOUT_SHIFT_SDC)
 set_max_fanout $layout(max_fanout) [current_design]
 estimate_parasitics -placement
+
+# Every data port gets its own buffer, so the outside sees one cell's pin and
+# the block's timing does not depend on the load behind the port.
+buffer_ports -inputs -outputs
 repair_design -slew_margin $layout(slew_margin) -cap_margin $layout(cap_margin)
 
 detailed_placement
