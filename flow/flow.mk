@@ -80,6 +80,13 @@ $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/placed.odb flow/picture.tcl
 	@test -s $@ || { echo "layout: no picture in $@" >&2; exit 1; }
 	@echo "layout: picture in $@"
 
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.odb flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE=$@ $(layout_env) \
+		$(OPENROAD_RUN) flow/picture.tcl > $(LAYOUT_DIR)/final_picture.log 2>&1 || \
+		{ rm -f $@; tail -n 20 $(LAYOUT_DIR)/final_picture.log; exit 1; }
+	@test -s $@ || { echo "layout: no picture in $@" >&2; exit 1; }
+	@echo "layout: picture in $@"
+
 # Floorplan and scan check
 LAYOUT_CHECK_INPUTS := $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/scan_chains.json flow/layout_settings.tcl \
 	$(TECH)/layers.tcl $(TECH)/asap7_tech_m7.lef $(CELL_LEFS) $(MACRO_LEFS)

@@ -40,3 +40,21 @@ Runs
      - not run
      - not run
      - as R02
+   * - R04 (``r04_coverage.rst``)
+     - aa26190
+     - coverage and mutants on the RTL
+     - as R02
+     - as R02
+     - not run
+     - not run
+     - not run
+     - as R02
+   * - R05 (``r05_first_full_pass.rst``)
+     - b6d9dc5
+     - routed, GDS, whole sign-off in both modes
+     - +33.0 (SS, extracted)
+     - 0
+     - +9.2 (FF, extracted)
+     - 0 on real tracks
+     - 0 router violations, DRC in the sign-off run
+     - 28,092

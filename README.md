@@ -10,37 +10,44 @@ SRAM. A 32-bit AXI4-Lite port gives status, counters and an interrupt. The
 block is hardened flat on ASAP7 with the metal stack cut to M1-M7, for
 800 MHz at the slow corner (SS, 0.63 V, 100 C), with ten 64x256 SRAMs.
 
-![Placed feu, run R02](doc/figures/feu_placed.png)
+![Routed feu, run R05](doc/figures/feu_routed.png)
 
-*Detailed placement of run R02 (commit 38bf383, three lanes): pose store at
-the top left, factor buffer at the bottom left, accumulator at the right of
-the south leg, the notch at the top right.*
+*Routed layout of run R05 (commit b6d9dc5, three lanes): pose store at the
+top left, factor buffer at the bottom left, accumulator at the right of the
+south leg, the notch at the top right; supply nets are not drawn.*
 
-**Status: not signed off.** The design is placed, not yet routed. The RTL and
-testbench pass the sign-off tool's design, bench and mutant checks; the clock
-trees, routing, GDS and the whole sign-off run are the next work (see
-`signoff/pending`). RTL freeze is not declared yet.
+**Status: not signed off.** The block is routed to GDS with 0 router
+violations, and the whole sign-off run (run R05) passes every check but the
+ones listed in `signoff/pending`. Its verdict and report excerpt are in
+`runs/r05_first_full_pass.rst`. RTL freeze is declared at commit 496c8ce:
+later RTL changes need a reason from a report, a review or a failing test,
+named in the commit message.
+
+The block is one flat level with no hardened partition, so flat timing
+across a hierarchy does not apply.
 
 ## Targets and measured results
 
-Figures are from commit 38bf383 (runs R01 and R02 in `runs/`). Timing at
-placement uses ideal clocks, and every figure that includes the SRAMs rests
-on their typical-only view, so it is an estimate.
+Figures are from run R05 (layout of commit b6d9dc5) unless noted. Every
+figure that includes the SRAMs rests on their typical-only view, so it is an
+estimate.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Throughput | factor_cycles x lanes <= 1280 | 426 x 3 = 1278 | bench `test=workload` |
-| Core clock, setup at SS | 1.25 ns, WNS >= 0 at sign-off | +19 ps at placement, ideal clocks | R02 |
-| Lite clock | 2.5 ns, synchronous to core | timed together, +20 ps clock spread allowed | `constraints/` |
-| Cells | about 50,000 (plan), at most 150,000 (limits) | 61,834 after synthesis, 72,603 placed | R01, R02 |
+| Throughput | factor_cycles x lanes <= 1280 | 426 x 3 = 1278 | bench `test=workload`, sign-off goals |
+| Core clock, setup at SS | 1.25 ns, WNS >= 0 | +33.0 ps in the flow on extracted wires; sign-off slack passes | R05 |
+| Hold, fast corner | WNS >= 0 | +9.2 ps in the flow; sign-off slack passes | R05 |
+| Lite clock | 2.5 ns, synchronous to core | lite tree mean 23.8 ps (SS) and 12.7 ps (FF) after the core tree's | `scripts/clock_report.tcl`, R05 |
+| Cells | about 50,000 (plan), at most 150,000 (limits) | 61,824 after synthesis, 78,477 routed (no fill, decap or taps) | R05 |
 | Outline | L, 1.5:1, notch 35% x 40% NE | 311.0 x 207.4 um, notch 108.9 x 82.1 um | `scripts/check_floorplan.py` |
-| Starting utilization | 50% of the L core | 49.9% (floorplan), 50.8% placed | R02 |
+| Utilization | 50% of the L core at the start | 49.9% at the floorplan, 53.0% routed | `scripts/check_floorplan.py` |
 | Pins | inbound and AXI4-Lite west, outbound south, none on the notch | met | `scripts/check_floorplan.py` |
-| Scan | 8 chains within 2%, placement order | 2,063-2,064 flops, 0.05% apart | R02 |
-| SLVT share | at most 35% of cells | 5.3% after synthesis | `scripts/cell_report.tcl` |
-| Layers | nothing above M7 | routing layers M2-M7; no GDS yet | `flow/tech.tcl` |
-| Static IR drop | at most 3% per rail | 1.53% VDD, 1.78% VSS (placement estimate) | R02 |
-| Hold, both corners, shift mode, routing, DRC, LVS | clean | not run yet | `signoff/pending` |
+| Scan | 8 chains within 2%, placement order | 2,063-2,064 flops, 0.05% apart; shift run passes on the routed netlist | `make netlist-sims` |
+| SLVT share | at most 35% of cells | 1.9% of the routed cells | `scripts/cell_report.tcl` |
+| Layers | nothing above M7 | no shape on V7, M8 or above in the GDS | `scripts/check_gds_layers.py` |
+| Static IR drop | at most 3% per rail | sign-off ir passes at the 49 M7 feed points | R05 |
+| Coverage | 90% lines and branches | 100% lines, 99.9% branches | R04 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 | R04 |
 
 ## Building and testing
 
@@ -50,13 +57,20 @@ The test command, which CI runs from a clean clone, is
 
 It runs the project's own tests (`scripts/run_tests.sh`: the model's checks
 against a double-precision reference, the generated files, the unit benches),
-then `signoff run signoff/feu.toml --only lock,design,bench,mutants`, the
+then `signoff run signoff/feu.toml --only lock,design,bench,coverage,mutants`, the
 flow through detailed placement (`make place`), equivalence of the placed
 netlist with the RTL (`make eq`), `signoff run --early` on the placed DEF and
 the floorplan and scan check. `make place` alone rebuilds the technology
 set-up, synthesis and every layout stage; a stage reruns only when the
 content of its inputs changes. `build/` should be a link to a folder outside
 the checkout.
+
+`make signoff` runs outside CI. It rebuilds the layout from the checkout to
+GDS (`make gds`), runs the project's own checks (feed points, the routed
+floorplan and chains, the SLVT share, the GDS layers, the scan shift and
+four-state reset runs on the routed netlist) and then the whole
+`signoff run signoff/feu.toml`; it fails if any of them fails. Only a
+SIGNOFF PASS from that run signs the block off.
 
 Required tools: the `signoff` command, which is the project's sign-off; the
 synthesis, place-and-route, simulation and equivalence tools named in
