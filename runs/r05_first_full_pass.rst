@@ -48,10 +48,10 @@ Results
      - Sign-off
    * - Setup WNS, slow corner
      - +33.0 ps
-     - +55.3 ps (setup_slack_ns)
+     - +42.8 ps (func); +4.57 ns (shift)
    * - Hold WNS, fast corner
      - +9.2 ps
-     - see the report excerpt below
+     - +9.3 ps (func and shift)
    * - TNS
      - 0
      - 0
@@ -70,6 +70,39 @@ Results
    * - SLVT share
      - 1.9% (limit 35%)
      -
+
+Sign-off
+--------
+
+The whole run took 48.5 minutes with ``-j 8`` and ended in SIGNOFF PASS.
+Excerpt of its summary (``build/signoff/feu``):
+
+.. code-block:: text
+
+   PASS  structure    6 of 6 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 135 of the die's 672 windows; --seed draws others
+           note: 236575 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  lvs          7 of 7 items passed
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS feu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures of the run: power 67.7 mW (47.8 of it in the SRAMs at 2.5 mW
+each from the limits plus their Liberty), static drop 1.80% (12.6 mV), clock
+latency 344 ps, clock skew 88 ps, port skew 60 ps, clock slew 27 ps, 89,134
+timed endpoints. The SRAM figures rest on their typical-only view. The rtl
+check proved all but 262 of 52,472 compare points and ran 20,000 random
+cycles on those. ``make signoff`` itself exited 1 in this run, because the
+floorplan check could not parse the filler list written as a loop; the list
+is now one line and the check passes on the routed DEF, and the scan shift
+and reset runs pass on the routed netlist.
 
 Clock trees (``scripts/clock_report.tcl``, register clock pins, midway
 between early and late):
@@ -127,7 +160,7 @@ The first whole run (on commit c0ce00f) failed four checks:
   in front of each SRAM pin face, and the routing ECO stage routes the nets
   of any remaining fault again. The ECO alone, tried on the faulty route, left
   3 of the 9.
-- ``record``: no row yet; this run records one.
+- ``record``: no row yet; this run recorded ``runs/signoff.csv``.
 
 Before that run, reading the DEF failed in every layout check: the clock
 trunks' non-default rule, written from the M1-M7 technology, has no M8 and
