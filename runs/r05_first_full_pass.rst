@@ -5,8 +5,9 @@ The placed design of R02 was taken through the electrical repair, both clock
 trees, global and detailed routing, a routing ECO, extraction and the GDS
 merge, and ``make signoff SIGNOFF_ARGS=--record`` ran the whole sign-off in
 both modes (func, shift) at the slow and fast corners. Layout figures are
-from commit b6d9dc5 (the flow) with the filler list rewritten on one line in
-the next commit. All timing that includes the SRAMs rests on their
+from commit b6d9dc5 (the flow). The filler list was rewritten on one line in
+the next commit, and a rebuild from that commit gave a byte-identical DEF
+and GDS. All timing that includes the SRAMs rests on their
 typical-only view and is an estimate.
 
 Stages
