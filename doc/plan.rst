@@ -407,11 +407,33 @@ Floorplan
 The outline is an L: a 1.5:1 rectangle with its northeast corner (35% of the
 width by 40% of the height) cut out for the feature tracker's SRAM column.
 The die and core are drawn as polygons, so rows, straps and routing stay out
-of the notch without blockages. ``flow/floorplan.tcl`` sizes the L for 50%
-utilization, counting cells (with the scan flops' extra area) and macros over
-the L-shaped core. At three lanes the netlist has 9,830 um2 of cells, 1,200
-um2 more after the scan swap and 15,560 um2 of macros, which gives a core of
-53,340 um2 inside a die of 311.0 x 207.4 um, and a notch of 108.9 x 82.1 um.
+of the notch without blockages.
+
+The outline was sized once, at RTL freeze, and is now fixed as numbers in
+``flow/layout_settings.tcl``. The frozen netlist has 9,826.6 um2 of cells,
+1,203.4 um2 more after the scan swap and 15,561.0 um2 of macros, 26,591.0 um2
+in all, so 50% utilization asks for an L-shaped core of 53,182 um2. With a
+core margin m of 2.16 um all round, notch edges included, and H = W / 1.5,
+the core area is (W - 2m)(H - 2m) - 0.35 W x 0.40 H. Solving for W gives
+310.85 um, which we round up to the 0.432 um site grid, and H to the 2.16 um
+row pitch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 311.040 x 207.360 um (64,497 um2 bounding box, goal at most 64,500)
+   * - Notch
+     - 108.864 x 82.080 um, from (202.176, 125.280) to the northeast corner
+   * - Core margin
+     - 2.16 um
+   * - L core
+     - 53,340.9 um2, 49.9% used by the frozen netlist with scan
+
+The floorplan stage reports the utilization of the L core for whatever
+netlist it is given, and stops if it leaves the band of 45% to 58%.
 
 .. code-block:: text
 

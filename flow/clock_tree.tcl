@@ -84,9 +84,13 @@ proc tree_root {net} {
   }
 }
 
-# Each SRAM joins the parent net of the nearest ungated leaf buffer of the
-# clk tree, and moves a level further up until it is clocked at least
-# ram_clock_lead ahead of the mean register arrival at the slow corner.
+# SRAM clock drivers
+# Each SRAM clock pin loads 25 fF, as much as 40 flops. Hung straight on a
+# tree net it slowed every register below that net by up to 50 ps, so each
+# SRAM gets a buffer of its own beside its pins. The buffer's input joins the
+# parent net of the nearest ungated leaf buffer of the clk tree and moves a
+# level further up until the SRAM is clocked at least ram_clock_lead ahead of
+# the mean register arrival at the slow corner.
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 proc pin_arrival {pin corner} {
@@ -97,12 +101,14 @@ proc pin_arrival {pin corner} {
   return [expr {($early + $late) / 2.0}]
 }
 
-set ram_nets {}
+set ram_buffer_master [[ord::get_db] findMaster $layout(ram_clock_buffer)]
+set ram_drivers {}
 foreach ram $rams {
   lassign $ram inst old_net
-  set box [$inst getBBox]
-  set cx [expr {([$box xMin] + [$box xMax]) / 2}]
-  set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+  set clock_pin [$inst findITerm clk]
+  set pin_box [$clock_pin getBBox]
+  set pin_x [expr {[$pin_box xMin] - [dbu $layout(ram_clock_buffer_offset)]}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best ""
   set best_distance 1e30
   foreach candidate $leaf_parents {
@@ -110,7 +116,7 @@ foreach ram $rams {
     if {[tree_root $net] ne "clk"} {
       continue
     }
-    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
       set best $net
       set best_distance $distance
@@ -119,14 +125,24 @@ foreach ram $rams {
   if {$best eq ""} {
     error "clock_tree: no leaf of the clk tree for [$inst getName]"
   }
-  [$inst findITerm clk] connect $best
-  lappend ram_nets [list $inst $best]
+  set name "ram_clkbuf_[llength $ram_drivers]"
+  set buffer [odb::dbInst_create $block $ram_buffer_master $name]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set ram_net [odb::dbNet_create $block "ram_clknet_[llength $ram_drivers]"]
+  $ram_net setSigType CLOCK
+  [$buffer findITerm Y] connect $ram_net
+  $clock_pin connect $ram_net
+  [$buffer findITerm A] connect $best
+  lappend ram_drivers [list $inst $buffer $best]
 }
+global_connect
+detailed_placement
 
 estimate_parasitics -placement
 set core_mean [mean_clock_arrival core_clk slow]
-foreach entry $ram_nets {
-  lassign $entry inst net
+foreach entry $ram_drivers {
+  lassign $entry inst buffer net
   set pin [get_pins [$inst getName]/clk]
   for {set level 0} {$level < 4} {incr level} {
     set arrival [pin_arrival $pin slow]
@@ -138,13 +154,13 @@ foreach entry $ram_nets {
     if {$input eq "NULL"} {
       break
     }
-    [$inst findITerm clk] disconnect
+    [$buffer findITerm A] disconnect
     set net [$input getNet]
-    [$inst findITerm clk] connect $net
+    [$buffer findITerm A] connect $net
     estimate_parasitics -placement
   }
-  puts [format "clock_tree: %s on %s, %.1f ps against a mean of %.1f ps" [$inst getName] [$net getName] \
-    [pin_arrival $pin slow] $core_mean]
+  puts [format "clock_tree: %s on %s by %s, %.1f ps against a mean of %.1f ps" [$inst getName] [$net getName] \
+    [$buffer getName] [pin_arrival $pin slow] $core_mean]
 }
 
 # Tree balance

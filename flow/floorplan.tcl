@@ -32,20 +32,20 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The L-shaped core is the die less the margin all round, notch edges
-# included: (W - 2m)(H - 2m) - nw nh W H = area, with H = W / aspect.
+# The outline is fixed at the numbers that the frozen netlist gave at 50%
+# (doc/plan.rst), so a later netlist or tool changes only the utilization,
+# which must stay inside the band.
 set margin $layout(core_margin)
-set aspect $layout(aspect)
-set notch_share [expr {$layout(notch_width) * $layout(notch_height)}]
-set core_target [expr {($cell_area + $scan_area + $macro_area) / $layout(utilization)}]
-set qa [expr {(1.0 - $notch_share) / $aspect}]
-set qb [expr {-2.0 * $margin * (1.0 + 1.0 / $aspect)}]
-set qc [expr {4.0 * $margin * $margin - $core_target}]
-set width [expr {(-$qb + sqrt($qb * $qb - 4.0 * $qa * $qc)) / (2.0 * $qa)}]
-set width [snap_up $width $layout(die_grid_x)]
-set height [snap_up [expr {$width / $aspect}] $layout(die_grid_y)]
-set notch_x [snap_up [expr {$width * (1.0 - $layout(notch_width))}] $layout(die_grid_x)]
-set notch_y [snap_up [expr {$height * (1.0 - $layout(notch_height))}] $layout(die_grid_y)]
+set width $layout(die_width)
+set height $layout(die_height)
+set notch_x [expr {$width - $layout(notch_width_um)}]
+set notch_y [expr {$height - $layout(notch_height_um)}]
+foreach {name value grid} [list width $width $layout(die_grid_x) height $height $layout(die_grid_y) \
+    notch_x $notch_x $layout(die_grid_x) notch_y $notch_y $layout(die_grid_y)] {
+  if {abs($value - [snap_up $value $grid]) > 1e-6} {
+    error "floorplan: $name $value is off the $grid um grid"
+  }
+}
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$width - $margin}]
@@ -58,6 +58,10 @@ puts [format "floorplan: cells %.1f um2 (%d flops, scan adds %.1f), macros %.1f 
 puts [format "floorplan: die %.3f x %.3f um, notch %.3f x %.3f um at (%.3f, %.3f)" \
   $width $height [expr {$width - $notch_x}] [expr {$height - $notch_y}] $notch_x $notch_y]
 puts [format "floorplan: L core %.1f um2, utilization %.1f%% with scan" $core_area [expr {100.0 * $utilization}]]
+lassign $layout(utilization_band) low high
+if {$utilization < $low || $utilization > $high} {
+  error [format "floorplan: utilization %.1f%% is outside the band %s" [expr {100.0 * $utilization}] $layout(utilization_band)]
+}
 
 # OpenROAD takes a polygon for the die and the core here, so the die is a true
 # L. Rows, straps and global routes all stay out of the notch without any

@@ -1,9 +1,13 @@
 # Layout settings of feu, read by the layout stages and by scripts/check_floorplan.py
 
 # Outline
-# Utilization counts cells, taps and macros over the L-shaped core. The flow
-# sizes the core for the target with the scan flops' extra area included.
-set layout(utilization) 0.50
+# Fixed at RTL freeze: the L at 50% starting utilization of the frozen
+# netlist with its scan flops (doc/plan.rst). Utilization counts cells, taps
+# and macros over the L-shaped core.
+set layout(die_width) 311.040
+set layout(die_height) 207.360
+set layout(notch_width_um) 108.864
+set layout(notch_height_um) 82.080
 set layout(utilization_band) {0.45 0.58}
 set layout(aspect) 1.5
 set layout(notch_width) 0.35
@@ -78,6 +82,8 @@ set layout(clock_cluster_size) 24
 set layout(clock_cluster_diameter) 40
 set layout(clock_ndr) none
 set layout(ram_clock_lead) 30
+set layout(ram_clock_buffer) BUFx8_ASAP7_75t_L
+set layout(ram_clock_buffer_offset) 2.0
 set layout(tree_balance) 15
 set layout(tree_balance_cell) BUFx4_ASAP7_75t_L
 set layout(tree_balance_buffers) 40
