@@ -124,13 +124,13 @@ signoff:
 	exit $$status
 
 own-checks: power-sources-check final-layout-check final-cells-check gds-check
-	$(MAKE) netlist-sims NETLIST=$(FINAL_DIR)/final.v
+	$(MAKE) netlist-sims NETLIST=$(FINAL_DIR)/final.v SCAN_CHAINS=$(FINAL_DIR)/scan_chains_cts.json
 
 power-sources-check: $(FINAL_DIR)/feed_points.json scripts/power_sources.py
 	python3 scripts/power_sources.py $(FINAL_DIR)/feed_points.json --check signoff/feu.toml
 
-final-layout-check: $(FINAL_DIR)/final.def $(FINAL_DIR)/scan_chains.json scripts/check_floorplan.py
-	python3 scripts/check_floorplan.py --def $(FINAL_DIR)/final.def --chains $(FINAL_DIR)/scan_chains.json \
+final-layout-check: $(FINAL_DIR)/final.def $(FINAL_DIR)/scan_chains_cts.json scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --def $(FINAL_DIR)/final.def --chains $(FINAL_DIR)/scan_chains_cts.json \
 		--settings flow/layout_settings.tcl --tech $(TECH)/layers.tcl \
 		--lef $(TECH)/asap7_tech_m7.lef $(CELL_LEFS) $(MACRO_LEFS)
 

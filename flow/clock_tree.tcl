@@ -187,6 +187,8 @@ foreach corner {slow fast} {
 }
 detailed_placement
 
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # Port budgets count from the built tree.
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]

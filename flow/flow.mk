@@ -34,7 +34,7 @@ $(eval $(call layout_stage,global_place,global_place,$(LAYOUT_DIR)/scan_swap.odb
 $(eval $(call layout_stage,stitch,scan_stitch,$(LAYOUT_DIR)/global_place.odb $(LAYOUT_SDC_FILES)))
 $(eval $(call layout_stage,placed,detail_place,$(LAYOUT_DIR)/stitch.odb $(LAYOUT_SDC_FILES)))
 $(eval $(call layout_stage,repaired,repair_design,$(LAYOUT_DIR)/placed.odb $(LAYOUT_SDC_FILES)))
-$(eval $(call layout_stage,cts,clock_tree,$(LAYOUT_DIR)/repaired.odb $(LAYOUT_SDC_FILES) $(FAST_LIBS)))
+$(eval $(call layout_stage,cts,clock_tree,$(LAYOUT_DIR)/repaired.odb flow/scan_reorder.tcl $(LAYOUT_SDC_FILES) $(FAST_LIBS)))
 $(eval $(call layout_stage,grt,global_route,$(LAYOUT_DIR)/cts.odb $(LAYOUT_SDC_FILES) $(FAST_LIBS)))
 $(eval $(call layout_stage,routed,detail_route,$(LAYOUT_DIR)/grt.odb $(LAYOUT_SDC_FILES) $(FAST_LIBS)))
 $(eval $(call layout_stage,route_eco,route_eco,$(LAYOUT_DIR)/routed.odb $(LAYOUT_SDC_FILES) $(FAST_LIBS)))
@@ -43,6 +43,7 @@ $(eval $(call layout_stage,final,final,$(LAYOUT_DIR)/route_eco.odb $(LAYOUT_SDC_
 $(LAYOUT_DIR)/floorplan.json: $(LAYOUT_DIR)/floorplan.odb
 $(LAYOUT_DIR)/feed_points.json: $(LAYOUT_DIR)/pdn.odb
 $(LAYOUT_DIR)/scan_chains.json: $(LAYOUT_DIR)/stitch.odb
+$(LAYOUT_DIR)/scan_chains_cts.json: $(LAYOUT_DIR)/cts.odb
 $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.v $(LAYOUT_DIR)/placed.json: $(LAYOUT_DIR)/placed.odb
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef $(LAYOUT_DIR)/final.json: $(LAYOUT_DIR)/final.odb
 
