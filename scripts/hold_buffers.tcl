@@ -1,0 +1,110 @@
+# Hold buffers of a layout database, on scan links and on functional paths
+#
+# The hold repair names its buffers hold<N>. A buffer counts as a scan link
+# when every load at the end of its chain of hold buffers is the SI pin of a
+# scan flop or the D pin of the lockup latch.
+
+source [file join [file dirname [info script]] .. flow layout_setup.tcl]
+set_thread_count 4
+read_db $::env(REPORT_DB)
+set block [ord::get_db_block]
+
+proc is_hold_buffer {inst} {
+  return [regexp {^hold[0-9]+$} [$inst getName]]
+}
+
+proc is_scan_load {iterm} {
+  set master [[$iterm getInst] getMaster]
+  set pin [[$iterm getMTerm] getName]
+  if {[$master getName] eq $::layout(lockup_latch)} {
+    return [expr {$pin eq "D"}]
+  }
+  return [expr {$pin eq "SI" && [$master findMTerm SE] ne "NULL"}]
+}
+
+# 1 when the buffer's chain ends on scan inputs only
+proc on_scan_link {inst} {
+  if {[dict exists $::scan_link $inst]} {
+    return [dict get $::scan_link $inst]
+  }
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  set result [expr {$net ne "NULL" && [llength [$net getBTerms]] == 0}]
+  if {$result} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $output || ![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set load [$iterm getInst]
+      if {[is_hold_buffer $load] ? ![on_scan_link $load] : ![is_scan_load $iterm]} {
+        set result 0
+        break
+      }
+    }
+    if {$loads == 0} {
+      set result 0
+    }
+  }
+  dict set ::scan_link $inst $result
+  return $result
+}
+
+# Scan flops
+set scan_flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"} {
+    incr scan_flops
+  }
+}
+if {$scan_flops == 0} {
+  error "hold_buffers: no scan flop in $::env(REPORT_DB)"
+}
+
+# Hold buffers
+set scan_link {}
+set buffers {}
+foreach inst [$block getInsts] {
+  if {![is_hold_buffer $inst]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {![string match BUF* $master]} {
+    error "hold_buffers: [$inst getName] is a $master, not a buffer"
+  }
+  lappend buffers $inst
+}
+set scan 0
+set masters {}
+foreach inst $buffers {
+  incr scan [on_scan_link $inst]
+  dict incr masters [[$inst getMaster] getName]
+}
+set functional [expr {[llength $buffers] - $scan}]
+
+# The repairs' own counts, for comparison
+set logged 0
+foreach log $::env(REPORT_LOGS) {
+  set channel [open $log]
+  foreach {line count} [regexp -all -inline -line {Inserted (\d+) hold buffers} [read $channel]] {
+    incr logged $count
+  }
+  close $channel
+}
+if {[llength $buffers] > $logged} {
+  error "hold_buffers: [llength $buffers] hold buffers in the database, but the repair logs insert $logged"
+}
+
+puts [format "hold_buffers: %d scan flops; %d hold buffers, %d on scan links and %d on functional paths (logs: %d inserted)" \
+  $scan_flops [llength $buffers] $scan $functional $logged]
+set by_master [join [lmap {name count} $masters {format {"%s": %d} $name $count}] ", "]
+write_json $::env(REPORT_JSON) [format {{
+  "scan_flops": %d,
+  "hold_buffers": %d,
+  "scan_links": %d,
+  "functional": %d,
+  "logged_insertions": %d,
+  "masters": {%s}
+}} $scan_flops [llength $buffers] $scan $functional $logged $by_master]
