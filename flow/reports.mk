@@ -1,0 +1,56 @@
+# Reports on the routed design: make layout-reports
+#
+# They read the final database with its extracted parasitics, so they run
+# after the final stage. A report that fails stops the target.
+
+REPORTS_DIR := $(LAYOUT_DIR)/reports
+REPORT_COMMON := $(LAYOUT_DIR)/final.odb flow/layout_setup.tcl flow/layout_settings.tcl $(LAYOUT_SDC_FILES)
+REPORT_MODES := func shift
+REPORT_CHECKS := setup hold
+report_sdc_func := $(LAYOUT_SDC)
+report_sdc_shift := $(LAYOUT_SHIFT_SDC)
+PATH_PIECES := $(foreach mode,$(REPORT_MODES),$(foreach check,$(REPORT_CHECKS),$(REPORTS_DIR)/paths_$(mode)_$(check).json))
+
+.PHONY: layout-reports layout-reports-fail
+
+layout-reports: $(REPORTS_DIR)/final_clocks.rpt $(LAYOUT_DIR)/hold_buffers.json $(REPORTS_DIR)/paths.rpt
+	@grep -h "^SRAM lead" $(REPORTS_DIR)/final_clocks.rpt
+	@grep -h "^hold_buffers: " $(LAYOUT_DIR)/hold_buffers.log
+	@cat $(REPORTS_DIR)/paths.rpt
+
+# Clock trees and SRAM clock pins, both corners in one session as in the final stage
+$(REPORTS_DIR)/final_clocks.rpt: $(REPORT_COMMON) scripts/final_clocks.tcl scripts/clock_report.tcl
+	@$(layout_env) $(PNR_RUN) scripts/final_clocks.tcl > $(LAYOUT_DIR)/final_clocks.log 2>&1 || \
+		{ rm -f $@; tail -n 20 $(LAYOUT_DIR)/final_clocks.log; exit 1; }
+
+# Hold buffers, against the counts in the logs of the stages that repair hold
+$(LAYOUT_DIR)/hold_buffers.json: $(LAYOUT_DIR)/final.odb scripts/hold_buffers.tcl flow/layout_settings.tcl
+	@$(layout_env) REPORT_DB=$< REPORT_JSON=$@ REPORT_LOGS='$(LAYOUT_DIR)/cts.log $(LAYOUT_DIR)/grt.log' \
+		$(PNR_RUN) scripts/hold_buffers.tcl > $(LAYOUT_DIR)/hold_buffers.log 2>&1 || \
+		{ rm -f $@; tail -n 20 $(LAYOUT_DIR)/hold_buffers.log; exit 1; }
+
+# Worst paths, one session for each mode and check
+$(REPORTS_DIR)/paths_%.json: $(REPORT_COMMON) scripts/path_report.tcl
+	@$(layout_env) REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CHECK=$(word 2,$(subst _, ,$*)) \
+		REPORT_SDC=$(report_sdc_$(word 1,$(subst _, ,$*))) REPORT_JSON=$@ \
+		$(PNR_RUN) scripts/path_report.tcl > $(REPORTS_DIR)/paths_$*.log 2>&1 || \
+		{ rm -f $@; tail -n 20 $(REPORTS_DIR)/paths_$*.log; exit 1; }
+
+$(REPORTS_DIR)/paths.rpt: $(PATH_PIECES) scripts/path_table.tcl
+	$(TCLSH) scripts/path_table.tcl -rpt $@ -json $(LAYOUT_DIR)/paths.json $(PATH_PIECES)
+
+# Negative runs: the clock report on a cut SRAM clock pin and on a count of
+# eleven SRAMs, and the hold buffer count on the database before the scan swap.
+# Each must end in an error.
+layout-reports-fail: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/pdn.odb
+	@$(layout_env) $(PNR_RUN) tests/cases/clock_report_fail.tcl > $(LAYOUT_DIR)/clock_report_fail.log 2>&1 || \
+		{ tail -n 20 $(LAYOUT_DIR)/clock_report_fail.log; exit 1; }
+	@grep -h "^clock_report_fail: " $(LAYOUT_DIR)/clock_report_fail.log
+	@if $(layout_env) REPORT_DB=$(LAYOUT_DIR)/pdn.odb REPORT_JSON=$(LAYOUT_DIR)/hold_buffers_fail.json \
+		REPORT_LOGS='$(LAYOUT_DIR)/cts.log $(LAYOUT_DIR)/grt.log' \
+		$(PNR_RUN) scripts/hold_buffers.tcl > $(LAYOUT_DIR)/hold_buffers_fail.log 2>&1; then \
+		echo "hold_buffers: the database before the scan swap was accepted" >&2; exit 1; \
+	fi
+	@grep -q "no scan flop" $(LAYOUT_DIR)/hold_buffers_fail.log || \
+		{ tail -n 20 $(LAYOUT_DIR)/hold_buffers_fail.log; exit 1; }
+	@echo "hold_buffers: the database before the scan swap refused for want of scan flops"
