@@ -390,6 +390,65 @@ balanced within 2%, are stitched in placement order after the first global
 placement; a chain that passes from one clock tree to the other gets a
 lockup latch. ASAP7's scan flops have only QN, so the chains invert.
 
+Clock trees
+~~~~~~~~~~~
+
+The core tree is built from the ``clk`` port with a BUFx16f root and LVT
+buffers (BUFx4 to BUFx12f), with leaf clusters of at most 24 sinks within
+40 um. The 239 clock gates are sinks of the tree, and their branches are
+balanced against the ungated ones. Each SRAM clock pin loads 25 fF, as much
+as 40 flops. In the first layouts the pins hung straight on tree nets and
+slowed every register below them by up to 50 ps, which made most of the
+tree's spread. Each SRAM now has a BUFx8 of its own beside its pins, fed
+from the tree two or three levels above the leaves, so that it is clocked at
+least 30 ps ahead of the register mean at SS and its 50 ps input hold needs
+fewer buffers. The lite tree (235 sinks) is delayed by buffers at its root to
+within 15 ps of the core mean at SS.
+
+The skew budget has two parts. The first comes from the scan links, which
+have no logic between QN and SI. A link meets hold without a buffer while its
+capture clock, after the shared part of the clock path is credited back,
+trails its launch clock by less than the clock-to-QN time less the SI hold
+time and the 8 ps hold uncertainty. With the fastest flop (SDFHx1 in SLVT)
+that is 26 - 7 - 8 = 11 ps at FF and 46.5 - 9.7 - 8 = 29 ps at SS, and the
+hold repair keeps a 10 ps margin on top, so at FF only 1 ps is left. Between
+two leaves the unshared path holds both leaf buffers, and the 5% derates on
+them alone take about 3.5 ps at FF. No tree meets that across 16,000 sinks,
+so the chains are sorted by the tree's leaves once the tree is built
+(``flow/scan_reorder.tcl``), keeping each chain's flops and its stitch order
+inside a leaf. The budget is then met link by link: a chain leaves a leaf
+only once per leaf, for a sibling leaf where it can.
+
+The second part is the spread. The port budgets count from the mean register
+arrival, so a register that is late by d on a port path needs d more hold
+there, and the sign-off wants the registers on port paths within 30 ps of the
+mean. Since most registers sit on some port's path, every core register must
+arrive within 30 ps of the mean at each corner, which bounds the spread to
+60 ps with neither tail over 30 ps. The clock report of the layout flow
+(``scripts/clock_report.tcl``) measures it on the extracted design.
+
+.. list-table:: Core tree on the routed design (16,272 register clock pins)
+   :header-rows: 1
+
+   * - Corner
+     - Budget
+     - Earliest
+     - Mean
+     - Latest
+     - Spread
+   * - SS
+     - within 30 ps of the mean
+     - 284.9 ps (-23.7)
+     - 308.6 ps
+     - 333.6 ps (+25.0)
+     - 48.7 ps
+   * - FF
+     - within 30 ps of the mean
+     - 168.7 ps (-13.2)
+     - 181.9 ps
+     - 195.8 ps (+13.9)
+     - 27.1 ps
+
 Technology set-up
 -----------------
 

@@ -70,10 +70,10 @@ set layout(cap_margin) 10
 # Clock trees
 # Trees of LVT buffers on the clock layers M4 to M7. The trunks get no
 # non-default rule: a rule written from the M1-M7 technology has no M8 and
-# M9 entries, and the sign-off reads the DEF against the kit's full stack. The SRAM clock pins
-# join the register tree one level above its leaves, which makes them about
-# 30 ps early against the flops that launch into them, so that their 50 ps
-# hold needs fewer buffers.
+# M9 entries, and the sign-off reads the DEF against the kit's full stack.
+# Each SRAM clock pin has a buffer of its own, fed from the register tree so
+# that the SRAM is clocked about 30 ps before the flops that launch into it,
+# and its 50 ps hold needs fewer buffers.
 set layout(clock_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set layout(clock_root_buffer) BUFx16f_ASAP7_75t_L
 set layout(clock_wire_layer) M5
