@@ -44,6 +44,7 @@ FORCE:
 include tools/eq.mk
 include tools/netlist_sim.mk
 include flow/flow.mk
+include flow/views.mk
 include tests/cases/netlist.mk
 
 # Technology set-up

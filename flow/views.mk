@@ -1,0 +1,87 @@
+# Hand-off views of feu from the final database: make views
+
+VIEWS_DIR := $(B)/views
+VIEW_CORNERS := ss tt ff
+VIEW_THREADS := 4
+VIEW_JOBS := 3
+VIEW_LIBS_SS := $(SLOW_LIBS)
+VIEW_LIBS_FF := $(FAST_LIBS)
+VIEW_LIBS_TT := $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(LIB_GROUPS),$(firstword $(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*))))
+VIEW_MODEL_SDC := $(VIEWS_DIR)/check/feu_func_model.sdc
+VIEW_TECH_FILES := asap7_tech_m7.lef layers.tcl layers.mk setRC.tcl rcx_patterns.rules make_tracks.tcl fastroute.tcl \
+	klayout.lyt asap7.lyp
+VIEW_SETUP := flow/views_setup.tcl flow/layout_setup.tcl flow/layout_settings.tcl $(TECH)/setRC.tcl $(TECH)/rcx_patterns.rules
+VIEW_LAYERS := M1 M2 M3 M4 M5 M6 M7
+
+views_env = $(layout_env) VIEWS_DIR=$(VIEWS_DIR) FINAL_DB=$(LAYOUT_DIR)/final.odb VIEW_THREADS=$(VIEW_THREADS) \
+	VIEW_LIBS_SS='$(VIEW_LIBS_SS)' VIEW_LIBS_TT='$(VIEW_LIBS_TT)' VIEW_LIBS_FF='$(VIEW_LIBS_FF)' \
+	VIEW_MODEL_SDC=$(VIEW_MODEL_SDC)
+
+# One session: $(1) script, $(2) log name, $(3) settings
+define view_session
+	@mkdir -p $(VIEWS_DIR)/logs
+	@$(3) $(views_env) $(PNR_RUN) flow/$(1).tcl > $(VIEWS_DIR)/logs/$(2).log 2>&1 || \
+		{ tail -n 20 $(VIEWS_DIR)/logs/$(2).log; exit 1; }
+	@grep -h "^views: " $(VIEWS_DIR)/logs/$(2).log
+endef
+
+VIEW_FILES := $(VIEWS_DIR)/gds/feu.gds $(VIEWS_DIR)/lef/feu.lef $(VIEWS_DIR)/netlist/feu.v \
+	$(VIEWS_DIR)/netlist/feu_physical.v $(VIEWS_DIR)/sdc/feu_func.sdc $(VIEWS_DIR)/sdc/feu_shift.sdc \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lib/feu_$(corner).lib $(VIEWS_DIR)/spef/feu_$(corner).spef \
+		$(VIEWS_DIR)/check/ports_$(corner).rpt) \
+	$(foreach name,$(VIEW_TECH_FILES),$(VIEWS_DIR)/tech/$(name)) $(VIEWS_DIR)/tech/gds_layers.rpt
+
+.PHONY: views view-files
+views:
+	$(MAKE) gds
+	@test $(words $(VIEW_LIBS_TT)) -eq 15 || { echo "views: found $(words $(VIEW_LIBS_TT)) of 15 typical libraries" >&2; exit 1; }
+	$(MAKE) -j $(VIEW_JOBS) view-files
+	@echo "views: hand-off set in $(VIEWS_DIR)"
+
+view-files: $(VIEW_FILES)
+
+# GDS, after make gds has passed its layer check
+$(VIEWS_DIR)/gds/feu.gds: $(GDS_DIR)/feu.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Technology set-up as built, with the layer check of the GDS beside it
+$(VIEWS_DIR)/tech/gds_layers.rpt: $(VIEWS_DIR)/gds/feu.gds scripts/check_gds_layers.py $(GDS_LYT)
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/check_gds_layers.py --lyt $(GDS_LYT) $< > $@.part 2>&1 || { cat $@.part; exit 1; }
+	@mv $@.part $@
+	@tail -n 1 $@
+
+$(VIEWS_DIR)/tech/%: $(TECH)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Constraints of both modes, and the model's constraints without drivers
+$(VIEWS_DIR)/sdc/feu_%.sdc: $(LAYOUT_DIR)/final.odb constraints/feu_%.sdc flow/views_sdc.tcl $(VIEW_SETUP) \
+		$(LAYOUT_SDC_FILES) $(VIEW_LIBS_SS) $(VIEW_LIBS_FF)
+	$(call view_session,views_sdc,sdc_$*,VIEW_MODE=$* VIEW_SDC=constraints/feu_$*.sdc)
+
+$(VIEW_MODEL_SDC): $(VIEWS_DIR)/sdc/feu_func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell ' $< > $@
+
+# Abstract and netlists
+$(VIEWS_DIR)/check/feu_abstract.lef $(VIEWS_DIR)/netlist/feu.v $(VIEWS_DIR)/netlist/feu_physical.v &: \
+		$(LAYOUT_DIR)/final.odb flow/views_abstract.tcl $(VIEW_SETUP)
+	$(call view_session,views_abstract,abstract,)
+
+$(VIEWS_DIR)/lef/feu.lef: $(VIEWS_DIR)/check/feu_abstract.lef $(LAYOUT_DIR)/final.def scripts/abstract_lef.py
+	@mkdir -p $(@D)
+	python3 scripts/abstract_lef.py --abstract $< --def $(LAYOUT_DIR)/final.def --layers '$(VIEW_LAYERS)' --out $@
+
+# Parasitics, model and port timing of each corner
+define view_corner
+$(VIEWS_DIR)/lib/feu_$(1).lib $(VIEWS_DIR)/spef/feu_$(1).spef &: $(LAYOUT_DIR)/final.odb $(VIEW_MODEL_SDC) \
+		flow/views_corner.tcl $(VIEW_SETUP) $(VIEW_LIBS_$(2)) $(MACRO_LIBS)
+	$$(call view_session,views_corner,corner_$(1),VIEW_CORNER=$(1))
+
+$(VIEWS_DIR)/check/ports_$(1).rpt: $(VIEWS_DIR)/spef/feu_$(1).spef $(VIEW_MODEL_SDC) flow/views_ports.tcl \
+		scripts/clock_report.tcl
+	$$(call view_session,views_ports,ports_$(1),VIEW_CORNER=$(1))
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner),$(shell echo $(corner) | tr a-z A-Z))))
