@@ -31,11 +31,13 @@ VIEW_FILES := $(VIEWS_DIR)/gds/feu.gds $(VIEWS_DIR)/lef/feu.lef $(VIEWS_DIR)/net
 		$(VIEWS_DIR)/check/ports_$(corner).rpt) \
 	$(foreach name,$(VIEW_TECH_FILES),$(VIEWS_DIR)/tech/$(name)) $(VIEWS_DIR)/tech/gds_layers.rpt
 
-.PHONY: views view-files
+.PHONY: views view-files views-check views-negative
 views:
 	$(MAKE) gds
 	@test $(words $(VIEW_LIBS_TT)) -eq 15 || { echo "views: found $(words $(VIEW_LIBS_TT)) of 15 typical libraries" >&2; exit 1; }
 	$(MAKE) -j $(VIEW_JOBS) view-files
+	$(MAKE) views-check
+	$(MAKE) views-negative
 	@echo "views: hand-off set in $(VIEWS_DIR)"
 
 view-files: $(VIEW_FILES)
@@ -85,3 +87,16 @@ $(VIEWS_DIR)/check/ports_$(1).rpt: $(VIEWS_DIR)/spef/feu_$(1).spef $(VIEW_MODEL_
 	$$(call view_session,views_ports,ports_$(1),VIEW_CORNER=$(1))
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner),$(shell echo $(corner) | tr a-z A-Z))))
+
+# Checks of the set
+views-check:
+	python3 scripts/check_views.py lef $(VIEWS_DIR)/lef/feu.lef --def $(LAYOUT_DIR)/final.def \
+		--settings flow/layout_settings.tcl --layers '$(VIEW_LAYERS)'
+	python3 scripts/check_views.py sdc $(VIEWS_DIR)/sdc/feu_func.sdc $(VIEWS_DIR)/sdc/feu_shift.sdc $(VIEW_MODEL_SDC)
+	$(foreach corner,$(VIEW_CORNERS),python3 scripts/check_views.py arcs $(VIEWS_DIR)/lib/feu_$(corner).lib \
+		--ports $(VIEWS_DIR)/check/ports_$(corner).rpt --sdc $(VIEW_MODEL_SDC) \
+		--out $(VIEWS_DIR)/check/arcs_$(corner).txt &&) true
+
+# Each check must fail on a spoilt copy of the set
+views-negative:
+	python3 tests/cases/test_view_checks.py $(VIEWS_DIR) $(B)/tests/view_checks
