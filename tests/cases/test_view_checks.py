@@ -10,6 +10,7 @@ ROOT = Path(__file__).resolve().parents[2]
 VIEWS = Path(sys.argv[1] if len(sys.argv) > 1 else ROOT / "build" / "views").resolve()
 OUT = Path(sys.argv[2] if len(sys.argv) > 2 else ROOT / "build" / "tests" / "view_checks").resolve()
 DEF = ROOT / "build" / "pnr" / "final.def"
+FEED_POINTS = ROOT / "build" / "pnr" / "feed_points.json"
 LAYERS = "M1 M2 M3 M4 M5 M6 M7"
 MODEL_SDC = VIEWS / "check" / "feu_func_model.sdc"
 
@@ -118,6 +119,16 @@ def test_arcs_unparsed_line():
 def test_arcs_missing_report():
     status, output = arcs(VIEWS / "lib" / "feu_ss.lib", OUT / "absent.rpt")
     assert status == 1 and "FAIL" in output, output
+
+
+# Generated tables
+
+def test_tables_changed():
+    copy = spoilt(ROOT / "doc" / "integration_tables.rst", "tables.rst",
+                  lambda text: text.replace("5.520", "5.530", 1))
+    status, output = run(ROOT / "scripts" / "integration_tables.py", "--def", DEF, "--feed-points", FEED_POINTS,
+                         "--check", copy)
+    assert status == 1 and "differs" in output, output
 
 
 def main():
