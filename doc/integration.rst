@@ -3,7 +3,145 @@ Integration notes
 
 The block is one flat hard macro, ``feu``, on ASAP7 with metal up to M7. This
 page lists what the chip top must provide and what it gets. The ports,
-packets and registers are in ``interface.rst``.
+packets and registers are in ``interface.rst``. Figures name the run they
+come from (``runs/``). Every figure that includes the SRAMs rests on their
+typical-only view and is an estimate.
+
+View set
+--------
+
+The views are built from the checkout into ``build/views/`` after the block
+has been built and signed off:
+
+.. code-block:: text
+
+   make signoff
+   make views
+
+``make views`` takes the final database of ``make signoff`` as it is. It runs
+``make gds`` first, which remakes the GDS only when the layout has changed and
+runs its layer check every time, then writes the set below in about a minute
+and checks it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``gds/feu.gds``
+     - merged GDS, nothing on V7, M8 or above
+   * - ``lef/feu.lef``
+     - abstract: pins on their edges and layers, blockages on M1 to M7 over
+       the L only
+   * - ``lib/feu_ss.lib``, ``feu_tt.lib``, ``feu_ff.lib``
+     - timing models of the func mode, one corner each, with the clock
+       trees' insertion delay
+   * - ``netlist/feu.v``
+     - routed netlist without fill, decap and tap cells
+   * - ``netlist/feu_physical.v``
+     - routed netlist with every cell
+   * - ``spef/feu_ss.spef``, ``feu_tt.spef``, ``feu_ff.spef``
+     - extracted parasitics of each corner
+   * - ``sdc/feu_func.sdc``, ``feu_shift.sdc``
+     - the constraints as the block was closed, standalone
+   * - ``tech/``
+     - the M1-M7 technology LEF, layer lists, RC and extraction set-up as
+       built, and ``gds_layers.rpt``, the GDS layer check
+   * - ``check/``
+     - the model constraints, each corner's port timing and clock report,
+       and the arc comparison
+
+Each corner is extracted and modelled in a session of its own, with only
+that corner's libraries loaded. The SS, TT and FF corners use the kit's SS,
+TT and FF cell libraries and the SRAM's typical view in all three. ASAP7 has
+one set of extraction rules, so the three SPEF files hold the same
+parasitics.
+
+The standalone SDC files are written from the project's constraints with the
+tree built, so every budget is a number and counts from a register clock pin
+of ``feu.v`` (``-reference_pin``), the one nearest the mean clock arrival.
+They source nothing and call no procedure.
+
+Timing models
+-------------
+
+The models are written from the func constraints without any
+``set_driving_cell``, because a driving cell would be counted into every
+arc. The clocks are propagated through the built trees, so each arc contains
+the insertion delay from the clock port. The top must time the block's
+inputs with its own drivers.
+
+The setup and hold checks of the models already contain the block's
+on-chip variation derates (5% on cells and nets, 10% on the SRAMs). The delay
+arcs (clock to output and the reset-to-ready paths) do not. The top must
+apply the same 0.95 and 1.05 derates to the block instance as to its own
+cells, and then gets the block's own figures.
+
+``make views`` compares every port arc of each model with a timing session
+of the routed netlist at that corner (``report_checks`` from and to each
+port, on the same SPEF and constraints). An arc passes when the two agree
+within 2 ps or 0.5%, whichever is larger. A missing arc on either side, an
+unparsed report line or a missing file fails the check.
+
+.. list-table:: Port arcs against the routed netlist (R07)
+   :header-rows: 1
+
+   * - Corner
+     - Arcs
+     - Setup
+     - Hold
+     - Clock to output
+     - Reset to ready
+   * - SS
+     - 2,572
+     - +0.41 ps
+     - -0.01 ps
+     - -1.58 ps
+     - -1.15 ps
+   * - TT
+     - 2,572
+     - +0.26 ps
+     - -0.01 ps
+     - -1.07 ps
+     - -0.81 ps
+   * - FF
+     - 2,572
+     - +0.20 ps
+     - -0.01 ps
+     - -0.70 ps
+     - -0.61 ps
+
+The columns give the largest difference, model minus netlist. The FF model
+against the SS reports fails on 2,538 arcs, which is what the check is for.
+
+With ideal drivers on every input, the worst hold slack of the block is at
+its ports: +20.1 ps at SS (``lite_rst_n`` to ``s_axil_awready``) and +2.3 ps
+at FF (``s_axil_wstrb[0]``), in R07. Sign-off, where BUFx4 cells drive the
+inputs, found +9.3 ps (R05). Hold at the ports therefore has little margin
+at FF, and the top must time it on its real drivers and wires.
+
+Outline and pins
+----------------
+
+The die is an L: a rectangle of 311.040 x 207.360 um with its northeast
+corner cut out. The notch runs from (202.176, 125.280) to (311.040, 207.360)
+um. The block draws nothing in it: no cell, wire, pin or supply strap.
+
+The LEF cannot give a block an L-shaped outline. Its ``SIZE`` is the
+bounding rectangle, and the M1-M7 technology has no overlap layer (the kit's
+LEF has its ``OVERLAP`` layer commented out) that could describe the
+outline. The abstract therefore reserves only the L: its blockages on M1 to
+M7 are two rectangles, (0, 0) to (311.040, 125.280) and (0, 125.280) to
+(202.176, 207.360), and no pin lies in the notch. ``make views`` checks
+that no shape of the LEF lies over the notch. The top can route over and
+through the notch freely. Its placer, however, sees the whole rectangle as
+the block. Whatever goes into the notch (the feature tracker's SRAM column)
+must be placed by hand and fixed, and the overlap of its box with the
+block's box must be waived in the top's placement check.
+
+All pins are on the west and south edges. The west pins alternate between
+M4 and M6, the south pins between M5 and M7. The generated tables at the end
+of this page give every port's edge, layers and span.
 
 Clocks
 ------
@@ -13,8 +151,68 @@ at the top, rising on every other rising edge of ``clk``, because the block
 times every path between the two domains as an ordinary synchronous path and
 has no synchronizers. The two clock ports must arrive within 20 ps of each
 other, in either direction. The block's constraints add those 20 ps to the
-setup and hold uncertainty of every path between the clocks; a larger spread
+setup and hold uncertainty of every path between the clocks. A larger spread
 is not covered by the block's sign-off.
+
+Inside the block each port drives its own tree. The lite tree is balanced to
+arrive slightly after the core tree at the registers.
+
+.. list-table:: Insertion delay from the clock port, ideal driver (R07)
+   :header-rows: 1
+
+   * - Tree
+     - Corner
+     - Registers
+     - Mean (ps)
+     - Registers min to max (ps)
+     - Model min to max (ps)
+   * - core_clk
+     - SS
+     - 16,282
+     - 299.6
+     - 163.4 to 361.0
+     - 161.4 to 367.5
+   * - lite_clk
+     - SS
+     - 235
+     - 326.7
+     - 325.4 to 328.1
+     - 315.8 to 332.6
+   * - core_clk
+     - TT
+     - 16,282
+     - 221.2
+     - 138.1 to 262.8
+     - 136.5 to 267.4
+   * - lite_clk
+     - TT
+     - 235
+     - 242.2
+     - 241.2 to 243.3
+     - 234.5 to 246.4
+   * - core_clk
+     - FF
+     - 16,282
+     - 178.1
+     - 124.0 to 209.3
+     - 122.7 to 212.8
+   * - lite_clk
+     - FF
+     - 235
+     - 192.4
+     - 191.5 to 193.4
+     - 186.4 to 195.6
+
+The register figures are midway between early and late arrival, as the port
+budgets count them. The model's figures are its ``min_clock_tree_path`` and
+``max_clock_tree_path`` with a sharp clock edge. The lite tree's mean lies
+27.2 ps (SS), 21.0 ps (TT) and 14.3 ps (FF) after the core tree's. The top
+balances its own clock to the block with these figures. The flow's report
+of R05 gives about 20 ps more on every tree (321.1 ps core mean at SS),
+because it counts the BUFx4 driver at the port. The core tree's lower end
+belongs to registers behind clock gates. The SRAM clock pins are reached
+25 to 70 ps ahead of the core mean, as set at the clock tree stage and not
+measured on the routed design (an estimate).
 
 In scan shift both clock ports carry the tester clock in phase, at up to
 100 MHz, with ``scan_en`` high.
@@ -76,12 +274,61 @@ Power
 
 The block has one supply, VDD and VSS. The top feeds it at points on the
 block's M7 straps, on a 50 um lattice for each net, with the VSS lattice
-offset by 25 um from the VDD lattice in both directions. The block's static
-drop is at most 3% of the supply, measured from those points. The block draws
-nothing from M8 or M9 and has no shape on those layers or on V7 and V8.
+offset by 25 um from the VDD lattice in both directions. A lattice point is
+a feed point where it lies on an M7 strap of its own net, which gives 29
+points on VDD and 20 on VSS. The grid stage writes them, and the generated
+table at the end of this page lists them. The block draws nothing from M8
+or M9 and has no shape on those layers or on V7 and V8.
+
+The drop from the feed points to the cells is at most 3% of the supply,
+counted from the top's bumps, so the block's own drop and the drop in the
+chip grid above the feed points add up. The block's own static drop is
+1.80% (12.6 mV at 0.7 V) on the worse rail at 67.7 mW (R05), an estimate,
+because 47.8 mW of that power is the SRAMs' at 2.5 mW each on their typical
+view. That leaves 1.20% (8.4 mV) for the chip grid between the bumps and the
+feed points. The release run will update these figures.
+
+Scan
+----
+
+Eight chains are stitched in placement order, each from ``scan_in[k]`` to
+``scan_out[k]``. ``scan_en`` high selects shift. It also enables every clock
+gate, so every flop shifts. In shift both clock ports carry the tester clock
+in phase at up to 100 MHz (10 ns). The shift constraints budget 2 ns at
+every port.
+
+.. list-table:: Scan chains (R07 netlist)
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Lockup latch
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - 2,064
+     - ``scan_lockup_0``
+     - true
+   * - 1, 2
+     - 2,064
+     -
+     - true
+   * - 3 to 7
+     - 2,063
+     -
+     - inverted
+
+The lite domain's flops come first in chain 0, and a DLLx1 lockup latch
+(``scan_lockup_0``) sits where the chain passes from the lite_clk flops to
+the core_clk flops. The scan flops have only QN, so the polarity of a chain
+follows its flops and the inverters on its links. The last column gives
+what ``tests/cases/netlist_scan.py`` finds in ``netlist/feu.v``.
 
 SRAM figures
 ------------
 
 The ten SRAM macros have a typical-only timing view, which the block's
 timing derates by 10%. Every timing figure that includes them is an estimate.
+No port arc of the models passes through an SRAM (R07), but the block's
+internal paths, its minimum period and its power do.
+
+.. include:: integration_tables.rst
