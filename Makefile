@@ -45,6 +45,7 @@ include tools/eq.mk
 include tools/netlist_sim.mk
 include flow/flow.mk
 include flow/reports.mk
+include flow/views.mk
 include tests/cases/netlist.mk
 
 # Technology set-up
