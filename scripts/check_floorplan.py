@@ -518,6 +518,7 @@ def check_chains(design, masters, chains, settings, report):
     # Placement may buffer a chain's nets with buffers or pairs of inverters,
     # so links are followed through both, and the inversions must pair up.
     buffers = ("BUF", "HB")
+    inverters = ("INV", "CKINV")
 
     def upstream(net):
         inversions = 0
@@ -526,7 +527,7 @@ def check_chains(design, masters, chains, settings, report):
             if found is None or found[0] == "PIN":
                 return found if inversions % 2 == 0 else None
             master = components[found[0]][0]
-            if master.startswith("INV"):
+            if master.startswith(inverters):
                 inversions += 1
             elif not master.startswith(buffers):
                 return found if inversions % 2 == 0 else None
@@ -546,8 +547,8 @@ def check_chains(design, masters, chains, settings, report):
                     if instance == "PIN" or pin != "A":
                         continue
                     master = components[instance][0]
-                    if master.startswith(buffers) or master.startswith("INV"):
-                        following.append((pin_net.get((instance, "Y")), inversions + master.startswith("INV")))
+                    if master.startswith(buffers) or master.startswith(inverters):
+                        following.append((pin_net.get((instance, "Y")), inversions + master.startswith(inverters)))
             if not following:
                 return False
             frontier = following

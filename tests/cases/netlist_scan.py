@@ -45,7 +45,7 @@ def trace_back(net, cells, drivers):
             return name, inversions, latches
         if cell.startswith("BUF"):
             net = cells[name][1]["A"]
-        elif cell.startswith("INV"):
+        elif cell.startswith(("INV", "CKINV")):
             inversions += 1
             net = cells[name][1]["A"]
         elif cell.startswith("DLL"):
