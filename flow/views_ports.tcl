@@ -75,5 +75,5 @@ close $report
 
 # Insertion delay of the trees
 unset_path_exceptions -from [all_registers -clock_pins]
-clock_report [view_file check clocks_$corner.rpt] [view_file check clocks_$corner.json] $corner
+clock_report [view_file check clocks_$corner.rpt] [view_file check clocks_$corner.json] 10 $corner
 puts "views: port paths and clocks of $corner written"
