@@ -43,10 +43,12 @@ FORCE:
 
 include tools/eq.mk
 include tools/netlist_sim.mk
+include tools/bench_sim.mk
 include flow/flow.mk
 include flow/reports.mk
 include flow/views.mk
 include tests/cases/netlist.mk
+include tests/cases/bench.mk
 
 # Technology set-up
 TECH_KIT_FILES := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules \
@@ -83,7 +85,7 @@ $(SYNTH_DIR)/feu.v: $(SYNTH_DIR)/stamp
 		-lefs '$(CELL_LEFS) $(MACRO_LEFS)' -max_slvt $(SLVT_LIMIT_PCT)
 	@sed 's/^/synth: /' $(SYNTH_DIR)/summary.txt
 
-# The project's own tests (model, generated files, unit benches)
+# The project's own tests (model, generated files, unit benches, block bench)
 test:
 	scripts/run_tests.sh $(B)/tests
 

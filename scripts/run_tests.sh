@@ -1,5 +1,5 @@
 #!/bin/bash
-# The project's own tests: model checks, generated files, unit benches
+# The project's own tests: model checks, generated files, unit benches, block bench
 set -u
 cd "$(dirname "$0")/.." || exit 1
 out=${1:-build/tests}
@@ -57,6 +57,7 @@ run acc_bench bench feu_acc_tb tests/cases/feu_acc_tb.sv rtl/feu_acc.sv rtl/feu_
   rtl/feu_sram_64x256.sv tests/models/fakeram7_64x256.sv
 run pipe_benches tests/cases/run_pipe_benches.sh "$out/pipe"
 run port_benches tests/cases/run_port_benches.sh "$out/ports"
+run block_bench make --no-print-directory B="$(dirname "$out")" bench-sim bench-sim-negative
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
