@@ -10,7 +10,13 @@ read_sdc $::env(LAYOUT_SDC)
 
 # Routed views
 # The DEF is written before extraction, which drops the router's patches.
-write_def [file join $layout_dir final.def]
+# Sign-off reads it against the kit's full stack and rejects a non-default
+# rule without an entry for each routing layer there, so M8 and up are added
+# to the clock rule at their default width and spacing. No wire uses them.
+set def_file [file join $layout_dir final.def]
+write_def $def_file
+puts [exec python3 [file join [file dirname [info script]] .. scripts complete_def_rules.py] \
+  --def $def_file --lef $tech(kit_lef)]
 write_verilog -remove_cells [concat $layout(fillers) $layout(tap_master)] [file join $layout_dir final.v]
 
 # Timing on extracted wires

@@ -68,19 +68,20 @@ set layout(slew_margin) 10
 set layout(cap_margin) 10
 
 # Clock trees
-# Trees of LVT buffers on the clock layers M4 to M7. The trunks get no
-# non-default rule: a rule written from the M1-M7 technology has no M8 and
-# M9 entries, and the sign-off reads the DEF against the kit's full stack.
-# Each SRAM clock pin has a buffer of its own, fed from the register tree so
-# that the SRAM is clocked about 30 ps before the flops that launch into it,
-# and its 50 ps hold needs fewer buffers.
+# Trees of LVT buffers on the clock layers M4 to M7. The upper half of the
+# tree's levels gets the tree builder's rule of double spacing at default
+# width. The final stage adds the kit's layers above M7 to the rule in the
+# DEF, which sign-off reads against the full stack. Each SRAM clock pin has a
+# buffer of its own, fed from the register tree so that the SRAM is clocked
+# about 30 ps before the flops that launch into it, and its 50 ps hold needs
+# fewer buffers.
 set layout(clock_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set layout(clock_root_buffer) BUFx16f_ASAP7_75t_L
 set layout(clock_wire_layer) M5
 set layout(clock_max_skew) 30
 set layout(clock_cluster_size) 24
 set layout(clock_cluster_diameter) 40
-set layout(clock_ndr) none
+set layout(clock_ndr) half
 set layout(ram_clock_lead) 30
 set layout(ram_clock_buffer) BUFx8_ASAP7_75t_L
 set layout(ram_clock_buffer_offset) 2.0

@@ -265,6 +265,7 @@ set strap_directions [dict values $strap_layers]
 
 set tcl_text "# $header\n# $rails_note\n"
 append tcl_text "set tech(lef) $out/asap7_tech_m7.lef\n"
+append tcl_text "set tech(kit_lef) $lef_in\n"
 append tcl_text "set tech(set_rc) $out/setRC.tcl\n"
 append tcl_text "set tech(rcx_rules) $out/rcx_patterns.rules\n"
 append tcl_text "set tech(make_tracks) $out/make_tracks.tcl\n"
