@@ -403,7 +403,15 @@ tree's spread. Each SRAM now has a BUFx8 of its own beside its pins, fed
 from the tree two or three levels above the leaves, so that it is clocked at
 least 30 ps ahead of the register mean at SS and its 50 ps input hold needs
 fewer buffers. The lite tree (235 sinks) is delayed by buffers at its root to
-within 15 ps of the core mean at SS.
+within 15 ps of the core mean at SS. The upper half of the tree's levels,
+41 nets, are routed with a non-default rule of double spacing at default
+width, which keeps neighbours off the trunks. The router writes that rule for
+M1 to M7 only, and the sign-off reads the DEF against the kit's full stack,
+where a rule without M8 and M9 is refused. The final stage therefore adds
+M8, M9 and the pad layer to the rule in the DEF at their default width and
+spacing (``scripts/complete_def_rules.py``). No wire uses them. The sign-off
+holds ruled nets to the LEF's own spacing, so the double spacing rests on the
+router's check, which found no violation.
 
 The skew budget has two parts. The first comes from the scan links, which
 have no logic between QN and SI. A link meets hold without a buffer while its
