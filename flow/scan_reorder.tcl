@@ -88,45 +88,6 @@ proc scan_reorder_sweep {net} {
   }
 }
 
-# A load of a chain's last flop leads on along the chain when buffers and
-# inverters take it to a scan input, a lockup latch or a scan_out port.
-proc scan_reorder_leads_to_chain {inst} {
-  set pending [list $inst]
-  set seen {}
-  while {[llength $pending]} {
-    set inst [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {[dict exists $seen [$inst getName]]} {
-      continue
-    }
-    dict set seen [$inst getName] 1
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} {
-        return 1
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set load [$iterm getInst]
-      set master [[$load getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {($pin eq "SI" && [string match SDFH* $master]) || [string match DLL* $master]} {
-        return 1
-      }
-      if {[string match BUF* $master] || [string match INV* $master]} {
-        lappend pending $load
-      }
-    }
-  }
-  return 0
-}
-
 set ::scan_swept 0
 
 # The chains as stitched, traced from each scan_in port through buffers,
@@ -227,30 +188,22 @@ foreach chain $chains {
     set head_net [[$first findITerm SI] getNet]
     set last [lindex $segment end 0]
     set tail_net [[$last findITerm QN] getNet]
-    set tail_loads {}
-    foreach iterm [$tail_net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || [$iterm getMTerm] eq [[$inst getMaster] findMTerm SI]} {
-        continue
-      }
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] || [string match INV* $master] || [string match DLL* $master]} {
-        lappend tail_loads $iterm
-      }
-    }
 
-    # The chain's next stage (port buffer, lockup latch or a repair buffer
-    # toward them) moves from the old last flop to the new one. A functional
-    # load on the same net is told apart by where it leads.
-    set onward {}
-    foreach iterm $tail_loads {
-      set inst [$iterm getInst]
-      if {[string match DLL* [[$inst getMaster] getName]] || [scan_reorder_leads_to_chain $inst]} {
-        lappend onward $iterm
+    # The chain's next element is the lockup latch's D pin or the input of
+    # the port buffer that drives scan_out. Only that pin moves to the new
+    # last flop: a repair buffer on the way may also drive functional loads
+    # of the old last flop, and stays where it is.
+    lassign [scan_reorder_next $tail_net] kind object
+    if {$kind eq "latch"} {
+      set onward [$object findITerm D]
+    } elseif {$kind eq "end"} {
+      set port_driver [scan_reorder_driver [$object getNet]]
+      if {$port_driver eq "NULL" || ![string match BUF* [[[$port_driver getInst] getMaster] getName]]} {
+        error "scan_reorder: [$object getName] has no port buffer"
       }
-    }
-    if {[llength $onward] != 1} {
-      error "scan_reorder: chain $k leaves [$last getName] by [llength $onward] cells"
+      set onward [[$port_driver getInst] findITerm A]
+    } else {
+      error "scan_reorder: chain $k goes on from [$last getName] to a flop of the same domain"
     }
 
     set sorted [lsort -integer -index 1 [lsort -integer -index 2 $segment]]
@@ -265,10 +218,10 @@ foreach chain $chains {
       set previous_net [[$inst findITerm QN] getNet]
       lappend names [json_string [$inst getName]]
     }
-    set stage [lindex $onward 0]
-    $stage disconnect
-    $stage connect $previous_net
-    set stage_inst [$stage getInst]
+    lappend old_nets [$onward getNet]
+    $onward disconnect
+    $onward connect $previous_net
+    set stage_inst [$onward getInst]
     if {[string match DLL* [[$stage_inst getMaster] getName]]} {
       [$stage_inst findITerm CLK] disconnect
       [$stage_inst findITerm CLK] connect [[[lindex $sorted end 0] findITerm CLK] getNet]
