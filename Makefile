@@ -93,8 +93,10 @@ test:
 eq: $(EQ_DIR)/pass
 
 # CI: the bench, the flow to global placement, equivalence of its netlist and
-# the early sign-off of its layout. flow/flow.mk adds its own checks to
-# CI_CHECKS; the run fails while none is listed.
+# the early sign-off of its layout, then the flow to the routed netlist and
+# its equivalence, since the clock tree stage rewires the scan chains.
+# flow/flow.mk adds its own checks to CI_CHECKS; the run fails while none is
+# listed.
 CI_PLACE_TARGET ?= place
 ci:
 	$(MAKE) tools-check
@@ -104,6 +106,8 @@ ci:
 	$(MAKE) eq
 	$(SIGNOFF) run signoff/feu.toml --early $(B)/pnr/placed.def
 	$(MAKE) ci-checks
+	$(MAKE) $(B)/pnr/final.odb
+	$(MAKE) eq EQ_NETLIST=$(B)/pnr/final.v
 
 ci-checks: $(CI_CHECKS)
 	@test -n "$(strip $(CI_CHECKS))" || { echo "ci-checks: flow/flow.mk lists no check in CI_CHECKS" >&2; exit 1; }
