@@ -433,7 +433,8 @@ there, and the sign-off wants the registers on port paths within 30 ps of the
 mean. Since most registers sit on some port's path, every core register must
 arrive within 30 ps of the mean at each corner, which bounds the spread to
 60 ps with neither tail over 30 ps. The clock report of the layout flow
-(``scripts/clock_report.tcl``) measures it on the extracted design.
+(``scripts/clock_report.tcl``) measures it on the extracted design, here
+for run R08.
 
 .. list-table:: Core tree on the routed design (16,272 register clock pins)
    :header-rows: 1
@@ -446,16 +447,16 @@ arrive within 30 ps of the mean at each corner, which bounds the spread to
      - Spread
    * - SS
      - within 30 ps of the mean
-     - 284.9 ps (-23.7)
-     - 308.6 ps
-     - 333.6 ps (+25.0)
-     - 48.7 ps
+     - 283.4 ps (-21.9)
+     - 305.3 ps
+     - 328.1 ps (+22.8)
+     - 44.7 ps
    * - FF
      - within 30 ps of the mean
-     - 168.7 ps (-13.2)
-     - 181.9 ps
-     - 195.8 ps (+13.9)
-     - 27.1 ps
+     - 167.3 ps (-12.7)
+     - 180.0 ps
+     - 193.8 ps (+13.8)
+     - 26.6 ps
 
 Technology set-up
 -----------------
@@ -548,4 +549,9 @@ same drive and threshold. After the first global placement eight chains are
 stitched in 10 um serpentine columns, 2,063 or 2,064 flops each. The lite
 domain's flops come first, so only chain 0 passes between the clock trees,
 once, through a DLLx1 lockup latch. scan_en drives every SE pin and every
-clock gate's test enable.
+clock gate's test enable. Once the clock trees are built, each chain keeps
+its flops and its two domains, and the flops of a domain are sorted by the
+depth-first order of their leaf clock nets, with the serpentine order kept
+inside a leaf (see Clock trees). This cut the links between leaves from
+10,836 to 1,754 and the hold buffers on scan links from 4,684 to 32, for
+about 6% more routed wire.
