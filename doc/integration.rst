@@ -83,7 +83,7 @@ port, on the same SPEF and constraints). An arc passes when the two agree
 within 2 ps or 0.5%, whichever is larger. A missing arc on either side, an
 unparsed report line or a missing file fails the check.
 
-.. list-table:: Port arcs against the routed netlist (R07)
+.. list-table:: Port arcs against the routed netlist (R09)
    :header-rows: 1
 
    * - Corner
@@ -97,27 +97,28 @@ unparsed report line or a missing file fails the check.
      - +0.41 ps
      - -0.01 ps
      - -1.58 ps
-     - -1.15 ps
+     - -0.47 ps
    * - TT
      - 2,572
-     - +0.26 ps
+     - +0.27 ps
      - -0.01 ps
-     - -1.07 ps
-     - -0.81 ps
+     - -1.04 ps
+     - -0.38 ps
    * - FF
      - 2,572
      - +0.20 ps
-     - -0.01 ps
-     - -0.70 ps
-     - -0.61 ps
+     - +0.01 ps
+     - -0.69 ps
+     - -0.26 ps
 
 The columns give the largest difference, model minus netlist. The FF model
-against the SS reports fails on 2,538 arcs, which is what the check is for.
+against the SS reports failed on 2,538 arcs in R07, which is what the check
+is for, and ``make views`` repeats such spoilt cases on every run.
 
 With ideal drivers on every input, the worst hold slack of the block is at
-its ports: +20.1 ps at SS (``lite_rst_n`` to ``s_axil_awready``) and +2.3 ps
-at FF (``s_axil_wstrb[0]``), in R07. Sign-off, where BUFx4 cells drive the
-inputs, found +9.3 ps (R05). Hold at the ports therefore has little margin
+its ports: +23.4 ps at SS (``s_axil_rready``) and +2.0 ps at FF
+(``s_axil_wstrb[0]``), in R09. Sign-off, where BUFx4 cells drive the
+inputs, found +9.1 ps (R08). Hold at the ports therefore has little margin
 at FF, and the top must time it on its real drivers and wires.
 
 Outline and pins
@@ -157,7 +158,7 @@ is not covered by the block's sign-off.
 Inside the block each port drives its own tree. The lite tree is balanced to
 arrive slightly after the core tree at the registers.
 
-.. list-table:: Insertion delay from the clock port, ideal driver (R07)
+.. list-table:: Insertion delay from the clock port, ideal driver (R09)
    :header-rows: 1
 
    * - Tree
@@ -168,51 +169,52 @@ arrive slightly after the core tree at the registers.
      - Model min to max (ps)
    * - core_clk
      - SS
-     - 16,282
-     - 299.6
-     - 163.4 to 361.0
-     - 161.4 to 367.5
+     - 16,272
+     - 283.8
+     - 261.8 to 306.5
+     - 207.7 to 316.4
    * - lite_clk
      - SS
      - 235
-     - 326.7
-     - 325.4 to 328.1
-     - 315.8 to 332.6
+     - 303.4
+     - 302.1 to 304.8
+     - 297.7 to 309.1
    * - core_clk
      - TT
-     - 16,282
-     - 221.2
-     - 138.1 to 262.8
-     - 136.5 to 267.4
+     - 16,272
+     - 211.3
+     - 196.6 to 227.9
+     - 160.3 to 234.1
    * - lite_clk
      - TT
      - 235
-     - 242.2
-     - 241.2 to 243.3
-     - 234.5 to 246.4
+     - 225.0
+     - 224.0 to 226.1
+     - 221.0 to 229.1
    * - core_clk
      - FF
-     - 16,282
-     - 178.1
-     - 124.0 to 209.3
-     - 122.7 to 212.8
+     - 16,272
+     - 170.7
+     - 158.0 to 184.5
+     - 130.2 to 189.0
    * - lite_clk
      - FF
      - 235
-     - 192.4
-     - 191.5 to 193.4
-     - 186.4 to 195.6
+     - 178.9
+     - 178.0 to 179.9
+     - 175.8 to 182.0
 
 The register figures are midway between early and late arrival, as the port
 budgets count them. The model's figures are its ``min_clock_tree_path`` and
-``max_clock_tree_path`` with a sharp clock edge. The lite tree's mean lies
-27.2 ps (SS), 21.0 ps (TT) and 14.3 ps (FF) after the core tree's. The top
-balances its own clock to the block with these figures. The flow's report
-of R05 gives about 20 ps more on every tree (321.1 ps core mean at SS),
-because it counts the BUFx4 driver at the port. The core tree's lower end
-belongs to registers behind clock gates. The SRAM clock pins are reached
-25 to 70 ps ahead of the core mean, as set at the clock tree stage and not
-measured on the routed design (an estimate).
+``max_clock_tree_path`` with a sharp clock edge; its lower end is the SRAM
+clock pins. The lite tree's mean lies 19.6 ps (SS), 13.7 ps (TT) and 8.1 ps
+(FF) after the core tree's. The top balances its own clock to the block with
+these figures. The flow's report of R08 gives about 21 ps more on the SS
+tree (305.3 ps core mean), because it counts the BUFx4 driver at the port.
+Every core register lies within 23 ps of the core mean at each corner. The
+ten SRAM clock pins lead the core mean by 40.7 to 72.8 ps at SS, 26.3 to
+48.6 ps at TT and 18.9 to 38.7 ps at FF, an estimate on the SRAMs' typical
+view, and their inputs meet hold by at least 23.4 ps at FF.
 
 In scan shift both clock ports carry the tester clock in phase, at up to
 100 MHz, with ``scan_en`` high.
@@ -283,21 +285,23 @@ or M9 and has no shape on those layers or on V7 and V8.
 The drop from the feed points to the cells is at most 3% of the supply,
 counted from the top's bumps, so the block's own drop and the drop in the
 chip grid above the feed points add up. The block's own static drop is
-1.80% (12.6 mV at 0.7 V) on the worse rail at 67.7 mW (R05), an estimate,
-because 47.8 mW of that power is the SRAMs' at 2.5 mW each on their typical
-view. That leaves 1.20% (8.4 mV) for the chip grid between the bumps and the
-feed points. The release run will update these figures.
+1.80% (12.6 mV at 0.7 V) on the worse rail at 67.7 mW (R08 and the release
+run R09), an estimate, because 47.8 mW of that power is the SRAMs' at 2.5 mW
+each on their typical view. That leaves 1.20% (8.4 mV) for the chip grid
+between the bumps and the feed points.
 
 Scan
 ----
 
 Eight chains are stitched in placement order, each from ``scan_in[k]`` to
-``scan_out[k]``. ``scan_en`` high selects shift. It also enables every clock
+``scan_out[k]``, and once the clock trees are built the flops of each chain
+are ordered by their leaf clock net. A chain's own flops, its length and its
+ends do not change with the order. ``scan_en`` high selects shift. It also enables every clock
 gate, so every flop shifts. In shift both clock ports carry the tester clock
 in phase at up to 100 MHz (10 ns). The shift constraints budget 2 ns at
 every port.
 
-.. list-table:: Scan chains (R07 netlist)
+.. list-table:: Scan chains (R08 netlist)
    :header-rows: 1
 
    * - Chain
@@ -328,7 +332,7 @@ SRAM figures
 
 The ten SRAM macros have a typical-only timing view, which the block's
 timing derates by 10%. Every timing figure that includes them is an estimate.
-No port arc of the models passes through an SRAM (R07), but the block's
+No port arc of the models passes through an SRAM (R09), but the block's
 internal paths, its minimum period and its power do.
 
 .. include:: integration_tables.rst
