@@ -1,6 +1,16 @@
 Runs
 ====
 
+Layout runs
+-----------
+
+Timing is on extracted wires at the end of the flow. Overflow is what the
+global router reports after its last repair: tracks over the adjusted
+capacity, on how many gcell edges, and how many edges are short of real
+tracks. DRC is the sign-off's drc check on its default windows: markers
+judged, and markers in rules that stock blocks break too, which are not
+judged.
+
 .. list-table::
    :header-rows: 1
 
@@ -11,50 +21,67 @@ Runs
      - TNS (ps)
      - Hold (ps)
      - Overflow
-     - DRC
+     - DRC markers judged, stock
      - Area (um2, cells + macros)
-   * - R01 (``r01_first_synthesis.rst``)
-     - ae2eb1c
-     - synthesis, four lanes
-     - -168 (ideal clocks, fan-out wires)
-     - not reported
-     - not run
-     - not run
-     - not run
-     - 25,995
-   * - R02 (``r02_placement.rst``)
-     - 38bf383
-     - detailed placement, three lanes
-     - +19 (SS, ideal clocks)
-     - 0
-     - not run
-     - not run
-     - not run
-     - 27,107
-   * - R03 (``r03_mutants.rst``)
-     - a96f352
-     - bench and mutants on the RTL, CI from a clean clone
-     - as R02
-     - as R02
-     - not run
-     - not run
-     - not run
-     - as R02
-   * - R04 (``r04_coverage.rst``)
-     - aa26190
-     - coverage and mutants on the RTL
-     - as R02
-     - as R02
-     - not run
-     - not run
-     - not run
-     - as R02
    * - R05 (``r05_first_full_pass.rst``)
      - b6d9dc5
      - routed, GDS, whole sign-off in both modes
-     - +33.0 (SS, extracted)
+     - +33.0
      - 0
-     - +9.2 (FF, extracted)
-     - 0 on real tracks
-     - 0 router violations, DRC in the sign-off run
+     - +9.2
+     - 305 gcell edges over the adjusted capacity, 0 short of tracks
+     - 0, 236,575
      - 28,092
+   * - R08 (``r08_closure.rst``)
+     - 854e979
+     - routed, GDS, make signoff from a clean clone
+     - +35.0
+     - 0
+     - +8.9
+     - 500 tracks on 363 gcell edges, 0 short of tracks
+     - 0, 239,406
+     - 27,504
+   * - R09 (``r09_release.rst``)
+     - 05220dc
+     - release run and hand-off views on the layout of R08
+     - +35.0
+     - 0
+     - +8.9
+     - as R08 (same layout)
+     - 0, 239,406
+     - 27,504
+
+Other runs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What ran
+     - Result
+   * - R01 (``r01_first_synthesis.rst``)
+     - ae2eb1c
+     - synthesis at four lanes
+     - 25,995 um2, WNS -168 ps with ideal clocks and fan-out wires; three lanes chosen
+   * - R02 (``r02_placement.rst``)
+     - 38bf383
+     - detailed placement at three lanes
+     - WNS +19 ps at SS with ideal clocks, TNS 0, 27,107 um2
+   * - R03 (``r03_mutants.rst``)
+     - a96f352
+     - bench and mutants on the RTL, CI from a clean clone
+     - 29 of 30 and 16 of 20 mutants caught
+   * - R04 (``r04_coverage.rst``)
+     - aa26190
+     - coverage and mutants on the RTL
+     - 100% lines, 99.92% branches
+   * - R06 (``r06_tests.rst``)
+     - 81ffa4f
+     - search for stimulus for the drain wait arm and mutants 93, 106, 110
+     - none reachable from the ports; make test checks the reasons
+   * - R07 (``r07_views.rst``)
+     - bb284a2
+     - first hand-off view set, on the layout of R05
+     - 2,572 port arcs a corner within 1.6 ps of the netlist
