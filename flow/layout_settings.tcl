@@ -55,6 +55,41 @@ set layout(scan_chains) 8
 set layout(scan_balance) 0.02
 set layout(lockup_latch) DLLx1_ASAP7_75t_R
 
+# Spares
+# Groups of spare cells for metal-only fixes, sized and placed as
+# doc/plan.rst derives under Spare cells. Every register lies within
+# spare_reach of a group and every control register outside the macro
+# channels within spare_control_reach, as Manhattan distances between cell
+# centres. Inputs go to the group's own tie cells, outputs stay open.
+set layout(spare_prefix) spare_g
+set layout(spare_mix) {
+  flop SDFHx1_ASAP7_75t_R 2 lo
+  nand2 NAND2x1_ASAP7_75t_R 2 hi
+  nor2 NOR2x1_ASAP7_75t_R 2 lo
+  aoi21 AOI21x1_ASAP7_75t_R 1 hi
+  oai21 OAI21x1_ASAP7_75t_R 1 lo
+  aoi22 AOI22x1_ASAP7_75t_R 1 hi
+  oai22 OAI22x1_ASAP7_75t_R 1 lo
+  ao22 AO22x1_ASAP7_75t_R 1 hi
+  xor2 XOR2x1_ASAP7_75t_R 1 lo
+  xnor2 XNOR2x1_ASAP7_75t_R 1 lo
+  and2 AND2x2_ASAP7_75t_R 1 hi
+  or2 OR2x2_ASAP7_75t_R 1 lo
+  inv INVx2_ASAP7_75t_R 2 hi
+  buf BUFx4f_ASAP7_75t_R 1 lo
+}
+set layout(spare_ties) {lo TIELOx1_ASAP7_75t_R hi TIEHIx1_ASAP7_75t_R}
+set layout(spare_reach) 54.0
+set layout(spare_control_reach) 26.0
+set layout(spare_control_registers) {
+  ^u_csr[.]
+  ^u_axis_in[.](parse_state|boundary|factor_beat|head_valid|head_last|pose_read_pending|poses_good|ready|spare_valid|spare_last|take_seen)
+  ^u_front[.](s[012]_|decode_cycle|fetch_cycle|decoded|period_cycle|taken|opcode|issue_|second_period|lane_half)
+  ^u_acc[.]((read|write|add1|add2)_(pose|slice|slots|valid|captured)|read_slice_valid|queue_(count|head|tail)|beat_counter|acc_hold|drain_|event_drain)
+}
+set layout(spare_pin_margin) 8.0
+set layout(spare_allowance) 4.0
+
 # Placement
 # Repairs in placement may size and buffer, but never with the cells that
 # the platform bars, nor with new flops, latches or clock gates.
