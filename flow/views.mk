@@ -97,7 +97,7 @@ views-check:
 		--ports $(VIEWS_DIR)/check/ports_$(corner).rpt --sdc $(VIEW_MODEL_SDC) \
 		--out $(VIEWS_DIR)/check/arcs_$(corner).txt &&) true
 	python3 scripts/integration_tables.py --def $(LAYOUT_DIR)/final.def --feed-points $(LAYOUT_DIR)/feed_points.json \
-		--check doc/integration_tables.rst
+		--signoff $(SIGNOFF_OUT) --check doc/integration_tables.rst
 
 # Each check must fail on a spoilt copy of the set
 views-negative:

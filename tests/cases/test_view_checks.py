@@ -11,6 +11,7 @@ VIEWS = Path(sys.argv[1] if len(sys.argv) > 1 else ROOT / "build" / "views").res
 OUT = Path(sys.argv[2] if len(sys.argv) > 2 else ROOT / "build" / "tests" / "view_checks").resolve()
 DEF = ROOT / "build" / "pnr" / "final.def"
 FEED_POINTS = ROOT / "build" / "pnr" / "feed_points.json"
+SIGNOFF = ROOT / "build" / "signoff" / "feu"
 LAYERS = "M1 M2 M3 M4 M5 M6 M7"
 MODEL_SDC = VIEWS / "check" / "feu_func_model.sdc"
 
@@ -127,7 +128,7 @@ def test_tables_changed():
     copy = spoilt(ROOT / "doc" / "integration_tables.rst", "tables.rst",
                   lambda text: text.replace("5.520", "5.530", 1))
     status, output = run(ROOT / "scripts" / "integration_tables.py", "--def", DEF, "--feed-points", FEED_POINTS,
-                         "--check", copy)
+                         "--signoff", SIGNOFF, "--check", copy)
     assert status == 1 and "differs" in output, output
 
 
