@@ -286,9 +286,27 @@ The drop from the feed points to the cells is at most 3% of the supply,
 counted from the top's bumps, so the block's own drop and the drop in the
 chip grid above the feed points add up. The block's own static drop is
 1.80% (12.6 mV at 0.7 V) on the worse rail at 67.7 mW (R08 and the release
-run R09), an estimate, because 47.8 mW of that power is the SRAMs' at 2.5 mW
-each on their typical view. That leaves 1.20% (8.4 mV) for the chip grid
-between the bumps and the feed points.
+run R09). It is an estimate, because 47.8 mW of that power is the SRAMs', from
+their typical view and a fixed addition. That leaves 1.20% (8.4 mV) for the
+chip grid between the bumps and the feed points.
+
+We measured the SRAMs' part on run R08, at corner TT (0.7 V) on the bench's
+workload run with clk at 1.25 ns. Their Liberty view gives each macro
+2.28 mW. Nearly all of it is internal power on the clock pin (1.345 pJ an
+edge), which the view charges on every cycle whether or not the macro is
+enabled, and the SRAM clocks are not gated. Leakage adds 0.129 mW and the
+other pins up to 6 uW. The sign-off configuration adds ``power.macro_mw``
+(2.5 mW for each fakeram7_64x256) on top of Liberty's figure, not in its
+place. Each SRAM therefore counts 4.78 mW, and the ten count 47.8 mW, of
+which 22.8 mW is Liberty's and 25.0 mW the addition. The addition is in the
+block's total and in the SRAM group, but not in the internal, switching and
+leakage figures, which are Liberty's alone. The drop was solved with the full
+4.78 mW in each SRAM, so the SRAMs draw 68.3 mA of the 96.7 mA on each rail,
+and the worst point of both rails lies on an SRAM. Note that the placement
+estimate puts 2.5 mW in place of Liberty's figure, 2.28 mW less for each SRAM
+than the sign-off. The table Power by part at the end of this page gives the
+split by group, by kind and by SRAM. It is generated from the sign-off report
+and will be regenerated for the next release run.
 
 Scan
 ----
