@@ -63,24 +63,24 @@ set layout(lockup_latch) DLLx1_ASAP7_75t_R
 # centres. Inputs go to the group's own tie cells, outputs stay open.
 set layout(spare_prefix) spare_g
 set layout(spare_mix) {
-  flop SDFHx1_ASAP7_75t_R 2 lo
+  flop SDFHx1_ASAP7_75t_R 4 lo
   nand2 NAND2x1_ASAP7_75t_R 2 hi
   nor2 NOR2x1_ASAP7_75t_R 2 lo
   aoi21 AOI21x1_ASAP7_75t_R 1 hi
   oai21 OAI21x1_ASAP7_75t_R 1 lo
   aoi22 AOI22x1_ASAP7_75t_R 1 hi
-  oai22 OAI22x1_ASAP7_75t_R 1 lo
-  ao22 AO22x1_ASAP7_75t_R 1 hi
+  oai22 OAI22x1_ASAP7_75t_R 1 hi
+  ao22 AO22x1_ASAP7_75t_R 2 hi
   xor2 XOR2x1_ASAP7_75t_R 1 lo
   xnor2 XNOR2x1_ASAP7_75t_R 1 lo
   and2 AND2x2_ASAP7_75t_R 1 hi
   or2 OR2x2_ASAP7_75t_R 1 lo
   inv INVx2_ASAP7_75t_R 2 hi
-  buf BUFx4f_ASAP7_75t_R 1 lo
+  buf BUFx6f_ASAP7_75t_R 1 lo
 }
 set layout(spare_ties) {lo TIELOx1_ASAP7_75t_R hi TIEHIx1_ASAP7_75t_R}
-set layout(spare_reach) 54.0
-set layout(spare_control_reach) 26.0
+set layout(spare_reach) 60.0
+set layout(spare_control_reach) 25.0
 set layout(spare_control_registers) {
   ^u_csr[.]
   ^u_axis_in[.](parse_state|boundary|factor_beat|head_valid|head_last|pose_read_pending|poses_good|ready|spare_valid|spare_last|take_seen)

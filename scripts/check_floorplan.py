@@ -516,7 +516,9 @@ def check_chains(design, masters, chains, settings, report):
     report(spread <= setting(settings, "scan_balance"),
            f"chain lengths {min(lengths)} to {max(lengths)} flops, {100 * spread:.2f}% apart")
 
-    scan_flops = {n for n, c in components.items() if c[0].startswith("SDFH")}
+    # Spare flops stay out of the chains; the spare check covers them.
+    spare = setting(settings, "spare_prefix")
+    scan_flops = {n for n, c in components.items() if c[0].startswith("SDFH") and not n.startswith(spare)}
     chained = [f for chain in chains for f in chain["flops"]]
     missing = scan_flops - set(chained)
     report(not missing and len(chained) == len(set(chained)) and set(chained) <= scan_flops,
@@ -592,7 +594,7 @@ def check_chains(design, masters, chains, settings, report):
 
     enable_faults = []
     for name, component in components.items():
-        if component[0].startswith("SDFH") or component[0].startswith("ICG"):
+        if (component[0].startswith("SDFH") or component[0].startswith("ICG")) and not name.startswith(spare):
             net = pin_net.get((name, "SE"))
             if net is None or source_port(net, ("BUF", "HB", "INV")) != "scan_en":
                 enable_faults.append(name)
