@@ -555,3 +555,143 @@ depth-first order of their leaf clock nets, with the serpentine order kept
 inside a leaf (see Clock trees). This cut the links between leaves from
 10,836 to 1,754 and the hold buffers on scan links from 4,684 to 32, for
 about 6% more routed wire.
+
+Spare cells
+-----------
+
+The base layers carry groups of spare cells, so that a logic fix after
+tape-out changes only metal and vias. A fix takes the cells it needs from
+the nearest group, cuts their inputs free of the group's tie nets and wires
+them into the design.
+
+One group serves the fixes we expect in this block: a register bit with its
+next-state logic (a flop with a select or an AND-OR in front of it), a
+changed compare or select (an XOR per compared bit, a 2:1 select), an
+inverted, gated or delayed control, and a buffer for a new net that runs
+far. Every group holds the same mix, all RVT:
+
+.. list-table:: One spare group (23 cells, 3.47 um2, two abutted rows about 6.5 um wide)
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs tied
+     - Serves
+   * - flop
+     - SDFHx1
+     - 4
+     - low
+     - register bits, up to a 4-bit field or counter
+   * - nand2, nor2
+     - NAND2x1, NOR2x1
+     - 2 each
+     - high, low
+     - gating, decode terms, small next-state logic
+   * - aoi21, oai21
+     - AOI21x1, OAI21x1
+     - 1 each
+     - high, low
+     - set/clear terms in front of a flop
+   * - aoi22, oai22, ao22
+     - AOI22x1, OAI22x1, AO22x1
+     - 1, 1, 2
+     - high
+     - 2:1 selects and AND-OR terms
+   * - xor2, xnor2
+     - XOR2x1, XNOR2x1
+     - 1 each
+     - low
+     - a changed compare, one bit each
+   * - and2, or2
+     - AND2x2, OR2x2
+     - 1 each
+     - high, low
+     - a gated or forced control
+   * - inv
+     - INVx2
+     - 2
+     - high
+     - an inverted control, or a pair as a short delay
+   * - buf
+     - BUFx6f
+     - 1
+     - low
+     - a long new net
+   * - tielo, tiehi
+     - TIELOx1, TIEHIx1
+     - 1 each
+     - 
+     - the group's tie nets
+
+Every input of a spare is on one of the two tie cells of its own group (30
+pins on the low tie, 27 on the high), and every output is open, so a fix
+frees an input by cutting it from the tie net on metal. Which tie a cell
+takes has no logical meaning.
+
+Spare flops are tied off: CLK, D, SE and SI all sit on the low tie, and the
+flops are in no scan chain. This costs nothing in the base design: no clock
+power, no load or skew on the tree, no hold paths and no change to the eight
+chains, which stay at 2,063 or 2,064 flops. A fix that uses a spare flop
+connects its CLK to the nearest leaf net of the core tree, which adds one
+clock pin (about 0.6 fF) to a leaf of at most 24 sinks, and a flop that must
+be tested is threaded into its chain on metal (SI from a neighbour's QN, SE
+from scan_en). Clocking the spares on the tree instead would add 160 clock
+pins to the leaves, their clock power in every cycle and a few hold buffers,
+and would make them sinks that the tree builder may resize. Putting them in
+the chains would also need that clock and would shift constant bits only.
+ASAP7's scan flops have no asynchronous reset, and the design resets
+synchronously, so a spare register takes its reset through a spare AND2 or
+NOR2 in front of D.
+
+Reach
+~~~~~
+
+A fix adds a net from a signal near the register to the group and back, so
+its wire is up to twice the distance d from the register to the group. We
+allow that wire 5% of the 1,250 ps cycle at SS, about 63 ps. With the
+extraction's signal wire (32.3 ohm/um and 0.173 fF/um), a net of length L
+driven with resistance R costs R x 0.173 x L plus 0.0028 x L^2 ps. A
+buffered fix drives the new net with the group's BUFx6f (about 1.09 kohm at
+SS), and 120 um cost 22.6 + 40.3 = 63 ps, so every register must lie within
+60 um of a group. A fix made of the x1 gates alone (NAND2x1 drives with about
+6.4 kohm at SS) reaches 50 um in the same time (55.5 + 7.0 ps), so the
+control registers, where most fixes land, must lie within 25 um. The
+distances are Manhattan, between cell centres.
+
+The control registers are those of the CSR block, the inbound port's packet
+decoding and the front end's header and program sequencing, the
+accumulator's sequencer and forwarding compare, and the drain sequencer
+(``spare_control_registers`` in ``flow/layout_settings.tcl``, 903 registers).
+
+Placement
+~~~~~~~~~
+
+Groups go in after the first global placement (``flow/spares.tcl``), when
+the registers have their places. Two diamond lattices set them out: one
+over the whole L with a reach of 56 um, and one with a reach of 21 um whose
+points are kept only where a control register lies within that reach. Each
+lattice is 4 um tighter than its rule, as an allowance for the moves of
+later placement. A lattice point in a keep-out moves to the nearest clear
+point within half its reach, or is dropped. Where a register is still out
+of reach, a group is added at the clear point that serves the most such
+registers (``scripts/spare_sites.py``). The keep-outs are the notch, the
+macros with their 2 um halo and a further 3 um in front of their pin faces,
+the factor buffer's and the pose store's channels, which are held open for
+the macros' buses, and 8 um along the west and south pin rows. The gap
+between the accumulator's columns holds its adders and forwarding logic,
+so groups may go there outside the pin-face strips.
+
+Each group is placed as two abutted rows of cells on free sites, FIRM (FIXED
+in the DEF), and its cells and tie nets are marked do-not-touch, so that no
+repair, resizing, buffering or legalization changes them. The scan stitch
+leaves the spare flops out. Groups are named ``spare_gNNN``, numbered from
+the south row to the north and west to east in a row, and a cell is
+``spare_gNNN_<kind>_<i>`` (for example ``spare_g012_xor2_0``) with its ties
+``spare_gNNN_tielo`` and ``spare_gNNN_tiehi`` on the nets ``spare_gNNN_lo``
+and ``spare_gNNN_hi``.
+
+``scripts/check_spares.py`` measures the routed DEF: that every group is
+whole and tied as above, that no spare lies in a keep-out, and, for every
+register and every kind of the mix, the distance to the nearest spare of
+that kind against the reach.
