@@ -2,20 +2,19 @@
 
 VIEWS_DIR := $(B)/views
 VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
 VIEW_THREADS := 4
 VIEW_JOBS := 3
 VIEW_LIBS_SS := $(SLOW_LIBS)
 VIEW_LIBS_FF := $(FAST_LIBS)
 VIEW_LIBS_TT := $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(LIB_GROUPS),$(firstword $(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*))))
-VIEW_MODEL_SDC := $(VIEWS_DIR)/check/feu_func_model.sdc
 VIEW_TECH_FILES := asap7_tech_m7.lef layers.tcl layers.mk setRC.tcl rcx_patterns.rules make_tracks.tcl fastroute.tcl \
 	klayout.lyt asap7.lyp
 VIEW_SETUP := flow/views_setup.tcl flow/layout_setup.tcl flow/layout_settings.tcl $(TECH)/setRC.tcl $(TECH)/rcx_patterns.rules
 VIEW_LAYERS := M1 M2 M3 M4 M5 M6 M7
 
 views_env = $(layout_env) VIEWS_DIR=$(VIEWS_DIR) FINAL_DB=$(LAYOUT_DIR)/final.odb VIEW_THREADS=$(VIEW_THREADS) \
-	VIEW_LIBS_SS='$(VIEW_LIBS_SS)' VIEW_LIBS_TT='$(VIEW_LIBS_TT)' VIEW_LIBS_FF='$(VIEW_LIBS_FF)' \
-	VIEW_MODEL_SDC=$(VIEW_MODEL_SDC)
+	VIEW_LIBS_SS='$(VIEW_LIBS_SS)' VIEW_LIBS_TT='$(VIEW_LIBS_TT)' VIEW_LIBS_FF='$(VIEW_LIBS_FF)'
 
 # One session: $(1) script, $(2) log name, $(3) settings
 define view_session
@@ -25,10 +24,17 @@ define view_session
 	@grep -h "^views: " $(VIEWS_DIR)/logs/$(2).log
 endef
 
+# Model of mode $(1) at corner $(2). The func models keep the names they
+# were first handed off under.
+view_model = $(VIEWS_DIR)/lib/feu_$(if $(filter func,$(1)),,$(1)_)$(2).lib
+view_model_sdc = $(VIEWS_DIR)/check/feu_$(1)_model.sdc
+view_mode_env = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_MODEL=$(call view_model,$(1),$(2)) \
+	VIEW_MODEL_SDC=$(call view_model_sdc,$(1))
+
 VIEW_FILES := $(VIEWS_DIR)/gds/feu.gds $(VIEWS_DIR)/lef/feu.lef $(VIEWS_DIR)/netlist/feu.v \
 	$(VIEWS_DIR)/netlist/feu_physical.v $(VIEWS_DIR)/sdc/feu_func.sdc $(VIEWS_DIR)/sdc/feu_shift.sdc \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lib/feu_$(corner).lib $(VIEWS_DIR)/spef/feu_$(corner).spef \
-		$(VIEWS_DIR)/check/ports_$(corner).rpt) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/spef/feu_$(corner).spef \
+		$(foreach mode,$(VIEW_MODES),$(call view_model,$(mode),$(corner)) $(VIEWS_DIR)/check/ports_$(mode)_$(corner).rpt)) \
 	$(foreach name,$(VIEW_TECH_FILES),$(VIEWS_DIR)/tech/$(name)) $(VIEWS_DIR)/tech/gds_layers.rpt
 
 .PHONY: views view-files views-check views-negative
@@ -58,12 +64,12 @@ $(VIEWS_DIR)/tech/%: $(TECH)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Constraints of both modes, and the model's constraints without drivers
+# Constraints of both modes, and the models' constraints without drivers
 $(VIEWS_DIR)/sdc/feu_%.sdc: $(LAYOUT_DIR)/final.odb constraints/feu_%.sdc flow/views_sdc.tcl $(VIEW_SETUP) \
 		$(LAYOUT_SDC_FILES) $(VIEW_LIBS_SS) $(VIEW_LIBS_FF)
 	$(call view_session,views_sdc,sdc_$*,VIEW_MODE=$* VIEW_SDC=constraints/feu_$*.sdc)
 
-$(VIEW_MODEL_SDC): $(VIEWS_DIR)/sdc/feu_func.sdc
+$(VIEWS_DIR)/check/feu_%_model.sdc: $(VIEWS_DIR)/sdc/feu_%.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell ' $< > $@
 
@@ -76,26 +82,41 @@ $(VIEWS_DIR)/lef/feu.lef: $(VIEWS_DIR)/check/feu_abstract.lef $(LAYOUT_DIR)/fina
 	@mkdir -p $(@D)
 	python3 scripts/abstract_lef.py --abstract $< --def $(LAYOUT_DIR)/final.def --layers '$(VIEW_LAYERS)' --out $@
 
-# Parasitics, model and port timing of each corner
+# Parasitics of each corner
 define view_corner
-$(VIEWS_DIR)/lib/feu_$(1).lib $(VIEWS_DIR)/spef/feu_$(1).spef &: $(LAYOUT_DIR)/final.odb $(VIEW_MODEL_SDC) \
-		flow/views_corner.tcl $(VIEW_SETUP) $(VIEW_LIBS_$(2)) $(MACRO_LIBS)
+$(VIEWS_DIR)/spef/feu_$(1).spef: $(LAYOUT_DIR)/final.odb flow/views_corner.tcl $(VIEW_SETUP) $(VIEW_LIBS_$(2)) \
+		$(MACRO_LIBS)
 	$$(call view_session,views_corner,corner_$(1),VIEW_CORNER=$(1))
-
-$(VIEWS_DIR)/check/ports_$(1).rpt: $(VIEWS_DIR)/spef/feu_$(1).spef $(VIEW_MODEL_SDC) flow/views_ports.tcl \
-		scripts/clock_report.tcl
-	$$(call view_session,views_ports,ports_$(1),VIEW_CORNER=$(1))
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner),$(shell echo $(corner) | tr a-z A-Z))))
 
+# Model and port timing of each mode and corner, a session each
+define view_mode_corner
+$(call view_model,$(1),$(2)): $(VIEWS_DIR)/spef/feu_$(2).spef $(call view_model_sdc,$(1)) flow/views_model.tcl \
+		$(VIEW_SETUP) $(VIEW_LIBS_$(3)) $(MACRO_LIBS)
+	$$(call view_session,views_model,model_$(1)_$(2),$(call view_mode_env,$(1),$(2)))
+
+$(VIEWS_DIR)/check/ports_$(1)_$(2).rpt: $(VIEWS_DIR)/spef/feu_$(2).spef $(call view_model_sdc,$(1)) \
+		flow/views_ports.tcl $(VIEW_SETUP) scripts/clock_report.tcl
+	$$(call view_session,views_ports,ports_$(1)_$(2),$(call view_mode_env,$(1),$(2)))
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	$(eval $(call view_mode_corner,$(mode),$(corner),$(shell echo $(corner) | tr a-z A-Z)))))
+
 # Checks of the set
+# The shift models must time the chains' ends, so their scan arcs are
+# required on top of matching the netlist.
+view_arcs_required = $(if $(filter shift,$(1)),--setup-hold 'scan_in*' --clock-to-output 'scan_out*')
+
 views-check:
 	python3 scripts/check_views.py lef $(VIEWS_DIR)/lef/feu.lef --def $(LAYOUT_DIR)/final.def \
 		--settings flow/layout_settings.tcl --layers '$(VIEW_LAYERS)'
-	python3 scripts/check_views.py sdc $(VIEWS_DIR)/sdc/feu_func.sdc $(VIEWS_DIR)/sdc/feu_shift.sdc $(VIEW_MODEL_SDC)
-	$(foreach corner,$(VIEW_CORNERS),python3 scripts/check_views.py arcs $(VIEWS_DIR)/lib/feu_$(corner).lib \
-		--ports $(VIEWS_DIR)/check/ports_$(corner).rpt --sdc $(VIEW_MODEL_SDC) \
-		--out $(VIEWS_DIR)/check/arcs_$(corner).txt &&) true
+	python3 scripts/check_views.py sdc $(VIEWS_DIR)/sdc/feu_func.sdc $(VIEWS_DIR)/sdc/feu_shift.sdc \
+		$(foreach mode,$(VIEW_MODES),$(call view_model_sdc,$(mode)))
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),python3 scripts/check_views.py arcs \
+		$(call view_model,$(mode),$(corner)) --ports $(VIEWS_DIR)/check/ports_$(mode)_$(corner).rpt \
+		--sdc $(call view_model_sdc,$(mode)) $(call view_arcs_required,$(mode)) \
+		--out $(VIEWS_DIR)/check/arcs_$(mode)_$(corner).txt &&)) true
 	python3 scripts/integration_tables.py --def $(LAYOUT_DIR)/final.def --feed-points $(LAYOUT_DIR)/feed_points.json \
 		--signoff $(SIGNOFF_OUT) --check doc/integration_tables.rst
 

@@ -2,13 +2,15 @@
 
 source [file join [file dirname [info script]] views_setup.tcl]
 source [file join [file dirname [info script]] .. scripts clock_report.tcl]
+set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 load_final $corner
 read_spef [file join $views_dir spef feu_$corner.spef]
 read_sdc $::env(VIEW_MODEL_SDC)
 
 # The first timing update prints its notes here, not into the report.
-puts [format "views: %s setup WNS %.1f ps, hold WNS %.1f ps" $corner [sta::worst_slack -max] [sta::worst_slack -min]]
+puts [format "views: %s %s setup WNS %.1f ps, hold WNS %.1f ps" $mode $corner [sta::worst_slack -max] \
+  [sta::worst_slack -min]]
 
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -22,7 +24,7 @@ foreach port [all_inputs] {
     lappend inputs $port
   }
 }
-set report [open [view_file check ports_$corner.rpt] w]
+set report [open [view_file check ports_${mode}_$corner.rpt] w]
 
 proc port_paths {label args} {
   puts $::report "views: $label"
@@ -75,5 +77,5 @@ close $report
 
 # Insertion delay of the trees
 unset_path_exceptions -from [all_registers -clock_pins]
-clock_report [view_file check clocks_$corner.rpt] [view_file check clocks_$corner.json] 10 $corner
-puts "views: port paths and clocks of $corner written"
+clock_report [view_file check clocks_${mode}_$corner.rpt] [view_file check clocks_${mode}_$corner.json] 10 $corner
+puts "views: port paths and clocks of $mode at $corner written"

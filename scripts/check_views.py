@@ -384,6 +384,7 @@ def read_sdc_facts(path):
     clocks = {}
     derates = {}
     loads = {}
+    delays = {"set_input_delay": set(), "set_output_delay": set()}
     with open(path) as handle:
         for raw in handle:
             words = raw.split()
@@ -399,6 +400,11 @@ def read_sdc_facts(path):
                 side = "early" if "-early" in words else "late"
                 for kind in kinds or ["-cell_delay", "-net_delay"]:
                     derates[(kind, side)] = float(words[-1])
+            elif words[0] in delays:
+                port = PORT.search(raw)
+                if not port:
+                    raise ViewError(f"{path}: a port delay without a port: {raw.strip()[:80]}")
+                delays[words[0]].update((port.group(1) or port.group(2)).split())
             elif words[0] == "set_load" and "get_ports" in raw:
                 port = PORT.search(raw)
                 loads[port.group(1) or port.group(2)] = float(words[words.index("-pin_load") + 1]) if "-pin_load" in words else float(words[1])
@@ -409,7 +415,7 @@ def read_sdc_facts(path):
         if cell != net:
             raise ViewError(f"{path}: {side} derates of cells ({cell}) and nets ({net}) differ")
         scale[side] = cell
-    return clocks, scale, loads
+    return clocks, scale, loads, delays["set_input_delay"], delays["set_output_delay"]
 
 
 def model_arcs(model_path, clocks, scale, loads):
@@ -462,10 +468,43 @@ def model_arcs(model_path, clocks, scale, loads):
     return arcs, insertion
 
 
+# Arcs that a port must have: (name, timing types, side)
+CHECK_KINDS = (("setup", ("setup_rising", "setup_falling"), "late"), ("hold", ("hold_rising", "hold_falling"), "early"))
+DELAY_KINDS = (("clock to output", ("rising_edge", "falling_edge"), "late"),
+               ("clock to output", ("rising_edge", "falling_edge"), "early"))
+
+
+def pattern_ports(pattern, ports):
+    expression = re.compile(".*".join(re.escape(part) for part in pattern.split("*")))
+    return sorted(port for port in ports if expression.fullmatch(port))
+
+
+def required_arcs(args, inputs, outputs, model, netlist):
+    """Arcs that the mode must time on the ports of each pattern, on both data edges."""
+    errors = []
+    found = []
+    wanted = [(pattern, inputs, "setup and hold", CHECK_KINDS) for pattern in args.setup_hold]
+    wanted += [(pattern, outputs, "clock to output", DELAY_KINDS) for pattern in args.clock_to_output]
+    for pattern, ports, what, kinds in wanted:
+        matched = pattern_ports(pattern, ports)
+        if not matched:
+            errors.append(f"no constrained port matches {pattern}")
+            continue
+        for side, arcs in (("model", model), ("netlist", netlist)):
+            present = {(pin, kind, edge, time) for kind, pin, _, edge, time in arcs}
+            for port in matched:
+                for name, types, time in kinds:
+                    for edge in ("rise", "fall"):
+                        if not any((port, kind, edge, time) in present for kind in types):
+                            errors.append(f"the {side} has no {name} arc ({edge}, {time}) on {port}")
+        found.append(f"{what} on {len(matched)} ports {pattern}")
+    return errors, found
+
+
 def check_arcs(args):
     label = f"check_views arcs {Path(args.model).name}"
     try:
-        clocks, scale, loads = read_sdc_facts(args.sdc)
+        clocks, scale, loads, inputs, outputs = read_sdc_facts(args.sdc)
         netlist = netlist_arcs(read_paths(args.ports))
         model, insertion = model_arcs(args.model, clocks, scale, loads)
     except (OSError, ViewError, liberty.LibertyError, ValueError, KeyError) as error:
@@ -477,6 +516,8 @@ def check_arcs(args):
         for kind in ("min_clock_tree_path", "max_clock_tree_path"):
             if (port, kind) not in insertion:
                 errors.append(f"the model has no {kind} for {clock}")
+    missing, required = required_arcs(args, inputs, outputs, model, netlist)
+    errors += missing
     rows = []
     worst = {}
     for key in sorted(set(netlist) | set(model)):
@@ -508,6 +549,8 @@ def check_arcs(args):
         print(f"{label}: {group:<14} largest difference {difference:+.2f} ps ({name})")
     for (port, kind), value in sorted(insertion.items()):
         print(f"{label}: {clocks.get(port, port)} {kind.split('_')[0]} insertion {value:.1f} ps")
+    for line in required:
+        print(f"{label}: {line}")
     if errors:
         return fail(errors, label)
     print(f"{label}: {len(rows)} port arcs agree with the netlist within {TOLERANCE_PS:g} ps or "
@@ -530,6 +573,10 @@ def main():
     arcs.add_argument("model")
     arcs.add_argument("--ports", required=True)
     arcs.add_argument("--sdc", required=True)
+    arcs.add_argument("--setup-hold", action="append", default=[], metavar="PORTS",
+                      help="inputs (a pattern with *) that must have setup and hold arcs")
+    arcs.add_argument("--clock-to-output", action="append", default=[], metavar="PORTS",
+                      help="outputs (a pattern with *) that must have clock-to-output arcs")
     arcs.add_argument("--out")
     args = parser.parse_args()
     return {"lef": check_lef, "sdc": check_sdc, "arcs": check_arcs}[args.command](args)

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Spoilt copies of the hand-off views, each of which a view check must fail (python3 tests/cases/test_view_checks.py VIEWS [OUT])."""
 
-import shutil
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -13,7 +13,8 @@ DEF = ROOT / "build" / "pnr" / "final.def"
 FEED_POINTS = ROOT / "build" / "pnr" / "feed_points.json"
 SIGNOFF = ROOT / "build" / "signoff" / "feu"
 LAYERS = "M1 M2 M3 M4 M5 M6 M7"
-MODEL_SDC = VIEWS / "check" / "feu_func_model.sdc"
+MODEL_SDC = {mode: VIEWS / "check" / f"feu_{mode}_model.sdc" for mode in ("func", "shift")}
+SCAN_ARCS = ["--setup-hold", "scan_in*", "--clock-to-output", "scan_out*"]
 
 
 def run(*args):
@@ -29,8 +30,23 @@ def lef(path):
     return check("lef", path, "--def", DEF, "--settings", ROOT / "flow" / "layout_settings.tcl", "--layers", LAYERS)
 
 
-def arcs(model, ports):
-    return check("arcs", model, "--ports", ports, "--sdc", MODEL_SDC)
+def arcs(model, ports, mode="func"):
+    extra = SCAN_ARCS if mode == "shift" else []
+    return check("arcs", model, "--ports", ports, "--sdc", MODEL_SDC[mode], *extra)
+
+
+def model(mode, corner):
+    return VIEWS / "lib" / (f"feu_{corner}.lib" if mode == "func" else f"feu_{mode}_{corner}.lib")
+
+
+def ports(mode, corner):
+    return VIEWS / "check" / f"ports_{mode}_{corner}.rpt"
+
+
+def failed(status, output, message):
+    """A negative case passes when the check fails for the stated reason."""
+    assert status == 1 and message in output, output
+    return next(line for line in output.splitlines() if message in line)
 
 
 def spoilt(source, name, change):
@@ -40,6 +56,46 @@ def spoilt(source, name, change):
     assert changed != text, f"{name}: the change did not apply"
     target.write_text(changed)
     return target
+
+
+def without_reports(prefix):
+    """A port report change that drops every path whose label starts with prefix."""
+    def change(text):
+        kept = []
+        dropping = False
+        for line in text.splitlines(keepends=True):
+            if line.startswith("views: "):
+                dropping = line.startswith(f"views: {prefix}")
+            if not dropping:
+                kept.append(line)
+        return "".join(kept)
+    return change
+
+
+def group_end(text, start):
+    depth = 0
+    for position in range(text.index("{", start), len(text)):
+        depth += {"{": 1, "}": -1}.get(text[position], 0)
+        if depth == 0:
+            return position + 1
+    raise AssertionError("unbalanced braces")
+
+
+def without_timing(prefix):
+    """A Liberty change that drops the timing groups of every pin whose name starts with prefix."""
+    def change(text):
+        parts = []
+        position = 0
+        for match in re.finditer(r'pin\("' + re.escape(prefix), text):
+            end = group_end(text, match.start())
+            body = text[match.start():end]
+            while "timing() {" in body:
+                at = body.index("timing() {")
+                body = body[:at] + body[group_end(body, at):]
+            parts += [text[position:match.start()], body]
+            position = end
+        return "".join(parts) + text[position:]
+    return change
 
 
 # Abstract
@@ -52,8 +108,7 @@ def test_lef_passes():
 def test_lef_blockage_over_notch():
     copy = spoilt(VIEWS / "lef" / "feu.lef", "notch.lef",
                   lambda text: text.replace("    LAYER M3 ;\n", "    LAYER M3 ;\n     RECT  250 150 260 160 ;\n", 1))
-    status, output = lef(copy)
-    assert status == 1 and "over the notch" in output, output
+    return failed(*lef(copy), "over the notch")
 
 
 def test_lef_pin_off_its_layers():
@@ -62,64 +117,92 @@ def test_lef_pin_off_its_layers():
         at = text.index("LAYER M4 ;", start)
         return text[:at] + "LAYER M2 ;" + text[at + len("LAYER M4 ;"):]
     copy = spoilt(VIEWS / "lef" / "feu.lef", "layer.lef", move)
-    status, output = lef(copy)
-    assert status == 1 and "pin clk on M2" in output, output
+    return failed(*lef(copy), "pin clk on M2")
 
 
 def test_lef_missing_file():
-    status, output = lef(OUT / "absent.lef")
-    assert status == 1 and "FAIL" in output, output
+    return failed(*lef(OUT / "absent.lef"), "FAIL")
 
 
 # Constraints
 
 def test_sdc_passes():
-    status, output = check("sdc", VIEWS / "sdc" / "feu_func.sdc", VIEWS / "sdc" / "feu_shift.sdc")
+    status, output = check("sdc", VIEWS / "sdc" / "feu_func.sdc", VIEWS / "sdc" / "feu_shift.sdc",
+                           *MODEL_SDC.values())
     assert status == 0 and "PASS" in output, output
 
 
 def test_sdc_source_left():
     copy = spoilt(VIEWS / "sdc" / "feu_func.sdc", "source.sdc", lambda text: text + "source /opt/signoff/sdc.tcl\n")
-    status, output = check("sdc", copy)
-    assert status == 1 and "source is no plain constraint" in output, output
+    return failed(*check("sdc", copy), "source is no plain constraint")
 
 
 def test_sdc_variable_left():
     copy = spoilt(VIEWS / "sdc" / "feu_func.sdc", "variable.sdc",
                   lambda text: text + "set_input_delay 100 {*}$core_clock [get_ports {rst_n}]\n")
-    status, output = check("sdc", copy)
-    assert status == 1 and "substitution left in" in output, output
+    return failed(*check("sdc", copy), "substitution left in")
 
 
 # Timing models
 
 def test_arcs_pass():
-    status, output = arcs(VIEWS / "lib" / "feu_ss.lib", VIEWS / "check" / "ports_ss.rpt")
-    assert status == 0 and "PASS" in output, output
+    for mode in ("func", "shift"):
+        status, output = arcs(model(mode, "ss"), ports(mode, "ss"), mode)
+        assert status == 0 and "PASS" in output, output
 
 
 def test_arcs_model_of_another_corner():
-    status, output = arcs(VIEWS / "lib" / "feu_ff.lib", VIEWS / "check" / "ports_ss.rpt")
-    assert status == 1 and "model" in output and "netlist" in output, output
+    return failed(*arcs(model("func", "ff"), ports("func", "ss")), "model")
+
+
+def test_arcs_shift_model_of_another_corner():
+    return failed(*arcs(model("shift", "ff"), ports("shift", "ss"), "shift"), "model")
+
+
+def test_arcs_func_model_as_shift():
+    return failed(*arcs(model("func", "ss"), ports("shift", "ss"), "shift"), "the model lacks")
 
 
 def test_arcs_missing_arc():
-    copy = spoilt(VIEWS / "lib" / "feu_ss.lib", "missing_arc.lib",
+    copy = spoilt(model("func", "ss"), "missing_arc.lib",
                   lambda text: text.replace("timing_type : setup_rising;", "timing_type : setup_falling;", 1))
-    status, output = arcs(copy, VIEWS / "check" / "ports_ss.rpt")
-    assert status == 1 and "the model lacks setup_rising" in output, output
+    return failed(*arcs(copy, ports("func", "ss")), "the model lacks setup_rising")
+
+
+def test_arcs_no_scan_in_arcs():
+    # Both sides lose the arcs, so only the required scan arcs can catch it
+    lib = spoilt(model("shift", "ss"), "no_scan_in.lib", without_timing("scan_in["))
+    report = spoilt(ports("shift", "ss"), "no_scan_in.rpt", without_reports("input scan_in["))
+    return failed(*arcs(lib, report, "shift"), "the model has no setup arc (rise, late) on scan_in[0]")
+
+
+def test_arcs_no_scan_in_paths():
+    report = spoilt(ports("shift", "ss"), "no_scan_in_paths.rpt", without_reports("input scan_in["))
+    return failed(*arcs(model("shift", "ss"), report, "shift"), "the netlist has no setup arc (rise, late) on scan_in[0]")
+
+
+def test_arcs_no_scan_out_arcs():
+    lib = spoilt(model("shift", "ss"), "no_scan_out.lib", without_timing("scan_out["))
+    report = spoilt(ports("shift", "ss"), "no_scan_out.rpt", without_reports("output scan_out["))
+    return failed(*arcs(lib, report, "shift"), "the model has no clock to output arc (rise, late) on scan_out[0]")
+
+
+def test_arcs_scan_ports_unconstrained():
+    sdc = spoilt(MODEL_SDC["shift"], "no_scan_in_delay.sdc",
+                 lambda text: "".join(line for line in text.splitlines(keepends=True)
+                                      if not (line.startswith("set_input_delay") and "{scan_in[" in line)))
+    status, output = check("arcs", model("shift", "ss"), "--ports", ports("shift", "ss"), "--sdc", sdc, *SCAN_ARCS)
+    return failed(status, output, "no constrained port matches scan_in*")
 
 
 def test_arcs_unparsed_line():
-    copy = spoilt(VIEWS / "check" / "ports_ss.rpt", "unparsed.rpt",
+    copy = spoilt(ports("func", "ss"), "unparsed.rpt",
                   lambda text: text.replace("data arrival time\n", "data arrival time\nWarning: a stray note\n", 1))
-    status, output = arcs(VIEWS / "lib" / "feu_ss.lib", copy)
-    assert status == 1 and "unparsed line" in output, output
+    return failed(*arcs(model("func", "ss"), copy), "unparsed line")
 
 
 def test_arcs_missing_report():
-    status, output = arcs(VIEWS / "lib" / "feu_ss.lib", OUT / "absent.rpt")
-    assert status == 1 and "FAIL" in output, output
+    return failed(*arcs(model("func", "ss"), OUT / "absent.rpt"), "FAIL")
 
 
 # Generated tables
@@ -129,7 +212,7 @@ def test_tables_changed():
                   lambda text: text.replace("5.520", "5.530", 1))
     status, output = run(ROOT / "scripts" / "integration_tables.py", "--def", DEF, "--feed-points", FEED_POINTS,
                          "--signoff", SIGNOFF, "--check", copy)
-    assert status == 1 and "differs" in output, output
+    return failed(status, output, "differs")
 
 
 def main():
@@ -137,8 +220,8 @@ def main():
     passed = failed = 0
     for name, test in [(name, value) for name, value in globals().items() if name.startswith("test_")]:
         try:
-            test()
-            print(f"{name}: PASS")
+            reason = test()
+            print(f"{name}: PASS" + (f" ({reason.strip()})" if reason else ""))
             passed += 1
         except AssertionError as error:
             print(f"{name}: FAIL\n{str(error)[-1500:]}")
