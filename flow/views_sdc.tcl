@@ -13,6 +13,9 @@ read_sdc $sdc
 
 # write_sdc lists the libraries it was read with in its header. They are no
 # part of the view set, so that line gives way to our own.
+# It also names a library in each driving cell (the slow corner's) and lib
+# cell query. Those names are dropped, so that the top finds the cells in the
+# libraries of its own corner and gets no slow driver at FF.
 set raw [view_file check feu_${mode}_raw.sdc]
 write_sdc -digits 4 $raw
 set in [open $raw]
@@ -24,6 +27,8 @@ foreach line $lines {
   if {[string match "# generated-by:*" $line] || [string match "# libraries:*" $line]} {
     continue
   }
+  regsub { -library \S+} $line {} line
+  regsub -all {(get_lib_(?:cells|pins) \{?)[^\s/{}]+/} $line {\1*/} line
   puts $out $line
 }
 close $out

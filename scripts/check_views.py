@@ -193,6 +193,21 @@ SDC_COMMANDS = {"current_design", "create_clock", "set_clock_uncertainty", "set_
                 "set_disable_timing", "set_drive", "set_fanout_load"}
 SDC_OBJECTS = {"get_ports", "get_pins", "get_clocks", "get_cells", "get_nets", "get_lib_cells", "get_lib_pins"}
 FILE_NAME = re.compile(r"(^|[\s{\[])(/|\.{1,2}/)|\.(tcl|sdc|lib|v|sv|lef|def|spef|gz|json|toml)\b")
+LIBRARY_OPTION = re.compile(r"\s-library\s+(\S+)")
+LIBRARY_QUERY = re.compile(r"\[\s*get_lib_(?:cells|pins)\s+(\{[^{}]*\}|[^\s\]]+)")
+DESIGN_QUERY = re.compile(r"\[\s*get_(?:ports|pins|cells|nets|clocks)\s+(\{[^{}]*\}|[^\s\]]+)")
+CORNER_LIBRARY = re.compile(r"\b\w+_(?:SS|TT|FF)_\w+")
+
+
+def named_libraries(line):
+    """Libraries that a constraint line names, outside the design's own object names."""
+    names = LIBRARY_OPTION.findall(line)
+    for argument in LIBRARY_QUERY.findall(line):
+        for item in argument.strip("{}").split():
+            if "/" in item and item.split("/")[0] != "*":
+                names.append(item.split("/")[0])
+    names += CORNER_LIBRARY.findall(DESIGN_QUERY.sub("[]", line))
+    return sorted(set(names))
 
 
 def check_sdc(args):
@@ -227,13 +242,17 @@ def check_sdc(args):
                     errors.append(f"{where}: [{called} ...] is not an object query")
             if FILE_NAME.search(line):
                 errors.append(f"{where}: names a file: {line[:80]}")
+            # Each file serves every corner, so it may name no library
+            for library in named_libraries(line):
+                errors.append(f"{where}: names the library {library}: {line[:80]}")
         if not commands:
             errors.append(f"{path}: no constraint")
         elif not re.search(r"^create_clock ", text, re.M):
             errors.append(f"{path}: no clock")
     if errors:
         return fail(errors, "check_views sdc")
-    print(f"check_views sdc: {len(args.sdc)} files hold plain constraints only, with no file or variable named")
+    print(f"check_views sdc: {len(args.sdc)} files hold plain constraints only, with no file, variable or "
+          f"library named")
     print("check_views sdc: PASS")
     return 0
 
@@ -567,7 +586,7 @@ def main():
     lef.add_argument("--def", dest="def_path", required=True)
     lef.add_argument("--settings", required=True)
     lef.add_argument("--layers", required=True)
-    sdc = commands.add_parser("sdc", help="constraints: plain commands, no file or variable")
+    sdc = commands.add_parser("sdc", help="constraints: plain commands, no file, variable or library")
     sdc.add_argument("sdc", nargs="+")
     arcs = commands.add_parser("arcs", help="model: port arcs against the netlist's own timing")
     arcs.add_argument("model")

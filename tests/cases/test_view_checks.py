@@ -143,6 +143,34 @@ def test_sdc_variable_left():
     return failed(*check("sdc", copy), "substitution left in")
 
 
+def test_sdc_slow_library():
+    copy = spoilt(VIEWS / "sdc" / "feu_shift.sdc", "slow_library.sdc",
+                  lambda text: text.replace("set_driving_cell -lib_cell",
+                                            "set_driving_cell -library asap7sc7p5t_INVBUF_RVT_SS_nldm_220122 -lib_cell",
+                                            1))
+    return failed(*check("sdc", copy), "names the library asap7sc7p5t_INVBUF_RVT_SS_nldm_220122")
+
+
+def test_sdc_library_option():
+    copy = spoilt(VIEWS / "sdc" / "feu_func.sdc", "library_option.sdc",
+                  lambda text: text.replace("set_driving_cell -lib_cell",
+                                            "set_driving_cell -library fakeram7_64x256 -lib_cell", 1))
+    return failed(*check("sdc", copy), "names the library fakeram7_64x256")
+
+
+def test_sdc_fast_library_in_cell_name():
+    copy = spoilt(VIEWS / "sdc" / "feu_func.sdc", "fast_library.sdc",
+                  lambda text: text.replace("-lib_cell BUFx4_ASAP7_75t_R",
+                                            "-lib_cell asap7sc7p5t_INVBUF_RVT_FF_nldm_220122/BUFx4_ASAP7_75t_R", 1))
+    return failed(*check("sdc", copy), "names the library asap7sc7p5t_INVBUF_RVT_FF_nldm_220122")
+
+
+def test_sdc_library_in_query():
+    copy = spoilt(VIEWS / "sdc" / "feu_func.sdc", "library_query.sdc",
+                  lambda text: text.replace("{*/fakeram7_64x256}", "{fakeram7_64x256/fakeram7_64x256}", 1))
+    return failed(*check("sdc", copy), "names the library fakeram7_64x256")
+
+
 # Timing models
 
 def test_arcs_pass():
