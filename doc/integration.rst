@@ -20,7 +20,7 @@ has been built and signed off:
 
 ``make views`` takes the final database of ``make signoff`` as it is. It runs
 ``make gds`` first, which remakes the GDS only when the layout has changed and
-runs its layer check every time, then writes the set below in about a minute
+runs its layer check every time, then writes the set below in about two minutes
 and checks it.
 
 .. list-table::
@@ -36,6 +36,8 @@ and checks it.
    * - ``lib/feu_ss.lib``, ``feu_tt.lib``, ``feu_ff.lib``
      - timing models of the func mode, one corner each, with the clock
        trees' insertion delay
+   * - ``lib/feu_shift_ss.lib``, ``feu_shift_tt.lib``, ``feu_shift_ff.lib``
+     - timing models of the scan shift mode, one corner each
    * - ``netlist/feu.v``
      - routed netlist without fill, decap and tap cells
    * - ``netlist/feu_physical.v``
@@ -48,24 +50,27 @@ and checks it.
      - the M1-M7 technology LEF, layer lists, RC and extraction set-up as
        built, and ``gds_layers.rpt``, the GDS layer check
    * - ``check/``
-     - the model constraints, each corner's port timing and clock report,
-       and the arc comparison
+     - the model constraints of each mode, the port timing, clock report and
+       arc comparison of each mode and corner
 
-Each corner is extracted and modelled in a session of its own, with only
-that corner's libraries loaded. The SS, TT and FF corners use the kit's SS,
-TT and FF cell libraries and the SRAM's typical view in all three. ASAP7 has
-one set of extraction rules, so the three SPEF files hold the same
-parasitics.
+Each corner is extracted in a session of its own, and each model of a mode
+and corner is written in another, with only that corner's libraries loaded.
+The SS, TT and FF corners use the kit's SS, TT and FF cell libraries and the
+SRAM's typical view in all three. ASAP7 has one set of extraction rules, so
+the three SPEF files hold the same parasitics.
 
 The standalone SDC files are written from the project's constraints with the
 tree built, so every budget is a number and counts from a register clock pin
 of ``feu.v`` (``-reference_pin``), the one nearest the mean clock arrival.
-They source nothing and call no procedure.
+They source nothing and call no procedure. The driving cells name the cell
+alone (``set_driving_cell -lib_cell BUFx4_ASAP7_75t_R``) and no library, so
+the top gets the driver of whatever corner it has loaded. ``make views``
+fails when a constraint file names a library.
 
 Timing models
 -------------
 
-The models are written from the func constraints without any
+Each model is written from the constraints of its mode without any
 ``set_driving_cell``, because a driving cell would be counted into every
 arc. The clocks are propagated through the built trees, so each arc contains
 the insertion delay from the clock port. The top must time the block's
@@ -78,42 +83,69 @@ apply the same 0.95 and 1.05 derates to the block instance as to its own
 cells, and then gets the block's own figures.
 
 ``make views`` compares every port arc of each model with a timing session
-of the routed netlist at that corner (``report_checks`` from and to each
-port, on the same SPEF and constraints). An arc passes when the two agree
-within 2 ps or 0.5%, whichever is larger. A missing arc on either side, an
-unparsed report line or a missing file fails the check.
+of the routed netlist in that mode at that corner (``report_checks`` from
+and to each port, on the same SPEF and constraints). An arc passes when the
+two agree within 2 ps or 0.5%, whichever is larger. A missing arc on either
+side, an unparsed report line or a missing file fails the check.
 
-.. list-table:: Port arcs against the routed netlist (R09)
+.. list-table:: Port arcs against the routed netlist (arc check of ``make views`` on the R09 layout)
    :header-rows: 1
 
-   * - Corner
+   * - Mode
+     - Corner
      - Arcs
      - Setup
      - Hold
      - Clock to output
      - Reset to ready
-   * - SS
+   * - func
+     - SS
      - 2,572
      - +0.41 ps
      - -0.01 ps
      - -1.58 ps
      - -0.47 ps
-   * - TT
+   * - func
+     - TT
      - 2,572
      - +0.27 ps
      - -0.01 ps
      - -1.04 ps
      - -0.38 ps
-   * - FF
+   * - func
+     - FF
      - 2,572
      - +0.20 ps
      - +0.01 ps
      - -0.69 ps
      - -0.26 ps
+   * - shift
+     - SS
+     - 2,580
+     - -0.01 ps
+     - -0.01 ps
+     - -1.58 ps
+     - -0.47 ps
+   * - shift
+     - TT
+     - 2,580
+     - -0.01 ps
+     - -0.01 ps
+     - -1.04 ps
+     - -0.38 ps
+   * - shift
+     - FF
+     - 2,580
+     - +0.01 ps
+     - +0.01 ps
+     - -0.69 ps
+     - -0.26 ps
 
-The columns give the largest difference, model minus netlist. The FF model
-against the SS reports failed on 2,538 arcs in R07, which is what the check
-is for, and ``make views`` repeats such spoilt cases on every run.
+The columns give the largest difference, model minus netlist, and the rows
+are in ``check/arcs_<mode>_<corner>.txt``. The func figures are those of
+R09. The FF model against the SS reports failed on 2,538 arcs in R07, which
+is what the check is for, and ``make views`` repeats such spoilt cases on
+every run.
 
 With ideal drivers on every input, the worst hold slack of the block is at
 its ports: +23.4 ps at SS (``s_axil_rready``) and +2.0 ps at FF
@@ -344,6 +376,56 @@ The lite domain's flops come first in chain 0, and a DLLx1 lockup latch
 the core_clk flops. The scan flops have only QN, so the polarity of a chain
 follows its flops and the inverters on its links. The last column gives
 what ``tests/cases/netlist_scan.py`` finds in ``netlist/feu.v``.
+
+In shift the top times the chains' ends against the tester clock, with the
+period of ``sdc/feu_shift.sdc`` (10,000 ps on ``clk`` and ``lite_clk``) and
+the shift models ``lib/feu_shift_*.lib``. It must check the setup and hold
+of every ``scan_in`` port and of ``scan_en``, and the late and early
+clock-to-output delay of every ``scan_out`` port against the tester's
+strobe. ``scan_in[0]`` goes to a lite_clk flop, the other scan inputs and
+every ``scan_out`` come from core_clk flops. The table gives the worst arcs
+of the shift models, in ps from the clock edge at the clock port, with the
+clock-to-output delays derated by 0.95 (early) and 1.05 (late).
+
+.. list-table:: Scan arcs of the shift models (``check/arcs_shift_*.txt`` of ``make views`` on the R09 layout)
+   :header-rows: 1
+
+   * - Corner
+     - ``scan_in`` setup
+     - ``scan_in`` hold
+     - ``scan_out`` late
+     - ``scan_out`` early
+     - ``scan_en`` setup
+     - ``scan_en`` hold
+   * - SS
+     - 124.8
+     - 180.8
+     - 682.0
+     - 475.2
+     - 565.6
+     - 180.8
+   * - TT
+     - 58.9
+     - 141.4
+     - 478.0
+     - 344.2
+     - 370.5
+     - 132.1
+   * - FF
+     - 22.0
+     - 120.8
+     - 364.6
+     - 268.2
+     - 260.7
+     - 109.7
+
+The shift constraints hold no case value on ``scan_en``. With 1 on its test
+enable a clock gate passes no rising edge in the timer, and its registers
+would go untimed. Both inputs of each scan flop are therefore timed in shift,
+and the shift models have every arc of the func models plus the setup and
+hold of ``scan_en`` (2,580 arcs against 2,572). ``make views`` fails when a
+shift model or the netlist lacks a setup or hold arc on a ``scan_in`` port
+or a clock-to-output arc on a ``scan_out`` port.
 
 SRAM figures
 ------------
