@@ -53,7 +53,7 @@ def setting(settings, name):
     return settings[name]
 
 
-# LEF: sizes, classes and signal pin boxes of the masters
+# LEF: sizes, classes, signal pin boxes and pin directions of the masters
 
 def read_lef(paths):
     masters = {}
@@ -73,7 +73,7 @@ def read_lef(paths):
                     properties = words[:2] != ["END", "PROPERTYDEFINITIONS"]
                 elif words[0] == "MACRO":
                     name = words[1]
-                    masters[name] = {"size": None, "class": "", "pins": []}
+                    masters[name] = {"size": None, "class": "", "pins": [], "terminals": {}}
                 elif name is None:
                     continue
                 elif words[0] == "SIZE":
@@ -84,6 +84,8 @@ def read_lef(paths):
                     pin = {"name": words[1], "use": "SIGNAL"}
                 elif words[0] == "USE" and pin is not None:
                     pin["use"] = words[1]
+                elif words[0] == "DIRECTION" and pin is not None:
+                    pin["direction"] = words[1]
                 elif words[0] == "LAYER":
                     layer = words[1]
                 elif words[0] == "RECT" and pin is not None and pin["use"] == "SIGNAL":
@@ -91,6 +93,7 @@ def read_lef(paths):
                     masters[name]["pins"].append((layer, x0, y0, x1, y1))
                 elif words[0] == "END" and len(words) > 1:
                     if pin is not None and words[1] == pin["name"]:
+                        masters[name]["terminals"][pin["name"]] = (pin.get("direction"), pin["use"])
                         pin = None
                     elif words[1] == name:
                         name = None
