@@ -1,0 +1,460 @@
+#!/usr/bin/env python3
+"""Holds the spare-cell groups of the routed DEF of feu to the layout settings."""
+
+import argparse
+import csv
+import json
+import re
+import sys
+from collections import defaultdict
+
+from check_floorplan import CheckError, component_box, outline, overlap, read_lef, read_settings, setting
+
+PLACEMENT = re.compile(r"(PLACED|FIXED|COVER|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(N|S|E|W|FN|FS|FE|FW)")
+COMPONENT_OPTION = re.compile(r"SOURCE\s+(NETLIST|DIST|USER|TIMING)|WEIGHT\s+\d+|REGION\s+\S+|EEQMASTER\s+\S+"
+                              r"|(ROUTE)?HALO\s.*|PROPERTY\s.*", re.S)
+NET_OPTIONS = {"USE", "ROUTED", "FIXED", "COVER", "NOSHIELD", "NONDEFAULTRULE", "SOURCE", "WEIGHT", "PROPERTY",
+               "SHIELDNET", "XTALK", "PATTERN", "ESTCAP", "ORIGINAL", "FREQUENCY"}
+CONNECTIONS = re.compile(r"(?:\(\s*[^\s()]+\s+[^\s()]+\s*\)\s*)*")
+REGISTER_MASTERS = ("SDFH", "DFF")
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+# DEF
+
+def section(text, name, path):
+    match = re.search(r"^%s\s+(\d+)\s*;" % name, text, re.M)
+    if not match:
+        raise CheckError(f"{path}: no {name} section")
+    end = text.find(f"\nEND {name}", match.end())
+    if end < 0:
+        raise CheckError(f"{path}: {name} has no END")
+    statements = [s.strip() for s in text[match.end():end].split(";")]
+    if statements.pop():
+        raise CheckError(f"{path}: the last statement of {name} has no semicolon")
+    if not all(statements):
+        raise CheckError(f"{path}: empty statement in {name}")
+    if len(statements) != int(match.group(1)):
+        raise CheckError(f"{path}: {name} gives {match.group(1)} statements and holds {len(statements)}")
+    return statements
+
+
+def turn(x, y, orient):
+    return {"N": (x, y), "S": (-x, -y), "W": (-y, x), "E": (y, -x),
+            "FN": (-x, y), "FS": (x, -y), "FW": (-y, -x), "FE": (y, x)}[orient]
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(r"^UNITS DISTANCE MICRONS (\d+)\s*;", text, re.M)
+    if not match:
+        raise CheckError(f"{path}: no UNITS")
+    scale = float(match.group(1))
+    match = re.search(r"^DIEAREA((?:\s*\(\s*-?\d+\s+-?\d+\s*\))+)\s*;", text, re.M)
+    if not match:
+        raise CheckError(f"{path}: no DIEAREA")
+    die = [(int(x) / scale, int(y) / scale) for x, y in re.findall(r"(-?\d+)\s+(-?\d+)", match.group(1))]
+
+    # Components
+    components = {}
+    for statement in section(text, "COMPONENTS", path):
+        parts = re.split(r"\s+\+\s+", statement)
+        head = parts[0].split()
+        if len(head) != 3 or head[0] != "-":
+            raise CheckError(f"{path}: unparsed component: {statement[:80]}")
+        place = ("UNPLACED", 0.0, 0.0, "N")
+        for part in parts[1:]:
+            found = PLACEMENT.fullmatch(part)
+            if found:
+                status, x, y, orient = found.groups()
+                place = (status, int(x) / scale, int(y) / scale, orient)
+            elif part != "UNPLACED" and not COMPONENT_OPTION.fullmatch(part):
+                raise CheckError(f"{path}: unparsed component: {statement[:80]}")
+        components[unescape(head[1])] = (head[2],) + place
+
+    # Ports
+    # Shapes are given relative to each port's placement and turn with it.
+    ports = {}
+    for statement in section(text, "PINS", path):
+        parts = re.split(r"\s+\+\s+", statement)
+        head = parts[0].split()
+        if len(head) != 2 or head[0] != "-":
+            raise CheckError(f"{path}: unparsed pin: {statement[:80]}")
+        special = False
+        groups = [[[], None]]
+        for part in parts[1:]:
+            words = part.split()
+            if words[0] == "PORT" and len(words) == 1:
+                groups.append([[], None])
+            elif words[0] == "SPECIAL" and len(words) == 1:
+                special = True
+            elif words[0] in ("NET", "DIRECTION", "USE") and len(words) == 2:
+                continue
+            elif words[0] == "LAYER":
+                found = re.fullmatch(r"LAYER\s+(\S+)(?:\s+MASK\s+\d+)?(?:\s+(?:SPACING|DESIGNRULEWIDTH)\s+\d+)?"
+                                     r"\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", part)
+                if not found:
+                    raise CheckError(f"{path}: unparsed pin shape of {head[1]}: {part[:80]}")
+                groups[-1][0].append(tuple(int(v) for v in found.groups()[1:]))
+            elif PLACEMENT.fullmatch(part):
+                groups[-1][1] = PLACEMENT.fullmatch(part).groups()
+            elif words[0] in ("POLYGON", "VIA") and special:
+                continue
+            else:
+                raise CheckError(f"{path}: unparsed pin: {head[1]}: {part[:80]}")
+        shapes = []
+        for rectangles, place in groups:
+            if not rectangles:
+                continue
+            if place is None:
+                if special:
+                    continue
+                raise CheckError(f"{path}: pin {head[1]} is not placed")
+            _, px, py, orient = place
+            for x0, y0, x1, y1 in rectangles:
+                corners = [turn(x, y, orient) for x, y in ((x0, y0), (x1, y1))]
+                xs = [int(px) + x for x, _ in corners]
+                ys = [int(py) + y for _, y in corners]
+                shapes.append((min(xs) / scale, min(ys) / scale, max(xs) / scale, max(ys) / scale))
+        if not special and not shapes:
+            raise CheckError(f"{path}: pin {head[1]} has no shape")
+        ports[unescape(head[1])] = {"shapes": shapes, "special": special}
+
+    # Nets: connections only
+    nets = {}
+    for statement in section(text, "NETS", path):
+        found = re.match(r"-\s+(\S+)", statement)
+        if not found:
+            raise CheckError(f"{path}: unparsed net: {statement[:80]}")
+        rest = statement[found.end():]
+        plus = re.search(r"(?:^|\s)\+\s", rest)
+        joined = rest[:plus.start()] if plus else rest
+        if not CONNECTIONS.fullmatch(joined.strip()):
+            raise CheckError(f"{path}: unparsed connections of net {found.group(1)}: {joined.strip()[:80]}")
+        options = set(re.findall(r"(?:^|\s)\+\s+(\S+)", rest)) - NET_OPTIONS
+        if options:
+            raise CheckError(f"{path}: net {found.group(1)} has unknown options {sorted(options)}")
+        connections = [(unescape(a), unescape(b)) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", joined)]
+        for instance, pin in connections:
+            if instance == "*":
+                raise CheckError(f"{path}: net {found.group(1)} joins pin {pin} of every instance")
+            if instance != "PIN" and instance not in components:
+                raise CheckError(f"{path}: net {found.group(1)} reaches {instance}, which is no component")
+        nets[unescape(found.group(1))] = connections
+    return {"die": die, "components": components, "ports": ports, "nets": nets}
+
+
+# Settings of the spares
+
+def read_conventions(settings):
+    prefix = setting(settings, "spare_prefix")
+    mix = setting(settings, "spare_mix")
+    ties = setting(settings, "spare_ties")
+    patterns = setting(settings, "spare_control_registers")
+    if not isinstance(prefix, str) or not re.fullmatch(r"\w+", prefix):
+        raise CheckError(f"spare_prefix is not a name: {prefix}")
+    if not isinstance(mix, list) or not mix or len(mix) % 4:
+        raise CheckError("spare_mix is not a list of rows of kind, master, count and tie")
+    if not isinstance(ties, list) or not ties or len(ties) % 2:
+        raise CheckError("spare_ties is not a list of tie and master pairs")
+    if not isinstance(patterns, list) or not patterns:
+        raise CheckError("spare_control_registers is not a list of patterns")
+    ties = dict(zip(ties[0::2], ties[1::2]))
+    rows = []
+    for kind, master, count, tie in zip(*[iter(mix)] * 4):
+        if not count.isdigit() or int(count) < 1 or tie not in ties:
+            raise CheckError(f"spare_mix row {kind} {master} {count} {tie} is not understood")
+        rows.append((kind, master, int(count), tie))
+    kinds = [row[0] for row in rows] + ["tie" + tie for tie in ties]
+    if len(set(kinds)) != len(kinds) or not all(re.fullmatch(r"[a-z0-9]+", kind) for kind in kinds):
+        raise CheckError(f"spare kinds are not distinct lower-case names: {kinds}")
+    return prefix, rows, ties, [re.compile(p) for p in patterns]
+
+
+def read_channels(path):
+    with open(path) as handle:
+        floorplan = json.load(handle)
+    if "channels" not in floorplan:
+        raise CheckError(f"{path} lists no channels")
+    channels = []
+    for box in floorplan["channels"]:
+        if not isinstance(box, list) or len(box) != 4 or box[0] >= box[2] or box[1] >= box[3]:
+            raise CheckError(f"{path}: channel {box} is not a box")
+        channels.append(tuple(float(v) for v in box))
+    return channels
+
+
+# Checks
+
+def centre(component, masters):
+    x0, y0, x1, y1 = component_box(component, masters)
+    return ((x0 + x1) / 2, (y0 + y1) / 2)
+
+
+def gap(a, b):
+    return max(a[0] - b[2], b[0] - a[2], a[1] - b[3], b[1] - a[3], 0.0)
+
+
+def inside(point, box):
+    return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
+
+
+def such_as(faults, limit=3):
+    return f": {len(faults)}, such as {'; '.join(faults[:limit])}" if faults else ""
+
+
+# Faults that repeat in every group are told once, with the group number starred.
+def by_group(faults, prefix, limit=8):
+    patterns = {}
+    for fault in faults:
+        key = re.sub(r"(%s|group )\d{3}" % re.escape(prefix), r"\1*", fault)
+        count, first = patterns.get(key, (0, fault))
+        patterns[key] = (count + 1, first)
+    shown = [f"{key} in {count} groups" if count > 1 else first for key, (count, first) in patterns.items()]
+    more = f"; {len(shown) - limit} more" if len(shown) > limit else ""
+    return f": {len(faults)} faults, {'; '.join(shown[:limit])}{more}" if faults else ""
+
+
+def check(args):
+    failures = []
+
+    def report(ok, rule, message):
+        print(("ok    " if ok else "FAIL  ") + f"{rule}: {message}")
+        if not ok:
+            failures.append(rule)
+
+    settings = read_settings(args.settings, "layout")
+    prefix, mix, ties, patterns = read_conventions(settings)
+    reach = float(setting(settings, "spare_reach"))
+    control_reach = float(setting(settings, "spare_control_reach"))
+    pin_margin = float(setting(settings, "spare_pin_margin"))
+    masters = read_lef(args.lef)
+    channels = read_channels(args.floorplan)
+    design = read_def(args.def_file)
+    components = design["components"]
+    for name, component in components.items():
+        if component[0] not in masters:
+            raise CheckError(f"component {name} has master {component[0]}, not in the LEF files")
+
+    # Groups
+    kind_pattern = "|".join(re.escape(row[0]) for row in mix)
+    member = re.compile(r"%s(\d{3})_(%s)_(0|[1-9]\d*)" % (re.escape(prefix), kind_pattern))
+    tie_member = re.compile(r"%s(\d{3})_(tie(?:%s))" % (re.escape(prefix), "|".join(map(re.escape, ties))))
+    expected = {(kind, index): master for kind, master, count, _ in mix for index in range(count)}
+    expected.update({("tie" + tie, 0): master for tie, master in ties.items()})
+    spares = sorted(name for name in components if name.startswith(prefix))
+    groups = defaultdict(dict)
+    faults = []
+    for name in spares:
+        found = member.fullmatch(name)
+        if found:
+            groups[int(found.group(1))][(found.group(2), int(found.group(3)))] = name
+            continue
+        found = tie_member.fullmatch(name)
+        if found:
+            groups[int(found.group(1))][(found.group(2), 0)] = name
+            continue
+        faults.append(f"{name} is no member of a group")
+    for number, members in sorted(groups.items()):
+        for kind, index in sorted(expected.keys() - members.keys()):
+            faults.append(f"group {number:03d} lacks {kind}" + ("" if kind.startswith("tie") else f"_{index}"))
+        for key in sorted(members.keys() - expected.keys()):
+            faults.append(f"{members[key]} is beyond the mix")
+        for key, name in sorted(members.items()):
+            if key in expected and components[name][0] != expected[key]:
+                faults.append(f"{name} is {components[name][0]}, not {expected[key]}")
+    per_group = len(expected)
+    if spares:
+        report(bool(groups) and not faults, "groups",
+               f"{len(groups)} groups of {per_group} cells ({sum(row[2] for row in mix)} in {len(mix)} kinds "
+               f"and {len(ties)} ties), no other instance named {prefix}*" + by_group(faults, prefix))
+    else:
+        report(False, "groups", f"no instance is named {prefix}*")
+
+    # Connections
+    pin_net = {}
+    for net, connections in design["nets"].items():
+        for connection in connections:
+            pin_net[connection] = net
+    tie_of = {row[0]: row[3] for row in mix}
+    wanted = defaultdict(set)
+    faults = []
+    inputs = outputs = 0
+    for number, members in sorted(groups.items()):
+        for (kind, _), name in sorted(members.items()):
+            master = masters[components[name][0]]
+            tie = kind[3:] if kind.startswith("tie") else tie_of[kind]
+            tie_net = f"{prefix}{number:03d}_{tie}"
+            for pin, (direction, use) in sorted(master["terminals"].items()):
+                if use in ("POWER", "GROUND"):
+                    continue
+                net = pin_net.get((name, pin))
+                if direction == "INPUT" or kind.startswith("tie") and direction == "OUTPUT":
+                    wanted[tie_net].add((name, pin))
+                    inputs += direction == "INPUT"
+                    if net != tie_net:
+                        faults.append(f"{name}/{pin} is on {net or 'no net'}, not {tie_net}")
+                elif direction == "OUTPUT":
+                    outputs += 1
+                    if net is not None and design["nets"][net] != [(name, pin)]:
+                        faults.append(f"{name}/{pin} drives {net}")
+                else:
+                    raise CheckError(f"LEF gives pin {pin} of {components[name][0]} the direction {direction}")
+    tie_nets = {f"{prefix}{number:03d}_{tie}" for number in groups for tie in ties}
+    for net in sorted(tie_nets):
+        if net not in design["nets"]:
+            faults.append(f"there is no net {net}")
+            continue
+        for instance, pin in sorted(set(design["nets"][net]) - wanted[net]):
+            faults.append(f"{net} reaches {instance}/{pin}")
+    for net in sorted(design["nets"]):
+        if net.startswith(prefix) and net not in tie_nets:
+            faults.append(f"net {net} belongs to no group")
+    report(bool(groups) and not faults, "connections",
+           f"{inputs} inputs on their group's tie net, {len(tie_nets)} tie nets driven by their own tie cell "
+           f"with nothing else on them, {outputs} outputs open" + by_group(faults, prefix))
+
+    # Placement status
+    loose = [f"{name} is {components[name][1]}" for name in spares if components[name][1] != "FIXED"]
+    report(bool(spares) and not loose, "fixed", f"{len(spares) - len(loose)} of {len(spares)} spare cells FIXED"
+           + such_as(loose))
+
+    # Places
+    width, height, notch = outline(design["die"], settings, lambda ok, message: None)
+    margin = setting(settings, "core_margin")
+    core = [(margin, margin, width - margin, notch[1] - margin), (margin, margin, notch[0] - margin, height - margin)]
+    macros = [(name, component_box(c, masters)) for name, c in components.items()
+              if masters[c[0]]["class"].startswith("BLOCK")]
+    shapes = [(name, shape) for name, port in design["ports"].items() if not port["special"]
+              for shape in port["shapes"]]
+    if not shapes:
+        raise CheckError("the DEF has no signal ports")
+    faults = []
+    closest = (float("inf"), None, None)
+    for name in spares:
+        if components[name][1] == "UNPLACED":
+            faults.append(f"{name} is not placed")
+            continue
+        box = component_box(components[name], masters)
+        if not any(box[0] >= c[0] - 1e-6 and box[1] >= c[1] - 1e-6 and box[2] <= c[2] + 1e-6
+                   and box[3] <= c[3] + 1e-6 for c in core):
+            faults.append(f"{name} is outside the L core")
+        for channel in channels:
+            if overlap(box, channel):
+                faults.append(f"{name} is in the channel at ({channel[0]:.3f}, {channel[1]:.3f})")
+        for macro, macro_box in macros:
+            if overlap(box, macro_box):
+                faults.append(f"{name} is over {macro}")
+        distance, port = min((gap(box, shape), port) for port, shape in shapes)
+        if distance < pin_margin:
+            faults.append(f"{name} is {distance:.2f} um from port {port}")
+        closest = min(closest, (distance, name, port))
+    nearest = f", the closest {closest[0]:.2f} um ({closest[1]} to {closest[2]})" if closest[1] else ""
+    report(bool(spares) and not faults, "places",
+           f"no spare outside the L core, in a channel ({len(channels)}), over a macro ({len(macros)}) "
+           f"or within {pin_margin:.1f} um of a port shape ({len(shapes)}){nearest}" + such_as(faults))
+
+    # Reach
+    registers = []
+    for name, component in sorted(components.items()):
+        if component[0].startswith(REGISTER_MASTERS) and not name.startswith(prefix):
+            if component[1] == "UNPLACED":
+                raise CheckError(f"register {name} is not placed")
+            point = centre(component, masters)
+            control = any(pattern.search(name) for pattern in patterns)
+            registers.append((name, point, control, control and any(inside(point, c) for c in channels)))
+    unmatched = [p.pattern for p in patterns if not any(p.search(r[0]) for r in registers)]
+    kinds = [row[0] for row in mix] + ["tie" + tie for tie in ties]
+    places = defaultdict(list)
+    for number, members in groups.items():
+        for (kind, _), name in members.items():
+            if components[name][1] != "UNPLACED":
+                places[kind].append((centre(components[name], masters), name))
+    rows = []
+    for kind in kinds:
+        worst = {False: (-1.0, None, None), True: (-1.0, None, None)}
+        beyond = {False: set(), True: set()}
+        for name, (x, y), control, channelled in registers:
+            distance, spare = min(((abs(x - sx) + abs(y - sy), spare) for (sx, sy), spare in places[kind]),
+                                  default=(float("inf"), None))
+            for scope, limit in ((False, reach), (True, control_reach)):
+                if scope and (not control or channelled):
+                    continue
+                if distance > worst[scope][0]:
+                    worst[scope] = (distance, name, spare)
+                if distance > limit:
+                    beyond[scope].add(name)
+        rows.append((kind, worst, beyond))
+    control_count = sum(1 for r in registers if r[2])
+    exempt = sum(1 for r in registers if r[3])
+    for scope, limit, rule, count in ((False, reach, "reach", len(registers)),
+                                      (True, control_reach, "control reach", control_count - exempt)):
+        beyond = set().union(*(row[2][scope] for row in rows))
+        kind, worst, _ = max(rows, key=lambda row: row[1][scope][0])
+        distance, register, spare = worst[scope]
+        ok = count > 0 and not beyond and distance < float("inf") and not (scope and unmatched)
+        summary = f"{count} registers" if not scope else f"{count} control registers outside the channels"
+        worst_text = f", worst {distance:.1f} um ({kind}, {register} to {spare})" if spare else ""
+        extra = f", patterns matching no register: {unmatched}" if scope and unmatched else ""
+        report(ok, rule, f"{len(beyond)} of {summary} beyond {limit:.1f} um of a kind{worst_text}{extra}")
+        print(f"      {'kind':8} {'worst um':>9} {'beyond':>7}  register to nearest spare")
+        for kind, worst, beyond_kind in rows:
+            distance, register, spare = worst[scope]
+            if spare:
+                print(f"      {kind:8} {distance:9.1f} {len(beyond_kind[scope]):7}  {register} to {spare}")
+            else:
+                print(f"      {kind:8} {'-':>9} {len(beyond_kind[scope]):7}  no spare of this kind")
+
+    # Figures
+    def area(name):
+        width, height = masters[components[name][0]]["size"]
+        return width * height
+
+    excluded = sorted({c[0] for c in components.values()
+                       if masters[c[0]]["class"] in ("CORE SPACER", "CORE WELLTAP")})
+    cell_area = sum(area(name) for name, c in components.items()
+                    if masters[c[0]]["class"].startswith("CORE") and c[0] not in excluded)
+    spare_area = sum(area(name) for name in spares)
+    print(f"      {len(groups)} groups, {len(spares)} spare cells, {spare_area:.1f} um2, "
+          f"{100 * spare_area / cell_area if cell_area else 0:.2f}% of {cell_area:.1f} um2 of standard cells")
+    print(f"      standard-cell area leaves out CORE SPACER and CORE WELLTAP masters: {' '.join(excluded) or 'none'}")
+    print(f"      {len(registers)} registers, {control_count} control registers, {exempt} of them in channels")
+
+    if args.table:
+        with open(args.table, "w", newline="") as handle:
+            table = csv.writer(handle)
+            table.writerow(["group", "centre_x_um", "centre_y_um", "cells", "area_um2"])
+            for number, members in sorted(groups.items()):
+                points = [centre(components[name], masters) for name in members.values()]
+                table.writerow([f"{prefix}{number:03d}", f"{sum(p[0] for p in points) / len(points):.3f}",
+                                f"{sum(p[1] for p in points) / len(points):.3f}", len(members),
+                                f"{sum(area(name) for name in members.values()):.3f}"])
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
+    parser.add_argument("--floorplan", required=True, help="floorplan.json of the floorplan stage")
+    parser.add_argument("--settings", required=True, help="flow/layout_settings.tcl")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
+    parser.add_argument("--table", help="CSV of the groups to write")
+    args = parser.parse_args()
+    try:
+        failures = check(args)
+    except (OSError, CheckError, ValueError, KeyError, TypeError, json.JSONDecodeError) as error:
+        print(f"check_spares: cannot check: {error}", file=sys.stderr)
+        return 2
+    if failures:
+        print(f"check_spares: {len(failures)} checks failed")
+        return 1
+    print("check_spares: all checks passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
