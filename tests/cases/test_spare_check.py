@@ -1,0 +1,397 @@
+#!/usr/bin/env python3
+"""Cases for scripts/check_spares.py (python3 tests/cases/test_spare_check.py [--out DIR] [--def FINAL_DEF ...])."""
+
+import argparse
+import csv
+import json
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+KIT_LEF = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
+SETTINGS = ROOT / "flow" / "layout_settings.tcl"
+PREFIX = "spare_g"
+RULES = ("groups", "connections", "fixed", "places", "reach", "control reach")
+
+# Spare groups as the layout stage builds them, in the order of the settings
+MIX = [("flop", "SDFHx1", 2, "lo", ("CLK", "D", "SE", "SI")), ("nand2", "NAND2x1", 2, "hi", ("A", "B")),
+       ("nor2", "NOR2x1", 2, "lo", ("A", "B")), ("aoi21", "AOI21x1", 1, "hi", ("A1", "A2", "B")),
+       ("oai21", "OAI21x1", 1, "lo", ("A1", "A2", "B")), ("aoi22", "AOI22x1", 1, "hi", ("A1", "A2", "B1", "B2")),
+       ("oai22", "OAI22x1", 1, "lo", ("A1", "A2", "B1", "B2")), ("ao22", "AO22x1", 1, "hi", ("A1", "A2", "B1", "B2")),
+       ("xor2", "XOR2x1", 1, "lo", ("A", "B")), ("xnor2", "XNOR2x1", 1, "lo", ("A", "B")),
+       ("and2", "AND2x2", 1, "hi", ("A", "B")), ("or2", "OR2x2", 1, "lo", ("A", "B")),
+       ("inv", "INVx2", 2, "hi", ("A",)), ("buf", "BUFx4f", 1, "lo", ("A",))]
+WIDTHS = {"SDFHx1": 1.35, "NAND2x1": 0.324, "NOR2x1": 0.324, "AOI21x1": 0.432, "OAI21x1": 0.432, "AOI22x1": 0.54,
+          "OAI22x1": 0.54, "AO22x1": 0.486, "XOR2x1": 0.648, "XNOR2x1": 0.648, "AND2x2": 0.324, "OR2x2": 0.324,
+          "INVx2": 0.216, "BUFx4f": 0.432, "TIELOx1": 0.162, "TIEHIx1": 0.162}
+
+# Synthetic block
+# An L of 200 x 120 um with its notch above y = 80 east of x = 140, one SRAM
+# with its channel on the west side, and three groups. Each register is
+# placed so that exactly one group serves it: the reach of the settings
+# holds, and taking any group away leaves a register beyond it.
+DIE = (200.0, 120.0, 140.0, 80.0)
+CHANNEL = [75.0, 10.0, 100.0, 56.8]
+GROUPS = [(25.0, 30.0), (45.0, 92.0), (165.0, 30.0)]
+REGISTERS = [
+    ("u_csr.ctrl_enable$_DFFE_PP_", "SDFHx1", 20.0, 40.0),
+    ("u_axis_in.parse_state[1]$_SDFF_PP0_", "SDFHx1", 38.0, 22.0),
+    ("u_front.decode_cycle$_DFF_P_", "DFFHQNx1", 55.0, 100.0),
+    ("u_acc.drain_state[0]$_SDFFE_PP0P_", "SDFHx1", 158.0, 38.0),
+    ("u_acc.queue_count[1]$_SDFFE_PP0P_", "SDFHx1", 76.0, 30.0),
+    ("u_acc.sum[3]$_DFF_P_", "SDFHx1", 185.0, 15.0),
+    ("u_hessian.h[5]$_DFF_P_", "DFFHQNx1", 20.0, 110.0),
+    ("u_front.u_fma.exponent[2]$_DFF_P_", "SDFHx1", 160.0, 60.0),
+]
+
+
+def position(x, y):
+    row = round((y - 2.16) / 0.27)
+    return [round(x / 0.054) * 54, 2160 + 270 * row, "FS" if row % 2 else "N"]
+
+
+def cell(master, x, y, status="PLACED"):
+    return [master + "_ASAP7_75t_R", status] + position(x, y)
+
+
+def layout():
+    components = {}
+    nets = {}
+    for name, master, x, y in REGISTERS:
+        components[name] = cell(master, x, y)
+    components["u_acc.u_acc_0.u_ram"] = ["fakeram7_64x256", "FIXED", 100000, 10000, "N"]
+    components["_100_"] = cell("NAND2x1", 50.0, 50.0)
+    components["_101_"] = cell("BUFx2", 52.0, 50.0)
+    components["_102_"] = cell("TIELOx1", 54.0, 50.0)
+    components["u_acc._200_"] = cell("AO22x1", 150.0, 20.0)
+    components["TAP_0"] = cell("TAPCELL", 2.2, 50.0, "FIXED")
+    components["TAP_1"] = cell("TAPCELL", 2.2, 50.27, "FIXED")
+    components["FILLER_0_1"] = cell("DECAPx4", 56.0, 50.0)
+    components["FILLER_0_2"] = cell("FILLERxp5", 57.0, 50.0)
+    nets["_0005_"] = [("u_csr.ctrl_enable$_DFFE_PP_", "QN"), ("_100_", "A")]
+    nets["_0006_"] = [("_100_", "Y"), ("_101_", "A")]
+    nets["_0007_"] = [("_102_", "L"), ("u_acc._200_", "A1")]
+    nets["clk"] = [("PIN", "clk")] + [(r[0], "CLK") for r in REGISTERS]
+    for number, (x0, y0) in enumerate(GROUPS):
+        group = f"{PREFIX}{number:03d}"
+        cells = [(f"{group}_{kind}_{i}", master, tie, pins)
+                 for kind, master, count, tie, pins in MIX for i in range(count)]
+        cells += [(f"{group}_tielo", "TIELOx1", "lo", ()), (f"{group}_tiehi", "TIEHIx1", "hi", ())]
+        nets[f"{group}_lo"] = [(f"{group}_tielo", "L")]
+        nets[f"{group}_hi"] = [(f"{group}_tiehi", "H")]
+        x, y = x0, y0
+        for name, master, tie, pins in cells:
+            if x + WIDTHS[master] > x0 + 5.0:
+                x, y = x0, y + 0.27
+            components[name] = cell(master, x, y, "FIXED")
+            x += WIDTHS[master]
+            nets[f"{group}_{tie}"] += [(name, pin) for pin in pins]
+    return {"components": components, "nets": nets}
+
+
+def escaped(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def render(design):
+    width, height, notch_x, notch_y = (round(v * 1000) for v in DIE)
+    lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN feu ;", "UNITS DISTANCE MICRONS 1000 ;",
+             f"DIEAREA ( 0 0 ) ( 0 {height} ) ( {notch_x} {height} ) ( {notch_x} {notch_y} ) ( {width} {notch_y} ) "
+             f"( {width} 0 ) ;"]
+    for row in sorted({(c[3] - 2160) // 270 for c in design["components"].values() if c[0].endswith("_R")}):
+        lines.append(f"ROW ROW_{row} asap7sc7p5t 2160 {2160 + 270 * row} {'FS' if row % 2 else 'N'} "
+                     f"DO {(width - 4320) // 54} BY 1 STEP 54 0 ;")
+    lines.append(f"COMPONENTS {len(design['components'])} ;")
+    for name, (master, status, x, y, orient) in design["components"].items():
+        place = f" + {status} ( {x} {y} ) {orient}" if status != "UNPLACED" else ""
+        lines.append(f"    - {escaped(name)} {master}{place} ;")
+    lines.append("END COMPONENTS")
+    # The power pin's stripe crosses group 0 and must not count as a port.
+    west = "M4 ( -72 -36 ) ( 72 36 )"
+    south = "M5 ( -36 -72 ) ( 36 72 )"
+    ports = [("clk", "INPUT", west, 72, 60000), ("rst_n", "INPUT", west, 72, 62000),
+             ("scan_in[0]", "INPUT", west, 72, 30000), ("m_axis_tdata[0]", "OUTPUT", south, 30000, 72)]
+    lines.append(f"PINS {len(ports) + 1} ;")
+    lines += ["    - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER", "      + PORT",
+              "        + LAYER M7 ( -272 -50000 ) ( 272 50000 )", "        + FIXED ( 30000 55000 ) N ;"]
+    for name, direction, shape, x, y in ports:
+        lines += [f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL", "      + PORT",
+                  f"        + LAYER {shape}", f"        + FIXED ( {x} {y} ) N ;"]
+    lines.append("END PINS")
+    lines += ["SPECIALNETS 1 ;", "    - VDD ( * VDD ) + USE POWER ;", "END SPECIALNETS"]
+    lines.append(f"NETS {len(design['nets'])} ;")
+    for name, connections in design["nets"].items():
+        joined = " ".join(f"( {escaped(a)} {b} )" for a, b in connections)
+        lines.append(f"    - {escaped(name)} {joined} + USE SIGNAL")
+        lines.append("      + ROUTED M2 ( 3591 171639 ) ( 3825 * )\n      NEW M1 ( 3591 171639 ) VIA12 ;")
+    lines += ["END NETS", "END DESIGN", ""]
+    return "\n".join(lines)
+
+
+def remove_group(text, number):
+    """Drops group NUMBER's cells and tie nets from a DEF, keeping the section counts right."""
+    group = re.escape(f"{PREFIX}{number:03d}_")
+
+    def drop(text, section, doomed):
+        head = re.search(r"^%s (\d+) ;\n" % section, text, re.M)
+        end = text.index(f"END {section}\n", head.end())
+        pieces = text[head.end():end].split(";\n")
+        kept = [piece for piece in pieces[:-1] if not doomed(piece)]
+        return text[:head.start()] + f"{section} {len(kept)} ;\n" + "".join(p + ";\n" for p in kept) \
+            + pieces[-1] + text[end:], len(pieces) - 1 - len(kept)
+
+    text, cells = drop(text, "COMPONENTS", lambda piece: re.match(r"\s*-\s+%s" % group, piece))
+    text, nets = drop(text, "NETS", lambda piece: re.match(r"\s*-\s+%s(lo|hi)\s" % group, piece))
+    assert cells > 0 and nets == 2, f"group {number}: dropped {cells} cells and {nets} nets"
+    assert not re.search(r"\(\s*%s" % group, text), f"group {number}: its cells are still on nets"
+    return text
+
+
+def check(def_path, floorplan, lefs, table=None):
+    command = [sys.executable, str(ROOT / "scripts" / "check_spares.py"), "--def", str(def_path),
+               "--floorplan", str(floorplan), "--settings", str(SETTINGS), "--lef", *map(str, lefs)]
+    if table:
+        command += ["--table", str(table)]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=900)
+    output = result.stdout + result.stderr
+    verdicts = dict((rule, status) for status, rule in re.findall(r"^(ok|FAIL)\s+([a-z ]+):", output, re.M))
+    return result.returncode, output, verdicts
+
+
+# Synthetic cases
+
+class Synthetic:
+    def __init__(self, out):
+        self.out = out
+        self.lefs = [KIT_LEF / "asap7_tech_1x_201209.lef", KIT_LEF / "asap7sc7p5t_28_R_1x_220121a.lef",
+                     KIT_LEF / "fakeram7_64x256.lef"]
+        self.floorplan = out / "floorplan.json"
+        self.floorplan.write_text(json.dumps({"channels": [CHANNEL]}))
+
+    def run(self, name, design=None, text=None, floorplan=None, table=None):
+        path = self.out / f"{name}.def"
+        path.write_text(text if text is not None else render(design or layout()))
+        return check(path, floorplan or self.floorplan, self.lefs, table)
+
+    def failing(self, name, expected, design=None, text=None):
+        status, output, verdicts = self.run(name, design, text)
+        failed = {rule for rule, verdict in verdicts.items() if verdict == "FAIL"}
+        assert status == 1 and set(verdicts) == set(RULES) and failed == expected, \
+            f"{name}: exit {status}, failed {sorted(failed)}, expected {sorted(expected)}\n{output}"
+        return output
+
+    def cases(self):
+        def moved(name, x, y):
+            design = layout()
+            design["components"][name][2:] = position(x, y)
+            return design
+
+        def good():
+            table = self.out / "spares.csv"
+            status, output, verdicts = self.run("good", table=table)
+            assert status == 0 and verdicts == {rule: "ok" for rule in RULES}, output
+            assert "3 groups, 60 spare cells" in output and "8 registers, 5 control registers, 1 of them" in output, \
+                output
+            with open(table) as handle:
+                rows = list(csv.DictReader(handle))
+            assert [r["group"] for r in rows] == ["spare_g000", "spare_g001", "spare_g002"], rows
+            assert all(r["cells"] == "20" and float(r["area_um2"]) > 2.5 for r in rows), rows
+
+            # Distances run between cell centres.
+            def middle(name):
+                master, _, x, y, _ = layout()["components"][name]
+                return x / 1000 + WIDTHS[master.split("_")[0]] / 2, y / 1000 + 0.135
+            (rx, ry), (sx, sy) = middle("u_acc.queue_count[1]$_SDFFE_PP0P_"), middle("spare_g000_aoi22_0")
+            distance = abs(rx - sx) + abs(ry - sy)
+            assert re.search(r"^\s+aoi22\s+%.1f\s+0\s+u_acc.queue_count" % distance, output, re.M), (distance, output)
+            return output
+
+        def group_removed():
+            output = self.failing("group_removed", {"reach", "control reach"}, text=remove_group(render(layout()), 2))
+            assert "u_acc.sum[3]$_DFF_P_" in output, output
+            return output
+
+        def input_moved():
+            design = layout()
+            design["nets"]["spare_g001_hi"].remove(("spare_g001_nand2_0", "B"))
+            design["nets"]["_0005_"].append(("spare_g001_nand2_0", "B"))
+            output = self.failing("input_moved", {"connections"}, design)
+            assert "spare_g001_nand2_0/B is on _0005_, not spare_g001_hi" in output, output
+            return output
+
+        def resized():
+            design = layout()
+            design["components"]["spare_g000_inv_0"][0] = "INVx1_ASAP7_75t_R"
+            output = self.failing("resized", {"groups"}, design)
+            assert "spare_g000_inv_0 is INVx1_ASAP7_75t_R, not INVx2_ASAP7_75t_R" in output, output
+            return output
+
+        def output_used():
+            design = layout()
+            design["nets"]["_0006_"].append(("spare_g001_inv_0", "Y"))
+            output = self.failing("output_used", {"connections"}, design)
+            assert "spare_g001_inv_0/Y drives _0006_" in output, output
+            return output
+
+        def tie_feeds_logic():
+            design = layout()
+            design["nets"]["_0006_"].remove(("_101_", "A"))
+            design["nets"]["spare_g001_hi"].append(("_101_", "A"))
+            output = self.failing("tie_feeds_logic", {"connections"}, design)
+            assert "spare_g001_hi reaches _101_/A" in output, output
+            return output
+
+        def kind_missing():
+            design = layout()
+            del design["components"]["spare_g001_xor2_0"]
+            design["nets"]["spare_g001_lo"] = [c for c in design["nets"]["spare_g001_lo"] if c[0] != "spare_g001_xor2_0"]
+            output = self.failing("kind_missing", {"groups", "reach", "control reach"}, design)
+            assert "group 001 lacks xor2_0" in output, output
+            return output
+
+        def in_channel():
+            output = self.failing("in_channel", {"places"}, moved("spare_g000_nor2_1", 85.0, 40.0))
+            assert "spare_g000_nor2_1 is in the channel" in output, output
+            return output
+
+        def not_fixed():
+            design = layout()
+            design["components"]["spare_g001_aoi21_0"][1] = "PLACED"
+            output = self.failing("not_fixed", {"fixed"}, design)
+            assert "spare_g001_aoi21_0 is PLACED" in output, output
+            return output
+
+        def in_notch():
+            output = self.failing("in_notch", {"places"}, moved("spare_g002_nand2_1", 170.0, 90.0))
+            assert "spare_g002_nand2_1 is outside the L core" in output, output
+            return output
+
+        def over_macro():
+            output = self.failing("over_macro", {"places"}, moved("spare_g002_flop_1", 110.0, 30.0))
+            assert "spare_g002_flop_1 is over u_acc.u_acc_0.u_ram" in output, output
+            return output
+
+        def near_port():
+            output = self.failing("near_port", {"places"}, moved("spare_g000_inv_0", 5.0, 60.3))
+            assert re.search(r"spare_g000_inv_0 is [\d.]+ um from port clk", output), output
+            return output
+
+        def control_far():
+            design = layout()
+            design["components"]["u_csr.ctrl_enable$_DFFE_PP_"][2:] = position(20.0, 52.0)
+            output = self.failing("control_far", {"control reach"}, design)
+            assert "1 of 4 control registers outside the channels beyond 26.0 um" in output, output
+            return output
+
+        def stray_name():
+            design = layout()
+            design["components"]["spare_g009_extra"] = cell("NAND2x1", 40.0, 70.0, "FIXED")
+            output = self.failing("stray_name", {"groups"}, design)
+            assert "spare_g009_extra is no member of a group" in output, output
+            return output
+
+        def no_spares():
+            design = layout()
+            design["components"] = {n: c for n, c in design["components"].items() if not n.startswith(PREFIX)}
+            design["nets"] = {n: c for n, c in design["nets"].items() if not n.startswith(PREFIX)}
+            status, output, verdicts = self.run("no_spares", design)
+            assert status == 1 and verdicts.get("groups") == "FAIL" and "no instance is named spare_g*" in output, \
+                output
+            return output
+
+        def unparsed_net():
+            text = render(layout()).replace("( spare_g000_inv_0 A )", "( spare_g000_inv_0 A ) SHORTED", 1)
+            status, output, verdicts = self.run("unparsed_net", text=text)
+            assert status == 2 and not verdicts and "unparsed connections of net spare_g000_hi" in output, output
+            return output
+
+        def wrong_count():
+            text = render(layout())
+            text = re.sub(r"^COMPONENTS (\d+) ;", lambda m: f"COMPONENTS {int(m.group(1)) + 1} ;", text, flags=re.M)
+            status, output, verdicts = self.run("wrong_count", text=text)
+            assert status == 2 and not verdicts and "COMPONENTS gives" in output, output
+            return output
+
+        def no_channels():
+            floorplan = self.out / "no_channels.json"
+            floorplan.write_text(json.dumps({"macros": []}))
+            status, output, verdicts = self.run("no_channels", floorplan=floorplan)
+            assert status == 2 and not verdicts and "lists no channels" in output, output
+            return output
+
+        return [good, group_removed, input_moved, kind_missing, in_channel, not_fixed, resized, output_used,
+                tie_feeds_logic, in_notch, over_macro, near_port, control_far, stray_name, no_spares, unparsed_net,
+                wrong_count, no_channels]
+
+
+# Routed layout
+
+def routed(out, def_path, floorplan, lefs):
+    status, output, verdicts = check(def_path, floorplan, lefs, out / "routed_spares.csv")
+    assert status == 0, f"the routed layout fails the check, so a spoilt copy shows nothing\n{output}"
+    with open(out / "routed_spares.csv") as handle:
+        numbers = [int(row["group"][len(PREFIX):]) for row in csv.DictReader(handle)]
+
+    # The worst register of each kind is served by the group of its nearest
+    # spare, so those groups are tried first, worst kind first.
+    table = output[output.index(" reach: "):output.index(" control reach: ")]
+    worst = re.findall(r"^\s+\w+\s+([\d.]+)\s+\d+\s+\S+ to %s(\d{3})_" % PREFIX, table, re.M)
+    candidates = [int(n) for _, n in sorted(worst, key=lambda w: -float(w[0]))]
+    candidates += numbers
+    text = Path(def_path).read_text()
+    tried = []
+    for number in dict.fromkeys(candidates):
+        copy_path = out / "routed_group_removed.def"
+        copy_path.write_text(remove_group(text, number))
+        status, spoilt, verdicts = check(copy_path, floorplan, lefs)
+        tried.append(number)
+        if verdicts.get("reach") == "FAIL":
+            assert status == 1 and all(verdicts.get(r) == "ok" for r in ("groups", "connections", "fixed", "places")), \
+                spoilt
+            copy_path.unlink()
+            line = re.search(r"^FAIL  reach:.*$", spoilt, re.M).group(0)
+            return (f"routed layout passes; without group {PREFIX}{number:03d} (try {len(tried)} of "
+                    f"{len(numbers)} groups) it fails:\n{line}")
+    raise AssertionError(f"no single group of {len(numbers)} leaves a register beyond reach when taken away")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=str(ROOT / "build" / "tests" / "spare_check"))
+    parser.add_argument("--def", dest="def_file", help="routed DEF with spares, to be shown failing without a group")
+    parser.add_argument("--floorplan", help="floorplan.json beside the routed DEF")
+    parser.add_argument("--lef", nargs="+", help="LEF files for the routed DEF (default: the kit's)")
+    args = parser.parse_args()
+    out = Path(args.out).resolve()
+    out.mkdir(parents=True, exist_ok=True)
+    if not (KIT_LEF / "asap7sc7p5t_28_R_1x_220121a.lef").is_file():
+        print(f"FAIL: no kit cell LEF in {KIT_LEF}")
+        return 1
+
+    tests = Synthetic(out).cases()
+    if args.def_file:
+        lefs = args.lef or [KIT_LEF / name for name in ("asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
+                                                       "asap7sc7p5t_28_L_1x_220121a.lef",
+                                                       "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram7_64x256.lef")]
+        floorplan = args.floorplan or Path(args.def_file).parent / "floorplan.json"
+        tests.append(lambda: routed(out, args.def_file, floorplan, lefs))
+    failures = 0
+    for test in tests:
+        name = test.__name__ if test.__name__ != "<lambda>" else "routed_group_removed"
+        try:
+            output = test()
+            print(f"PASS {name}")
+            if name == "routed_group_removed":
+                print(output)
+        except AssertionError as error:
+            failures += 1
+            print(f"FAIL {name}: {error}")
+    print(f"{len(tests) - failures} of {len(tests)} passed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
