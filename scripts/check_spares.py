@@ -6,6 +6,7 @@ import csv
 import json
 import re
 import sys
+from bisect import bisect_left, bisect_right
 from collections import defaultdict
 
 from check_floorplan import CheckError, component_box, outline, overlap, read_lef, read_settings, setting
@@ -42,11 +43,6 @@ def section(text, name, path):
     return statements
 
 
-def turn(x, y, orient):
-    return {"N": (x, y), "S": (-x, -y), "W": (-y, x), "E": (y, -x),
-            "FN": (-x, y), "FS": (x, -y), "FW": (-y, -x), "FE": (y, x)}[orient]
-
-
 def read_def(path):
     with open(path) as handle:
         text = handle.read()
@@ -77,7 +73,8 @@ def read_def(path):
         components[unescape(head[1])] = (head[2],) + place
 
     # Ports
-    # Shapes are given relative to each port's placement and turn with it.
+    # Shapes are given relative to each port's placement. The router writes
+    # every port N, and any other orientation stops the check.
     ports = {}
     for statement in section(text, "PINS", path):
         parts = re.split(r"\s+\+\s+", statement)
@@ -106,23 +103,24 @@ def read_def(path):
                 continue
             else:
                 raise CheckError(f"{path}: unparsed pin: {head[1]}: {part[:80]}")
+        if special:
+            ports[unescape(head[1])] = {"shapes": [], "special": True}
+            continue
         shapes = []
         for rectangles, place in groups:
             if not rectangles:
                 continue
             if place is None:
-                if special:
-                    continue
                 raise CheckError(f"{path}: pin {head[1]} is not placed")
             _, px, py, orient = place
+            if orient != "N":
+                raise CheckError(f"{path}: pin {head[1]} is placed {orient}, which the check does not read")
             for x0, y0, x1, y1 in rectangles:
-                corners = [turn(x, y, orient) for x, y in ((x0, y0), (x1, y1))]
-                xs = [int(px) + x for x, _ in corners]
-                ys = [int(py) + y for _, y in corners]
-                shapes.append((min(xs) / scale, min(ys) / scale, max(xs) / scale, max(ys) / scale))
-        if not special and not shapes:
+                shapes.append(((int(px) + min(x0, x1)) / scale, (int(py) + min(y0, y1)) / scale,
+                               (int(px) + max(x0, x1)) / scale, (int(py) + max(y0, y1)) / scale))
+        if not shapes:
             raise CheckError(f"{path}: pin {head[1]} has no shape")
-        ports[unescape(head[1])] = {"shapes": shapes, "special": special}
+        ports[unescape(head[1])] = {"shapes": shapes, "special": False}
 
     # Nets: connections only
     nets = {}
@@ -329,8 +327,7 @@ def check(args):
     core = [(margin, margin, width - margin, notch[1] - margin), (margin, margin, notch[0] - margin, height - margin)]
     macros = [(name, component_box(c, masters)) for name, c in components.items()
               if masters[c[0]]["class"].startswith("BLOCK")]
-    shapes = [(name, shape) for name, port in design["ports"].items() if not port["special"]
-              for shape in port["shapes"]]
+    shapes = [(name, shape) for name, port in design["ports"].items() for shape in port["shapes"]]
     if not shapes:
         raise CheckError("the DEF has no signal ports")
     faults = []
@@ -373,14 +370,28 @@ def check(args):
     for number, members in groups.items():
         for (kind, _), name in members.items():
             if components[name][1] != "UNPLACED":
-                places[kind].append((centre(components[name], masters), name))
+                places[kind].append(centre(components[name], masters) + (name, number))
+
+    # Only spares within reach in x can be within reach at all, and when one
+    # is, the nearest is among them; the full search is left to registers
+    # beyond reach. Distances are rounded to 1 pm, so that a register at
+    # exactly the reach counts as within it.
+    def distances(x, y, spots):
+        return [(round(abs(x - sx) + abs(y - sy), 6), spare, number) for sx, sy, spare, number in spots]
+
     rows = []
+    sole = defaultdict(set)
     for kind in kinds:
+        spots = sorted(places[kind])
+        xs = [spot[0] for spot in spots]
         worst = {False: (-1.0, None, None), True: (-1.0, None, None)}
         beyond = {False: set(), True: set()}
         for name, (x, y), control, channelled in registers:
-            distance, spare = min(((abs(x - sx) + abs(y - sy), spare) for (sx, sy), spare in places[kind]),
-                                  default=(float("inf"), None))
+            window = spots[bisect_left(xs, x - reach - 1e-3):bisect_right(xs, x + reach + 1e-3)]
+            near = [spot for spot in distances(x, y, window) if spot[0] <= reach]
+            if len({spot[2] for spot in near}) == 1:
+                sole[near[0][2]].add(name)
+            distance, spare, _ = min(near or distances(x, y, spots) or [(float("inf"), None, None)])
             for scope, limit in ((False, reach), (True, control_reach)):
                 if scope and (not control or channelled):
                     continue
@@ -423,6 +434,10 @@ def check(args):
           f"{100 * spare_area / cell_area if cell_area else 0:.2f}% of {cell_area:.1f} um2 of standard cells")
     print(f"      standard-cell area leaves out CORE SPACER and CORE WELLTAP masters: {' '.join(excluded) or 'none'}")
     print(f"      {len(registers)} registers, {control_count} control registers, {exempt} of them in channels")
+    alone = sorted(sole.items(), key=lambda item: (-len(item[1]), item[0]))
+    print(f"      {len(alone)} groups hold the only spare of a kind within {reach:.1f} um of some register"
+          + "".join(f"{', ' if k else ': '}{prefix}{number:03d} for {len(names)}"
+                    for k, (number, names) in enumerate(alone[:5])))
 
     if args.table:
         with open(args.table, "w", newline="") as handle:
