@@ -26,7 +26,7 @@ MIX = [("flop", "SDFHx1", 2, "lo", ("CLK", "D", "SE", "SI")), ("nand2", "NAND2x1
        ("inv", "INVx2", 2, "hi", ("A",)), ("buf", "BUFx4f", 1, "lo", ("A",))]
 WIDTHS = {"SDFHx1": 1.35, "NAND2x1": 0.324, "NOR2x1": 0.324, "AOI21x1": 0.432, "OAI21x1": 0.432, "AOI22x1": 0.54,
           "OAI22x1": 0.54, "AO22x1": 0.486, "XOR2x1": 0.648, "XNOR2x1": 0.648, "AND2x2": 0.324, "OR2x2": 0.324,
-          "INVx2": 0.216, "BUFx4f": 0.432, "TIELOx1": 0.162, "TIEHIx1": 0.162}
+          "INVx2": 0.216, "BUFx4f": 0.432, "TIELOx1": 0.162, "TIEHIx1": 0.162, "DFFHQNx1": 1.08}
 
 # Synthetic block
 # An L of 200 x 120 um with its notch above y = 80 east of x = 140, one SRAM
@@ -57,7 +57,7 @@ def cell(master, x, y, status="PLACED"):
     return [master + "_ASAP7_75t_R", status] + position(x, y)
 
 
-def layout():
+def layout(groups=GROUPS):
     components = {}
     nets = {}
     for name, master, x, y in REGISTERS:
@@ -75,7 +75,7 @@ def layout():
     nets["_0006_"] = [("_100_", "Y"), ("_101_", "A")]
     nets["_0007_"] = [("_102_", "L"), ("u_acc._200_", "A1")]
     nets["clk"] = [("PIN", "clk")] + [(r[0], "CLK") for r in REGISTERS]
-    for number, (x0, y0) in enumerate(GROUPS):
+    for number, (x0, y0) in enumerate(groups):
         group = f"{PREFIX}{number:03d}"
         cells = [(f"{group}_{kind}_{i}", master, tie, pins)
                  for kind, master, count, tie, pins in MIX for i in range(count)]
@@ -90,6 +90,23 @@ def layout():
             x += WIDTHS[master]
             nets[f"{group}_{tie}"] += [(name, pin) for pin in pins]
     return {"components": components, "nets": nets}
+
+
+# Distances run between cell centres.
+def middle(design, name):
+    master, _, x, y, _ = design["components"][name]
+    return x / 1000 + WIDTHS[master.split("_")[0]] / 2, y / 1000 + 0.135
+
+
+def farthest_kind(design, register, number):
+    rx, ry = middle(design, register)
+    nearest = {}
+    for name in design["components"]:
+        if name.startswith(f"{PREFIX}{number:03d}_"):
+            kind = name.split("_")[2]
+            sx, sy = middle(design, name)
+            nearest[kind] = min(nearest.get(kind, 1e9), abs(rx - sx) + abs(ry - sy))
+    return max(nearest.values())
 
 
 def escaped(name):
@@ -195,23 +212,51 @@ class Synthetic:
             assert status == 0 and verdicts == {rule: "ok" for rule in RULES}, output
             assert "3 groups, 60 spare cells" in output and "8 registers, 5 control registers, 1 of them" in output, \
                 output
+            assert "3 groups hold the only spare of a kind within 54.0 um of some register: " \
+                "spare_g000 for 3, spare_g002 for 3, spare_g001 for 2" in output, output
             with open(table) as handle:
                 rows = list(csv.DictReader(handle))
             assert [r["group"] for r in rows] == ["spare_g000", "spare_g001", "spare_g002"], rows
             assert all(r["cells"] == "20" and float(r["area_um2"]) > 2.5 for r in rows), rows
-
-            # Distances run between cell centres.
-            def middle(name):
-                master, _, x, y, _ = layout()["components"][name]
-                return x / 1000 + WIDTHS[master.split("_")[0]] / 2, y / 1000 + 0.135
-            (rx, ry), (sx, sy) = middle("u_acc.queue_count[1]$_SDFFE_PP0P_"), middle("spare_g000_aoi22_0")
+            (rx, ry), (sx, sy) = (middle(layout(), name) for name in ("u_acc.queue_count[1]$_SDFFE_PP0P_",
+                                                                     "spare_g000_aoi22_0"))
             distance = abs(rx - sx) + abs(ry - sy)
             assert re.search(r"^\s+aoi22\s+%.1f\s+0\s+u_acc.queue_count" % distance, output, re.M), (distance, output)
             return output
 
+        # A register one placement step inside each reach passes, and one
+        # step beyond fails.
+        def at_the_limit():
+            outputs = []
+            for register, number, limit, rule in (("u_csr.ctrl_enable$_DFFE_PP_", 0, 26.0, "control reach"),
+                                                  ("u_hessian.h[5]$_DFF_P_", 1, 54.0, "reach")):
+                design = layout()
+                while farthest_kind(design, register, number) <= limit:
+                    design["components"][register][2] -= 54
+                beyond = farthest_kind(design, register, number)
+                output = self.failing(f"beyond_{number}", {rule}, design)
+                assert f"FAIL  {rule}: 1 of " in output and f"{beyond:.1f} um" in output, (beyond, output)
+                design["components"][register][2] += 54
+                status, output, _ = self.run(f"within_{number}", design)
+                assert status == 0 and beyond - 0.06 < farthest_kind(design, register, number) <= limit, output
+                outputs.append(output)
+            return "\n".join(outputs)
+
+        # A fourth group beside group 0 with its flops far away: group 0
+        # still holds the only flops within reach of its three registers.
+        def shared_group():
+            design = layout(GROUPS + [(25.0, 33.0)])
+            design["components"]["spare_g003_flop_0"][2:] = position(110.0, 95.0)
+            design["components"]["spare_g003_flop_1"][2:] = position(112.0, 95.0)
+            status, output, verdicts = self.run("shared_group", design)
+            assert status == 0 and verdicts == {rule: "ok" for rule in RULES}, output
+            assert "3 groups hold the only spare of a kind within 54.0 um of some register: " \
+                "spare_g000 for 3, spare_g002 for 3, spare_g001 for 2" in output, output
+            return output
+
         def group_removed():
             output = self.failing("group_removed", {"reach", "control reach"}, text=remove_group(render(layout()), 2))
-            assert "u_acc.sum[3]$_DFF_P_" in output, output
+            assert "3 of 8 registers beyond 54.0 um" in output and "u_acc.sum[3]$_DFF_P_" in output, output
             return output
 
         def input_moved():
@@ -308,6 +353,18 @@ class Synthetic:
             assert status == 2 and not verdicts and "unparsed connections of net spare_g000_hi" in output, output
             return output
 
+        def turned_pin():
+            text = render(layout()).replace("+ FIXED ( 72 60000 ) N ;", "+ FIXED ( 72 60000 ) S ;", 1)
+            status, output, verdicts = self.run("turned_pin", text=text)
+            assert status == 2 and not verdicts and "pin clk is placed S" in output, output
+            return output
+
+        def unparsed_component():
+            text = render(layout()).replace(" FIXED ( ", " SOURCE DIST + FIXED ( ", 1).replace(" SOURCE DIST ", " SOURCE FOUND ")
+            status, output, verdicts = self.run("unparsed_component", text=text)
+            assert status == 2 and not verdicts and "unparsed component" in output, output
+            return output
+
         def wrong_count():
             text = render(layout())
             text = re.sub(r"^COMPONENTS (\d+) ;", lambda m: f"COMPONENTS {int(m.group(1)) + 1} ;", text, flags=re.M)
@@ -322,40 +379,33 @@ class Synthetic:
             assert status == 2 and not verdicts and "lists no channels" in output, output
             return output
 
-        return [good, group_removed, input_moved, kind_missing, in_channel, not_fixed, resized, output_used,
-                tie_feeds_logic, in_notch, over_macro, near_port, control_far, stray_name, no_spares, unparsed_net,
-                wrong_count, no_channels]
+        return [good, group_removed, input_moved, kind_missing, in_channel, not_fixed, at_the_limit, shared_group,
+                resized, output_used, tie_feeds_logic, in_notch, over_macro, near_port, control_far, stray_name,
+                no_spares, unparsed_net, unparsed_component, turned_pin, wrong_count, no_channels]
 
 
 # Routed layout
 
 def routed(out, def_path, floorplan, lefs):
-    status, output, verdicts = check(def_path, floorplan, lefs, out / "routed_spares.csv")
+    status, output, verdicts = check(def_path, floorplan, lefs)
     assert status == 0, f"the routed layout fails the check, so a spoilt copy shows nothing\n{output}"
-    with open(out / "routed_spares.csv") as handle:
-        numbers = [int(row["group"][len(PREFIX):]) for row in csv.DictReader(handle)]
 
-    # The worst register of each kind is served by the group of its nearest
-    # spare, so those groups are tried first, worst kind first.
-    table = output[output.index(" reach: "):output.index(" control reach: ")]
-    worst = re.findall(r"^\s+\w+\s+([\d.]+)\s+\d+\s+\S+ to %s(\d{3})_" % PREFIX, table, re.M)
-    candidates = [int(n) for _, n in sorted(worst, key=lambda w: -float(w[0]))]
-    candidates += numbers
-    text = Path(def_path).read_text()
-    tried = []
-    for number in dict.fromkeys(candidates):
-        copy_path = out / "routed_group_removed.def"
-        copy_path.write_text(remove_group(text, number))
-        status, spoilt, verdicts = check(copy_path, floorplan, lefs)
-        tried.append(number)
-        if verdicts.get("reach") == "FAIL":
-            assert status == 1 and all(verdicts.get(r) == "ok" for r in ("groups", "connections", "fixed", "places")), \
-                spoilt
-            copy_path.unlink()
-            line = re.search(r"^FAIL  reach:.*$", spoilt, re.M).group(0)
-            return (f"routed layout passes; without group {PREFIX}{number:03d} (try {len(tried)} of "
-                    f"{len(numbers)} groups) it fails:\n{line}")
-    raise AssertionError(f"no single group of {len(numbers)} leaves a register beyond reach when taken away")
+    # The check names the groups that alone reach some register with a
+    # kind. Without the first of them, exactly those registers fall beyond.
+    found = re.search(r"groups hold the only spare of a kind within [\d.]+ um of some register: %s(\d{3}) for (\d+)"
+                      % PREFIX, output)
+    assert found, f"every register has two groups within reach, so no single group can be missed\n{output}"
+    number, alone = int(found.group(1)), int(found.group(2))
+    copy_path = out / "routed_group_removed.def"
+    copy_path.write_text(remove_group(Path(def_path).read_text(), number))
+    status, spoilt, verdicts = check(copy_path, floorplan, lefs)
+    failed = {rule for rule, verdict in verdicts.items() if verdict == "FAIL"}
+    line = re.search(r"^\S+\s+reach:.*$", spoilt, re.M)
+    assert status == 1 and failed and failed <= {"reach", "control reach"} and line \
+        and line.group(0).startswith(f"FAIL  reach: {alone} of "), \
+        f"without {PREFIX}{number:03d}, alone for {alone} registers: exit {status}\n{spoilt}"
+    copy_path.unlink()
+    return f"the routed layout passes; without {PREFIX}{number:03d}, alone for {alone} registers, it fails:\n{line.group(0)}"
 
 
 def main():
