@@ -116,3 +116,18 @@ layout-report: $(LAYOUT_DIR)/placed.json
 	done
 
 CI_CHECKS += layout-check
+
+# Spare cells
+SPARE_CHECK_INPUTS := $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/floorplan.json flow/layout_settings.tcl \
+	$(TECH)/asap7_tech_m7.lef $(CELL_LEFS) $(MACRO_LEFS) scripts/check_spares.py scripts/check_floorplan.py
+spare_lefs := $(TECH)/asap7_tech_m7.lef $(CELL_LEFS) $(MACRO_LEFS)
+
+.PHONY: spare-check spare-check-negative
+spare-check: $(SPARE_CHECK_INPUTS)
+	python3 scripts/check_spares.py --def $(LAYOUT_DIR)/final.def --floorplan $(LAYOUT_DIR)/floorplan.json \
+		--settings flow/layout_settings.tcl --lef $(spare_lefs) --table $(LAYOUT_DIR)/spares.csv
+
+# The routed layout must pass, and fail once a group is taken away.
+spare-check-negative: $(SPARE_CHECK_INPUTS) tests/cases/test_spare_check.py
+	python3 tests/cases/test_spare_check.py --out $(B)/tests/spare_check_routed --def $(LAYOUT_DIR)/final.def \
+		--floorplan $(LAYOUT_DIR)/floorplan.json --lef $(spare_lefs)
