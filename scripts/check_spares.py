@@ -214,7 +214,8 @@ def by_group(faults, prefix, limit=8):
         patterns[key] = (count + 1, first)
     shown = [f"{key} in {count} groups" if count > 1 else first for key, (count, first) in patterns.items()]
     more = f"; {len(shown) - limit} more" if len(shown) > limit else ""
-    return f": {len(faults)} faults, {'; '.join(shown[:limit])}{more}" if faults else ""
+    count = f"{len(faults)} fault" + ("s" if len(faults) > 1 else "")
+    return f": {count}, {'; '.join(shown[:limit])}{more}" if faults else ""
 
 
 def check(args):
@@ -409,14 +410,14 @@ def check(args):
         distance, register, spare = worst[scope]
         ok = count > 0 and not beyond and distance < float("inf") and not (scope and unmatched)
         summary = f"{count} registers" if not scope else f"{count} control registers outside the channels"
-        worst_text = f", worst {distance:.1f} um ({kind}, {register} to {spare})" if spare else ""
+        worst_text = f", worst {distance:.3f} um ({kind}, {register} to {spare})" if spare else ""
         extra = f", patterns matching no register: {unmatched}" if scope and unmatched else ""
         report(ok, rule, f"{len(beyond)} of {summary} beyond {limit:.1f} um of a kind{worst_text}{extra}")
         print(f"      {'kind':8} {'worst um':>9} {'beyond':>7}  register to nearest spare")
         for kind, worst, beyond_kind in rows:
             distance, register, spare = worst[scope]
             if spare:
-                print(f"      {kind:8} {distance:9.1f} {len(beyond_kind[scope]):7}  {register} to {spare}")
+                print(f"      {kind:8} {distance:9.3f} {len(beyond_kind[scope]):7}  {register} to {spare}")
             else:
                 print(f"      {kind:8} {'-':>9} {len(beyond_kind[scope]):7}  no spare of this kind")
 

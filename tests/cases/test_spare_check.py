@@ -220,8 +220,8 @@ class Synthetic:
             assert all(r["cells"] == "20" and float(r["area_um2"]) > 2.5 for r in rows), rows
             (rx, ry), (sx, sy) = (middle(layout(), name) for name in ("u_acc.queue_count[1]$_SDFFE_PP0P_",
                                                                      "spare_g000_aoi22_0"))
-            distance = abs(rx - sx) + abs(ry - sy)
-            assert re.search(r"^\s+aoi22\s+%.1f\s+0\s+u_acc.queue_count" % distance, output, re.M), (distance, output)
+            distance = round(abs(rx - sx) + abs(ry - sy), 6)
+            assert re.search(r"^\s+aoi22\s+%.3f\s+0\s+u_acc.queue_count" % distance, output, re.M), (distance, output)
             return output
 
         # A register one placement step inside each reach passes, and one
@@ -235,7 +235,7 @@ class Synthetic:
                     design["components"][register][2] -= 54
                 beyond = farthest_kind(design, register, number)
                 output = self.failing(f"beyond_{number}", {rule}, design)
-                assert f"FAIL  {rule}: 1 of " in output and f"{beyond:.1f} um" in output, (beyond, output)
+                assert f"FAIL  {rule}: 1 of " in output and f"worst {beyond:.3f} um" in output, (beyond, output)
                 design["components"][register][2] += 54
                 status, output, _ = self.run(f"within_{number}", design)
                 assert status == 0 and beyond - 0.06 < farthest_kind(design, register, number) <= limit, output
