@@ -1,7 +1,7 @@
 # Detailed placement, placement reports and the placed views
 
 source [file join [file dirname [info script]] layout_setup.tcl]
-load_stage stitch
+load_stage spares
 set block [ord::get_db_block]
 set reports [file join $layout_dir reports]
 file mkdir $reports

@@ -31,10 +31,10 @@ $(eval $(call layout_stage,floorplan,floorplan,$(LAYOUT_NETLIST)))
 $(eval $(call layout_stage,pdn,pdn,$(LAYOUT_DIR)/floorplan.odb))
 $(eval $(call layout_stage,scan_swap,scan_swap,$(LAYOUT_DIR)/pdn.odb))
 $(eval $(call layout_stage,global_place,global_place,$(LAYOUT_DIR)/scan_swap.odb $(LAYOUT_SDC_FILES)))
-$(eval $(call layout_stage,spares,spares,$(LAYOUT_DIR)/global_place.odb $(LAYOUT_DIR)/floorplan.json \
+$(eval $(call layout_stage,stitch,scan_stitch,$(LAYOUT_DIR)/global_place.odb $(LAYOUT_SDC_FILES)))
+$(eval $(call layout_stage,spares,spares,$(LAYOUT_DIR)/stitch.odb $(LAYOUT_DIR)/floorplan.json \
 	scripts/spare_sites.py scripts/check_floorplan.py))
-$(eval $(call layout_stage,stitch,scan_stitch,$(LAYOUT_DIR)/spares.odb $(LAYOUT_SDC_FILES)))
-$(eval $(call layout_stage,placed,detail_place,$(LAYOUT_DIR)/stitch.odb $(LAYOUT_SDC_FILES)))
+$(eval $(call layout_stage,placed,detail_place,$(LAYOUT_DIR)/spares.odb $(LAYOUT_SDC_FILES)))
 $(eval $(call layout_stage,repaired,repair_design,$(LAYOUT_DIR)/placed.odb $(LAYOUT_SDC_FILES)))
 $(eval $(call layout_stage,cts,clock_tree,$(LAYOUT_DIR)/repaired.odb flow/scan_reorder.tcl $(LAYOUT_SDC_FILES) $(FAST_LIBS)))
 $(eval $(call layout_stage,grt,global_route,$(LAYOUT_DIR)/cts.odb $(LAYOUT_SDC_FILES) $(FAST_LIBS)))
@@ -44,8 +44,8 @@ $(eval $(call layout_stage,final,final,$(LAYOUT_DIR)/route_eco.odb $(LAYOUT_SDC_
 
 $(LAYOUT_DIR)/floorplan.json: $(LAYOUT_DIR)/floorplan.odb
 $(LAYOUT_DIR)/feed_points.json: $(LAYOUT_DIR)/pdn.odb
-$(LAYOUT_DIR)/spare_groups.json: $(LAYOUT_DIR)/spares.odb
 $(LAYOUT_DIR)/scan_chains.json: $(LAYOUT_DIR)/stitch.odb
+$(LAYOUT_DIR)/spare_groups.json: $(LAYOUT_DIR)/spares.odb
 $(LAYOUT_DIR)/scan_chains_cts.json: $(LAYOUT_DIR)/cts.odb
 $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.v $(LAYOUT_DIR)/placed.json: $(LAYOUT_DIR)/placed.odb
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef $(LAYOUT_DIR)/final.json: $(LAYOUT_DIR)/final.odb
@@ -111,7 +111,7 @@ layout-check: $(LAYOUT_CHECK_INPUTS) scripts/check_floorplan.py
 
 layout-report: $(LAYOUT_DIR)/placed.json
 	@cat $(LAYOUT_DIR)/placed.json
-	@for stage in floorplan pdn scan_swap global_place spares stitch placed; do \
+	@for stage in floorplan pdn scan_swap global_place stitch spares placed; do \
 		printf 'layout: %-12s %8s s\n' $$stage "$$(cat $(LAYOUT_DIR)/$$stage.time)"; \
 	done
 

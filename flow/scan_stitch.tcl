@@ -1,7 +1,7 @@
 # Scan stitch: eight chains in placement order, then incremental placement
 
 source [file join [file dirname [info script]] layout_setup.tcl]
-load_stage spares
+load_stage global_place
 read_sdc $::env(LAYOUT_SDC)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -51,7 +51,7 @@ proc clock_port {net} {
 
 set flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]] || [string match $layout(spare_prefix)* [$inst getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
   set port [clock_port [[$inst findITerm CLK] getNet]]

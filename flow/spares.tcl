@@ -1,7 +1,7 @@
-# Spare groups for metal-only fixes, placed among the globally placed cells
+# Spare groups for metal-only fixes, placed among the stitched cells before legalization
 
 source [file join [file dirname [info script]] layout_setup.tcl]
-load_stage global_place
+load_stage stitch
 set block [ord::get_db_block]
 set db [ord::get_db]
 

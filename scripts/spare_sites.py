@@ -202,9 +202,13 @@ def main():
               max(b for row in floor.rows for _, b in row[1]), floor.rows[-1][0] + floor.height)
 
     # Lattices over the L and over the control registers
-    targets = lattice(floor, reach - allowance, half_width, bounds)
+    # The reach counts to each kind of the group, and a kind may sit at the
+    # far end of the group's two rows, so the group's half extent comes off
+    # every distance measured to its centre here.
+    extent = half_width + floor.height
+    targets = lattice(floor, reach - allowance - extent, half_width, bounds)
     base = len(targets)
-    targets += lattice(floor, control_reach - allowance, half_width, bounds, places[control])
+    targets += lattice(floor, control_reach - allowance - extent, half_width, bounds, places[control])
     dense = len(targets) - base
 
     # Groups where a register is still out of reach, less the allowance for
@@ -215,7 +219,7 @@ def main():
             if floor.inside(x, y, half_width):
                 candidates.append((x, y))
     candidates = numpy.array(candidates)
-    for slack in (allowance, 0.0):
+    for slack in (allowance + extent, extent):
         while True:
             distance = manhattan(places, numpy.array(targets)).min(1)
             short = numpy.where(distance > limits - slack)[0]
