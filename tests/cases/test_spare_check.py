@@ -16,17 +16,34 @@ SETTINGS = ROOT / "flow" / "layout_settings.tcl"
 PREFIX = "spare_g"
 RULES = ("groups", "connections", "fixed", "places", "reach", "control reach")
 
-# Spare groups as the layout stage builds them, in the order of the settings
-MIX = [("flop", "SDFHx1", 2, "lo", ("CLK", "D", "SE", "SI")), ("nand2", "NAND2x1", 2, "hi", ("A", "B")),
-       ("nor2", "NOR2x1", 2, "lo", ("A", "B")), ("aoi21", "AOI21x1", 1, "hi", ("A1", "A2", "B")),
-       ("oai21", "OAI21x1", 1, "lo", ("A1", "A2", "B")), ("aoi22", "AOI22x1", 1, "hi", ("A1", "A2", "B1", "B2")),
-       ("oai22", "OAI22x1", 1, "lo", ("A1", "A2", "B1", "B2")), ("ao22", "AO22x1", 1, "hi", ("A1", "A2", "B1", "B2")),
-       ("xor2", "XOR2x1", 1, "lo", ("A", "B")), ("xnor2", "XNOR2x1", 1, "lo", ("A", "B")),
-       ("and2", "AND2x2", 1, "hi", ("A", "B")), ("or2", "OR2x2", 1, "lo", ("A", "B")),
-       ("inv", "INVx2", 2, "hi", ("A",)), ("buf", "BUFx4f", 1, "lo", ("A",))]
-WIDTHS = {"SDFHx1": 1.35, "NAND2x1": 0.324, "NOR2x1": 0.324, "AOI21x1": 0.432, "OAI21x1": 0.432, "AOI22x1": 0.54,
-          "OAI22x1": 0.54, "AO22x1": 0.486, "XOR2x1": 0.648, "XNOR2x1": 0.648, "AND2x2": 0.324, "OR2x2": 0.324,
-          "INVx2": 0.216, "BUFx4f": 0.432, "TIELOx1": 0.162, "TIEHIx1": 0.162, "DFFHQNx1": 1.08}
+# Spare groups as the layout stage builds them, from the settings' mix and
+# the kit's own sizes and input pins
+sys.path.insert(0, str(ROOT / "scripts"))
+from check_floorplan import read_lef, read_settings  # noqa: E402
+
+SUFFIX = "_ASAP7_75t_R"
+KIT_MASTERS = read_lef([KIT_LEF / "asap7sc7p5t_28_R_1x_220121a.lef"])
+WIDTHS = {name[:-len(SUFFIX)]: master["size"][0] for name, master in KIT_MASTERS.items() if name.endswith(SUFFIX)}
+
+
+def spare_mix():
+    words = read_settings(SETTINGS, "layout")["spare_mix"]
+    rows = []
+    for index in range(0, len(words), 4):
+        kind, master, count, tie = words[index:index + 4]
+        inputs = tuple(pin for pin, (direction, use) in KIT_MASTERS[master]["terminals"].items()
+                       if direction == "INPUT" and use not in ("POWER", "GROUND"))
+        rows.append((kind, master[:-len(SUFFIX)], int(count), tie, inputs))
+    return rows
+
+
+MIX = spare_mix()
+SETTINGS_VALUES = read_settings(SETTINGS, "layout")
+REACH = SETTINGS_VALUES["spare_reach"]
+CONTROL_REACH = SETTINGS_VALUES["spare_control_reach"]
+GROUP_CELLS = sum(count for _, _, count, _, _ in MIX) + 2
+# Two rows per group, as the layout stage places them
+GROUP_ROW = sum(WIDTHS[master] * count for _, master, count, _, _ in MIX) / 2 + WIDTHS["TIELOx1"] + 0.01
 
 # Synthetic block
 # An L of 200 x 120 um with its notch above y = 80 east of x = 140, one SRAM
@@ -84,7 +101,7 @@ def layout(groups=GROUPS):
         nets[f"{group}_hi"] = [(f"{group}_tiehi", "H")]
         x, y = x0, y0
         for name, master, tie, pins in cells:
-            if x + WIDTHS[master] > x0 + 5.0:
+            if x + WIDTHS[master] > x0 + GROUP_ROW:
                 x, y = x0, y + 0.27
             components[name] = cell(master, x, y, "FIXED")
             x += WIDTHS[master]
@@ -210,14 +227,14 @@ class Synthetic:
             table = self.out / "spares.csv"
             status, output, verdicts = self.run("good", table=table)
             assert status == 0 and verdicts == {rule: "ok" for rule in RULES}, output
-            assert "3 groups, 60 spare cells" in output and "8 registers, 5 control registers, 1 of them" in output, \
+            assert f"3 groups, {3 * GROUP_CELLS} spare cells" in output and "8 registers, 5 control registers, 1 of them" in output, \
                 output
-            assert "3 groups hold the only spare of a kind within 54.0 um of some register: " \
+            assert f"3 groups hold the only spare of a kind within {REACH:.1f} um of some register: " \
                 "spare_g000 for 3, spare_g002 for 3, spare_g001 for 2" in output, output
             with open(table) as handle:
                 rows = list(csv.DictReader(handle))
             assert [r["group"] for r in rows] == ["spare_g000", "spare_g001", "spare_g002"], rows
-            assert all(r["cells"] == "20" and float(r["area_um2"]) > 2.5 for r in rows), rows
+            assert all(r["cells"] == str(GROUP_CELLS) and float(r["area_um2"]) > 2.5 for r in rows), rows
             (rx, ry), (sx, sy) = (middle(layout(), name) for name in ("u_acc.queue_count[1]$_SDFFE_PP0P_",
                                                                      "spare_g000_aoi22_0"))
             distance = round(abs(rx - sx) + abs(ry - sy), 6)
@@ -228,8 +245,8 @@ class Synthetic:
         # step beyond fails.
         def at_the_limit():
             outputs = []
-            for register, number, limit, rule in (("u_csr.ctrl_enable$_DFFE_PP_", 0, 26.0, "control reach"),
-                                                  ("u_hessian.h[5]$_DFF_P_", 1, 54.0, "reach")):
+            for register, number, limit, rule in (("u_csr.ctrl_enable$_DFFE_PP_", 0, CONTROL_REACH, "control reach"),
+                                                  ("u_hessian.h[5]$_DFF_P_", 1, REACH, "reach")):
                 design = layout()
                 while farthest_kind(design, register, number) <= limit:
                     design["components"][register][2] -= 54
@@ -246,17 +263,18 @@ class Synthetic:
         # still holds the only flops within reach of its three registers.
         def shared_group():
             design = layout(GROUPS + [(25.0, 33.0)])
-            design["components"]["spare_g003_flop_0"][2:] = position(110.0, 95.0)
-            design["components"]["spare_g003_flop_1"][2:] = position(112.0, 95.0)
+            flops = next(count for kind, _, count, _, _ in MIX if kind == "flop")
+            for index in range(flops):
+                design["components"][f"spare_g003_flop_{index}"][2:] = position(110.0 + 2.0 * index, 95.0)
             status, output, verdicts = self.run("shared_group", design)
             assert status == 0 and verdicts == {rule: "ok" for rule in RULES}, output
-            assert "3 groups hold the only spare of a kind within 54.0 um of some register: " \
+            assert f"3 groups hold the only spare of a kind within {REACH:.1f} um of some register: " \
                 "spare_g000 for 3, spare_g002 for 3, spare_g001 for 2" in output, output
             return output
 
         def group_removed():
             output = self.failing("group_removed", {"reach", "control reach"}, text=remove_group(render(layout()), 2))
-            assert "3 of 8 registers beyond 54.0 um" in output and "u_acc.sum[3]$_DFF_P_" in output, output
+            assert f"3 of 8 registers beyond {REACH:.1f} um" in output and "u_acc.sum[3]$_DFF_P_" in output, output
             return output
 
         def input_moved():
@@ -328,7 +346,7 @@ class Synthetic:
             design = layout()
             design["components"]["u_csr.ctrl_enable$_DFFE_PP_"][2:] = position(20.0, 52.0)
             output = self.failing("control_far", {"control reach"}, design)
-            assert "1 of 4 control registers outside the channels beyond 26.0 um" in output, output
+            assert f"1 of 4 control registers outside the channels beyond {CONTROL_REACH:.1f} um" in output, output
             return output
 
         def stray_name():
