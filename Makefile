@@ -93,8 +93,9 @@ test:
 eq: $(EQ_DIR)/pass
 
 # CI: the bench, the flow to global placement, equivalence of its netlist and
-# the early sign-off of its layout, then the flow to the routed netlist and
-# its equivalence, since the clock tree stage rewires the scan chains.
+# the early sign-off of its layout, then the flow to the routed netlist, the
+# spare check on it and its equivalence, since the clock tree stage rewires
+# the scan chains.
 # flow/flow.mk adds its own checks to CI_CHECKS; the run fails while none is
 # listed.
 CI_PLACE_TARGET ?= place
@@ -107,6 +108,7 @@ ci:
 	$(SIGNOFF) run signoff/feu.toml --early $(B)/pnr/placed.def
 	$(MAKE) ci-checks
 	$(MAKE) $(B)/pnr/final.odb
+	$(MAKE) spare-check spare-check-negative
 	$(MAKE) eq EQ_NETLIST=$(B)/pnr/final.v
 
 ci-checks: $(CI_CHECKS)
@@ -115,9 +117,9 @@ ci-checks: $(CI_CHECKS)
 # Whole sign-off, outside CI
 # The layout is rebuilt from the checkout to GDS. The project's own checks
 # cover what the sign-off run does not measure: the feed points it is given,
-# the floorplan and chains of the routed layout, the SLVT share of the routed
-# netlist, the GDS layers, the scan shift and the four-state reset runs on
-# the routed netlist. The sign-off run goes last and runs even when an own
+# the floorplan and chains of the routed layout, the spare groups, the SLVT
+# share of the routed netlist, the GDS layers, the scan shift and the
+# four-state reset runs on the routed netlist. The sign-off run goes last and runs even when an own
 # check fails; make fails if any of them does.
 SIGNOFF_OUT := $(B)/signoff/feu
 FINAL_DIR := $(B)/pnr
@@ -131,7 +133,7 @@ signoff:
 	$(SIGNOFF) run signoff/feu.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
-own-checks: power-sources-check final-layout-check final-cells-check gds-check
+own-checks: power-sources-check final-layout-check final-cells-check gds-check spare-check spare-check-negative
 	$(MAKE) netlist-sims NETLIST=$(FINAL_DIR)/final.v SCAN_CHAINS=$(FINAL_DIR)/scan_chains_cts.json
 
 power-sources-check: $(FINAL_DIR)/feed_points.json scripts/power_sources.py

@@ -35,7 +35,8 @@ VIEW_FILES := $(VIEWS_DIR)/gds/feu.gds $(VIEWS_DIR)/lef/feu.lef $(VIEWS_DIR)/net
 	$(VIEWS_DIR)/netlist/feu_physical.v $(VIEWS_DIR)/sdc/feu_func.sdc $(VIEWS_DIR)/sdc/feu_shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/spef/feu_$(corner).spef \
 		$(foreach mode,$(VIEW_MODES),$(call view_model,$(mode),$(corner)) $(VIEWS_DIR)/check/ports_$(mode)_$(corner).rpt)) \
-	$(foreach name,$(VIEW_TECH_FILES),$(VIEWS_DIR)/tech/$(name)) $(VIEWS_DIR)/tech/gds_layers.rpt
+	$(foreach name,$(VIEW_TECH_FILES),$(VIEWS_DIR)/tech/$(name)) $(VIEWS_DIR)/tech/gds_layers.rpt \
+	$(VIEWS_DIR)/spares/feu_spares.csv
 
 .PHONY: views view-files views-check views-negative
 views:
@@ -52,6 +53,14 @@ view-files: $(VIEW_FILES)
 $(VIEWS_DIR)/gds/feu.gds: $(GDS_DIR)/feu.gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Spare groups, from the spare check of the routed DEF
+$(VIEWS_DIR)/spares/feu_spares.csv: $(SPARE_CHECK_INPUTS)
+	@mkdir -p $(@D)
+	python3 scripts/check_spares.py --def $(LAYOUT_DIR)/final.def --floorplan $(LAYOUT_DIR)/floorplan.json \
+		--settings flow/layout_settings.tcl --lef $(spare_lefs) --table $@ > $(@D)/check_spares.txt 2>&1 || \
+		{ cat $(@D)/check_spares.txt; rm -f $@; exit 1; }
+	@tail -n 1 $(@D)/check_spares.txt
 
 # Technology set-up as built, with the layer check of the GDS beside it
 $(VIEWS_DIR)/tech/gds_layers.rpt: $(VIEWS_DIR)/gds/feu.gds scripts/check_gds_layers.py $(GDS_LYT)
