@@ -667,25 +667,30 @@ accumulator's sequencer and forwarding compare, and the drain sequencer
 Placement
 ~~~~~~~~~
 
-Groups go in after the first global placement (``flow/spares.tcl``), when
-the registers have their places. Two diamond lattices set them out: one
-over the whole L with a reach of 56 um, and one with a reach of 21 um whose
-points are kept only where a control register lies within that reach. Each
-lattice is 4 um tighter than its rule, as an allowance for the moves of
-later placement. A lattice point in a keep-out moves to the nearest clear
-point within half its reach, or is dropped. Where a register is still out
-of reach, a group is added at the clear point that serves the most such
-registers (``scripts/spare_sites.py``). The keep-outs are the notch, the
-macros with their 2 um halo and a further 3 um in front of their pin faces,
-the factor buffer's and the pose store's channels, which are held open for
-the macros' buses, and 8 um along the west and south pin rows. The gap
-between the accumulator's columns holds its adders and forwarding logic,
-so groups may go there outside the pin-face strips.
+Groups go in after the scan stitch and its incremental placement, before
+legalization (``flow/spares.tcl``), when the registers are close to their
+final places. Two diamond lattices set them out: one over the whole L and
+one whose points are kept only where a control register lies within the
+lattice's reach. Distances to a group are taken to its centre here, so each
+lattice is tighter than its rule by the group's half extent (3.5 um, since a
+kind may sit at the far end of the group's rows) and by an allowance of 4 um
+for the moves of legalization, repair and the clock tree: 52.5 um over the
+L and 17.5 um over the control registers. A lattice point in a keep-out
+moves to the nearest clear point within half its reach, or is dropped.
+Where a register is still out of reach, a group is added at the clear point
+that serves the most such registers (``scripts/spare_sites.py``). The
+keep-outs are the notch, the macros with their 2 um halo and a further 3 um
+in front of their pin faces, the factor buffer's and the pose store's
+channels, which are held open for the macros' buses, and 8 um along the
+west and south pin rows. The gap between the accumulator's columns holds
+its adders and forwarding logic, so groups may go there outside the
+pin-face strips. The registers in the middle of the factor buffer's channel
+are the farthest from any clear point, about 51 um.
 
 Each group is placed as two abutted rows of cells on free sites, FIRM (FIXED
 in the DEF), and its cells and tie nets are marked do-not-touch, so that no
-repair, resizing, buffering or legalization changes them. The scan stitch
-leaves the spare flops out. Groups are named ``spare_gNNN``, numbered from
+repair, resizing, buffering or legalization changes them. The spares come
+after the scan stitch, so no chain holds a spare flop. Groups are named ``spare_gNNN``, numbered from
 the south row to the north and west to east in a row, and a cell is
 ``spare_gNNN_<kind>_<i>`` (for example ``spare_g012_xor2_0``) with its ties
 ``spare_gNNN_tielo`` and ``spare_gNNN_tiehi`` on the nets ``spare_gNNN_lo``
