@@ -28,10 +28,17 @@ def fail(errors, label):
 def read_settings(path):
     values = {}
     with open(path) as handle:
-        for number, raw in enumerate(handle, 1):
+        lines = enumerate(handle, 1)
+        for number, raw in lines:
             line = raw.strip()
             if not line or line.startswith("#"):
                 continue
+            # A list may run over several lines until its braces close.
+            while line.count("{") > line.count("}"):
+                try:
+                    line += " " + next(lines)[1].strip()
+                except StopIteration:
+                    raise ViewError(f"{path}:{number}: unclosed list: {line}")
             match = re.fullmatch(r"set layout\((\w+)\)\s+(.+)", line)
             if not match:
                 raise ViewError(f"{path}:{number}: unparsed line: {line}")
