@@ -317,12 +317,12 @@ or M9 and has no shape on those layers or on V7 and V8.
 The drop from the feed points to the cells is at most 3% of the supply,
 counted from the top's bumps, so the block's own drop and the drop in the
 chip grid above the feed points add up. The block's own static drop is
-1.80% (12.6 mV at 0.7 V) on the worse rail at 67.7 mW (R08 and the release
-run R09). It is an estimate, because 47.8 mW of that power is the SRAMs', from
+1.80% (12.6 mV at 0.7 V) on the worse rail at 68.3 mW (R10). It is an
+estimate, because 47.8 mW of that power is the SRAMs', from
 their typical view and a fixed addition. That leaves 1.20% (8.4 mV) for the
 chip grid between the bumps and the feed points.
 
-We measured the SRAMs' part on run R08, at corner TT (0.7 V) on the bench's
+We measured the SRAMs' part on run R08, and R10 gives the same split, at corner TT (0.7 V) on the bench's
 workload run with clk at 1.25 ns. Their Liberty view gives each macro
 2.28 mW. Nearly all of it is internal power on the clock pin (1.345 pJ an
 edge), which the view charges on every cycle whether or not the macro is
@@ -333,12 +333,13 @@ place. Each SRAM therefore counts 4.78 mW, and the ten count 47.8 mW, of
 which 22.8 mW is Liberty's and 25.0 mW the addition. The addition is in the
 block's total and in the SRAM group, but not in the internal, switching and
 leakage figures, which are Liberty's alone. The drop was solved with the full
-4.78 mW in each SRAM, so the SRAMs draw 68.3 mA of the 96.7 mA on each rail,
+4.78 mW in each SRAM, so the SRAMs draw 68.3 mA of the 97.5 mA on each rail (R10),
 and the worst point of both rails lies on an SRAM. Note that the placement
 estimate puts 2.5 mW in place of Liberty's figure, 2.28 mW less for each SRAM
 than the sign-off. The table Power by part at the end of this page gives the
 split by group, by kind and by SRAM. It is generated from the sign-off report
-and will be regenerated for the next release run.
+of R10, and ``make views`` fails if it differs from the report of the run
+the views are built after.
 
 Scan
 ----
@@ -426,6 +427,40 @@ and the shift models have every arc of the func models plus the setup and
 hold of ``scan_en`` (2,580 arcs against 2,572). ``make views`` fails when a
 shift model or the netlist lacks a setup or hold arc on a ``scan_in`` port
 or a clock-to-output arc on a ``scan_out`` port.
+
+Spare cells
+-----------
+
+The base layers hold 61 groups of spare cells for metal-only fixes, 1,403
+cells and 211.7 um2 in all, 1.73% of the standard-cell area (R10). Each
+group has the same 23 cells in two abutted rows about 6.5 um wide: four
+SDFHx1 flops, two NAND2x1, two NOR2x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1,
+two AO22x1, XOR2x1, XNOR2x1, AND2x2, OR2x2, two INVx2, a BUFx6f and the
+group's TIELOx1 and TIEHIx1. ``doc/plan.rst`` (Spare cells) gives the reasons
+for the mix and for the reach below.
+
+Every register of the block lies within 60 um (Manhattan, between cell
+centres) of a spare of each kind, and every control register within 25 um.
+On the routed layout the worst distances are 54.2 um and 20.3 um (R10).
+No group lies in the notch, over or in front of an SRAM, in the factor
+buffer's or the pose store's channel, or within 8 um of a pin.
+
+A fix finds its cells by name. Group k is ``spare_gNNN`` with NNN = k in
+three digits, counted from the southmost row and west to east. Its cells are
+``spare_gNNN_<kind>_<i>`` (kinds flop, nand2, nor2, aoi21, oai21, aoi22,
+oai22, ao22, xor2, xnor2, and2, or2, inv, buf) and its ties
+``spare_gNNN_tielo`` and ``spare_gNNN_tiehi``, which drive the nets
+``spare_gNNN_lo`` and ``spare_gNNN_hi``. Every spare input is on one of
+these two nets, and every spare output is open. ``spares/feu_spares.csv`` in
+the view set lists each group's centre, cells and area, and the routed
+netlist and DEF hold every cell with its place. The cells are FIXED and
+marked do-not-touch in the database.
+
+The spare flops are tied off: CLK, D, SE and SI are on the group's low tie,
+and they belong to no scan chain. A fix that uses one connects CLK to the
+nearest leaf net of the core tree and, for a reset, puts a spare AND2 or
+NOR2 in front of D, since the design resets synchronously. The spares draw
+only leakage, and no sign-off check needed an entry for them.
 
 SRAM figures
 ------------
