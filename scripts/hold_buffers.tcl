@@ -51,10 +51,13 @@ proc on_scan_link {inst} {
   return $result
 }
 
-# Scan flops
+# Scan flops, the tied-off spare flops aside
 set scan_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match $layout(spare_prefix)* [$inst getName]]} {
+    continue
+  }
   if {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"} {
     incr scan_flops
   }
