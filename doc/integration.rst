@@ -88,7 +88,7 @@ and to each port, on the same SPEF and constraints). An arc passes when the
 two agree within 2 ps or 0.5%, whichever is larger. A missing arc on either
 side, an unparsed report line or a missing file fails the check.
 
-.. list-table:: Port arcs against the routed netlist (arc check of ``make views`` on the R09 layout)
+.. list-table:: Port arcs against the routed netlist (arc check of ``make views`` on the R10 layout)
    :header-rows: 1
 
    * - Mode
@@ -103,55 +103,56 @@ side, an unparsed report line or a missing file fails the check.
      - 2,572
      - +0.41 ps
      - -0.01 ps
-     - -1.58 ps
-     - -0.47 ps
+     - -2.24 ps
+     - -0.72 ps
    * - func
      - TT
      - 2,572
      - +0.27 ps
      - -0.01 ps
-     - -1.04 ps
-     - -0.38 ps
+     - -1.43 ps
+     - -0.54 ps
    * - func
      - FF
      - 2,572
      - +0.20 ps
-     - +0.01 ps
-     - -0.69 ps
-     - -0.26 ps
+     - -0.01 ps
+     - -1.04 ps
+     - -0.43 ps
    * - shift
      - SS
      - 2,580
+     - +0.01 ps
      - -0.01 ps
-     - -0.01 ps
-     - -1.58 ps
-     - -0.47 ps
+     - -2.24 ps
+     - -0.72 ps
    * - shift
      - TT
      - 2,580
      - -0.01 ps
      - -0.01 ps
-     - -1.04 ps
-     - -0.38 ps
+     - -1.43 ps
+     - -0.54 ps
    * - shift
      - FF
      - 2,580
-     - +0.01 ps
-     - +0.01 ps
-     - -0.69 ps
-     - -0.26 ps
+     - +0.02 ps
+     - -0.01 ps
+     - -1.04 ps
+     - -0.43 ps
 
 The columns give the largest difference, model minus netlist, and the rows
-are in ``check/arcs_<mode>_<corner>.txt``. The func figures are those of
-R09. The FF model against the SS reports failed on 2,538 arcs in R07, which
-is what the check is for, and ``make views`` repeats such spoilt cases on
-every run.
+are in ``check/arcs_<mode>_<corner>.txt``. At SS six early clock-to-output
+arcs of ``m_axis_tdata`` differ by more than 2 ps, at most by 2.24 ps on
+463.9 ps, and pass within 0.5%. The FF model against the SS reports failed
+on 2,538 arcs in R07, which is what the check is for, and ``make views``
+repeats such spoilt cases on every run.
 
-With ideal drivers on every input, the worst hold slack of the block is at
-its ports: +23.4 ps at SS (``s_axil_rready``) and +2.0 ps at FF
-(``s_axil_wstrb[0]``), in R09. Sign-off, where BUFx4 cells drive the
-inputs, found +9.1 ps (R08). Hold at the ports therefore has little margin
-at FF, and the top must time it on its real drivers and wires.
+With ideal drivers on every input, the worst hold slack of the block in R10
+is at its ports: at SS +18.1 ps (``lite_rst_n`` to ``s_axil_awready``) and
+at FF +2.3 ps (``s_axil_rready``). Sign-off, where BUFx4 cells drive the
+inputs, found +8.6 ps. Hold at the ports therefore has little margin at FF,
+and the top must time it on its real drivers and wires.
 
 Outline and pins
 ----------------
@@ -190,7 +191,7 @@ is not covered by the block's sign-off.
 Inside the block each port drives its own tree. The lite tree is balanced to
 arrive slightly after the core tree at the registers.
 
-.. list-table:: Insertion delay from the clock port, ideal driver (R09)
+.. list-table:: Insertion delay from the clock port, ideal driver (R10)
    :header-rows: 1
 
    * - Tree
@@ -202,51 +203,52 @@ arrive slightly after the core tree at the registers.
    * - core_clk
      - SS
      - 16,272
-     - 283.8
-     - 261.8 to 306.5
-     - 207.7 to 316.4
+     - 316.5
+     - 294.8 to 342.8
+     - 258.4 to 353.5
    * - lite_clk
      - SS
      - 235
-     - 303.4
-     - 302.1 to 304.8
-     - 297.7 to 309.1
+     - 346.9
+     - 345.6 to 348.0
+     - 340.9 to 352.4
    * - core_clk
      - TT
      - 16,272
-     - 211.3
-     - 196.6 to 227.9
-     - 160.3 to 234.1
+     - 239.3
+     - 223.4 to 257.8
+     - 200.6 to 265.5
    * - lite_clk
      - TT
      - 235
-     - 225.0
-     - 224.0 to 226.1
-     - 221.0 to 229.1
+     - 257.4
+     - 256.3 to 258.4
+     - 253.2 to 261.4
    * - core_clk
      - FF
      - 16,272
-     - 170.7
-     - 158.0 to 184.5
-     - 130.2 to 189.0
+     - 196.1
+     - 183.4 to 210.9
+     - 167.9 to 216.6
    * - lite_clk
      - FF
      - 235
-     - 178.9
-     - 178.0 to 179.9
-     - 175.8 to 182.0
+     - 204.4
+     - 203.5 to 205.4
+     - 201.2 to 207.6
 
 The register figures are midway between early and late arrival, as the port
 budgets count them. The model's figures are its ``min_clock_tree_path`` and
 ``max_clock_tree_path`` with a sharp clock edge; its lower end is the SRAM
-clock pins. The lite tree's mean lies 19.6 ps (SS), 13.7 ps (TT) and 8.1 ps
+clock pins. The lite tree's mean lies 30.4 ps (SS), 18.1 ps (TT) and 8.3 ps
 (FF) after the core tree's. The top balances its own clock to the block with
-these figures. The flow's report of R08 gives about 21 ps more on the SS
-tree (305.3 ps core mean), because it counts the BUFx4 driver at the port.
-Every core register lies within 23 ps of the core mean at each corner. The
-ten SRAM clock pins lead the core mean by 40.7 to 72.8 ps at SS, 26.3 to
-48.6 ps at TT and 18.9 to 38.7 ps at FF, an estimate on the SRAMs' typical
-view, and their inputs meet hold by at least 23.4 ps at FF.
+these figures. The flow's report of R10 gives 23.5 ps more on the SS tree
+(340.0 ps core mean), because it counts the BUFx4 driver at the port.
+Every core register lies within 26.3 ps of the core mean at SS, 18.5 ps at
+TT and 14.8 ps at FF. The ten SRAM clock pins lead the core mean by 37.3 to
+53.1 ps at SS, 25.8 to 34.6 ps at TT and 19.6 to 24.9 ps at FF, an estimate
+on the SRAMs' typical view, and their inputs meet hold by at least 16.0 ps
+at FF.
 
 In scan shift both clock ports carry the tester clock in phase, at up to
 100 MHz, with ``scan_en`` high.
@@ -352,7 +354,7 @@ gate, so every flop shifts. In shift both clock ports carry the tester clock
 in phase at up to 100 MHz (10 ns). The shift constraints budget 2 ns at
 every port.
 
-.. list-table:: Scan chains (R08 netlist)
+.. list-table:: Scan chains (R10 netlist)
    :header-rows: 1
 
    * - Chain
@@ -388,7 +390,7 @@ every ``scan_out`` come from core_clk flops. The table gives the worst arcs
 of the shift models, in ps from the clock edge at the clock port, with the
 clock-to-output delays derated by 0.95 (early) and 1.05 (late).
 
-.. list-table:: Scan arcs of the shift models (``check/arcs_shift_*.txt`` of ``make views`` on the R09 layout)
+.. list-table:: Scan arcs of the shift models (``check/arcs_shift_*.txt`` of ``make views`` on the R10 layout)
    :header-rows: 1
 
    * - Corner
@@ -399,26 +401,26 @@ clock-to-output delays derated by 0.95 (early) and 1.05 (late).
      - ``scan_en`` setup
      - ``scan_en`` hold
    * - SS
-     - 124.8
-     - 180.8
-     - 682.0
-     - 475.2
-     - 565.6
-     - 180.8
+     - 96.2
+     - 211.8
+     - 773.9
+     - 445.6
+     - 275.7
+     - 213.6
    * - TT
-     - 58.9
-     - 141.4
-     - 478.0
-     - 344.2
-     - 370.5
-     - 132.1
+     - 34.8
+     - 170.6
+     - 541.2
+     - 321.3
+     - 173.0
+     - 167.2
    * - FF
-     - 22.0
-     - 120.8
-     - 364.6
-     - 268.2
-     - 260.7
-     - 109.7
+     - -0.8
+     - 149.5
+     - 411.7
+     - 251.3
+     - 133.3
+     - 142.8
 
 The shift constraints hold no case value on ``scan_en``. With 1 on its test
 enable a clock gate passes no rising edge in the timer, and its registers
@@ -440,7 +442,8 @@ group's TIELOx1 and TIEHIx1. ``doc/plan.rst`` (Spare cells) gives the reasons
 for the mix and for the reach below.
 
 Every register of the block lies within 60 um (Manhattan, between cell
-centres) of a spare of each kind, and every control register within 25 um.
+centres) of a spare of each kind, and every control register outside the
+macros' channels within 25 um.
 On the routed layout the worst distances are 54.2 um and 20.3 um (R10).
 No group lies in the notch, over or in front of an SRAM, in the factor
 buffer's or the pose store's channel, or within 8 um of a pin.
@@ -467,7 +470,7 @@ SRAM figures
 
 The ten SRAM macros have a typical-only timing view, which the block's
 timing derates by 10%. Every timing figure that includes them is an estimate.
-No port arc of the models passes through an SRAM (R09), but the block's
+No port arc of the models passes through an SRAM (R10), but the block's
 internal paths, its minimum period and its power do.
 
 .. include:: integration_tables.rst
