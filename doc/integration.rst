@@ -49,6 +49,9 @@ and checks it.
    * - ``tech/``
      - the M1-M7 technology LEF, layer lists, RC and extraction set-up as
        built, and ``gds_layers.rpt``, the GDS layer check
+   * - ``spares/feu_spares.csv``
+     - the spare groups with their centres, cells and area, and the spare
+       check's output beside it
    * - ``check/``
      - the model constraints of each mode, the port timing, clock report and
        arc comparison of each mode and corner
