@@ -403,7 +403,11 @@ tree's spread. Each SRAM now has a BUFx8 of its own beside its pins, fed
 from the tree two or three levels above the leaves, so that it is clocked at
 least 30 ps ahead of the register mean at SS and its 50 ps input hold needs
 fewer buffers. The lite tree (235 sinks) is delayed by buffers at its root to
-within 15 ps of the core mean at SS. The upper half of the tree's levels,
+within 15 ps of the core mean at SS, as the tree stage estimates the wires.
+The routed core tree comes out about 25 to 30 ps faster than that estimate
+and the small lite tree barely changes, so on the routed design of R10 the
+lite mean trails the core mean by 34 ps at SS and 9 ps at FF (R08: 16 and
+7 ps). The paths between the domains close with that. The upper half of the tree's levels,
 41 nets, are routed with a non-default rule of double spacing at default
 width, which keeps neighbours off the trunks. The router writes that rule for
 M1 to M7 only, and the sign-off reads the DEF against the kit's full stack,
@@ -434,7 +438,7 @@ mean. Since most registers sit on some port's path, every core register must
 arrive within 30 ps of the mean at each corner, which bounds the spread to
 60 ps with neither tail over 30 ps. The clock report of the layout flow
 (``scripts/clock_report.tcl``) measures it on the extracted design, here
-for run R08.
+for run R10.
 
 .. list-table:: Core tree on the routed design (16,272 register clock pins)
    :header-rows: 1
@@ -447,16 +451,16 @@ for run R08.
      - Spread
    * - SS
      - within 30 ps of the mean
-     - 283.4 ps (-21.9)
-     - 305.3 ps
-     - 328.1 ps (+22.8)
-     - 44.7 ps
+     - 318.2 ps (-21.8)
+     - 340.0 ps
+     - 366.3 ps (+26.3)
+     - 48.1 ps
    * - FF
      - within 30 ps of the mean
-     - 167.3 ps (-12.7)
-     - 180.0 ps
-     - 193.8 ps (+13.8)
-     - 26.6 ps
+     - 193.4 ps (-12.7)
+     - 206.1 ps
+     - 220.9 ps (+14.8)
+     - 27.5 ps
 
 Technology set-up
 -----------------
@@ -695,6 +699,13 @@ the south row to the north and west to east in a row, and a cell is
 ``spare_gNNN_<kind>_<i>`` (for example ``spare_g012_xor2_0``) with its ties
 ``spare_gNNN_tielo`` and ``spare_gNNN_tiehi`` on the nets ``spare_gNNN_lo``
 and ``spare_gNNN_hi``.
+
+The routed design of R10 holds 61 groups, 10 from the lattice over the L,
+22 from the control lattice and 29 added: 1,403 cells and 211.7 um2, 1.73%
+of the standard-cell area. The L core is used to 49.9% at the floorplan
+(the frozen netlist with its scan flops), to 51.2% once the spares are in
+(50.8% without them) and to 52.4% after routing, inside the band of 45% to
+58%. The outline is unchanged.
 
 ``scripts/check_spares.py`` measures the routed DEF: that every group is
 whole and tied as above, that no spare lies in a keep-out, and, for every
