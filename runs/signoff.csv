@@ -1,16 +1,16 @@
 name,figure,value
 feu,bench_factor_cycles,426
 feu,bench_lanes,3
-feu,cell_area_um2,11942.8
+feu,cell_area_um2,12203.4
 feu,core_area_um2,62276.4
 feu,die_area_um2,64497.3
 feu,excepted_endpoints,0
 feu,exceptions,1
 feu,factor_lane_cycles,1278
-feu,hold_slack_ns,0.009092
+feu,hold_slack_ns,0.008645
 feu,period_ns,1.25
-feu,power_mw,67.6934
-feu,setup_slack_ns,0.042965
+feu,power_mw,68.2579
+feu,setup_slack_ns,0.052777
 feu,synth_cells,61824
 feu,timed_endpoints,89134
-feu,wire_length_um,755809
+feu,wire_length_um,759684
