@@ -51,6 +51,25 @@ judged.
      - 0, 239,406
      - 27,504
 
+   * - R10 (``r10_spares.rst``)
+     - 5db1c29
+     - spare cells; routed, GDS, make signoff from a clean clone
+     - +37.8
+     - 0
+     - +8.2
+     - 494 tracks on 344 gcell edges, 0 short of tracks
+     - 0, 238,804
+     - 27,764
+   * - R11 (``r11_release.rst``)
+     - @R11@
+     - release 1.1 run and hand-off views on the layout of R10
+     - +37.8
+     - 0
+     - +8.2
+     - as R10 (same layout)
+     - 0, @R11DRC@
+     - 27,764
+
 Other runs
 ----------
 
