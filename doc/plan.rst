@@ -688,8 +688,11 @@ in front of their pin faces, the factor buffer's and the pose store's
 channels, which are held open for the macros' buses, and 8 um along the
 west and south pin rows. The gap between the accumulator's columns holds
 its adders and forwarding logic, so groups may go there outside the
-pin-face strips. The registers in the middle of the factor buffer's channel
-are the farthest from any clear point, about 51 um.
+pin-face strips. The registers that the placer puts in the middle of the factor buffer's
+channel are the farthest from any clear point, about 51 um, so about 20
+groups stand in two columns beside the factor buffer's macros to serve them
+(``doc/figures/feu_spares.png``). That is the price of keeping the channel
+clear.
 
 Each group is placed as two abutted rows of cells on free sites, FIRM (FIXED
 in the DEF), and its cells and tie nets are marked do-not-touch, so that no
