@@ -61,13 +61,13 @@ judged.
      - 0, 238,804
      - 27,764
    * - R11 (``r11_release.rst``)
-     - @R11@
+     - f5066f2
      - release 1.1 run and hand-off views on the layout of R10
      - +37.8
      - 0
      - +8.2
      - as R10 (same layout)
-     - 0, @R11DRC@
+     - 0, 238,804
      - 27,764
 
 Other runs

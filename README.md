@@ -10,50 +10,59 @@ SRAM. A 32-bit AXI4-Lite port gives status, counters and an interrupt. The
 block is hardened flat on ASAP7 with the metal stack cut to M1-M7, for
 800 MHz at the slow corner (SS, 0.63 V, 100 C), with ten 64x256 SRAMs.
 
-![Routed feu, run R08](doc/figures/feu_routed.png)
+![Routed feu, run R10](doc/figures/feu_routed.png)
 
-*Routed layout of run R08 (commit 854e979, three lanes): pose store at the
+*Routed layout of run R10 (commit 5db1c29, release 1.1): pose store at the
 top left, factor buffer at the bottom left, accumulator at the right of the
 south leg, the notch at the top right; supply nets are not drawn.*
 
-**Status: signed off and released as 1.0.** `make signoff` from a clean
-clone of commit 854e979 (run R08) ended in SIGNOFF PASS with every own check
-passing, and the release run on the same layout (run R09, commit 05220dc)
-passed the release bars with nothing open: setup slack +43.0 ps in func
-mode, hold slack +9.1 ps in both modes, over the slow, typical and fast
-corners, static
-drop 1.80%, 0 router violations, no DRC marker judged in four draws of
-windows. The records are `runs/r08_closure.rst` and `runs/r09_release.rst`.
-RTL freeze is declared at commit 496c8ce (the RTL last changed in e8335ca):
-later RTL changes need a reason from a report, a review or a failing test,
-named in the commit message.
+![Spare groups of feu, run R10](doc/figures/feu_spares.png)
+
+*The 61 spare groups of run R10 (red) on the outline, with the SRAMs
+(grey), the factor buffer's and the pose store's channels (blue), and the
+reach of the groups: 25 um (orange) and 60 um (pale).*
+
+**Status: signed off and released as 1.1.** Release 1.1 adds spare cells
+for metal-only fixes to the same design, outline and targets as 1.0.
+`make signoff` from a clean clone of commit 5db1c29 (run R10) ended in
+SIGNOFF PASS with every own check passing, and the release run on the same
+layout (run R11, commit f5066f2) passed the release bars with nothing open:
+setup slack +52.8 ps in func mode, hold slack +8.6 ps in both modes, over the
+slow, typical and fast corners, static drop 1.80%, 0 router violations, no
+DRC marker judged. Every register lies within 60 um of a spare of each kind
+and every control register within 25 um. The records are
+`runs/r10_spares.rst` and `runs/r11_release.rst`. RTL freeze is declared at
+commit 496c8ce (the RTL last changed in e8335ca): later RTL changes need a
+reason from a report, a review or a failing test, named in the commit
+message. The spares are a layout change only.
 
 The block is one flat level with no hardened partition, so flat timing
 across a hierarchy does not apply.
 
 ## Targets and measured results
 
-Figures are from run R08, a `make signoff` from a clean clone of commit
-854e979, unless noted. Every figure that includes the SRAMs rests on their
+Figures are from run R10, a `make signoff` from a clean clone of commit
+5db1c29, unless noted. Every figure that includes the SRAMs rests on their
 typical-only view, so it is an estimate.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Throughput | factor_cycles x lanes <= 1280 | 426 x 3 = 1278 | bench `test=workload`, sign-off goals |
-| Core clock, setup at SS | 1.25 ns, WNS >= 0 | +43.0 ps at sign-off (+35.0 ps in the flow); shift mode +4.62 ns | R08 |
-| Hold, every corner | WNS >= 0 | +9.1 ps at sign-off (FF, both modes) | R08 |
-| Lite clock | 2.5 ns, synchronous to core | lite tree mean 16.2 ps (SS) and 6.5 ps (FF) after the core tree's | `scripts/clock_report.tcl`, R08 |
-| Core clock tree | every register within 30 ps of the mean (plan) | within 22.8 ps at SS, 13.8 ps at FF; sign-off skew 47.5 ps | R08 |
-| Cells | about 50,000 (plan), at most 150,000 (limits) | 61,824 after synthesis, 71,362 routed (no fill, decap or taps), 1,672 of them hold buffers | R08 |
-| Outline | L, 1.5:1, notch 35% x 40% NE; die at most 64,500 um2 | 311.04 x 207.36 um = 64,497 um2, notch 108.864 x 82.080 um | sign-off goals, `scripts/check_floorplan.py` |
-| Utilization | 50% of the L core at the start | 49.9% at the floorplan | floorplan stage |
+| Core clock, setup at SS | 1.25 ns, WNS >= 0 | +52.8 ps at sign-off (+37.8 ps in the flow); shift mode +4.58 ns | R10 |
+| Hold, every corner | WNS >= 0 | +8.6 ps at sign-off (FF, both modes) | R10 |
+| Lite clock | 2.5 ns, synchronous to core | lite tree mean 34.1 ps (SS) and 9.3 ps (FF) after the core tree's | `scripts/clock_report.tcl`, R10 |
+| Core clock tree | every register within 30 ps of the mean (plan) | within 26.3 ps at SS, 14.8 ps at FF; sign-off skew 55.8 ps | R10 |
+| Cells | about 50,000 (plan), at most 150,000 (limits) | 61,824 after synthesis, 72,814 routed (no fill, decap or taps), of them 1,403 spares and 1,768 hold buffers | R10 |
+| Spare cells | 1 to 2% of the cell area; every register within 60 um of each kind, control registers within 25 um (plan) | 61 groups, 211.7 um2 (1.73%); worst 54.2 um and 20.3 um | `make spare-check`, R10 |
+| Outline | L, 1.5:1, notch 35% x 40% NE; die at most 64,500 um2 | 311.04 x 207.36 um = 64,497 um2, notch 108.864 x 82.080 um, as in 1.0 | sign-off goals, `scripts/check_floorplan.py` |
+| Utilization | 50% of the L core at the start | 49.9% at the floorplan, 51.2% with the spares, 52.4% routed | layout stages, `scripts/check_floorplan.py` |
 | Pins | inbound and AXI4-Lite west, outbound south, none on the notch | met | `scripts/check_floorplan.py` |
-| Scan | 8 chains within 2%, placement order | 2,063-2,064 flops, 0.05% apart, ordered by leaf clock net after the tree; shift run passes on the routed netlist | `make netlist-sims` |
-| SLVT share | at most 35% of cells | 3.7% of the routed cells | `scripts/cell_report.tcl` |
+| Scan | 8 chains within 2%, placement order | 2,063-2,064 flops, 0.05% apart, ordered by leaf clock net after the tree, no spare flop in a chain; shift run passes on the routed netlist | `make netlist-sims` |
+| SLVT share | at most 35% of cells | 2.9% of the routed cells | `scripts/cell_report.tcl` |
 | Layers | nothing above M7 | no shape on V7, M8 or above in the GDS | `scripts/check_gds_layers.py` |
-| Static IR drop | at most 3% per rail | 1.80% at 67.7 mW, fed at the 49 M7 feed points | R08 |
-| Coverage | 90% lines and branches | 100% lines, 99.9% branches | R08 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 | R08 |
+| Static IR drop | at most 3% per rail | 1.80% at 68.3 mW, fed at the 49 M7 feed points | R10 |
+| Coverage | 90% lines and branches | 100% lines, 99.9% branches | R10 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 | R10 |
 
 ## Building and testing
 
@@ -64,10 +73,13 @@ The test command, which CI runs from a clean clone, is
 It runs the project's own tests (`scripts/run_tests.sh`: the model's checks
 against a double-precision reference, the generated files, the unit benches,
 the twelve runs of the block bench with two checks bound inside the design,
-and the tests of the DEF rule script), then `signoff run signoff/feu.toml --only lock,design,bench,coverage,mutants`, the
-flow through detailed placement (`make place`), equivalence of the placed
-netlist with the RTL (`make eq`), `signoff run --early` on the placed DEF,
-the floorplan and scan check, and then the flow to the routed netlist and its
+the tests of the DEF rule script, the power table and the spare check),
+then `signoff run signoff/feu.toml --only lock,design,bench,coverage,mutants`,
+the flow through detailed placement (`make place`), equivalence of the
+placed netlist with the RTL (`make eq`), `signoff run --early` on the placed
+DEF, the floorplan and scan check, and then the flow to the routed netlist,
+the spare check on it (`make spare-check`, and `make spare-check-negative`,
+which must see it fail once a group is taken away) and the routed netlist's
 equivalence with the RTL, since the clock tree stage reorders the scan
 chains. `make place` alone rebuilds the technology
 set-up, synthesis and every layout stage; a stage reruns only when the
@@ -76,8 +88,8 @@ the checkout.
 
 `make signoff` runs outside CI. It rebuilds the layout from the checkout to
 GDS (`make gds`), runs the project's own checks (feed points, the routed
-floorplan and chains, the SLVT share, the GDS layers, the scan shift and
-four-state reset runs on the routed netlist) and then the whole
+floorplan and chains, the spare groups and their reach, the SLVT share, the
+GDS layers, the scan shift and four-state reset runs on the routed netlist) and then the whole
 `signoff run signoff/feu.toml`; it fails if any of them fails. Only a
 SIGNOFF PASS from that run signs the block off. `make layout-reports` then
 gives the clock report with the SRAM clock pins, the hold buffers on scan
@@ -93,18 +105,24 @@ into `build/views/` from the final database. Nothing of it is committed.
 |---|---|
 | GDS, merged with the kit's cells and checked for layers above M7 | `gds/feu.gds` |
 | Abstract LEF, pins on the west and south edges, blockages on M1-M7 over the L only | `lef/feu.lef` |
-| Liberty timing models at SS, TT and FF, each written in a session of its own | `lib/feu_ss.lib`, `feu_tt.lib`, `feu_ff.lib` |
+| Liberty timing models of the func mode at SS, TT and FF, each written in a session of its own | `lib/feu_ss.lib`, `feu_tt.lib`, `feu_ff.lib` |
+| Liberty timing models of the scan shift mode at SS, TT and FF, the same way | `lib/feu_shift_ss.lib`, `feu_shift_tt.lib`, `feu_shift_ff.lib` |
 | Routed netlist without and with the physical cells | `netlist/feu.v`, `netlist/feu_physical.v` |
 | SPEF at each corner | `spef/` |
-| Standalone SDC of the func and shift modes | `sdc/feu_func.sdc`, `sdc/feu_shift.sdc` |
+| Standalone SDC of the func and shift modes, driving cells without a library | `sdc/feu_func.sdc`, `sdc/feu_shift.sdc` |
 | Derived M1-M7 technology set-up, with the GDS layer report | `tech/` |
+| Spare groups with centres, cells and area, and the spare check's output | `spares/feu_spares.csv` |
 
 `make views` also checks the set: the LEF against the routed DEF, the SDC
-for plain constraints, and every port arc of each model against the routed
-netlist's own timing at that corner (within 2 ps or 0.5%). Each check is run
+for plain constraints that name no library, every port arc of each model
+against the routed netlist's own timing in that mode and at that corner
+(within 2 ps or 0.5%, with the scan ports' arcs required in shift), and the
+integration tables against the DEF, the feed points and the sign-off
+report. Each check is run
 on spoilt copies too and must fail there. `doc/integration.rst` tells the
-top how to use the set: the notch, the pins, the feed points and the share
-of the drop, the clocks and their insertion delays, scan and resets.
+top how to use the set: the notch, the pins, the feed points, the power by
+part and the share of the drop, the clocks and their insertion delays, scan
+in both modes, resets and the spare cells.
 
 Required tools: the `signoff` command, which is the project's sign-off; the
 synthesis, place-and-route, simulation and equivalence tools named in
@@ -112,16 +130,54 @@ synthesis, place-and-route, simulation and equivalence tools named in
 Verilator, KLayout, Yosys, Python 3 with NumPy, and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`.
 
+## Release 1.1
+
+Release 1.1 is commit f5066f2, judged by run R11
+(`signoff run signoff/feu.toml --release`, SIGNOFF PASS, 29 checks
+passed) on the layout that run R10 built from commit 5db1c29, with the hand-off
+views built and checked on that layout (`make views`, every check passing).
+The RTL, constraints and outline are those of 1.0.
+
+What changed from 1.0:
+
+- Spare cells: 61 groups of 23 cells (four flops, gates for next-state,
+  compare and select logic, inverters, a buffer and two ties) in the base
+  layers, on lattices over the L and denser over the control logic, placed
+  after the scan stitch, fixed and kept from every repair, with the spare
+  flops tied off and in no chain (`doc/plan.rst`, Spare cells). The spare
+  check holds every register within 60 um of each kind and every control
+  register within 25 um, and is seen to fail once a group is taken away.
+- Shift-mode timing models at SS, TT and FF, checked against the routed
+  netlist in shift mode with the scan ports' arcs required.
+- The standalone SDC names no library in its driving cells, and its check
+  fails on a file that does.
+- The integration notes split the SRAMs' power into Liberty's part and the
+  configured addition, describe the spares and give the shift-mode timing
+  that the top must check.
+
+The spares cost 211.7 um2 (1.73% of the cell area). With the new placement
+the clock tree's power rose by 0.5 mW and its extracted latency and the
+lite tree's offset from the core tree grew. Setup slack rose from +43.0 to
++52.8 ps and hold fell from +9.1 to +8.6 ps, with 96 more hold buffers
+(1,768).
+
+What stays open is listed in `signoff/pending` as the project's own rows,
+as in 1.0: five mutant survivors (7, 93, 97, 106, 110) and the
+accumulator's drain wait arm, which no test at the ports can reach, for the
+reasons in `runs/r06_tests.rst`. No metal-only fix has been made on the
+spares yet, and the views have not been used in a chip top.
+
 ## Release 1.0
 
 Release 1.0 is commit 05220dc, judged by run R09
 (`signoff run signoff/feu.toml --release`, SIGNOFF PASS, 29 checks passed)
 on the layout that run R08 built from commit 854e979. The layout scripts,
 constraints and RTL are the same in both commits, and a rebuild gives the
-same DEF and GDS byte for byte. Later commits change documents only.
+same DEF and GDS byte for byte. A checkout of 05220dc still builds release
+1.0; the commits after it add the spares of release 1.1.
 
-What is closed: every check of the sign-off, every target in the table
-above, the outline goal, the core tree's skew budget, the SRAM clock lead on
+What was closed in 1.0: every check of the sign-off, every target of its
+table (in the README of 05220dc), the outline goal, the core tree's skew budget, the SRAM clock lead on
 the routed design, and the clock trunks' rule. What stays open is listed in
 `signoff/pending` as the project's own rows: five mutant survivors (7, 93,
 97, 106, 110) and the accumulator's drain wait arm, which no test at the
