@@ -30,7 +30,7 @@ layout (run R11, commit f5066f2) passed the release bars with nothing open:
 setup slack +52.8 ps in func mode, hold slack +8.6 ps in both modes, over the
 slow, typical and fast corners, static drop 1.80%, 0 router violations, no
 DRC marker judged. Every register lies within 60 um of a spare of each kind
-and every control register within 25 um. The records are
+and every control register outside the macro channels within 25 um. The records are
 `runs/r10_spares.rst` and `runs/r11_release.rst`. RTL freeze is declared at
 commit 496c8ce (the RTL last changed in e8335ca): later RTL changes need a
 reason from a report, a review or a failing test, named in the commit
