@@ -179,8 +179,8 @@ netlist, each of the last two failing on its broken copy as it should.
 Not run or not covered
 ----------------------
 
-- The drc check covers 135 of the die's 672 windows; no further seeds were
-  drawn on this layout.
+- The drc check covers 135 of the die's 672 windows; R11 records three
+  further draws on the same GDS.
 - The rtl check's proof leaves 262 of 52,472 compare points to 20,000
   random cycles (R08: 242).
 - Not applicable: frozen (nothing is frozen yet), antenna (the kit has no

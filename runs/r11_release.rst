@@ -79,13 +79,60 @@ wire, die 64,497 um2, 0 DRC markers judged and 238,804 stock markers.
 ``signoff/pending`` holds only the project's own rows, and nothing of the
 sign-off is open.
 
+DRC on further windows
+----------------------
+
+After the release run the drc check ran three more times on the same GDS in
+the same clone, each ``signoff run signoff/feu.toml --only drc --seed N -j 2``
+with an output folder of its own, the three side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Output folder
+     - Windows
+     - Markers judged
+     - Stock markers
+     - Time
+   * - default (R10 and the release run)
+     - ``build/signoff/release``
+     - 135 of 672
+     - 0
+     - 238,804
+     - 1797 s into the run
+   * - ``--seed 11``
+     - ``build/signoff/drc_seed11``
+     - 135 of 672
+     - 0
+     - 241,175
+     - 2663 s
+   * - ``--seed 12``
+     - ``build/signoff/drc_seed12``
+     - 135 of 672
+     - 0
+     - 242,863
+     - 2670 s
+   * - ``--seed 13``
+     - ``build/signoff/drc_seed13``
+     - 135 of 672
+     - 0
+     - 250,599
+     - 2823 s
+
+Each passed its three items. The check does not report which windows it
+drew, so the share of the die that the four draws cover together is not
+known; it is at most 540 of 672 windows.
+
 Not run or not covered
 ----------------------
 
 - Not applicable in the run: frozen (nothing is frozen), antenna (the kit
   has no antenna rules), rebuilt (no committed view), levels (no hardened
   block inside), faults (none listed).
-- The drc check covers 135 of 672 windows in this run, the same draw as R10.
+- The drc check covers 135 of 672 windows in this run, the same draw as R10,
+  and three further draws above; the windows that no draw took are
+  unchecked.
 - The rtl check's proof leaves 262 of 52,472 compare points to 20,000 random
   cycles.
 - No metal-only fix has been made on the spares, and no chip top was built
