@@ -49,6 +49,7 @@ include flow/reports.mk
 include flow/views.mk
 include tests/cases/netlist.mk
 include tests/cases/bench.mk
+include eco/eco.mk
 
 # Technology set-up
 TECH_KIT_FILES := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules \
