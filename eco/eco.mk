@@ -1,11 +1,11 @@
-# Release 1.2: the 1.1 sources patched in a copy under build
+# Release 1.2: the 1.1 sources patched in a copy under build, and its synthesis
 
 ECO_DIR := $(B)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_SOURCES := $(sort $(shell find rtl tests/cases model -type f ! -path '*/__pycache__/*')) doc/interface.rst
 ECO_PATCHES := $(wildcard eco/feu_csr.patch eco/interface.patch eco/bench.patch)
 
-.PHONY: eco-src
+.PHONY: eco-src eco-synth
 
 # Patched copy
 # The patches are made against the 1.1 files exactly, so a hunk that only
@@ -35,3 +35,7 @@ $(ECO_DIR)/src.patches: $(ECO_DIR)/src.stamp
 		echo "$$patch" >> $@.part; \
 	done
 	mv $@.part $@
+
+# Synthesis of the copy, with the 1.1 recipe and its own folder
+eco-synth: eco-src
+	$(MAKE) --no-print-directory synth DESIGN_JSON=eco/design.json SYNTH_DIR=$(ECO_DIR)/synth
