@@ -39,3 +39,5 @@ $(ECO_DIR)/src.patches: $(ECO_DIR)/src.stamp
 # Synthesis of the copy, with the 1.1 recipe and its own folder
 eco-synth: eco-src
 	$(MAKE) --no-print-directory synth DESIGN_JSON=eco/design.json SYNTH_DIR=$(ECO_DIR)/synth
+
+include eco/bench.mk
