@@ -1,20 +1,21 @@
 diff --git a/tests/cases/feu_csr_tb.sv b/tests/cases/feu_csr_tb.sv
-index 51e8960..2f6d577 100644
+index 51e8960..1b9fb56 100644
 --- a/tests/cases/feu_csr_tb.sv
 +++ b/tests/cases/feu_csr_tb.sv
 @@ -290,6 +290,71 @@ module feu_csr_tb;
      end
    endtask
  
-+  // Buffer full bit, with the occupancy driven directly. It runs in a process of its own,
-+  // started from the main sequence, because the simulator's code for a larger main process
-+  // declares a fork's handle in one function and uses it in another.
++  // Buffer full bit, occupancy driven directly
++  // This runs in a process of its own, started from the main sequence. Verilator 5.046 splits a
++  // larger main process into two C++ functions and declares a fork's handle in one while using it
++  // in the other, which does not compile.
 +  event buffer_full_start;
 +  event buffer_full_done;
 +
 +  initial begin : buffer_full_checks
 +    @(buffer_full_start);
-+    // Set at the lite edge that first sees 64, once per fill
++    // Set once per fill
 +    write_register(IRQ_ENABLE, 32'h8, 4'h1);
 +    occupancy = 7'd63;
 +    repeat (4) core_step();
@@ -39,8 +40,7 @@ index 51e8960..2f6d577 100644
 +    if (irq) fail("irq high with IRQ_ENABLE[3] clear");
 +    write_register(IRQ_STATUS, 32'h8, 4'h1);
 +
-+    // A buffer that fills while the core is in reset, or while the lite side is, sets nothing,
-+    // also once the reset is over
++    // Filled in a core or lite reset
 +    occupancy = 7'd0;
 +    repeat (4) core_step();
 +    rst_n = 1'b0;
@@ -129,7 +129,7 @@ index 51e8960..2f6d577 100644
      scratch_model = 32'h0BAD_F00D;
      write_register(SCRATCH, scratch_model, 4'hF);
 diff --git a/tests/cases/feu_tb.sv b/tests/cases/feu_tb.sv
-index 3817ab0..0025d64 100644
+index 3817ab0..162ddb2 100644
 --- a/tests/cases/feu_tb.sv
 +++ b/tests/cases/feu_tb.sv
 @@ -31,6 +31,7 @@ module feu_tb;
@@ -140,24 +140,15 @@ index 3817ab0..0025d64 100644
    localparam logic [31:0] ONE           = 32'h3F80_0000;
    localparam logic [31:0] STATUS_FIELDS = 32'h0000_7F0F;
    localparam logic [31:0] ALL           = 32'hFFFF_FFFF;
-@@ -228,6 +229,8 @@ module feu_tb;
-     violations = inbound_violations + outbound_violations + lite_violations;
-     $display("feu_tb: %0d outbound beats compared, %0d other checks, %0d failures, %0d rule violations, %0d cycles",
-              compared, checks, failures, violations, cycle);
-+    $display("feu_tb: IRQ_STATUS[3] from the buffer watch: checked %0d times, left open %0d times (buffer bound at most %0d%s)",
-+             full_bit_checked, full_bit_open, buffer_bound_max, buffer_seen_full ? ", full seen" : "");
-     if (compared == 0) fail("no outbound beat was compared");
-     if (checks == 0) fail("no register or timing check was made");
-     if (failures == 0 && violations == 0) $display("BENCH PASS");
-@@ -398,6 +401,37 @@ module feu_tb;
+@@ -398,6 +399,37 @@ module feu_tb;
      out_head      <= head;
    end
  
 +  // Factor buffer watch
-+  // Factor headers taken in less factor records sent out bound the buffer's occupancy from
-+  // above, and a STATUS read that shows 64 proves the buffer full. From these the bench knows,
-+  // in runs that neither clear IRQ_STATUS[3] nor reset the lite side under a full buffer,
-+  // whether the bit must be set, must be clear, or may be either.
++  // Factor headers taken in less factor records sent bound the buffer's occupancy from above,
++  // and a STATUS read of 64 proves it full. Runs that neither clear IRQ_STATUS[3] nor reset the
++  // lite side under a full buffer check the bit against these, and leave it out when neither
++  // decides it.
 +  int buffer_bound     = 0;
 +  int buffer_bound_max = 0;
 +  bit buffer_seen_full = 1'b0;
@@ -177,7 +168,7 @@ index 3817ab0..0025d64 100644
 +    if (bound > buffer_bound_max) buffer_bound_max <= bound;
 +  end
 +
-+  // {mask, value} of IRQ_STATUS[3] as the watch decides it
++  // Mask and value of IRQ_STATUS[3]
 +  function automatic logic [1:0] full_bit_expected();
 +    if (buffer_seen_full) return 2'b11;
 +    if (buffer_bound_max < 64) return 2'b10;
@@ -187,7 +178,7 @@ index 3817ab0..0025d64 100644
    // Watchdog
    always @(posedge clk) begin
      if (cycle == WATCHDOG_CYCLES) begin
-@@ -742,6 +776,8 @@ module feu_tb;
+@@ -742,6 +774,8 @@ module feu_tb;
      check(response === expected_response,
            $sformatf("read of %s: rresp %b, expected %b", register_name(address), response,
                      expected_response));
@@ -196,11 +187,11 @@ index 3817ab0..0025d64 100644
    endtask
  
    task automatic read_register(input logic [11:0] address, output logic [31:0] data);
-@@ -757,6 +793,16 @@ module feu_tb;
+@@ -757,6 +791,16 @@ module feu_tb;
                      value, expected, mask));
    endtask
  
-+  // IRQ_STATUS with bits 2:0 as given and bit 3 from the buffer watch
++  // IRQ_STATUS against the watch
 +  task automatic expect_irq_status(input logic [2:0] pending, input string label,
 +                                   input logic [2:0] known = 3'b111);
 +    logic [1:0] full_bit;
@@ -213,7 +204,7 @@ index 3817ab0..0025d64 100644
    task automatic check_counters(input string label, input logic [31:0] factors,
                                  input logic [31:0] packet_errors, input logic [31:0] factor_errors,
                                  input logic [31:0] drains);
-@@ -786,9 +832,9 @@ module feu_tb;
+@@ -786,9 +830,9 @@ module feu_tb;
      logic [31:0] value;
      read_register(CAPABILITY, value);
      lanes = int'(value[7:0]);
@@ -226,7 +217,7 @@ index 3817ab0..0025d64 100644
      if (lanes != 0) period_cycles = 1280 / lanes;
    endtask
  
-@@ -889,13 +935,16 @@ module feu_tb;
+@@ -889,13 +933,16 @@ module feu_tb;
  
    task automatic check_case_end(input string label, input logic [31:0] enable);
      logic [2:0] pending;
@@ -247,7 +238,7 @@ index 3817ab0..0025d64 100644
    endtask
  
    // Runs
-@@ -1027,7 +1076,7 @@ module feu_tb;
+@@ -1027,7 +1074,7 @@ module feu_tb;
      wait_traffic("prelude", 1'b0);
      repeat (100) @(posedge clk);
      check_counters("prelude", 0, 1, 1, 1);
@@ -256,7 +247,7 @@ index 3817ab0..0025d64 100644
      check(irq === 1'b0, "prelude: irq high with IRQ_ENABLE clear");
      write_register(IRQ_ENABLE, 32'h7);
      expect_irq(1'b1, 4, "prelude, IRQ_ENABLE set");
-@@ -1084,8 +1133,8 @@ module feu_tb;
+@@ -1084,8 +1131,8 @@ module feu_tb;
      expect_register(FACTOR_ERRORS, 32'h0, ALL, "during the core reset");
      expect_register(FORWARD_COUNT, 32'h0, ALL, "during the core reset");
      expect_register(DRAIN_COUNT, 32'h0, ALL, "during the core reset");
@@ -267,7 +258,7 @@ index 3817ab0..0025d64 100644
      expect_register(SCRATCH, scratch_value, ALL, "during the core reset");
      expect_register(STATUS, 32'h1, 32'h1, "late in the core reset");
  
-@@ -1101,7 +1150,7 @@ module feu_tb;
+@@ -1101,7 +1148,7 @@ module feu_tb;
      sink_rebase = -1;
      repeat (4) @(posedge lite_clk);
      expect_register(STATUS, 32'h0, 32'h1, "after the core reset");
@@ -276,7 +267,7 @@ index 3817ab0..0025d64 100644
      irq_must_be = -1;
  
      wait_traffic("reset_post", 1'b1);
-@@ -1109,7 +1158,7 @@ module feu_tb;
+@@ -1109,7 +1156,7 @@ module feu_tb;
      check_counters("reset_post", post_counts[0], post_counts[1], post_counts[2], post_counts[3]);
      check_idle("reset_post");
      pending = irq_before[2:0] | {post_counts[2] != 0, post_counts[1] != 0, post_counts[3] != 0};
@@ -285,7 +276,7 @@ index 3817ab0..0025d64 100644
      check(irq === |pending, $sformatf("reset_post: irq is %b with IRQ_STATUS %b", irq, pending));
      expect_register(SCRATCH, scratch_value, ALL, "reset_post");
    endtask
-@@ -1178,15 +1227,15 @@ module feu_tb;
+@@ -1178,15 +1225,15 @@ module feu_tb;
      irq_must_be = -1;
      scratch_value = written;
      expect_register(SCRATCH, written, ALL, "after the lite reset");
@@ -305,7 +296,7 @@ index 3817ab0..0025d64 100644
      repeat (4) @(posedge lite_clk);
      check(irq === 1'b0, "irq high with nothing in IRQ_STATUS after the lite reset");
    endtask
-@@ -1242,7 +1291,7 @@ module feu_tb;
+@@ -1242,7 +1289,7 @@ module feu_tb;
        write_full(unmapped[i], ALL, 4'hF, i % 3, SLVERR);
      end
      expect_register(SCRATCH, expected, ALL, "SCRATCH after unmapped writes");
@@ -314,7 +305,7 @@ index 3817ab0..0025d64 100644
      scratch_value = expected;
    endtask
  
-@@ -1266,7 +1315,7 @@ module feu_tb;
+@@ -1266,7 +1313,7 @@ module feu_tb;
        value = seed_state(k, 78);
        lite_transfer(1'b1, SCRATCH, value, 4'hF, k, 1'b1, CAPABILITY, 1'b0, write_response,
                      read_data, read_response, write_edge, read_edge);
@@ -323,7 +314,7 @@ index 3817ab0..0025d64 100644
              $sformatf("write of SCRATCH beside a read of CAPABILITY: bresp %b rresp %b data %h",
                        write_response, read_response, read_data));
        expect_register(SCRATCH, value, ALL, "SCRATCH after a write beside a read");
-@@ -1378,25 +1427,25 @@ module feu_tb;
+@@ -1378,25 +1425,25 @@ module feu_tb;
      longint start;
  
      // Drain done with the enable clear: bit set, irq stays low
@@ -355,7 +346,7 @@ index 3817ab0..0025d64 100644
  
      // Drain with the enable set: busy and draining while the sink holds it, irq when it ends
      push_drain();
-@@ -1434,7 +1483,7 @@ module feu_tb;
+@@ -1434,7 +1481,7 @@ module feu_tb;
      expect_zero_drain();
      drains_sent++;
      send_and_wait("drain without irq");
@@ -364,7 +355,7 @@ index 3817ab0..0025d64 100644
      irq_must_be = -1;
      write_register(IRQ_STATUS, 32'h1);
  
-@@ -1457,7 +1506,7 @@ module feu_tb;
+@@ -1457,7 +1504,7 @@ module feu_tb;
      drains_sent++;
      send_and_wait("malformed packets");
      expect_counts("malformed packets");
@@ -373,7 +364,7 @@ index 3817ab0..0025d64 100644
      expect_irq(1'b1, 4, "packet error enabled");
      write_register(IRQ_STATUS, 32'h3);
      expect_irq(1'b0, 4, "packet error cleared");
-@@ -1469,7 +1518,7 @@ module feu_tb;
+@@ -1469,7 +1516,7 @@ module feu_tb;
      factor_errors_sent += 2;
      send_and_wait("factor errors");
      expect_counts("factor errors");
@@ -382,7 +373,7 @@ index 3817ab0..0025d64 100644
      expect_irq(1'b1, 4, "factor error enabled");
      write_full(IRQ_STATUS, 32'h4, 4'h1, ADDRESS_FIRST, OKAY);
      expect_irq(1'b0, 4, "factor error cleared");
-@@ -1715,6 +1764,333 @@ module feu_tb;
+@@ -1715,6 +1762,335 @@ module feu_tb;
      edges_case();
      edges_pose_flags();
      edges_full_buffer();
@@ -390,15 +381,15 @@ index 3817ab0..0025d64 100644
 +  endtask
 +
 +  // Factor buffer full
-+  // The run loads one block: poses 0 and 1, more factors on them than the buffer holds, and a
-+  // drain. The sink is held for most of the run, which stops the pipeline, so the buffer stays
-+  // full once it has filled. A core reset empties it, and the block then starts again from its
-+  // first beat, held on the port through the reset, so every refill is the same to the cycle.
-+  // The sweeps rely on that: they place a core reset, a W1C write or the end of a lite reset at
-+  // a known distance from the edge that sets IRQ_STATUS[3], as measured on a refill before them.
-+  // After a core reset the first FILL_LEAD factors go in at once and the rest FILL_HOLD periods
-+  // later. By then the lead factors have stopped the pipeline against the held sink, so no slot
-+  // is freed once the buffer is full and the bit is set exactly once in each refill.
++  // The run loads one block of poses 0 and 1, more factors on them than the buffer holds, and a
++  // drain. The sink is held for most of the run, which stops the pipeline and keeps the buffer
++  // full. After a core reset the block starts again from its first beat, held on the port
++  // through the reset, so every refill repeats to the cycle and the sweeps can place a core
++  // reset, a W1C or a lite reset release at a known distance from the edge that sets
++  // IRQ_STATUS[3].
++  // The factors after the first FILL_LEAD wait FILL_HOLD periods after each core reset. The lead
++  // factors stop the pipeline against the held sink by then, and a slot freed after the buffer
++  // had filled would set the bit a second time.
 +  localparam int FILL_FACTORS = 80;
 +  localparam int FILL_LEAD    = 8;
 +  localparam int FILL_HOLD    = 6;
@@ -412,7 +403,7 @@ index 3817ab0..0025d64 100644
 +  longint fill_start_cycle = 0;
 +  longint fill_set_edge = -1;
 +
-+  // Lite edge and core cycle at which irq was first seen high since the watch was cleared
++  // First rise of irq
 +  longint irq_rise_edge  = -1;
 +  longint irq_rise_cycle = -1;
 +
@@ -435,7 +426,7 @@ index 3817ab0..0025d64 100644
 +          $sformatf("buffer_full: %s: STATUS %h, expected a full factor buffer", label, status));
 +  endtask
 +
-+  // rst_n is first seen low at core edge low_edge; the source and the sink start the block again
++  // Core reset from core edge low_edge, the block restarted
 +  task automatic fill_reset(input longint low_edge);
 +    @(negedge clk);
 +    while (cycle < low_edge - 1) @(negedge clk);
@@ -462,14 +453,14 @@ index 3817ab0..0025d64 100644
 +    while (lite_edge < edge_index) @(posedge lite_clk);
 +  endtask
 +
-+  // Clears bit 3 while the core is in reset and the buffer empty
++  // W1C of bit 3 in a core reset
 +  task automatic fill_clear(input string label);
 +    write_register(IRQ_STATUS, 32'h8);
 +    expect_register(IRQ_STATUS, 32'h0, 32'hF, {"buffer_full: ", label, ", cleared in the core reset"});
 +    irq_rise_edge = -1;
 +  endtask
 +
-+  // Sustained full buffer: the bit, its enable, and W1C writes that clear nothing
++  // Sustained full buffer
 +  task automatic full_hold();
 +    wait_full("sink held");
 +    expect_register(IRQ_STATUS, 32'h8, 32'hF, "buffer_full: filled with the enables clear");
@@ -497,7 +488,7 @@ index 3817ab0..0025d64 100644
 +    expect_irq(1'b1, 4, "buffer_full: IRQ_ENABLE set");
 +  endtask
 +
-+  // W1C with the buffer full: irq stays low until the buffer has drained below 64 and filled again
++  // W1C under a full buffer, drain and refill
 +  task automatic full_clear_and_refill();
 +    logic [31:0] status;
 +    longint      start;
@@ -512,7 +503,7 @@ index 3817ab0..0025d64 100644
 +      expect_register(IRQ_STATUS, 32'h0, 32'hF, "buffer_full: still full after the W1C");
 +    end
 +
-+    // The port takes no new factor while the sink lets the pipeline drain the buffer
++    // Drain below 64 with the port held
 +    @(negedge clk);
 +    in_limit  = in_head + 1;
 +    sink_hold = 1'b0;
@@ -537,7 +528,7 @@ index 3817ab0..0025d64 100644
 +    expect_register(IRQ_STATUS, 32'h8, 32'hF, "buffer_full: filled again after draining");
 +  endtask
 +
-+  // Lite reset under a full buffer: both bits clear, and none set while it stays full
++  // Lite reset under a full buffer
 +  task automatic full_lite_reset();
 +    logic [31:0] status;
 +    @(posedge lite_clk);
@@ -558,7 +549,7 @@ index 3817ab0..0025d64 100644
 +    irq_must_be = -1;
 +  endtask
 +
-+  // The edge of the refill that sets the bit, measured twice from the release of rst_n
++  // Setting edge of a refill
 +  task automatic full_measure();
 +    longint measured [2];
 +    write_register(IRQ_ENABLE, 32'h8);
@@ -581,8 +572,9 @@ index 3817ab0..0025d64 100644
 +    fill_reset(cycle + 2);
 +  endtask
 +
-+  // Core reset across the edge that sets the bit: a full buffer seen with the core in reset sets
-+  // nothing, and the reset clears neither bit
++  // Core reset swept across the setting edge
++  // A full buffer first seen with the core in reset sets nothing, and the reset clears neither
++  // bit.
 +  task automatic full_core_reset_sweep();
 +    logic [31:0] value;
 +    longint      set_cycle;
@@ -606,8 +598,9 @@ index 3817ab0..0025d64 100644
 +    end
 +  endtask
 +
-+  // W1C across the edge that sets the bit, with a read of IRQ_STATUS taken with each write: the
-+  // read shows the bit before the write, and a set at the edge of the clear must win
++  // W1C swept across the setting edge
++  // The read taken with each write shows the bit before the write, and a set at the edge of the
++  // clear must win.
 +  task automatic full_clear_sweep();
 +    logic [1:0]  write_response, read_response;
 +    logic [31:0] at_write, later;
@@ -640,9 +633,9 @@ index 3817ab0..0025d64 100644
 +          "buffer_full: W1C sweep did not cross the edge at which the refill sets IRQ_STATUS[3]");
 +  endtask
 +
-+  // End of a lite reset across the edge that sets the bit: the previous sample follows the buffer
-+  // through the reset, so the bit is set only when the first edge to see the buffer full is out of
-+  // the lite reset
++  // Lite reset release swept across the setting edge
++  // The previous sample follows the buffer through the reset, and the bit is set only if the
++  // first edge to see the buffer full is out of reset.
 +  task automatic full_lite_release_sweep();
 +    logic [31:0] value;
 +    longint      first_edge;
@@ -693,7 +686,7 @@ index 3817ab0..0025d64 100644
 +      full_lite_release_sweep();
 +    end
 +
-+    // Every factor of the block goes out after a last refill, which leaves the bit set
++    // Last refill and drain
 +    write_register(IRQ_ENABLE, 32'hF);
 +    fill_clear("drain");
 +    fill_release();
@@ -716,11 +709,15 @@ index 3817ab0..0025d64 100644
    endtask
  
    // Test selection
-@@ -1751,6 +2127,7 @@ module feu_tb;
+@@ -1751,8 +2127,11 @@ module feu_tb;
        "reset_lite":    run_reset_lite(pick_case("workload"));
        "axil":          run_axil();
        "edges":         run_edges();
 +      "buffer_full":   run_buffer_full();
        default:         fail($sformatf("unknown test %s", test_name));
      endcase
++    $display("feu_tb: IRQ_STATUS[3] from the buffer watch: checked %0d times, left open %0d times (buffer bound at most %0d%s)",
++             full_bit_checked, full_bit_open, buffer_bound_max, buffer_seen_full ? ", full seen" : "");
  
+     finish_run();
+   end
