@@ -60,9 +60,8 @@
     "seconds": 12,
     "plusargs": [
       "+test=workload",
-      "+test=odometry",
+      "+test=odometry +case=odometry,specials",
       "+test=small_angle",
-      "+test=specials",
       "+test=malformed",
       "+test=drain_barrier",
       "+test=full",
