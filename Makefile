@@ -47,6 +47,7 @@ include tools/bench_sim.mk
 include flow/flow.mk
 include flow/reports.mk
 include flow/views.mk
+include flow/eco_checks.mk
 include tests/cases/netlist.mk
 include tests/cases/bench.mk
 
