@@ -4,10 +4,12 @@
 import argparse
 import csv
 import json
+import math
 import re
 import sys
 from bisect import bisect_left, bisect_right
 from collections import defaultdict
+from pathlib import Path
 
 from check_floorplan import CheckError, component_box, outline, overlap, read_lef, read_settings, setting
 
@@ -186,6 +188,76 @@ def read_channels(path):
     return channels
 
 
+# ECO tables
+# Both are CSV with a header, after any '#' lines. Every field must be
+# given, the free-text function and reason included.
+MAP_COLUMNS = ["spare", "cell", "function", "pins", "group", "distance_um"]
+MOVED_COLUMNS = ["instance", "pin", "old_net", "new_net", "reason"]
+
+
+def read_table(path, columns):
+    with open(path, newline="") as handle:
+        lines = handle.read().splitlines()
+    start = 0
+    while start < len(lines) and lines[start].startswith("#"):
+        start += 1
+    reader = csv.reader(lines[start:])
+    header = next(reader, None)
+    if header != columns:
+        raise CheckError(f"{path}: the header is {header}, not {columns}")
+    rows = []
+    for fields in reader:
+        line = start + reader.line_num
+        if not fields:
+            continue
+        if len(fields) != len(columns) or not all(field.strip() for field in fields):
+            raise CheckError(f"{path} line {line}: unparsed row {fields}")
+        rows.append((line, dict(zip(columns, (field.strip() for field in fields)))))
+    return rows
+
+
+def read_map(path, prefix):
+    used = {}
+    for line, row in read_table(path, MAP_COLUMNS):
+        pins = {}
+        for pair in row["pins"].split():
+            pin, equals, net = pair.partition("=")
+            if not equals or not pin or not net or pin in pins:
+                raise CheckError(f"{path} line {line}: pins are not distinct PIN=NET pairs: {row['pins']}")
+            pins[pin] = unescape(net)
+        try:
+            distance = float(row["distance_um"])
+        except ValueError:
+            distance = -1.0
+        if not math.isfinite(distance) or distance < 0:
+            raise CheckError(f"{path} line {line}: distance_um {row['distance_um']} is no distance")
+        if not re.fullmatch(r"%s\d{3}" % re.escape(prefix), row["group"]):
+            raise CheckError(f"{path} line {line}: {row['group']} is no group name")
+        name = unescape(row["spare"])
+        if name in used:
+            raise CheckError(f"{path} line {line}: {name} is listed twice")
+        used[name] = {"cell": row["cell"], "function": row["function"], "pins": pins, "group": row["group"],
+                      "distance": distance, "line": line}
+    return used
+
+
+def read_moved(path):
+    moved = {}
+    for line, row in read_table(path, MOVED_COLUMNS):
+        key = (unescape(row["instance"]), row["pin"])
+        if key in moved:
+            raise CheckError(f"{path} line {line}: {key[0]}/{key[1]} is listed twice")
+        if unescape(row["old_net"]) == unescape(row["new_net"]):
+            raise CheckError(f"{path} line {line}: {key[0]}/{key[1]} moves from {row['old_net']} to itself")
+        moved[key] = (unescape(row["old_net"]), unescape(row["new_net"]))
+    return moved
+
+
+def describe(component):
+    master, status, x, y, orient = component
+    return f"{master} {status} ({x:.3f}, {y:.3f}) {orient}"
+
+
 # Checks
 
 def centre(component, masters):
@@ -199,6 +271,10 @@ def gap(a, b):
 
 def inside(point, box):
     return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
+
+
+def counted(number, noun):
+    return f"{number} {noun}" + ("" if number == 1 else "s")
 
 
 def such_as(faults, limit=3):
@@ -238,6 +314,13 @@ def check(args):
     for name, component in components.items():
         if component[0] not in masters:
             raise CheckError(f"component {name} has master {component[0]}, not in the LEF files")
+    eco = args.map is not None
+    if eco:
+        base = read_def(args.base)
+        used = read_map(args.map, prefix)
+        moved = read_moved(args.moved)
+    else:
+        base, used, moved = None, {}, {}
 
     # Groups
     kind_pattern = "|".join(re.escape(row[0]) for row in mix)
@@ -292,6 +375,13 @@ def check(args):
                 if use in ("POWER", "GROUND"):
                     continue
                 net = pin_net.get((name, pin))
+                if name in used:
+                    listed = used[name]["pins"].get(pin)
+                    if listed is not None:
+                        wanted[listed].add((name, pin))
+                    elif direction == "INPUT":
+                        wanted[tie_net].add((name, pin))
+                    continue
                 if direction == "INPUT" or kind.startswith("tie") and direction == "OUTPUT":
                     wanted[tie_net].add((name, pin))
                     inputs += direction == "INPUT"
@@ -304,6 +394,10 @@ def check(args):
                 else:
                     raise CheckError(f"LEF gives pin {pin} of {components[name][0]} the direction {direction}")
     tie_nets = {f"{prefix}{number:03d}_{tie}" for number in groups for tie in ties}
+    for (instance, pin), (_, new_net) in moved.items():
+        wanted[new_net].add((instance, pin))
+    eco_nets = {net for entry in used.values() for net in entry["pins"].values()}
+    eco_nets.update(new_net for _, new_net in moved.values())
     for net in sorted(tie_nets):
         if net not in design["nets"]:
             faults.append(f"there is no net {net}")
@@ -311,11 +405,16 @@ def check(args):
         for instance, pin in sorted(set(design["nets"][net]) - wanted[net]):
             faults.append(f"{net} reaches {instance}/{pin}")
     for net in sorted(design["nets"]):
-        if net.startswith(prefix) and net not in tie_nets:
+        if net.startswith(prefix) and net not in tie_nets and net not in eco_nets:
             faults.append(f"net {net} belongs to no group")
+    unused = "of unused spares " if eco else ""
     report(bool(groups) and not faults, "connections",
-           f"{inputs} inputs on their group's tie net, {len(tie_nets)} tie nets driven by their own tie cell "
-           f"with nothing else on them, {outputs} outputs open" + by_group(faults, prefix))
+           f"{inputs} inputs {unused}on their group's tie net, {len(tie_nets)} tie nets driven by their own tie "
+           f"cell with nothing else on them{' but ECO pins' if eco else ''}, {outputs} outputs open"
+           + by_group(faults, prefix))
+
+    if eco:
+        eco_checks(report, design, base, used, moved, groups, masters, prefix, tie_of, pin_net)
 
     # Placement status
     loose = [f"{name} is {components[name][1]}" for name in spares if components[name][1] != "FIXED"]
@@ -370,7 +469,7 @@ def check(args):
     places = defaultdict(list)
     for number, members in groups.items():
         for (kind, _), name in members.items():
-            if components[name][1] != "UNPLACED":
+            if components[name][1] != "UNPLACED" and name not in used:
                 places[kind].append(centre(components[name], masters) + (name, number))
 
     # Only spares within reach in x can be within reach at all, and when one
@@ -412,7 +511,11 @@ def check(args):
         summary = f"{count} registers" if not scope else f"{count} control registers outside the channels"
         worst_text = f", worst {distance:.3f} um ({kind}, {register} to {spare})" if spare else ""
         extra = f", patterns matching no register: {unmatched}" if scope and unmatched else ""
-        report(ok, rule, f"{len(beyond)} of {summary} beyond {limit:.1f} um of a kind{worst_text}{extra}")
+        message = f"{len(beyond)} of {summary} beyond {limit:.1f} um of a kind{worst_text}{extra}"
+        if eco:
+            print(f"info  {rule} of the unused spares: {message}")
+        else:
+            report(ok, rule, message)
         print(f"      {'kind':8} {'worst um':>9} {'beyond':>7}  register to nearest spare")
         for kind, worst, beyond_kind in rows:
             distance, register, spare = worst[scope]
@@ -440,6 +543,9 @@ def check(args):
           + "".join(f"{', ' if k else ': '}{prefix}{number:03d} for {len(names)}"
                     for k, (number, names) in enumerate(alone[:5])))
 
+    if eco:
+        report_use(args, design, groups, used, prefix, kinds, masters)
+
     if args.table:
         with open(args.table, "w", newline="") as handle:
             table = csv.writer(handle)
@@ -452,6 +558,119 @@ def check(args):
     return failures
 
 
+# ECO checks
+def eco_checks(report, design, base, used, moved, groups, masters, prefix, tie_of, pin_net):
+    components = design["components"]
+
+    # Base cells
+    faults = []
+    for name, component in sorted(base["components"].items()):
+        now = components.get(name)
+        if now is None:
+            faults.append(f"{name} is gone")
+        elif now != component:
+            faults.append(f"{name} is {describe(now)}, was {describe(component)}")
+    faults += [f"{name} is new" for name in sorted(components.keys() - base["components"].keys())]
+    report(not faults, "base cells", f"{len(base['components'])} cells of the base DEF with their master and "
+           "place, none added" + such_as(faults))
+
+    # Used spares
+    member_of = {name: (number, kind) for number, members in groups.items()
+                 for (kind, _), name in members.items()}
+    faults = []
+    for name, entry in sorted(used.items()):
+        if name not in member_of:
+            faults.append(f"{name} (map line {entry['line']}) is no spare of a group")
+            continue
+        number, kind = member_of[name]
+        group = f"{prefix}{number:03d}"
+        if kind.startswith("tie"):
+            faults.append(f"{name} is a tie cell")
+            continue
+        component = components[name]
+        if component[0] != entry["cell"]:
+            faults.append(f"{name} is {component[0]}, not {entry['cell']}")
+        if entry["group"] != group:
+            faults.append(f"{name} is in {group}, not {entry['group']}")
+        was = base["components"].get(name)
+        if component[1] != "FIXED" or was is None or component[1:] != was[1:]:
+            faults.append(f"{name} is {describe(component)}, not FIXED at its base place"
+                          + (f" ({was[2]:.3f}, {was[3]:.3f}) {was[4]}" if was else ", being new"))
+        terminals = masters[component[0]]["terminals"]
+        tie_net = f"{group}_{tie_of[kind]}"
+        for pin, net in sorted(entry["pins"].items()):
+            if pin not in terminals or terminals[pin][1] in ("POWER", "GROUND"):
+                faults.append(f"{name} has no signal pin {pin}")
+            elif pin_net.get((name, pin)) != net:
+                faults.append(f"{name}/{pin} is on {pin_net.get((name, pin)) or 'no net'}, not {net}")
+        for pin, (direction, use) in sorted(terminals.items()):
+            if use in ("POWER", "GROUND") or pin in entry["pins"]:
+                continue
+            net = pin_net.get((name, pin))
+            if direction == "INPUT" and net != tie_net:
+                faults.append(f"{name}/{pin} is not in the map and on {net or 'no net'}, not {tie_net}")
+            elif direction == "OUTPUT" and net is not None and design["nets"][net] != [(name, pin)]:
+                faults.append(f"{name}/{pin} is not in the map and drives {net}")
+    report(not faults, "used spares", f"{counted(len(used), 'spare')} of the map FIXED at their base place, each listed pin "
+           "on its listed net and every other input on its group's tie net" + such_as(faults, 5))
+
+    # Moved pins
+    base_net = {}
+    for net, connections in base["nets"].items():
+        for connection in connections:
+            base_net[connection] = net
+    faults = []
+    for (instance, pin), (old_net, new_net) in sorted(moved.items()):
+        component = components.get(instance)
+        if component is None or instance.startswith(prefix):
+            faults.append(f"{instance} is " + ("no component" if component is None else "a spare, for the map"))
+            continue
+        if masters[component[0]]["terminals"].get(pin, (None,))[0] != "INPUT":
+            faults.append(f"{instance}/{pin} is no input of {component[0]}")
+        if base_net.get((instance, pin)) != old_net:
+            faults.append(f"{instance}/{pin} was on {base_net.get((instance, pin)) or 'no net'} in the base, "
+                          f"not {old_net}")
+        if pin_net.get((instance, pin)) != new_net:
+            faults.append(f"{instance}/{pin} is on {pin_net.get((instance, pin)) or 'no net'}, not {new_net}")
+    report(not faults, "moved pins", f"{counted(len(moved), 'moved input')} on the new net and on the old net in "
+           "the base" + such_as(faults, 5))
+
+
+def report_use(args, design, groups, used, prefix, kinds, masters):
+    components = design["components"]
+    by_group = defaultdict(list)
+    cells = defaultdict(int)
+    taken = defaultdict(int)
+    remaining = []
+    for number, members in sorted(groups.items()):
+        for (kind, _), name in sorted(members.items()):
+            cells[kind] += 1
+            if name in used:
+                taken[kind] += 1
+                by_group[number].append(name[len(f"{prefix}{number:03d}_"):])
+            else:
+                remaining.append((name, number, kind))
+    print(f"      used spares: {len(used)} in {counted(len(by_group), 'group')}"
+          + "".join(f"{'; ' if k else ': '}{prefix}{number:03d} {' '.join(names)}"
+                    for k, (number, names) in enumerate(sorted(by_group.items()))))
+    for name, entry in sorted(used.items()):
+        print(f"      {name:24} {entry['distance']:8.3f} um  {' '.join(f'{p}={n}' for p, n in entry['pins'].items())}"
+              f"  ({entry['function']})")
+    print(f"      {'kind':8} {'cells':>6} {'used':>5} {'remain':>7}")
+    for kind in kinds:
+        print(f"      {kind:8} {cells[kind]:6} {taken[kind]:5} {cells[kind] - taken[kind]:7}")
+    print(f"      {len(remaining)} of {sum(cells.values())} spare cells remain")
+    if args.remaining:
+        with open(args.remaining, "w", newline="") as handle:
+            handle.write(f"# written by scripts/check_spares.py from {Path(args.def_file).name} and "
+                         f"{Path(args.map).name}\n")
+            table = csv.writer(handle)
+            table.writerow(["spare", "cell", "group", "kind", "centre_x_um", "centre_y_um"])
+            for name, number, kind in remaining:
+                x, y = centre(components[name], masters)
+                table.writerow([name, components[name][0], f"{prefix}{number:03d}", kind, f"{x:.3f}", f"{y:.3f}"])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
@@ -459,10 +678,28 @@ def main():
     parser.add_argument("--settings", required=True, help="flow/layout_settings.tcl")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("--table", help="CSV of the groups to write")
+    eco = parser.add_argument_group(
+        "metal-only ECO",
+        "With --map and --moved the DEF is an ECO of the base DEF. Every spare of the map must be FIXED at its "
+        "base place with each listed pin on its listed net and its other inputs on the group's tie net. Every "
+        "moved pin must be on its new net, and on its old net in the base. Every other spare is held to the "
+        "checks above, and every base cell keeps its master and place. The reach of the unused spares is "
+        "reported and does not fail the check. Names in both tables are given as the DEF writes them. The "
+        "router's DEF escapes with a backslash only the square brackets that belong to a name rather than to "
+        "a bus index (u_acc.add1_old\\[0\\]$_DFF_P_), and writes dots, dollars and underscores plain "
+        "(u_csr._1485_). The check drops the backslashes on both sides before it compares names.")
+    eco.add_argument("--base", help="DEF of the release that the ECO changes")
+    eco.add_argument("--map", help="spare map, CSV of spare, cell, function, pins, group and distance_um")
+    eco.add_argument("--moved", help="moved pins, CSV of instance, pin, old_net, new_net and reason")
+    eco.add_argument("--remaining", help="CSV of the unused spares to write")
     args = parser.parse_args()
+    if (args.map is None) != (args.moved is None) or (args.map is None) != (args.base is None):
+        parser.error("--map, --moved and --base go together")
+    if args.remaining and not args.map:
+        parser.error("--remaining needs --map")
     try:
         failures = check(args)
-    except (OSError, CheckError, ValueError, KeyError, TypeError, json.JSONDecodeError) as error:
+    except (OSError, CheckError, ValueError, KeyError, TypeError, json.JSONDecodeError, csv.Error) as error:
         print(f"check_spares: cannot check: {error}", file=sys.stderr)
         return 2
     if failures:

@@ -184,9 +184,9 @@ def remove_group(text, number):
     return text
 
 
-def check(def_path, floorplan, lefs, table=None):
+def check(def_path, floorplan, lefs, table=None, eco=()):
     command = [sys.executable, str(ROOT / "scripts" / "check_spares.py"), "--def", str(def_path),
-               "--floorplan", str(floorplan), "--settings", str(SETTINGS), "--lef", *map(str, lefs)]
+               "--floorplan", str(floorplan), "--settings", str(SETTINGS), "--lef", *map(str, lefs), *map(str, eco)]
     if table:
         command += ["--table", str(table)]
     result = subprocess.run(command, capture_output=True, text=True, timeout=900)
@@ -402,6 +402,145 @@ class Synthetic:
                 no_spares, unparsed_net, unparsed_component, turned_pin, wrong_count, no_channels]
 
 
+# Synthetic ECO
+# Two spares carry new logic in the base layout. spare_g000_nand2_0 gates
+# _0005_ (B stays tied high) onto a new net that _101_/A moves to, and
+# spare_g002_inv_1 inverts _0007_ for u_acc._200_/A1.
+ECO_RULES = ("groups", "connections", "base cells", "used spares", "moved pins", "fixed", "places")
+MAP_HEADER = "spare,cell,function,pins,group,distance_um"
+MOVED_HEADER = "instance,pin,old_net,new_net,reason"
+INV_TIE = next(tie for kind, _, _, tie, _ in MIX if kind == "inv")
+
+
+def eco_layout():
+    design = layout()
+    nets = design["nets"]
+    nets["spare_g000_hi"].remove(("spare_g000_nand2_0", "A"))
+    nets["_0005_"].append(("spare_g000_nand2_0", "A"))
+    nets["_0006_"].remove(("_101_", "A"))
+    nets["u_front.eco_hold[0]"] = [("spare_g000_nand2_0", "Y"), ("_101_", "A")]
+    nets[f"spare_g002_{INV_TIE}"].remove(("spare_g002_inv_1", "A"))
+    nets["_0007_"].remove(("u_acc._200_", "A1"))
+    nets["_0007_"].append(("spare_g002_inv_1", "A"))
+    nets["eco_a1_n"] = [("spare_g002_inv_1", "Y"), ("u_acc._200_", "A1")]
+    return design
+
+
+# The test map gives the distance to the farthest cell origin on the nets.
+def origin_distance(design, spare, nets):
+    _, _, sx, sy, _ = design["components"][spare]
+    return max(abs(x - sx) + abs(y - sy) for net in nets for name, _ in design["nets"][net]
+               if not name.startswith(PREFIX) and name != "PIN"
+               for _, _, x, y, _ in [design["components"][name]]) / 1000
+
+
+def eco_tables(out, name, design, cell_inv="INVx2_ASAP7_75t_R", pins_nand="A=_0005_ Y=u_front.eco_hold\\[0\\]",
+               old_a1="_0007_"):
+    spare_map = out / f"{name}_map.csv"
+    spare_map.write_text("\n".join([
+        "# spare cells of a synthetic ECO", MAP_HEADER,
+        f"spare_g000_nand2_0,NAND2x1_ASAP7_75t_R,gate _0005_ for _101_,{pins_nand},spare_g000,"
+        f"{origin_distance(design, 'spare_g000_nand2_0', ['_0005_', 'u_front.eco_hold[0]']):.3f}",
+        f"spare_g002_inv_1,{cell_inv},\"invert A1 of u_acc._200_, the tie\",A=_0007_ Y=eco_a1_n,spare_g002,"
+        f"{origin_distance(design, 'spare_g002_inv_1', ['_0007_', 'eco_a1_n']):.3f}", ""]))
+    moved = out / f"{name}_moved.csv"
+    moved.write_text("\n".join([MOVED_HEADER, "_101_,A,_0006_,u_front.eco_hold\\[0\\],buffer takes the gated value",
+                                f"u_acc._200_,A1,{old_a1},eco_a1_n,AO22 takes the inverted tie", ""]))
+    return spare_map, moved
+
+
+class SyntheticEco(Synthetic):
+    def __init__(self, out):
+        super().__init__(out)
+        self.base = out / "eco_base.def"
+        self.base.write_text(render(layout()))
+
+    def run_eco(self, name, design, **table_options):
+        path = self.out / f"{name}.def"
+        path.write_text(render(design))
+        spare_map, moved = eco_tables(self.out, name, eco_layout(), **table_options)
+        remaining = self.out / f"{name}_remaining.csv"
+        return check(path, self.floorplan, self.lefs, eco=["--base", self.base, "--map", spare_map, "--moved", moved,
+                                                           "--remaining", remaining])
+
+    def failing_eco(self, name, expected, design, message, **table_options):
+        status, output, verdicts = self.run_eco(name, design, **table_options)
+        failed = {rule for rule, verdict in verdicts.items() if verdict == "FAIL"}
+        assert status == 1 and set(verdicts) == set(ECO_RULES) and failed == expected and message in output, \
+            f"{name}: exit {status}, failed {sorted(failed)}, expected {sorted(expected)} and {message!r}\n{output}"
+        return output
+
+    def cases(self):
+        def eco_good():
+            status, output, verdicts = self.run_eco("eco_good", eco_layout())
+            assert status == 0 and verdicts == {rule: "ok" for rule in ECO_RULES}, output
+            assert "used spares: 2 in 2 groups: spare_g000 nand2_0; spare_g002 inv_1" in output, output
+            assert re.search(r"^\s+nand2\s+6\s+1\s+5$", output, re.M) and re.search(r"^\s+inv\s+6\s+1\s+5$", output, re.M), \
+                output
+            assert re.search(r"^info  reach of the unused spares: \d+ of 8 registers", output, re.M), output
+            assert f"{3 * GROUP_CELLS - 2} of {3 * GROUP_CELLS} spare cells remain" in output, output
+            lines = (self.out / "eco_good_remaining.csv").read_text().splitlines()
+            assert lines[0].startswith("# written by scripts/check_spares.py") and len(lines) == 3 * GROUP_CELLS, lines[:3]
+            assert not any(line.startswith(("spare_g000_nand2_0,", "spare_g002_inv_1,")) for line in lines), lines
+            return output
+
+        def eco_listed_pin_on_wrong_net():
+            design = eco_layout()
+            design["nets"]["_0005_"].remove(("spare_g000_nand2_0", "A"))
+            design["nets"]["_0006_"].append(("spare_g000_nand2_0", "A"))
+            return self.failing_eco("eco_wrong_net", {"used spares"}, design,
+                                    "spare_g000_nand2_0/A is on _0006_, not _0005_")
+
+        def eco_unlisted_input_cut():
+            design = eco_layout()
+            design["nets"]["spare_g000_hi"].remove(("spare_g000_nand2_0", "B"))
+            return self.failing_eco("eco_input_cut", {"used spares"}, design,
+                                    "spare_g000_nand2_0/B is not in the map and on no net, not spare_g000_hi")
+
+        def eco_moved_pin_on_old_net():
+            design = eco_layout()
+            design["nets"]["u_front.eco_hold[0]"].remove(("_101_", "A"))
+            design["nets"]["_0006_"].append(("_101_", "A"))
+            return self.failing_eco("eco_pin_not_moved", {"moved pins"}, design,
+                                    "_101_/A is on _0006_, not u_front.eco_hold[0]")
+
+        def eco_used_spare_moved():
+            design = eco_layout()
+            design["components"]["spare_g000_nand2_0"][2] += 54
+            return self.failing_eco("eco_spare_moved", {"used spares", "base cells"}, design,
+                                    "spare_g000_nand2_0 is NAND2x1_ASAP7_75t_R FIXED")
+
+        def eco_other_spare_used():
+            design = eco_layout()
+            design["nets"]["spare_g001_lo"].remove(("spare_g001_nor2_0", "A"))
+            design["nets"]["_0005_"].append(("spare_g001_nor2_0", "A"))
+            return self.failing_eco("eco_other_spare", {"connections"}, design,
+                                    "spare_g001_nor2_0/A is on _0005_, not spare_g001_lo")
+
+        def eco_map_wrong_cell():
+            return self.failing_eco("eco_wrong_cell", {"used spares"}, eco_layout(),
+                                    "spare_g002_inv_1 is INVx2_ASAP7_75t_R, not INVx1_ASAP7_75t_R",
+                                    cell_inv="INVx1_ASAP7_75t_R")
+
+        def eco_moved_from_wrong_net():
+            return self.failing_eco("eco_wrong_old_net", {"moved pins"}, eco_layout(),
+                                    "u_acc._200_/A1 was on _0007_ in the base, not _0006_", old_a1="_0006_")
+
+        def eco_cell_added():
+            design = eco_layout()
+            design["components"]["eco_buffer"] = cell("BUFx2", 60.0, 50.0)
+            return self.failing_eco("eco_cell_added", {"base cells"}, design, "eco_buffer is new")
+
+        def eco_unparsed_map():
+            status, output, verdicts = self.run_eco("eco_unparsed_map", eco_layout(), pins_nand="A:_0005_")
+            assert status == 2 and not verdicts and "pins are not distinct PIN=NET pairs" in output, output
+            return output
+
+        return [eco_good, eco_listed_pin_on_wrong_net, eco_unlisted_input_cut, eco_moved_pin_on_old_net,
+                eco_used_spare_moved, eco_other_spare_used, eco_map_wrong_cell, eco_moved_from_wrong_net,
+                eco_cell_added, eco_unparsed_map]
+
+
 # Routed layout
 
 def routed(out, def_path, floorplan, lefs):
@@ -426,6 +565,54 @@ def routed(out, def_path, floorplan, lefs):
     return f"the routed layout passes; without {PREFIX}{number:03d}, alone for {alone} registers, it fails:\n{line.group(0)}"
 
 
+# ECO on a copy of the routed DEF
+# The first group's inv_0 takes over the first net whose first pin is an A
+# input, and that pin moves to a new net driven by the spare's output.
+def routed_eco(out, def_path, floorplan, lefs):
+    text = Path(def_path).read_text()
+    spare = f"{PREFIX}000_inv_0"
+    found = re.search(r"^    - ([^\s]+) \( ([^\s()]+) A \)", text[text.index("\nNETS "):], re.M)
+    assert found and not found.group(2).startswith(PREFIX), "no net with an A input first"
+    net, instance = found.groups()
+    assert text.count(f"( {spare} A )") == 1 and text.count(f"( {instance} A )") == 1, (spare, instance)
+    positions = {name: (int(x), int(y)) for name, x, y in
+                 re.findall(r"^    - (\S+) \S+ \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.M)}
+    joined = re.search(r"^    - %s ((?:\(\s*\S+\s+\S+\s*\)\s*)+)" % re.escape(net), text, re.M).group(1)
+    members = [name for name, _ in re.findall(r"\( (\S+) (\S+) \)", joined) if name != "PIN"]
+    sx, sy = positions[spare]
+    distance = max(abs(positions[m][0] - sx) + abs(positions[m][1] - sy) for m in members) / 1000
+
+    def edited(move):
+        eco = text.replace(f"( {spare} A )", "")
+        if move:
+            eco = eco.replace(f"( {instance} A )", f"( {spare} A )")
+            joined = f"( {spare} Y ) ( {instance} A )"
+        else:
+            eco = eco.replace(f"( {instance} A )", f"( {instance} A ) ( {spare} A )")
+            joined = f"( {spare} Y )"
+        count = int(re.search(r"^NETS (\d+) ;", eco, re.M).group(1))
+        eco = re.sub(r"^NETS \d+ ;", f"NETS {count + 1} ;", eco, count=1, flags=re.M)
+        return eco.replace("\nEND NETS", f"\n    - eco_test_inv {joined} + USE SIGNAL ;\nEND NETS", 1)
+
+    spare_map = out / "routed_eco_map.csv"
+    spare_map.write_text(f"# distance to the farthest cell origin\n{MAP_HEADER}\n{spare},INVx2_ASAP7_75t_R,"
+                         f"invert {net} for {instance},A={net} Y=eco_test_inv,{PREFIX}000,{distance:.3f}\n")
+    moved = out / "routed_eco_moved.csv"
+    moved.write_text(f"{MOVED_HEADER}\n{instance},A,{net},eco_test_inv,takes the inverted value\n")
+    options = ["--base", def_path, "--map", spare_map, "--moved", moved]
+    outputs = []
+    for name, move, expected in (("routed_eco", True, set()), ("routed_eco_pin_not_moved", False, {"moved pins"})):
+        copy_path = out / f"{name}.def"
+        copy_path.write_text(edited(move))
+        status, output, verdicts = check(copy_path, floorplan, lefs, eco=options)
+        copy_path.unlink()
+        failed = {rule for rule, verdict in verdicts.items() if verdict == "FAIL"}
+        assert status == (1 if expected else 0) and set(verdicts) == set(ECO_RULES) and failed == expected, \
+            f"{name}: exit {status}, failed {sorted(failed)}, expected {sorted(expected)}\n{output}"
+        outputs += [line for line in output.splitlines() if line.startswith(("FAIL", "info  reach", "      used"))]
+    return "\n".join(outputs)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(ROOT / "build" / "tests" / "spare_check"))
@@ -439,20 +626,27 @@ def main():
         print(f"FAIL: no kit cell LEF in {KIT_LEF}")
         return 1
 
-    tests = Synthetic(out).cases()
+    tests = Synthetic(out).cases() + SyntheticEco(out).cases()
     if args.def_file:
         lefs = args.lef or [KIT_LEF / name for name in ("asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
                                                        "asap7sc7p5t_28_L_1x_220121a.lef",
                                                        "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram7_64x256.lef")]
         floorplan = args.floorplan or Path(args.def_file).parent / "floorplan.json"
-        tests.append(lambda: routed(out, args.def_file, floorplan, lefs))
+
+        def routed_group_removed():
+            return routed(out, args.def_file, floorplan, lefs)
+
+        def routed_eco_copy():
+            return routed_eco(out, args.def_file, floorplan, lefs)
+
+        tests += [routed_group_removed, routed_eco_copy]
     failures = 0
     for test in tests:
-        name = test.__name__ if test.__name__ != "<lambda>" else "routed_group_removed"
+        name = test.__name__
         try:
             output = test()
             print(f"PASS {name}")
-            if name == "routed_group_removed":
+            if name.startswith("routed"):
                 print(output)
         except AssertionError as error:
             failures += 1
