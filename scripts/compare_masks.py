@@ -250,7 +250,8 @@ def main():
 
     lines = [f"old: {args.old} (top {old[1].name})", f"new: {args.new} (top {new[1].name})", ""]
     lines += table(rows)
-    lines += ["", f"layers changed: {' '.join(changed_masks) or 'none'} ({len(changed_masks)} masks)",
+    lines += ["", f"layers changed: {' '.join(changed_masks) or 'none'} ({len(changed_masks)} "
+              + ("mask)" if len(changed_masks) == 1 else "masks)"),
               f"layers with other shapes or labels and the same geometry: {' '.join(reshaped) or 'none'}"]
     for row in rows:
         for box in row["examples_um"]:
