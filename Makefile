@@ -48,6 +48,7 @@ include flow/flow.mk
 include flow/reports.mk
 include flow/views.mk
 include flow/eco_checks.mk
+include flow/eco.mk
 include tests/cases/netlist.mk
 include tests/cases/bench.mk
 include eco/eco.mk

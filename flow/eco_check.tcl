@@ -19,5 +19,8 @@ set opens [check_wiring -verbose]
 detailed_route -check_only -output_drc [file join $reports route_eco_drc.rpt] -verbose 1
 set violations [regexp -all -line {^\s*violation type:} [read [open [file join $reports route_eco_drc.rpt]]]]
 puts "eco_check: $opens wiring faults, $violations router violations"
+if {$opens > 0 || $violations > 0} {
+  error "eco_check: the spliced wiring is not clean"
+}
 
 save_stage route_eco

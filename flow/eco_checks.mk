@@ -1,8 +1,9 @@
 # Checks of a metal-only ECO against the release it changes
 
 # ECO_BASE is the build folder of that release (gds/feu.gds, pnr/final.def
-# and pnr/floorplan.json as the release run left them). It is read only.
-ECO_BASE ?= $(B)/release_1.1
+# and pnr/floorplan.json), which make rebuilds from the released sources. It
+# is read only.
+ECO_BASE ?= $(B)
 ECO_DIR := $(B)/eco
 ECO_HELD := M5 M6 M7 V4 V5 V6
 ECO_LYP := $(KIT)/KLayout/asap7.lyp

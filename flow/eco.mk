@@ -1,0 +1,82 @@
+# Release 1.2: the change made with spares on the rebuilt 1.1 database: make eco
+
+ECO_LAYOUT_DIR := $(ECO_DIR)/pnr
+ECO_GDS_DIR := $(ECO_DIR)/gds
+ECO_COMMON := flow/eco_settings.tcl $(LAYOUT_COMMON)
+eco_env = $(layout_env) LAYOUT_DIR=$(ECO_LAYOUT_DIR)
+
+.PHONY: eco eco-base eco-layout eco-checks
+
+# Base
+# The 1.1 database that make rebuilds from the unchanged sources must be the
+# released one, by the checksums of its DEF and GDS in run R10.
+eco-base: $(ECO_DIR)/base.ok
+
+$(ECO_DIR)/base.ok: $(LAYOUT_DIR)/final.def $(GDS_DIR)/feu.gds eco/base.sha256
+	@mkdir -p $(@D)
+	@cd $(B) && sha256sum --check --strict $(CURDIR)/eco/base.sha256 | sed 's/^/eco-base: /' || \
+		{ echo "eco-base: the rebuilt 1.1 layout is not the released one" >&2; exit 1; }
+	@touch $@
+
+# One stage: $(1) what it writes, $(2) its script, $(3) its inputs.
+define eco_stage
+$(ECO_LAYOUT_DIR)/$(1).stamp: FORCE $(3) | $(TECH)/layers.mk
+	@STAMP_SETTINGS='$$(LAYOUT_SETTINGS)' scripts/stamp $$@ flow/$(2).tcl $(ECO_COMMON) $(3)
+
+$(ECO_LAYOUT_DIR)/$(1).odb: $(ECO_LAYOUT_DIR)/$(1).stamp
+	@echo "eco: $(1), log in $(ECO_LAYOUT_DIR)/$(1).log"
+	@$(eco_env) $(4) $(PNR_RUN) flow/$(2).tcl > $(ECO_LAYOUT_DIR)/$(1).log 2>&1 || \
+		{ rm -f $$@; tail -n 20 $(ECO_LAYOUT_DIR)/$(1).log; exit 1; }
+	@grep -h "^$(2): \|^eco_[a-z]*: \|^layout: " $(ECO_LAYOUT_DIR)/$(1).log
+endef
+
+# Edits from the committed tables, checked against the base
+$(ECO_LAYOUT_DIR)/edits.txt: $(ECO_DIR)/base.ok $(ECO_SPARE_MAP) $(ECO_MOVED_PINS) scripts/eco_edits.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_edits.py --map $(ECO_SPARE_MAP) --moved $(ECO_MOVED_PINS) --def $(LAYOUT_DIR)/final.def \
+		--prefix spare_g --out $@
+
+$(eval $(call eco_stage,eco_patched,eco_apply,$(ECO_LAYOUT_DIR)/edits.txt $(LAYOUT_DIR)/final.odb,\
+	ECO_BASE_DIR=$(LAYOUT_DIR) ECO_EDITS=$(ECO_LAYOUT_DIR)/edits.txt))
+$(eval $(call eco_stage,eco_route,eco_route,$(ECO_LAYOUT_DIR)/eco_patched.odb))
+
+$(ECO_LAYOUT_DIR)/eco_spliced.def: $(ECO_LAYOUT_DIR)/eco_route.odb scripts/eco_splice.py
+	python3 scripts/eco_splice.py --base $(LAYOUT_DIR)/final.def --patched $(ECO_LAYOUT_DIR)/eco_patched.def \
+		--routed $(ECO_LAYOUT_DIR)/eco_branches.def --touched $(ECO_LAYOUT_DIR)/touched.txt \
+		--branches $(ECO_LAYOUT_DIR)/branches.txt --layers M1 M2 M3 M4 --vias VIA12 VIA23 VIA34 --out $@
+
+$(eval $(call eco_stage,route_eco,eco_check,$(ECO_LAYOUT_DIR)/eco_spliced.def))
+$(eval $(call eco_stage,final,final,$(ECO_LAYOUT_DIR)/route_eco.odb $(LAYOUT_SDC_FILES) $(FAST_LIBS) \
+	scripts/clock_report.tcl scripts/complete_def_rules.py))
+
+$(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.v $(ECO_LAYOUT_DIR)/final.spef $(ECO_LAYOUT_DIR)/final.json: \
+	$(ECO_LAYOUT_DIR)/final.odb
+
+# GDS of the change, merged as the base's
+$(ECO_GDS_DIR)/feu.gds: $(ECO_LAYOUT_DIR)/final.odb scripts/gds_merge.py $(GDS_LYT) $(GDS_CELLS)
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(ECO_LAYOUT_DIR)/final.def --lyt $(GDS_LYT) \
+		--tech-lef $(TECH)/asap7_tech_m7.lef $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+		$(foreach gds,$(GDS_CELLS),--gds $(gds)) --empty $(layout_macro) --top $(TOP) --out $@ \
+		> $(ECO_GDS_DIR)/merge.log 2>&1 || { tail -n 20 $(ECO_GDS_DIR)/merge.log; exit 1; }
+	@tail -n 3 $(ECO_GDS_DIR)/merge.log
+
+eco-layout: $(ECO_LAYOUT_DIR)/final.def $(ECO_GDS_DIR)/feu.gds
+
+# Scan chains of the change: chain 0 passes through the three new registers
+# between scratch[10] and packet_error_copy[11], as the spare map threads them.
+$(ECO_LAYOUT_DIR)/scan_chains.json: $(LAYOUT_DIR)/scan_chains_cts.json $(ECO_SPARE_MAP) $(ECO_MOVED_PINS) \
+		scripts/eco_chains.py
+	python3 scripts/eco_chains.py --chains $< --map $(ECO_SPARE_MAP) --moved $(ECO_MOVED_PINS) --out $@
+
+# Cones of the routed netlist against the netlist of the patched RTL: every
+# register and output alike, the used spare flops under their register names
+ECO_CONE_LIBS = $(foreach lib,$(SLOW_LIBS),--lib $(lib))
+eco-cones: $(ECO_LAYOUT_DIR)/final.v $(ECO_NETLIST) $(ECO_SPARE_MAP) scripts/eco_cones.py
+	python3 scripts/eco_cones.py --old $(ECO_NETLIST) --new $(ECO_LAYOUT_DIR)/final.v --map $(ECO_SPARE_MAP) \
+		$(ECO_CONE_LIBS)
+
+eco-checks: eco-cones eco-spare-check mask-check
+	$(MAKE) netlist-sims NETLIST=$(ECO_LAYOUT_DIR)/final.v SCAN_CHAINS=$(ECO_LAYOUT_DIR)/scan_chains.json
+
+eco: eco-layout eco-checks
