@@ -52,6 +52,7 @@ include flow/eco.mk
 include tests/cases/netlist.mk
 include tests/cases/bench.mk
 include eco/eco.mk
+include eco/netlist.mk
 
 # Technology set-up
 TECH_KIT_FILES := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules \

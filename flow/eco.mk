@@ -1,6 +1,7 @@
 # Release 1.2: the change made with spares on the rebuilt 1.1 database: make eco
 
 ECO_LAYOUT_DIR := $(ECO_DIR)/pnr
+ECO_NETLIST := $(ECO_DIR)/netlist/feu.v
 ECO_GDS_DIR := $(ECO_DIR)/gds
 ECO_COMMON := flow/eco_settings.tcl $(LAYOUT_COMMON)
 eco_env = $(layout_env) LAYOUT_DIR=$(ECO_LAYOUT_DIR)
