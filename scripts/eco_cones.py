@@ -131,7 +131,11 @@ class Simulation:
             value = self.source('source:' + driver[1])
         else:
             cell, connections = self.netlist.cells[driver[1]]
-            expression = self.functions[cell][driver[2]]
+            expression = self.functions[cell][driver[2]].strip()
+            if expression in ('0', '1'):
+                value = self.values.mask if expression == '1' else 0
+                self.cache[net] = value
+                return value
             if expression not in self.compiled:
                 python = expression.replace('!', '~').replace('*', '&').replace('+', '|')
                 names = sorted(set(re.findall(r'[A-Za-z_]\w*', python)))
