@@ -38,7 +38,7 @@ SLVT_LIMIT_PCT := 35
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE tech synth eq ci ci-checks test
+.PHONY: FORCE tech synth eq ci ci-eco ci-checks test
 FORCE:
 
 include tools/eq.mk
@@ -114,6 +114,17 @@ ci:
 	$(MAKE) $(B)/pnr/final.odb
 	$(MAKE) spare-check spare-check-negative
 	$(MAKE) eq EQ_NETLIST=$(B)/pnr/final.v
+	$(MAKE) ci-eco
+
+# CI of release 1.2: the patched copy, its sign-off bench and the project's
+# own runs of the patched bench, then the change on the rebuilt 1.1 layout
+# and its cones against the patched netlist.
+ci-eco:
+	$(MAKE) eco-src
+	$(SIGNOFF) run signoff/feu_eco.toml --only lock,design,bench -j 8 --out $(B)/signoff/ci-eco
+	$(MAKE) eco-bench-sim eco-bench-negative
+	$(MAKE) eco-layout
+	$(MAKE) eco-netlist eco-cones eco-spare-check
 
 ci-checks: $(CI_CHECKS)
 	@test -n "$(strip $(CI_CHECKS))" || { echo "ci-checks: flow/flow.mk lists no check in CI_CHECKS" >&2; exit 1; }
@@ -125,7 +136,12 @@ ci-checks: $(CI_CHECKS)
 # share of the routed netlist, the GDS layers, the scan shift and the
 # four-state reset runs on the routed netlist. The sign-off run goes last and runs even when an own
 # check fails; make fails if any of them does.
+# Release 1.2 follows on the same 1.1 database: the change, its own checks
+# (cones against the patched netlist, spare map, masks, scan shift and
+# four-state runs on its routed netlist) and the sign-off run of its own
+# configuration.
 SIGNOFF_OUT := $(B)/signoff/feu
+ECO_SIGNOFF_OUT := $(B)/signoff/feu_eco
 FINAL_DIR := $(B)/pnr
 
 .PHONY: signoff own-checks power-sources-check final-layout-check final-cells-check
@@ -135,6 +151,9 @@ signoff:
 	@status=0; \
 	$(MAKE) -k own-checks || status=1; \
 	$(SIGNOFF) run signoff/feu.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco-src eco-netlist eco-layout || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
+	$(SIGNOFF) run signoff/feu_eco.toml -j 8 --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 own-checks: power-sources-check final-layout-check final-cells-check gds-check spare-check spare-check-negative

@@ -77,7 +77,7 @@ eco-cones: $(ECO_LAYOUT_DIR)/final.v $(ECO_NETLIST) $(ECO_SPARE_MAP) scripts/eco
 	python3 scripts/eco_cones.py --old $(ECO_NETLIST) --new $(ECO_LAYOUT_DIR)/final.v --map $(ECO_SPARE_MAP) \
 		$(ECO_CONE_LIBS)
 
-eco-checks: eco-cones eco-spare-check mask-check
-	$(MAKE) netlist-sims NETLIST=$(ECO_LAYOUT_DIR)/final.v SCAN_CHAINS=$(ECO_LAYOUT_DIR)/scan_chains.json
+eco-checks: eco-cones eco-spare-check mask-check $(ECO_LAYOUT_DIR)/scan_chains.json
+	$(MAKE) netlist-sims NETLIST=$(ECO_LAYOUT_DIR)/final.v SCAN_CHAINS=$(ECO_LAYOUT_DIR)/scan_chains.json GLS_DIR=$(ECO_DIR)/gls
 
 eco: eco-layout eco-checks
