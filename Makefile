@@ -49,6 +49,7 @@ include flow/reports.mk
 include flow/views.mk
 include flow/eco_checks.mk
 include flow/eco.mk
+include flow/eco_picture.mk
 include tests/cases/netlist.mk
 include tests/cases/bench.mk
 include eco/eco.mk
