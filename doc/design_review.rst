@@ -195,3 +195,68 @@ it.
        step clamps and q_z is far from unit length.
      - The interface limits the measured rotation to 2 pi.
      - ``model/check_double.py`` with angles up to 2 pi.
+
+Release 1.2 plan
+----------------
+
+The plan's section on the metal-only change of release 1.2 was read once
+more, for faults between its parts, before the change was made. Its rows
+name the run records R12 (the change from a clean checkout) and R13 (the
+release run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR-11
+     - high
+     - "Factor buffer full" set at every lite edge that sees the buffer
+       full, with set winning over clear: under load the buffer reads 64
+       almost all the time, so a W1C write meets a set, the bit stays 1 and
+       irq stays high until the source stops.
+     - The bit is set at the lite edge that first sees the buffer full
+       after one that saw it not full. A third register holds the previous
+       sample and keeps following the buffer through a lite reset.
+     - Patched bench run ``test=buffer_full`` (a full buffer with the
+       outbound stream held back, W1C, drain and refill, lite reset with the
+       buffer full), and ``make eco-bench-negative``, where it fails on
+       1.1's register file; R12.
+   * - DR-12
+     - high
+     - The change's configuration kept the design JSON of 1.1, so bench,
+       gatesim, coverage, mutants and rtl would judge 1.1's RTL and bench.
+     - ``signoff/feu_eco.toml`` names ``eco/design.json``, which lists the
+       patched copy that ``make eco-src`` builds, in CI too.
+     - R12's whole run of ``feu_eco``; CI's ``--only lock,design,bench``
+       on ``feu_eco`` and ``make eco-bench-sim``.
+   * - DR-13
+     - high
+     - The clock tree routes on M4 to M7 and long nets use M5, and the usual
+       ECO route destroys and reroutes every net whose pins change, so
+       joining a lite leaf or a reset net rewrites M5 and V4 shapes.
+     - A joined net keeps its 1.1 wiring as fixed shapes and only its added
+       branch is routed, on M2 to M4 (``flow/eco_route.tcl``). A net that
+       loses a pin is routed again only if its 1.1 wiring lies below M5.
+     - ``frozen`` with M5 to M7 and V4 to V6 held, and
+       ``scripts/compare_masks.py`` between the 1.1 and 1.2 GDS (R12).
+   * - DR-14
+     - medium
+     - Threading a new lite flop into the nearest scan link could join it
+       to core flops, making two tree crossings in a chain without a
+       lockup latch.
+     - The three flops go into the link from ``scratch[10]`` to
+       ``packet_error_copy[11]``, both on the lite leaf that clocks them.
+     - Scan shift run on the routed 1.2 netlist (chain 0 at 2,067
+       flops); shift-mode hold in R12's sign-off run.
+   * - DR-15
+     - not adopted
+     - The lock check was held to fail for a configuration of another name
+       that includes ``feu.limits.toml``.
+     - The lock check passes on ``feu_eco``; its own goals stay in its
+       configuration.
+     - CI's lock check on ``feu_eco``.

@@ -81,3 +81,19 @@ eco-checks: eco-cones eco-spare-check mask-check $(ECO_LAYOUT_DIR)/scan_chains.j
 	$(MAKE) netlist-sims NETLIST=$(ECO_LAYOUT_DIR)/final.v SCAN_CHAINS=$(ECO_LAYOUT_DIR)/scan_chains.json GLS_DIR=$(ECO_DIR)/gls
 
 eco: eco-layout eco-checks
+
+# Slack at the change's register inputs and moved pins, by mode and check
+ECO_TIMING_PIECES := $(foreach mode,func shift,$(foreach check,setup hold,$(ECO_LAYOUT_DIR)/reports/eco_$(mode)_$(check).rpt))
+
+$(ECO_LAYOUT_DIR)/reports/eco_%.rpt: $(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/edits.txt flow/eco_timing.tcl
+	@$(eco_env) REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CHECK=$(word 2,$(subst _, ,$*)) \
+		REPORT_SDC=$(report_sdc_$(word 1,$(subst _, ,$*))) REPORT_OUT=$@ ECO_EDITS=$(ECO_LAYOUT_DIR)/edits.txt \
+		$(PNR_RUN) flow/eco_timing.tcl > $(ECO_LAYOUT_DIR)/reports/eco_$*.log 2>&1 || \
+		{ rm -f $@; tail -n 20 $(ECO_LAYOUT_DIR)/reports/eco_$*.log; exit 1; }
+
+$(ECO_LAYOUT_DIR)/reports/eco_registers.rpt: $(ECO_TIMING_PIECES)
+	cat $^ > $@
+
+.PHONY: eco-timing
+eco-timing: $(ECO_LAYOUT_DIR)/reports/eco_registers.rpt
+	@cat $<
