@@ -714,3 +714,121 @@ of the standard-cell area. The L core is used to 49.9% at the floorplan
 whole and tied as above, that no spare lies in a keep-out, and, for every
 register and every kind of the mix, the distance to the nearest spare of
 that kind against the reach.
+
+Release 1.2: a metal-only change
+--------------------------------
+
+After release 1.1 the base layers (every cell, its place and the layers
+below M1) are taken as fixed. Release 1.2 adds IRQ_STATUS bit 3, "factor
+buffer full", with its enable in IRQ_ENABLE bit 3, and reads version 0x02 in
+CAPABILITY[31:24]. It is made with 22 spare cells of 1.1 and with metal and
+vias up to M4 only.
+
+Sources
+~~~~~~~
+
+The 1.1 RTL, constraints and layout scripts stay as they are, so ``make``
+still rebuilds the 1.1 database byte for byte. ``eco/`` holds the change:
+patches on ``rtl/feu_csr.sv``, ``doc/interface.rst`` and the testbench,
+which ``make eco-src`` applies to a copy in ``build/eco/src``, and
+``eco/design.json``, which names that copy. A patch that does not apply
+exactly fails the copy. In ``feu_csr`` the change is three lite registers
+(``irq_status[3]``, ``irq_enable[3]`` and ``buffer_full_seen``, the previous
+sample of ``status_occupancy[6]``), the irq term and read data bits 3, 24
+and 25. The buffer holds at most 64 factors, so occupancy bit 6 means full.
+The bit is set only at the first lite edge that sees the buffer full, since
+under load the buffer is full in almost every cycle and a level would set
+the bit again right after a W1C write (design review DR-11).
+
+Netlist of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-synth`` synthesizes the copy with the 1.1 recipe. Its netlist
+differs from 1.1's in the seven registers above and also in 64 operand
+registers of ``feu_orf``, whose selects can index past the end of its 12-
+and 6-entry tables. Synthesis fills those entries in its own way on every
+run, so the differences lie on states that never occur, but a
+register-by-register comparison with the 1.1 layout would still find them.
+The netlist that the change is signed off against is therefore the 1.1
+netlist with the seven registers' fan-in cones copied in from the patched
+synthesis and the gates that no longer drive anything removed
+(``scripts/eco_netlist.py``, ``make eco-netlist``). A random-state
+comparison of the next-state cones (``scripts/eco_cones.py``) holds it to
+1.1 at every other register and to the patched synthesis outside the
+operand registers, and equivalence proves it equal to the patched RTL.
+
+Spare map
+~~~~~~~~~
+
+``eco/spare_map.csv`` lists each spare that carries the change, its function
+and every pin it joins, and ``eco/moved_pins.csv`` the five inputs of 1.1
+cells that move to a new net. The change reuses 1.1 nets wherever one
+already carries a term it needs. We found them by comparing random-state
+signatures of every 1.1 net with the wanted functions: the write decode of
+IRQ_STATUS and of IRQ_ENABLE (each with write_fire and wstrb[0]), the read
+decodes of CAPABILITY, IRQ_STATUS and IRQ_ENABLE, ``read_held``, the
+registered core reset, the buffered ``lite_rst_n`` and ``write_data[3]``.
+Then the new logic is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Register or pin
+     - Next state, on spares
+   * - ``buffer_full_seen``
+     - occupancy bit 6, through an INV, two XNOR2 and an XOR2 with their B
+       inputs tied low. The XNOR2 and XOR2 add 41 ps at FF, since this
+       core-to-lite path with a single inverter missed hold by 7.8 ps.
+   * - ``irq_status[3]``
+     - lite_rst_n and (set or (bit and not the W1C clear)), with set =
+       full and not seen and not core_reset (INV, NAND2, NOR2, AOI21, AO22)
+   * - ``irq_enable[3]``
+     - lite_rst_n and (write ? write_data[3] : bit) (AO22, NOR2)
+   * - ``irq``
+     - the input of 1.1's reset gate in front of irq is ANDed with the
+       inverted bit 3 term (NAND2, AND2; the gate's input moves)
+   * - ``s_axil_rdata[3]``
+     - 1.1's next state OR read_held and bit 3 of IRQ_STATUS or IRQ_ENABLE
+       (INV, OAI22, AO22; D moves)
+   * - ``s_axil_rdata[24]``, ``[25]``
+     - 1.1's next state with bit 24 cleared and bit 25 set on a CAPABILITY
+       read (OR2, AND2, NOR2, OR2; D moves)
+
+The three flops take CLK from ``clknet_leaf_11_lite_clk``, the lite leaf
+that clocks ``irq_status[0..2]``, which grows from 17 to 20 sinks. They are
+threaded into chain 0's lite segment between ``scratch[10]`` and
+``packet_error_copy[11]``, both on that leaf, with SE from the scan enable
+net of their neighbours. Chain 0 then holds 2,067 flops against 2,063 to
+2,064 in the others (0.2% apart), and its output polarity flips, since the
+three flops invert.
+
+Layout
+~~~~~~
+
+``make eco`` works in ``build/eco/pnr`` on the 1.1 database that make
+rebuilds in ``build/pnr``, after ``eco/base.sha256`` has shown its DEF and
+GDS to be those of run R10. ``flow/eco_apply.tcl`` joins the pins as the
+tables say and lists the touched nets. ``flow/eco_route.tcl`` then routes in
+a scratch copy, where every other net and the 1.1 wiring of every net that
+only gains pins becomes fixed special wiring, which the router never moves.
+The new pins of a joined net go on a branch net with the existing pin of
+that net nearest to them, and the branch starts on that pin. A net that
+loses a pin (the tie nets and the moved pins' old nets) is routed again,
+which is allowed only when its 1.1 wiring lies below M5. The branches and
+the new nets route on M2 to M4 (design review DR-13).
+``scripts/eco_splice.py`` adds their wiring to the 1.1 DEF and fails if any
+other net or section differs from the base, or if an added shape lies above
+M4. ``flow/eco_check.tcl`` reads the result back and fails on any open or
+router violation, and the final stage of 1.1 then extracts and times it.
+
+Two branch starts left end-of-line faults on M2 against the fixed wiring
+beside them, so ``flow/eco_settings.tcl`` moves them to the next nearest pin
+of their nets. The change's own checks are ``make eco-checks``: the cones of
+the routed netlist against the netlist of the change, the spare check with
+the map (used spares as listed, all others tied as in 1.1, the reach that
+remains), the masks between the 1.1 and 1.2 GDS (``scripts/compare_masks.py``,
+failing on any change of M5 to M7 or V4 to V6), and the scan shift and
+four-state runs on the routed netlist. ``signoff/feu_eco.toml`` signs it off
+with the locked limits, a ``[frozen]`` table on the 1.1 DEF and goals that
+hold the added, removed, resized and moved cells to zero.
