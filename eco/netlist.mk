@@ -1,7 +1,7 @@
 # Release 1.2 netlist for sign-off: the 1.1 synthesis with the cones of the changed registers from the patched synthesis
 
 ECO_NETLIST_DIR := $(ECO_DIR)/netlist
-ECO_OLD_NETLIST := $(SYNTH_DIR)/feu.v
+ECO_OLD_NETLIST := $(B)/synth/feu.v
 ECO_NEW_NETLIST := $(ECO_DIR)/synth/feu.v
 
 # Registers changed or added by the patch

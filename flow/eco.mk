@@ -6,7 +6,7 @@ ECO_GDS_DIR := $(ECO_DIR)/gds
 ECO_COMMON := flow/eco_settings.tcl $(LAYOUT_COMMON)
 eco_env = $(layout_env) LAYOUT_DIR=$(ECO_LAYOUT_DIR)
 
-.PHONY: eco eco-base eco-layout eco-checks
+.PHONY: eco eco-base eco-layout eco-checks eco-cones eco-eq
 
 # Base
 # The 1.1 database that make rebuilds from the unchanged sources must be the
@@ -77,7 +77,13 @@ eco-cones: $(ECO_LAYOUT_DIR)/final.v $(ECO_NETLIST) $(ECO_SPARE_MAP) scripts/eco
 	python3 scripts/eco_cones.py --old $(ECO_NETLIST) --new $(ECO_LAYOUT_DIR)/final.v --map $(ECO_SPARE_MAP) \
 		$(ECO_CONE_LIBS)
 
-eco-checks: eco-cones eco-spare-check mask-check $(ECO_LAYOUT_DIR)/scan_chains.json
+# Equivalence of the change's netlist with the patched RTL, with the hints of
+# the patched synthesis
+eco-eq: $(ECO_NETLIST)
+	$(MAKE) --no-print-directory -o $(ECO_NETLIST) eq EQ_NETLIST=$(ECO_NETLIST) DESIGN_JSON=eco/design.json \
+		SYNTH_DIR=$(ECO_DIR)/synth EQ_DIR=$(ECO_DIR)/eq
+
+eco-checks: eco-cones eco-eq eco-spare-check mask-check eco-timing $(ECO_LAYOUT_DIR)/scan_chains.json
 	$(MAKE) netlist-sims NETLIST=$(ECO_LAYOUT_DIR)/final.v SCAN_CHAINS=$(ECO_LAYOUT_DIR)/scan_chains.json GLS_DIR=$(ECO_DIR)/gls
 
 eco: eco-layout eco-checks
