@@ -468,6 +468,120 @@ nearest leaf net of the core tree and, for a reset, puts a spare AND2 or
 NOR2 in front of D, since the design resets synchronously. The spares draw
 only leakage, and no sign-off check needed an entry for them.
 
+Release 1.2
+-----------
+
+Release 1.2 changes two registers and nothing else at the ports. The base
+layers (cells, places and every layer below M1) are those of 1.1, so the
+block's outline, pins, feed points and power grid are unchanged, and the top
+can take the 1.2 views in place of the 1.1 set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Register
+     - Bits
+     - Change
+   * - IRQ_STATUS
+     - [3]
+     - New: "factor buffer full", set at the lite_clk edge that first sees
+       STATUS[14:8] at 64, never while the core is in reset, W1C with
+       wstrb[0]. A lite reset clears it, a core reset does not.
+   * - IRQ_ENABLE
+     - [3]
+     - New: enables IRQ_STATUS[3] into ``irq``.
+   * - CAPABILITY
+     - [31:24]
+     - Version 0x02 (0x01 in 1.0 and 1.1).
+
+The full rules are in ``eco/interface.patch``, which the build applies to
+``interface.rst`` in the patched copy. Software that polls IRQ_STATUS with a
+mask of 0x7 sees the old behaviour. Software that enables bit 3 gets one
+interrupt each time the buffer fills, and clearing the bit while the buffer
+stays full leaves ``irq`` low until the buffer has drained below 64 and
+filled again.
+
+The change uses 22 of the 1,403 spare cells, in groups ``spare_g054`` (6),
+``spare_g056`` (11), ``spare_g057`` (1) and ``spare_g058`` (4), west of the
+CSR block. ``eco/spare_map.csv`` lists each with its function and nets, and
+``eco/moved_pins.csv`` the five inputs of 1.1 cells that now take a new net.
+The other 1,381 spares stay tied as in 1.1. With the used cells taken out,
+every register still lies within 60 um of an unused spare of each kind
+(worst 54.2 um), but 15 CSR registers now lie beyond 25 um of an unused
+OR2 (worst 26.9 um, ``write_data[31]``), so a further fix in the CSR block
+that needs an OR2 costs more wire than the plan allows for.
+
+Only masks V1 to M4 change. M1 keeps its geometry, with the new vias'
+landing shapes inside the cells' pins, and M5, M6, M7 and V4 to V6 are those
+of 1.1. The table gives the shapes that differ between the 1.1 and the 1.2
+GDS (``scripts/compare_masks.py``, run R12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 20 24
+
+   * - Layer
+     - Shapes only in 1.1
+     - Shapes only in 1.2
+     - XOR area (um2)
+     - Mask
+   * - M1
+     - 82
+     - 118
+     - 0
+     - same geometry
+   * - V1
+     - 82
+     - 118
+     - 0.065
+     - new
+   * - M2
+     - 384
+     - 485
+     - 1.026
+     - new
+   * - V2
+     - 125
+     - 182
+     - 0.099
+     - new
+   * - M3
+     - 280
+     - 713
+     - 2.178
+     - new
+   * - V3
+     - 28
+     - 259
+     - 0.124
+     - new
+   * - M4
+     - 45
+     - 420
+     - 6.549
+     - new
+   * - V4 to M7
+     - 0
+     - 0
+     - 0
+     - as 1.1
+
+The three new registers are lite_clk sinks on ``clknet_leaf_11_lite_clk``,
+so the lite tree has 238 sinks (235 in 1.1). Its mean arrival moves by 0.3
+ps at SS and 0.2 ps at FF, and it lies 34.4 ps (SS) and 9.5 ps (FF) after
+the core tree's. They are in scan chain 0 between ``scratch[10]`` and
+``packet_error_copy[11]``, which makes chain 0 2,067 flops long and turns
+its output polarity: ``scan_out[0]`` now gives the inverse of what it gave
+in 1.1. The tester's patterns for chain 0 must be regenerated.
+
+The timing models of 1.2 are written from the 1.2 database as in 1.1 and,
+as there, their delay arcs carry no on-chip variation derate while their
+setup and hold arcs include the block's own 5%. The top applies its 0.95 and
+1.05 derates to the block instance's delay arcs as to its own cells (section
+Timing models above). The change adds no path from or to a port, and
+``irq`` still leaves its register directly.
+
 SRAM figures
 ------------
 
