@@ -546,11 +546,17 @@ def check(args):
     if eco:
         report_use(args, design, groups, used, prefix, kinds, masters)
 
+    # Group table
+    # After an ECO it holds only the spares left for the next one, so a group
+    # whose cells are all used has no row.
     if args.table:
         with open(args.table, "w", newline="") as handle:
             table = csv.writer(handle)
             table.writerow(["group", "centre_x_um", "centre_y_um", "cells", "area_um2"])
             for number, members in sorted(groups.items()):
+                members = {key: name for key, name in members.items() if name not in used}
+                if not members:
+                    continue
                 points = [centre(components[name], masters) for name in members.values()]
                 table.writerow([f"{prefix}{number:03d}", f"{sum(p[0] for p in points) / len(points):.3f}",
                                 f"{sum(p[1] for p in points) / len(points):.3f}", len(members),
@@ -677,7 +683,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="floorplan.json of the floorplan stage")
     parser.add_argument("--settings", required=True, help="flow/layout_settings.tcl")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
-    parser.add_argument("--table", help="CSV of the groups to write")
+    parser.add_argument("--table", help="CSV of the groups to write, without the used spares of an ECO")
     eco = parser.add_argument_group(
         "metal-only ECO",
         "With --map and --moved the DEF is an ECO of the base DEF. Every spare of the map must be FIXED at its "

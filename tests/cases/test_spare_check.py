@@ -460,8 +460,8 @@ class SyntheticEco(Synthetic):
         path.write_text(render(design))
         spare_map, moved = eco_tables(self.out, name, eco_layout(), **table_options)
         remaining = self.out / f"{name}_remaining.csv"
-        return check(path, self.floorplan, self.lefs, eco=["--base", self.base, "--map", spare_map, "--moved", moved,
-                                                           "--remaining", remaining])
+        return check(path, self.floorplan, self.lefs, table=self.out / f"{name}_groups.csv",
+                     eco=["--base", self.base, "--map", spare_map, "--moved", moved, "--remaining", remaining])
 
     def failing_eco(self, name, expected, design, message, **table_options):
         status, output, verdicts = self.run_eco(name, design, **table_options)
@@ -482,6 +482,12 @@ class SyntheticEco(Synthetic):
             lines = (self.out / "eco_good_remaining.csv").read_text().splitlines()
             assert lines[0].startswith("# written by scripts/check_spares.py") and len(lines) == 3 * GROUP_CELLS, lines[:3]
             assert not any(line.startswith(("spare_g000_nand2_0,", "spare_g002_inv_1,")) for line in lines), lines
+
+            # The group table counts the remaining spares only
+            with open(self.out / "eco_good_groups.csv") as handle:
+                cells = {row["group"]: int(row["cells"]) for row in csv.DictReader(handle)}
+            assert cells == {"spare_g000": GROUP_CELLS - 1, "spare_g001": GROUP_CELLS,
+                             "spare_g002": GROUP_CELLS - 1}, cells
             return output
 
         def eco_listed_pin_on_wrong_net():
