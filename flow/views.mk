@@ -1,6 +1,22 @@
 # Hand-off views of feu from the final database: make views
 
 VIEWS_DIR := $(B)/views
+
+# Sources of the set
+# VIEW_BASE_DIR holds the layout files that a metal-only change leaves as
+# they were (floorplan.json, feed_points.json) and the DEF it was made on.
+# VIEW_SPARE_MAP and VIEW_MOVED_PINS are set for such a change only.
+VIEW_LAYOUT_DIR := $(LAYOUT_DIR)
+VIEW_BASE_DIR := $(LAYOUT_DIR)
+VIEW_GDS := $(GDS_DIR)/feu.gds
+VIEW_GDS_GOAL := gds
+VIEW_SIGNOFF = $(SIGNOFF_OUT)
+VIEW_SIGNOFF_CONFIG := signoff/feu.toml
+VIEW_TABLES := doc/integration_tables.rst
+VIEW_SPARE_MAP :=
+VIEW_MOVED_PINS :=
+VIEW_NEGATIVE_DIR := $(B)/tests/view_checks
+
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 VIEW_THREADS := 4
@@ -13,7 +29,7 @@ VIEW_TECH_FILES := asap7_tech_m7.lef layers.tcl layers.mk setRC.tcl rcx_patterns
 VIEW_SETUP := flow/views_setup.tcl flow/layout_setup.tcl flow/layout_settings.tcl $(TECH)/setRC.tcl $(TECH)/rcx_patterns.rules
 VIEW_LAYERS := M1 M2 M3 M4 M5 M6 M7
 
-views_env = $(layout_env) VIEWS_DIR=$(VIEWS_DIR) FINAL_DB=$(LAYOUT_DIR)/final.odb VIEW_THREADS=$(VIEW_THREADS) \
+views_env = $(layout_env) VIEWS_DIR=$(VIEWS_DIR) FINAL_DB=$(VIEW_LAYOUT_DIR)/final.odb VIEW_THREADS=$(VIEW_THREADS) \
 	VIEW_LIBS_SS='$(VIEW_LIBS_SS)' VIEW_LIBS_TT='$(VIEW_LIBS_TT)' VIEW_LIBS_FF='$(VIEW_LIBS_FF)'
 
 # One session: $(1) script, $(2) log name, $(3) settings
@@ -40,7 +56,7 @@ VIEW_FILES := $(VIEWS_DIR)/gds/feu.gds $(VIEWS_DIR)/lef/feu.lef $(VIEWS_DIR)/net
 
 .PHONY: views view-files views-check views-negative
 views:
-	$(MAKE) gds
+	$(MAKE) $(VIEW_GDS_GOAL)
 	@test $(words $(VIEW_LIBS_TT)) -eq 15 || { echo "views: found $(words $(VIEW_LIBS_TT)) of 15 typical libraries" >&2; exit 1; }
 	$(MAKE) -j $(VIEW_JOBS) view-files
 	$(MAKE) views-check
@@ -50,15 +66,22 @@ views:
 view-files: $(VIEW_FILES)
 
 # GDS, after make gds has passed its layer check
-$(VIEWS_DIR)/gds/feu.gds: $(GDS_DIR)/feu.gds
+$(VIEWS_DIR)/gds/feu.gds: $(VIEW_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Spare groups, from the spare check of the routed DEF
-$(VIEWS_DIR)/spares/feu_spares.csv: $(SPARE_CHECK_INPUTS)
+# After a metal-only change the check holds the DEF to the base, and the
+# table and the list beside it give only the spares left unused.
+view_spare_eco = $(if $(VIEW_SPARE_MAP),--base $(VIEW_BASE_DIR)/final.def --map $(VIEW_SPARE_MAP) \
+	--moved $(VIEW_MOVED_PINS) --remaining $(VIEWS_DIR)/spares/feu_spares_remaining.csv)
+
+$(VIEWS_DIR)/spares/feu_spares.csv: $(SPARE_CHECK_INPUTS) $(VIEW_LAYOUT_DIR)/final.def $(VIEW_BASE_DIR)/floorplan.json \
+		$(VIEW_SPARE_MAP) $(VIEW_MOVED_PINS)
 	@mkdir -p $(@D)
-	python3 scripts/check_spares.py --def $(LAYOUT_DIR)/final.def --floorplan $(LAYOUT_DIR)/floorplan.json \
-		--settings flow/layout_settings.tcl --lef $(spare_lefs) --table $@ > $(@D)/check_spares.txt 2>&1 || \
+	python3 scripts/check_spares.py --def $(VIEW_LAYOUT_DIR)/final.def --floorplan $(VIEW_BASE_DIR)/floorplan.json \
+		--settings flow/layout_settings.tcl --lef $(spare_lefs) $(view_spare_eco) --table $@ \
+		> $(@D)/check_spares.txt 2>&1 || \
 		{ cat $(@D)/check_spares.txt; rm -f $@; exit 1; }
 	@tail -n 1 $(@D)/check_spares.txt
 
@@ -74,7 +97,7 @@ $(VIEWS_DIR)/tech/%: $(TECH)/%
 	cp $< $@
 
 # Constraints of both modes, and the models' constraints without drivers
-$(VIEWS_DIR)/sdc/feu_%.sdc: $(LAYOUT_DIR)/final.odb constraints/feu_%.sdc flow/views_sdc.tcl $(VIEW_SETUP) \
+$(VIEWS_DIR)/sdc/feu_%.sdc: $(VIEW_LAYOUT_DIR)/final.odb constraints/feu_%.sdc flow/views_sdc.tcl $(VIEW_SETUP) \
 		$(LAYOUT_SDC_FILES) $(VIEW_LIBS_SS) $(VIEW_LIBS_FF)
 	$(call view_session,views_sdc,sdc_$*,VIEW_MODE=$* VIEW_SDC=constraints/feu_$*.sdc)
 
@@ -84,16 +107,16 @@ $(VIEWS_DIR)/check/feu_%_model.sdc: $(VIEWS_DIR)/sdc/feu_%.sdc
 
 # Abstract and netlists
 $(VIEWS_DIR)/check/feu_abstract.lef $(VIEWS_DIR)/netlist/feu.v $(VIEWS_DIR)/netlist/feu_physical.v &: \
-		$(LAYOUT_DIR)/final.odb flow/views_abstract.tcl $(VIEW_SETUP)
+		$(VIEW_LAYOUT_DIR)/final.odb flow/views_abstract.tcl $(VIEW_SETUP)
 	$(call view_session,views_abstract,abstract,)
 
-$(VIEWS_DIR)/lef/feu.lef: $(VIEWS_DIR)/check/feu_abstract.lef $(LAYOUT_DIR)/final.def scripts/abstract_lef.py
+$(VIEWS_DIR)/lef/feu.lef: $(VIEWS_DIR)/check/feu_abstract.lef $(VIEW_LAYOUT_DIR)/final.def scripts/abstract_lef.py
 	@mkdir -p $(@D)
-	python3 scripts/abstract_lef.py --abstract $< --def $(LAYOUT_DIR)/final.def --layers '$(VIEW_LAYERS)' --out $@
+	python3 scripts/abstract_lef.py --abstract $< --def $(VIEW_LAYOUT_DIR)/final.def --layers '$(VIEW_LAYERS)' --out $@
 
 # Parasitics of each corner
 define view_corner
-$(VIEWS_DIR)/spef/feu_$(1).spef: $(LAYOUT_DIR)/final.odb flow/views_corner.tcl $(VIEW_SETUP) $(VIEW_LIBS_$(2)) \
+$(VIEWS_DIR)/spef/feu_$(1).spef: $(VIEW_LAYOUT_DIR)/final.odb flow/views_corner.tcl $(VIEW_SETUP) $(VIEW_LIBS_$(2)) \
 		$(MACRO_LIBS)
 	$$(call view_session,views_corner,corner_$(1),VIEW_CORNER=$(1))
 endef
@@ -118,7 +141,7 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
 view_arcs_required = $(if $(filter shift,$(1)),--setup-hold 'scan_in*' --clock-to-output 'scan_out*')
 
 views-check:
-	python3 scripts/check_views.py lef $(VIEWS_DIR)/lef/feu.lef --def $(LAYOUT_DIR)/final.def \
+	python3 scripts/check_views.py lef $(VIEWS_DIR)/lef/feu.lef --def $(VIEW_LAYOUT_DIR)/final.def \
 		--settings flow/layout_settings.tcl --layers '$(VIEW_LAYERS)'
 	python3 scripts/check_views.py sdc $(VIEWS_DIR)/sdc/feu_func.sdc $(VIEWS_DIR)/sdc/feu_shift.sdc \
 		$(foreach mode,$(VIEW_MODES),$(call view_model_sdc,$(mode)))
@@ -126,9 +149,12 @@ views-check:
 		$(call view_model,$(mode),$(corner)) --ports $(VIEWS_DIR)/check/ports_$(mode)_$(corner).rpt \
 		--sdc $(call view_model_sdc,$(mode)) $(call view_arcs_required,$(mode)) \
 		--out $(VIEWS_DIR)/check/arcs_$(mode)_$(corner).txt &&)) true
-	python3 scripts/integration_tables.py --def $(LAYOUT_DIR)/final.def --feed-points $(LAYOUT_DIR)/feed_points.json \
-		--signoff $(SIGNOFF_OUT) --check doc/integration_tables.rst
+	python3 scripts/integration_tables.py --def $(VIEW_LAYOUT_DIR)/final.def \
+		--feed-points $(VIEW_BASE_DIR)/feed_points.json --signoff $(VIEW_SIGNOFF) --config $(VIEW_SIGNOFF_CONFIG) \
+		--check $(VIEW_TABLES)
 
 # Each check must fail on a spoilt copy of the set
 views-negative:
-	python3 tests/cases/test_view_checks.py $(VIEWS_DIR) $(B)/tests/view_checks
+	python3 tests/cases/test_view_checks.py $(VIEWS_DIR) $(VIEW_NEGATIVE_DIR) --def $(VIEW_LAYOUT_DIR)/final.def \
+		--feed-points $(VIEW_BASE_DIR)/feed_points.json --signoff $(VIEW_SIGNOFF) --config $(VIEW_SIGNOFF_CONFIG) \
+		--tables $(VIEW_TABLES)

@@ -1,17 +1,34 @@
 #!/usr/bin/env python3
-"""Spoilt copies of the hand-off views, each of which a view check must fail (python3 tests/cases/test_view_checks.py VIEWS [OUT])."""
+"""Spoilt copies of the hand-off views, each of which a view check must fail (python3 tests/cases/test_view_checks.py VIEWS [OUT] [--def FINAL_DEF ...])."""
 
+import argparse
+import os
 import re
 import subprocess
 import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-VIEWS = Path(sys.argv[1] if len(sys.argv) > 1 else ROOT / "build" / "views").resolve()
-OUT = Path(sys.argv[2] if len(sys.argv) > 2 else ROOT / "build" / "tests" / "view_checks").resolve()
-DEF = ROOT / "build" / "pnr" / "final.def"
-FEED_POINTS = ROOT / "build" / "pnr" / "feed_points.json"
-SIGNOFF = ROOT / "build" / "signoff" / "feu"
+
+# Release 1.1's set by default
+parser = argparse.ArgumentParser(description=__doc__)
+parser.add_argument("views", nargs="?", default=ROOT / "build" / "views")
+parser.add_argument("out", nargs="?", default=ROOT / "build" / "tests" / "view_checks")
+parser.add_argument("--def", dest="def_path", default=ROOT / "build" / "pnr" / "final.def",
+                    help="routed DEF the views were written from")
+parser.add_argument("--feed-points", default=ROOT / "build" / "pnr" / "feed_points.json")
+parser.add_argument("--signoff", default=ROOT / "build" / "signoff" / "feu", help="sign-off report folder")
+parser.add_argument("--config", default=ROOT / "signoff" / "feu.toml", help="sign-off configuration of that run")
+parser.add_argument("--tables", default=ROOT / "doc" / "integration_tables.rst", help="committed integration tables")
+ARGS = parser.parse_args()
+
+VIEWS = Path(ARGS.views).resolve()
+OUT = Path(ARGS.out).resolve()
+DEF = Path(ARGS.def_path)
+FEED_POINTS = Path(ARGS.feed_points)
+SIGNOFF = Path(ARGS.signoff)
+CONFIG = Path(ARGS.config)
+TABLES = Path(ARGS.tables)
 LAYERS = "M1 M2 M3 M4 M5 M6 M7"
 MODEL_SDC = {mode: VIEWS / "check" / f"feu_{mode}_model.sdc" for mode in ("func", "shift")}
 SCAN_ARCS = ["--setup-hold", "scan_in*", "--clock-to-output", "scan_out*"]
@@ -235,12 +252,32 @@ def test_arcs_missing_report():
 
 # Generated tables
 
+def tables(path):
+    return run(ROOT / "scripts" / "integration_tables.py", "--def", DEF, "--feed-points", FEED_POINTS,
+               "--signoff", SIGNOFF, "--config", CONFIG, "--check", path)
+
+
+def test_tables_pass():
+    status, output = tables(TABLES)
+    assert status == 0 and "matches the inputs" in output, output
+
+
 def test_tables_changed():
-    copy = spoilt(ROOT / "doc" / "integration_tables.rst", "tables.rst",
-                  lambda text: text.replace("5.520", "5.530", 1))
+    copy = spoilt(TABLES, "tables.rst", lambda text: text.replace("5.520", "5.530", 1))
+    return failed(*tables(copy), "differs")
+
+
+def test_tables_other_report():
+    # The header names the sign-off folder, so one release's tables never pass for another's
+    folder = os.path.relpath(os.path.abspath(SIGNOFF), ROOT)
+    copy = spoilt(TABLES, "report.rst", lambda text: text.replace(f"{folder})", f"{folder}_old)", 1))
+    return failed(*tables(copy), "differs")
+
+
+def test_tables_missing_report():
     status, output = run(ROOT / "scripts" / "integration_tables.py", "--def", DEF, "--feed-points", FEED_POINTS,
-                         "--signoff", SIGNOFF, "--check", copy)
-    return failed(status, output, "differs")
+                         "--signoff", OUT / "absent", "--config", CONFIG, "--check", TABLES)
+    return failed(status, output, "No such file")
 
 
 def main():
