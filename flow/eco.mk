@@ -81,3 +81,16 @@ eco-checks: eco-cones eco-spare-check mask-check
 	$(MAKE) netlist-sims NETLIST=$(ECO_LAYOUT_DIR)/final.v SCAN_CHAINS=$(ECO_LAYOUT_DIR)/scan_chains.json
 
 eco: eco-layout eco-checks
+
+# Hand-off views of the change
+# The set is made by flow/views.mk from the change's database and GDS, after
+# the whole sign-off run of signoff/feu_eco.toml. The floorplan and feed
+# points come from the 1.1 layout, which the change leaves as it was.
+ECO_VIEW_SETTINGS := VIEWS_DIR=$(ECO_DIR)/views VIEW_LAYOUT_DIR=$(ECO_LAYOUT_DIR) VIEW_BASE_DIR=$(LAYOUT_DIR) \
+	VIEW_GDS=$(ECO_GDS_DIR)/feu.gds VIEW_GDS_GOAL=eco-layout VIEW_SIGNOFF=$(B)/signoff/feu_eco \
+	VIEW_SIGNOFF_CONFIG=signoff/feu_eco.toml VIEW_TABLES=doc/integration_tables_1_2.rst \
+	VIEW_SPARE_MAP=$(ECO_SPARE_MAP) VIEW_MOVED_PINS=$(ECO_MOVED_PINS) VIEW_NEGATIVE_DIR=$(B)/tests/eco_view_checks
+
+.PHONY: eco-views
+eco-views:
+	$(MAKE) views $(ECO_VIEW_SETTINGS)
