@@ -344,7 +344,11 @@ estimate puts 2.5 mW in place of Liberty's figure, 2.28 mW less for each SRAM
 than the sign-off. The table Power by part at the end of this page gives the
 split by group, by kind and by SRAM. It is generated from the sign-off report
 of R10, and ``make views`` fails if it differs from the report of the run
-the views are built after.
+the views are built after. Release 1.2 has its own tables in
+``integration_tables_1_2.rst``, made the same way from the change's DEF and
+the report of ``signoff/feu_eco.toml``, and ``make eco-views`` checks them.
+The change moves no pin and no strap, so only the power figures differ
+there, by 0.002 mW in the block's total.
 
 Scan
 ----

@@ -124,6 +124,15 @@ top how to use the set: the notch, the pins, the feed points, the power by
 part and the share of the drop, the clocks and their insertion delays, scan
 in both modes, resets and the spare cells.
 
+`make eco-views` builds the same set for release 1.2 into
+`build/eco/views/`, after `make eco` and the whole
+`signoff run signoff/feu_eco.toml` into `build/signoff/feu_eco`. It takes
+the change's database in `build/eco/pnr` and its GDS, and the floorplan and
+feed points of the 1.1 layout, which the change leaves as they were. Its
+spare table counts only the spares that the change left unused, and
+`spares/feu_spares_remaining.csv` lists them one by one. Its integration
+tables are checked against `doc/integration_tables_1_2.rst`.
+
 Required tools: the `signoff` command, which is the project's sign-off; the
 synthesis, place-and-route, simulation and equivalence tools named in
 `tools/README.rst` (with their versions and the step each runs); OpenROAD,
