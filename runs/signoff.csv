@@ -14,3 +14,18 @@ feu,setup_slack_ns,0.052777
 feu,synth_cells,61824
 feu,timed_endpoints,89134
 feu,wire_length_um,759684
+feu_eco,bench_factor_cycles,426
+feu_eco,bench_lanes,3
+feu_eco,cell_area_um2,12203.4
+feu_eco,core_area_um2,62276.4
+feu_eco,die_area_um2,64497.3
+feu_eco,excepted_endpoints,0
+feu_eco,exceptions,1
+feu_eco,factor_lane_cycles,1278
+feu_eco,hold_slack_ns,0.008689
+feu_eco,period_ns,1.25
+feu_eco,power_mw,68.2601
+feu_eco,setup_slack_ns,0.052777
+feu_eco,synth_cells,62125
+feu_eco,timed_endpoints,89149
+feu_eco,wire_length_um,759997
