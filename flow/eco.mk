@@ -116,3 +116,20 @@ ECO_VIEW_SETTINGS := VIEWS_DIR=$(ECO_DIR)/views VIEW_LAYOUT_DIR=$(ECO_LAYOUT_DIR
 .PHONY: eco-views
 eco-views:
 	$(MAKE) views $(ECO_VIEW_SETTINGS)
+
+# Three worst paths of each mode and check on the change's database, as
+# make layout-reports gives them for 1.1
+ECO_PATH_PIECES := $(foreach mode,$(REPORT_MODES),$(foreach check,$(REPORT_CHECKS),$(ECO_LAYOUT_DIR)/reports/paths_$(mode)_$(check).json))
+
+$(ECO_LAYOUT_DIR)/reports/paths_%.json: $(ECO_LAYOUT_DIR)/final.odb scripts/path_report.tcl
+	@$(eco_env) REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CHECK=$(word 2,$(subst _, ,$*)) \
+		REPORT_SDC=$(report_sdc_$(word 1,$(subst _, ,$*))) REPORT_JSON=$@ \
+		$(PNR_RUN) scripts/path_report.tcl > $(ECO_LAYOUT_DIR)/reports/paths_$*.log 2>&1 || \
+		{ rm -f $@; tail -n 20 $(ECO_LAYOUT_DIR)/reports/paths_$*.log; exit 1; }
+
+$(ECO_LAYOUT_DIR)/reports/paths.rpt: $(ECO_PATH_PIECES) scripts/path_table.tcl
+	$(TCLSH) scripts/path_table.tcl -rpt $@ -json $(ECO_LAYOUT_DIR)/paths.json $(ECO_PATH_PIECES)
+
+.PHONY: eco-paths
+eco-paths: $(ECO_LAYOUT_DIR)/reports/paths.rpt
+	@cat $<
