@@ -133,3 +133,9 @@ $(ECO_LAYOUT_DIR)/reports/paths.rpt: $(ECO_PATH_PIECES) scripts/path_table.tcl
 .PHONY: eco-paths
 eco-paths: $(ECO_LAYOUT_DIR)/reports/paths.rpt
 	@cat $<
+
+# make views gives the current release's set too, after the whole sign-off
+# run of both configurations.
+ifeq ($(VIEW_LAYOUT_DIR),$(LAYOUT_DIR))
+views: eco-views
+endif

@@ -69,6 +69,26 @@ judged.
      - as R10 (same layout)
      - 0, 238,804
      - 27,764
+   * - R12 (``r12_eco.rst``)
+     - 6615677
+     - release 1.2 change on the rebuilt 1.1 layout (spares, M1 to M4);
+       make signoff from a clean clone, both configurations
+     - +37.8
+     - 0
+     - +8.8
+     - no global route of the block: 50 nets routed alone, 0 router
+       violations on the whole block
+     - 0, 238,810
+     - 27,764
+   * - R13 (``r13_release.rst``)
+     - RELEASE_COMMIT
+     - release 1.2 run and hand-off views on the layout of R12
+     - +37.8
+     - 0
+     - +8.8
+     - as R12 (same layout)
+     - DRC_R13
+     - 27,764
 
 Other runs
 ----------
