@@ -583,8 +583,13 @@ The timing models of 1.2 are written from the 1.2 database as in 1.1 and,
 as there, their delay arcs carry no on-chip variation derate while their
 setup and hold arcs include the block's own 5%. The top applies its 0.95 and
 1.05 derates to the block instance's delay arcs as to its own cells (section
-Timing models above). The change adds no path from or to a port, and
-``irq`` still leaves its register directly.
+Timing models above). The top must read the 1.2 models, because one arc
+moved. ``lite_rst_n`` now also reaches the three new registers through the
+spare gates, so its setup against ``lite_clk`` grows from 406 to 434 ps at
+SS (+27.8 ps) and by 12.5 ps at FF, and its hold by 5.7 ps at SS. Its budget
+of 0.9 ns still holds. Every other port arc of the 1.2 models lies within
+4.0 ps of 1.1's at SS (clock to output of ``s_axil_rdata[6]``) and 2.6 ps
+at FF, and ``irq`` still leaves its register directly (run R13).
 
 SRAM figures
 ------------
