@@ -81,13 +81,13 @@ judged.
      - 0, 238,810
      - 27,764
    * - R13 (``r13_release.rst``)
-     - RELEASE_COMMIT
+     - 963bf3c
      - release 1.2 run and hand-off views on the layout of R12
      - +37.8
      - 0
      - +8.8
      - as R12 (same layout)
-     - DRC_R13
+     - 0, 238,810
      - 27,764
 
 Other runs

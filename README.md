@@ -32,7 +32,7 @@ V1 to M4 change. `make signoff` from a clean clone of commit 6615677 (run
 R12) rebuilt the 1.1 layout, found its DEF and GDS equal to release 1.1's,
 signed it off again, made the change and signed that off too: SIGNOFF PASS
 for both configurations, with every own check passing. The release run on
-the same layout (run R13, commit RELEASE_COMMIT) passed the release bars
+the same layout (run R13, commit 963bf3c) passed the release bars
 with nothing open. The records are `runs/r12_eco.rst` and
 `runs/r13_release.rst`. The RTL of release 1.1 stays in `rtl/` as
 released; the change stands in `eco/` as patches that make applies to a
@@ -159,9 +159,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Release 1.2
 
-Release 1.2 is commit RELEASE_COMMIT, judged by run R13
-(`signoff run signoff/feu_eco.toml --release`, on the layout that run R12
-built from commit 6615677 and that R13 found unchanged), with the hand-off
+Release 1.2 is commit 963bf3c, judged by run R13
+(`signoff run signoff/feu_eco.toml --release`, SIGNOFF PASS, 30 checks
+passed, record 17 of 17) on the layout that run R12 built from commit
+6615677 and that R13 found unchanged, with the hand-off
 views built from the change's database and checked (`make eco-views`).
 It is rebuilt by `make eco` (or `make signoff`) from any later checkout:
 make rebuilds the 1.1 database from the unchanged sources, fails unless its
