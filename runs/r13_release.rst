@@ -102,6 +102,15 @@ Slack at the change
 
 The three worst paths of each mode (``make eco-paths``) are those of R12.
 
+CI
+--
+
+``.ci/run`` from a clean clone of commit 963bf3c with an empty HOME ended
+with exit 0 after 1,088 s, ``make ci-eco`` included (the patched copy, its
+sign-off bench, the twelve patched bench runs and the negative run on the
+1.1 register file, the change on the routed 1.1 layout with the base
+checksums passing, its netlist, cones and spare check).
+
 Not run
 -------
 
