@@ -114,8 +114,10 @@ checksums passing, its netlist, cones and spare check).
 Not run
 -------
 
-No further drc draw was made on the 1.2 GDS (``--seed``), so the windows
-over the change (about x 2 to 25 um, y 145 to 180 um) were judged only if
-the default draw held them, which its report does not say; the router's
-check of the whole spliced layout found 0 violations there. The views have
-not been used in a chip top.
+One further drc draw on the 1.2 GDS (``--only drc --seed 21``, its own
+output folder) judged 0 markers on another 135 windows and left 239,496 in
+the stock rules, in 1,060 s. Which windows either draw held is not
+reported, so the windows over the change (about x 2 to 25 um, y 145 to
+180 um) may have been left out; the router's check of the whole spliced
+layout found 0 violations there. The views have not been used in a chip
+top.
