@@ -290,6 +290,71 @@ module feu_csr_tb;
     end
   endtask
 
+  // Buffer full bit, occupancy driven directly
+  // This runs in a process of its own, started from the main sequence. Verilator 5.046 splits a
+  // larger main process into two C++ functions and declares a fork's handle in one while using it
+  // in the other, which does not compile.
+  event buffer_full_start;
+  event buffer_full_done;
+
+  initial begin : buffer_full_checks
+    @(buffer_full_start);
+    // Set once per fill
+    write_register(IRQ_ENABLE, 32'h8, 4'h1);
+    occupancy = 7'd63;
+    repeat (4) core_step();
+    check_register(IRQ_STATUS, 32'h0);
+    occupancy = 7'd64;
+    repeat (4) core_step();
+    check_register(IRQ_STATUS, 32'h8);
+    if (!irq) fail("irq low after the buffer filled");
+    write_register(IRQ_STATUS, 32'h8, 4'hE);
+    write_register(IRQ_STATUS, 32'h7, 4'h1);
+    check_register(IRQ_STATUS, 32'h8);
+    write_register(IRQ_STATUS, 32'h8, 4'h1);
+    repeat (8) lite_step();
+    check_register(IRQ_STATUS, 32'h0);
+    if (irq) fail("irq high after the clear with the buffer still full");
+    write_register(IRQ_ENABLE, 32'h7, 4'h1);
+    occupancy = 7'd20;
+    repeat (4) core_step();
+    occupancy = 7'd64;
+    repeat (4) core_step();
+    check_register(IRQ_STATUS, 32'h8);
+    if (irq) fail("irq high with IRQ_ENABLE[3] clear");
+    write_register(IRQ_STATUS, 32'h8, 4'h1);
+
+    // Filled in a core or lite reset
+    occupancy = 7'd0;
+    repeat (4) core_step();
+    rst_n = 1'b0;
+    repeat (4) core_step();
+    occupancy = 7'd64;
+    repeat (8) core_step();
+    check_register(IRQ_STATUS, 32'h0);
+    rst_n = 1'b1;
+    repeat (8) core_step();
+    check_register(IRQ_STATUS, 32'h0);
+    for (int n = 0; n < 5; n++) begin
+      model_counts[n] = 0;
+    end
+    occupancy = 7'd0;
+    repeat (4) core_step();
+    lite_step();
+    lite_rst_n = 1'b0;
+    occupancy = 7'd64;
+    repeat (6) lite_step();
+    lite_rst_n = 1'b1;
+    repeat (8) lite_step();
+    check_register(IRQ_STATUS, 32'h0);
+    check_register(IRQ_ENABLE, 32'h0);
+    scratch_model = 32'h0;
+    write_register(IRQ_ENABLE, 32'h7, 4'h1);
+    occupancy = 7'd0;
+    repeat (4) core_step();
+    -> buffer_full_done;
+  end
+
   initial begin
     logic [31:0] data;
     logic [1:0]  response;
@@ -315,14 +380,14 @@ module feu_csr_tb;
     check_register(SCRATCH, scratch_model);
 
     // Read-only registers and reset values
-    check_register(CAPABILITY, 32'h0140_4004);
+    check_register(CAPABILITY, 32'h0240_4004);
     check_register(STATUS, 32'h0);
     check_register(IRQ_STATUS, 32'h0);
     check_register(IRQ_ENABLE, 32'h0);
     check_counters();
     write_register(CAPABILITY, 32'hFFFF_FFFF, 4'hF);
     write_register(FACTOR_COUNT, 32'h1234_5678, 4'hF);
-    check_register(CAPABILITY, 32'h0140_4004);
+    check_register(CAPABILITY, 32'h0240_4004);
     check_register(FACTOR_COUNT, 32'h0);
 
     // Byte strobes and ignored offset bits
@@ -342,7 +407,7 @@ module feu_csr_tb;
     write_register(IRQ_ENABLE, 32'hFFFF_FFFE, 4'hE);
     check_register(IRQ_ENABLE, 32'h0);
     write_register(IRQ_ENABLE, 32'hFFFF_FFFD, 4'h1);
-    check_register(IRQ_ENABLE, 32'h5);
+    check_register(IRQ_ENABLE, 32'hD);
 
     // Unmapped addresses
     foreach (unmapped[n]) begin
@@ -353,7 +418,7 @@ module feu_csr_tb;
       expect_value("unmapped read", data, 32'h0);
     end
     check_register(SCRATCH, scratch_model);
-    check_register(IRQ_ENABLE, 32'h5);
+    check_register(IRQ_ENABLE, 32'hD);
 
     // Counters and status
     random_events(300);
@@ -381,7 +446,7 @@ module feu_csr_tb;
     check_register(STATUS, 32'h0);
 
     // Interrupts: set by counter changes, cleared by writing 1
-    write_register(IRQ_STATUS, 32'h7, 4'h1);
+    write_register(IRQ_STATUS, 32'hF, 4'h1);
     write_register(IRQ_ENABLE, 32'h7, 4'h1);
     check_register(IRQ_STATUS, 32'h0);
     if (irq) fail("irq high with IRQ_STATUS clear");
@@ -442,6 +507,9 @@ module feu_csr_tb;
     if (set_and_clear == 0) fail("the set and the clear never met in one cycle");
     write_register(IRQ_STATUS, 32'h1, 4'h1);
     check_register(IRQ_STATUS, 32'h0);
+
+    -> buffer_full_start;
+    @(buffer_full_done);
 
     // Read and write at once; a read with the last part of a write returns the old value
     scratch_model = 32'h0BAD_F00D;
