@@ -4,8 +4,9 @@ B := build
 
 include tools/tools.mk
 
-# Design
+# Design: release 2.0, the 900 MHz part
 DESIGN_JSON := design.json
+SIGNOFF_CONFIG := signoff/feu_900.toml
 TOP := $(shell $(TCLSH) scripts/design_json.tcl $(DESIGN_JSON) top 2>/dev/null)
 RTL_FILES := $(shell $(TCLSH) scripts/design_json.tcl $(DESIGN_JSON) files 2>/dev/null)
 
@@ -38,7 +39,7 @@ SLVT_LIMIT_PCT := 35
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE tech synth eq ci ci-eco ci-checks test
+.PHONY: FORCE tech synth eq ci ci-checks test
 FORCE:
 
 include tools/eq.mk
@@ -47,13 +48,8 @@ include tools/bench_sim.mk
 include flow/flow.mk
 include flow/reports.mk
 include flow/views.mk
-include flow/eco_checks.mk
-include flow/eco.mk
-include flow/eco_picture.mk
 include tests/cases/netlist.mk
 include tests/cases/bench.mk
-include eco/eco.mk
-include eco/netlist.mk
 
 # Technology set-up
 TECH_KIT_FILES := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules \
@@ -107,25 +103,14 @@ CI_PLACE_TARGET ?= place
 ci:
 	$(MAKE) tools-check
 	$(MAKE) test
-	$(SIGNOFF) run signoff/feu.toml --only lock,design,bench,coverage,mutants -j 8 --out $(B)/signoff/ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(B)/signoff/ci
 	$(MAKE) $(CI_PLACE_TARGET)
 	$(MAKE) eq
-	$(SIGNOFF) run signoff/feu.toml --early $(B)/pnr/placed.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(B)/pnr/placed.def
 	$(MAKE) ci-checks
 	$(MAKE) $(B)/pnr/final.odb
 	$(MAKE) spare-check spare-check-negative
 	$(MAKE) eq EQ_NETLIST=$(B)/pnr/final.v
-	$(MAKE) ci-eco
-
-# CI of release 1.2: the patched copy, its sign-off bench and the project's
-# own runs of the patched bench, then the change on the rebuilt 1.1 layout
-# and its cones against the patched netlist.
-ci-eco:
-	$(MAKE) eco-src
-	$(SIGNOFF) run signoff/feu_eco.toml --only lock,design,bench -j 8 --out $(B)/signoff/ci-eco
-	$(MAKE) eco-bench-sim eco-bench-negative
-	$(MAKE) eco-layout
-	$(MAKE) eco-netlist eco-cones eco-spare-check
 
 ci-checks: $(CI_CHECKS)
 	@test -n "$(strip $(CI_CHECKS))" || { echo "ci-checks: flow/flow.mk lists no check in CI_CHECKS" >&2; exit 1; }
@@ -135,14 +120,9 @@ ci-checks: $(CI_CHECKS)
 # cover what the sign-off run does not measure: the feed points it is given,
 # the floorplan and chains of the routed layout, the spare groups, the SLVT
 # share of the routed netlist, the GDS layers, the scan shift and the
-# four-state reset runs on the routed netlist. The sign-off run goes last and runs even when an own
-# check fails; make fails if any of them does.
-# Release 1.2 follows on the same 1.1 database: the change, its own checks
-# (cones against the patched netlist, spare map, masks, scan shift and
-# four-state runs on its routed netlist) and the sign-off run of its own
-# configuration.
-SIGNOFF_OUT := $(B)/signoff/feu
-ECO_SIGNOFF_OUT := $(B)/signoff/feu_eco
+# four-state reset runs on the routed netlist. The sign-off run goes last and
+# runs even when an own check fails; make fails if any of them does.
+SIGNOFF_OUT := $(B)/signoff/feu_900
 FINAL_DIR := $(B)/pnr
 
 .PHONY: signoff own-checks power-sources-check final-layout-check final-cells-check
@@ -151,17 +131,14 @@ signoff:
 	$(MAKE) gds
 	@status=0; \
 	$(MAKE) -k own-checks || status=1; \
-	$(SIGNOFF) run signoff/feu.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco-src eco-netlist eco-layout || status=1; \
-	$(MAKE) -k eco-checks || status=1; \
-	$(SIGNOFF) run signoff/feu_eco.toml -j 8 --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 own-checks: power-sources-check final-layout-check final-cells-check gds-check spare-check spare-check-negative
 	$(MAKE) netlist-sims NETLIST=$(FINAL_DIR)/final.v SCAN_CHAINS=$(FINAL_DIR)/scan_chains_cts.json
 
 power-sources-check: $(FINAL_DIR)/feed_points.json scripts/power_sources.py
-	python3 scripts/power_sources.py $(FINAL_DIR)/feed_points.json --check signoff/feu.toml
+	python3 scripts/power_sources.py $(FINAL_DIR)/feed_points.json --check $(SIGNOFF_CONFIG)
 
 final-layout-check: $(FINAL_DIR)/final.def $(FINAL_DIR)/scan_chains_cts.json scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py --def $(FINAL_DIR)/final.def --chains $(FINAL_DIR)/scan_chains_cts.json \

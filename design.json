@@ -25,13 +25,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.25,
-      "target_ns": 1.25
+      "period_ns": 1.111,
+      "target_ns": 1.111
     },
     {
       "port": "lite_clk",
-      "period_ns": 2.5,
-      "target_ns": 2.5
+      "period_ns": 2.222,
+      "target_ns": 2.222
     }
   ],
   "reset": {
@@ -60,9 +60,8 @@
     "seconds": 12,
     "plusargs": [
       "+test=workload",
-      "+test=odometry",
+      "+test=odometry +case=odometry,specials",
       "+test=small_angle",
-      "+test=specials",
       "+test=malformed",
       "+test=drain_barrier",
       "+test=full",
@@ -70,7 +69,8 @@
       "+test=reset_core",
       "+test=reset_lite",
       "+test=axil",
-      "+test=edges"
+      "+test=edges",
+      "+test=buffer_full"
     ]
   },
   "spec": "doc/interface.rst",

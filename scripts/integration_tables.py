@@ -329,7 +329,7 @@ def main():
     parser.add_argument("--def", dest="def_path")
     parser.add_argument("--feed-points")
     parser.add_argument("--signoff", help="sign-off report folder, for the power by part")
-    parser.add_argument("--config", default=ROOT / "signoff" / "feu.toml", help="sign-off configuration of that run")
+    parser.add_argument("--config", default=ROOT / "signoff" / "feu_900.toml", help="sign-off configuration of that run")
     parser.add_argument("--out", help="write here")
     parser.add_argument("--check", help="fail unless this file equals what the inputs give")
     args = parser.parse_args()

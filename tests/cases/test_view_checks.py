@@ -18,7 +18,7 @@ parser.add_argument("--def", dest="def_path", default=ROOT / "build" / "pnr" / "
                     help="routed DEF the views were written from")
 parser.add_argument("--feed-points", default=ROOT / "build" / "pnr" / "feed_points.json")
 parser.add_argument("--signoff", default=ROOT / "build" / "signoff" / "feu", help="sign-off report folder")
-parser.add_argument("--config", default=ROOT / "signoff" / "feu.toml", help="sign-off configuration of that run")
+parser.add_argument("--config", default=ROOT / "signoff" / "feu_900.toml", help="sign-off configuration of that run")
 parser.add_argument("--tables", default=ROOT / "doc" / "integration_tables.rst", help="committed integration tables")
 ARGS = parser.parse_args()
 
