@@ -300,6 +300,31 @@ module feu_orf #(
   // Lane operands
   // The product is symmetric, so each phase puts its J or e operand first and
   // its Omega, W or Ad operand second, which keeps both selects narrow.
+  // A select past the end of its row reads zero. The schedule never issues
+  // one, but left undefined it is a don't-care that each synthesis run fills
+  // differently, so a netlist of a later change would differ here too.
+  function automatic logic [31:0] pick6(input logic [5:0][31:0] words, input logic [2:0] index);
+    logic [31:0] word;
+    word = ZERO;
+    for (int i = 0; i < 6; i++) begin
+      if (index == 3'(i)) begin
+        word = words[i];
+      end
+    end
+    return word;
+  endfunction
+
+  function automatic logic [31:0] pick12(input logic [11:0][31:0] words, input logic [3:0] index);
+    logic [31:0] word;
+    word = ZERO;
+    for (int i = 0; i < 12; i++) begin
+      if (index == 4'(i)) begin
+        word = words[i];
+      end
+    end
+    return word;
+  endfunction
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [31:0] first;
     logic [31:0] second;
@@ -307,20 +332,20 @@ module feu_orf #(
     always_comb begin
       case (select_phase[lane])
         PHASE_A: begin
-          first  = column_j[select_a[lane][2:0]];
-          second = row_ad[select_b[lane][2:0]];
+          first  = pick6(column_j, select_a[lane][2:0]);
+          second = pick6(row_ad, select_b[lane][2:0]);
         end
         PHASE_B: begin
-          first  = row_j[select_b[lane]];
-          second = row_omega[select_a[lane][2:0]];
+          first  = pick12(row_j, select_b[lane]);
+          second = pick6(row_omega, select_a[lane][2:0]);
         end
         PHASE_C: begin
-          first  = row_j[select_a[lane]];
-          second = row_w[select_b[lane]];
+          first  = pick12(row_j, select_a[lane]);
+          second = pick12(row_w, select_b[lane]);
         end
         default: begin
           first  = error_k;
-          second = row_w[select_a[lane]];
+          second = pick12(row_w, select_a[lane]);
         end
       endcase
     end
