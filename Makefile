@@ -134,7 +134,8 @@ signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
-own-checks: power-sources-check final-layout-check final-cells-check gds-check spare-check spare-check-negative
+own-checks: power-sources-check final-layout-check final-cells-check gds-check spare-check spare-check-negative \
+	reset-gate-check reset-gate-check-negative
 	$(MAKE) netlist-sims NETLIST=$(FINAL_DIR)/final.v SCAN_CHAINS=$(FINAL_DIR)/scan_chains_cts.json
 
 power-sources-check: $(FINAL_DIR)/feed_points.json scripts/power_sources.py

@@ -54,3 +54,27 @@ layout-reports-fail: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/pdn.odb
 	@grep -q "no scan flop" $(LAYOUT_DIR)/hold_buffers_fail.log || \
 		{ tail -n 20 $(LAYOUT_DIR)/hold_buffers_fail.log; exit 1; }
 	@echo "hold_buffers: the database before the scan swap refused for want of scan flops"
+
+# Reset-to-ready gates: slack and no delay cell on the gate's branch, setup
+# at the slow corner and hold at the fast one, and a probe run with a hold
+# buffer put on the rst_n path, which must fail
+.PHONY: reset-gate-check reset-gate-check-negative
+RESET_GATE_REPORTS := $(REPORTS_DIR)/reset_gates_setup.json $(REPORTS_DIR)/reset_gates_hold.json
+
+reset-gate-check: $(RESET_GATE_REPORTS)
+
+$(REPORTS_DIR)/reset_gates_%.json: $(REPORT_COMMON) scripts/reset_gates.tcl
+	@mkdir -p $(@D)
+	@$(layout_env) REPORT_CHECK=$* REPORT_JSON=$@ $(PNR_RUN) scripts/reset_gates.tcl \
+		> $(REPORTS_DIR)/reset_gates_$*.log 2>&1 || { rm -f $@; grep -h "^reset_gates: \|Error" $(REPORTS_DIR)/reset_gates_$*.log; exit 1; }
+	@grep -h "^reset_gates: " $(REPORTS_DIR)/reset_gates_$*.log
+
+reset-gate-check-negative: $(REPORT_COMMON) scripts/reset_gates.tcl
+	@mkdir -p $(REPORTS_DIR)
+	@if $(layout_env) REPORT_CHECK=setup RESET_GATE_PROBE=1 REPORT_JSON=$(REPORTS_DIR)/reset_gates_probe.json \
+		$(PNR_RUN) scripts/reset_gates.tcl > $(REPORTS_DIR)/reset_gates_probe.log 2>&1; then \
+		echo "reset_gates: the probe's hold buffer was accepted" >&2; exit 1; \
+	fi
+	@grep -q "^reset_gates: FAIL delay cell on the gate's branch: hold_probe" $(REPORTS_DIR)/reset_gates_probe.log || \
+		{ tail -n 20 $(REPORTS_DIR)/reset_gates_probe.log; exit 1; }
+	@grep -h "^reset_gates: probe\|^reset_gates: FAIL delay" $(REPORTS_DIR)/reset_gates_probe.log
