@@ -78,3 +78,11 @@ reset-gate-check-negative: $(REPORT_COMMON) scripts/reset_gates.tcl
 	@grep -q "^reset_gates: FAIL delay cell on the gate's branch: hold_probe" $(REPORTS_DIR)/reset_gates_probe.log || \
 		{ tail -n 20 $(REPORTS_DIR)/reset_gates_probe.log; exit 1; }
 	@grep -h "^reset_gates: probe\|^reset_gates: FAIL delay" $(REPORTS_DIR)/reset_gates_probe.log
+
+# Setup endpoints of the placed database by class, with ideal clocks
+.PHONY: path-classes
+path-classes: $(LAYOUT_DIR)/placed.odb scripts/path_classes.tcl
+	@mkdir -p $(REPORTS_DIR)
+	@$(layout_env) REPORT_JSON=$(REPORTS_DIR)/path_classes.json $(PNR_RUN) scripts/path_classes.tcl \
+		> $(REPORTS_DIR)/path_classes.log 2>&1 || { tail -n 20 $(REPORTS_DIR)/path_classes.log; exit 1; }
+	@sed -n '/^path_classes: /,$$p' $(REPORTS_DIR)/path_classes.log
