@@ -164,15 +164,22 @@ foreach entry $ram_drivers {
 }
 
 # Tree balance
-# The lite tree has 236 sinks and comes out far shorter than the core tree.
+# The lite tree has 238 sinks and comes out far shorter than the core tree.
 # Buffers between the lite_clk port and its tree bring its mean arrival to
-# within tree_balance of the core tree's at the slow corner, so paths between
-# the domains see no more skew than paths inside one.
+# the core tree's at the slow corner, so paths between the domains see no
+# more skew than paths inside one. Routed, the core tree's mean comes out
+# about 28 ps earlier than this stage estimates it and the small lite tree's
+# about 4 ps, so the lite mean is aimed tree_balance_target below the core
+# mean here. A balance buffer moves it by about tree_balance_step, so the
+# buffers stop within half a step below the aim, and the first buffer after
+# the port then takes the size of tree_balance_trim, slower or faster, that
+# lands nearest it.
 set lite_net [[$block findBTerm lite_clk] getNet]
 set lite_root [[lindex [$lite_net getITerms] 0] getInst]
 lassign [$lite_root getLocation] lite_x lite_y
+set lite_aim [expr {[mean_clock_arrival core_clk slow] - $layout(tree_balance_target)}]
 set balance_buffers 0
-while {[mean_clock_arrival lite_clk slow] < [mean_clock_arrival core_clk slow] - $layout(tree_balance)} {
+while {[mean_clock_arrival lite_clk slow] < $lite_aim - $layout(tree_balance_step) / 2.0} {
   if {$balance_buffers >= $layout(tree_balance_buffers)} {
     error "clock_tree: lite tree still early after $balance_buffers buffers"
   }
@@ -180,6 +187,24 @@ while {[mean_clock_arrival lite_clk slow] < [mean_clock_arrival core_clk slow] -
     -location [list [microns $lite_x] [microns $lite_y]] -buffer_name lite_balance -net_name lite_balance
   incr balance_buffers
   estimate_parasitics -placement
+}
+if {$balance_buffers > 0} {
+  set trimmed [[lindex [$lite_net getITerms] 0] getInst]
+  set best_master ""
+  set best_error 1e30
+  foreach name $layout(tree_balance_trim) {
+    $trimmed swapMaster [[ord::get_db] findMaster $name]
+    estimate_parasitics -placement
+    set error [expr {abs([mean_clock_arrival lite_clk slow] - $lite_aim)}]
+    if {$error < $best_error} {
+      set best_master $name
+      set best_error $error
+    }
+  }
+  $trimmed swapMaster [[ord::get_db] findMaster $best_master]
+  estimate_parasitics -placement
+  puts [format "clock_tree: lite aim %.1f ps, %s as %s, %.1f ps off" $lite_aim [$trimmed getName] $best_master \
+    $best_error]
 }
 foreach corner {slow fast} {
   puts [format "clock_tree: %s mean arrival core_clk %.1f ps, lite_clk %.1f ps after %d buffers" $corner \

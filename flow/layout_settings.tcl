@@ -120,7 +120,10 @@ set layout(clock_ndr) half
 set layout(ram_clock_lead) 30
 set layout(ram_clock_buffer) BUFx8_ASAP7_75t_L
 set layout(ram_clock_buffer_offset) 2.0
-set layout(tree_balance) 15
+set layout(tree_balance_target) 24
+set layout(tree_balance_step) 14
+set layout(tree_balance_trim) {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+  BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set layout(tree_balance_cell) BUFx4_ASAP7_75t_L
 set layout(tree_balance_buffers) 40
 set layout(hold_margin) 10
