@@ -260,3 +260,67 @@ release run).
      - The lock check passes on ``feu_eco``; its own goals stay in its
        configuration.
      - CI's lock check on ``feu_eco``.
+
+Release 2.0 plan
+----------------
+
+The plan's section on the 900 MHz speed grade was read with its locked limits
+and bench, for faults between the parts, before the work began. The rows
+name the run records R14 (trial netlist), R15 (first routed pass), R16 (the
+clean-checkout sign-off) and R17 (the release run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR-16
+     - high
+     - At 1.111 ns, rst_n's 0.35 ns budget of release 1.2 and
+       s_axis_tready's 0.6 ns leave 0.126 ns after uncertainty for a path
+       that took 0.224 ns in 1.2 (a 40 ps hold buffer on the reset trunk
+       among it). At 2.222 ns, lite_rst_n's 0.9 ns and the 1.25 ns of the
+       AXI4-Lite readies leave 0.037 ns. The bench's rule checkers fail a
+       ready that is high at any edge with its reset low, so the gates must
+       stay combinational.
+     - The reset budgets are the specification's, in the locked limits:
+       rst_n 0.25 ns and lite_rst_n 0.6 ns, which leave 0.226 ns and
+       0.337 ns for the gate paths. No hold buffer or delay cell may sit on
+       the gate's branch of a reset. The integration notes give the top its
+       reset timing.
+     - ``make reset-gate-check`` (setup at SS, hold at FF, no delay cell on
+       the four paths) and ``make reset-gate-check-negative``; sign-off slack
+       and sdc of ``feu_900`` in R15 and R16; the bench's reset runs with
+       the rule checkers.
+   * - DR-17
+     - medium
+     - A sixth FMA stage was thought to have two cycles of room, but
+       427 x 3 = 1,281 lane cycles is over the goal. The schedule ROM issues
+       step k + 1 exactly when step k leaves a five-stage FMA, without
+       interlock, and the period is a constant, so a sixth stage with the
+       same ROM still reports 426 cycles while every step adds another
+       chain's result.
+     - The FMA stays at five stages unless its paths cannot close there; a
+       sixth stage would regenerate both schedules, the round constants and
+       the ROM checker first. The trial netlist at 1.111 ns placed within
+       5% of the period with the five stages unchanged, so no sixth stage
+       was made.
+     - R14 (placed WNS by class, FMA +50.0 ps), R15 and R16 (sign-off
+       setup at SS); the workload's factor_cycles (426) and the locked
+       bench's results.
+   * - DR-18
+     - medium
+     - The locked 1.2 bench fails the lock check of main's 1.1
+       configuration, and copying it in makes the 1.2 patch step fail,
+       since the patch would apply twice.
+     - In the same change as the lock, 1.2's change is folded into
+       ``rtl/feu_csr.sv``, its unit bench and ``doc/interface.rst``; the
+       model holds no register and needs no change. The 1.2 configuration,
+       patches and ECO targets leave main and stay at 1.2's release commit
+       963bf3c, from which 1.2 is rebuilt to its recorded checksums.
+     - ``signoff run signoff/feu_900.toml --only lock,design,bench`` in CI;
+       the README's release table; the rebuild of 1.2 in R14.

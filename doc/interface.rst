@@ -30,7 +30,7 @@ register ANDed with its domain's reset input.
    * - ``clk``
      - in
      -
-     - core clock, 800 MHz
+     - core clock, 900 MHz
    * - ``rst_n``
      - in
      - clk
@@ -38,7 +38,7 @@ register ANDed with its domain's reset input.
    * - ``lite_clk``
      - in
      -
-     - AXI4-Lite clock, 400 MHz, divided from ``clk`` at the chip top; its
+     - AXI4-Lite clock, 450 MHz, divided from ``clk`` at the chip top; its
        rising edges coincide with every other rising edge of ``clk``
    * - ``lite_rst_n``
      - in

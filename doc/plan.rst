@@ -718,6 +718,11 @@ that kind against the reach.
 Release 1.2: a metal-only change
 --------------------------------
 
+This section describes release 1.2 as it was made, at its release commit
+963bf3c, where ``eco/``, the ECO stages and their scripts stand. From
+release 2.0 on, the change is part of ``rtl/feu_csr.sv``, the testbench and
+the interface, and those files have left the main line.
+
 After release 1.1 the base layers (every cell, its place and the layers
 below M1) are taken as fixed. Release 1.2 adds IRQ_STATUS bit 3, "factor
 buffer full", with its enable in IRQ_ENABLE bit 3, and reads version 0x02 in
@@ -832,3 +837,79 @@ failing on any change of M5 to M7 or V4 to V6), and the scan shift and
 four-state runs on the routed netlist. ``signoff/feu_eco.toml`` signs it off
 with the locked limits, a ``[frozen]`` table on the 1.1 DEF and goals that
 hold the added, removed, resized and moved cells to zero.
+
+Release 2.0: a 900 MHz speed grade
+----------------------------------
+
+A faster part of the SoC runs ``clk`` at 900 MHz at the slow corner and
+``lite_clk`` at 450 MHz, divided by two from it as before. Scan shift stays
+at 100 MHz. Release 2.0 is the same block re-closed for that part with a new
+layout on the same outline. Its function is that of release 1.2, whose
+change is folded into ``rtl/``, so software sees the same registers and
+CAPABILITY reads version 0x02. With three lanes at 426 cycles a factor, the
+block evaluates 2.11 M factors per second.
+
+What stays and what changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, the pin edges, order and places, the ten macros, the power grid
+with its M7 feed points, uncertainty and OCV, the scan plan, the spare plan
+and the port budgets stay. The port budgets are absolute times because they
+stand for wires and logic outside the block. The locked limits of the
+900 MHz part (``signoff/feu_900.limits.toml``) set core_clk to 1.111 ns and
+lite_clk to 2.222 ns in func mode, and the reset budgets to 0.25 ns for
+``rst_n`` and 0.6 ns for ``lite_rst_n``. ``signoff/feu_900.toml`` includes
+them and names ``design.json``, whose clocks have those periods, so the
+bench runs at them too. The 800 MHz configuration has left the main line,
+and ``make signoff`` builds and signs off 2.0 alone.
+
+The reset-to-ready gates are the only port-to-port paths, and they stay
+combinational because the bench's rule checkers fail a ready that is high
+with its reset low. With the locked budgets, 1111 - 250 - 600 - 35 leaves
+226 ps for ``rst_n`` to ``s_axis_tready``, and 2222 - 600 - 1250 - 35 leaves
+337 ps for ``lite_rst_n`` to the three AXI4-Lite readies. The paths must
+not carry a hold buffer or a delay cell on the gate's branch, so the hold
+repair of the reset trunk has to stay behind the branch point.
+``scripts/reset_gates.tcl`` reads the four paths on the routed database,
+setup at SS and hold at FF, and fails on a negative slack or on any such
+cell (design review DR-16).
+
+Trial netlist
+~~~~~~~~~~~~~
+
+Synthesis and placement at 1.111 ns with scan flops, clock gates, OCV and
+uncertainty in came within 5% of the period at the first try (run R14).
+Synthesis at the shorter period made the FMA's product path and the
+accumulator's alignment path faster, with a little more SLVT, and every
+class of path had room after placement. The FMA therefore keeps its five
+stages, and the schedules, the round constants and the ROM checker are
+unchanged (DR-17). ``make path-classes`` gives, for the placed database,
+the worst slack, the total negative slack and the failing endpoints of each
+class: the reset-to-ready gates, crossings between core and lite, SRAM
+outputs, other ports, the FMA, the accumulator and the rest.
+
+The operand register file's lane selects could index past the end of its
+6- and 12-entry rows. Those reads never happen, but as don't-cares each
+synthesis run resolved them its own way, which made release 1.2's netlist a
+splice of two syntheses. A select past the end now reads zero. On the 2.0
+RTL, 1.2's change then differs from its base synthesis in its own seven
+registers only, where before 64 operand registers differed as well (R14).
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are built as in release 1.1. The routed core tree comes out about
+28 ps earlier than the tree stage estimates it and the lite tree about 4 ps
+earlier, which is why 1.2's lite mean trailed the core mean by 34 ps at SS.
+The tree stage now aims the lite mean 24 ps below the core mean of its own
+estimate, and sizes the first balance buffer to land nearest that aim, so
+the routed means come within 10 ps of each other at SS.
+
+Pins
+~~~~
+
+``flow/pin_places_1_2.csv`` holds the outline and the 646 pins of release
+1.2's routed DEF, written by ``scripts/pin_table.py``. ``make pin-check``
+compares 2.0's routed DEF with it and fails on any moved, missing or added
+pin or a changed outline. It also reads the worst slack at every port and
+lists any pin that a failing path shows must move, with its cause.
