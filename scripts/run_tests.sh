@@ -54,6 +54,7 @@ run generated_files generated
 run def_rules python3 tests/cases/test_def_rules.py "$out/def_rules"
 run power_table python3 tests/cases/test_power_table.py "$out/power_table"
 run spare_check python3 tests/cases/test_spare_check.py --out "$out/spare_check"
+run pin_check python3 tests/cases/test_pin_check.py --out "$out/pin_check"
 run fma_bench bench feu_fma_tb tests/cases/feu_fma_tb.sv rtl/feu_fma.sv
 run fp_add_bench bench feu_fp_add_tb tests/cases/feu_fp_add_tb.sv rtl/feu_fp_add.sv
 run acc_bench bench feu_acc_tb tests/cases/feu_acc_tb.sv rtl/feu_acc.sv rtl/feu_fp_add.sv \

@@ -1,0 +1,378 @@
+#!/usr/bin/env python3
+"""Cases for scripts/pin_table.py and scripts/check_pins.py (python3 tests/cases/test_pin_check.py [--out DIR] [--def
+FINAL_DEF --table CSV])."""
+
+import argparse
+import json
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "scripts"))
+from check_pins import read_table  # noqa: E402
+from pin_table import ORIENTATIONS, place_pins, read_def  # noqa: E402
+
+# Synthetic block
+# An L of 200 x 120 um with its notch above y = 80 east of x = 140. Inputs
+# sit on the west edge on M4 and M6, outputs on the south edge on M5 and M7,
+# one output on the notch's east-facing side and one input on the east edge.
+OUTLINE = [(0, 0), (0, 120000), (140000, 120000), (140000, 80000), (200000, 80000), (200000, 0)]
+WEST = "( -150 -12 ) ( 150 12 )"
+SOUTH = "( -12 -150 ) ( 12 150 )"
+PINS = [
+    ("clk", "INPUT", "M4", WEST, 150, 60048),
+    ("rst_n", "INPUT", "M6", WEST, 150, 61040),
+    ("s_axis_tdata[0]", "INPUT", "M4", WEST, 150, 20016),
+    ("s_axis_tdata[1]", "INPUT", "M4", WEST, 150, 20112),
+    ("s_axis_tvalid", "INPUT", "M6", WEST, 150, 21040),
+    ("m_axis_tdata[0]", "OUTPUT", "M5", SOUTH, 30036, 150),
+    ("m_axis_tdata[1]", "OUTPUT", "M7", SOUTH, 30256, 150),
+    ("m_axis_tvalid", "OUTPUT", "M5", SOUTH, 30468, 150),
+    ("irq", "OUTPUT", "M4", WEST, 139850, 100080),
+    ("scan_en", "INPUT", "M4", WEST, 199850, 40080),
+]
+TRACK_STEP = {"M4": 48, "M5": 48, "M6": 64, "M7": 64}
+
+
+def render(pins=PINS, outline=OUTLINE, extra_option=None):
+    lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN feu ;",
+             "UNITS DISTANCE MICRONS 1000 ;",
+             "DIEAREA " + " ".join(f"( {x} {y} )" for x, y in outline) + " ;",
+             "TRACKS Y 12 DO 2500 STEP 48 LAYER M4 ;", "TRACKS X 12 DO 4166 STEP 48 LAYER M5 ;",
+             "COMPONENTS 1 ;", "    - _100_ BUFx2_ASAP7_75t_R + PLACED ( 5000 5400 ) N ;", "END COMPONENTS",
+             f"PINS {len(pins) + 1} ;",
+             "    - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER",
+             "      + PORT",
+             "        + LAYER M7 ( -272 -60000 ) ( 272 60000 )",
+             "        + LAYER M7 ( -10272 -60000 ) ( -9728 60000 )",
+             "        + FIXED ( 100000 60000 ) N ;"]
+    for name, direction, layer, shape, x, y in pins:
+        lines += [f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL",
+                  "      + PORT",
+                  f"        + LAYER {layer} {shape}",
+                  f"        + FIXED ( {x} {y} ) N ;"]
+        if extra_option and name == extra_option[0]:
+            lines[-1:] = [extra_option[1], lines[-1]]
+    lines += ["END PINS", "NETS 1 ;", "    - clk ( PIN clk ) ( _100_ A ) + USE SIGNAL ;", "END NETS", "END DESIGN", ""]
+    return "\n".join(lines)
+
+
+def replaced(name, **changes):
+    rows = []
+    for pin in PINS:
+        row = dict(zip(("name", "direction", "layer", "shape", "x", "y"), pin))
+        if row["name"] == name:
+            row.update(changes)
+        rows.append(tuple(row.values()))
+    return rows
+
+
+def run(command):
+    result = subprocess.run([sys.executable] + [str(part) for part in command], capture_output=True, text=True,
+                            timeout=900)
+    return result.returncode, result.stdout + result.stderr
+
+
+def check(def_path, table, ports=()):
+    command = [ROOT / "scripts" / "check_pins.py", "--def", def_path, "--table", table]
+    if ports:
+        command += ["--ports", *ports]
+    return run(command)
+
+
+def port_entry(name, direction, slack, wire_delay=0.3, logic_delay=180.0):
+    entry = {"name": name, "direction": direction.lower(), "net_cell_pins": 1, "wire_length_um": 4.2, "slack_ps": slack,
+             "clock": None, "startpoint": None, "endpoint": None, "cell_pin": None, "wire_delay_ps": None,
+             "distance_um": None, "path_delay_ps": None, "logic_delay_ps": None}
+    if slack is not None:
+        inside = "u_axis_in.head_valid$_DFF_P_/D" if direction == "INPUT" else "u_axis_out.count[0]$_DFF_P_/QN"
+        entry.update({"clock": "core_clk", "startpoint": name if direction == "INPUT" else inside,
+                      "endpoint": inside if direction == "INPUT" else name,
+                      "cell_pin": "input12/A" if direction == "INPUT" else "output40/Y",
+                      "wire_delay_ps": wire_delay, "distance_um": 3.9,
+                      "path_delay_ps": logic_delay + wire_delay, "logic_delay_ps": logic_delay})
+    return entry
+
+
+class Synthetic:
+    def __init__(self, out):
+        self.out = out
+        self.good = out / "good.def"
+        self.good.write_text(render())
+        self.table = out / "pin_places_test.csv"
+        status, output = run([ROOT / "scripts" / "pin_table.py", "--def", self.good, "--release", "test",
+                              "--commit", "0000000", "--out", self.table])
+        assert status == 0, f"the table of the synthetic DEF: exit {status}\n{output}"
+
+    def write(self, name, text):
+        path = self.out / f"{name}.def"
+        path.write_text(text)
+        return path
+
+    def report(self, name, mode, slacks):
+        path = self.out / f"ports_{name}.json"
+        entries = []
+        for pin_name, direction, *_ in PINS:
+            entries.append(port_entry(pin_name, direction, *slacks.get(pin_name, (25.0,))))
+        path.write_text(json.dumps({"mode": mode, "check": "setup", "corner": "slow", "sdc": "feu.sdc",
+                                    "ports": entries}))
+        return path
+
+    def failing(self, name, text, expected, status=1):
+        got, output = check(self.write(name, text), self.table)
+        assert got == status, f"{name}: exit {got}, expected {status}\n{output}"
+        for line in expected:
+            assert line in output, f"{name}: no {line!r} in\n{output}"
+        return output
+
+    def cases(self):
+        def table_contents():
+            table = read_table(self.table)
+            text = self.table.read_text()
+            assert text.startswith("# Pin places of feu release test, generated by scripts/pin_table.py"), text[:200]
+            assert "release commit 0000000), sha256 " in text and "make pin-table PIN_TABLE_DEF=" in text, text[:600]
+            assert table["outline"] == OUTLINE and table["units"] == 1000, table["outline"]
+            assert len(table["pins"]) == len(PINS) and "VDD" not in table["pins"], sorted(table["pins"])
+            clk, irq, east = table["pins"]["clk"], table["pins"]["irq"], table["pins"]["scan_en"]
+            assert clk["rectangle"] == (0, 60036, 300, 60060) and clk["edge"] == "west" and clk["side"] == 0, clk
+            assert irq["edge"] == "east" and irq["side"] == 2 and irq["order"] == 0, irq
+            assert east["edge"] == "east" and east["side"] == 4, east
+            west = sorted((pin for pin in table["pins"].values() if pin["side"] == 0), key=lambda p: p["order"])
+            assert [pin["name"] for pin in west] == ["s_axis_tdata[0]", "s_axis_tdata[1]", "s_axis_tvalid", "clk",
+                                                     "rst_n"], west
+            south = table["pins"]["m_axis_tvalid"]
+            assert south["edge"] == "south" and south["side"] == 5 and south["order"] == 2, south
+            assert "m_axis_tdata[1],OUTPUT,M7,south,5,1,30244,0,30268,300,30.244,0.000,30.268,0.300" in text
+            return f"{len(table['pins'])} pins"
+
+        def orientations():
+            expected = {"N": (1000, 2000, 1010, 2030), "S": (990, 1970, 1000, 2000), "W": (970, 2000, 1000, 2010),
+                        "E": (1000, 1990, 1030, 2000), "FN": (990, 2000, 1000, 2030), "FS": (1000, 1970, 1010, 2000),
+                        "FW": (970, 1990, 1000, 2000), "FE": (1000, 2000, 1030, 2010)}
+            assert set(expected) == set(ORIENTATIONS)
+            for orientation, rectangle in expected.items():
+                port = {"shapes": [("LAYER", "M4", [(0, 0), (10, 30)])], "place": ((1000, 2000), orientation)}
+                design = {"units": 1000, "outline": OUTLINE, "pins": {"p": {
+                    "name": "p", "direction": "INPUT", "use": "SIGNAL", "line": "test", "ports": [port]}}}
+                placed, _ = place_pins(design)
+                assert placed["p"]["rectangle"] == rectangle, (orientation, placed["p"]["rectangle"], rectangle)
+            design = read_def(self.write("turned", render(replaced("clk", shape="( -12 -150 ) ( 12 150 )"))
+                                         .replace("FIXED ( 150 60048 ) N", "FIXED ( 150 60048 ) E")))
+            placed, _ = place_pins(design)
+            assert placed["clk"]["rectangle"] == (0, 60036, 300, 60060), placed["clk"]
+            return "eight orientations"
+
+        def equal():
+            status, output = check(self.good, self.table)
+            assert status == 0 and "PASS" in output and f"{len(PINS)} pins equal" in output \
+                and "supply pins VDD not compared" in output, f"exit {status}\n{output}"
+            return output
+
+        def turned_pin_equal():
+            text = render(replaced("clk", shape="( -12 -150 ) ( 12 150 )")).replace(
+                "FIXED ( 150 60048 ) N", "FIXED ( 150 60048 ) W")
+            status, output = check(self.write("turned_equal", text), self.table)
+            assert status == 0, f"a pin written turned with the same rectangle: exit {status}\n{output}"
+            return output
+
+        def moved_one_track():
+            text = render(replaced("s_axis_tdata[1]", y=20112 + TRACK_STEP["M4"]))
+            return self.failing("moved", text, ["changed s_axis_tdata[1]: rectangle (0 20148 300 20172), "
+                                                "table (0 20100 300 20124)", "FAIL, 1 differences"])
+
+        def moved_past_neighbour():
+            text = render(replaced("s_axis_tdata[0]", y=20112 + 2 * TRACK_STEP["M4"]))
+            return self.failing("reordered", text, ["changed s_axis_tdata[0]: order 1, table 0",
+                                                    "changed s_axis_tdata[1]: order 0, table 1"])
+
+        def moved_off_edge():
+            text = render(replaced("m_axis_tvalid", y=5150))
+            return self.failing("off_edge", text, ["changed m_axis_tvalid: edge none, table south"])
+
+        def other_layer():
+            text = render(replaced("clk", layer="M6"))
+            return self.failing("layer", text, ["changed clk: layer M6, table M4", "FAIL, 1 differences"])
+
+        def missing_pin():
+            text = render([pin for pin in PINS if pin[0] != "m_axis_tdata[0]"])
+            return self.failing("missing", text, ["missing m_axis_tdata[0]: OUTPUT M5 (30024 0 30048 300) south"])
+
+        def extra_pin():
+            text = render(PINS + [("m_axis_tdata[2]", "OUTPUT", "M5", SOUTH, 30660, 150)])
+            return self.failing("extra", text, ["extra m_axis_tdata[2]: OUTPUT M5 (30648 0 30672 300) south order 3"])
+
+        def changed_outline():
+            outline = [(0, 0), (0, 120000), (140000, 120000), (140000, 80064), (200000, 80064), (200000, 0)]
+            return self.failing("outline", render(outline=outline),
+                                ["outline (0 0) (0 120000) (140000 120000) (140000 80064)", "FAIL, 1 differences"])
+
+        def rectangle_outline():
+            return self.failing("rectangle", render(outline=[(0, 0), (200000, 120000)]),
+                                ["outline (0 0) (0 120000) (200000 120000) (200000 0), table"])
+
+        def truncated():
+            text = render()
+            cut = text.index("m_axis_tdata[1]")
+            outputs = [self.failing("truncated_pins", text[:cut], ["cannot check"], status=2)]
+            cut = text.index("NETS 1 ;")
+            outputs.append(self.failing("truncated_nets", text[:cut], ["does not end in END DESIGN"], status=2))
+            return "\n".join(outputs)
+
+        def unparsed_pin_option():
+            text = render(extra_option=("rst_n", "        + SHAPE ABUTMENT"))
+            return self.failing("unparsed", text, ["unparsed option + SHAPE ABUTMENT"], status=2)
+
+        def no_pins_section():
+            text = render()
+            text = text[:text.index("PINS ")] + text[text.index("END PINS") + len("END PINS\n"):]
+            return self.failing("no_pins", text, ["no PINS section"], status=2)
+
+        def wrong_pin_count():
+            text = render().replace(f"PINS {len(PINS) + 1} ;", f"PINS {len(PINS)} ;")
+            return self.failing("count", text, [f"PINS gives {len(PINS)} pins and holds {len(PINS) + 1}"], status=2)
+
+        def spoilt_table():
+            lines = self.table.read_text().splitlines()
+            row = next(index for index, line in enumerate(lines) if line.startswith("pin,clk,"))
+            outputs = []
+            for name, line in (("um", lines[row].replace(",60.036,", ",60.048,")),
+                               ("fields", lines[row] + ",extra"), ("kind", "pins" + lines[row][3:])):
+                table = self.out / f"spoilt_{name}.csv"
+                table.write_text("\n".join(lines[:row] + [line] + lines[row + 1:]) + "\n")
+                status, output = check(self.good, table)
+                assert status == 2 and "cannot check" in output, f"table with bad {name}: exit {status}\n{output}"
+                outputs.append(output.strip())
+            status, output = check(self.good, self.out / "no_such_table.csv")
+            assert status == 2 and "cannot check" in output, f"absent table: exit {status}\n{output}"
+            return "\n".join(outputs + [output.strip()])
+
+        def ports_met():
+            reports = [self.report("met_func", "func", {"clk": (None,), "irq": (None,), "m_axis_tvalid": (3.5,)}),
+                       self.report("met_shift", "shift", {"clk": (None,), "irq": (None,), "scan_en": (0.0,)})]
+            for report in reports:
+                content = json.loads(report.read_text())
+                content["ports"][[entry["name"] for entry in content["ports"]].index("irq")]["net_cell_pins"] = 0
+                report.write_text(json.dumps(content))
+            status, output = check(self.good, self.table, reports)
+            assert status == 0 and "no pin must move: 10 ports in 2 reports (func setup, shift setup), worst port " \
+                "slack 0.0 ps at scan_en (shift setup)" in output and "2 ports without a timed path in any " \
+                "report: clk irq; 1 of them reach no cell" in output, f"exit {status}\n{output}"
+            return output
+
+        def ports_negative():
+            reports = [self.report("late_func", "func", {"s_axis_tdata[1]": (-12.5, 14.0, 150.0),
+                                                         "m_axis_tdata[1]": (-30.0, 2.0, 420.0)}),
+                       self.report("late_shift", "shift", {})]
+            status, output = check(self.good, self.table, reports)
+            expected = ["must move s_axis_tdata[1] (west, order 1): func setup -12.5 ps, s_axis_tdata[1] to "
+                        "u_axis_in.head_valid$_DFF_P_/D; pin wire to input12/A 4.200 um routed, 3.900 um apart, "
+                        "14.0 ps; cause: the pin wire, whose 14.0 ps cover the 12.5 ps missing",
+                        "must move m_axis_tdata[1] (south, order 1): func setup -30.0 ps",
+                        "pin wire from output40/Y",
+                        "cause: the logic, 420.0 ps; the pin wire's 2.0 ps cannot cover the 30.0 ps missing",
+                        "FAIL, 0 differences from", "2 pins to move"]
+            assert status == 1 and all(line in output for line in expected) and "no pin must move" not in output, \
+                f"exit {status}\n{output}"
+            return output
+
+        def ports_unreadable():
+            good = self.report("plain", "func", {})
+            lacking = self.out / "ports_lacking.json"
+            report = json.loads(good.read_text())
+            report["ports"] = report["ports"][1:]
+            lacking.write_text(json.dumps(report))
+            untimed = self.report("untimed", "func", {name: (None,) for name, *_ in PINS})
+            broken = self.out / "ports_broken.json"
+            broken.write_text(good.read_text()[:300])
+            outputs = []
+            for name, reports, message in (("absent", [self.out / "no_such_report.json"], "No such file"),
+                                           ("lacking", [lacking], "ports differ from the DEF's pins, absent clk"),
+                                           ("untimed", [untimed], "no port has a timed path"),
+                                           ("broken", [broken], "cannot check"),
+                                           ("twice", [good, good], "a second report of func setup")):
+                status, output = check(self.good, self.table, reports)
+                assert status == 2 and message in output, f"report {name}: exit {status}\n{output}"
+                outputs.append(output.strip().splitlines()[-1])
+            return "\n".join(outputs)
+
+        return [table_contents, orientations, equal, turned_pin_equal, moved_one_track, moved_past_neighbour,
+                moved_off_edge, other_layer, missing_pin, extra_pin, changed_outline, rectangle_outline, truncated,
+                unparsed_pin_option, no_pins_section, wrong_pin_count, spoilt_table, ports_met, ports_negative,
+                ports_unreadable]
+
+
+# Copies of the routed DEF
+# The first signal pin in PINS moves by one track of its layer along its
+# edge, then keeps its place on another layer of its edge.
+def routed(out, def_path, table_path):
+    status, output = check(def_path, table_path)
+    assert status == 0, f"the routed DEF itself: exit {status}\n{output}"
+    text = Path(def_path).read_text()
+    table = read_table(table_path)
+    start = text.index("\nPINS ")
+    statement = next(match for match in re.finditer(r"^    - (\S+) \+ NET .*? ;\n", text[start:], re.M | re.S)
+                     if "+ USE SIGNAL" in match.group(0))
+    name = statement.group(1)
+    old = statement.group(0)
+    layer = re.search(r"\+ LAYER (\S+) ", old).group(1)
+    x, y = (int(value) for value in re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", old).groups())
+    pin = table["pins"][name]
+    axis = "Y" if pin["edge"] in ("west", "east") else "X"
+    step = int(re.search(r"^TRACKS %s -?\d+ DO \d+ STEP (\d+) LAYER %s ;" % (axis, layer), text, re.M).group(1))
+    moved_to = (x, y + step) if axis == "Y" else (x + step, y)
+    others = sorted({row["layer"] for row in table["pins"].values() if row["side"] == pin["side"]} - {layer})
+    assert others, f"no other pin layer on the {pin['edge']} edge"
+
+    outputs = []
+    copies = (("moved", old.replace(f"( {x} {y} )", "( {} {} )".format(*moved_to)),
+               f"changed {name}: rectangle", f"{name} moved by one {layer} track of {step}"),
+              ("layer", old.replace(f"+ LAYER {layer} ", f"+ LAYER {others[0]} "),
+               f"changed {name}: layer {others[0]}, table {layer}", f"{name} on {others[0]} in place of {layer}"))
+    for kind, new, expected, title in copies:
+        assert new != old, kind
+        copy_path = out / f"routed_{kind}.def"
+        copy_path.write_text(text[:start] + text[start:].replace(old, new, 1))
+        status, output = check(copy_path, table_path)
+        copy_path.unlink()
+        assert status == 1 and expected in output, f"{title}: exit {status}\n{output}"
+        outputs.append(f"{title}: check_pins exit {status}")
+        outputs += [line for line in output.splitlines() if line.startswith("pin_check: ")]
+    return "\n".join(outputs)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=str(ROOT / "build" / "tests" / "pin_check"))
+    parser.add_argument("--def", dest="def_file", help="routed DEF that keeps the table, shown failing when spoilt")
+    parser.add_argument("--table", help="pin table of the routed DEF's release")
+    args = parser.parse_args()
+    if (args.def_file is None) != (args.table is None):
+        parser.error("--def and --table go together")
+    out = Path(args.out).resolve()
+    out.mkdir(parents=True, exist_ok=True)
+
+    tests = Synthetic(out).cases()
+    if args.def_file:
+        def routed_copies():
+            return routed(out, args.def_file, args.table)
+
+        tests.append(routed_copies)
+    failures = 0
+    for test in tests:
+        name = test.__name__
+        try:
+            output = test()
+            print(f"PASS {name}")
+            if name.startswith("routed"):
+                print(output)
+        except AssertionError as error:
+            failures += 1
+            print(f"FAIL {name}: {error}")
+    print(f"{len(tests) - failures} of {len(tests)} passed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
