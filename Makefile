@@ -48,6 +48,7 @@ include tools/bench_sim.mk
 include flow/flow.mk
 include flow/reports.mk
 include flow/views.mk
+include flow/pins.mk
 include tests/cases/netlist.mk
 include tests/cases/bench.mk
 
@@ -120,7 +121,8 @@ ci-checks: $(CI_CHECKS)
 # cover what the sign-off run does not measure: the feed points it is given,
 # the floorplan and chains of the routed layout, the spare groups, the SLVT
 # share of the routed netlist, the GDS layers, the scan shift and the
-# four-state reset runs on the routed netlist. The sign-off run goes last and
+# four-state reset runs on the routed netlist, the reset-to-ready gates and
+# the pin places against release 1.2. The sign-off run goes last and
 # runs even when an own check fails; make fails if any of them does.
 SIGNOFF_OUT := $(B)/signoff/feu_900
 FINAL_DIR := $(B)/pnr
@@ -135,7 +137,7 @@ signoff:
 	exit $$status
 
 own-checks: power-sources-check final-layout-check final-cells-check gds-check spare-check spare-check-negative \
-	reset-gate-check reset-gate-check-negative
+	reset-gate-check reset-gate-check-negative pin-check pin-check-negative
 	$(MAKE) netlist-sims NETLIST=$(FINAL_DIR)/final.v SCAN_CHAINS=$(FINAL_DIR)/scan_chains_cts.json
 
 power-sources-check: $(FINAL_DIR)/feed_points.json scripts/power_sources.py
