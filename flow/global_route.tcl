@@ -46,6 +46,16 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $layout(setup_margin)
 repair_timing -hold -hold_margin $layout(hold_margin)
+
+# Scan enable tree
+# The functional constraints hold scan_en at 0, so the repairs above skip its
+# tree, whose last nets run long to the clock gates' SE pins. The sign-off
+# holds slew in both modes, so the tree is repaired once more on the routes
+# with the case analysis lifted.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $layout(slew_margin) -cap_margin $layout(cap_margin)
+set_case_analysis 0 [get_ports scan_en]
+
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file [file join $reports congestion_repaired.rpt]
