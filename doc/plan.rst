@@ -691,7 +691,7 @@ its adders and forwarding logic, so groups may go there outside the
 pin-face strips. The registers that the placer puts in the middle of the factor buffer's
 channel are the farthest from any clear point, about 51 um, so about 20
 groups stand in two columns beside the factor buffer's macros to serve them
-(``doc/figures/feu_spares.png``). That is the price of keeping the channel
+(``doc/figures/feu_2_0_spares.png``, release 2.0). That is the price of keeping the channel
 clear.
 
 Each group is placed as two abutted rows of cells on free sites, FIRM (FIXED
@@ -904,6 +904,13 @@ earlier, which is why 1.2's lite mean trailed the core mean by 34 ps at SS.
 The tree stage now aims the lite mean 24 ps below the core mean of its own
 estimate, and sizes the first balance buffer to land nearest that aim, so
 the routed means come within 10 ps of each other at SS.
+
+The scan enable tree is built at the repair stage under the shift
+constraints. The functional constraints hold ``scan_en`` at 0, so the
+repairs after global routing skip its nets, and in the first 2.0 layout
+with the defined operand selects 30 clock gate SE pins came out over the
+sign-off's 0.32 ns slew limit at SS (worst 0.338 ns). The global route stage
+now repairs the tree once more on the routes with the case analysis lifted.
 
 Pins
 ~~~~
