@@ -183,7 +183,7 @@ of this page give every port's edge, layers and span.
 Clocks
 ------
 
-``clk`` is the 800 MHz core clock. ``lite_clk`` must be ``clk`` divided by two
+``clk`` is the 900 MHz core clock (release 2.0; 800 MHz in releases 1.0 to 1.2). ``lite_clk`` must be ``clk`` divided by two
 at the top, rising on every other rising edge of ``clk``, because the block
 times every path between the two domains as an ordinary synchronous path and
 has no synchronizers. The two clock ports must arrive within 20 ps of each
@@ -296,17 +296,22 @@ BUFx4_ASAP7_75t_R driving every input and 4 fF on every output.
      - 1250 ps
    * - ``rst_n``
      - clk
-     - 350 ps
+     - 250 ps
      -
    * - ``lite_rst_n``
      - lite_clk
-     - 900 ps
+     - 600 ps
      -
 
 The four ready outputs (``s_axis_tready``, ``s_axil_awready``,
 ``s_axil_wready``, ``s_axil_arready``) are each a register ANDed with the
 domain's reset, so they are the only paths from an input to an output. The
-reset budgets above leave room for that gate.
+reset budgets of release 2.0 leave room for that gate: 226 ps from ``rst_n``
+to ``s_axis_tready`` and 337 ps from ``lite_rst_n`` to the AXI4-Lite readies,
+after uncertainty. Release 1.2 allowed 350 and 900 ps, which the 900 MHz
+periods no longer leave. The top meets the tighter budgets with each
+reset's last register placed next to the block's west edge, close to the
+reset pin, and no logic between it and the pin.
 
 Power
 -----
@@ -343,12 +348,9 @@ and the worst point of both rails lies on an SRAM. Note that the placement
 estimate puts 2.5 mW in place of Liberty's figure, 2.28 mW less for each SRAM
 than the sign-off. The table Power by part at the end of this page gives the
 split by group, by kind and by SRAM. It is generated from the sign-off report
-of R10, and ``make views`` fails if it differs from the report of the run
-the views are built after. Release 1.2 has its own tables in
-``integration_tables_1_2.rst``, made the same way from the change's DEF and
-the report of ``signoff/feu_eco.toml``, and ``make eco-views`` checks them.
-The change moves no pin and no strap, so only the power figures differ
-there, by 0.002 mW in the block's total.
+of R16 for release 2.0, and ``make views`` fails if it differs from the
+report of the run the views are built after. Release 1.2's own tables stand
+at its release commit.
 
 Scan
 ----
@@ -471,6 +473,124 @@ and they belong to no scan chain. A fix that uses one connects CLK to the
 nearest leaf net of the core tree and, for a reset, puts a spare AND2 or
 NOR2 in front of D, since the design resets synchronously. The spares draw
 only leakage, and no sign-off check needed an entry for them.
+
+Release 2.0
+-----------
+
+Release 2.0 is the same block for a faster part: ``clk`` at 900 MHz and
+``lite_clk`` at 450 MHz at SS, scan shift at 100 MHz as before. Its function
+and registers are those of release 1.2 (CAPABILITY version 0x02). It is a
+new layout on the same outline, with the same pins, macros, grid and feed
+points, so the top's floorplan and grid stay as they are. Figures in this
+section are from run R16 unless noted. This section lists what the top sees
+change from 1.2. The sections above still give 1.1's and 1.2's figures
+where they name runs R08 to R12; the generated tables at the end of this
+page are those of 2.0.
+
+Clocks
+~~~~~~
+
+The top must deliver ``clk`` at 1.111 ns and ``lite_clk`` at 2.222 ns,
+divided by two from ``clk`` as before, within 20 ps of each other. The lite
+tree is now balanced to the core tree at SS, so paths between the domains
+see about the same clock arrival at both ends.
+
+.. list-table:: Mean insertion delay at the registers, routed (R16)
+   :header-rows: 1
+
+   * - Tree
+     - SS (ps)
+     - FF (ps)
+   * - core_clk, 16,272 registers
+     - 324.3
+     - 195.3
+   * - lite_clk, 238 registers
+     - 322.0
+     - 183.2
+   * - lite minus core
+     - -2.3 (1.2: +34.4)
+     - -12.1 (1.2: +9.5)
+
+A top that balances its clock tree to the block's clock pins must take the
+2.0 models, whose clock latencies differ from 1.2's as the table shows.
+
+Resets
+~~~~~~
+
+The reset budgets are tighter: ``rst_n`` must arrive at most 250 ps after
+the mean clock arrival at the block's registers (1.2: 350 ps), and
+``lite_rst_n`` at most 600 ps (1.2: 900 ps). Each gates its domain's ready
+outputs through one gate, which stays combinational, so these budgets are
+what the block leaves for the top. The top meets them with the last
+register of each reset synchronizer placed next to the block's west edge, in
+front of the reset pin, with no logic between the register and the pin.
+The budgets count from the block's mean register clock arrival, so the
+top's tree must bring that register's clock no later than the block's
+registers see theirs. On the
+routed block the gate paths have +49.6 ps (``rst_n``) and
++164.5 ps (``lite_rst_n``, worst of the three readies) of setup slack
+at SS and +11.2 and +17.0 ps of hold slack at FF, with no hold
+buffer or delay cell on the gate's branch of either reset
+(``make reset-gate-check``).
+
+Timing models
+~~~~~~~~~~~~~
+
+The 2.0 models must replace 1.2's. Being a new layout, every port arc
+moves. At SS, against 1.2's func models, the functional ports' clock to
+output arcs moved by -113.9 to +43.0 ps (mean -23.0 ps), their setup arcs by
+-109.3 to +113.3 ps, their hold arcs by -84.7 to +19.7 ps, and the reset
+gates' combinational arcs by -48.3 to +20.3 ps. The scan ports' arcs moved
+by up to 157 ps, since the chains' ends are new. At FF the moves are about
+half as large. The top must time its paths to the block again with the 2.0
+models.
+
+The models' own check against the routed netlist (``make views``) does not
+pass on the layout of R16: 17 arcs at SS (5 at FF) differ by more than 2 ps
+and 0.5%, by up to 7.2 ps. They are the clock to output arcs of
+``s_axis_tready``, ``m_axis_tvalid`` and ``scan_out[5]``, the reset gate
+into ``s_axis_tready`` and the setup arc of ``lite_rst_n``. The three
+outputs' buffers stand 10 to 21 um from their pins, and the models leave
+that wire out, so they are faster than the netlist. Until the buffers stand
+at their pins, a top should add 8 ps to those arcs at SS (4 ps at FF).
+
+Power
+~~~~~
+
+The block draws 73.6 mW at TT on the workload with ``clk`` at 1.111 ns
+(1.2: 68.3 mW at 1.25 ns). The ten SRAMs count 50.5 mW of it, 25.5 mW from
+their Liberty view and 25.0 mW from the configured addition, and the cells
+23.1 mW, of which the clock trees take 5.4 mW. The logic's part grew with the
+clock, the SRAMs' configured part did not. The block's own static drop is
+1.91% (13.4 mV) on the worse rail, which leaves 1.09% (7.6 mV) of the 3%
+for the chip grid between the bumps and the feed points (1.2: 1.20%). The
+power tables at the end of this page are those of R16.
+
+Pins
+~~~~
+
+Every pin keeps its edge, layer, place and order
+(``make pin-check`` against release 1.2's routed DEF, 646 pins and the
+outline equal). No port path misses its budget, so no pin must move; the
+worst port slack is +9.1 ps (hold at FF, ``s_axil_wdata[0]``).
+
+Scan
+~~~~
+
+The chains are stitched anew in 2.0's placement order, so every chain's
+contents and order change, and the tester's patterns must be regenerated
+for all eight chains from the 2.0 netlist. The chains hold 2,064 flops
+(chains 0 to 5) and 2,063 (chains 6 and 7), with the lockup latch in chain
+0 as before. Chains 0 to 5 read out true and chains 6 and 7 inverted (in
+1.2 chain 0 read out inverted after the change).
+
+Spares
+~~~~~~
+
+The spares are placed anew by the plan of 1.1: 64 groups, 1,472 cells,
+222.1 um2 (1.88% of the cell area at placement). Every register lies within
+52.5 um of each kind and every control register within 17.5 um (the 25 um
+reach holds again). The view set's spare table lists them.
 
 Release 1.2
 -----------

@@ -90,6 +90,35 @@ judged.
      - 0, 238,810
      - 27,764
 
+   * - R15 (``r15_first_routed.rst``)
+     - adafdd8
+     - release 2.0 at 900 MHz, first routed pass; make signoff from a clean
+       clone (no run recorded yet, so not signed off)
+     - +30.2
+     - 0
+     - +10.0
+     - 411 tracks on 308 gcell edges, 0 short of tracks
+     - 0, 236,887
+     - 27,925
+   * - R16 (``r16_signoff.rst``)
+     - b7bd99d
+     - release 2.0: routed, GDS, make signoff --record from a clean clone
+     - +28.3
+     - 0
+     - +9.1
+     - 448 tracks on 333 gcell edges, 0 short of tracks
+     - 0, 240,921
+     - 27,832
+   * - R17 (``r17_release.rst``)
+     - b7f8309
+     - release 2.0 run and hand-off views on the layout of R16 (the views'
+       model check fails on 17 arcs at SS)
+     - +28.3
+     - 0
+     - +9.1
+     - as R16 (same layout)
+     - 0, 240,921
+     - 27,832
 Other runs
 ----------
 
@@ -120,6 +149,10 @@ Other runs
      - 81ffa4f
      - search for stimulus for the drain wait arm and mutants 93, 106, 110
      - none reachable from the ports; make test checks the reasons
+   * - R14 (``r14_trial_netlist.rst``)
+     - 42805ab to 57b349d
+     - trial netlist at 900 MHz, two steps; rebuild of release 1.2 from 963bf3c
+     - placed WNS -1.3 and -19.6 ps (within 5% of 1.111 ns); 1.2's DEF and GDS as in R12
    * - R07 (``r07_views.rst``)
      - bb284a2
      - first hand-off view set, on the layout of R05

@@ -17,12 +17,16 @@ block is hardened flat on ASAP7 with the metal stack cut to M1-M7, with ten
 top left, factor buffer at the bottom left, accumulator at the right of the
 south leg, the notch at the top right; supply nets are not drawn.*
 
-**Status: signed off (run R16); release 2.0 after its release run (R17).** Release 2.0 re-closes the block for a
+**Status: signed off (runs R16 and R17); the hand-off views fail their model check, so 2.0 is not handed off yet.** Release 2.0 re-closes the block for a
 900 MHz part (AXI4-Lite at 450 MHz) with a new layout on the same outline,
 pins, macros and grid. Its function is release 1.2's, whose change is now
 part of `rtl/`. `make signoff` from a clean clone of commit b7bd99d (run
 R16) rebuilt the layout and gave SIGNOFF PASS for `feu_900` with every own
-check passing. The records are in `runs/` (R14 trial
+check passing, and the release run on that layout (run R17, at commit
+b7f8309) passed the release bars with nothing open. The hand-off set is
+built, but the check of its timing models against the routed netlist fails
+on 17 arcs at SS by up to 7.2 ps (section Hand-off views). The records are
+in `runs/` (R14 trial
 netlist, R15 first routed pass, R16, R17).
 
 The block is one flat level with no hardened partition, so flat timing
@@ -111,6 +115,16 @@ against the routed netlist's own timing in that mode and at that corner
 (within 2 ps or 0.5%, with the scan ports' arcs required in shift), and the
 integration tables against the DEF, the feed points and the sign-off
 report. Each check is run on spoilt copies too and must fail there.
+
+On release 2.0's layout (R17) the LEF, SDC and integration table checks
+pass and all 25 spoilt cases fail as they must, but the model check fails:
+the output buffers of `s_axis_tready`, `m_axis_tvalid` and `scan_out[5]`
+stand 10 to 21 um from their pins, and the models leave that wire out, so
+their arcs are up to 7.2 ps fast at SS; the setup arc of `lite_rst_n` is
+6.1 ps slow for a reason not yet found. A trial with every port buffer held
+at its pin brought the output arcs within 0.8 ps but put a hold buffer on
+`rst_n`'s gate branch (`runs/r17_release.rst`). This is a listed miss, and
+the integration notes give the margin a top should add meanwhile.
 `doc/integration.rst` tells the top how to use the set, and its section
 Release 2.0 what changes from 1.2.
 
@@ -124,7 +138,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Release | Commit | Clock | Judged by | Rebuilt by |
 |---|---|---|---|---|
-| 2.0 | this line | 900 MHz | R17, `signoff run signoff/feu_900.toml --release` | `make signoff` (or `make gds`) on this commit |
+| 2.0 (not handed off) | main, layout of b7bd99d | 900 MHz | R16, R17 (`signoff run signoff/feu_900.toml --release`) | `make signoff` (or `make gds`) on main |
 | 1.2 | 963bf3c | 800 MHz | R13, `signoff run signoff/feu_eco.toml --release` | `make eco-layout` in a clone of 963bf3c |
 | 1.1 | f5066f2 | 800 MHz | R11 | `make gds` in a clone of f5066f2 |
 | 1.0 | 05220dc | 800 MHz | R09 | `make gds` in a clone of 05220dc |
@@ -159,7 +173,14 @@ changed from 1.2:
 DR-16 to DR-18. What stays open is listed in `signoff/pending` as the
 project's own rows, as in 1.x: five mutant survivors (7, 93, 97, 106, 110)
 and the accumulator's drain wait arm, which no test at the ports can reach
-(`runs/r06_tests.rst`). The views have not been used in a chip top.
+(`runs/r06_tests.rst`). Open besides, and not on that list because the
+sign-off does not judge it: the hand-off models' check against the routed
+netlist (above). The views have not been used in a chip top.
+
+Every later commit rebuilds R16's layout byte for byte (`make gds`: routed
+DEF sha256 `6505c5d07d1740062f8896b0dc5c8b8198050972f77cf8e40b7cae8d265334ff`,
+GDS `0bfc47b00022a003b0b46e7210386e0eaccc47d2ab46f3840c86ee4c0c88e0c4`)
+until the flow or RTL changes.
 
 ## Release 1.2
 
