@@ -57,6 +57,7 @@ the SRAMs rests on their typical-only view, so it is an estimate.
 | Static IR drop | at most 3% per rail | 1.91% (13.4 mV) at 73.6 mW, fed at the 49 M7 feed points | R16 |
 | Coverage | 90% lines and branches | 100% lines, 99.9% branches | R16 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 | R16 |
+| Hand-off views | set built and checked (`make views`) | **missed**: built; LEF, SDC and integration tables pass, the models miss the netlist on 17 arcs at SS by up to 7.2 ps | `make views`, R17 |
 
 ## Building and testing
 
