@@ -73,3 +73,10 @@ What was not run
 ----------------
 
 No chip top was built on the views. The trial layout was not signed off.
+
+CI
+--
+
+``bash .ci/run`` from a clean clone of e3efcc0 with an empty HOME ended with
+exit 0 after 1,155 s, and the routed DEF it built equals R16's (sha256
+6505c5d0...).
