@@ -45,7 +45,9 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $layout(setup_margin)
+hold_reset_gates 1
 repair_timing -hold -hold_margin $layout(hold_margin)
+hold_reset_gates 0
 
 # Scan enable tree
 # The functional constraints hold scan_en at 0, so the repairs above skip its

@@ -54,6 +54,61 @@ proc save_stage {name} {
   close $out
 }
 
+# Reset-to-ready gates
+# Each reset gates the ready outputs through combinational logic, and the
+# gate's branch must carry no hold buffer or delay cell (the reset gate
+# check). Hold repair is kept off the nets that lie on a path from a reset
+# port to a ready port it gates: their hold slack is the gate's own, met at
+# the fast corner without delay, while the reset's branches to registers are
+# repaired as any other. The port nets are held already.
+set reset_gates {
+  rst_n s_axis_tready
+  lite_rst_n s_axil_awready
+  lite_rst_n s_axil_wready
+  lite_rst_n s_axil_arready
+}
+
+proc reset_gate_nets {} {
+  set nets {}
+  foreach {from to} $::reset_gates {
+    set cone {}
+    foreach pin [get_fanin -to [get_ports $to] -flat] {
+      dict set cone [get_full_name $pin] 1
+    }
+    foreach pin [get_fanout -from [get_ports $from] -flat] {
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output" ||
+          ![dict exists $cone [get_full_name $pin]]} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      dict set nets [get_full_name $net] [sta::sta_to_db_net $net]
+    }
+  }
+  return $nets
+}
+
+proc hold_reset_gates {hold} {
+  if {$hold} {
+    set ::reset_gate_held {}
+    dict for {name net} [reset_gate_nets] {
+      if {![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend ::reset_gate_held $net
+      }
+    }
+    if {[llength $::reset_gate_held] == 0} {
+      error "hold_reset_gates: no net found between the resets and the ready outputs"
+    }
+    puts "hold_reset_gates: hold repair kept off [llength $::reset_gate_held] nets:\
+ [lmap net $::reset_gate_held {$net getName}]"
+  } else {
+    foreach net $::reset_gate_held {
+      $net setDoNotTouch 0
+    }
+    set ::reset_gate_held {}
+  }
+}
+
 proc microns {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
