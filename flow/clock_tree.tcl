@@ -163,6 +163,176 @@ foreach entry $ram_drivers {
     [$buffer getName] [pin_arrival $pin slow] $core_mean]
 }
 
+# Gated banks
+# A clock gate's registers hang below the gate and the buffers that the tree
+# builder puts after it. It gave each of the front end's 32-register banks a
+# buffer after its gate and a second level of leaf buffers, and with the port
+# buffers held at the west edge these banks came 25 to 36 ps after the routed
+# core mean, beyond the 30 ps that the plan allows. A bank whose mean arrival
+# at the slow corner lies more than gate_collapse_margin after the core mean
+# loses the buffer after its gate: the gate drives the leaf buffers itself,
+# in the size of gate_sizes that lands the bank nearest the core mean.
+proc gate_bank_registers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[is_register_pin $iterm]} {
+      lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend pins {*}[gate_bank_registers [$output getNet]]
+    }
+  }
+  return $pins
+}
+
+proc gate_bank_mean {inst} {
+  set registers [gate_bank_registers [[$inst findITerm GCLK] getNet]]
+  set total 0.0
+  foreach pin $registers {
+    set total [expr {$total + [pin_arrival $pin slow]}]
+  }
+  return [expr {$total / [llength $registers]}]
+}
+
+proc collapse_late_gates {margin sizes} {
+  set block [ord::get_db_block]
+  set core_mean [mean_clock_arrival core_clk slow]
+  set collapsed {}
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  foreach inst $gates {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL" || [llength [gate_bank_registers $gated]] == 0} {
+      continue
+    }
+    set mean [gate_bank_mean $inst]
+    if {$mean <= $core_mean + $margin} {
+      continue
+    }
+    # The gate must drive one buffer, which drives buffers only.
+    set loads [lmap iterm [$gated getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set root [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$root getMaster] getName]]} {
+      continue
+    }
+    set root_net [[$root findITerm Y] getNet]
+    set leaves [lmap iterm [$root_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    set all_buffers 1
+    foreach iterm $leaves {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set all_buffers 0
+      }
+    }
+    if {!$all_buffers} {
+      continue
+    }
+    foreach iterm $leaves {
+      $iterm disconnect
+      $iterm connect $gated
+    }
+    set root_name [$root getName]
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $root_net
+    lappend collapsed [list $inst $mean $root_name [llength $leaves]]
+  }
+  estimate_parasitics -placement
+  # Each collapsed gate takes the size that lands its bank nearest the core mean.
+  foreach entry $collapsed {
+    lassign $entry inst before root_name leaf_count
+    set best ""
+    set best_error 1e30
+    foreach size $sizes {
+      $inst swapMaster [[ord::get_db] findMaster $size]
+      estimate_parasitics -placement
+      set error [expr {abs([gate_bank_mean $inst] - $core_mean)}]
+      if {$error < $best_error} {
+        set best $size
+        set best_error $error
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    estimate_parasitics -placement
+    puts [format "clock_tree: %s drives its %d leaf buffers without %s, as %s: bank %+.1f ps of the core mean, was %+.1f" \
+      [$inst getName] $leaf_count $root_name $best [expr {[gate_bank_mean $inst] - $core_mean}] [expr {$before - $core_mean}]]
+  }
+  puts [format "clock_tree: %d gates drive their leaves directly, core mean %.1f ps" [llength $collapsed] \
+    [mean_clock_arrival core_clk slow]]
+}
+
+collapse_late_gates $layout(gate_collapse_margin) $layout(gate_sizes)
+
+# Late leaves
+# After that, a leaf buffer of the core tree whose registers' mean arrival lies more than
+# leaf_trim_margin after the core mean takes the size of leaf_sizes that
+# lands them nearest it.
+proc trim_late_leaves {margin sizes} {
+  set block [ord::get_db_block]
+  set core_mean [mean_clock_arrival core_clk slow]
+  set leaves {}
+  foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[is_register_pin $iterm]} {
+        lappend registers [get_pins [[$iterm getInst] getName]/CLK]
+      }
+    }
+    if {[llength $registers] == 0 || [tree_root $net] eq "lite_clk"} {
+      continue
+    }
+    set total 0.0
+    foreach pin $registers {
+      set total [expr {$total + [pin_arrival $pin slow]}]
+    }
+    set mean [expr {$total / [llength $registers]}]
+    if {$mean > $core_mean + $margin} {
+      lappend leaves [list [$driver getInst] $registers $mean]
+    }
+  }
+  foreach entry $leaves {
+    lassign $entry buffer registers before
+    set start [[$buffer getMaster] getName]
+    set best $start
+    set best_error 1e30
+    foreach size [concat [list $start] $sizes] {
+      $buffer swapMaster [[ord::get_db] findMaster $size]
+      estimate_parasitics -placement
+      set total 0.0
+      foreach pin $registers {
+        set total [expr {$total + [pin_arrival $pin slow]}]
+      }
+      set error [expr {abs($total / [llength $registers] - $core_mean)}]
+      if {$error < $best_error} {
+        set best $size
+        set best_error $error
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $best]
+    estimate_parasitics -placement
+    puts [format "clock_tree: leaf %s of %d registers at %+.1f ps of the core mean, %s to %s, now %.1f ps off" \
+      [$buffer getName] [llength $registers] [expr {$before - $core_mean}] $start $best $best_error]
+  }
+  puts "clock_tree: [llength $leaves] late leaves"
+}
+
+trim_late_leaves $layout(leaf_trim_margin) $layout(leaf_sizes)
+
 # Tree balance
 # The lite tree has 238 sinks and comes out far shorter than the core tree.
 # Buffers between the lite_clk port and its tree bring its mean arrival to
