@@ -267,7 +267,9 @@ Release 2.0 plan
 The plan's section on the 900 MHz speed grade was read with its locked limits
 and bench, for faults between the parts, before the work began. The rows
 name the run records R14 (trial netlist), R15 (first routed pass), R16 (the
-clean-checkout sign-off) and R17 (the release run).
+clean-checkout sign-off) and R17 (the release run), and R18 to R20, the
+layout with the port buffers held at their pins, its sign-off and its
+release run.
 
 .. list-table::
    :header-rows: 1
@@ -291,11 +293,14 @@ clean-checkout sign-off) and R17 (the release run).
        rst_n 0.25 ns and lite_rst_n 0.6 ns, which leave 0.226 ns and
        0.337 ns for the gate paths. No hold buffer or delay cell may sit on
        the gate's branch of a reset. The integration notes give the top its
-       reset timing.
+       reset timing. Since R18 the hold repairs are kept off the nets
+       between a reset and the ready outputs it gates, because with the
+       ready outputs' buffers held at their pins the repair put a hold
+       buffer on ``rst_n``'s gate branch.
      - ``make reset-gate-check`` (setup at SS, hold at FF, no delay cell on
        the four paths) and ``make reset-gate-check-negative``; sign-off slack
-       and sdc of ``feu_900`` in R15 and R16; the bench's reset runs with
-       the rule checkers.
+       and sdc of ``feu_900`` in R15, R16, R18 and R19; the bench's reset
+       runs with the rule checkers.
    * - DR-17
      - medium
      - A sixth FMA stage was thought to have two cycles of room, but

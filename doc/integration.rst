@@ -348,7 +348,7 @@ and the worst point of both rails lies on an SRAM. Note that the placement
 estimate puts 2.5 mW in place of Liberty's figure, 2.28 mW less for each SRAM
 than the sign-off. The table Power by part at the end of this page gives the
 split by group, by kind and by SRAM. It is generated from the sign-off report
-of R16 for release 2.0, and ``make views`` fails if it differs from the
+of R19 for release 2.0, and ``make views`` fails if it differs from the
 report of the run the views are built after. Release 1.2's own tables stand
 at its release commit.
 
@@ -482,7 +482,7 @@ Release 2.0 is the same block for a faster part: ``clk`` at 900 MHz and
 and registers are those of release 1.2 (CAPABILITY version 0x02). It is a
 new layout on the same outline, with the same pins, macros, grid and feed
 points, so the top's floorplan and grid stay as they are. Figures in this
-section are from run R16 unless noted. This section lists what the top sees
+section are from run R19 unless noted. This section lists what the top sees
 change from 1.2. The sections above still give 1.1's and 1.2's figures
 where they name runs R08 to R12; the generated tables at the end of this
 page are those of 2.0.
@@ -495,21 +495,21 @@ divided by two from ``clk`` as before, within 20 ps of each other. The lite
 tree is now balanced to the core tree at SS, so paths between the domains
 see about the same clock arrival at both ends.
 
-.. list-table:: Mean insertion delay at the registers, routed (R16)
+.. list-table:: Mean insertion delay at the registers, routed (R19)
    :header-rows: 1
 
    * - Tree
      - SS (ps)
      - FF (ps)
    * - core_clk, 16,272 registers
-     - 324.3
-     - 195.3
+     - 319.6
+     - 186.8
    * - lite_clk, 238 registers
-     - 322.0
-     - 183.2
+     - 319.3
+     - 181.5
    * - lite minus core
-     - -2.3 (1.2: +34.4)
-     - -12.1 (1.2: +9.5)
+     - -0.3 (1.2: +34.4)
+     - -5.3 (1.2: +9.5)
 
 A top that balances its clock tree to the block's clock pins must take the
 2.0 models, whose clock latencies differ from 1.2's as the table shows.
@@ -527,9 +527,9 @@ front of the reset pin, with no logic between the register and the pin.
 The budgets count from the block's mean register clock arrival, so the
 top's tree must bring that register's clock no later than the block's
 registers see theirs. On the
-routed block the gate paths have +49.6 ps (``rst_n``) and
-+164.5 ps (``lite_rst_n``, worst of the three readies) of setup slack
-at SS and +11.2 and +17.0 ps of hold slack at FF, with no hold
+routed block the gate paths have +66.5 ps (``rst_n``) and
++196.1 ps (``lite_rst_n``, worst of the three readies) of setup slack
+at SS and +10.9 and +11.9 ps of hold slack at FF, with no hold
 buffer or delay cell on the gate's branch of either reset
 (``make reset-gate-check``).
 
@@ -538,21 +538,24 @@ Timing models
 
 The 2.0 models must replace 1.2's. Being a new layout, every port arc
 moves. At SS, against 1.2's func models, the functional ports' clock to
-output arcs moved by -113.9 to +43.0 ps (mean -23.0 ps), their setup arcs by
--109.3 to +113.3 ps, their hold arcs by -84.7 to +19.7 ps, and the reset
-gates' combinational arcs by -48.3 to +20.3 ps. The scan ports' arcs moved
-by up to 157 ps, since the chains' ends are new. At FF the moves are about
+output arcs moved by -147.1 to +52.8 ps (mean -56.9 ps), their setup arcs by
+-125.3 to +80.3 ps, their hold arcs by -93.5 to +1.8 ps, and the reset
+gates' combinational arcs by -59.4 to -5.8 ps. The output arcs fell most
+because every port buffer now stands at its pin. The scan ports' arcs moved
+by up to 204 ps, since the chains' ends are new. At FF the moves are about
 half as large. The top must time its paths to the block again with the 2.0
 models.
 
-The models' own check against the routed netlist (``make views``) does not
-pass on the layout of R16: 17 arcs at SS (5 at FF) differ by more than 2 ps
-and 0.5%, by up to 7.2 ps. They are the clock to output arcs of
-``s_axis_tready``, ``m_axis_tvalid`` and ``scan_out[5]``, the reset gate
-into ``s_axis_tready`` and the setup arc of ``lite_rst_n``. The three
-outputs' buffers stand 10 to 21 um from their pins, and the models leave
-that wire out, so they are faster than the netlist. Until the buffers stand
-at their pins, a top should add 8 ps to those arcs at SS (4 ps at FF).
+The models' own check against the routed netlist (``make views``) passes at
+FF and fails at SS and TT on one arc each, in both modes: the setup arc of
+``lite_rst_n`` for a falling input is 4.8 ps (SS) and 2.5 ps (TT) larger
+than the routed netlist gives. Every other arc agrees within 1 ps. The
+difference comes from the layout tool's model writer, which takes one cell
+arc on the reset's path into the error-count copies slower than the same
+tool's timer (run R18). It makes the model ask for more setup than the
+block needs, so a top that uses the models as they are is safe; it need add
+no margin to any arc. (R16's layout had needed 8 ps at SS on three outputs,
+whose buffers stood away from their pins.)
 
 Power
 ~~~~~
@@ -564,7 +567,7 @@ their Liberty view and 25.0 mW from the configured addition, and the cells
 clock, the SRAMs' configured part did not. The block's own static drop is
 1.91% (13.4 mV) on the worse rail, which leaves 1.09% (7.6 mV) of the 3%
 for the chip grid between the bumps and the feed points (1.2: 1.20%). The
-power tables at the end of this page are those of R16.
+power tables at the end of this page are those of R19.
 
 Pins
 ~~~~
@@ -572,7 +575,7 @@ Pins
 Every pin keeps its edge, layer, place and order
 (``make pin-check`` against release 1.2's routed DEF, 646 pins and the
 outline equal). No port path misses its budget, so no pin must move; the
-worst port slack is +9.1 ps (hold at FF, ``s_axil_wdata[0]``).
+worst port slack is +10.0 ps (hold at FF, ``s_axil_wdata[2]``).
 
 Scan
 ~~~~

@@ -872,7 +872,11 @@ not carry a hold buffer or a delay cell on the gate's branch, so the hold
 repair of the reset trunk has to stay behind the branch point.
 ``scripts/reset_gates.tcl`` reads the four paths on the routed database,
 setup at SS and hold at FF, and fails on a negative slack or on any such
-cell (design review DR-16).
+cell (design review DR-16). The hold repairs of the tree and global route
+stages are kept off the nets that lie on a path from a reset port to a ready
+port it gates: those nets are held for the repair and released after it, so
+the reset's branches to its registers are repaired as any other while the
+gate paths keep their own hold slack, which they meet at FF without delay.
 
 Trial netlist
 ~~~~~~~~~~~~~
@@ -911,6 +915,33 @@ repairs after global routing skip its nets, and in the first 2.0 layout
 with the defined operand selects 30 clock gate SE pins came out over the
 sign-off's 0.32 ns slew limit at SS (worst 0.338 ns). The global route stage
 now repairs the tree once more on the routes with the case analysis lifted.
+
+The tree builder answers small changes of the placement with a different
+tree. With the port buffers held at the west edge (below) it gave each of
+the front end's 32-register banks a buffer after its clock gate and a second
+level of leaf buffers, and those banks came up to 36 ps after the routed
+core mean (run R18). The tree stage now takes the buffer after the gate out
+of every bank whose mean arrival at SS lies more than 10 ps after the core
+mean of its estimate: the gate drives the leaf buffers itself, in the size
+(ICGx1 to ICGx5) that lands the bank nearest the mean. Then every core leaf
+buffer whose registers' mean lies more than 15 ps after the core mean takes
+the size among the tree's buffers that lands them nearest it. Both steps
+aim at the estimate's mean, which leaves room for the 5 to 8 ps by which
+routing delays these branches against the rest.
+
+Port buffers
+~~~~~~~~~~~~
+
+Every data port has a buffer of its own. A timing model of the block leaves
+the port net's wire out, so a buffer that stands away from its pin makes the
+model faster than the netlist: in R16's layout the output buffers of
+``s_axis_tready``, ``m_axis_tvalid`` and ``scan_out[5]`` stood 10 to 21 um
+from their pins and their arcs came out up to 7.2 ps fast (R17). The repair
+stage now places each data port's buffer next to its pin, FIRM, and holds
+the port net, so that no later repair rebuffers or hold-buffers it; the
+buffers may still be resized. The clock ports and ``scan_en`` keep their
+trees, and the four AXI4-Lite address bits that nothing reads have no
+buffer.
 
 Pins
 ~~~~

@@ -119,6 +119,36 @@ judged.
      - as R16 (same layout)
      - 0, 240,921
      - 27,832
+   * - R18 (``r18_port_buffers.rst``)
+     - a9c1103
+     - release 2.0 with the port buffers held at their pins: make signoff
+       --record from a clean clone (passes; core tree 36.3 ps after its
+       mean, so not taken further)
+     - +30.6
+     - 0
+     - +8.9
+     - 359 tracks on 274 gcell edges, 0 short of tracks
+     - 0, 241,675
+     - 27,922
+   * - R19 (``r19_signoff.rst``)
+     - 2eb2389
+     - release 2.0: routed, GDS, make signoff --record from a clean clone
+     - +21.0
+     - 0
+     - +10.0
+     - 447 tracks on 341 gcell edges, 0 short of tracks
+     - 0, 241,501
+     - 27,918
+   * - R20 (``r20_release.rst``)
+     - 8657419
+     - release 2.0 run and hand-off views on the layout of R19 (the views'
+       model check fails on one arc at SS and TT)
+     - +21.0
+     - 0
+     - +10.0
+     - as R19 (same layout)
+     - 0, 241,501
+     - 27,918
 Other runs
 ----------
 

@@ -11,53 +11,55 @@ block is hardened flat on ASAP7 with the metal stack cut to M1-M7, with ten
 64x256 SRAMs. Release 2.0 runs at 900 MHz at the slow corner (SS, 0.63 V,
 100 C); releases 1.0 to 1.2 ran at 800 MHz.
 
-![Routed feu, release 2.0, run R16](doc/figures/feu_2_0_routed.png)
+![Routed feu, release 2.0, run R19](doc/figures/feu_2_0_routed.png)
 
-*Routed layout of release 2.0 (run R16, commit b7bd99d): pose store at the
+*Routed layout of release 2.0 (run R19, commit 2eb2389): pose store at the
 top left, factor buffer at the bottom left, accumulator at the right of the
 south leg, the notch at the top right; supply nets are not drawn.*
 
-**Status: signed off (runs R16 and R17); the hand-off views fail their model check, so 2.0 is not handed off yet.** Release 2.0 re-closes the block for a
+**Status: signed off (runs R19 and R20); one arc of the hand-off timing models misses its check, so that item stays open.** Release 2.0 re-closes the block for a
 900 MHz part (AXI4-Lite at 450 MHz) with a new layout on the same outline,
 pins, macros and grid. Its function is release 1.2's, whose change is now
-part of `rtl/`. `make signoff` from a clean clone of commit b7bd99d (run
-R16) rebuilt the layout and gave SIGNOFF PASS for `feu_900` with every own
-check passing, and the release run on that layout (run R17, at commit
-b7f8309) passed the release bars with nothing open. The hand-off set is
-built, but the check of its timing models against the routed netlist fails
-on 17 arcs at SS by up to 7.2 ps (section Hand-off views). The records are
-in `runs/` (R14 trial
-netlist, R15 first routed pass, R16, R17).
+part of `rtl/`. `make signoff` from a clean clone of commit 2eb2389 (run
+R19) rebuilt the layout and gave SIGNOFF PASS for `feu_900` with every own
+check passing, and the release run on that layout (run R20) passed the
+release bars with nothing open. The hand-off set is built; its timing
+models agree with the routed netlist within 1 ps on every arc but one, the
+setup arc of `lite_rst_n` for a falling input, which the models give 4.8 ps
+(SS) and 2.5 ps (TT) more than the netlist; the FF models pass (section
+Hand-off views). The records are in `runs/` (R14 trial netlist, R15 first
+routed pass, R16 and R17 the first signed-off layout, R18 the port buffers
+at their pins, R19, R20).
 
 The block is one flat level with no hardened partition, so flat timing
 across a hierarchy does not apply.
 
 ## Targets and measured results
 
-Figures are from run R16, a `make signoff` from a clean clone of commit
-b7bd99d, configuration `feu_900`, unless noted. Every figure that includes
+Figures are from run R19, a `make signoff` from a clean clone of commit
+2eb2389, configuration `feu_900`, unless noted. Every figure that includes
 the SRAMs rests on their typical-only view, so it is an estimate.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Throughput | factor_cycles x lanes <= 1280 | 426 x 3 = 1278, 2.11 M factors a second at 1.111 ns | bench `test=workload`, sign-off goals |
-| Core clock, setup at SS | 1.111 ns, WNS >= 0 | +40.3 ps at sign-off (+28.3 ps in the flow); shift mode +4.56 ns | R16 |
-| Hold, every corner | WNS >= 0 | +9.5 ps at sign-off (FF, both modes) | R16 |
-| Lite clock | 2.222 ns, synchronous to core; lite tree mean within 10 ps of the core's at SS | lite mean 2.3 ps ahead of the core mean at SS (1.2: 34.4 ps behind), 12.1 ps ahead at FF | `make layout-reports`, R16 |
-| Core clock tree | every register within 30 ps of the mean (plan) | within 18.3 ps of the mean at SS (310.5 to 342.6 ps about 324.3 ps), 13.1 ps at FF | `scripts/clock_report.tcl`, R16 |
-| Reset budgets | rst_n 0.25 ns, lite_rst_n 0.6 ns (limits); gates combinational, no delay cell on a gate's branch | gate paths +49.6 ps (rst_n) and +164.5 ps (lite_rst_n) of setup at SS, +11.2 and +17.0 ps of hold at FF, no delay cell | `make reset-gate-check`, R16 |
-| Cells | about 50,000 (plan), at most 100,000 (limits) | 73,164 routed (no fill, decap or taps), of them 1,472 spares and 1,355 hold buffers; 62,681 after synthesis | R16 |
-| Spare cells | 1 to 2% of the cell area; every register within 60 um of each kind, control registers within 25 um (plan) | 64 groups, 222.1 um2 (1.88% at placement); worst 52.5 um, control registers 17.5 um | `make spare-check`, R16 |
+| Core clock, setup at SS | 1.111 ns, WNS >= 0 | +29.5 ps at sign-off (+21.0 ps in the flow); shift mode +4.57 ns | R19 |
+| Hold, every corner | WNS >= 0 | +10.0 ps at sign-off (FF, both modes) | R19 |
+| Lite clock | 2.222 ns, synchronous to core; lite tree mean within 10 ps of the core's at SS | lite mean 0.3 ps ahead of the core mean at SS (1.2: 34.4 ps behind), 5.3 ps ahead at FF | `make layout-reports`, R19 |
+| Core clock tree | every register within 30 ps of the mean (plan) | within 27.6 ps of the mean at SS (302.7 to 347.2 ps about 319.6 ps), 16.4 ps at FF | `scripts/clock_report.tcl`, R19 |
+| Reset budgets | rst_n 0.25 ns, lite_rst_n 0.6 ns (limits); gates combinational, no delay cell on a gate's branch | gate paths +66.5 ps (rst_n) and +196.1 ps (lite_rst_n) of setup at SS, +10.9 and +11.9 ps of hold at FF, no delay cell | `make reset-gate-check`, R19 |
+| Cells | about 50,000 (plan), at most 100,000 (limits) | 73,740 routed (no fill, decap or taps), of them 1,472 spares and 2,059 hold buffers; 62,671 after synthesis | R19 |
+| Spare cells | 1 to 2% of the cell area; every register within 60 um of each kind, control registers within 25 um (plan) | 64 groups, 222.1 um2 (1.88% at placement); worst 52.5 um, control registers 17.5 um | `make spare-check`, R19 |
 | Outline | L, 1.5:1, notch 35% x 40% NE; die at most 64,500 um2 | 311.04 x 207.36 um = 64,497 um2, notch 108.864 x 82.080 um, as in 1.2 | sign-off goals, `make pin-check` |
-| Pins | edges, order and places of release 1.2 | 646 pins and the outline equal to 1.2's; no pin must move | `make pin-check`, R16 |
-| Utilization | 50% of the L core at the start | 50.0% at the floorplan, 51.3% with the spares, 52.2% routed | layout stages, R16 |
-| Scan | 8 chains within 2%, placement order | 2,063 to 2,064 flops (0.05% apart), one lockup latch; shift run passes on the routed netlist | `make netlist-sims`, R16 |
-| SLVT share | at most 35% of cells | 4.2% of the routed cells | `scripts/cell_report.tcl` |
+| Pins | edges, order and places of release 1.2 | 646 pins and the outline equal to 1.2's; no pin must move | `make pin-check`, R19 |
+| Utilization | 50% of the L core at the start | 50.0% at the floorplan, 51.3% with the spares, 52.7% routed | layout stages, R19 |
+| Scan | 8 chains within 2%, placement order | 2,063 to 2,064 flops (0.05% apart), one lockup latch; shift run passes on the routed netlist | `make netlist-sims`, R19 |
+| SLVT share | at most 35% of cells | 3.6% of the routed cells | `scripts/cell_report.tcl` |
 | Layers | nothing above M7 | no shape on V7, M8 or above in the GDS | `scripts/check_gds_layers.py` |
-| Static IR drop | at most 3% per rail | 1.91% (13.4 mV) at 73.6 mW, fed at the 49 M7 feed points | R16 |
-| Coverage | 90% lines and branches | 100% lines, 99.9% branches | R16 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 | R16 |
-| Hand-off views | set built and checked (`make views`) | **missed**: built; LEF, SDC and integration tables pass, the models miss the netlist on 17 arcs at SS by up to 7.2 ps | `make views`, R17 |
+| Static IR drop | at most 3% per rail | 1.91% (13.4 mV) at 73.6 mW, fed at the 49 M7 feed points | R19 |
+| Coverage | 90% lines and branches | 100% lines, 99.9% branches | R19 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 | R19 |
+| Hand-off views | set built and checked (`make views`) | **missed on one arc**: LEF, SDC and integration tables pass; every model arc within 1 ps of the netlist but the setup arc of `lite_rst_n` for a falling input, 4.8 ps (SS) and 2.5 ps (TT) over it in func and shift; the FF models pass | `make views`, R20 |
 
 ## Building and testing
 
@@ -117,15 +119,22 @@ against the routed netlist's own timing in that mode and at that corner
 integration tables against the DEF, the feed points and the sign-off
 report. Each check is run on spoilt copies too and must fail there.
 
-On release 2.0's layout (R17) the LEF, SDC and integration table checks
-pass and all 25 spoilt cases fail as they must, but the model check fails:
-the output buffers of `s_axis_tready`, `m_axis_tvalid` and `scan_out[5]`
-stand 10 to 21 um from their pins, and the models leave that wire out, so
-their arcs are up to 7.2 ps fast at SS; the setup arc of `lite_rst_n` is
-6.1 ps slow for a reason not yet found. A trial with every port buffer held
-at its pin brought the output arcs within 0.8 ps but put a hold buffer on
-`rst_n`'s gate branch (`runs/r17_release.rst`). This is a listed miss, and
-the integration notes give the margin a top should add meanwhile.
+On release 2.0's first signed-off layout (R16, views in R17) the model
+check failed on 17 arcs at SS by up to 7.2 ps: three output buffers stood 10
+to 21 um from their pins, and a timing model leaves the port net's wire
+out. The layout now places every data port's buffer at its pin and holds
+the port net (R18). On R19's layout (views in R20) the LEF, SDC and
+integration table checks pass, all spoilt cases fail as they must, and every
+port arc of the six models lies within 1 ps of the netlist but one: the
+setup arc of `lite_rst_n` for a falling input is 4.8 ps (SS) and 2.5 ps (TT)
+larger in the func and shift models than in the netlist, so the SS and TT
+models fail the check and the FF models pass. The record of R18 traces it: the layout
+tool's model writer takes the delay of one AO32 arc on the reset's path into
+the error-count copies 9.5 ps above what the same tool's timer takes, and
+assigning the timer's delay to that arc alone makes the model agree. The
+cause lies inside that tool; the miss is listed here, and a top that uses
+the models is on the safe side, since the arc asks for more setup than the
+block needs (`lite_rst_n` has about 950 ps of setup slack in the block).
 `doc/integration.rst` tells the top how to use the set, and its section
 Release 2.0 what changes from 1.2.
 
@@ -139,7 +148,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Release | Commit | Clock | Judged by | Rebuilt by |
 |---|---|---|---|---|
-| 2.0 (not handed off) | main, layout of b7bd99d | 900 MHz | R16, R17 (`signoff run signoff/feu_900.toml --release`) | `make signoff` (or `make gds`) on main |
+| 2.0 (one model arc open) | main, layout of 2eb2389 | 900 MHz | R19, R20 (`signoff run signoff/feu_900.toml --release`) | `make signoff` (or `make gds`) on main |
 | 1.2 | 963bf3c | 800 MHz | R13, `signoff run signoff/feu_eco.toml --release` | `make eco-layout` in a clone of 963bf3c |
 | 1.1 | f5066f2 | 800 MHz | R11 | `make gds` in a clone of f5066f2 |
 | 1.0 | 05220dc | 800 MHz | R09 | `make gds` in a clone of 05220dc |
@@ -166,6 +175,11 @@ changed from 1.2:
   otherwise unchanged, so the FMA keeps five stages (R14, design review
   DR-17). The lite tree is balanced to the core tree at SS, the scan enable
   tree is repaired on the routes, and the spares are placed anew.
+- Every data port's buffer stands at its pin with its port net held, and
+  the hold repairs stay off the nets between a reset and the ready outputs
+  it gates (R18). The tree stage takes the buffer after the clock gate out
+  of late gated banks and resizes late leaf buffers, which keeps every
+  register within 30 ps of the core mean (R19).
 - New own checks: the reset-to-ready gates (`make reset-gate-check`) and the
   pin places against 1.2 (`make pin-check`), each with a negative run.
 
@@ -175,13 +189,17 @@ DR-16 to DR-18. What stays open is listed in `signoff/pending` as the
 project's own rows, as in 1.x: five mutant survivors (7, 93, 97, 106, 110)
 and the accumulator's drain wait arm, which no test at the ports can reach
 (`runs/r06_tests.rst`). Open besides, and not on that list because the
-sign-off does not judge it: the hand-off models' check against the routed
-netlist (above). The views have not been used in a chip top.
+sign-off does not judge it: the setup arc of `lite_rst_n` in the SS and TT
+hand-off models, 4.8 and 2.5 ps over the netlist (section Hand-off views),
+after three attempts: R16's layout, the trial after R17 with the port
+buffers held, and the layout of R18 and R19, where its cause was traced. The views have
+not been used in a chip top.
 
-Every later commit rebuilds R16's layout byte for byte (`make gds`: routed
-DEF sha256 `6505c5d07d1740062f8896b0dc5c8b8198050972f77cf8e40b7cae8d265334ff`,
-GDS `0bfc47b00022a003b0b46e7210386e0eaccc47d2ab46f3840c86ee4c0c88e0c4`)
-until the flow or RTL changes.
+Every later commit rebuilds R19's layout byte for byte (`make gds`: routed
+DEF sha256 `82c6cba5b9d44c05b6ca5668ed8ab463555ca74d2434276abf763b36a68cd605`,
+GDS `4063c2b15e97681785550ae4f610137deda8d9593def1a7dc371bed5125d4ddb`)
+until the flow or RTL changes. R16's layout, which R17 judged, came from
+commit b7bd99d (DEF `6505c5d0...`, GDS `0bfc47b0...`).
 
 ## Release 1.2
 
