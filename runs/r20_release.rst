@@ -73,3 +73,10 @@ What was not run
 ----------------
 
 No chip top was built on the views.
+
+CI
+--
+
+``bash .ci/run`` from a clean clone of c42cfff with an empty HOME ended
+with exit 0 after 1,119 s; the routed DEF it built equals R19's (sha256
+``82c6cba5...``).
