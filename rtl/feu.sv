@@ -155,6 +155,7 @@ module feu #(
   feu_pose_store u_pose_store (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .pose_write_valid (pose_write_valid),
     .pose_write_id    (pose_write_id),
     .pose_write_data  (pose_write_data),
@@ -169,6 +170,7 @@ module feu #(
   feu_factor_buf u_factor_buf (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .write_valid       (write_valid),
     .write_beat        (write_beat),
     .write_data        (write_data),
@@ -256,6 +258,7 @@ module feu #(
   ) u_acc (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .upd_valid     (upd_valid),
     .upd_pose      (upd_pose),
     .upd_slice     (upd_slice),
@@ -277,6 +280,7 @@ module feu #(
   feu_axis_out u_axis_out (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .rec_valid           (rec_valid),
     .rec_beat            (rec_beat),
     .rec_mask            (rec_mask),
@@ -304,6 +308,7 @@ module feu #(
   ) u_csr (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .event_factor_record (event_factor_record),
     .event_packet_error  (event_packet_error),
     .event_factor_error  (event_factor_error),

@@ -12,6 +12,7 @@ module feu_acc #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         upd_valid,
   input  logic [5:0]   upd_pose,
@@ -213,6 +214,7 @@ module feu_acc #(
 
   feu_sram_64x256 u_acc_0 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .read_enable  (macro_read[0]),
     .write_enable (macro_write[0]),
     .address      (macro_address[0]),
@@ -222,6 +224,7 @@ module feu_acc #(
 
   feu_sram_64x256 u_acc_1 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .read_enable  (macro_read[1]),
     .write_enable (macro_write[1]),
     .address      (macro_address[1]),
@@ -231,6 +234,7 @@ module feu_acc #(
 
   feu_sram_64x256 u_acc_2 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .read_enable  (macro_read[2]),
     .write_enable (macro_write[2]),
     .address      (macro_address[2]),
@@ -240,6 +244,7 @@ module feu_acc #(
 
   feu_sram_64x256 u_acc_3 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .read_enable  (macro_read[3]),
     .write_enable (macro_write[3]),
     .address      (macro_address[3]),

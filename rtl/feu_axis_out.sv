@@ -5,6 +5,7 @@
 module feu_axis_out (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         rec_valid,
   input  logic [2:0]   rec_beat,

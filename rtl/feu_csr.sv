@@ -7,6 +7,7 @@ module feu_csr #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         event_factor_record,
   input  logic         event_packet_error,

@@ -6,6 +6,7 @@
 module feu_factor_buf (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic          write_valid,
   input  logic [1:0]    write_beat,
@@ -67,6 +68,7 @@ module feu_factor_buf (
   // Beat 0: head reads
   feu_sram_64x256 u_factor_0 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .read_enable  (factor_take),
     .write_enable (write_valid && write_beat == 2'd0),
     .address      (factor_take ? take_slot[5:0] : tail_slot[5:0]),
@@ -77,6 +79,7 @@ module feu_factor_buf (
   // Beats 1 to 3: information matrix reads
   feu_sram_64x256 u_factor_1 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .read_enable  (factor_omega_read),
     .write_enable (write_valid && write_beat == 2'd1),
     .address      (factor_omega_read ? free_slot : tail_slot[5:0]),
@@ -86,6 +89,7 @@ module feu_factor_buf (
 
   feu_sram_64x256 u_factor_2 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .read_enable  (factor_omega_read),
     .write_enable (write_valid && write_beat == 2'd2),
     .address      (factor_omega_read ? free_slot : tail_slot[5:0]),
@@ -95,6 +99,7 @@ module feu_factor_buf (
 
   feu_sram_64x256 u_factor_3 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .read_enable  (factor_omega_read),
     .write_enable (write_valid && write_beat == 2'd3),
     .address      (factor_omega_read ? free_slot : tail_slot[5:0]),

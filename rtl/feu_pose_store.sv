@@ -2,6 +2,7 @@
 module feu_pose_store (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic          pose_write_valid,
   input  logic [5:0]    pose_write_id,
@@ -24,6 +25,7 @@ module feu_pose_store (
 
   feu_sram_64x256 u_pose_a (
     .clk          (clk),
+    .test_enable  (scan_en),
     .read_enable  (pose_read),
     .write_enable (pose_write_valid),
     .address      (address_a),
@@ -33,6 +35,7 @@ module feu_pose_store (
 
   feu_sram_64x256 u_pose_b (
     .clk          (clk),
+    .test_enable  (scan_en),
     .read_enable  (pose_read),
     .write_enable (pose_write_valid),
     .address      (address_b),

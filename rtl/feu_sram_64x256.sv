@@ -1,6 +1,10 @@
-// Single-port 64x256 memory: one fakeram7_64x256 macro.
+// Single-port 64x256 memory: one fakeram7_64x256 macro behind a clock gate of its own.
+// The gate's enable is the chip enable that the macro samples, so the macro is clocked
+// only in a cycle with a read or a write; its read data hold until the next read, as
+// with chip enable low. Scan shift opens the gate through the test enable.
 module feu_sram_64x256 (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         read_enable,
   input  logic         write_enable,
   input  logic [5:0]   address,
@@ -8,9 +12,21 @@ module feu_sram_64x256 (
   output logic [255:0] read_data
 );
 
+  logic chip_enable;
+  logic ram_clk;
+
+  assign chip_enable = read_enable | write_enable;
+
+  feu_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (chip_enable),
+    .test_enable (test_enable),
+    .gated_clk   (ram_clk)
+  );
+
   fakeram7_64x256 u_ram (
-    .clk     (clk),
-    .ce_in   (read_enable | write_enable),
+    .clk     (ram_clk),
+    .ce_in   (chip_enable),
     .we_in   (write_enable),
     .addr_in (address),
     .wd_in   (write_data),

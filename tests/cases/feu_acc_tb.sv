@@ -7,6 +7,7 @@ module feu_acc_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
   always #0.625 clk = ~clk;
 
   logic         upd_valid;

@@ -39,6 +39,7 @@ module feu_csr_tb;
   // Design under test
   logic         rst_n = 1'b0;
   logic         lite_rst_n = 1'b0;
+  logic         scan_en = 1'b0;
   logic         event_factor_record = 1'b0;
   logic         event_packet_error = 1'b0;
   logic         event_factor_error = 1'b0;

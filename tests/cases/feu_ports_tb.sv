@@ -76,6 +76,7 @@ module feu_ports_tb;
   feu_pose_store u_pose_store (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .pose_write_valid (pose_write_valid),
     .pose_write_id    (pose_write_id),
     .pose_write_data  (pose_write_data),
@@ -90,6 +91,7 @@ module feu_ports_tb;
   feu_factor_buf u_factor_buf (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .write_valid       (write_valid),
     .write_beat        (write_beat),
     .write_data        (write_data),
