@@ -8,23 +8,6 @@ read_sdc $::env(LAYOUT_SDC)
 set_wire_rc -clock -layer $layout(clock_wire_layer)
 estimate_parasitics -placement
 
-# SRAM clock pins
-# The tree builder would give the ten macros a tree of their own, clocked
-# far from the flops. They come off the net here and join the register tree
-# once it is built.
-set rams {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    lappend rams [list $inst [$pin getNet]]
-    $pin disconnect
-  }
-}
-
-clock_tree_synthesis -root_buf $layout(clock_root_buffer) -buf_list $layout(clock_buffers) \
-  -sink_clustering_size $layout(clock_cluster_size) -sink_clustering_max_diameter $layout(clock_cluster_diameter) \
-  -max_skew $layout(clock_max_skew) -apply_ndr $layout(clock_ndr)
-
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -33,6 +16,29 @@ proc driver_of {net} {
   }
   return NULL
 }
+
+# SRAM clock gates
+# Each macro is clocked through a clock gate of its own. The tree builder
+# would give the ten gates a tree of their own, clocked far from the flops,
+# so their clock inputs come off the net here and join the register tree once
+# it is built.
+set rams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set gate_output [driver_of [[$inst findITerm clk] getNet]]
+    if {$gate_output eq "NULL" || ![string match ICG* [[[$gate_output getInst] getMaster] getName]]} {
+      error "clock_tree: [$inst getName] is not clocked through a clock gate"
+    }
+    set gate [$gate_output getInst]
+    set pin [$gate findITerm CLK]
+    lappend rams [list $inst $gate [$pin getNet]]
+    $pin disconnect
+  }
+}
+
+clock_tree_synthesis -root_buf $layout(clock_root_buffer) -buf_list $layout(clock_buffers) \
+  -sink_clustering_size $layout(clock_cluster_size) -sink_clustering_max_diameter $layout(clock_cluster_diameter) \
+  -max_skew $layout(clock_max_skew) -apply_ndr $layout(clock_ndr)
 
 proc is_register_pin {iterm} {
   set master [[$iterm getInst] getMaster]
@@ -87,10 +93,11 @@ proc tree_root {net} {
 # SRAM clock drivers
 # Each SRAM clock pin loads 25 fF, as much as 40 flops. Hung straight on a
 # tree net it slowed every register below that net by up to 50 ps, so each
-# SRAM gets a buffer of its own beside its pins. The buffer's input joins the
-# parent net of the nearest ungated leaf buffer of the clk tree and moves a
-# level further up until the SRAM is clocked at least ram_clock_lead ahead of
-# the mean register arrival at the slow corner.
+# SRAM's gate stands beside its clock pin, in the size ram_gate_cell, with a
+# buffer of its own ahead of it. The buffer's input joins the parent net of
+# the nearest ungated leaf buffer of the clk tree and moves a level further
+# up until the SRAM is clocked at least ram_clock_lead ahead of the mean
+# register arrival at the slow corner.
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 proc pin_arrival {pin corner} {
@@ -102,12 +109,14 @@ proc pin_arrival {pin corner} {
 }
 
 set ram_buffer_master [[ord::get_db] findMaster $layout(ram_clock_buffer)]
+set ram_gate_master [[ord::get_db] findMaster $layout(ram_gate_cell)]
 set ram_drivers {}
 foreach ram $rams {
-  lassign $ram inst old_net
+  lassign $ram inst gate old_net
   set clock_pin [$inst findITerm clk]
   set pin_box [$clock_pin getBBox]
-  set pin_x [expr {[$pin_box xMin] - [dbu $layout(ram_clock_buffer_offset)]}]
+  set gate_x [expr {[$pin_box xMin] - [dbu $layout(ram_clock_buffer_offset)] - [$ram_gate_master getWidth]}]
+  set pin_x [expr {$gate_x - [$ram_buffer_master getWidth]}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best ""
   set best_distance 1e30
@@ -125,6 +134,9 @@ foreach ram $rams {
   if {$best eq ""} {
     error "clock_tree: no leaf of the clk tree for [$inst getName]"
   }
+  $gate swapMaster $ram_gate_master
+  $gate setLocation $gate_x $pin_y
+  $gate setPlacementStatus PLACED
   set name "ram_clkbuf_[llength $ram_drivers]"
   set buffer [odb::dbInst_create $block $ram_buffer_master $name]
   $buffer setLocation $pin_x $pin_y
@@ -132,7 +144,7 @@ foreach ram $rams {
   set ram_net [odb::dbNet_create $block "ram_clknet_[llength $ram_drivers]"]
   $ram_net setSigType CLOCK
   [$buffer findITerm Y] connect $ram_net
-  $clock_pin connect $ram_net
+  [$gate findITerm CLK] connect $ram_net
   [$buffer findITerm A] connect $best
   lappend ram_drivers [list $inst $buffer $best]
 }

@@ -3,7 +3,8 @@
 # endpoints and endpoints within 5% of the core period
 #
 # A path is classed by the first rule it meets: both ends ports (the
-# reset-to-ready gates), launch and capture clocks that differ (crossings),
+# reset-to-ready gates), the enable of an SRAM's clock gate, the enable of
+# a register bank's clock gate, launch and capture clocks that differ (crossings),
 # an SRAM output at its start, a port at either end, an FMA register at its
 # end (u_fma), the accumulator's adders (u_acc), and the rest.
 
@@ -15,7 +16,7 @@ estimate_parasitics -placement
 
 set period [get_property [get_clocks core_clk] period]
 set margin [expr {0.05 * $period}]
-set classes {reset_to_ready crossing sram_output port fma accumulator other}
+set classes {reset_to_ready sram_gate bank_gate crossing sram_output port fma accumulator other}
 
 proc sram_pin {pin} {
   if {[$pin is_top_level_port]} {
@@ -25,6 +26,26 @@ proc sram_pin {pin} {
   return [expr {$inst ne "NULL" && [[$inst getMaster] isBlock]}]
 }
 
+# A clock gate's enable, and whether the gate clocks an SRAM
+proc gate_class {pin} {
+  if {[$pin is_top_level_port]} {
+    return ""
+  }
+  set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+  if {$inst eq "NULL" || ![string match ICG* [[$inst getMaster] getName]] || [get_name $pin] ne "ENA"} {
+    return ""
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated ne "NULL"} {
+    foreach iterm [$gated getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        return sram_gate
+      }
+    }
+  }
+  return bank_gate
+}
+
 proc path_class {path} {
   set start [$path startpoint]
   set end [$path pin]
@@ -32,6 +53,10 @@ proc path_class {path} {
   set end_port [$end is_top_level_port]
   if {$start_port && $end_port} {
     return reset_to_ready
+  }
+  set gate [gate_class $end]
+  if {$gate ne ""} {
+    return $gate
   }
   set source [$path source_clk]
   set target [$path target_clk]
