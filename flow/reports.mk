@@ -86,3 +86,11 @@ path-classes: $(LAYOUT_DIR)/placed.odb scripts/path_classes.tcl
 	@$(layout_env) REPORT_JSON=$(REPORTS_DIR)/path_classes.json $(PNR_RUN) scripts/path_classes.tcl \
 		> $(REPORTS_DIR)/path_classes.log 2>&1 || { tail -n 20 $(REPORTS_DIR)/path_classes.log; exit 1; }
 	@sed -n '/^path_classes: /,$$p' $(REPORTS_DIR)/path_classes.log
+
+# Hold buffers behind each inbound port and the slack they leave
+.PHONY: port-hold
+port-hold: $(LAYOUT_DIR)/final.odb scripts/port_hold.tcl
+	@mkdir -p $(REPORTS_DIR)
+	@$(layout_env) REPORT_JSON=$(REPORTS_DIR)/port_hold.json $(PNR_RUN) scripts/port_hold.tcl \
+		> $(REPORTS_DIR)/port_hold.log 2>&1 || { tail -n 20 $(REPORTS_DIR)/port_hold.log; exit 1; }
+	@sed -n '/^port_hold: /,$$p' $(REPORTS_DIR)/port_hold.log

@@ -2,7 +2,10 @@
 #
 # The hold repair names its buffers hold<N>. A buffer counts as a scan link
 # when every load at the end of its chain of hold buffers is the SI pin of a
-# scan flop or the D pin of the lockup latch.
+# scan flop or the D pin of the lockup latch. A functional buffer is classed
+# by the cell that starts its chain: an input port's buffer, an SRAM, or a
+# register or gate inside the block; and apart from that, a chain that ends
+# on SRAM pins counts as an SRAM input.
 
 source [file join [file dirname [info script]] .. flow layout_setup.tcl]
 set_thread_count 4
@@ -87,6 +90,70 @@ foreach inst $buffers {
 }
 set functional [expr {[llength $buffers] - $scan}]
 
+# Where a functional buffer's chain starts and ends
+proc chain_source {inst} {
+  while {[is_hold_buffer $inst]} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return other
+    }
+    if {[llength [$net getBTerms]]} {
+      return inbound_port
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return other
+    }
+    set inst $driver
+  }
+  if {[[$inst getMaster] isBlock]} {
+    return sram_output
+  }
+  set input [$inst findITerm A]
+  if {[string match BUF* [[$inst getMaster] getName]] && $input ne "NULL" && [$input getNet] ne "NULL"} {
+    foreach bterm [[$input getNet] getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return inbound_port
+      }
+    }
+  }
+  return register
+}
+
+proc ends_on_sram {inst} {
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[[$load getMaster] isBlock] || ([is_hold_buffer $load] && [ends_on_sram $load])} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set classes [dict create inbound_port 0 sram_output 0 sram_input 0 register 0 other 0]
+foreach inst $buffers {
+  if {[on_scan_link $inst]} {
+    continue
+  }
+  set class [chain_source $inst]
+  if {$class eq "register" && [ends_on_sram $inst]} {
+    set class sram_input
+  }
+  dict incr classes $class
+}
+
 # The repairs' own counts, for comparison
 set logged 0
 foreach log $::env(REPORT_LOGS) {
@@ -102,6 +169,9 @@ if {[llength $buffers] > $logged} {
 
 puts [format "hold_buffers: %d scan flops; %d hold buffers, %d on scan links and %d on functional paths (logs: %d inserted)" \
   $scan_flops [llength $buffers] $scan $functional $logged]
+puts [format "hold_buffers: functional from inbound ports %d, from SRAM outputs %d, into SRAM inputs %d, between registers %d, other %d" \
+  {*}[dict values $classes]]
+set by_class [join [lmap {name count} $classes {format {"%s": %d} $name $count}] ", "]
 set by_master [join [lmap {name count} $masters {format {"%s": %d} $name $count}] ", "]
 write_json $::env(REPORT_JSON) [format {{
   "scan_flops": %d,
@@ -109,5 +179,6 @@ write_json $::env(REPORT_JSON) [format {{
   "scan_links": %d,
   "functional": %d,
   "logged_insertions": %d,
+  "functional_classes": {%s},
   "masters": {%s}
-}} $scan_flops [llength $buffers] $scan $functional $logged $by_master]
+}} $scan_flops [llength $buffers] $scan $functional $logged $by_class $by_master]
