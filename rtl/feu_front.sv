@@ -59,15 +59,15 @@ module feu_front #(
   localparam logic [31:0] QUIET_NAN = 32'h7FC0_0000;
 
   // Pipeline clock
-  // Reset reaches the gated registers in the second cycle of a reset, once the
-  // hold registers that make up stall have been cleared.
+  // The gate also opens while rst_n is low, so the registers with a reset take
+  // it from the first reset cycle on, whatever the hold registers hold then.
   logic pipe_clk;
 
   assign stall = out_hold || acc_hold || drain_busy;
 
   feu_clock_gate u_pipe_gate (
     .clk         (clk),
-    .enable      (!stall),
+    .enable      (!stall || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (pipe_clk)
   );
@@ -126,7 +126,6 @@ module feu_front #(
   logic [27:0] s0_header;
   logic [27:0] s1_header;
   logic [27:0] s2_header;
-  logic        stage_clk;
 
   always_ff @(posedge pipe_clk) begin
     if (!rst_n) begin
@@ -142,19 +141,30 @@ module feu_front #(
     end
   end
 
-  feu_clock_gate u_stage_gate (
-    .clk         (clk),
-    .enable      (last_cycle && !stall),
-    .test_enable (scan_en),
-    .gated_clk   (stage_clk)
-  );
+  // One gate per stage keeps each bank within 32 registers.
+  logic [2:0] stage_clk;
 
-  always_ff @(posedge stage_clk) begin
+  for (genvar stage = 0; stage < 3; stage++) begin : g_stage_gate
+    feu_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (last_cycle && !stall),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[stage])
+    );
+  end
+
+  always_ff @(posedge stage_clk[0]) begin
     s0_drain  <= take_is_drain;
-    s1_drain  <= s0_drain;
-    s2_drain  <= s1_drain;
     s0_header <= factor_take_data[27:0];
+  end
+
+  always_ff @(posedge stage_clk[1]) begin
+    s1_drain  <= s0_drain;
     s1_header <= s0_header;
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
+    s2_drain  <= s1_drain;
     s2_header <= s1_header;
   end
 

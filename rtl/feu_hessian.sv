@@ -55,11 +55,13 @@ module feu_hessian #(
   localparam logic [1:0] TO_UPDATE   = 2'd2;
 
   // Pipeline clock
+  // Open while rst_n is low as well, so running, finish_live and done_valid
+  // reset in every reset cycle.
   logic pipe_clk;
 
   feu_clock_gate u_pipe_gate (
     .clk         (clk),
-    .enable      (!stall),
+    .enable      (!stall || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (pipe_clk)
   );
