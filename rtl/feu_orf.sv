@@ -17,7 +17,10 @@ module feu_orf #(
   input  logic                   lane_half,
 
   input  logic                   omega_load,
+  // Word 0 of each beat is not read.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [767:0]           factor_omega_data,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic [5:0]             step_hot,
   input  logic [LANES-1:0][1:0]  select_phase,
@@ -73,21 +76,26 @@ module feu_orf #(
   assign error_word = current[5:0];
 
   // Information matrix
-  // Entry n of the upper triangle is word 1 + n mod 7 of beat 1 + n / 7.
+  // Entry n of the upper triangle is word 1 + n mod 7 of beat 1 + n / 7, each
+  // word behind a gate of its own.
   logic [20:0][31:0] omega;
-  logic              omega_clk;
 
-  feu_clock_gate u_omega_gate (
-    .clk         (clk),
-    .enable      (omega_load),
-    .test_enable (scan_en),
-    .gated_clk   (omega_clk)
-  );
+  for (genvar n = 0; n < 21; n++) begin : g_omega
+    logic        word_clk;
+    logic [31:0] word;
 
-  always_ff @(posedge omega_clk) begin
-    for (int n = 0; n < 21; n++) begin
-      omega[n] <= factor_omega_data[256 * (n / 7) + 32 * (1 + n % 7) +: 32];
+    feu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (omega_load),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= factor_omega_data[256 * (n / 7) + 32 * (1 + n % 7) +: 32];
     end
+
+    assign omega[n] = word;
   end
 
   // Write ownership
