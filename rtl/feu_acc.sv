@@ -87,9 +87,65 @@ module feu_acc #(
   assign head_pose = head_entry[5:0];
   assign head_slice = head_entry[7:6];
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue[queue_tail] <= upd_entry;
+  // Entry storage
+  // An entry is clocked only while the tail points at it: pose, slice and the
+  // slot tags behind one gate, each slot's value behind a gate of its own.
+  // The gates open on the tail alone, not on the push. That keeps every
+  // enable a decode of one register, and the push, which comes straight from
+  // the ports, stays out of the gates' latches, where a unit bench that drives
+  // the ports at the clock edge would race with them.
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    logic                   entry_open;
+    logic                   entry_write;
+    logic                   tag_clk;
+    logic [7:0]             header;
+    logic [LANES-1:0][3:0]  tag;
+    logic [LANES-1:0][31:0] value;
+
+    assign entry_open  = queue_tail == 3'(entry);
+    assign entry_write = queue_push && entry_open;
+
+    feu_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (entry_open),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      if (entry_write) begin
+        header <= upd_entry[7:0];
+        for (int slot = 0; slot < LANES; slot++) begin
+          tag[slot] <= upd_entry[8 + slot*SLOT_BITS +: 4];
+        end
+      end
+    end
+
+    for (genvar slot = 0; slot < LANES; slot++) begin : g_value
+      logic        value_clk;
+      logic [31:0] word;
+
+      feu_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (entry_open),
+        .test_enable (scan_en),
+        .gated_clk   (value_clk)
+      );
+
+      always_ff @(posedge value_clk) begin
+        if (entry_write) begin
+          word <= upd_entry[8 + slot*SLOT_BITS + 4 +: 32];
+        end
+      end
+
+      assign value[slot] = word;
+    end
+
+    always_comb begin
+      queue[entry][7:0] = header;
+      for (int slot = 0; slot < LANES; slot++) begin
+        queue[entry][8 + slot*SLOT_BITS +: SLOT_BITS] = {value[slot], tag[slot]};
+      end
     end
   end
 
@@ -162,18 +218,39 @@ module feu_acc #(
   logic       drain_clear;
   logic [5:0] drain_clear_pose;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int pose = 0; pose < 64; pose++) begin
-        slice_valid[pose] <= 4'd0;
+  // Eight poses share a gate. It opens in every reset cycle as well, so the
+  // bits clear with rst_n alone and a drain straight after reset sends zeros.
+  for (genvar group = 0; group < 8; group++) begin : g_valid
+    logic            set_hit;
+    logic            clear_hit;
+    logic            group_clk;
+    logic [7:0][3:0] valid;
+
+    assign set_hit   = issue && (head_pose[5:3] == 3'(group));
+    assign clear_hit = drain_clear && (drain_clear_pose[5:3] == 3'(group));
+
+    feu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || set_hit || clear_hit),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      if (!rst_n) begin
+        valid <= '0;
+      end else begin
+        if (set_hit) begin
+          valid[head_pose[2:0]][head_slice] <= 1'b1;
+        end
+        if (clear_hit) begin
+          valid[drain_clear_pose[2:0]] <= 4'd0;
+        end
       end
-    end else begin
-      if (issue) begin
-        slice_valid[head_pose][head_slice] <= 1'b1;
-      end
-      if (drain_clear) begin
-        slice_valid[drain_clear_pose] <= 4'd0;
-      end
+    end
+
+    for (genvar pose = 0; pose < 8; pose++) begin : g_pose
+      assign slice_valid[8*group + pose] = valid[pose];
     end
   end
 
@@ -185,17 +262,75 @@ module feu_acc #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      read_pose <= head_pose;
-      read_slice <= head_slice;
-      read_slots <= head_entry[ENTRY_BITS-1:8];
-      read_captured <= write_same_entry;
-      read_slice_valid <= slice_valid[head_pose][head_slice];
+  // Read stage registers
+  // They load only at issue, so they sit behind gates opened by issue: the
+  // control and slot tags on one, each slot's value on its own.
+  logic                   read_clk;
+  logic [LANES-1:0][3:0]  read_tag;
+  logic [LANES-1:0][31:0] read_value;
+
+  feu_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_pose <= head_pose;
+    read_slice <= head_slice;
+    read_captured <= write_same_entry;
+    read_slice_valid <= slice_valid[head_pose][head_slice];
+    for (int slot = 0; slot < LANES; slot++) begin
+      read_tag[slot] <= head_entry[8 + slot*SLOT_BITS +: 4];
     end
-    if (issue && write_same_entry) begin
-      captured_slice <= write_new;
+  end
+
+  for (genvar slot = 0; slot < LANES; slot++) begin : g_read_value
+    logic        value_clk;
+    logic [31:0] word;
+
+    feu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (issue),
+      .test_enable (scan_en),
+      .gated_clk   (value_clk)
+    );
+
+    always_ff @(posedge value_clk) begin
+      word <= head_entry[8 + slot*SLOT_BITS + 4 +: 32];
     end
+
+    assign read_value[slot] = word;
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < LANES; slot++) begin
+      read_slots[slot*SLOT_BITS +: SLOT_BITS] = {read_value[slot], read_tag[slot]};
+    end
+  end
+
+  // Captured slice, one gate per word
+  logic [7:0][31:0] captured_words;
+
+  assign captured_slice = captured_words;
+
+  for (genvar word = 0; word < 8; word++) begin : g_captured
+    logic        word_clk;
+    logic [31:0] held;
+
+    feu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (issue && write_same_entry),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      held <= write_new[32*word +: 32];
+    end
+
+    assign captured_words[word] = held;
   end
 
   // Macros, slice s in u_acc_s
