@@ -60,6 +60,9 @@ run fp_add_bench bench feu_fp_add_tb tests/cases/feu_fp_add_tb.sv rtl/feu_fp_add
 run acc_bench bench feu_acc_tb tests/cases/feu_acc_tb.sv rtl/feu_acc.sv rtl/feu_fp_add.sv \
   rtl/feu_sram_64x256.sv rtl/feu_clock_gate.sv tests/models/fakeram7_64x256.sv -Wno-SPECIFYIGN \
   -v "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+run acc_reset_bench bench feu_acc_reset_tb tests/cases/feu_acc_reset_tb.sv rtl/feu_acc.sv rtl/feu_fp_add.sv \
+  rtl/feu_sram_64x256.sv rtl/feu_clock_gate.sv tests/models/fakeram7_64x256.sv -Wno-SPECIFYIGN \
+  -v "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 run pipe_benches tests/cases/run_pipe_benches.sh "$out/pipe"
 run port_benches tests/cases/run_port_benches.sh "$out/ports"
 run block_bench make --no-print-directory B="$(dirname "$out")" bench-sim bench-sim-negative
