@@ -62,8 +62,6 @@ module feu_axis_in (
   logic [255:0]  spare_data;
   logic          head_valid_next;
   logic          spare_valid_next;
-  logic          head_clk;
-  logic          spare_clk;
 
   assign s_axis_tready    = ready & rst_n;
   assign push             = s_axis_tvalid & s_axis_tready;
@@ -83,28 +81,46 @@ module feu_axis_in (
   end
 
   // Entry registers
-  feu_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_load),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
+  for (genvar slice = 0; slice < 8; slice++) begin : g_entry
+    logic        head_clk;
+    logic        spare_clk;
+    logic [31:0] head_word;
+    logic [31:0] spare_word;
 
-  feu_clock_gate u_spare_gate (
-    .clk         (clk),
-    .enable      (spare_load),
-    .test_enable (scan_en),
-    .gated_clk   (spare_clk)
-  );
+    feu_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (head_load),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk)
+    );
 
-  always_ff @(posedge head_clk) begin
-    head_data <= spare_valid ? spare_data : s_axis_tdata;
-    head_last <= spare_valid ? spare_last : s_axis_tlast;
+    feu_clock_gate u_spare_gate (
+      .clk         (clk),
+      .enable      (spare_load),
+      .test_enable (scan_en),
+      .gated_clk   (spare_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_word <= spare_valid ? spare_word : s_axis_tdata[32 * slice +: 32];
+    end
+
+    always_ff @(posedge spare_clk) begin
+      spare_word <= s_axis_tdata[32 * slice +: 32];
+    end
+
+    assign head_data[32 * slice +: 32]  = head_word;
+    assign spare_data[32 * slice +: 32] = spare_word;
   end
 
-  always_ff @(posedge spare_clk) begin
-    spare_data <= s_axis_tdata;
-    spare_last <= s_axis_tlast;
+  // The last flags stay on the free clock, because a gate for one flop would save nothing.
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_last <= spare_valid ? spare_last : s_axis_tlast;
+    end
+    if (spare_load) begin
+      spare_last <= s_axis_tlast;
+    end
   end
 
   // Pose fence. A drain is taken without a pose read, so we drop the pending flag in the
