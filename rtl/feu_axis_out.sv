@@ -59,15 +59,35 @@ module feu_axis_out (
   logic record_push;
   assign record_push = rec_valid && rec_beat_done;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      assembly <= '0;
-    end else if (record_push) begin
-      assembly <= '0;
-    end else if (rec_valid) begin
-      assembly <= assembled;
+  // Word 0 is rebuilt on every beat, so only words 1 to 7 are held.
+  for (genvar word = 1; word < 8; word++) begin : g_assembly
+    logic        word_enable;
+    logic        word_clk;
+    logic [31:0] assembly_word;
+
+    assign word_enable = !rst_n || record_push || (rec_valid && rec_mask[word]);
+
+    feu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (word_enable),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (!rst_n) begin
+        assembly_word <= '0;
+      end else if (record_push) begin
+        assembly_word <= '0;
+      end else if (rec_valid) begin
+        assembly_word <= assembled[32 * word +: 32];
+      end
     end
+
+    assign assembly[32 * word +: 32] = assembly_word;
   end
+
+  assign assembly[31:0] = '0;
 
   // Drain beats
   logic [255:0] drain_beat_data;
@@ -141,25 +161,46 @@ module feu_axis_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    case ({push, pop})
-      2'b10: begin
-        fifo_data[fifo_count[0]] <= push_data;
-      end
-      2'b01: begin
-        fifo_data[0] <= fifo_data[1];
-      end
-      2'b11: begin
-        if (fifo_count == 2'd1) begin
-          fifo_data[0] <= push_data;
-        end else begin
-          fifo_data[0] <= fifo_data[1];
-          fifo_data[1] <= push_data;
-        end
-      end
-      default: begin
-      end
-    endcase
+  // Entry 0 loads on a pop or on a push into an empty FIFO, entry 1 on a push that
+  // leaves two beats.
+  logic entry_0_load;
+  logic entry_1_load;
+  logic entry_0_push;
+
+  assign entry_0_load = pop || (push && !fifo_count[0]);
+  assign entry_1_load = push && (pop ? fifo_count != 2'd1 : fifo_count[0]);
+  assign entry_0_push = push && (!pop || fifo_count == 2'd1);
+
+  for (genvar slice = 0; slice < 8; slice++) begin : g_fifo
+    logic        entry_0_clk;
+    logic        entry_1_clk;
+    logic [31:0] entry_0_word;
+    logic [31:0] entry_1_word;
+
+    feu_clock_gate u_entry_0_gate (
+      .clk         (clk),
+      .enable      (entry_0_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_0_clk)
+    );
+
+    feu_clock_gate u_entry_1_gate (
+      .clk         (clk),
+      .enable      (entry_1_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_1_clk)
+    );
+
+    always_ff @(posedge entry_0_clk) begin
+      entry_0_word <= entry_0_push ? push_data[32 * slice +: 32] : entry_1_word;
+    end
+
+    always_ff @(posedge entry_1_clk) begin
+      entry_1_word <= push_data[32 * slice +: 32];
+    end
+
+    assign fifo_data[0][32 * slice +: 32] = entry_0_word;
+    assign fifo_data[1][32 * slice +: 32] = entry_1_word;
   end
 
   assign m_axis_tvalid = fifo_valid;
