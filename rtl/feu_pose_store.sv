@@ -43,13 +43,32 @@ module feu_pose_store (
     .read_data    (pose_b_data)
   );
 
-  // Loaded-pose flags
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pose_valid <= '0;
-    end else if (pose_write_valid) begin
-      pose_valid[pose_write_id] <= 1'b1;
+  // Loaded-pose flags, in two halves by the id's top bit
+  for (genvar half = 0; half < 2; half++) begin : g_valid
+    logic        half_write;
+    logic        half_enable;
+    logic        half_clk;
+    logic [31:0] half_valid;
+
+    assign half_write  = pose_write_valid && pose_write_id[5] == 1'(half);
+    assign half_enable = !rst_n || half_write;
+
+    feu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (half_enable),
+      .test_enable (scan_en),
+      .gated_clk   (half_clk)
+    );
+
+    always_ff @(posedge half_clk) begin
+      if (!rst_n) begin
+        half_valid <= '0;
+      end else if (half_write) begin
+        half_valid[pose_write_id[4:0]] <= 1'b1;
+      end
     end
+
+    assign pose_valid[32 * half +: 32] = half_valid;
   end
 
 endmodule
