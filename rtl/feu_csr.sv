@@ -101,29 +101,42 @@ module feu_csr #(
   logic [31:0] factor_errors_next;
   logic [31:0] drain_count_next;
 
+  logic [4:0]       count_pulse;
+  logic [4:0][31:0] count;
+
+  assign count_pulse = {drain_pulse, forward_pulse, factor_error_pulse, packet_error_pulse, factor_record_pulse};
+
+  for (genvar index = 0; index < 5; index++) begin : g_count
+    logic        count_clk;
+    logic [31:0] value;
+
+    feu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || count_pulse[index]),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else if (count_pulse[index]) begin
+        value <= value + 32'd1;
+      end
+    end
+
+    assign count[index] = value;
+  end
+
+  assign factor_count  = count[0];
+  assign packet_errors = count[1];
+  assign factor_errors = count[2];
+  assign forward_count = count[3];
+  assign drain_count   = count[4];
+
   assign packet_errors_next = packet_errors + 32'(packet_error_pulse);
   assign factor_errors_next = factor_errors + 32'(factor_error_pulse);
   assign drain_count_next   = drain_count + 32'(drain_pulse);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      factor_count  <= '0;
-      packet_errors <= '0;
-      factor_errors <= '0;
-      forward_count <= '0;
-      drain_count   <= '0;
-    end else begin
-      if (factor_record_pulse) begin
-        factor_count <= factor_count + 32'd1;
-      end
-      if (forward_pulse) begin
-        forward_count <= forward_count + 32'd1;
-      end
-      packet_errors <= packet_errors_next;
-      factor_errors <= factor_errors_next;
-      drain_count   <= drain_count_next;
-    end
-  end
 
   // Core-domain status sample
   logic       core_reset;
@@ -155,21 +168,51 @@ module feu_csr #(
   assign packet_errors_settled = packet_errors_next + 32'(event_packet_error);
   assign factor_errors_settled = factor_errors_next + 32'(event_factor_error);
 
-  always_ff @(posedge lite_clk) begin
-    if (core_reset) begin
-      drain_copy        <= '0;
-      packet_error_copy <= '0;
-      factor_error_copy <= '0;
-    end else if (!lite_rst_n) begin
-      drain_copy        <= drain_settled;
-      packet_error_copy <= packet_errors_settled;
-      factor_error_copy <= factor_errors_settled;
-    end else begin
-      drain_copy        <= drain_count;
-      packet_error_copy <= packet_errors;
-      factor_error_copy <= factor_errors;
-    end
+  // Copy gates. A counter moves only at a core edge after its pulse or in a reset, and two
+  // core edges pass between lite edges. A copy can therefore differ from its counter only
+  // when a counter moved at one of the last two core edges, which we keep as a history
+  // instead of comparing 32 bits on the core-to-lite path.
+  logic [1:0]       counts_moved;
+  logic             copy_enable;
+  logic [2:0][31:0] copy_source;
+  logic [2:0][31:0] copy_settled;
+  logic [2:0][31:0] copy;
+
+  always_ff @(posedge clk) begin
+    counts_moved <= {counts_moved[0], !rst_n || drain_pulse || packet_error_pulse || factor_error_pulse};
   end
+
+  assign copy_enable  = core_reset || !lite_rst_n || counts_moved != 2'b00;
+  assign copy_source  = {factor_errors, packet_errors, drain_count};
+  assign copy_settled = {factor_errors_settled, packet_errors_settled, drain_settled};
+
+  for (genvar index = 0; index < 3; index++) begin : g_copy
+    logic        copy_clk;
+    logic [31:0] value;
+
+    feu_clock_gate u_gate (
+      .clk         (lite_clk),
+      .enable      (copy_enable),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      if (core_reset) begin
+        value <= '0;
+      end else if (!lite_rst_n) begin
+        value <= copy_settled[index];
+      end else begin
+        value <= copy_source[index];
+      end
+    end
+
+    assign copy[index] = value;
+  end
+
+  assign drain_copy        = copy[0];
+  assign packet_error_copy = copy[1];
+  assign factor_error_copy = copy[2];
 
   assign irq_set[0] = !core_reset && drain_count != drain_copy;
   assign irq_set[1] = !core_reset && packet_errors != packet_error_copy;
@@ -230,12 +273,38 @@ module feu_csr #(
     end
   end
 
+  logic address_take;
+  logic data_take;
+  logic address_clk;
+  logic data_clk;
+
+  assign address_take = s_axil_awvalid && s_axil_awready;
+  assign data_take    = s_axil_wvalid && s_axil_wready;
+
+  feu_clock_gate u_address_gate (
+    .clk         (lite_clk),
+    .enable      (address_take),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  feu_clock_gate u_data_gate (
+    .clk         (lite_clk),
+    .enable      (data_take),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    write_index <= s_axil_awaddr[11:2];
+  end
+
+  always_ff @(posedge data_clk) begin
+    write_data <= s_axil_wdata;
+  end
+
   always_ff @(posedge lite_clk) begin
-    if (s_axil_awvalid && s_axil_awready) begin
-      write_index <= s_axil_awaddr[11:2];
-    end
-    if (s_axil_wvalid && s_axil_wready) begin
-      write_data   <= s_axil_wdata;
+    if (data_take) begin
       write_strobe <= s_axil_wstrb;
     end
     if (write_fire) begin
@@ -267,10 +336,22 @@ module feu_csr #(
     end
   end
 
-  always_ff @(posedge lite_clk) begin
+  logic scratch_write;
+  logic scratch_clk;
+
+  assign scratch_write = write_fire && write_index == SCRATCH;
+
+  feu_clock_gate u_scratch_gate (
+    .clk         (lite_clk),
+    .enable      (!lite_rst_n || scratch_write),
+    .test_enable (scan_en),
+    .gated_clk   (scratch_clk)
+  );
+
+  always_ff @(posedge scratch_clk) begin
     if (!lite_rst_n) begin
       scratch <= '0;
-    end else if (write_fire && write_index == SCRATCH) begin
+    end else if (scratch_write) begin
       for (int lane = 0; lane < 4; lane++) begin
         if (write_strobe[lane]) begin
           scratch[8*lane +: 8] <= write_data[8*lane +: 8];
@@ -323,12 +404,33 @@ module feu_csr #(
     endcase
   end
 
+  logic read_address_clk;
+  logic read_data_clk;
+
+  feu_clock_gate u_read_address_gate (
+    .clk         (lite_clk),
+    .enable      (read_held_next),
+    .test_enable (scan_en),
+    .gated_clk   (read_address_clk)
+  );
+
+  feu_clock_gate u_read_data_gate (
+    .clk         (lite_clk),
+    .enable      (read_held),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_address_clk) begin
+    read_index <= s_axil_araddr[11:2];
+  end
+
+  always_ff @(posedge read_data_clk) begin
+    s_axil_rdata <= read_value;
+  end
+
   always_ff @(posedge lite_clk) begin
-    if (s_axil_arvalid && s_axil_arready) begin
-      read_index <= s_axil_araddr[11:2];
-    end
     if (read_held) begin
-      s_axil_rdata <= read_value;
       s_axil_rresp <= read_mapped ? OKAY : SLVERR;
     end
   end

@@ -31,6 +31,6 @@ run_bench() {
 failed=0
 run_bench feu_ports_tb tests/cases/feu_ports_tb.sv rtl/feu_axis_in.sv rtl/feu_pose_store.sv \
   rtl/feu_factor_buf.sv rtl/feu_sram_64x256.sv rtl/feu_clock_gate.sv || failed=$((failed + 1))
-run_bench feu_csr_tb tests/cases/feu_csr_tb.sv rtl/feu_csr.sv || failed=$((failed + 1))
+run_bench feu_csr_tb tests/cases/feu_csr_tb.sv rtl/feu_csr.sv rtl/feu_clock_gate.sv || failed=$((failed + 1))
 echo "$((2 - failed)) passed, $failed failed"
 [ $failed -eq 0 ]
