@@ -46,11 +46,13 @@ module feu_pose_store (
   // Loaded-pose flags, in two halves by the id's top bit
   for (genvar half = 0; half < 2; half++) begin : g_valid
     logic        half_write;
+    logic [31:0] half_set;
     logic        half_enable;
     logic        half_clk;
     logic [31:0] half_valid;
 
     assign half_write  = pose_write_valid && pose_write_id[5] == 1'(half);
+    assign half_set    = half_write ? 32'd1 << pose_write_id[4:0] : 32'd0;
     assign half_enable = !rst_n || half_write;
 
     feu_clock_gate u_gate (
@@ -63,8 +65,8 @@ module feu_pose_store (
     always_ff @(posedge half_clk) begin
       if (!rst_n) begin
         half_valid <= '0;
-      end else if (half_write) begin
-        half_valid[pose_write_id[4:0]] <= 1'b1;
+      end else begin
+        half_valid <= half_valid | half_set;
       end
     end
 
