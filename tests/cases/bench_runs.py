@@ -9,9 +9,12 @@
 import argparse
 import json
 import os
+import re
 import sys
 
-CHECKS = ("feu_tb_acc_checks", "feu_tb_hessian_checks")
+CHECKS = ("feu_tb_acc_checks", "feu_tb_hessian_checks", "feu_tb_sram_checks")
+DUTY = "feu_tb_gate_duty: "
+SRAM_LINE = re.compile(r"feu_tb_sram_checks: \S+ clocked in (\d+) cycles, (\d+) of them without an access")
 
 
 def run_name(plusargs):
@@ -65,6 +68,8 @@ def judge(options):
             problems.append("no line from %s" % check)
         if any(line.startswith(check + ": failed") for line in lines):
             problems.append("%s failed" % check)
+    if not any(line.startswith(DUTY) for line in lines):
+        problems.append("no gate duty line")
 
     name = options.log
     if options.fails:
@@ -74,9 +79,16 @@ def judge(options):
             return 0
         print("%s: %s did not catch the broken copy" % (name, options.fails))
         return 1
+    memories = []
     for line in lines:
-        if line.startswith(CHECKS):
+        match = SRAM_LINE.match(line)
+        if match:
+            memories.append((int(match.group(1)), int(match.group(2))))
+        elif line.startswith(CHECKS):
             print("%s: %s" % (name, line))
+    if memories:
+        print("%s: feu_tb_sram_checks: %d macros clocked in %d cycles, %d of them without an access" %
+              (name, len(memories), sum(clocked for clocked, _ in memories), sum(idle for _, idle in memories)))
     if problems:
         print("%s: FAIL, %s" % (name, "; ".join(problems)))
         return 1
