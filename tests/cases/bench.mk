@@ -22,8 +22,8 @@ bench-sim:
 	test $$failed -eq 0
 
 # Broken copies, each run once, where the named check must fail: the drain
-# started in cycle 2 of its token's period, and the macro of beat 1 also read
-# at every head take.
+# started in cycle 2 of its token's period, the macro of beat 1 also read at
+# every head take, and the macros' clock gates held open.
 BENCH_NEGATIVE_RUN := test=drain_barrier
 BENCH_NEGATIVE_DIR := $(BENCH_DIR)/negative
 
@@ -37,6 +37,11 @@ $(BENCH_NEGATIVE_DIR)/feu_factor_buf.sv: rtl/feu_factor_buf.sv tests/cases/bench
 	sed '/u_factor_1 (/,/);/s/(factor_omega_read),/(factor_omega_read || factor_take),/' $< > $@
 	@! cmp -s $< $@ || { echo "bench-sim-negative: no read enable to change in $<" >&2; exit 1; }
 
+$(BENCH_NEGATIVE_DIR)/feu_sram_64x256.sv: rtl/feu_sram_64x256.sv tests/cases/bench.mk
+	@mkdir -p $(@D)
+	sed '/u_clock_gate (/,/);/s/(chip_enable),/(1'"'"'b1),/' $< > $@
+	@! cmp -s $< $@ || { echo "bench-sim-negative: no gate enable to change in $<" >&2; exit 1; }
+
 # $(1) folder, $(2) RTL file, $(3) its copy, $(4) the check that must fail
 define bench_negative
 	@$(BENCH_LISTS) --out $(BENCH_NEGATIVE_DIR)/$(1) --only $(BENCH_NEGATIVE_RUN) --swap $(2)=$(3) > /dev/null
@@ -44,6 +49,8 @@ define bench_negative
 	$(BENCH_JUDGE) $(BENCH_NEGATIVE_DIR)/$(1)/$(BENCH_NEGATIVE_RUN).log $$? --fails $(4)
 endef
 
-bench-sim-negative: $(BENCH_NEGATIVE_DIR)/feu_front.sv $(BENCH_NEGATIVE_DIR)/feu_factor_buf.sv
+bench-sim-negative: $(BENCH_NEGATIVE_DIR)/feu_front.sv $(BENCH_NEGATIVE_DIR)/feu_factor_buf.sv \
+		$(BENCH_NEGATIVE_DIR)/feu_sram_64x256.sv
 	$(call bench_negative,drain_cycle,rtl/feu_front.sv,$(BENCH_NEGATIVE_DIR)/feu_front.sv,feu_tb_acc_checks)
 	$(call bench_negative,information_read,rtl/feu_factor_buf.sv,$(BENCH_NEGATIVE_DIR)/feu_factor_buf.sv,feu_tb_hessian_checks)
+	$(call bench_negative,sram_gate_open,rtl/feu_sram_64x256.sv,$(BENCH_NEGATIVE_DIR)/feu_sram_64x256.sv,feu_tb_sram_checks)
