@@ -51,6 +51,7 @@ include flow/views.mk
 include flow/pins.mk
 include tests/cases/netlist.mk
 include tests/cases/bench.mk
+include flow/power.mk
 
 # Technology set-up
 TECH_KIT_FILES := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules \
