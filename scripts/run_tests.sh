@@ -53,6 +53,7 @@ run hessian_double python3 model/check_hessian_double.py
 run generated_files generated
 run def_rules python3 tests/cases/test_def_rules.py "$out/def_rules"
 run power_table python3 tests/cases/test_power_table.py "$out/power_table"
+run power_units python3 tests/cases/test_power_table2.py "$out/power_table2"
 run spare_check python3 tests/cases/test_spare_check.py --out "$out/spare_check"
 run pin_check python3 tests/cases/test_pin_check.py --out "$out/pin_check"
 run fma_bench bench feu_fma_tb tests/cases/feu_fma_tb.sv rtl/feu_fma.sv
