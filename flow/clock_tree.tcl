@@ -96,8 +96,8 @@ proc tree_root {net} {
 # SRAM's gate stands beside its clock pin, in the size ram_gate_cell, with a
 # buffer of its own ahead of it. The buffer's input joins the parent net of
 # the nearest ungated leaf buffer of the clk tree and moves a level further
-# up until the SRAM is clocked at least ram_clock_lead ahead of the mean
-# register arrival at the slow corner.
+# up, at most ram_clock_levels times, until the SRAM is clocked at least
+# ram_clock_lead ahead of the mean register arrival at the slow corner.
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 proc pin_arrival {pin corner} {
@@ -156,7 +156,7 @@ set core_mean [mean_clock_arrival core_clk slow]
 foreach entry $ram_drivers {
   lassign $entry inst buffer net
   set pin [get_pins [$inst getName]/clk]
-  for {set level 0} {$level < 4} {incr level} {
+  for {set level 0} {$level < $layout(ram_clock_levels)} {incr level} {
     set arrival [pin_arrival $pin slow]
     if {$arrival <= $core_mean - $layout(ram_clock_lead)} {
       break
@@ -184,6 +184,28 @@ foreach entry $ram_drivers {
 # at the slow corner lies more than gate_collapse_margin after the core mean
 # loses the buffer after its gate: the gate drives the leaf buffers itself,
 # in the size of gate_sizes that lands the bank nearest the core mean.
+# The clock port that a tree net comes from, through buffers and gates
+proc source_port {net} {
+  while {1} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      set input [[$driver getInst] findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+}
+
 proc gate_bank_registers {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -224,7 +246,7 @@ proc collapse_late_gates {margin sizes} {
   }
   foreach inst $gates {
     set gated [[$inst findITerm GCLK] getNet]
-    if {$gated eq "NULL" || [llength [gate_bank_registers $gated]] == 0} {
+    if {$gated eq "NULL" || [source_port $gated] ne "clk" || [llength [gate_bank_registers $gated]] == 0} {
       continue
     }
     set mean [gate_bank_mean $inst]
@@ -305,7 +327,7 @@ proc trim_late_leaves {margin sizes} {
         lappend registers [get_pins [[$iterm getInst] getName]/CLK]
       }
     }
-    if {[llength $registers] == 0 || [tree_root $net] eq "lite_clk"} {
+    if {[llength $registers] == 0 || [source_port $net] ne "clk"} {
       continue
     }
     set total 0.0

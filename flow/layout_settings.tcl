@@ -121,6 +121,7 @@ set layout(ram_clock_lead) 30
 set layout(ram_clock_buffer) BUFx8_ASAP7_75t_L
 set layout(ram_clock_buffer_offset) 2.0
 set layout(ram_gate_cell) ICGx3_ASAP7_75t_L
+set layout(ram_clock_levels) 8
 set layout(gate_collapse_margin) 10
 set layout(gate_sizes) {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set layout(leaf_trim_margin) 15
