@@ -23,6 +23,7 @@ write_verilog -remove_cells [concat $layout(fillers) $layout(tap_master)] [file 
 extract_parasitics -ext_model_file $tech(rcx_rules)
 write_spef [file join $layout_dir final.spef]
 read_spef [file join $layout_dir final.spef]
+read_sdc $::env(LAYOUT_SDC)
 
 report_checks -path_delay max -group_path_count 10 -digits 1 -corner slow > [file join $reports final_setup.rpt]
 report_checks -path_delay min -group_path_count 10 -digits 1 -corner fast > [file join $reports final_hold.rpt]

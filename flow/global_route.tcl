@@ -38,6 +38,12 @@ foreach inst [$block getInsts] {
 
 global_route -congestion_iterations 50 -congestion_report_file [file join $reports congestion.rpt] -verbose
 estimate_parasitics -global_routing
+
+# The port budgets' reference register is chosen from the arrivals that the
+# timer has when the constraints are read, so they are read again on the
+# routes' parasitics. Chosen without wires, it sat 10 ps early at FF, and the
+# hold repair buffered the inbound ports for that much more than needed.
+read_sdc $::env(LAYOUT_SDC)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -63,6 +69,7 @@ check_placement
 global_route -end_incremental -congestion_report_file [file join $reports congestion_repaired.rpt]
 
 estimate_parasitics -global_routing
+read_sdc $::env(LAYOUT_SDC)
 report_checks -path_delay max -group_path_count 5 -digits 1 > [file join $reports grt_setup.rpt]
 report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast > [file join $reports grt_hold.rpt]
 report_worst_slack -max -digits 1

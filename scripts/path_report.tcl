@@ -31,8 +31,8 @@ foreach lib [concat $libs $::env(MACRO_LIBS)] {
 read_db [file join $layout_dir final.odb]
 source $::tech(set_rc)
 set ::clock_tree_built 1
-read_sdc $::env(REPORT_SDC)
 read_spef [file join $layout_dir final.spef]
+read_sdc $::env(REPORT_SDC)
 
 proc ps {seconds} {
   return [expr {1e12 * $seconds}]

@@ -6,8 +6,8 @@ source [file join [file dirname [info script]] .. flow layout_setup.tcl]
 set_thread_count 4
 load_stage final both
 set ::clock_tree_built 1
-read_sdc $::env(LAYOUT_SDC)
 read_spef [file join $layout_dir final.spef]
+read_sdc $::env(LAYOUT_SDC)
 set block [ord::get_db_block]
 
 proc is_hold_buffer {inst} {
