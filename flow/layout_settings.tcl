@@ -140,6 +140,8 @@ set layout(route_adjustments) {M2 0.45 M3 0.3 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
 set layout(pin_face_strip) 3.0
 set layout(pin_face_adjustments) {M3 0.6 M4 0.7}
 set layout(eco_pin_reach) 2.0
+set layout(hold_trim_floor) 15
+set layout(trim_fillers) {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 # Decap cells fill the wider gaps, so the rows close with about 80,000
 # cells instead of 800,000 one-site fillers, and the grid gains capacitance.
 set layout(fillers) {DECAPx10_ASAP7_75t_R DECAPx10_ASAP7_75t_L DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_R DECAPx6_ASAP7_75t_L DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_R DECAPx4_ASAP7_75t_L DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_R DECAPx2_ASAP7_75t_L DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_R DECAPx1_ASAP7_75t_L DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
