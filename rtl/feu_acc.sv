@@ -430,10 +430,13 @@ module feu_acc #(
     end
 
     feu_fp_add u_add (
-      .clk (clk),
-      .a   (old_word[slot]),
-      .b   (add1_slots[slot*SLOT_BITS + 4 +: 32]),
-      .sum (sum_word[slot])
+      .clk           (clk),
+      .scan_en       (scan_en),
+      .operand_valid (add1_valid),
+      .stage_valid   (add2_valid),
+      .a             (old_word[slot]),
+      .b             (add1_slots[slot*SLOT_BITS + 4 +: 32]),
+      .sum           (sum_word[slot])
     );
   end
 

@@ -2,8 +2,12 @@
 // The first stage orders the operands by magnitude, aligns the smaller one with guard, round and
 // sticky bits and adds or subtracts, so the difference is never negative. The second stage
 // normalizes, rounds to nearest even and packs, flushing results below 2^-126 to zero.
+// Each stage is clocked only when its valid is high, so an idle adder holds its last sum.
 module feu_fp_add (
   input  logic        clk,
+  input  logic        scan_en,
+  input  logic        operand_valid,
+  input  logic        stage_valid,
   input  logic [31:0] a,
   input  logic [31:0] b,
   output logic [31:0] sum
@@ -81,7 +85,9 @@ module feu_fp_add (
   assign special_inf  = inf_a || inf_b;
   assign special_sign = inf_a ? a[31] : b[31];
 
-  // Sum register
+  // Sum register, two gates for its 41 bits
+  logic        window_clk;
+  logic        exponent_clk;
   logic [27:0] window_stage;
   logic [7:0]  exponent_stage;
   logic        sign_stage;
@@ -90,11 +96,28 @@ module feu_fp_add (
   logic        special_inf_stage;
   logic        special_sign_stage;
 
-  always_ff @(posedge clk) begin
-    window_stage       <= window_sum;
+  feu_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (operand_valid),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  feu_clock_gate u_exponent_gate (
+    .clk         (clk),
+    .enable      (operand_valid),
+    .test_enable (scan_en),
+    .gated_clk   (exponent_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    window_stage    <= window_sum;
+    sign_stage      <= a_larger ? a[31] : b[31];
+    zero_sign_stage <= a[31] && b[31];
+  end
+
+  always_ff @(posedge exponent_clk) begin
     exponent_stage     <= exponent_large;
-    sign_stage         <= a_larger ? a[31] : b[31];
-    zero_sign_stage    <= a[31] && b[31];
     special_nan_stage  <= special_nan;
     special_inf_stage  <= special_inf;
     special_sign_stage <= special_sign;
@@ -158,7 +181,16 @@ module feu_fp_add (
   end
 
   // Sum output register
-  always_ff @(posedge clk) begin
+  logic sum_clk;
+
+  feu_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (stage_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     sum <= packed_sum;
   end
 

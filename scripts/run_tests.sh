@@ -56,7 +56,8 @@ run power_table python3 tests/cases/test_power_table.py "$out/power_table"
 run spare_check python3 tests/cases/test_spare_check.py --out "$out/spare_check"
 run pin_check python3 tests/cases/test_pin_check.py --out "$out/pin_check"
 run fma_bench bench feu_fma_tb tests/cases/feu_fma_tb.sv rtl/feu_fma.sv
-run fp_add_bench bench feu_fp_add_tb tests/cases/feu_fp_add_tb.sv rtl/feu_fp_add.sv
+run fp_add_bench bench feu_fp_add_tb tests/cases/feu_fp_add_tb.sv rtl/feu_fp_add.sv rtl/feu_clock_gate.sv \
+  -Wno-SPECIFYIGN -v "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 run acc_bench bench feu_acc_tb tests/cases/feu_acc_tb.sv rtl/feu_acc.sv rtl/feu_fp_add.sv \
   rtl/feu_sram_64x256.sv rtl/feu_clock_gate.sv tests/models/fakeram7_64x256.sv -Wno-SPECIFYIGN \
   -v "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"

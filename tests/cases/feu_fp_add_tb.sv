@@ -14,10 +14,13 @@ module feu_fp_add_tb;
   logic [31:0] sum;
 
   feu_fp_add dut (
-    .clk (clk),
-    .a   (a),
-    .b   (b),
-    .sum (sum)
+    .clk           (clk),
+    .scan_en       (1'b0),
+    .operand_valid (1'b1),
+    .stage_valid   (1'b1),
+    .a             (a),
+    .b             (b),
+    .sum           (sum)
   );
 
   // Clock
