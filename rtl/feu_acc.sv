@@ -170,32 +170,36 @@ module feu_acc #(
   end
 
   // Loop stages: read (issue cycle), select (read_*), add 1, add 2, write
-  logic       read_valid;
-  logic [5:0] read_pose;
-  logic [1:0] read_slice;
-  logic [LANES*SLOT_BITS-1:0] read_slots;
-  logic       read_captured;
-  logic       read_slice_valid;
-  logic [255:0] captured_slice;
+  // A slot tag is the slot's valid bit and word index. The slot values are
+  // only needed up to add 1, where they enter the adders.
+  logic                   read_valid;
+  logic [5:0]             read_pose;
+  logic [1:0]             read_slice;
+  logic [LANES-1:0][3:0]  read_tag;
+  logic [LANES-1:0][31:0] read_value;
+  logic                   read_captured;
+  logic                   read_slice_valid;
+  logic [255:0]           captured_slice;
 
-  logic       add1_valid;
-  logic [5:0] add1_pose;
-  logic [1:0] add1_slice;
-  logic [LANES*SLOT_BITS-1:0] add1_slots;
-  logic [255:0] add1_old;
+  logic                   add1_valid;
+  logic [5:0]             add1_pose;
+  logic [1:0]             add1_slice;
+  logic [LANES-1:0][3:0]  add1_tag;
+  logic [LANES-1:0][31:0] add1_value;
+  logic [255:0]           add1_old;
 
-  logic       add2_valid;
-  logic [5:0] add2_pose;
-  logic [1:0] add2_slice;
-  logic [LANES*SLOT_BITS-1:0] add2_slots;
-  logic [255:0] add2_old;
+  logic                   add2_valid;
+  logic [5:0]             add2_pose;
+  logic [1:0]             add2_slice;
+  logic [LANES-1:0][3:0]  add2_tag;
+  logic [255:0]           add2_old;
 
-  logic       write_valid;
-  logic [5:0] write_pose;
-  logic [1:0] write_slice;
-  logic [LANES*SLOT_BITS-1:0] write_slots;
-  logic [255:0] write_old;
-  logic [255:0] write_new;
+  logic                   write_valid;
+  logic [5:0]             write_pose;
+  logic [1:0]             write_slice;
+  logic [LANES-1:0][3:0]  write_tag;
+  logic [255:0]           write_old;
+  logic [255:0]           write_new;
 
   // Issue rule
   logic write_port_busy;
@@ -265,9 +269,7 @@ module feu_acc #(
   // Read stage registers
   // They load only at issue, so they sit behind gates opened by issue: the
   // control and slot tags on one, each slot's value on its own.
-  logic                   read_clk;
-  logic [LANES-1:0][3:0]  read_tag;
-  logic [LANES-1:0][31:0] read_value;
+  logic read_clk;
 
   feu_clock_gate u_read_gate (
     .clk         (clk),
@@ -302,12 +304,6 @@ module feu_acc #(
     end
 
     assign read_value[slot] = word;
-  end
-
-  always_comb begin
-    for (int slot = 0; slot < LANES; slot++) begin
-      read_slots[slot*SLOT_BITS +: SLOT_BITS] = {read_value[slot], read_tag[slot]};
-    end
   end
 
   // Captured slice, one gate per word
@@ -407,39 +403,7 @@ module feu_acc #(
 
   assign event_forward = read_valid && (forward_from_write || read_captured);
 
-  // Adder operands, one adder per slot
-  logic [31:0] old_word [LANES];
-  logic [31:0] sum_word [LANES];
-
-  for (genvar slot = 0; slot < LANES; slot++) begin : g_slot
-    logic [2:0]  word_index;
-    logic [31:0] selected;
-    assign word_index = read_slots[slot*SLOT_BITS + 1 +: 3];
-
-    always_comb begin
-      selected = old_slice[31:0];
-      for (int word = 1; word < 8; word++) begin
-        if (word_index == 3'(word)) begin
-          selected = old_slice[32*word +: 32];
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      old_word[slot] <= selected;
-    end
-
-    feu_fp_add u_add (
-      .clk           (clk),
-      .scan_en       (scan_en),
-      .operand_valid (add1_valid),
-      .stage_valid   (add2_valid),
-      .a             (old_word[slot]),
-      .b             (add1_slots[slot*SLOT_BITS + 4 +: 32]),
-      .sum           (sum_word[slot])
-    );
-  end
-
+  // Stage valids
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       add1_valid <= 1'b0;
@@ -452,19 +416,126 @@ module feu_acc #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Adder operands, one adder per slot
+  // Every stage register from here to the write-back loads only as a valid
+  // update moves into it, on a gate opened by the valid of the stage before.
+  // While a valid is low its stage holds stale data, and every reader of that
+  // data is qualified by the same valid.
+  logic [31:0] old_word [LANES];
+  logic [31:0] sum_word [LANES];
+
+  for (genvar slot = 0; slot < LANES; slot++) begin : g_slot
+    logic [31:0] selected;
+    logic        old_clk;
+
+    always_comb begin
+      selected = old_slice[31:0];
+      for (int word = 1; word < 8; word++) begin
+        if (read_tag[slot][3:1] == 3'(word)) begin
+          selected = old_slice[32*word +: 32];
+        end
+      end
+    end
+
+    feu_clock_gate u_old_gate (
+      .clk         (clk),
+      .enable      (read_valid),
+      .test_enable (scan_en),
+      .gated_clk   (old_clk)
+    );
+
+    always_ff @(posedge old_clk) begin
+      old_word[slot] <= selected;
+    end
+
+    feu_fp_add u_add (
+      .clk           (clk),
+      .scan_en       (scan_en),
+      .operand_valid (add1_valid),
+      .stage_valid   (add2_valid),
+      .a             (old_word[slot]),
+      .b             (add1_value[slot]),
+      .sum           (sum_word[slot])
+    );
+  end
+
+  // Stage control: pose, slice and slot tags, one gate per stage
+  logic [2:0] stage_load;
+  logic [2:0] stage_clk;
+
+  assign stage_load = {add2_valid, add1_valid, read_valid};
+
+  for (genvar stage = 0; stage < 3; stage++) begin : g_stage_gate
+    feu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_load[stage]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[stage])
+    );
+  end
+
+  always_ff @(posedge stage_clk[0]) begin
     add1_pose <= read_pose;
     add1_slice <= read_slice;
-    add1_slots <= read_slots;
-    add1_old <= old_slice;
+    add1_tag <= read_tag;
+  end
+
+  always_ff @(posedge stage_clk[1]) begin
     add2_pose <= add1_pose;
     add2_slice <= add1_slice;
-    add2_slots <= add1_slots;
-    add2_old <= add1_old;
+    add2_tag <= add1_tag;
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
     write_pose <= add2_pose;
     write_slice <= add2_slice;
-    write_slots <= add2_slots;
-    write_old <= add2_old;
+    write_tag <= add2_tag;
+  end
+
+  // Slot values into add 1, one gate per word
+  for (genvar slot = 0; slot < LANES; slot++) begin : g_add1_value
+    logic        value_clk;
+    logic [31:0] word;
+
+    feu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (read_valid),
+      .test_enable (scan_en),
+      .gated_clk   (value_clk)
+    );
+
+    always_ff @(posedge value_clk) begin
+      word <= read_value[slot];
+    end
+
+    assign add1_value[slot] = word;
+  end
+
+  // Old slice through add 1, add 2 and write, one gate per word and stage
+  logic [2:0][255:0] old_in;
+  logic [2:0][255:0] old_out;
+
+  assign old_in = {add2_old, add1_old, old_slice};
+  assign {write_old, add2_old, add1_old} = old_out;
+
+  for (genvar stage = 0; stage < 3; stage++) begin : g_old_stage
+    for (genvar word = 0; word < 8; word++) begin : g_word
+      logic        word_clk;
+      logic [31:0] held;
+
+      feu_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (stage_load[stage]),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        held <= old_in[stage][32*word +: 32];
+      end
+
+      assign old_out[stage][32*word +: 32] = held;
+    end
   end
 
   // Write-back slice: sums into their words, the rest unchanged
@@ -472,7 +543,7 @@ module feu_acc #(
     write_new = write_old;
     for (int word = 0; word < 8; word++) begin
       for (int slot = 0; slot < LANES; slot++) begin
-        if (write_slots[slot*SLOT_BITS] && write_slots[slot*SLOT_BITS + 1 +: 3] == 3'(word)) begin
+        if (write_tag[slot][0] && write_tag[slot][3:1] == 3'(word)) begin
           write_new[32*word +: 32] = sum_word[slot];
         end
       end
