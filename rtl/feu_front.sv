@@ -470,14 +470,21 @@ module feu_front #(
   end
 
   // Special functions
-  // The SFU takes its operand as it is read, so half of it runs in the issue cycle.
+  // The SFU takes its operand as it is read, so half of it runs in the issue
+  // cycle. Its stage register loads only for an SFU instruction that moves to
+  // issue, so the result holds through a stall and only issue_sfu reads it.
+  logic        sfu_load;
   logic [31:0] sfu_result;
 
+  assign sfu_load = opcode == OP_SFU && !stall;
+
   feu_sfu u_sfu (
-    .clk       (pipe_clk),
-    .operation (operation),
-    .operand   (read_a),
-    .result    (sfu_result)
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .operand_valid (sfu_load),
+    .operation     (operation),
+    .operand       (read_a),
+    .result        (sfu_result)
   );
 
   // Compare

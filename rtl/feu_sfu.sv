@@ -3,9 +3,12 @@
 // The operand arrives as the front end reads it in the issue cycle, where the
 // exponent arithmetic, the table indexes and the integer are formed and
 // registered; the next cycle reads the tables and assembles the result, which
-// the front end registers, for the latency of 2 that the program sees.
+// the front end registers, for the latency of 2 that the program sees. The
+// stage register loads only when operand_valid is high and holds otherwise.
 module feu_sfu (
   input  logic        clk,
+  input  logic        scan_en,
+  input  logic        operand_valid,
   input  logic [2:0]  operation,
   input  logic [31:0] operand,
   output logic [31:0] result
@@ -83,7 +86,9 @@ module feu_sfu (
     end
   end
 
-  // Stage register
+  // Stage register, two gates for its 54 bits
+  logic       exponent_clk;
+  logic       index_clk;
   logic [2:0] stage_operation;
   logic       stage_sign;
   logic       stage_zero;
@@ -100,7 +105,21 @@ module feu_sfu (
   logic [5:0] stage_whole;
   logic       stage_round_up;
 
-  always_ff @(posedge clk) begin
+  feu_clock_gate u_exponent_gate (
+    .clk         (clk),
+    .enable      (operand_valid),
+    .test_enable (scan_en),
+    .gated_clk   (exponent_clk)
+  );
+
+  feu_clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (operand_valid),
+    .test_enable (scan_en),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge exponent_clk) begin
     stage_operation           <= operation;
     stage_sign                <= sign;
     stage_zero                <= zero;
@@ -110,6 +129,9 @@ module feu_sfu (
     stage_reciprocal_exponent <= reciprocal_exponent;
     stage_root_exponent       <= root_exponent;
     stage_rcp_index           <= fraction[22:16];
+  end
+
+  always_ff @(posedge index_clk) begin
     stage_rsq_index           <= {~exponent[0], fraction[22:17]};
     stage_trig_index          <= truncated;
     stage_clamp_low           <= clamp_low;

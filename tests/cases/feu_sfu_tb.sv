@@ -13,10 +13,12 @@ module feu_sfu_tb;
   logic [31:0] result;
 
   feu_sfu dut (
-    .clk       (clk),
-    .operation (operation),
-    .operand   (operand),
-    .result    (result)
+    .clk           (clk),
+    .scan_en       (1'b0),
+    .operand_valid (1'b1),
+    .operation     (operation),
+    .operand       (operand),
+    .result        (result)
   );
 
   // Clock

@@ -40,7 +40,7 @@ count() {
   if "$@"; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
 }
 
-count run_bench feu_sfu_tb feu_sfu_tb 0 tests/cases/feu_sfu_tb.sv rtl/feu_sfu.sv rtl/feu_sfu_tables.sv
+count run_bench feu_sfu_tb feu_sfu_tb 0 tests/cases/feu_sfu_tb.sv rtl/feu_sfu.sv rtl/feu_sfu_tables.sv rtl/feu_clock_gate.sv
 for lanes in 3 4 5; do
   # shellcheck disable=SC2086
   count run_bench "feu_front_tb_$lanes" feu_front_tb "$lanes" tests/cases/feu_front_tb.sv $front_files
