@@ -85,7 +85,7 @@ set layout(spare_control_registers) {
   ^u_csr[.]
   ^u_axis_in[.](parse_state|boundary|factor_beat|head_valid|head_last|pose_read_pending|poses_good|ready|spare_valid|spare_last|take_seen)
   ^u_front[.](s[012]_|decode_cycle|fetch_cycle|decoded|period_cycle|taken|opcode|issue_|second_period|lane_half)
-  ^u_acc[.]((read|write|add1|add2)_(pose|slice|slots|valid|captured)|read_slice_valid|queue_(count|head|tail)|beat_counter|acc_hold|drain_|event_drain)
+  ^u_acc[.]((read|write|add1|add2)_(pose|slice|slots|tag|valid|captured)|read_slice_valid|queue_(count|head|tail)|beat_counter|acc_hold|drain_|event_drain)
 }
 set layout(spare_pin_margin) 8.0
 set layout(spare_allowance) 4.0
