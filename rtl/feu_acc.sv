@@ -421,12 +421,12 @@ module feu_acc #(
   // update moves into it, on a gate opened by the valid of the stage before.
   // While a valid is low its stage holds stale data, and every reader of that
   // data is qualified by the same valid.
-  logic [31:0] old_word [LANES];
   logic [31:0] sum_word [LANES];
 
   for (genvar slot = 0; slot < LANES; slot++) begin : g_slot
     logic [31:0] selected;
     logic        old_clk;
+    logic [31:0] old_word;
 
     always_comb begin
       selected = old_slice[31:0];
@@ -445,7 +445,7 @@ module feu_acc #(
     );
 
     always_ff @(posedge old_clk) begin
-      old_word[slot] <= selected;
+      old_word <= selected;
     end
 
     feu_fp_add u_add (
@@ -453,7 +453,7 @@ module feu_acc #(
       .scan_en       (scan_en),
       .operand_valid (add1_valid),
       .stage_valid   (add2_valid),
-      .a             (old_word[slot]),
+      .a             (old_word),
       .b             (add1_value[slot]),
       .sum           (sum_word[slot])
     );
