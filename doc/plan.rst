@@ -951,3 +951,206 @@ Pins
 compares 2.0's routed DEF with it and fails on any moved, missing or added
 pin or a changed outline. It also reads the worst slack at every port and
 lists any pin that a failing path shows must move, with its cause.
+
+Release 2.1: power recovery on the 900 MHz part
+-----------------------------------------------
+
+Release 2.0 draws 73.6 mW at TT on the sign-off workload (R19). Of that,
+25.0 mW is the 2.5 mW that the specification sets for each SRAM, 24.2 mW is
+internal power on the ten SRAM clock pins, 1.3 mW is the SRAMs' leakage and
+pin switching, and 23.1 mW is the other cells (clock network 5.4, registers
+10.7, logic 7.0). The SRAMs' view charges 1.345 pJ on every clock edge,
+rising and falling, whether or not the macro is enabled, and the SRAM clocks
+ran free. The part's budget is 55 mW at TT on that workload, now a goal of
+the locked limits. Release 2.1 meets it with clock gating on the same
+function, clocks and outline, and a new layout. The plan aims lower, at
+20 mW or less for the cells other than the SRAMs, so that a later change has
+room.
+
+Everything else stays as in release 2.0: the function and registers
+(CAPABILITY version 0x02, every result bit-exact against the locked bench),
+the clocks, reset and port budgets, the outline, pins, macros, grid and feed
+points, the scan and spare plans, the core tree's 30 ps about its mean and
+the lite tree within 10 ps of it, LANES = 3 and 426 cycles a factor. The
+accumulator's loop keeps its five cycles with the compare and forward select
+in one.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each macro is clocked through a clock gate of its own inside
+``feu_sram_64x256``. The gate's enable is the chip enable that the macro
+samples (read or write), not a copy of it, so a fault on the enable also
+changes the macro's accesses and shows in the results (DR-20). Scan shift
+opens the gate through its test enable on ``scan_en``, as for every other
+gate. The macro's read data hold until the next read, so a gated macro
+behaves as one with chip enable low, which the wrapper relies on in every
+case the RTL uses: a read used two cycles later with a write between, data
+held through a stall and over the drain's four beats, and reset.
+
+In the layout the gate stands next to the macro's clock pin, an ICGx3, with
+the macro's BUFx8 ahead of it. The clock tree stage takes the gate's clock
+input off the tree net before the tree is built and hangs the buffer on the
+tree afterwards, as it did with the bare clock pin in 2.0. The buffer climbs
+the tree, now up to eight levels, until the macro is clocked at least 30 ps
+ahead of the register mean at SS, because the gate adds its own delay. The
+enable must therefore be set up at the gate earlier than at the macro. On the
+placed trial netlist the worst SRAM gate enable had 165.8 ps of slack with
+ideal clocks (R21), and no enable needed to be formed a cycle early.
+
+Register banks
+~~~~~~~~~~~~~~
+
+ASAP7 has no enable flops, so a register that holds its value through a
+multiplexer still clocks every cycle. Every bank of eight or more registers
+whose enable is active in less than half of the workload's cycles now sits
+behind a clock gate, and each gate clocks at most 32 registers. Every bank is
+reset synchronously, so a gated bank with a reset value has its domain's
+reset in its enable: ``!rst_n`` for core registers, ``!lite_rst_n`` for lite
+registers, and the lite copy of the core reset for the lite copies of the
+core counters (DR-19). The front end's and Hessian former's pipeline gates
+open while ``rst_n`` is low as well, rather than only once stall clears.
+
+A gated bank loads on its own enable. Where a stage's data is read only
+while the stage's valid is high, as in the accumulator's loop, its adders
+and the SFU's stage register, the data registers load only when a valid
+update moves in and hold otherwise, so neither they nor the logic after them
+toggle on dead data. The valid bits keep their free-running clock, and every
+reader of a stage's data is qualified by its valid. In the accumulator the
+slot values stop at the adders' first stage, where the adders take them.
+
+The lite copies of the core counters are gated without a 32-bit compare on
+the crossing. Two registers record whether any counter changed, or was
+reset, at either of the last two core edges, and the copies load on that.
+Two core edges pass between lite edges, so the copies stay exact because
+``lite_clk`` is ``clk`` divided by two.
+
+.. list-table:: Clock gates by unit on the workload (R22)
+   :header-rows: 1
+
+   * - Unit
+     - Bank gates
+     - Registers
+     - Enabled cycles
+   * - Accumulator (with its adders)
+     - 94
+     - 2,797
+     - 0.2 to 31.5%
+   * - Inbound port
+     - 16
+     - 512
+     - 0 to 1.1%
+   * - Outbound port
+     - 23
+     - 736
+     - 0 to 3.9%
+   * - CSR
+     - 13
+     - 373
+     - 0 to 4.7%
+   * - Pose store
+     - 2
+     - 64
+     - 0.16%
+   * - Front end (without its pipeline gate)
+     - 69
+     - 2,189
+     - 0 to 5.7%
+   * - Hessian former and operand register file (without their pipeline gates)
+     - 189
+     - 6,048
+     - 0.11 to 0.23%
+   * - SRAMs
+     - 10
+     - 10 macros
+     - 0.4 to 3.5%
+
+With the three pipeline gates of the front end, the Hessian former and the
+operand register file, which are open 98.4% of the time, the block has 419
+clock gates (2.0: 239), and 12,719 of its 16,512 registers sit behind a
+gate that opens in less than half of the cycles. The queue entries of the
+accumulator open on the queue's tail pointer, a decode of one register, and
+the push decides the load inside; that keeps the ports' valid out of the
+gates' latches, where a unit bench that drives the ports at the clock edge
+would race with it, at the cost of clocking the entry under the tail while
+the queue rests (12.5% of the cycles for an entry on average).
+
+The banks below stay on the free-running or pipeline clock.
+
+.. list-table:: Banks without a gate of their own
+   :header-rows: 1
+
+   * - Registers
+     - Enable on the workload
+     - Reason
+   * - Front end: period, decode and fetch counters, decode, issue and
+       short-result registers, its FMA and the SFU's operands
+     - 98.4% (pipeline gate)
+     - loaded in every cycle that the pipeline runs
+   * - Hessian former: round, selects, done registers and the three FMA lanes;
+       operand register file: broadcast rows and operands
+     - 98.4% (pipeline gate)
+     - loaded in every cycle that the pipeline runs
+   * - Accumulator: queue pointers and count, hold, the loop's four valids
+     - every cycle (queue state changes in 6.9%)
+     - no single enable covers eight of them, and the push comes straight
+       from the ports
+   * - Accumulator: drain sequencer (16)
+     - every cycle as written, busy 1.6%
+     - its event pulse is cleared in every cycle; 16 flops, left as they are
+   * - Outbound port: FIFO count, valid, last and factor-end flags, hold
+     - every cycle
+     - each under eight bits
+   * - Factor buffer: tail, take and free slots, occupancy
+     - 0.2 to 0.4%
+     - each under eight bits
+   * - CSR: core reset and status samples (11); IRQ status, enable and
+       output (9)
+     - every cycle
+     - sampled in every cycle, and the IRQ registers are under eight bits
+       each
+
+The bench measures each gate's enabled cycles. A monitor bound to every
+instance of ``feu_clock_gate`` counts the cycles with the enable high from
+the first cycle after reset, and ``make gate-duty`` turns the workload run's
+log into ``build/power/gate_duty.csv`` (``scripts/gate_duty.py``). A second
+bound check fails a run in which an SRAM's gated clock rises in a cycle
+without an access in function mode, and ``make bench-sim-negative`` shows
+it fail on a copy of the wrapper whose gate is held open. Note that this is a
+simulation check of the gating; the mutants are drawn without assertions.
+
+Power table
+~~~~~~~~~~~
+
+``make power-table`` reads the per-instance power of the sign-off run
+(``power/instances.tsv`` and ``report.json``), the routed netlist in that
+run's folder and the duty file, and writes the power by unit and by kind:
+the SRAMs' internal power (nearly all on the clock pin), their leakage and
+pin switching, the 2.5 mW a macro that the sign-off adds, registers, clock
+network (clock buffers and gates, which carry the clock nets' switching) and
+logic. It gives the total with and without the SRAMs' internal power, fails
+when its totals differ from the report's by more than 1 uW, and lists each
+gate with its share of enabled cycles and the registers it clocks.
+``tests/cases/test_power_table2.py`` shows it fail on spoilt inputs.
+
+The saving on the SRAMs is partly the view's. A compiler macro that gates
+its own clock with its chip enable would draw less when deselected than this
+view charges, so the 2.0 figure overstates what the gate saves on silicon.
+
+Hold repair at the inbound ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from a reference register chosen by the constraints
+as the one nearest the mean clock arrival, and the choice is made from the
+arrivals that the timer has when the constraints are read. The global route
+stage read them before it had any parasitics, so its reference sat about
+10 ps early at FF, and the hold repair buffered the inbound ports for that
+much more than they needed: 1,319 hold buffers behind the input ports of the
+trial layouts, with a median of 32 ps of hold slack left on
+``s_axis_tdata`` against the repair's 10 ps margin. The stages now read the
+constraints again on their parasitics before repair and reports. The routing
+ECO stage then takes out a hold buffer behind an input port's buffer where,
+on extracted wires, every path through it keeps 15 ps of hold at FF without
+the buffer and the wires on both its sides. ``make port-hold`` gives the
+buffers and the slack left by bus, and ``scripts/hold_buffers.tcl`` counts
+the hold buffers by class.
