@@ -329,3 +329,64 @@ release run.
        963bf3c, from which 1.2 is rebuilt to its recorded checksums.
      - ``signoff run signoff/feu_900.toml --only lock,design,bench`` in CI;
        the README's release table; the rebuild of 1.2 in R14.
+
+Release 2.1 plan
+----------------
+
+The plan's section on power recovery at 900 MHz was read against the RTL and
+the power tables of release 2.0, for faults between the parts, before the
+work began. The rows name the run records R21 (trial netlist), R22 (first
+routed pass), R23 (the clean-checkout sign-off) and R24 (the release run and
+views).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR-19
+     - high
+     - Every bank is reset synchronously. A bank gated on its rare load
+       alone keeps its value through a reset: FACTOR_COUNT, loaded once in
+       426 cycles, survives ``rst_n`` and reads nonzero during the reset;
+       SCRATCH, gated on its write, survives ``lite_rst_n``; the drain and
+       error counters keep counts while their lite copies clear, so
+       IRQ_STATUS sets at the first lite edge after the reset; the
+       accumulator's slice-valid bits stay set and a drain after reset sends
+       old macro contents (the case of DR-5).
+     - A gated bank with a reset value has its domain's reset in its
+       enable: ``rst_n`` low, ``lite_rst_n`` low, or the lite copy of the
+       core reset. The pipeline gates of the front end and the Hessian
+       former open while ``rst_n`` is low too.
+     - The locked bench's ``reset_core`` and ``reset_lite`` runs and the
+       drain right after reset (``tests/cases/feu_acc_reset_tb.sv``, which
+       fails without the reset term of the slice-valid gates); gate-level
+       runs of the synthesized and routed netlists from random and all-ones
+       starts and the four-state reset run in R23.
+   * - DR-20
+     - low
+     - A stuck-on SRAM gate enable on a net of its own changes no output,
+       and the mutants are drawn without assertions, so a wrapper assertion
+       answers no mutant.
+     - The SRAM gate's enable is the chip enable net that the macro
+       samples, so a stuck-on enable also forces an access that the bench
+       sees. The wrapper's check that the macro's clock rises only with an
+       access stays as a simulation check.
+     - The mutants check in R22 and R23 (29 of 30 and 18 of 20 caught; no
+       survivor in a gate); ``make bench-sim-negative`` with the gate held
+       open.
+   * - DR-21
+     - low
+     - The plan's split of 2.0's power left out the SRAMs' 1.3 mW of leakage
+       and pin switching, which gating does not change (25.0 + 24.2 + 23.1
+       = 72.3, not 73.6 mW).
+     - Split restated: SRAM gating alone gives about 49.4 mW plus the access
+       cycles (2.69 pJ a macro access), the plan's aim about 46.3 mW plus the
+       access cycles; the 55 mW goal stands.
+     - The sign-off power of each routed layout with the power table by
+       unit and kind: 50.1 mW with the SRAM gates alone and 44.4 mW with
+       every gate (R21, R22), and R23.
