@@ -175,15 +175,6 @@ foreach entry $ram_drivers {
     [$buffer getName] [pin_arrival $pin slow] $core_mean]
 }
 
-# Gated banks
-# A clock gate's registers hang below the gate and the buffers that the tree
-# builder puts after it. It gave each of the front end's 32-register banks a
-# buffer after its gate and a second level of leaf buffers, and with the port
-# buffers held at the west edge these banks came 25 to 36 ps after the routed
-# core mean, beyond the 30 ps that the plan allows. A bank whose mean arrival
-# at the slow corner lies more than gate_collapse_margin after the core mean
-# loses the buffer after its gate: the gate drives the leaf buffers itself,
-# in the size of gate_sizes that lands the bank nearest the core mean.
 # The clock port that a tree net comes from, through buffers and gates
 proc source_port {net} {
   while {1} {
@@ -206,6 +197,18 @@ proc source_port {net} {
   }
 }
 
+# Gated banks
+# A clock gate's registers hang below the gate and the buffers that the tree
+# builder puts after it. It gave each of the front end's 32-register banks a
+# buffer after its gate and a second level of leaf buffers, and with the port
+# buffers held at the west edge these banks came 25 to 36 ps after the routed
+# core mean, beyond the 30 ps that the plan allows. A bank whose mean arrival
+# at the slow corner lies more than gate_collapse_margin after the core mean
+# loses the buffer after its gate: the gate drives the leaf buffers itself,
+# in the size of gate_sizes that lands the bank nearest the core mean. In
+# 2.1 the tree builder gave many new gates their leaf buffers directly, and
+# those came out up to 43 ps late behind an ICGx1 at the tree stage; such a
+# gate is only sized.
 proc gate_bank_registers {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -234,6 +237,15 @@ proc gate_bank_mean {inst} {
   return [expr {$total / [llength $registers]}]
 }
 
+proc all_buffers {iterms} {
+  foreach iterm $iterms {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc collapse_late_gates {margin sizes} {
   set block [ord::get_db_block]
   set core_mean [mean_clock_arrival core_clk slow]
@@ -253,8 +265,13 @@ proc collapse_late_gates {margin sizes} {
     if {$mean <= $core_mean + $margin} {
       continue
     }
-    # The gate must drive one buffer, which drives buffers only.
+    # A gate that drives its leaf buffers already is only sized. Otherwise
+    # it must drive one buffer, which drives buffers only.
     set loads [lmap iterm [$gated getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    if {[llength $loads] > 1 && [all_buffers $loads]} {
+      lappend collapsed [list $inst $mean "" [llength $loads]]
+      continue
+    }
     if {[llength $loads] != 1} {
       continue
     }
@@ -264,13 +281,7 @@ proc collapse_late_gates {margin sizes} {
     }
     set root_net [[$root findITerm Y] getNet]
     set leaves [lmap iterm [$root_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
-    set all_buffers 1
-    foreach iterm $leaves {
-      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set all_buffers 0
-      }
-    }
-    if {!$all_buffers} {
+    if {![all_buffers $leaves]} {
       continue
     }
     foreach iterm $leaves {
@@ -299,8 +310,9 @@ proc collapse_late_gates {margin sizes} {
     }
     $inst swapMaster [[ord::get_db] findMaster $best]
     estimate_parasitics -placement
-    puts [format "clock_tree: %s drives its %d leaf buffers without %s, as %s: bank %+.1f ps of the core mean, was %+.1f" \
-      [$inst getName] $leaf_count $root_name $best [expr {[gate_bank_mean $inst] - $core_mean}] [expr {$before - $core_mean}]]
+    set removed [expr {$root_name eq "" ? "" : " without $root_name"}]
+    puts [format "clock_tree: %s drives its %d leaf buffers%s, as %s: bank %+.1f ps of the core mean, was %+.1f" \
+      [$inst getName] $leaf_count $removed $best [expr {[gate_bank_mean $inst] - $core_mean}] [expr {$before - $core_mean}]]
   }
   puts [format "clock_tree: %d gates drive their leaves directly, core mean %.1f ps" [llength $collapsed] \
     [mean_clock_arrival core_clk slow]]
@@ -312,7 +324,15 @@ collapse_late_gates $layout(gate_collapse_margin) $layout(gate_sizes)
 # After that, a leaf buffer of the core tree whose registers' mean arrival lies more than
 # leaf_trim_margin after the core mean takes the size of leaf_sizes that
 # lands them nearest it.
-proc trim_late_leaves {margin sizes} {
+proc leaf_mean {registers} {
+  set total 0.0
+  foreach pin $registers {
+    set total [expr {$total + [pin_arrival $pin slow]}]
+  }
+  return [expr {$total / [llength $registers]}]
+}
+
+proc trim_late_leaves {margin sizes climb_levels} {
   set block [ord::get_db_block]
   set core_mean [mean_clock_arrival core_clk slow]
   set leaves {}
@@ -359,13 +379,39 @@ proc trim_late_leaves {margin sizes} {
     }
     $buffer swapMaster [[ord::get_db] findMaster $best]
     estimate_parasitics -placement
-    puts [format "clock_tree: leaf %s of %d registers at %+.1f ps of the core mean, %s to %s, now %.1f ps off" \
-      [$buffer getName] [llength $registers] [expr {$before - $core_mean}] $start $best $best_error]
+
+    # A leaf still late climbs the ungated tree a level at a time, as long
+    # as that brings it nearer the mean. Inside a gated branch the climbs
+    # loaded the gate's net and slowed the branch's other leaves.
+    set input [$buffer findITerm A]
+    set climbed 0
+    while {$climbed < $climb_levels && [leaf_mean $registers] > $core_mean + $margin} {
+      set parent [driver_of [$input getNet]]
+      if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]
+          || [tree_root [[[$parent getInst] findITerm A] getNet]] ne "clk"} {
+        break
+      }
+      set here [$input getNet]
+      set error [expr {abs([leaf_mean $registers] - $core_mean)}]
+      $input disconnect
+      $input connect [[[$parent getInst] findITerm A] getNet]
+      estimate_parasitics -placement
+      if {abs([leaf_mean $registers] - $core_mean) >= $error} {
+        $input disconnect
+        $input connect $here
+        estimate_parasitics -placement
+        break
+      }
+      incr climbed
+    }
+    puts [format "clock_tree: leaf %s of %d registers at %+.1f ps of the core mean, %s to %s, %d levels up, now %+.1f ps" \
+      [$buffer getName] [llength $registers] [expr {$before - $core_mean}] $start $best $climbed \
+      [expr {[leaf_mean $registers] - $core_mean}]]
   }
   puts "clock_tree: [llength $leaves] late leaves"
 }
 
-trim_late_leaves $layout(leaf_trim_margin) $layout(leaf_sizes)
+trim_late_leaves $layout(leaf_trim_margin) $layout(leaf_sizes) $layout(leaf_climb_levels)
 
 # Tree balance
 # The lite tree has 238 sinks and comes out far shorter than the core tree.

@@ -117,7 +117,7 @@ set layout(clock_max_skew) 30
 set layout(clock_cluster_size) 24
 set layout(clock_cluster_diameter) 40
 set layout(clock_ndr) half
-set layout(ram_clock_lead) 30
+set layout(ram_clock_lead) 45
 set layout(ram_clock_buffer) BUFx8_ASAP7_75t_L
 set layout(ram_clock_buffer_offset) 2.0
 set layout(ram_gate_cell) ICGx3_ASAP7_75t_L
@@ -125,6 +125,7 @@ set layout(ram_clock_levels) 8
 set layout(gate_collapse_margin) 10
 set layout(gate_sizes) {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set layout(leaf_trim_margin) 15
+set layout(leaf_climb_levels) 2
 set layout(leaf_sizes) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set layout(tree_balance_target) 24
 set layout(tree_balance_step) 14
