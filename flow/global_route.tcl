@@ -64,11 +64,55 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $layout(slew_margin) -cap_margin $layout(cap_margin)
 set_case_analysis 0 [get_ports scan_en]
 
+# Shift-mode hold
+# Nor does the hold repair above see scan_en's paths to the SE pins, which
+# the sign-off times in shift mode from the port's 0 ns minimum budget. With
+# the bank gates, the SE pins of a bank behind a late gate missed hold there
+# by 8 ps at FF, so the shift constraints are read for one more hold repair.
+# Reading them leaves the case analysis above in place, so it is lifted.
+read_sdc $::env(LAYOUT_SHIFT_SDC)
+unset_case_analysis [get_ports scan_en]
+hold_reset_gates 1
+repair_timing -hold -hold_margin $layout(hold_margin)
+hold_reset_gates 0
+
+read_sdc $::env(LAYOUT_SDC)
+
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file [file join $reports congestion_repaired.rpt]
 
 estimate_parasitics -global_routing
+
+# The shift repair leaves the SE pins of such a bank behind one buffer of the
+# scan enable tree (RSZ-0064), so on the routes each group of them on one net
+# gets a hold buffer of its own in front, up to scan_hold_rounds times.
+read_sdc $::env(LAYOUT_SHIFT_SDC)
+unset_case_analysis [get_ports scan_en]
+for {set round 0} {$round < $layout(scan_hold_rounds)} {incr round} {
+  set groups {}
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $layout(hold_margin)] {
+    set pin [$path pin]
+    if {[get_full_name [$path startpoint]] ne "scan_en" || [get_name $pin] ne "SE"} {
+      continue
+    }
+    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+    dict lappend groups [[$iterm getNet] getName] [get_full_name $pin]
+  }
+  if {[dict size $groups] == 0} {
+    break
+  }
+  global_route -start_incremental
+  dict for {net pins} $groups {
+    insert_buffer -load_pins [get_pins $pins] -buffer_cell $layout(scan_hold_buffer) \
+      -buffer_name scan_hold -net_name scan_hold
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts "global_route: [dict size $groups] scan enable nets took a hold buffer in round $round"
+}
 read_sdc $::env(LAYOUT_SDC)
 report_checks -path_delay max -group_path_count 5 -digits 1 > [file join $reports grt_setup.rpt]
 report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast > [file join $reports grt_hold.rpt]

@@ -134,6 +134,8 @@ set layout(tree_balance_trim) {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_7
 set layout(tree_balance_cell) BUFx4_ASAP7_75t_L
 set layout(tree_balance_buffers) 40
 set layout(hold_margin) 10
+set layout(scan_hold_rounds) 3
+set layout(scan_hold_buffer) BUFx2_ASAP7_75t_R
 set layout(setup_margin) 10
 
 # Routing
