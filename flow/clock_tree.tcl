@@ -473,8 +473,8 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair
-repair_timing -setup -setup_margin $layout(setup_margin)
 hold_reset_gates 1
+repair_timing -setup -setup_margin $layout(setup_margin)
 repair_timing -hold -hold_margin $layout(hold_margin)
 hold_reset_gates 0
 detailed_placement

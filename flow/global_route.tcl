@@ -50,8 +50,8 @@ report_worst_slack -min -digits 1
 # Repair
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $layout(setup_margin)
 hold_reset_gates 1
+repair_timing -setup -setup_margin $layout(setup_margin)
 repair_timing -hold -hold_margin $layout(hold_margin)
 hold_reset_gates 0
 

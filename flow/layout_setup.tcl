@@ -60,7 +60,9 @@ proc save_stage {name} {
 # check). Hold repair is kept off the nets that lie on a path from a reset
 # port to a ready port it gates: their hold slack is the gate's own, met at
 # the fast corner without delay, while the reset's branches to registers are
-# repaired as any other. The port nets are held already.
+# repaired as any other. The port nets are held already. The setup repair
+# mends hold on its own endpoints as well, and once put a hold buffer behind
+# lite_rst_n's input buffer, so the nets are held for both repairs.
 set reset_gates {
   rst_n s_axis_tready
   lite_rst_n s_axil_awready
