@@ -327,30 +327,36 @@ or M9 and has no shape on those layers or on V7 and V8.
 The drop from the feed points to the cells is at most 3% of the supply,
 counted from the top's bumps, so the block's own drop and the drop in the
 chip grid above the feed points add up. The block's own static drop is
-1.80% (12.6 mV at 0.7 V) on the worse rail at 68.3 mW (R10). It is an
-estimate, because 47.8 mW of that power is the SRAMs', from
-their typical view and a fixed addition. That leaves 1.20% (8.4 mV) for the
-chip grid between the bumps and the feed points.
+{{D}}% ({{DMV}} mV at 0.7 V) on the worse rail at {{P}} mW (R24). That
+leaves {{DLEFT}}% ({{DLEFTMV}} mV) for the chip grid between the bumps and the
+feed points. It is an estimate, because 26.6 mW of that power is the SRAMs',
+from their typical view and a fixed addition.
 
-We measured the SRAMs' part on run R08, and R10 gives the same split, at corner TT (0.7 V) on the bench's
-workload run with clk at 1.25 ns. Their Liberty view gives each macro
-2.28 mW. Nearly all of it is internal power on the clock pin (1.345 pJ an
-edge), which the view charges on every cycle whether or not the macro is
-enabled, and the SRAM clocks are not gated. Leakage adds 0.129 mW and the
-other pins up to 6 uW. The sign-off configuration adds ``power.macro_mw``
-(2.5 mW for each fakeram7_64x256) on top of Liberty's figure, not in its
-place. Each SRAM therefore counts 4.78 mW, and the ten count 47.8 mW, of
-which 22.8 mW is Liberty's and 25.0 mW the addition. The addition is in the
-block's total and in the SRAM group, but not in the internal, switching and
-leakage figures, which are Liberty's alone. The drop was solved with the full
-4.78 mW in each SRAM, so the SRAMs draw 68.3 mA of the 97.5 mA on each rail (R10),
-and the worst point of both rails lies on an SRAM. Note that the placement
-estimate puts 2.5 mW in place of Liberty's figure, 2.28 mW less for each SRAM
-than the sign-off. The table Power by part at the end of this page gives the
-split by group, by kind and by SRAM. It is generated from the sign-off report
-of R19 for release 2.0, and ``make views`` fails if it differs from the
-report of the run the views are built after. Release 1.2's own tables stand
-at its release commit.
+The power is the sign-off's, at corner TT (0.7 V) on the bench's workload
+run with ``clk`` at 1.111 ns. That run loads the 64 keyframe poses, sends 40
+factors at the full rate of one every 426 cycles and drains the accumulator
+once, in 22.6 us: 1.77 M factors, 2.8 M pose loads and 44 thousand drains a
+second over the run. Between its 10th and 30th factor records the block
+runs at the full factor rate of 2.11 M a second and draws {{PFULL}} mW
+(``signoff/feu_900_full_rate.toml``, run R24).
+
+Each SRAM is clocked through a clock gate enabled by its chip enable, so
+its clock pin toggles only in a cycle with a read or a write. The SRAMs'
+Liberty view charges 1.345 pJ on each clock edge, rising and falling, so
+a macro costs 2.69 pJ an access and nothing between accesses, where the
+free-running clock of release 2.0 cost it 2.42 mW. The sign-off configuration
+adds ``power.macro_mw`` (2.5 mW for each fakeram7_64x256) on top of Liberty's
+figure, not in its place: 25.0 mW for the ten, in the block's total and in
+the SRAM group, but not in the internal, switching and leakage figures,
+which are Liberty's alone. Without the SRAMs' internal (clock pin) power the
+block draws {{PX}} mW. Note that the saving on the SRAMs is partly the
+view's: a compiler macro that gates its own clock with its chip enable would
+draw less when deselected than this view charges, so a top that uses such a
+macro's own view will see less difference between 2.0 and 2.1 there. The
+table Power by part at the end of this page gives the split by group, by
+kind and by SRAM. It is generated from the sign-off report of R24, and
+``make views`` fails if it differs from the report of the run the views
+are built after. Earlier releases' figures stand in their own sections.
 
 Scan
 ----
@@ -474,6 +480,63 @@ nearest leaf net of the core tree and, for a reset, puts a spare AND2 or
 NOR2 in front of D, since the design resets synchronously. The spares draw
 only leakage, and no sign-off check needed an entry for them.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with clock gating for power: the same function
+and registers (CAPABILITY version 0x02), clocks, outline, pins, macros, grid
+and feed points, and a new layout. Figures in this section are from run R24
+unless noted; it lists what the top sees change from 2.0. The generated
+tables at the end of this page are those of 2.1.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The block draws {{P}} mW at TT on the workload (2.0: 73.6 mW), {{PX}} mW
+without the SRAMs' internal power (2.0: 49.4 mW), and {{PFULL}} mW at the full
+factor rate. The cells other than the SRAMs draw {{CELLS}} mW (2.0: 23.1 mW), of
+which the clock network takes {{CLK}} mW (2.0: 5.4 mW). The static drop is
+{{D}}% on the worse rail (2.0: 1.91%), which leaves {{DLEFT}}% of the 3% for the
+chip grid. Part of the saving is the SRAM view's, as the section Power says.
+
+Clock gates and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The block now has 419 clock gates (2.0: 239), all ICG cells: one in front of
+each SRAM's clock pin, three that stop the pipelines on a stall and 406 on
+register banks. Every gate's test enable is ``scan_en``, so in shift mode
+every gate is open and the chains and SRAMs are clocked as before. In
+capture (``scan_en`` low) each gate follows its functional enable, which the
+pattern generator must model from the netlist: a capture cycle clocks a
+gated bank only where its enable is high. The chains are stitched anew and
+hold 2,064 flops each with the lockup latch in chain 0, so the tester's
+patterns must be regenerated for all eight chains from the 2.1 netlist.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+The mean insertion delay at the registers is 336.7 ps (core) and 343.4 ps
+(lite) at SS, 203.5 and 195.3 ps at FF (2.0: 319.6 and 319.3 ps, 186.8 and
+181.5 ps); the lite mean trails the core mean by 6.6 ps at SS. The reset
+budgets are unchanged. The gate paths have +65.3 ps (``rst_n``) and
++193.7 ps (``lite_rst_n``) of setup slack at SS and +10.5 and +6.0 ps of
+hold slack at FF, with no hold buffer or delay cell on a gate's branch.
+
+Timing models
+~~~~~~~~~~~~~
+
+The 2.1 models must replace 2.0's. At SS, against 2.0's func models, the
+functional ports' clock to output arcs moved by -89.4 to +100.8 ps (mean
++39.8 ps), their setup arcs by -126.4 to +222.9 ps and their hold arcs by
+-4.0 to +89.3 ps; the reset gates' combinational arcs moved by -2.0 to
++30.6 ps. The largest moves: ``m_axis_tdata`` leaves up to 101 ps later,
+because the outbound port register is now clocked through its gate, and
+``lite_rst_n`` needs 223 ps more setup (531.6 ps), because it now opens the
+lite banks' gates at reset. Both stay inside the port budgets. The scan
+ports' arcs moved by up to 206 ps with the new chains. Every port arc of the
+six models now agrees with the routed netlist within 1 ps, the setup arc of
+``lite_rst_n`` included, which missed in 2.0.
+
 Release 2.0
 -----------
 
@@ -484,8 +547,8 @@ new layout on the same outline, with the same pins, macros, grid and feed
 points, so the top's floorplan and grid stay as they are. Figures in this
 section are from run R19 unless noted. This section lists what the top sees
 change from 1.2. The sections above still give 1.1's and 1.2's figures
-where they name runs R08 to R12; the generated tables at the end of this
-page are those of 2.0.
+where they name runs R08 to R12; 2.0's own generated tables stand at its
+commit.
 
 Clocks
 ~~~~~~
@@ -638,6 +701,12 @@ every register still lies within 60 um of an unused spare of each kind
 (worst 54.2 um), but 15 CSR registers now lie beyond 25 um of an unused
 OR2 (worst 26.9 um, ``write_data[31]``), so a further fix in the CSR block
 that needs an OR2 costs more wire than the plan allows for.
+
+Release 1.2 draws what 1.1 drew: 68.3 mW at TT on the workload with ``clk``
+at 1.25 ns (R10), with a static drop of 1.80% (12.6 mV) on the worse rail.
+The ten SRAMs count 47.8 mW of it, 22.8 mW from their Liberty view, nearly
+all internal power on their free-running clock pins, and 25.0 mW from the
+configured addition; they draw 68.3 mA of the 97.5 mA on each rail.
 
 Only masks V1 to M4 change. M1 keeps its geometry, with the new vias'
 landing shapes inside the cells' pins, and M5, M6, M7 and V4 to V6 are those
