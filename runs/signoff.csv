@@ -16,19 +16,19 @@ feu,timed_endpoints,89134
 feu,wire_length_um,759684
 feu_900,bench_factor_cycles,426
 feu_900,bench_lanes,3
-feu_900,cell_area_um2,12356.8
+feu_900,cell_area_um2,12316.5
 feu_900,core_area_um2,62276.4
 feu_900,die_area_um2,64497.3
 feu_900,excepted_endpoints,0
 feu_900,exceptions,1
 feu_900,factor_lane_cycles,1278
-feu_900,hold_slack_ns,0.009971
+feu_900,hold_slack_ns,0.00964
 feu_900,period_ns,1.111
-feu_900,power_mw,73.5615
-feu_900,setup_slack_ns,0.029454
-feu_900,synth_cells,62671
-feu_900,timed_endpoints,89149
-feu_900,wire_length_um,759409
+feu_900,power_mw,44.7703
+feu_900,setup_slack_ns,0.057411
+feu_900,synth_cells,61660
+feu_900,timed_endpoints,89695
+feu_900,wire_length_um,784682
 feu_eco,bench_factor_cycles,426
 feu_eco,bench_lanes,3
 feu_eco,cell_area_um2,12203.4
