@@ -149,6 +149,55 @@ judged.
      - as R19 (same layout)
      - 0, 241,501
      - 27,918
+   * - R21 (``r21_trial_netlist.rst``)
+     - 2eb2389, 5d01b10, fee2a6b
+     - release 2.0 rebuilt (DEF and GDS equal R19's); trial netlist of 2.1,
+       SRAM gates alone and every gate
+     - placed WNS +11.2 and +6.9 ps (within 5% of 1.111 ns)
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - R22 (``r22_first_routed.rst``)
+     - fee2a6b
+     - release 2.1, first routed pass; sign-off slack, electrical, clocks,
+       power and ir only (44.4 mW)
+     - +37.1
+     - 0
+     - +10.2
+     - not recorded
+     - not run
+     - 27,856
+   * - R23 (``r23_signoff.rst``)
+     - d24887e
+     - release 2.1: make signoff --record from a clean clone (passes; core
+       tree 40.8 ps after its mean, so not taken further)
+     - +46.7
+     - 0
+     - +9.0
+     - 752 tracks on 499 gcell edges, 0 short of tracks
+     - 0, 242,585
+     - 27,866
+   * - R24 (``r24_signoff.rst``)
+     - 3f72a89
+     - release 2.1: routed, GDS, make signoff --record from a clean clone
+     - +57.4
+     - 0
+     - +9.6
+     - 794 tracks on 544 gcell edges, 0 short of tracks
+     - 0, 243,807
+     - 27,877
+   * - R25 (``r25_release.rst``)
+     - 12fde80
+     - release 2.1 run, hand-off views and the power at the full factor rate
+       on the layout of R24
+     - +57.4
+     - 0
+     - +9.6
+     - as R24 (same layout)
+     - 0, 243,807
+     - 27,877
 Other runs
 ----------
 
