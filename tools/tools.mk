@@ -42,3 +42,6 @@ tools-check:
 	test -d "$(FLOW_HOME)/platforms/asap7" || { echo "tools-check: FLOW_HOME does not hold platforms/asap7" >&2; exit 1; }; \
 	echo 'package require json' | $(TCLSH) || { echo "tools-check: $(TCLSH) lacks the json package of tcllib" >&2; exit 1; }; \
 	for tool in $(SYNTH) $(PNR) $(SIM) $(EQCHECK); do echo "tools-check: $$($$tool --version 2>&1 | head -n 1)"; done
+
+# Timer settings of the sessions that write and check the hand-off views
+VIEW_TOOL_HOOK := tools/views_timer.tcl
