@@ -26,10 +26,11 @@ VIEW_LIBS_FF := $(FAST_LIBS)
 VIEW_LIBS_TT := $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(LIB_GROUPS),$(firstword $(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*))))
 VIEW_TECH_FILES := asap7_tech_m7.lef layers.tcl layers.mk setRC.tcl rcx_patterns.rules make_tracks.tcl fastroute.tcl \
 	klayout.lyt asap7.lyp
-VIEW_SETUP := flow/views_setup.tcl flow/layout_setup.tcl flow/layout_settings.tcl $(TECH)/setRC.tcl $(TECH)/rcx_patterns.rules
+VIEW_SETUP := flow/views_setup.tcl flow/layout_setup.tcl flow/layout_settings.tcl $(TECH)/setRC.tcl $(TECH)/rcx_patterns.rules \
+	$(VIEW_TOOL_HOOK)
 VIEW_LAYERS := M1 M2 M3 M4 M5 M6 M7
 
-views_env = $(layout_env) VIEWS_DIR=$(VIEWS_DIR) FINAL_DB=$(VIEW_LAYOUT_DIR)/final.odb VIEW_THREADS=$(VIEW_THREADS) \
+views_env = $(layout_env) VIEW_TOOL_HOOK=$(VIEW_TOOL_HOOK) VIEWS_DIR=$(VIEWS_DIR) FINAL_DB=$(VIEW_LAYOUT_DIR)/final.odb VIEW_THREADS=$(VIEW_THREADS) \
 	VIEW_LIBS_SS='$(VIEW_LIBS_SS)' VIEW_LIBS_TT='$(VIEW_LIBS_TT)' VIEW_LIBS_FF='$(VIEW_LIBS_FF)'
 
 # One session: $(1) script, $(2) log name, $(3) settings

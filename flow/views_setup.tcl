@@ -21,6 +21,12 @@ proc load_final {corners} {
   }
   read_db $::env(FINAL_DB)
   source $::tech(set_rc)
+
+  # The timer settings under which the views read as the sign-off times the
+  # block, where the timer differs from it
+  if {[info exists ::env(VIEW_TOOL_HOOK)] && $::env(VIEW_TOOL_HOOK) ne ""} {
+    source $::env(VIEW_TOOL_HOOK)
+  }
 }
 
 proc view_file {folder name} {
