@@ -327,8 +327,8 @@ or M9 and has no shape on those layers or on V7 and V8.
 The drop from the feed points to the cells is at most 3% of the supply,
 counted from the top's bumps, so the block's own drop and the drop in the
 chip grid above the feed points add up. The block's own static drop is
-{{D}}% ({{DMV}} mV at 0.7 V) on the worse rail at {{P}} mW (R24). That
-leaves {{DLEFT}}% ({{DLEFTMV}} mV) for the chip grid between the bumps and the
+1.07% (7.5 mV at 0.7 V) on the worse rail at 44.8 mW (R24). That
+leaves 1.93% (13.5 mV) for the chip grid between the bumps and the
 feed points. It is an estimate, because 26.6 mW of that power is the SRAMs',
 from their typical view and a fixed addition.
 
@@ -337,7 +337,7 @@ run with ``clk`` at 1.111 ns. That run loads the 64 keyframe poses, sends 40
 factors at the full rate of one every 426 cycles and drains the accumulator
 once, in 22.6 us: 1.77 M factors, 2.8 M pose loads and 44 thousand drains a
 second over the run. Between its 10th and 30th factor records the block
-runs at the full factor rate of 2.11 M a second and draws {{PFULL}} mW
+runs at the full factor rate of 2.11 M a second and draws 46.0 mW
 (``signoff/feu_900_full_rate.toml``, run R24).
 
 Each SRAM is clocked through a clock gate enabled by its chip enable, so
@@ -349,7 +349,7 @@ adds ``power.macro_mw`` (2.5 mW for each fakeram7_64x256) on top of Liberty's
 figure, not in its place: 25.0 mW for the ten, in the block's total and in
 the SRAM group, but not in the internal, switching and leakage figures,
 which are Liberty's alone. Without the SRAMs' internal (clock pin) power the
-block draws {{PX}} mW. Note that the saving on the SRAMs is partly the
+block draws 44.4 mW. Note that the saving on the SRAMs is partly the
 view's: a compiler macro that gates its own clock with its chip enable would
 draw less when deselected than this view charges, so a top that uses such a
 macro's own view will see less difference between 2.0 and 2.1 there. The
@@ -492,11 +492,11 @@ tables at the end of this page are those of 2.1.
 Power and drop
 ~~~~~~~~~~~~~~
 
-The block draws {{P}} mW at TT on the workload (2.0: 73.6 mW), {{PX}} mW
-without the SRAMs' internal power (2.0: 49.4 mW), and {{PFULL}} mW at the full
-factor rate. The cells other than the SRAMs draw {{CELLS}} mW (2.0: 23.1 mW), of
-which the clock network takes {{CLK}} mW (2.0: 5.4 mW). The static drop is
-{{D}}% on the worse rail (2.0: 1.91%), which leaves {{DLEFT}}% of the 3% for the
+The block draws 44.8 mW at TT on the workload (2.0: 73.6 mW), 44.4 mW
+without the SRAMs' internal power (2.0: 49.4 mW), and 46.0 mW at the full
+factor rate. The cells other than the SRAMs draw 18.1 mW (2.0: 23.1 mW), of
+which the clock network takes 4.4 mW (2.0: 5.4 mW). The static drop is
+1.07% on the worse rail (2.0: 1.91%), which leaves 1.93% of the 3% for the
 chip grid. Part of the saving is the SRAM view's, as the section Power says.
 
 Clock gates and scan
@@ -526,16 +526,26 @@ Timing models
 ~~~~~~~~~~~~~
 
 The 2.1 models must replace 2.0's. At SS, against 2.0's func models, the
-functional ports' clock to output arcs moved by -89.4 to +100.8 ps (mean
-+39.8 ps), their setup arcs by -126.4 to +222.9 ps and their hold arcs by
--4.0 to +89.3 ps; the reset gates' combinational arcs moved by -2.0 to
-+30.6 ps. The largest moves: ``m_axis_tdata`` leaves up to 101 ps later,
-because the outbound port register is now clocked through its gate, and
-``lite_rst_n`` needs 223 ps more setup (531.6 ps), because it now opens the
-lite banks' gates at reset. Both stay inside the port budgets. The scan
-ports' arcs moved by up to 206 ps with the new chains. Every port arc of the
-six models now agrees with the routed netlist within 1 ps, the setup arc of
-``lite_rst_n`` included, which missed in 2.0.
+functional ports' clock to output arcs moved by -86.9 to +103.7 ps (mean
++44.8 ps), their setup arcs by -126.8 to +189.2 ps and their hold arcs by
+-3.3 to +99.5 ps; the reset gates' combinational arcs moved by -8.7 to
++6.9 ps (figures of run R25). The largest moves: ``m_axis_tdata`` leaves up
+to 104 ps later (551 ps at SS), because the outbound port register is now
+clocked through its gate, and ``lite_rst_n`` needs 189 ps more setup
+(497.9 ps), because it now opens the lite banks' gates at reset. Both stay
+inside the port budgets. The scan ports' arcs moved by up to 213 ps with the
+new chains. Every port arc of the six models agrees with the routed netlist
+within 0.9 ps, the setup arc of ``lite_rst_n``, which missed in 2.0,
+included.
+
+The views are now written and checked with the timer taking a gate's inputs
+that carry one signal one by one, as the sign-off's timer does. With the
+layout tool's default, which takes such inputs as switching together, its
+model writer paired that correction with other conditional arcs of the cell
+than its timer: on R24's layout the hold arc of ``rst_n`` for a falling
+input came out 5.7 ps (SS), 3.7 ps (TT) and 2.7 ps (FF) above the netlist,
+through an AO33 whose arcs from B1 carry corrections of 1.2 to 17.8 ps. The
+2.0 miss on ``lite_rst_n``, through an AO32, is of the same kind.
 
 Release 2.0
 -----------

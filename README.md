@@ -8,58 +8,62 @@ off-diagonal block and the error to the solver on a 256-bit outbound stream,
 and adds the diagonal blocks and gradients into per-pose accumulators in
 SRAM. A 32-bit AXI4-Lite port gives status, counters and an interrupt. The
 block is hardened flat on ASAP7 with the metal stack cut to M1-M7, with ten
-64x256 SRAMs. Release 2.0 runs at 900 MHz at the slow corner (SS, 0.63 V,
-100 C); releases 1.0 to 1.2 ran at 800 MHz.
+64x256 SRAMs. Release 2.1 runs at 900 MHz at the slow corner (SS, 0.63 V,
+100 C) and gates the clocks of its SRAMs and of its rarely loaded register
+banks, which brings it under the part's 55 mW power budget; release 2.0 ran
+at 900 MHz without those gates, releases 1.0 to 1.2 at 800 MHz.
 
-![Routed feu, release 2.0, run R19](doc/figures/feu_2_0_routed.png)
+![Routed feu, release 2.1, run R24](doc/figures/feu_2_1_routed.png)
 
-*Routed layout of release 2.0 (run R19, commit 2eb2389): pose store at the
+*Routed layout of release 2.1 (run R24, commit 3f72a89): pose store at the
 top left, factor buffer at the bottom left, accumulator at the right of the
 south leg, the notch at the top right; supply nets are not drawn.*
 
-**Status: signed off (runs R19 and R20); one arc of the hand-off timing models misses its check, so that item stays open.** Release 2.0 re-closes the block for a
-900 MHz part (AXI4-Lite at 450 MHz) with a new layout on the same outline,
-pins, macros and grid. Its function is release 1.2's, whose change is now
-part of `rtl/`. `make signoff` from a clean clone of commit 2eb2389 (run
-R19) rebuilt the layout and gave SIGNOFF PASS for `feu_900` with every own
-check passing, and the release run on that layout (run R20) passed the
-release bars with nothing open. The hand-off set is built; its timing
-models agree with the routed netlist within 1 ps on every arc but one, the
-setup arc of `lite_rst_n` for a falling input, which the models give 4.8 ps
-(SS) and 2.5 ps (TT) more than the netlist; the FF models pass (section
-Hand-off views). The records are in `runs/` (R14 trial netlist, R15 first
-routed pass, R16 and R17 the first signed-off layout, R18 the port buffers
-at their pins, R19, R20).
+**Status: release 2.1 is signed off (runs R24 and R25).** It is release 2.0
+with clock gating for power: each SRAM is clocked through a gate on its chip
+enable, and 406 gates stop the register banks that load in less than half of
+the cycles, with the same function, clocks, outline, pins, macros and grid.
+`make signoff` from a clean clone of commit 3f72a89 (run R24) rebuilt the
+layout and gave SIGNOFF PASS for `feu_900`, power goal included (44.8 mW
+at TT on the workload against 55 mW; 2.0 drew 73.6 mW), with every own check
+passing, and the release run on that layout (run R25) passed the release
+bars with nothing open. The hand-off set of 2.1 is built and every check of
+it passes, the timing models' arc that missed in 2.0 included. The records
+are in `runs/` (R21 trial netlist, R22 first routed pass, R23 a first
+whole sign-off not taken further, R24, R25); the 2.0 records R14 to R20
+stand beside them.
 
 The block is one flat level with no hardened partition, so flat timing
 across a hierarchy does not apply.
 
 ## Targets and measured results
 
-Figures are from run R19, a `make signoff` from a clean clone of commit
-2eb2389, configuration `feu_900`, unless noted. Every figure that includes
+Figures are from run R24, a `make signoff` from a clean clone of commit
+3f72a89, configuration `feu_900`, unless noted. Every figure that includes
 the SRAMs rests on their typical-only view, so it is an estimate.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Throughput | factor_cycles x lanes <= 1280 | 426 x 3 = 1278, 2.11 M factors a second at 1.111 ns | bench `test=workload`, sign-off goals |
-| Core clock, setup at SS | 1.111 ns, WNS >= 0 | +29.5 ps at sign-off (+21.0 ps in the flow); shift mode +4.57 ns | R19 |
-| Hold, every corner | WNS >= 0 | +10.0 ps at sign-off (FF, both modes) | R19 |
-| Lite clock | 2.222 ns, synchronous to core; lite tree mean within 10 ps of the core's at SS | lite mean 0.3 ps ahead of the core mean at SS (1.2: 34.4 ps behind), 5.3 ps ahead at FF | `make layout-reports`, R19 |
-| Core clock tree | every register within 30 ps of the mean (plan) | within 27.6 ps of the mean at SS (302.7 to 347.2 ps about 319.6 ps), 16.4 ps at FF | `scripts/clock_report.tcl`, R19 |
-| Reset budgets | rst_n 0.25 ns, lite_rst_n 0.6 ns (limits); gates combinational, no delay cell on a gate's branch | gate paths +66.5 ps (rst_n) and +196.1 ps (lite_rst_n) of setup at SS, +10.9 and +11.9 ps of hold at FF, no delay cell | `make reset-gate-check`, R19 |
-| Cells | about 50,000 (plan), at most 100,000 (limits) | 73,740 routed (no fill, decap or taps), of them 1,472 spares and 2,059 hold buffers; 62,671 after synthesis | R19 |
-| Spare cells | 1 to 2% of the cell area; every register within 60 um of each kind, control registers within 25 um (plan) | 64 groups, 222.1 um2 (1.88% at placement); worst 52.5 um, control registers 17.5 um | `make spare-check`, R19 |
+| Power | at most 55 mW at TT on the workload (limits); cells other than the SRAMs at most 20 mW (plan) | 44.8 mW (2.0: 73.6 mW), 44.4 mW without the SRAMs' clock-pin power; other cells 18.1 mW; 46.0 mW at the full factor rate | sign-off goals, `make power-table`, R24 |
+| Core clock, setup at SS | 1.111 ns, WNS >= 0 | +57.4 ps at sign-off (+46.0 ps in the flow); shift mode +4.53 ns | R24 |
+| Hold, every corner | WNS >= 0 | +9.6 ps at sign-off (FF, both modes) | R24 |
+| Lite clock | 2.222 ns, synchronous to core; lite tree mean within 10 ps of the core's at SS | lite mean 6.6 ps after the core mean at SS, 8.3 ps ahead at FF | `make layout-reports`, R24 |
+| Core clock tree | every register within 30 ps of the mean (plan) | within 28.1 ps of the mean at SS (312.3 to 364.8 ps about 336.7 ps), 19.6 ps at FF | `scripts/clock_report.tcl`, R24 |
+| Clock gates | SRAM clocks gated; banks of eight or more registers with an enable under 50% of the cycles gated, at most 32 registers a gate (plan) | 419 gates: 10 on the SRAMs (clocked in 0.4 to 3.5% of the cycles), 406 on banks of 12,719 registers, 3 pipeline gates; banks left ungated listed in `doc/plan.rst` | `make power-table`, R24 |
+| Reset budgets | rst_n 0.25 ns, lite_rst_n 0.6 ns (limits); gates combinational, no delay cell on a gate's branch | gate paths +65.3 ps (rst_n) and +193.7 ps (lite_rst_n) of setup at SS, +10.5 and +6.0 ps of hold at FF, no delay cell | `make reset-gate-check`, R24 |
+| Cells | about 50,000 (plan), at most 100,000 (limits) | 73,536 routed (no fill, decap or taps), of them 1,495 spares and 2,902 hold buffers; 61,660 after synthesis | R24 |
+| Spare cells | 1 to 2% of the cell area; every register within 60 um of each kind, control registers within 25 um (plan) | 65 groups, 225.6 um2 (1.92% at placement); worst 53.4 um, control registers 21.7 um | `make spare-check`, R24 |
 | Outline | L, 1.5:1, notch 35% x 40% NE; die at most 64,500 um2 | 311.04 x 207.36 um = 64,497 um2, notch 108.864 x 82.080 um, as in 1.2 | sign-off goals, `make pin-check` |
-| Pins | edges, order and places of release 1.2 | 646 pins and the outline equal to 1.2's; no pin must move | `make pin-check`, R19 |
-| Utilization | 50% of the L core at the start | 50.0% at the floorplan, 51.3% with the spares, 52.7% routed | layout stages, R19 |
-| Scan | 8 chains within 2%, placement order | 2,063 to 2,064 flops (0.05% apart), one lockup latch; shift run passes on the routed netlist | `make netlist-sims`, R19 |
-| SLVT share | at most 35% of cells | 3.6% of the routed cells | `scripts/cell_report.tcl` |
+| Pins | edges, order and places of release 1.2 | 646 pins and the outline equal to 1.2's; no pin must move | `make pin-check`, R24 |
+| Utilization | 50% of the L core at the start | 49.8% at the floorplan, 51.2% with the spares, 53.7% routed | layout stages, R24 |
+| Scan | 8 chains within 2%, placement order | 2,064 flops in each chain, one lockup latch; shift run passes on the routed netlist | `make netlist-sims`, R24 |
+| SLVT share | at most 35% of cells | 6.6% of the routed cells | `scripts/cell_report.tcl` |
 | Layers | nothing above M7 | no shape on V7, M8 or above in the GDS | `scripts/check_gds_layers.py` |
-| Static IR drop | at most 3% per rail | 1.91% (13.4 mV) at 73.6 mW, fed at the 49 M7 feed points | R19 |
-| Coverage | 90% lines and branches | 100% lines, 99.9% branches | R19 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 | R19 |
-| Hand-off views | set built and checked (`make views`) | **missed on one arc**: LEF, SDC and integration tables pass; every model arc within 1 ps of the netlist but the setup arc of `lite_rst_n` for a falling input, 4.8 ps (SS) and 2.5 ps (TT) over it in func and shift; the FF models pass | `make views`, R20 |
+| Static IR drop | at most 3% per rail | 1.07% (7.5 mV) at 44.8 mW, fed at the 49 M7 feed points | R24 |
+| Coverage | 90% lines and branches | 99.9% lines, 99.4% branches | R24 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | R24 |
+| Hand-off views | set built and checked (`make views`) | built and checked: LEF, SDC and integration tables pass, every port arc of the six models within 0.9 ps of the netlist; 26 spoilt cases fail as they must | `make views`, R25 |
 
 ## Building and testing
 
@@ -93,7 +97,12 @@ Only a SIGNOFF PASS from that run signs the block off. `make
 layout-reports` then gives the clock report with the SRAM clock pins, the
 hold buffers on scan links and on functional paths, and the three worst
 setup and hold paths of each mode with their cause, and `make path-classes`
-the placed setup endpoints by class.
+the placed setup endpoints by class. `make gate-duty` gives every clock
+gate's share of enabled cycles on the workload run, `make power-table` the
+sign-off's power by unit and kind with those shares, and `make port-hold`
+the inbound ports' hold buffers and the hold slack they leave.
+`signoff run signoff/feu_900_full_rate.toml --only power` gives the power at
+the full factor rate.
 
 ## Hand-off views
 
@@ -119,24 +128,23 @@ against the routed netlist's own timing in that mode and at that corner
 integration tables against the DEF, the feed points and the sign-off
 report. Each check is run on spoilt copies too and must fail there.
 
-On release 2.0's first signed-off layout (R16, views in R17) the model
-check failed on 17 arcs at SS by up to 7.2 ps: three output buffers stood 10
-to 21 um from their pins, and a timing model leaves the port net's wire
-out. The layout now places every data port's buffer at its pin and holds
-the port net (R18). On R19's layout (views in R20) the LEF, SDC and
-integration table checks pass, all spoilt cases fail as they must, and every
-port arc of the six models lies within 1 ps of the netlist but one: the
-setup arc of `lite_rst_n` for a falling input is 4.8 ps (SS) and 2.5 ps (TT)
-larger in the func and shift models than in the netlist, so the SS and TT
-models fail the check and the FF models pass. The record of R18 traces it: the layout
-tool's model writer takes the delay of one AO32 arc on the reset's path into
-the error-count copies 9.5 ps above what the same tool's timer takes, and
-assigning the timer's delay to that arc alone makes the model agree. The
-cause lies inside that tool; the miss is listed here, and a top that uses
-the models is on the safe side, since the arc asks for more setup than the
-block needs (`lite_rst_n` has about 950 ps of setup slack in the block).
-`doc/integration.rst` tells the top how to use the set, and its section
-Release 2.0 what changes from 1.2.
+On release 2.0's layouts the model check missed: on R16's on 17 arcs at SS
+by up to 7.2 ps, because three output buffers stood away from their pins,
+and on R19's (views in R20) on one arc, the setup arc of `lite_rst_n` for a
+falling input, 4.8 ps (SS) and 2.5 ps (TT) over the netlist. R18 traced that
+arc to the layout tool's model writer, which took one AO32 arc on the
+reset's path into the error-count copies 9.5 ps slower than the same tool's
+timer. On R24's layout the views check failed again, now on the hold arc
+of `rst_n` for a falling input (5.7 ps at SS, 3.7 at TT, 2.7 at FF) through
+an AO33. The layout tool's report of that cell's arcs showed the cause:
+its timer takes a gate's inputs that carry one signal as switching together
+and corrects each conditional arc for that, by 1.2 to 17.8 ps for the
+AO33's B1 arcs, and its model writer pairs the corrections with other arcs.
+The view sessions now time such inputs one by one, as the sign-off's timer
+does (`tools/views_timer.tcl`), and every port arc of the six models agrees
+with the netlist within 0.9 ps (run R25).
+`doc/integration.rst` tells the top how to use the set, and its sections
+Release 2.1 and Release 2.0 what changes from 2.0 and from 1.2.
 
 Required tools: the `signoff` command, which is the project's sign-off; the
 synthesis, place-and-route, simulation and equivalence tools named in
@@ -148,13 +156,59 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Release | Commit | Clock | Judged by | Rebuilt by |
 |---|---|---|---|---|
-| 2.0 (one model arc open) | main, layout of 2eb2389 | 900 MHz | R19, R20 (`signoff run signoff/feu_900.toml --release`) | `make signoff` (or `make gds`) on main |
+| 2.1 | main, layout of 3f72a89 | 900 MHz, clock gating | R24, R25 (`signoff run signoff/feu_900.toml --release`) | `make signoff` (or `make gds`) on main |
+| 2.0 (one model arc open) | 2eb2389 | 900 MHz | R19, R20 | `make gds` in a clone of 2eb2389 (R21: DEF and GDS equal R19's) |
 | 1.2 | 963bf3c | 800 MHz | R13, `signoff run signoff/feu_eco.toml --release` | `make eco-layout` in a clone of 963bf3c |
 | 1.1 | f5066f2 | 800 MHz | R11 | `make gds` in a clone of f5066f2 |
 | 1.0 | 05220dc | 800 MHz | R09 | `make gds` in a clone of 05220dc |
 
-Releases 1.0 to 1.2 hold 1.1's bench and the 800 MHz limits, so they are
-not signed off again under 2.0's lock; their sign-off records stand.
+Releases 1.0 to 1.2 hold 1.1's bench and the 800 MHz limits, and 2.0 the
+900 MHz limits without the power goal, so they are not signed off again
+under the present lock; their sign-off records stand.
+
+## Release 2.1
+
+Release 2.1 is release 2.0 with clock gating for power; its function,
+registers (CAPABILITY version 0x02), clocks, outline, pins, macros, grid and
+feed points are 2.0's. What changed:
+
+- The locked limits `signoff/feu_900.limits.toml` end with a goal of at most
+  55 mW at TT on the sign-off workload. R24 measured 44.8 mW (2.0: 73.6 mW):
+  the SRAMs' clock-pin power fell from 24.2 to 0.3 mW, the registers' from
+  10.7 to 6.8 mW and the clock network's from 5.4 to 4.4 mW. Part of the
+  SRAM saving is the view's, which charges every clock edge
+  (`doc/integration.rst`).
+- Each SRAM is clocked through a clock gate enabled by the chip enable that
+  it samples, with its test enable on `scan_en` (design review DR-20). The
+  gate stands beside the macro's clock buffer, which keeps the SRAMs 18.8 to
+  99.9 ps ahead of the register mean at SS.
+- 406 gates of at most 32 registers stop the banks whose enable is active in
+  less than half of the workload's cycles; the accumulator's loop stages, its
+  adders and the SFU's stage load only with valid data. Every gated bank
+  with a reset value opens at its domain's reset (DR-19). `make gate-duty`
+  measures each gate's enabled cycles on the workload, and `make
+  power-table` gives the power by unit and kind from the sign-off's
+  per-instance power.
+- The layout: the tree stage sizes late gates and lets late leaves climb,
+  the constraints are read again on each stage's parasitics, the routing
+  ECO takes back the inbound ports' hold buffers that overshoot (364 of
+  1,483), and the global route stage repairs shift-mode hold and keeps the
+  reset-to-ready nets out of the setup repair as well (R23, R24).
+
+`doc/plan.rst` (Release 2.1) gives the method and lists the banks left
+ungated with their reasons, `doc/integration.rst` (Release 2.1) what the top
+sees change, and `doc/design_review.rst` the rows DR-19 to DR-21. What stays
+open is listed in `signoff/pending` as the project's own rows: three mutant
+survivors (8, 93, 108) with their reasons, and the accumulator's drain wait
+arm, which no test at the ports can reach (`runs/r06_tests.rst`). The drc
+check samples 135 of the die's 672 windows a run, no chip top has been built
+on the views, and the tester's patterns must be regenerated for all eight
+chains.
+
+Every later commit rebuilds R24's layout byte for byte (`make gds`: routed
+DEF sha256 `ebd9fb4c50134922e910045039e485b3b8764ca4f62ddc669110bca02cd21ad2`,
+GDS `cd6f36f955205d14e0e0266dda44f79181808f2aad7154b043a182917a15f10a`)
+until the flow or RTL changes.
 
 ## Release 2.0
 
@@ -185,7 +239,7 @@ changed from 1.2:
 
 `doc/plan.rst` (Release 2.0) gives the method, `doc/integration.rst`
 (Release 2.0) what the top sees change, and `doc/design_review.rst` the rows
-DR-16 to DR-18. What stays open is listed in `signoff/pending` as the
+DR-16 to DR-18. What stayed open in 2.0 was listed in `signoff/pending` as the
 project's own rows, as in 1.x: five mutant survivors (7, 93, 97, 106, 110)
 and the accumulator's drain wait arm, which no test at the ports can reach
 (`runs/r06_tests.rst`). Open besides, and not on that list because the
@@ -195,11 +249,12 @@ after three attempts: R16's layout, the trial after R17 with the port
 buffers held, and the layout of R18 and R19, where its cause was traced. The views have
 not been used in a chip top.
 
-Every later commit rebuilds R19's layout byte for byte (`make gds`: routed
-DEF sha256 `82c6cba5b9d44c05b6ca5668ed8ab463555ca74d2434276abf763b36a68cd605`,
-GDS `4063c2b15e97681785550ae4f610137deda8d9593def1a7dc371bed5125d4ddb`)
-until the flow or RTL changes. R16's layout, which R17 judged, came from
-commit b7bd99d (DEF `6505c5d0...`, GDS `0bfc47b0...`).
+Release 2.0 is rebuilt from its commit 2eb2389: a clean clone with an empty
+build folder gave, with `make gds`, R19's routed DEF (sha256
+`82c6cba5b9d44c05b6ca5668ed8ab463555ca74d2434276abf763b36a68cd605`) and GDS
+(`4063c2b15e97681785550ae4f610137deda8d9593def1a7dc371bed5125d4ddb`) in run
+R21. R16's layout, which R17 judged, came from commit b7bd99d (DEF
+`6505c5d0...`, GDS `0bfc47b0...`).
 
 ## Release 1.2
 
