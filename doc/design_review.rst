@@ -366,7 +366,7 @@ views).
        drain right after reset (``tests/cases/feu_acc_reset_tb.sv``, which
        fails without the reset term of the slice-valid gates); gate-level
        runs of the synthesized and routed netlists from random and all-ones
-       starts and the four-state reset run in R23.
+       starts and the four-state reset run in R23 and R24.
    * - DR-20
      - low
      - A stuck-on SRAM gate enable on a net of its own changes no output,
@@ -376,8 +376,8 @@ views).
        samples, so a stuck-on enable also forces an access that the bench
        sees. The wrapper's check that the macro's clock rises only with an
        access stays as a simulation check.
-     - The mutants check in R22 and R23 (29 of 30 and 18 of 20 caught; no
-       survivor in a gate); ``make bench-sim-negative`` with the gate held
+     - The mutants check in R22, R23 and R24 (29 of 30 and 18 of 20 caught;
+       no survivor in a gate); ``make bench-sim-negative`` with the gate held
        open.
    * - DR-21
      - low
@@ -389,4 +389,4 @@ views).
        access cycles; the 55 mW goal stands.
      - The sign-off power of each routed layout with the power table by
        unit and kind: 50.1 mW with the SRAM gates alone and 44.4 mW with
-       every gate (R21, R22), and R23.
+       every gate (R21, R22), 44.8 mW in R24.

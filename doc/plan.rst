@@ -1137,6 +1137,32 @@ The saving on the SRAMs is partly the view's. A compiler macro that gates
 its own clock with its chip enable would draw less when deselected than this
 view charges, so the 2.0 figure overstates what the gate saves on silicon.
 
+Clock trees of 2.1
+~~~~~~~~~~~~~~~~~~
+
+With 419 gates the tree builder gave many of the new gates their leaf
+buffers directly, behind an ICGx1, and left small leaves of the ungated tree
+deep below the factor buffer's pointers. The first signed-off layout (R23)
+came out with registers 40.8 ps after the core mean at SS. The tree stage
+now also sizes a late gate that drives its leaf buffers already, among ICGx1
+to ICGx5, and a leaf of the ungated tree that is still late after sizing
+climbs one level at a time while that brings it nearer the mean; inside a
+gated branch climbing loaded the gate's net and slowed the other leaves, so
+it stays there. The SRAMs aim 45 ps ahead of the estimated mean, since the
+routed mean comes about 30 ps earlier than the estimate while the SRAMs'
+short branches barely move. In R24 the core tree is within 28.1 ps of its
+mean at SS and the SRAMs 18.8 to 99.9 ps ahead of it.
+
+Two repairs changed with it. The functional constraints hold ``scan_en`` at
+0, so no repair saw its paths to the SE pins, which the sign-off times in
+shift mode from the port's 0 ns minimum; behind a late gate they missed hold
+by 8.4 ps at FF. The global route stage now repairs hold once more under the
+shift constraints with that case analysis lifted, and puts a buffer in front
+of any SE pins still within the margin. And the setup repair mends hold on
+its own endpoints as well: once it put a hold buffer behind ``lite_rst_n``'s
+input buffer, on the reset gates' branch, so the reset-to-ready nets are now
+held for the setup repair too.
+
 Hold repair at the inbound ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -194,6 +194,9 @@ feed points are 2.0's. What changed:
   ECO takes back the inbound ports' hold buffers that overshoot (364 of
   1,483), and the global route stage repairs shift-mode hold and keeps the
   reset-to-ready nets out of the setup repair as well (R23, R24).
+- The sessions that write and check the timing views take a gate's inputs
+  that carry one signal one by one, as the sign-off's timer does; with the
+  layout tool's default its model writer overstated one reset arc (R25).
 
 `doc/plan.rst` (Release 2.1) gives the method and lists the banks left
 ungated with their reasons, `doc/integration.rst` (Release 2.1) what the top
