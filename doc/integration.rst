@@ -545,7 +545,8 @@ model writer paired that correction with other conditional arcs of the cell
 than its timer: on R24's layout the hold arc of ``rst_n`` for a falling
 input came out 5.7 ps (SS), 3.7 ps (TT) and 2.7 ps (FF) above the netlist,
 through an AO33 whose arcs from B1 carry corrections of 1.2 to 17.8 ps. The
-2.0 miss on ``lite_rst_n``, through an AO32, is of the same kind.
+2.0 miss on ``lite_rst_n``, through an AO32, is of the same kind: on 2.0's
+layout an SS model written with the new setting agrees on that arc (R25).
 
 Release 2.0
 -----------

@@ -52,10 +52,14 @@ exactly (200.87 ps), and the second ``make views`` passed:
 
 The largest difference between a model and the netlist is 0.9 ps. The arc
 that failed in 2.0, the setup arc of ``lite_rst_n`` for a falling input, is
-497.94 ps in both at SS.
+497.94 ps in both at SS. On 2.0's own layout (the rebuild of R21), the SS
+func model written and checked with the same setting gives that arc 303.94
+ps in both, where 2.0's model gave 308.69 ps, and all 2,572 arcs pass; so
+2.0's miss had the same cause.
 
 What was not run
 ----------------
 
-No chip top was built on the views. The 2.0 models were not written again
-with the new timer setting.
+No chip top was built on the views. Of 2.0's models only the SS func model
+was written again with the new timer setting, for the check above; 2.0's
+release set is not rebuilt with it.
