@@ -63,3 +63,10 @@ What was not run
 No chip top was built on the views. Of 2.0's models only the SS func model
 was written again with the new timer setting, for the check above; 2.0's
 release set is not rebuilt with it.
+
+CI
+--
+
+``.ci/run`` from a clean clone of 507c261 with an empty HOME ended with exit
+0 after 20.3 minutes; its routed DEF equals R24's (sha256 ebd9fb4c...). The
+later commits change documents and records only.
