@@ -4,9 +4,9 @@ B := build
 
 include tools/tools.mk
 
-# Design: release 2.0, the 900 MHz part
+# Design: release 3.0, the 900 MHz part on the compact outline
 DESIGN_JSON := design.json
-SIGNOFF_CONFIG := signoff/feu_900.toml
+SIGNOFF_CONFIG := signoff/feu_compact.toml
 TOP := $(shell $(TCLSH) scripts/design_json.tcl $(DESIGN_JSON) top 2>/dev/null)
 RTL_FILES := $(shell $(TCLSH) scripts/design_json.tcl $(DESIGN_JSON) files 2>/dev/null)
 
@@ -125,7 +125,7 @@ ci-checks: $(CI_CHECKS)
 # four-state reset runs on the routed netlist, the reset-to-ready gates and
 # the pin places against release 1.2. The sign-off run goes last and
 # runs even when an own check fails; make fails if any of them does.
-SIGNOFF_OUT := $(B)/signoff/feu_900
+SIGNOFF_OUT := $(B)/signoff/feu_compact
 FINAL_DIR := $(B)/pnr
 
 .PHONY: signoff own-checks power-sources-check final-layout-check final-cells-check

@@ -32,9 +32,8 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The outline is fixed at the numbers that the frozen netlist gave at 50%
-# (doc/plan.rst), so a later netlist or tool changes only the utilization,
-# which must stay inside the band.
+# The outline is fixed in the settings (doc/plan.rst), so a later netlist or
+# tool changes only the utilization, which must stay inside the band.
 set margin $layout(core_margin)
 set width $layout(die_width)
 set height $layout(die_height)

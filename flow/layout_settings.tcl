@@ -1,14 +1,15 @@
 # Layout settings of feu, read by the layout stages and by scripts/check_floorplan.py
 
 # Outline
-# Fixed at RTL freeze: the L at 50% starting utilization of the frozen
-# netlist with its scan flops (doc/plan.rst). Utilization counts cells, taps
-# and macros over the L-shaped core.
-set layout(die_width) 311.040
-set layout(die_height) 207.360
-set layout(notch_width_um) 108.864
-set layout(notch_height_um) 82.080
-set layout(utilization_band) {0.45 0.58}
+# The compact part: the same L on a die of at most 50,000 um2, at about 65%
+# starting utilization of the frozen netlist with its scan flops (doc/plan.rst,
+# Release 3.0). Utilization counts cells, taps and macros over the L-shaped
+# core.
+set layout(die_width) 272.160
+set layout(die_height) 181.440
+set layout(notch_width_um) 95.040
+set layout(notch_height_um) 73.440
+set layout(utilization_band) {0.60 0.70}
 set layout(aspect) 1.5
 set layout(notch_width) 0.35
 set layout(notch_height) 0.40
@@ -95,7 +96,7 @@ set layout(spare_allowance) 4.0
 # the platform bars, nor with new flops, latches or clock gates.
 set layout(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 set layout(threads) 8
-set layout(density) 0.62
+set layout(density) 0.70
 
 # Repair
 set layout(max_fanout) 32
