@@ -94,3 +94,20 @@ port-hold: $(LAYOUT_DIR)/final.odb scripts/port_hold.tcl
 	@$(layout_env) REPORT_JSON=$(REPORTS_DIR)/port_hold.json $(PNR_RUN) scripts/port_hold.tcl \
 		> $(REPORTS_DIR)/port_hold.log 2>&1 || { tail -n 20 $(REPORTS_DIR)/port_hold.log; exit 1; }
 	@sed -n '/^port_hold: /,$$p' $(REPORTS_DIR)/port_hold.log
+
+# Cells, density, wire length and global-route overflow by floorplan region,
+# at placement, at global route and on the routed database
+.PHONY: region-reports
+REGION_STAGES := placed grt final
+region_congestion_placed :=
+region_congestion_grt := $(REPORTS_DIR)/congestion.rpt
+region_congestion_final := $(REPORTS_DIR)/congestion.rpt
+
+region-reports: $(foreach stage,$(REGION_STAGES),$(REPORTS_DIR)/regions_$(stage).txt)
+	@for stage in $(REGION_STAGES); do echo "== $$stage"; cat $(REPORTS_DIR)/regions_$$stage.txt; done
+
+$(REPORTS_DIR)/regions_%.txt: $(LAYOUT_DIR)/%.odb scripts/region_report.tcl flow/layout_settings.tcl
+	@mkdir -p $(@D)
+	@$(layout_env) REPORT_DB=$< REPORT_TEXT=$@ REPORT_JSON=$(REPORTS_DIR)/regions_$*.json \
+		REPORT_CONGESTION=$(region_congestion_$*) $(PNR_RUN) scripts/region_report.tcl \
+		> $(REPORTS_DIR)/regions_$*.log 2>&1 || { rm -f $@; tail -n 20 $(REPORTS_DIR)/regions_$*.log; exit 1; }

@@ -136,6 +136,12 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
     continue
   }
+
+  # scan_en is held at 0 in these constraints, and its hold buffers serve
+  # the shift mode only.
+  if {[$bterm getName] eq "scan_en"} {
+    continue
+  }
   foreach iterm [$net getITerms] {
     set port_buffer [$iterm getInst]
     if {![$iterm isInputSignal] || ![string match BUF* [[$port_buffer getMaster] getName]]} {
