@@ -206,6 +206,8 @@ def sides_of(outline):
     if len(outline) < 4:
         raise DefError(f"DIEAREA of {len(outline)} vertices")
     ring = list(zip(outline, outline[1:] + outline[:1]))
+    xs = [x for x, _ in outline]
+    ys = [y for _, y in outline]
     twice_area = sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1) in ring)
     if twice_area == 0:
         raise DefError("DIEAREA encloses no area")
@@ -217,8 +219,10 @@ def sides_of(outline):
         normal = (dy, -dx) if twice_area > 0 else (-dy, dx)
         facing = FACING[(int(math.copysign(1, normal[0])) if normal[0] else 0,
                          int(math.copysign(1, normal[1])) if normal[1] else 0)]
-        sides.append({"index": index, "facing": facing, "vertical": dx == 0,
-                      "at": x0 if dx == 0 else y0,
+        at = x0 if dx == 0 else y0
+        # A side inside the bounding box is an inner side of a notch.
+        notch = at not in ((min(xs), max(xs)) if dx == 0 else (min(ys), max(ys)))
+        sides.append({"index": index, "facing": facing, "vertical": dx == 0, "at": at, "notch": notch,
                       "span": (min(y0, y1), max(y0, y1)) if dx == 0 else (min(x0, x1), max(x0, x1))})
     return sides
 
@@ -302,6 +306,8 @@ def main():
     parser.add_argument("--release", required=True, help="release name, such as 1.2")
     parser.add_argument("--commit", required=True, help="release commit the DEF was built from")
     parser.add_argument("--out", required=True, help="CSV table to write")
+    parser.add_argument("--regenerate", help="make command named in the table's header "
+                        "(default: make pin-table PIN_TABLE_DEF=<release RELEASE final.def>)")
     args = parser.parse_args()
 
     try:
@@ -314,6 +320,11 @@ def main():
     if stray:
         print(f"pin_table: {len(stray)} pins on no single die edge: {' '.join(stray[:10])}", file=sys.stderr)
         return 2
+    notch_sides = {side["index"] for side in sides_of(design["outline"]) if side["notch"]}
+    in_notch = sorted(name for name, pin in placed.items() if pin["side"] in notch_sides)
+    if in_notch:
+        print(f"pin_table: {len(in_notch)} pins on a notch edge: {' '.join(in_notch[:10])}", file=sys.stderr)
+        return 2
 
     digest = hashlib.sha256(Path(args.def_file).read_bytes()).hexdigest()
     out = Path(args.out)
@@ -322,7 +333,8 @@ def main():
                      "edit the layout, not this file.\n")
         handle.write(f"# From release {args.release}'s routed DEF (final.def built from release commit "
                      f"{args.commit}), sha256 {digest}\n")
-        handle.write(f"# Regenerate: make pin-table PIN_TABLE_DEF=<release {args.release} final.def>\n")
+        regenerate = args.regenerate or f"make pin-table PIN_TABLE_DEF=<release {args.release} final.def>"
+        handle.write(f"# Regenerate: {regenerate}\n")
         handle.write("# Each pin's rectangle where it is placed, in DEF units and um. Side N runs from outline "
                      "vertex N to the next; order counts along it from south to north or from west to east.\n")
         if supply:

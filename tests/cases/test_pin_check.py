@@ -17,7 +17,7 @@ from pin_table import ORIENTATIONS, place_pins, read_def  # noqa: E402
 # Synthetic block
 # An L of 200 x 120 um with its notch above y = 80 east of x = 140. Inputs
 # sit on the west edge on M4 and M6, outputs on the south edge on M5 and M7,
-# one output on the notch's east-facing side and one input on the east edge.
+# one output on the north edge and one input on the east edge.
 OUTLINE = [(0, 0), (0, 120000), (140000, 120000), (140000, 80000), (200000, 80000), (200000, 0)]
 WEST = "( -150 -12 ) ( 150 12 )"
 SOUTH = "( -12 -150 ) ( 12 150 )"
@@ -30,7 +30,7 @@ PINS = [
     ("m_axis_tdata[0]", "OUTPUT", "M5", SOUTH, 30036, 150),
     ("m_axis_tdata[1]", "OUTPUT", "M7", SOUTH, 30256, 150),
     ("m_axis_tvalid", "OUTPUT", "M5", SOUTH, 30468, 150),
-    ("irq", "OUTPUT", "M4", WEST, 139850, 100080),
+    ("irq", "OUTPUT", "M5", SOUTH, 70036, 119850),
     ("scan_en", "INPUT", "M4", WEST, 199850, 40080),
 ]
 TRACK_STEP = {"M4": 48, "M5": 48, "M6": 64, "M7": 64}
@@ -137,7 +137,7 @@ class Synthetic:
             assert len(table["pins"]) == len(PINS) and "VDD" not in table["pins"], sorted(table["pins"])
             clk, irq, east = table["pins"]["clk"], table["pins"]["irq"], table["pins"]["scan_en"]
             assert clk["rectangle"] == (0, 60036, 300, 60060) and clk["edge"] == "west" and clk["side"] == 0, clk
-            assert irq["edge"] == "east" and irq["side"] == 2 and irq["order"] == 0, irq
+            assert irq["edge"] == "north" and irq["side"] == 1 and irq["order"] == 0, irq
             assert east["edge"] == "east" and east["side"] == 4, east
             west = sorted((pin for pin in table["pins"].values() if pin["side"] == 0), key=lambda p: p["order"])
             assert [pin["name"] for pin in west] == ["s_axis_tdata[0]", "s_axis_tdata[1]", "s_axis_tvalid", "clk",
@@ -297,10 +297,24 @@ class Synthetic:
                 outputs.append(output.strip().splitlines()[-1])
             return "\n".join(outputs)
 
+        def table_of_later_release():
+            table = self.out / "pin_places_later.csv"
+            command = "make pin-table-9-9 PIN_TABLE_DEF=<release 9.9 final.def> PIN_TABLE_COMMIT=<its commit>"
+            status, output = run([ROOT / "scripts" / "pin_table.py", "--def", self.good, "--release", "9.9",
+                                  "--commit", "1234567", "--out", table, "--regenerate", command])
+            assert status == 0, f"exit {status}\n{output}"
+            assert f"# Regenerate: {command}\n" in table.read_text(), table.read_text()[:600]
+            notch = self.write("table_notch", render(replaced("m_axis_tvalid", layer="M4", shape=WEST, x=139850,
+                                                              y=100080)))
+            status, output = run([ROOT / "scripts" / "pin_table.py", "--def", notch, "--release", "9.9",
+                                  "--commit", "1234567", "--out", self.out / "pin_places_notch.csv"])
+            assert status == 2 and "1 pins on a notch edge: m_axis_tvalid" in output, f"exit {status}\n{output}"
+            return output
+
         return [table_contents, orientations, equal, turned_pin_equal, moved_one_track, moved_past_neighbour,
                 moved_off_edge, other_layer, missing_pin, extra_pin, changed_outline, rectangle_outline, truncated,
                 unparsed_pin_option, no_pins_section, wrong_pin_count, spoilt_table, ports_met, ports_negative,
-                ports_unreadable]
+                ports_unreadable, table_of_later_release]
 
 
 # Copies of the routed DEF
