@@ -16,7 +16,7 @@ PIN_CHECK_SCRIPTS := scripts/check_pins.py scripts/pin_table.py
 .PHONY: pin-check pin-check-negative pin-table
 
 pin-check: $(LAYOUT_DIR)/final.def $(PIN_TABLE) $(PORT_REPORTS) $(PIN_CHECK_SCRIPTS)
-	python3 scripts/check_pins.py --def $(LAYOUT_DIR)/final.def --table $(PIN_TABLE) --ports $(PORT_REPORTS)
+	python3 scripts/check_pins.py --def $(LAYOUT_DIR)/final.def --table $(PIN_TABLE) --mode place --ports $(PORT_REPORTS)
 
 # Worst path through each port
 $(PORT_REPORTS_DIR)/ports_%.json: $(PORT_REPORT_INPUTS) scripts/port_paths.tcl

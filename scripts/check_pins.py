@@ -1,12 +1,15 @@
 #!/usr/bin/env python3
-"""Holds the outline and pin places of a routed DEF of feu to a release's pin table."""
+"""Holds the outline and pins of a routed DEF of feu to a release's pin table, by edge and order or by exact
+place."""
 
 import argparse
+import bisect
 import csv
 import json
 import sys
 
-from pin_table import COLUMNS, DefError, microns, place_pins, read_def
+from check_floorplan import CheckError, read_settings, setting
+from pin_table import COLUMNS, DefError, microns, place_pins, read_def, sides_of
 
 PORT_FIELDS = ("name", "direction", "slack_ps", "net_cell_pins", "wire_length_um")
 PATH_FIELDS = ("clock", "startpoint", "endpoint", "cell_pin", "wire_delay_ps", "distance_um",
@@ -98,6 +101,129 @@ def compare(table, design, placed):
     return differences
 
 
+# Order mode
+
+# Vertices of an L with its notch in the northeast corner, as ranks among the
+# outline's distinct x and y values
+NORTHEAST_L = {(0, 0), (0, 2), (1, 2), (1, 1), (2, 1), (2, 0)}
+
+
+def ranks(outline):
+    xs = sorted({x for x, _ in outline})
+    ys = sorted({y for _, y in outline})
+    return [(xs.index(x), ys.index(y)) for x, y in outline]
+
+
+def settings_outline(table, settings, units):
+    """The table's outline with the die and notch sizes of the settings, vertex for vertex."""
+    if len(table["outline"]) != 6 or set(ranks(table["outline"])) != NORTHEAST_L:
+        raise TableError("the table's outline is not an L with a northeast notch")
+    sizes = [round(float(setting(settings, name)) * units)
+             for name in ("die_width", "die_height", "notch_width_um", "notch_height_um")]
+    width, height, notch_width, notch_height = sizes
+    if not (0 < notch_width < width and 0 < notch_height < height):
+        raise TableError(f"settings give a notch of {notch_width} x {notch_height} on a die of {width} x {height}")
+    xs = (0, width - notch_width, width)
+    ys = (0, height - notch_height, height)
+    return [(xs[rx], ys[ry]) for rx, ry in ranks(table["outline"])], sizes
+
+
+def out_of_turn(names, order):
+    """Fewest names to take out so that the rest follow the table's order (a longest increasing run)."""
+    tails, tail_index, previous = [], [], [None] * len(names)
+    for index, name in enumerate(names):
+        at = bisect.bisect_left(tails, order[name])
+        if at == len(tails):
+            tails.append(order[name])
+            tail_index.append(index)
+        else:
+            tails[at] = order[name]
+            tail_index[at] = index
+        previous[index] = tail_index[at - 1] if at else None
+    kept = set()
+    index = tail_index[-1] if tail_index else None
+    while index is not None:
+        kept.add(names[index])
+        index = previous[index]
+    return [name for name in names if name not in kept]
+
+
+def outward_face(pin, side):
+    x0, y0, x1, y1 = pin["rectangle"]
+    return {"west": x0, "east": x1, "south": y0, "north": y1}[side["facing"]]
+
+
+def compare_order(table, design, placed, settings):
+    differences = []
+    units = design["units"]
+    if units != table["units"]:
+        differences.append(f"DEF units {units}, table {table['units']}")
+
+    # Outline
+    # The side numbers of the table stand for the same sides here only while
+    # both outlines list the same corners in the same turn, so that is checked
+    # before any pin is.
+    expected, sizes = settings_outline(table, settings, units)
+    sides = sides_of(design["outline"])
+    now = " ".join(f"({x} {y})" for x, y in design["outline"])
+    if ranks(design["outline"]) != ranks(table["outline"]):
+        differences.append(f"outline {now} does not list its corners as the table's "
+                           f"{' '.join(f'({x} {y})' for x, y in table['outline'])} does, so its sides do not "
+                           "correspond to the table's")
+    if design["outline"] != expected:
+        differences.append(f"outline {now}, settings give {' '.join(f'({x} {y})' for x, y in expected)} "
+                           f"(die {microns(sizes[0], units)} x {microns(sizes[1], units)} um, notch "
+                           f"{microns(sizes[2], units)} x {microns(sizes[3], units)} um)")
+
+    # Ports
+    for name in sorted(set(table["pins"]) - set(placed)):
+        pin = table["pins"][name]
+        differences.append(f"missing {name}: {pin['direction']} {pin['layer']} {pin['edge']} side {pin['side']} "
+                           f"order {pin['order']}")
+    for name in sorted(set(placed) - set(table["pins"])):
+        pin = placed[name]
+        differences.append(f"extra {name}: {pin['direction']} {pin['layer']} {box(pin['rectangle'])} {pin['edge']}")
+
+    # Edge, layer and boundary of each pin
+    on_side = {}
+    for name in sorted(set(placed) & set(table["pins"])):
+        now_pin, was = placed[name], table["pins"][name]
+        if now_pin["side"] < 0:
+            where = "no die edge" if now_pin["edge"] == "none" else "two die edges at a corner"
+            differences.append(f"off edge {name}: {box(now_pin['rectangle'])} touches {where}, "
+                               f"table {was['edge']} side {was['side']}")
+            continue
+        side = sides[now_pin["side"]]
+        if side["notch"]:
+            differences.append(f"notch {name}: {box(now_pin['rectangle'])} on notch side {side['index']} "
+                               f"({side['facing']}-facing), table {was['edge']} side {was['side']}")
+            continue
+        changes = []
+        for key in ("direction", "layer", "edge", "side"):
+            if now_pin[key] != was[key]:
+                changes.append(f"{key} {now_pin[key]}, table {was[key]}")
+        if outward_face(now_pin, side) != side["at"]:
+            changes.append(f"{box(now_pin['rectangle'])} crosses the die boundary at {side['at']}")
+        if changes:
+            differences.append(f"changed {name}: " + "; ".join(changes))
+        if now_pin["side"] == was["side"]:
+            on_side.setdefault(was["side"], []).append(now_pin)
+
+    # Order along each side
+    # Pins that left their side are reported above and left out here, so a
+    # single pin moved away does not put all its neighbours out of turn.
+    for number, pins in sorted(on_side.items()):
+        names = [pin["name"] for pin in sorted(pins, key=lambda pin: pin["order"])]
+        order = {name: table["pins"][name]["order"] for name in names}
+        wanted = sorted(names, key=order.get)
+        for name in out_of_turn(names, order):
+            now_at, was_at = names.index(name), wanted.index(name)
+            differences.append(f"order {name}: {placed[name]['edge']} side {number} place {now_at} after "
+                               f"{names[now_at - 1] if now_at else 'none'}, table place {was_at} after "
+                               f"{wanted[was_at - 1] if was_at else 'none'}")
+    return differences
+
+
 def number(entry, field, where):
     value = entry[field]
     if isinstance(value, bool) or not isinstance(value, (int, float)):
@@ -182,17 +308,28 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF to check")
     parser.add_argument("--table", required=True, help="pin table of the release, from scripts/pin_table.py")
+    parser.add_argument("--mode", required=True, choices=("order", "place"),
+                        help="order: edge, layer and order of the table's pins on the outline of --settings; "
+                        "place: the table's outline and exact pin rectangles")
+    parser.add_argument("--settings", help="layout settings with the die and notch sizes, for --mode order")
     parser.add_argument("--ports", nargs="+", default=[], help="port timing reports, JSON of scripts/port_paths.tcl")
     args = parser.parse_args()
+    if args.mode == "order" and not args.settings:
+        parser.error("--mode order needs --settings")
 
     try:
         table = read_table(args.table)
         design = read_def(args.def_file)
         placed, supply = place_pins(design)
-        differences = compare(table, design, placed)
+        if args.mode == "order":
+            settings = read_settings(args.settings, "layout")
+            differences = compare_order(table, design, placed, settings)
+        else:
+            differences = compare(table, design, placed)
         if args.ports:
             sessions, must_move, worst, untimed, unconnected = port_slacks(args.ports, placed)
-    except (OSError, DefError, TableError, ValueError, KeyError, TypeError, json.JSONDecodeError, csv.Error) as error:
+    except (OSError, DefError, TableError, CheckError, ValueError, KeyError, TypeError, json.JSONDecodeError,
+            csv.Error) as error:
         print(f"pin_check: cannot check: {error}", file=sys.stderr)
         return 2
 
@@ -203,9 +340,17 @@ def main():
         for pin in placed.values():
             edges[pin["edge"]] = edges.get(pin["edge"], 0) + 1
         summary = ", ".join(f"{edge} {count}" for edge, count in sorted(edges.items()))
-        print(f"pin_check: outline of {len(design['outline'])} vertices equal")
-        print(f"pin_check: {len(placed)} pins equal in layer, rectangle, edge and order ({summary}); "
-              f"supply pins {' '.join(supply) or 'none'} not compared")
+        if args.mode == "order":
+            _, sizes = settings_outline(table, settings, design["units"])
+            width, height, notch_width, notch_height = (microns(size, design["units"]) for size in sizes)
+            print(f"pin_check: outline is the L of {args.settings} (die {width} x {height} um, notch "
+                  f"{notch_width} x {notch_height} um), its sides numbered as in the table")
+            print(f"pin_check: {len(placed)} pins keep the edge, layer and order of the table ({summary}), "
+                  f"none on a notch edge; exact places and supply pins {' '.join(supply) or 'none'} not compared")
+        else:
+            print(f"pin_check: outline of {len(design['outline'])} vertices equal")
+            print(f"pin_check: {len(placed)} pins equal in layer, rectangle, edge and order ({summary}); "
+                  f"supply pins {' '.join(supply) or 'none'} not compared")
 
     failures = len(differences)
     if args.ports:
@@ -224,10 +369,14 @@ def main():
                   f"({', '.join(sessions)}), worst port slack {worst[0]:.1f} ps at {worst[1]} ({worst[2]})")
 
     if failures:
-        print(f"pin_check: FAIL, {len(differences)} differences from {args.table}"
+        print(f"pin_check: FAIL, {len(differences)} differences from {args.table} in {args.mode} mode"
               + (f", {moving} pins to move" if args.ports else ""))
         return 1
-    print(f"pin_check: PASS, {args.def_file} keeps the outline and pins of {args.table}")
+    if args.mode == "order":
+        print(f"pin_check: PASS, {args.def_file} keeps the edges, layers and pin order of {args.table} "
+              f"on the outline of {args.settings}")
+    else:
+        print(f"pin_check: PASS, {args.def_file} keeps the outline and pins of {args.table}")
     return 0
 
 

@@ -17,8 +17,14 @@ from pin_table import ORIENTATIONS, place_pins, read_def  # noqa: E402
 # Synthetic block
 # An L of 200 x 120 um with its notch above y = 80 east of x = 140. Inputs
 # sit on the west edge on M4 and M6, outputs on the south edge on M5 and M7,
-# one output on the north edge and one input on the east edge.
+# one output on the north edge and one input on the east edge. The compact
+# block is the same L cut to 180 x 110 um with a 50 x 40 um notch, its north
+# and east pins moved in with the edges.
 OUTLINE = [(0, 0), (0, 120000), (140000, 120000), (140000, 80000), (200000, 80000), (200000, 0)]
+COMPACT_OUTLINE = [(0, 0), (0, 110000), (130000, 110000), (130000, 70000), (180000, 70000), (180000, 0)]
+SETTINGS = {"die_width": "200.000", "die_height": "120.000", "notch_width_um": "60.000", "notch_height_um": "40.000"}
+COMPACT_SETTINGS = {"die_width": "180.000", "die_height": "110.000", "notch_width_um": "50.000",
+                    "notch_height_um": "40.000"}
 WEST = "( -150 -12 ) ( 150 12 )"
 SOUTH = "( -12 -150 ) ( 12 150 )"
 PINS = [
@@ -59,14 +65,29 @@ def render(pins=PINS, outline=OUTLINE, extra_option=None):
     return "\n".join(lines)
 
 
-def replaced(name, **changes):
+def replaced(name, pins=PINS, **changes):
     rows = []
-    for pin in PINS:
+    for pin in pins:
         row = dict(zip(("name", "direction", "layer", "shape", "x", "y"), pin))
         if row["name"] == name:
             row.update(changes)
         rows.append(tuple(row.values()))
     return rows
+
+
+def swapped(first, second, pins=PINS):
+    places = {pin[0]: pin[4:] for pin in pins if pin[0] in (first, second)}
+    other = {first: second, second: first}
+    return [pin[:4] + places[other[pin[0]]] if pin[0] in other else pin for pin in pins]
+
+
+COMPACT_PINS = replaced("scan_en", x=179850, pins=replaced("irq", y=109850))
+
+
+def write_settings(path, values):
+    path.write_text("# Outline of a synthetic block\n"
+                    + "".join(f"set layout({name}) {value}\n" for name, value in values.items()))
+    return path
 
 
 def run(command):
@@ -75,8 +96,10 @@ def run(command):
     return result.returncode, result.stdout + result.stderr
 
 
-def check(def_path, table, ports=()):
-    command = [ROOT / "scripts" / "check_pins.py", "--def", def_path, "--table", table]
+def check(def_path, table, ports=(), mode="place", settings=None):
+    command = [ROOT / "scripts" / "check_pins.py", "--def", def_path, "--table", table, "--mode", mode]
+    if settings:
+        command += ["--settings", settings]
     if ports:
         command += ["--ports", *ports]
     return run(command)
@@ -105,6 +128,8 @@ class Synthetic:
         status, output = run([ROOT / "scripts" / "pin_table.py", "--def", self.good, "--release", "test",
                               "--commit", "0000000", "--out", self.table])
         assert status == 0, f"the table of the synthetic DEF: exit {status}\n{output}"
+        self.settings = write_settings(out / "settings.tcl", SETTINGS)
+        self.compact_settings = write_settings(out / "settings_compact.tcl", COMPACT_SETTINGS)
 
     def write(self, name, text):
         path = self.out / f"{name}.def"
@@ -120,11 +145,21 @@ class Synthetic:
                                     "ports": entries}))
         return path
 
-    def failing(self, name, text, expected, status=1):
-        got, output = check(self.write(name, text), self.table)
+    def failing(self, name, text, expected, status=1, mode="place", settings=None):
+        got, output = check(self.write(name, text), self.table, mode=mode, settings=settings)
         assert got == status, f"{name}: exit {got}, expected {status}\n{output}"
         for line in expected:
             assert line in output, f"{name}: no {line!r} in\n{output}"
+        return output
+
+    def order_failing(self, name, text, expected, status=1, settings=None):
+        return self.failing(f"order_{name}", text, expected, status, "order", settings or self.settings)
+
+    def order_passing(self, name, text, settings=None):
+        status, output = check(self.write(f"order_{name}", text), self.table, mode="order",
+                               settings=settings or self.settings)
+        assert status == 0 and "PASS" in output and f"{len(PINS)} pins keep the edge, layer and order" in output, \
+            f"{name}: exit {status}\n{output}"
         return output
 
     def cases(self):
@@ -311,10 +346,120 @@ class Synthetic:
             assert status == 2 and "1 pins on a notch edge: m_axis_tvalid" in output, f"exit {status}\n{output}"
             return output
 
+        # Order mode
+        def order_equal():
+            return self.order_passing("equal", render())
+
+        def order_compact():
+            output = self.order_passing("compact", render(COMPACT_PINS, COMPACT_OUTLINE), self.compact_settings)
+            assert "die 180.000 x 110.000 um, notch 50.000 x 40.000 um" in output, output
+            return output
+
+        def order_moved_along_edge():
+            text = render(replaced("clk", y=40032, pins=replaced("m_axis_tdata[1]", x=30100)))
+            return self.order_passing("moved_along", text)
+
+        def order_swapped():
+            outputs = [self.order_failing("swapped_west", render(swapped("s_axis_tdata[0]", "s_axis_tdata[1]")),
+                                          ["order s_axis_tdata[1]: west side 0 place 0 after none, table place 1 "
+                                           "after s_axis_tdata[0]", "FAIL, 1 differences"])]
+            outputs.append(self.order_failing("swapped_south", render(swapped("m_axis_tdata[0]", "m_axis_tvalid")),
+                                              ["order m_axis_tvalid: south side 5 place 0 after none, table "
+                                               "place 2 after m_axis_tdata[1]",
+                                               "order m_axis_tdata[1]: south side 5 place 1", "FAIL, 2 differences"]))
+            return "\n".join(outputs)
+
+        def order_other_edge():
+            text = render(replaced("s_axis_tvalid", shape=SOUTH, x=60032, y=150))
+            return self.order_failing("other_edge", text, ["changed s_axis_tvalid: edge south, table west; side 5, "
+                                                           "table 0", "FAIL, 1 differences"])
+
+        def order_notch_edge():
+            east_facing = replaced("m_axis_tvalid", layer="M4", shape=WEST, x=139850, y=100080)
+            north_facing = replaced("s_axis_tdata[1]", layer="M5", shape=SOUTH, x=170036, y=79850)
+            outputs = [self.order_failing("notch_east", render(east_facing),
+                                          ["notch m_axis_tvalid: (139700 100068 140000 100092) on notch side 2 "
+                                           "(east-facing), table south side 5", "FAIL, 1 differences"]),
+                       self.order_failing("notch_north", render(north_facing),
+                                          ["notch s_axis_tdata[1]: (170024 79700 170048 80000) on notch side 3 "
+                                           "(north-facing), table west side 0", "FAIL, 1 differences"])]
+            return "\n".join(outputs)
+
+        def order_other_layer():
+            return self.order_failing("layer", render(replaced("clk", layer="M6")),
+                                      ["changed clk: layer M6, table M4", "FAIL, 1 differences"])
+
+        def order_missing_pin():
+            text = render([pin for pin in PINS if pin[0] != "m_axis_tdata[0]"])
+            return self.order_failing("missing", text, ["missing m_axis_tdata[0]: OUTPUT M5 south side 5 order 0",
+                                                        "FAIL, 1 differences"])
+
+        def order_extra_pin():
+            text = render(PINS + [("m_axis_tdata[2]", "OUTPUT", "M5", SOUTH, 30660, 150)])
+            return self.order_failing("extra", text, ["extra m_axis_tdata[2]: OUTPUT M5 (30648 0 30672 300) south"])
+
+        def order_off_boundary():
+            outputs = [self.order_failing("inside", render(replaced("m_axis_tvalid", y=5150)),
+                                          ["off edge m_axis_tvalid: (30456 5000 30480 5300) touches no die "
+                                           "edge, table south side 5"]),
+                       self.order_failing("crossing", render(replaced("rst_n", x=0)),
+                                          ["changed rst_n: (-150 61028 150 61052) crosses the die boundary at 0"])]
+            return "\n".join(outputs)
+
+        def order_wrong_outline():
+            outputs = [
+                # The table's own L where the settings give the compact one
+                self.order_failing("table_outline", render(), [
+                    "outline (0 0) (0 120000) (140000 120000) (140000 80000) (200000 80000) (200000 0), settings "
+                    "give (0 0) (0 110000) (130000 110000) (130000 70000) (180000 70000) (180000 0) (die 180.000 x "
+                    "110.000 um, notch 50.000 x 40.000 um)", "FAIL, 1 differences"], settings=self.compact_settings),
+                self.order_failing("compact_outline", render(COMPACT_PINS, COMPACT_OUTLINE),
+                                   ["outline (0 0) (0 110000) (130000 110000)", "settings give (0 0) (0 120000)"]),
+                self.order_failing("rectangle", render(outline=[(0, 0), (200000, 120000)]),
+                                   ["so its sides do not correspond to the table's"]),
+                # The same corners from another start, so side N is another side
+                self.order_failing("turned", render(outline=OUTLINE[1:] + OUTLINE[:1]),
+                                   ["outline (0 120000) (140000 120000) (140000 80000) (200000 80000) (200000 0) "
+                                    "(0 0) does not list its corners as the table's", "changed clk: side 5, table 0"]),
+                self.order_failing("notch_northwest", render(outline=[(0, 0), (0, 80000), (60000, 80000),
+                                                                      (60000, 120000), (200000, 120000), (200000, 0)]),
+                                   ["so its sides do not correspond to the table's"])]
+            return "\n".join(outputs)
+
+        def order_unreadable():
+            outputs = []
+            lacking = write_settings(self.out / "settings_lacking.tcl",
+                                     {key: value for key, value in SETTINGS.items() if key != "notch_width_um"})
+            spoilt = self.out / "settings_spoilt.tcl"
+            spoilt.write_text(self.settings.read_text() + "layout(die_grid_x) 0.432\n")
+            rectangle_table = self.out / "pin_places_rectangle.csv"
+            status, output = run([ROOT / "scripts" / "pin_table.py", "--def",
+                                  self.write("table_rectangle", render(outline=[(0, 0), (200000, 120000)])),
+                                  "--release", "test", "--commit", "0000000", "--out", rectangle_table])
+            assert status == 0, f"table of a rectangle: exit {status}\n{output}"
+            for name, table, settings, message in (
+                    ("absent settings", self.table, self.out / "no_such_settings.tcl", "No such file"),
+                    ("settings lacking the notch width", self.table, lacking, "settings lack notch_width_um"),
+                    ("unparsed settings", self.table, spoilt, "unparsed line"),
+                    ("rectangular table", rectangle_table, self.settings, "not an L with a northeast notch")):
+                status, output = check(self.good, table, mode="order", settings=settings)
+                assert status == 2 and "cannot check" in output and message in output, f"{name}: exit {status}\n{output}"
+                outputs.append(output.strip())
+            status, output = check(self.good, self.table, mode="order")
+            assert status == 2 and "--mode order needs --settings" in output, f"no settings: exit {status}\n{output}"
+            return "\n".join(outputs)
+
+        def place_compact():
+            return self.failing("place_compact", render(COMPACT_PINS, COMPACT_OUTLINE),
+                                ["outline (0 0) (0 110000) (130000 110000)", "changed irq: rectangle",
+                                 "changed scan_en: rectangle", "FAIL, 3 differences"])
+
         return [table_contents, orientations, equal, turned_pin_equal, moved_one_track, moved_past_neighbour,
                 moved_off_edge, other_layer, missing_pin, extra_pin, changed_outline, rectangle_outline, truncated,
                 unparsed_pin_option, no_pins_section, wrong_pin_count, spoilt_table, ports_met, ports_negative,
-                ports_unreadable, table_of_later_release]
+                ports_unreadable, table_of_later_release, order_equal, order_compact, order_moved_along_edge,
+                order_swapped, order_other_edge, order_notch_edge, order_other_layer, order_missing_pin,
+                order_extra_pin, order_off_boundary, order_wrong_outline, order_unreadable, place_compact]
 
 
 # Copies of the routed DEF
