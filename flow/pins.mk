@@ -1,11 +1,23 @@
-# Outline and pin places of release 1.2 on the routed layout: make pin-check
+# Pin places of the routed layout: make pin-check
+#
+# The compact outline moves every pin, so for now the check holds each pin to
+# its edge, layer and order in release 1.2's table, on the outline that
+# flow/layout_settings.tcl gives. Once release 3.0's routed layout has given
+# its own table (make pin-table-3-0), PIN_CHECK_MODE = place holds every pin
+# to its exact place there.
 #
 # The port reports read the final database with its extracted parasitics, one
 # session for each mode and check, as the path reports do.
 
-PIN_TABLE := flow/pin_places_1_2.csv
-PIN_TABLE_RELEASE := 1.2
-PIN_TABLE_COMMIT := 963bf3c
+PIN_CHECK_MODE := order
+PIN_TABLE_1_2 := flow/pin_places_1_2.csv
+PIN_TABLE_1_2_COMMIT := 963bf3c
+PIN_TABLE_3_0 := flow/pin_places_3_0.csv
+pin_table_order := $(PIN_TABLE_1_2)
+pin_table_place := $(PIN_TABLE_3_0)
+PIN_TABLE := $(pin_table_$(PIN_CHECK_MODE))
+PIN_CHECK_ARGS := --table $(PIN_TABLE) --mode $(PIN_CHECK_MODE) \
+	$(if $(filter order,$(PIN_CHECK_MODE)),--settings flow/layout_settings.tcl)
 PORT_REPORTS_DIR := $(LAYOUT_DIR)/reports
 PORT_REPORT_INPUTS := $(LAYOUT_DIR)/final.odb flow/layout_setup.tcl flow/layout_settings.tcl $(LAYOUT_SDC_FILES)
 port_sdc_func := $(LAYOUT_SDC)
@@ -13,10 +25,13 @@ port_sdc_shift := $(LAYOUT_SHIFT_SDC)
 PORT_REPORTS := $(foreach mode,func shift,$(foreach check,setup hold,$(PORT_REPORTS_DIR)/ports_$(mode)_$(check).json))
 PIN_CHECK_SCRIPTS := scripts/check_pins.py scripts/pin_table.py
 
-.PHONY: pin-check pin-check-negative pin-table
+.PHONY: pin-check pin-check-negative pin-check-mode pin-table pin-table-3-0
 
-pin-check: $(LAYOUT_DIR)/final.def $(PIN_TABLE) $(PORT_REPORTS) $(PIN_CHECK_SCRIPTS)
-	python3 scripts/check_pins.py --def $(LAYOUT_DIR)/final.def --table $(PIN_TABLE) --mode place --ports $(PORT_REPORTS)
+pin-check-mode:
+	@test -n "$(PIN_TABLE)" || { echo "pin-check: PIN_CHECK_MODE is order or place, not '$(PIN_CHECK_MODE)'" >&2; exit 1; }
+
+pin-check: pin-check-mode $(LAYOUT_DIR)/final.def $(PIN_TABLE) $(PORT_REPORTS) $(PIN_CHECK_SCRIPTS) flow/layout_settings.tcl
+	python3 scripts/check_pins.py --def $(LAYOUT_DIR)/final.def $(PIN_CHECK_ARGS) --ports $(PORT_REPORTS)
 
 # Worst path through each port
 $(PORT_REPORTS_DIR)/ports_%.json: $(PORT_REPORT_INPUTS) scripts/port_paths.tcl
@@ -27,16 +42,29 @@ $(PORT_REPORTS_DIR)/ports_%.json: $(PORT_REPORT_INPUTS) scripts/port_paths.tcl
 		{ rm -f $@; tail -n 20 $(PORT_REPORTS_DIR)/ports_$*.log; exit 1; }
 	@grep -h "^port_paths: " $(PORT_REPORTS_DIR)/ports_$*.log
 
-# Copies of the routed DEF, one with a pin moved by one track and one with
-# that pin on another layer, must each fail the check.
-pin-check-negative: $(LAYOUT_DIR)/final.def $(PIN_TABLE) $(PIN_CHECK_SCRIPTS) tests/cases/test_pin_check.py
+# Copies of the routed DEF must each fail the check. In order mode one pin
+# trades places with a neighbour on its edge, moves onto the notch or moves to
+# the south edge; in place mode it moves by one track. In both modes it also
+# goes onto another layer.
+pin-check-negative: pin-check-mode $(LAYOUT_DIR)/final.def $(PIN_TABLE) $(PIN_CHECK_SCRIPTS) flow/layout_settings.tcl \
+		tests/cases/test_pin_check.py
 	python3 tests/cases/test_pin_check.py --out $(B)/tests/pin_check_routed --def $(LAYOUT_DIR)/final.def \
-		--table $(PIN_TABLE)
+		$(PIN_CHECK_ARGS)
 
-# The table comes from release 1.2's routed DEF, built from its release commit
-# and given as PIN_TABLE_DEF. There is no default, so that no other layout
-# overwrites the table.
+$(PIN_TABLE_3_0):
+	@echo "pin-check: no $@ yet; make pin-table-3-0 writes it from release 3.0's routed DEF" >&2; exit 1
+
+# Each table comes from its release's routed DEF, built from the release
+# commit and given as PIN_TABLE_DEF. There is no default, so that no other
+# layout overwrites a table.
 pin-table: $(PIN_CHECK_SCRIPTS)
-	@test -n "$(PIN_TABLE_DEF)" || { echo "pin-table: give release $(PIN_TABLE_RELEASE)'s routed DEF as PIN_TABLE_DEF" >&2; exit 1; }
-	python3 scripts/pin_table.py --def $(PIN_TABLE_DEF) --release $(PIN_TABLE_RELEASE) --commit $(PIN_TABLE_COMMIT) \
-		--out $(PIN_TABLE)
+	@test -n "$(PIN_TABLE_DEF)" || { echo "pin-table: give release 1.2's routed DEF as PIN_TABLE_DEF" >&2; exit 1; }
+	python3 scripts/pin_table.py --def $(PIN_TABLE_DEF) --release 1.2 --commit $(PIN_TABLE_1_2_COMMIT) \
+		--out $(PIN_TABLE_1_2)
+
+pin-table-3-0: $(PIN_CHECK_SCRIPTS)
+	@test -n "$(PIN_TABLE_DEF)" -a -n "$(PIN_TABLE_COMMIT)" || \
+		{ echo "pin-table-3-0: give release 3.0's routed DEF as PIN_TABLE_DEF and its commit as PIN_TABLE_COMMIT" >&2; exit 1; }
+	python3 scripts/pin_table.py --def $(PIN_TABLE_DEF) --release 3.0 --commit $(PIN_TABLE_COMMIT) \
+		--out $(PIN_TABLE_3_0) \
+		--regenerate "make pin-table-3-0 PIN_TABLE_DEF=<release 3.0 final.def> PIN_TABLE_COMMIT=<release commit>"

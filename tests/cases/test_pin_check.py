@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Cases for scripts/pin_table.py and scripts/check_pins.py (python3 tests/cases/test_pin_check.py [--out DIR] [--def
-FINAL_DEF --table CSV])."""
+FINAL_DEF --table CSV --mode order|place [--settings TCL]])."""
 
 import argparse
 import json
@@ -12,7 +12,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "scripts"))
 from check_pins import read_table  # noqa: E402
-from pin_table import ORIENTATIONS, place_pins, read_def  # noqa: E402
+from pin_table import ORIENTATIONS, place_pins, read_def, sides_of, unescape  # noqa: E402
 
 # Synthetic block
 # An L of 200 x 120 um with its notch above y = 80 east of x = 140. Inputs
@@ -463,41 +463,96 @@ class Synthetic:
 
 
 # Copies of the routed DEF
-# The first signal pin in PINS moves by one track of its layer along its
-# edge, then keeps its place on another layer of its edge.
-def routed(out, def_path, table_path):
-    status, output = check(def_path, table_path)
-    assert status == 0, f"the routed DEF itself: exit {status}\n{output}"
-    text = Path(def_path).read_text()
-    table = read_table(table_path)
+# Each copy changes one or two pin statements of the routed DEF. The first
+# signal pin of the PINS section moves by one track of its layer along its
+# edge and, in another copy, keeps its place on another layer of its edge.
+# In order mode the first west pin of the table also trades places with the
+# next west pin on its layer, moves onto a notch side or moves to the south
+# edge.
+def pin_statements(text, start):
+    statements = {}
+    for match in re.finditer(r"^    - (\S+) \+ NET .*? ;\n", text[start:], re.M | re.S):
+        if "+ USE SIGNAL" in match.group(0):
+            statements[unescape(match.group(1))] = match.group(0)
+    return statements
+
+
+def point_of(statement):
+    match = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", statement)
+    return tuple(int(value) for value in match.groups())
+
+
+def moved(statement, dx, dy):
+    x, y = point_of(statement)
+    return statement.replace(f"( {x} {y} )", f"( {x + dx} {y + dy} )", 1)
+
+
+def routed_copies(text, table, placed, sides):
     start = text.index("\nPINS ")
-    statement = next(match for match in re.finditer(r"^    - (\S+) \+ NET .*? ;\n", text[start:], re.M | re.S)
-                     if "+ USE SIGNAL" in match.group(0))
-    name = statement.group(1)
-    old = statement.group(0)
+    statements = pin_statements(text, start)
+    first = next(iter(statements))
+    old = statements[first]
     layer = re.search(r"\+ LAYER (\S+) ", old).group(1)
-    x, y = (int(value) for value in re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", old).groups())
-    pin = table["pins"][name]
+    pin = table["pins"][first]
     axis = "Y" if pin["edge"] in ("west", "east") else "X"
     step = int(re.search(r"^TRACKS %s -?\d+ DO \d+ STEP (\d+) LAYER %s ;" % (axis, layer), text, re.M).group(1))
-    moved_to = (x, y + step) if axis == "Y" else (x + step, y)
     others = sorted({row["layer"] for row in table["pins"].values() if row["side"] == pin["side"]} - {layer})
     assert others, f"no other pin layer on the {pin['edge']} edge"
+    copies = {
+        "track": ({first: moved(old, 0, step) if axis == "Y" else moved(old, step, 0)},
+                  f"changed {first}: rectangle", f"{first} moved by one {layer} track of {step}"),
+        "layer": ({first: old.replace(f"+ LAYER {layer} ", f"+ LAYER {others[0]} ")},
+                  f"changed {first}: layer {others[0]}, table {layer}", f"{first} on {others[0]} in place of {layer}")}
 
-    outputs = []
-    copies = (("moved", old.replace(f"( {x} {y} )", "( {} {} )".format(*moved_to)),
-               f"changed {name}: rectangle", f"{name} moved by one {layer} track of {step}"),
-              ("layer", old.replace(f"+ LAYER {layer} ", f"+ LAYER {others[0]} "),
-               f"changed {name}: layer {others[0]}, table {layer}", f"{name} on {others[0]} in place of {layer}"))
-    for kind, new, expected, title in copies:
-        assert new != old, kind
+    west = sorted((row for row in table["pins"].values() if row["edge"] == "west"), key=lambda row: row["order"])
+    south = next(side for side in sides if side["facing"] == "south" and not side["notch"])
+    notch = next(side for side in sides if side["facing"] == "east" and side["notch"])
+    assert west, "no west pin in the table"
+    one = west[0]["name"]
+    two = next(row["name"] for row in west[1:] if row["layer"] == west[0]["layer"])
+    x0, y0, x1, y1 = placed[one]["rectangle"]
+    (x, y), (other_x, other_y) = point_of(statements[one]), point_of(statements[two])
+    swap = {one: statements[one].replace(f"( {x} {y} )", f"( {other_x} {other_y} )", 1),
+            two: statements[two].replace(f"( {other_x} {other_y} )", f"( {x} {y} )", 1)}
+    middle = (notch["span"][0] + notch["span"][1]) // 2
+    copies.update({
+        "swap": (swap, f": west side {west[0]['side']} place ", f"{one} and {two} trade places"),
+        "notch": ({one: moved(statements[one], notch["at"] - x1, middle - y0)}, f"notch {one}: ",
+                  f"{one} on the notch side at x = {notch['at']}"),
+        "south": ({one: moved(statements[one], (south["span"][0] + south["span"][1]) // 4 - x0, south["at"] - y0)},
+                  f"changed {one}: edge south, table west", f"{one} on the south edge")})
+    return start, statements, copies
+
+
+def routed(out, def_path, table_path, mode, settings):
+    status, output = check(def_path, table_path, mode=mode, settings=settings)
+    assert status == 0, f"the routed DEF itself: exit {status}\n{output}"
+    outputs = [f"routed DEF in {mode} mode: check_pins exit {status}"]
+    text = Path(def_path).read_text()
+    table = read_table(table_path)
+    design = read_def(def_path)
+    placed, _ = place_pins(design)
+    start, statements, copies = routed_copies(text, table, placed, sides_of(design["outline"]))
+
+    # Order mode takes a move along the edge that keeps the order.
+    failing = ("track", "layer") if mode == "place" else ("layer", "swap", "notch", "south")
+    passing = () if mode == "place" else ("track",)
+    for kind in passing + failing:
+        changes, expected, title = copies[kind]
+        pins = text[start:]
+        for name, new in changes.items():
+            assert new != statements[name], kind
+            pins = pins.replace(statements[name], new, 1)
         copy_path = out / f"routed_{kind}.def"
-        copy_path.write_text(text[:start] + text[start:].replace(old, new, 1))
-        status, output = check(copy_path, table_path)
+        copy_path.write_text(text[:start] + pins)
+        status, output = check(copy_path, table_path, mode=mode, settings=settings)
         copy_path.unlink()
-        assert status == 1 and expected in output, f"{title}: exit {status}\n{output}"
+        if kind in passing:
+            assert status == 0, f"{title}: exit {status}\n{output}"
+        else:
+            assert status == 1 and expected in output, f"{title}: exit {status}\n{output}"
         outputs.append(f"{title}: check_pins exit {status}")
-        outputs += [line for line in output.splitlines() if line.startswith("pin_check: ")]
+        outputs += [line for line in output.splitlines() if line.startswith("pin_check: ")][:4]
     return "\n".join(outputs)
 
 
@@ -505,17 +560,21 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(ROOT / "build" / "tests" / "pin_check"))
     parser.add_argument("--def", dest="def_file", help="routed DEF that keeps the table, shown failing when spoilt")
-    parser.add_argument("--table", help="pin table of the routed DEF's release")
+    parser.add_argument("--table", help="pin table the routed DEF keeps")
+    parser.add_argument("--mode", choices=("order", "place"), help="check_pins mode for the routed DEF")
+    parser.add_argument("--settings", help="layout settings, for --mode order")
     args = parser.parse_args()
-    if (args.def_file is None) != (args.table is None):
-        parser.error("--def and --table go together")
+    if not (args.def_file is None) == (args.table is None) == (args.mode is None):
+        parser.error("--def, --table and --mode go together")
+    if args.mode == "order" and not args.settings:
+        parser.error("--mode order needs --settings")
     out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
 
     tests = Synthetic(out).cases()
     if args.def_file:
         def routed_copies():
-            return routed(out, args.def_file, args.table)
+            return routed(out, args.def_file, args.table, args.mode, args.settings)
 
         tests.append(routed_copies)
     failures = 0
