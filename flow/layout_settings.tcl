@@ -96,7 +96,7 @@ set layout(spare_allowance) 4.0
 # the platform bars, nor with new flops, latches or clock gates.
 set layout(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 set layout(threads) 8
-set layout(density) 0.70
+set layout(density) 0.66
 
 # Repair
 set layout(max_fanout) 32
