@@ -390,3 +390,58 @@ views).
      - The sign-off power of each routed layout with the power table by
        unit and kind: 50.1 mW with the SRAM gates alone and 44.4 mW with
        every gate (R21, R22), 44.8 mW in R24.
+   * - DR-22
+     - high
+     - The plan for release 3.0 copied the specification's outline rules
+       but left out its 50% starting utilization without saying so. At 50%
+       the 26,564 um2 of cells and macros need 2.1's 311 x 207 um die, so
+       the 50,000 um2 goal and the 50% rule cannot both hold, and 2.1's
+       utilization band of 45% to 58% stops the compact floorplan.
+     - 50% is the sizing rule of the specification's part, whose outline
+       stays with releases 1.0 to 2.1. The compact part is sized by its die
+       goal, about 65% of the L core at the start, and the floorplan's band
+       is 60% to 70%. The README gives both parts' outlines.
+     - The floorplan stage's utilization, 65.7% of the L core (R26); the
+       die goal of ``feu_compact`` in the sign-off; the README's targets.
+   * - DR-23
+     - high
+     - The plan's cell fill used the free area without the macros' halos
+       and the routed additions; split by unit, the south leg's middle and
+       the accumulator's columns cannot hold their logic, and the one lever
+       named, 20 um channels, takes room from the accumulator's adders.
+     - Each region is budgeted from 2.1's area by unit with its share of
+       tree, repair, hold buffers and spares, and about 3,400 um2 of the
+       south leg's logic is planned into the empty northwest part east of
+       the pose store, with the data flow for it (``doc/plan.rst``, Region
+       budget).
+     - ``make region-reports`` on each trial: density and overflow by
+       region, the units' areas by region (R26 and the routed 3.0 runs).
+   * - DR-24
+     - medium
+     - The gate "no overflow at global route" cannot pass as the records
+       count overflow: R24 had 794 tracks over the adjusted capacity on 544
+       edges, none short of real tracks, and a smaller core has more.
+     - The gate is stated in the records' terms: no edge short of real
+       tracks, adjusted overflow no worse than R24's and read by region, the
+       lanes' region no worse than R24's, and the lanes' wire lengths beside
+       R24's.
+     - The four floorplan trials of R26; the taken floorplan has 256 tracks
+       on 219 edges and 4 edges in the lanes' region.
+   * - DR-25
+     - medium
+     - Putting the spare groups in before global placement would take the
+       260 spare flops into the scan stitch, which stops on flops clocked
+       from a tie, and 1.1's rule needs placed registers to find the gaps
+       in reach.
+     - Sites on the base spare lattice are held by placement blockages
+       from before global placement; the groups go in after the scan stitch,
+       as in 1.1, and the reach check runs then.
+     - The spare check and its negative on the routed 3.0 netlist; the
+       scan stitch and the shift run.
+   * - DR-26
+     - low
+     - The plan held the core tree to 30 ps of its mean at SS only, while
+       the port budgets count from the mean at every corner; the fast
+       corner went unread.
+     - The core tree stays within 30 ps of its mean at SS and at FF.
+     - The clock report of each routed 3.0 layout at SS and FF.

@@ -1180,3 +1180,163 @@ on extracted wires, every path through it keeps 15 ps of hold at FF without
 the buffer and the wires on both its sides. ``make port-hold`` gives the
 buffers and the slack left by bus, and ``scripts/hold_buffers.tcl`` counts
 the hold buffers by class.
+
+Release 3.0: the 900 MHz part on a compact outline
+--------------------------------------------------
+
+Release 3.0 is the cost-down derivative of release 2.1: the same RTL,
+registers, clocks, budgets, clock gates, scan and spare plans, on a die of
+at most 50,000 um2 (``signoff/feu_compact.limits.toml``) with a new
+floorplan, layout and sign-off. A new outline is a new abstract for the
+chip top, hence a major release.
+
+Outline
+~~~~~~~
+
+The specification's 50% starting utilization is the sizing rule of the
+specification's part, whose outline (311.04 x 207.36 um) stays with
+releases 1.0 to 2.1. The compact part is sized by its die goal instead, at
+about 65% of the L core at the start, and the floorplan stage's
+utilization band follows it (60% to 70%). With the same L (1.5:1, notch of
+35% x 40% of the sides) on the die grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 272.160 x 181.440 um (49,381 um2, goal at most 50,000)
+   * - Notch
+     - 95.040 x 73.440 um (34.9% x 40.5%), from (177.120, 108.000) to the
+       northeast corner
+   * - Core margin
+     - 2.16 um
+   * - L core
+     - 40,460.1 um2, 65.7% used by the frozen netlist with scan and macros
+   * - South leg
+     - 103.68 um of rows; the two-macro stacks end at 96.48 um, 9.4 um
+       under its top (2.1: 26.6 um)
+   * - Northwest part
+     - 172.8 x 73.44 um of rows; 22.3 um of rows under the pose store
+
+Region budget
+~~~~~~~~~~~~~
+
+Each unit is budgeted from its area in 2.1's routed layout (R24) plus its
+share of what the flow adds: the clock tree, the repair and hold buffers,
+the spares and the unnamed glue (1,443 um2 on 10,873 um2 of unit cells, so
+13.3% on each). Taps are part of the room. The rooms are those of
+``make region-reports`` on the compact floorplan, less the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - 2.1 cells (um2)
+     - Budget (um2)
+     - Planned region
+   * - Hessian former: lanes, operand register file, sequencer
+     - 5,352.7
+     - 6,064
+     - lanes' region, northwest part east of the pose store, factor
+       buffer's channel
+   * - Outbound port
+     - 525.7
+     - 596
+     - lanes' region, over the outbound pins
+   * - Accumulator
+     - 2,121.9
+     - 2,404
+     - between and above its columns, the rest at the lanes' east side
+       and in the northwest part's east
+   * - Front end with FMA and SFU
+     - 2,277.9
+     - 2,581
+     - northwest part, under and beside the pose store
+   * - CSR
+     - 277.0
+     - 314
+     - northwest part, at the AXI4-Lite pins
+   * - Inbound port, factor buffer and pose store logic
+     - 317.9
+     - 360
+     - inbound strip and the macros' channels
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Room (um2)
+     - Holds at a fill of 0.6 (um2)
+   * - Lanes' region (59.6 um between the factor buffer and the accumulator)
+     - 6,182
+     - 3,709
+   * - Accumulator's channel and the strip above its columns
+     - 3,222
+     - 1,933
+   * - Northwest part east of the pose store
+     - 4,125
+     - 2,475
+   * - Northwest part west of it, pose store's channel included
+     - 5,453
+     - 3,272
+   * - Inbound strip
+     - 2,598
+     - 1,559
+   * - Factor buffer's channel (held at 30%) and the strip above it
+     - 3,222
+     - 1,224
+
+The south leg's middle holds about 3,700 um2 against the 6,660 um2 that the
+Hessian former and the outbound port need, and the accumulator's columns
+about 1,900 against 2,400, so about 3,400 um2 of the south leg's logic must
+sit elsewhere. The northwest part east of the pose store is empty in 2.1
+and lies directly above the lanes, so it takes the operand register file,
+the largest block of the Hessian former (7,616 flops), and the
+accumulator's input side. The data then flows in a ring: the front end,
+under the pose store, writes the hand-off halves of the operand register
+file to its east; the register file broadcasts the operands south into the
+lanes; the lanes feed the accumulator to the east and the outbound port on
+the south edge between them. The accumulator's adders stay between and
+just above its two columns, where its five-cycle loop and its one-cycle
+compare and forward select close.
+
+Floorplan
+~~~~~~~~~
+
+The arrangement of 2.1 stays: the factor buffer's and the accumulator's
+two-macro columns in the south leg, each pair facing a 25 um channel, the
+pose store along the north edge, R0 and MY only, the inbound strip 25 um
+wide. Four trials were judged at global route (R26). Against 2.1's
+placement density of 0.62 the compact core needs more: the cells fill
+about 57% of the room outside the macros and the held channels. At 0.70
+the lanes' cluster east of the factor buffer overflowed 17 global routing
+edges (2.1's lanes' region: 4); a narrower inbound strip gave the lanes
+7 um and moved the overflow into the factor buffer's channel, and left a
+control register out of a spare group's reach; at 0.66 the lanes' region
+is at 4 edges and the block at 256 tracks on 219 edges (2.1: 794 on 544).
+The layout takes 0.66.
+
+With T4's placement, ``make region-reports`` puts 1,453 um2 of the Hessian
+former and 555 um2 of the accumulator east of the pose store, 689 um2 of
+the Hessian former in the factor buffer's channel, and the lanes' region at
+a density of 0.57.
+
+Pins and grid
+~~~~~~~~~~~~~
+
+Every pin moves, since the west edge is 181.44 um for its 379 pins and the
+south edge 272.16 um for its 267; the floorplan spreads the groups along
+the new edges in the same order. ``make pin-check`` now holds each pin to
+its edge, layer and order in release 1.2's table, with no pin on either
+notch side and the outline of ``flow/layout_settings.tcl``. A table of 3.0's
+own places, ``flow/pin_places_3_0.csv``, is generated from the release
+layout (``make pin-table-3-0``), and later releases check exact places
+against it (``PIN_CHECK_MODE=place``).
+
+The straps keep 2.1's rules and about 14.5% of the M6 and M7 tracks. The
+feed points stay on the 50 um lattice of each rail with VSS offset by
+25 um, which on the smaller die gives 22 points on VDD and 16 on VSS (2.1:
+29 and 20), and the configuration's power sources are regenerated from
+them.
