@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Sites of the spare groups on the globally placed layout."""
+"""Sites of the spare groups: the base lattice's before global placement, all of them after the stitch."""
 
 import argparse
 import json
@@ -83,6 +83,10 @@ class Floor:
             if x >= 1.0 and y >= 1.0:
                 self.keep_out.append((x - margin, y - margin, x + margin, y + margin))
 
+    def bounds(self):
+        return (min(a for row in self.rows for a, _ in row[1]), self.rows[0][0],
+                max(b for row in self.rows for _, b in row[1]), self.rows[-1][0] + self.height)
+
     def occupy(self, box):
         x0, y0, x1, y1 = box
         for index, row in enumerate(self.rows):
@@ -157,18 +161,90 @@ def nearest_clear(floor, x, y, limit, half_width):
     return None
 
 
+def shape(settings, widths):
+    """Cells of the two rows, the footprint's width and half of it."""
+    lower, upper = group_cells(settings, widths)
+    span = max(sum(widths[m] for _, m in lower), sum(widths[m] for _, m in upper))
+    return lower, upper, span, span / 2
+
+
+def extent(floor, half_width):
+    """Farthest a cell of the group lies from its centre."""
+    return half_width + floor.height
+
+
+def base_lattice(floor, settings, half_width):
+    reach = setting(settings, "spare_reach") - setting(settings, "spare_allowance") - extent(floor, half_width)
+    return lattice(floor, reach, half_width, floor.bounds())
+
+
+def site(floor, x, y, span):
+    """Nearest free two-row site to (x, y), taken at once: lower row index and west edge."""
+    half_width = span / 2
+    best = None
+    for index in range(len(floor.rows) - 1):
+        row_y = floor.rows[index][0]
+        if abs(row_y + floor.height - y) > 12.0:
+            continue
+        if abs(floor.rows[index + 1][0] - row_y - floor.height) > 1e-3:
+            continue
+        first = int(round((x - half_width - 12.0) / floor.site))
+        for column in range(first, first + int(24.0 / floor.site) + 1, 2):
+            x0 = column * floor.site
+            if best is not None and abs(x0 + half_width - x) + abs(row_y + floor.height - y) >= best[0]:
+                continue
+            box = (x0, row_y, x0 + span, row_y + 2 * floor.height)
+            if not floor.clear(box):
+                continue
+            if floor.free(index, x0, x0 + span) and floor.free(index + 1, x0, x0 + span):
+                best = (abs(x0 + half_width - x) + abs(row_y + floor.height - y), index, x0)
+    if best is None:
+        raise CheckError(f"no free site for a spare group near ({x:.1f}, {y:.1f})")
+    _, index, x0 = best
+    row_y = floor.rows[index][0]
+    floor.occupy((x0, row_y, x0 + span, row_y + 2 * floor.height))
+    return index, x0
+
+
+def footprint(floor, index, x0, span):
+    row_y = floor.rows[index][0]
+    return (round(x0, 3), round(row_y, 3), round(x0 + span, 3), round(row_y + 2 * floor.height, 3))
+
+
+def write_boxes(path, boxes):
+    lines = [f"  [{x0:.3f}, {y0:.3f}, {x1:.3f}, {y1:.3f}]" for x0, y0, x1, y1 in boxes]
+    with open(path, "w") as handle:
+        handle.write('{\n "boxes": [\n' + ",\n".join(lines) + "\n ]\n}\n")
+
+
+def read_boxes(path):
+    try:
+        with open(path) as handle:
+            boxes = json.load(handle)["boxes"]
+        boxes = [tuple(round(float(value), 3) for value in box) for box in boxes]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise CheckError(f"{path}: no reserved boxes ({error})")
+    if any(len(box) != 4 for box in boxes):
+        raise CheckError(f"{path}: a reserved box is not x0, y0, x1, y1")
+    return boxes
+
+
 def manhattan(points, targets):
     return numpy.abs(points[:, None, :] - targets[None, :, :]).sum(2)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--inputs", required=True, help="registers, rows and fixed cells of the stage")
+    parser.add_argument("--inputs", required=True, help="rows, fixed cells, macros, pins and registers of the stage")
     parser.add_argument("--floorplan", required=True, help="floorplan.json")
     parser.add_argument("--settings", required=True, help="flow/layout_settings.tcl")
-    parser.add_argument("--out", required=True, help="cell places, one per line")
-    parser.add_argument("--groups", required=True, help="group centres and their origin, JSON")
+    parser.add_argument("--reserve", help="write the base lattice's group boxes here, JSON, and stop")
+    parser.add_argument("--reserved", help="boxes reserved before global placement, which the base lattice fills")
+    parser.add_argument("--out", help="cell places, one per line")
+    parser.add_argument("--groups", help="group centres and their origin, JSON")
     args = parser.parse_args()
+    if not args.reserve and not (args.out and args.groups):
+        parser.error("either --reserve, or --out and --groups")
 
     settings = read_settings(args.settings, "layout")
     with open(args.inputs) as handle:
@@ -177,9 +253,28 @@ def main():
         plan = json.load(handle)
     widths = inputs["widths"]
     floor = Floor(inputs, plan, settings)
-    lower, upper = group_cells(settings, widths)
-    span = max(sum(widths[m] for _, m in lower), sum(widths[m] for _, m in upper))
-    half_width = span / 2
+    lower, upper, span, half_width = shape(settings, widths)
+
+    # Base lattice
+    # Its sites depend on the floorplan alone, so global placement can keep
+    # them free, and the stage after the stitch must find the same boxes.
+    targets = base_lattice(floor, settings, half_width)
+    base = len(targets)
+    sites = [site(floor, x, y, span) for x, y in targets]
+    boxes = [footprint(floor, index, x0, span) for index, x0 in sites]
+    if args.reserve:
+        write_boxes(args.reserve, boxes)
+        print(f"spares: {base} sites of the base lattice reserved, {span:.3f} x {2 * floor.height:.3f} um each")
+        return
+    reserved = 0
+    if args.reserved:
+        expected = read_boxes(args.reserved)
+        if boxes != expected:
+            unreserved = [box for box in boxes if box not in expected]
+            example = ", such as [%.3f, %.3f, %.3f, %.3f]" % unreserved[0] if unreserved else ""
+            raise CheckError(f"the base lattice gives {base} sites and {len(expected)} were reserved, "
+                             f"{len(unreserved)} of its boxes not among them{example}")
+        reserved = base
 
     reach = setting(settings, "spare_reach")
     control_reach = setting(settings, "spare_control_reach")
@@ -197,18 +292,14 @@ def main():
     control = numpy.array([any(p.search(name) for p in patterns) and not in_channel(*place)
                            for name, place in zip(names, places)])
     limits = numpy.where(control, control_reach, reach)
+    bounds = floor.bounds()
 
-    bounds = (min(a for row in floor.rows for a, _ in row[1]), floor.rows[0][0],
-              max(b for row in floor.rows for _, b in row[1]), floor.rows[-1][0] + floor.height)
-
-    # Lattices over the L and over the control registers
+    # Lattice over the control registers
     # The reach counts to each kind of the group, and a kind may sit at the
     # far end of the group's two rows, so the group's half extent comes off
     # every distance measured to its centre here.
-    extent = half_width + floor.height
-    targets = lattice(floor, reach - allowance - extent, half_width, bounds)
-    base = len(targets)
-    targets += lattice(floor, control_reach - allowance - extent, half_width, bounds, places[control])
+    spread = extent(floor, half_width)
+    targets += lattice(floor, control_reach - allowance - spread, half_width, bounds, places[control])
     dense = len(targets) - base
 
     # Groups where a register is still out of reach, less the allowance for
@@ -219,7 +310,7 @@ def main():
             if floor.inside(x, y, half_width):
                 candidates.append((x, y))
     candidates = numpy.array(candidates)
-    for slack in (allowance + extent, extent):
+    for slack in (allowance + spread, spread):
         while True:
             distance = manhattan(places, numpy.array(targets)).min(1)
             short = numpy.where(distance > limits - slack)[0]
@@ -232,36 +323,12 @@ def main():
     added = len(targets) - base - dense
 
     # Sites: two rows, lower half in the first, upper half in the second
-    placed = []
-    for x, y in targets:
-        best = None
-        for index in range(len(floor.rows) - 1):
-            row_y = floor.rows[index][0]
-            if abs(row_y + floor.height - y) > 12.0:
-                continue
-            if abs(floor.rows[index + 1][0] - row_y - floor.height) > 1e-3:
-                continue
-            first = int(round((x - half_width - 12.0) / floor.site))
-            for site in range(first, first + int(24.0 / floor.site) + 1, 2):
-                x0 = site * floor.site
-                if best is not None and abs(x0 + half_width - x) + abs(row_y + floor.height - y) >= best[0]:
-                    continue
-                box = (x0, row_y, x0 + span, row_y + 2 * floor.height)
-                if not floor.clear(box):
-                    continue
-                if floor.free(index, x0, x0 + span) and floor.free(index + 1, x0, x0 + span):
-                    best = (abs(x0 + half_width - x) + abs(row_y + floor.height - y), index, x0)
-        if best is None:
-            raise CheckError(f"no free site for a spare group near ({x:.1f}, {y:.1f})")
-        _, index, x0 = best
-        floor.occupy((x0, floor.rows[index][0], x0 + span, floor.rows[index][0] + 2 * floor.height))
-        placed.append((floor.rows[index][0], x0, index))
-
-    placed.sort()
+    sites += [site(floor, x, y, span) for x, y in targets[base:]]
+    placed = sorted((floor.rows[index][0], x0, index, number < reserved) for number, (index, x0) in enumerate(sites))
     prefix = setting(settings, "spare_prefix")
     lines = []
     groups = []
-    for number, (row_y, x0, index) in enumerate(placed):
+    for number, (row_y, x0, index, in_reserve) in enumerate(placed):
         for offset, cells in ((0, lower), (1, upper)):
             row = floor.rows[index + offset]
             x = x0
@@ -269,18 +336,18 @@ def main():
                 lines.append(f"{prefix}{number:03d}_{suffix} {master} {x:.3f} {row[0]:.3f} {row[2]}")
                 x += widths[master]
         groups.append({"group": f"{prefix}{number:03d}", "x": round(x0 + half_width, 3),
-                       "y": round(row_y + floor.height, 3)})
+                       "y": round(row_y + floor.height, 3), "reserved": in_reserve})
 
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     distance = manhattan(places, numpy.array([(g["x"], g["y"]) for g in groups])).min(1)
     with open(args.groups, "w") as handle:
-        json.dump({"lattice": base, "control_lattice": dense, "added": added, "groups": groups,
+        json.dump({"lattice": base, "control_lattice": dense, "added": added, "reserved": reserved, "groups": groups,
                    "worst_um": round(float(distance.max()), 3),
                    "worst_control_um": round(float(distance[control].max()), 3) if control.any() else None},
                   handle, indent=1)
-    print(f"spares: {len(groups)} groups ({base} on the lattice, {dense} on the control lattice, "
-          f"{added} added), {len(lines)} cells")
+    print(f"spares: {len(groups)} groups ({base} on the lattice, {reserved} of them in reserved sites, "
+          f"{dense} on the control lattice, {added} added), {len(lines)} cells")
     print(f"spares: farthest register {distance.max():.1f} um from a group (reach {reach:g}), "
           f"farthest control register {distance[control].max():.1f} um (reach {control_reach:g}), "
           f"{int(control.sum())} control registers")
