@@ -30,10 +30,11 @@ endef
 $(eval $(call layout_stage,floorplan,floorplan,$(LAYOUT_NETLIST)))
 $(eval $(call layout_stage,pdn,pdn,$(LAYOUT_DIR)/floorplan.odb))
 $(eval $(call layout_stage,scan_swap,scan_swap,$(LAYOUT_DIR)/pdn.odb))
-$(eval $(call layout_stage,global_place,global_place,$(LAYOUT_DIR)/scan_swap.odb $(LAYOUT_SDC_FILES)))
+$(eval $(call layout_stage,global_place,global_place,$(LAYOUT_DIR)/scan_swap.odb $(LAYOUT_SDC_FILES) \
+	$(LAYOUT_DIR)/floorplan.json flow/spare_inputs.tcl scripts/spare_sites.py scripts/check_floorplan.py))
 $(eval $(call layout_stage,stitch,scan_stitch,$(LAYOUT_DIR)/global_place.odb $(LAYOUT_SDC_FILES)))
 $(eval $(call layout_stage,spares,spares,$(LAYOUT_DIR)/stitch.odb $(LAYOUT_DIR)/floorplan.json \
-	scripts/spare_sites.py scripts/check_floorplan.py))
+	flow/spare_inputs.tcl scripts/spare_sites.py scripts/check_floorplan.py))
 $(eval $(call layout_stage,placed,detail_place,$(LAYOUT_DIR)/spares.odb $(LAYOUT_SDC_FILES)))
 $(eval $(call layout_stage,repaired,repair_design,$(LAYOUT_DIR)/placed.odb $(LAYOUT_SDC_FILES)))
 $(eval $(call layout_stage,cts,clock_tree,$(LAYOUT_DIR)/repaired.odb flow/scan_reorder.tcl $(LAYOUT_SDC_FILES) $(FAST_LIBS)))
@@ -44,6 +45,7 @@ $(eval $(call layout_stage,final,final,$(LAYOUT_DIR)/route_eco.odb $(LAYOUT_SDC_
 
 $(LAYOUT_DIR)/floorplan.json: $(LAYOUT_DIR)/floorplan.odb
 $(LAYOUT_DIR)/feed_points.json: $(LAYOUT_DIR)/pdn.odb
+$(LAYOUT_DIR)/spare_reserved.json: $(LAYOUT_DIR)/global_place.odb
 $(LAYOUT_DIR)/scan_chains.json: $(LAYOUT_DIR)/stitch.odb
 $(LAYOUT_DIR)/spare_groups.json: $(LAYOUT_DIR)/spares.odb
 $(LAYOUT_DIR)/scan_chains_cts.json: $(LAYOUT_DIR)/cts.odb

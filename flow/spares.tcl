@@ -5,73 +5,38 @@ load_stage stitch
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Inputs of the site search
-set registers {}
-set fixed {}
-set macros {}
-set widths {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set box [$inst getBBox]
-  set bounds [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
-  if {[$master isBlock]} {
-    # R0 has the pins on the west edge, MY on the east edge.
-    set side [expr {[$inst getOrient] eq "MY" ? "east" : "west"}]
-    lappend macros [format {{"box": [%s], "pins": "%s"}} [join $bounds ", "] $side]
-  } elseif {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
-    lappend fixed "\[[join $bounds ", "]\]"
-  } elseif {[regexp {^(SDFH|DFF)} [$master getName]]} {
-    lassign $bounds x0 y0 x1 y1
-    lappend registers [format {[%s, %.3f, %.3f]} [json_string [$inst getName]] \
-      [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+# Reserved sites
+# Global placement kept the base lattice's sites free under hard blockages,
+# which come out here so that the groups can take those boxes.
+set reserved [file join $layout_dir spare_reserved.json]
+set source [open $reserved]
+set boxes {}
+foreach {match x0 y0 x1 y1} [regexp -all -inline {\[([0-9.]+), ([0-9.]+), ([0-9.]+), ([0-9.]+)\]} [read $source]] {
+  dict set boxes [format {%.3f %.3f %.3f %.3f} $x0 $y0 $x1 $y1] 1
+}
+close $source
+set released 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set key [format {%.3f %.3f %.3f %.3f} [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  if {[$blockage getMaxDensity] == 0 && [dict exists $boxes $key]} {
+    odb::dbBlockage_destroy $blockage
+    incr released
   }
 }
-set masters {}
-foreach {kind name count tie} $layout(spare_mix) {
-  lappend masters $name
+if {$released != [dict size $boxes]} {
+  error "spares: $released of [dict size $boxes] reserved sites found under blockages"
 }
-foreach {tie name} $layout(spare_ties) {
-  lappend masters $name
-}
-foreach name [lsort -unique $masters] {
-  set master [$db findMaster $name]
-  if {$master eq "NULL"} {
-    error "spares: no master $name"
-  }
-  lappend widths [format {%s: %.3f} [json_string $name] [microns [$master getWidth]]]
-}
-set rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  lappend rows [format {{"x0": %.3f, "x1": %.3f, "y": %.3f, "orient": "%s"}} \
-    [microns [$box xMin]] [microns [$box xMax]] [microns [$box yMin]] [$row getOrient]]
-}
-set pins {}
-foreach bterm [$block getBTerms] {
-  foreach pin [$bterm getBPins] {
-    set box [$pin getBBox]
-    lappend pins [format {[%.3f, %.3f]} [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-      [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-  }
-}
-set site [[lindex [$block getRows] 0] getSite]
+
+source [file join [file dirname [info script]] spare_inputs.tcl]
 set inputs [file join $layout_dir spare_inputs.json]
-write_json $inputs [format {{
-  "site_width": %.3f, "row_height": %.3f,
-  "widths": {%s},
-  "rows": [%s],
-  "fixed": [%s],
-  "macros": [%s],
-  "pins": [%s],
-  "registers": [%s]
-}} [microns [$site getWidth]] [microns [$site getHeight]] [join $widths ", "] [join $rows ",\n  "] \
-  [join $fixed ", "] [join $macros ", "] [join $pins ", "] [join $registers ",\n  "]]
+write_spare_inputs $inputs 1
 
 set places [file join $layout_dir spare_places.txt]
 set groups_json [file join $layout_dir spare_groups.json]
 puts [exec python3 [file join [file dirname [info script]] .. scripts spare_sites.py] --inputs $inputs \
   --floorplan [file join $layout_dir floorplan.json] --settings [file join [file dirname [info script]] layout_settings.tcl] \
-  --out $places --groups $groups_json]
+  --reserved $reserved --out $places --groups $groups_json]
 
 # Cells
 # Every spare is fixed in place and marked do-not-touch, and so are its tie
