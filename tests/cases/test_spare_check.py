@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cases for scripts/check_spares.py (python3 tests/cases/test_spare_check.py [--out DIR] [--def FINAL_DEF ...])."""
+"""Cases for scripts/check_spares.py and spare_sites.py (python3 tests/cases/test_spare_check.py [--out DIR] [--def FINAL_DEF ...])."""
 
 import argparse
 import csv
@@ -20,6 +20,8 @@ RULES = ("groups", "connections", "fixed", "places", "reach", "control reach")
 # the kit's own sizes and input pins
 sys.path.insert(0, str(ROOT / "scripts"))
 from check_floorplan import read_lef, read_settings  # noqa: E402
+from check_spares import read_def  # noqa: E402
+from spare_sites import read_boxes  # noqa: E402
 
 SUFFIX = "_ASAP7_75t_R"
 KIT_MASTERS = read_lef([KIT_LEF / "asap7sc7p5t_28_R_1x_220121a.lef"])
@@ -402,6 +404,110 @@ class Synthetic:
                 no_spares, unparsed_net, unparsed_component, turned_pin, wrong_count, no_channels]
 
 
+# Reserved sites
+# spare_sites.py on the synthetic L: the boxes reserved before global
+# placement take the base lattice's groups after the stitch, and a box that
+# the site search would not give again stops the stage.
+SITE = 0.054
+ROW = 0.27
+
+
+def floor_inputs(fixed=()):
+    width, height, notch_x, notch_y = DIE
+    rows = []
+    y, number = 2.16, 0
+    while y + ROW <= height - 2.16 + 1e-6:
+        east = width - 2.16 if y + ROW <= notch_y + 1e-6 else notch_x - 2.16
+        rows.append({"x0": 2.16, "x1": east, "y": round(y, 3), "orient": "FS" if number % 2 else "N"})
+        y += ROW
+        number += 1
+    macro_width, macro_height = read_lef([KIT_LEF / "fakeram7_64x256.lef"])["fakeram7_64x256"]["size"]
+    return {
+        "site_width": SITE, "row_height": ROW,
+        "widths": {f"{name}{SUFFIX}": size for name, size in WIDTHS.items()},
+        "rows": rows,
+        "fixed": [list(box) for box in fixed],
+        "macros": [{"box": [100.0, 10.0, 100.0 + macro_width, 10.0 + macro_height], "pins": "west"}],
+        "pins": [[0.072, 60.0], [0.072, 62.0], [0.072, 30.0], [30.0, 0.072]],
+        "registers": [[name, x, y] for name, _, x, y in REGISTERS],
+    }
+
+
+def spare_sites(out, name, inputs, *options):
+    path = out / f"{name}_inputs.json"
+    path.write_text(json.dumps(inputs))
+    command = [sys.executable, str(ROOT / "scripts" / "spare_sites.py"), "--inputs", str(path),
+               "--floorplan", str(out / "floorplan.json"), "--settings", str(SETTINGS), *map(str, options)]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=300)
+    return result.returncode, result.stdout + result.stderr
+
+
+def group_boxes(places, widths):
+    """Footprint of each group in a spare_places.txt, from its cells."""
+    boxes = {}
+    for line in Path(places).read_text().splitlines():
+        name, master, x, y, _ = line.split()
+        group = re.match(r"(%s\d{3})_" % PREFIX, name).group(1)
+        x, y = float(x), float(y)
+        x0, y0, x1, y1 = boxes.get(group, (x, y, x, y))
+        boxes[group] = (min(x0, x), min(y0, y), max(x1, x + widths[master]), max(y1, y + ROW))
+    return {tuple(round(v, 3) for v in box): group for group, box in boxes.items()}
+
+
+class Reserve:
+    def __init__(self, out):
+        self.out = out
+        (out / "floorplan.json").write_text(json.dumps({"channels": [CHANNEL]}))
+        self.reserved = out / "reserved.json"
+
+    def reserve(self):
+        status, output = spare_sites(self.out, "reserve", floor_inputs(), "--reserve", self.reserved)
+        assert status == 0, output
+        return read_boxes(self.reserved)
+
+    def place(self, name, inputs, reserved):
+        places, groups = self.out / f"{name}_places.txt", self.out / f"{name}_groups.json"
+        status, output = spare_sites(self.out, name, inputs, "--reserved", reserved, "--out", places,
+                                     "--groups", groups)
+        return status, output, places, groups
+
+    def cases(self):
+        def reserved_filled():
+            boxes = self.reserve()
+            assert boxes and all(abs(y1 - y0 - 2 * ROW) < 1e-6 and abs(x0 / SITE - round(x0 / SITE)) < 1e-6
+                                 for x0, y0, x1, y1 in boxes), boxes
+            status, output, places, groups = self.place("reserved_filled", floor_inputs(), self.reserved)
+            assert status == 0, output
+            summary = json.loads(groups.read_text())
+            filled = group_boxes(places, floor_inputs()["widths"])
+            assert summary["reserved"] == summary["lattice"] == len(boxes), (summary, boxes)
+            assert all(box in filled for box in boxes), (boxes, sorted(filled))
+            flagged = sorted(g["group"] for g in summary["groups"] if g["reserved"])
+            assert flagged == sorted(filled[box] for box in boxes), (flagged, boxes)
+            return f"{len(boxes)} reserved boxes filled by {', '.join(flagged)} of {len(filled)} groups"
+
+        def reserved_box_moved():
+            boxes = self.reserve()
+            x0, y0, x1, y1 = boxes[0]
+            spoilt = self.out / "reserved_moved.json"
+            spoilt.write_text(json.dumps({"boxes": [[x0 + SITE, y0, x1 + SITE, y1]] + [list(b) for b in boxes[1:]]}))
+            status, output, _, _ = self.place("reserved_box_moved", floor_inputs(), spoilt)
+            assert status == 1 and f"1 of its boxes not among them, such as [{x0:.3f}, {y0:.3f}" in output, output
+            return output
+
+        # A fixed cell on a reserved site after the reservation changes the
+        # floor, so the base lattice's sites no longer agree.
+        def floor_changed():
+            boxes = self.reserve()
+            x0, y0, x1, y1 = boxes[-1]
+            tap = (x0 + 1.0, y0, x0 + 1.0 + WIDTHS["TAPCELL"], y0 + ROW)
+            status, output, _, _ = self.place("floor_changed", floor_inputs([tap]), self.reserved)
+            assert status == 1 and "boxes not among them" in output, output
+            return output
+
+        return [reserved_filled, reserved_box_moved, floor_changed]
+
+
 # Synthetic ECO
 # Two spares carry new logic in the base layout. spare_g000_nand2_0 gates
 # _0005_ (B stays tied high) onto a new net that _101_/A moves to, and
@@ -571,6 +677,37 @@ def routed(out, def_path, floorplan, lefs):
     return f"the routed layout passes; without {PREFIX}{number:03d}, alone for {alone} registers, it fails:\n{line.group(0)}"
 
 
+# Reserved sites of the routed layout
+# Every box reserved before global placement holds one whole group in the
+# routed DEF. The same search on a list with one box a site off must miss it.
+def unfilled(design, masters, boxes):
+    extents = {}
+    for name, (master, _, x, y, _) in design["components"].items():
+        found = re.match(r"(%s\d{3})_" % PREFIX, name)
+        if found:
+            width, height = masters[master]["size"]
+            x0, y0, x1, y1 = extents.get(found.group(1), (x, y, x + width, y + height))
+            extents[found.group(1)] = (min(x0, x), min(y0, y), max(x1, x + width), max(y1, y + height))
+    filled = {tuple(round(v, 3) for v in box) for box in extents.values()}
+    return [box for box in boxes if box not in filled]
+
+
+def routed_reserved(out, def_path, reserved, lefs):
+    boxes = read_boxes(reserved)
+    assert boxes, f"{reserved} holds no box, so there is nothing to find in the routed layout"
+    design = read_def(def_path)
+    masters = read_lef(lefs)
+    missing = unfilled(design, masters, boxes)
+    assert not missing, f"{len(missing)} of {len(boxes)} reserved boxes hold no group, such as " \
+        "[%.3f, %.3f, %.3f, %.3f]" % missing[0]
+    x0, y0, x1, y1 = boxes[0]
+    shifted = [(round(x0 + SITE, 3), y0, round(x1 + SITE, 3), y1)] + boxes[1:]
+    missing = unfilled(design, masters, shifted)
+    assert missing == shifted[:1], f"a box one site off is not reported: {missing}"
+    return f"{len(boxes)} reserved boxes hold a group each, and one moved by a site holds none: " \
+        "[%.3f, %.3f, %.3f, %.3f]" % missing[0]
+
+
 # ECO on a copy of the routed DEF
 # The first group's inv_0 takes over the first net whose first pin is an A
 # input, and that pin moves to a new net driven by the spare's output.
@@ -625,6 +762,7 @@ def main():
     parser.add_argument("--def", dest="def_file", help="routed DEF with spares, to be shown failing without a group")
     parser.add_argument("--floorplan", help="floorplan.json beside the routed DEF")
     parser.add_argument("--lef", nargs="+", help="LEF files for the routed DEF (default: the kit's)")
+    parser.add_argument("--reserved", help="spare_reserved.json beside the routed DEF")
     args = parser.parse_args()
     out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
@@ -632,7 +770,9 @@ def main():
         print(f"FAIL: no kit cell LEF in {KIT_LEF}")
         return 1
 
-    tests = Synthetic(out).cases() + SyntheticEco(out).cases()
+    reserve = out / "reserve"
+    reserve.mkdir(exist_ok=True)
+    tests = Synthetic(out).cases() + SyntheticEco(out).cases() + Reserve(reserve).cases()
     if args.def_file:
         lefs = args.lef or [KIT_LEF / name for name in ("asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
                                                        "asap7sc7p5t_28_L_1x_220121a.lef",
@@ -645,7 +785,11 @@ def main():
         def routed_eco_copy():
             return routed_eco(out, args.def_file, floorplan, lefs)
 
-        tests += [routed_group_removed, routed_eco_copy]
+        def routed_reserved_sites():
+            return routed_reserved(out, args.def_file, args.reserved or Path(args.def_file).parent / "spare_reserved.json",
+                                   lefs)
+
+        tests += [routed_group_removed, routed_eco_copy, routed_reserved_sites]
     failures = 0
     for test in tests:
         name = test.__name__
