@@ -151,10 +151,16 @@ foreach bterm [$block getBTerms] {
 }
 
 set trimmed {}
+# A buffer's room is looked at before its delay. The shift-mode repair can
+# leave a hold buffer behind the scan_en port buffer, which has no arrival
+# under the functional constraints and no room.
 foreach entry $candidates {
   lassign $entry inst ends
-  set delay [trim_loss $inst]
   set room [tcl::mathfunc::min {*}[lmap end $ends {dict get $spare $end}]]
+  if {$room <= 0} {
+    continue
+  }
+  set delay [trim_loss $inst]
   if {$delay > $room} {
     continue
   }
