@@ -63,7 +63,7 @@ read_spef $eco_spef
 read_sdc $::env(LAYOUT_SDC)
 
 proc is_hold_buffer {inst} {
-  return [regexp {^hold[0-9]+$} [$inst getName]]
+  return [regexp {^hold(_shared)?[0-9]+$} [$inst getName]]
 }
 
 proc fast_arrival {pin} {

@@ -1,11 +1,12 @@
 # Hold buffers of a layout database, on scan links and on functional paths
 #
-# The hold repair names its buffers hold<N>. A buffer counts as a scan link
-# when every load at the end of its chain of hold buffers is the SI pin of a
-# scan flop or the D pin of the lockup latch. A functional buffer is classed
-# by the cell that starts its chain: an input port's buffer, an SRAM, or a
-# register or gate inside the block; and apart from that, a chain that ends
-# on SRAM pins counts as an SRAM input.
+# The hold repair names its buffers hold<N>, and the clock tree stage names
+# those it shares ahead of an inbound bit's fan-out hold_shared<N>. A buffer
+# counts as a scan link when every load at the end of its chain of hold
+# buffers is the SI pin of a scan flop or the D pin of the lockup latch. A
+# functional buffer is classed by the cell that starts its chain: an input
+# port's buffer, an SRAM, or a register or gate inside the block; and apart
+# from that, a chain that ends on SRAM pins counts as an SRAM input.
 
 source [file join [file dirname [info script]] .. flow layout_setup.tcl]
 set_thread_count 4
@@ -13,7 +14,7 @@ read_db $::env(REPORT_DB)
 set block [ord::get_db_block]
 
 proc is_hold_buffer {inst} {
-  return [regexp {^hold[0-9]+$} [$inst getName]]
+  return [regexp {^hold(_shared)?[0-9]+$} [$inst getName]]
 }
 
 proc is_scan_load {iterm} {
@@ -83,9 +84,11 @@ foreach inst [$block getInsts] {
   lappend buffers $inst
 }
 set scan 0
+set shared 0
 set masters {}
 foreach inst $buffers {
   incr scan [on_scan_link $inst]
+  incr shared [string match hold_shared* [$inst getName]]
   dict incr masters [[$inst getMaster] getName]
 }
 set functional [expr {[llength $buffers] - $scan}]
@@ -158,7 +161,11 @@ foreach inst $buffers {
 set logged 0
 foreach log $::env(REPORT_LOGS) {
   set channel [open $log]
-  foreach {line count} [regexp -all -inline -line {Inserted (\d+) hold buffers} [read $channel]] {
+  set text [read $channel]
+  foreach {line count} [regexp -all -inline -line {Inserted (\d+) hold buffers} $text] {
+    incr logged $count
+  }
+  foreach {line count} [regexp -all -inline -line {^port_hold: (\d+) shared hold buffers} $text] {
     incr logged $count
   }
   close $channel
@@ -171,6 +178,7 @@ puts [format "hold_buffers: %d scan flops; %d hold buffers, %d on scan links and
   $scan_flops [llength $buffers] $scan $functional $logged]
 puts [format "hold_buffers: functional from inbound ports %d, from SRAM outputs %d, into SRAM inputs %d, between registers %d, other %d" \
   {*}[dict values $classes]]
+puts "hold_buffers: $shared shared ahead of the fan-out of inbound bits"
 set by_class [join [lmap {name count} $classes {format {"%s": %d} $name $count}] ", "]
 set by_master [join [lmap {name count} $masters {format {"%s": %d} $name $count}] ", "]
 write_json $::env(REPORT_JSON) [format {{
@@ -178,7 +186,8 @@ write_json $::env(REPORT_JSON) [format {{
   "hold_buffers": %d,
   "scan_links": %d,
   "functional": %d,
+  "shared_inbound": %d,
   "logged_insertions": %d,
   "functional_classes": {%s},
   "masters": {%s}
-}} $scan_flops [llength $buffers] $scan $functional $logged $by_class $by_master]
+}} $scan_flops [llength $buffers] $scan $functional $shared $logged $by_class $by_master]

@@ -11,7 +11,7 @@ read_sdc $::env(LAYOUT_SDC)
 set block [ord::get_db_block]
 
 proc is_hold_buffer {inst} {
-  return [regexp {^hold[0-9]+$} [$inst getName]]
+  return [regexp {^hold(_shared)?[0-9]+$} [$inst getName]]
 }
 
 # Hold buffers in the fan-out of a net, through hold buffers only
