@@ -475,6 +475,7 @@ report_worst_slack -min -digits 1
 # Repair
 hold_reset_gates 1
 repair_timing -setup -setup_margin $layout(setup_margin)
+source [file join [file dirname [info script]] port_hold.tcl]
 repair_timing -hold -hold_margin $layout(hold_margin)
 hold_reset_gates 0
 detailed_placement

@@ -36,7 +36,8 @@ $(eval $(call layout_stage,spares,spares,$(LAYOUT_DIR)/stitch.odb $(LAYOUT_DIR)/
 	scripts/spare_sites.py scripts/check_floorplan.py))
 $(eval $(call layout_stage,placed,detail_place,$(LAYOUT_DIR)/spares.odb $(LAYOUT_SDC_FILES)))
 $(eval $(call layout_stage,repaired,repair_design,$(LAYOUT_DIR)/placed.odb $(LAYOUT_SDC_FILES)))
-$(eval $(call layout_stage,cts,clock_tree,$(LAYOUT_DIR)/repaired.odb flow/scan_reorder.tcl $(LAYOUT_SDC_FILES) $(FAST_LIBS)))
+$(eval $(call layout_stage,cts,clock_tree,$(LAYOUT_DIR)/repaired.odb flow/scan_reorder.tcl flow/port_hold.tcl \
+	$(LAYOUT_SDC_FILES) $(FAST_LIBS)))
 $(eval $(call layout_stage,grt,global_route,$(LAYOUT_DIR)/cts.odb $(LAYOUT_SDC_FILES) $(FAST_LIBS)))
 $(eval $(call layout_stage,routed,detail_route,$(LAYOUT_DIR)/grt.odb $(LAYOUT_SDC_FILES) $(FAST_LIBS)))
 $(eval $(call layout_stage,route_eco,route_eco,$(LAYOUT_DIR)/routed.odb $(LAYOUT_SDC_FILES) $(FAST_LIBS)))

@@ -134,6 +134,13 @@ set layout(tree_balance_trim) {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_7
 set layout(tree_balance_cell) BUFx4_ASAP7_75t_L
 set layout(tree_balance_buffers) 40
 set layout(hold_margin) 10
+# Inbound bits whose registers all miss hold share a chain of hold buffers
+# behind the port buffer, at most port_hold_chain long. The hold repair that
+# follows can still spend setup slack on the same paths, so a chain stops
+# where the port's setup slack at SS would fall under port_hold_setup.
+set layout(port_hold_buffer) BUFx2_ASAP7_75t_R
+set layout(port_hold_chain) 8
+set layout(port_hold_setup) 50
 set layout(scan_hold_rounds) 3
 set layout(scan_hold_buffer) BUFx2_ASAP7_75t_R
 set layout(setup_margin) 10
