@@ -63,7 +63,7 @@ read_spef $eco_spef
 read_sdc $::env(LAYOUT_SDC)
 
 proc is_hold_buffer {inst} {
-  return [regexp {^hold[0-9]+$} [$inst getName]]
+  return [regexp {^hold(_shared)?[0-9]+$} [$inst getName]]
 }
 
 proc fast_arrival {pin} {
@@ -157,10 +157,16 @@ foreach bterm [$block getBTerms] {
 }
 
 set trimmed {}
+# A buffer's room is looked at before its delay. The shift-mode repair can
+# leave a hold buffer behind the scan_en port buffer, which has no arrival
+# under the functional constraints and no room.
 foreach entry $candidates {
   lassign $entry inst ends
-  set delay [trim_loss $inst]
   set room [tcl::mathfunc::min {*}[lmap end $ends {dict get $spare $end}]]
+  if {$room <= 0} {
+    continue
+  }
+  set delay [trim_loss $inst]
   if {$delay > $room} {
     continue
   }
