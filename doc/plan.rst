@@ -1340,3 +1340,44 @@ feed points stay on the 50 um lattice of each rail with VSS offset by
 25 um, which on the smaller die gives 22 points on VDD and 16 on VSS (2.1:
 29 and 20), and the configuration's power sources are regenerated from
 them.
+
+Spares
+~~~~~~
+
+The denser core leaves fewer gaps for the spare groups, which come in after
+the scan stitch and push placed cells aside. The base lattice over the L
+does not depend on where the registers land, so its sites are now found
+from the floorplan alone before global placement (``scripts/spare_sites.py
+--reserve``) and held by hard placement blockages, one on each group's
+two-row footprint. The spares stage runs the same search again, stops
+unless it finds exactly the reserved boxes, lifts the blockages and puts
+the base groups there; the control lattice and the added groups go in as
+before, since they follow the registers. The groups still go in after the
+stitch, so no spare flop joins a chain, and the reach check runs on the
+routed layout. A box is two rows high, finer than the global placer's
+density grid, so a few cells still land on the reserved sites and are
+legalized away.
+
+Hold repair at the inbound ports of 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In 2.1 each bit of ``s_axis_tdata`` reaches two registers, the slice's
+spare word directly and its head word through the skid select (four for
+bits 28 to 31, which also feed ``ready`` and the fence status). Before the
+repair, at FF, both miss hold: the spare word by 42.7 ps (median) and the
+head word by 25.1 ps. The repair mends each register on its own branch, so
+on R24's database every hold buffer it added drove one register, 4.7 on
+the spare branch and 2.8 on the head branch of a bit, and none stood ahead
+of the fan-out. Part of the need is in the constraints: the hold check
+launches at the reference register's early clock arrival (17 ps before the
+mean at FF with OCV) and captures at the register's late one. A further
+part was margin: the tree stage repaired to 10 ps on an estimate that made
+the inbound banks about 13 ps later than they route.
+
+The tree stage now gives a bit whose every register misses the margin a
+shared delay first (``flow/port_hold.tcl``): one BUFx2 at a time right
+behind the port buffer, until the least needy register is covered, and a
+buffer that would leave the port's setup slack at SS under 50 ps is taken
+out again. The general repair then tops up only the registers that still
+need it. On R24's database this cut the hold buffers from 2,902 to 2,294,
+the inbound ones to 4.2 a bit.

@@ -96,8 +96,8 @@ proc tree_root {net} {
 # SRAM's gate stands beside its clock pin, in the size ram_gate_cell, with a
 # buffer of its own ahead of it. The buffer's input joins the parent net of
 # the nearest ungated leaf buffer of the clk tree and moves a level further
-# up, at most ram_clock_levels times, until the SRAM is clocked at least
-# ram_clock_lead ahead of the mean register arrival at the slow corner.
+# up, at most ram_clock_levels times, toward an aim of ram_clock_lead ahead
+# of the mean register arrival at the slow corner.
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 proc pin_arrival {pin corner} {
@@ -151,16 +151,20 @@ foreach ram $rams {
 global_connect
 detailed_placement
 
+# A level higher up can clock the SRAM far earlier than the aim: on the
+# compact outline one SRAM came out 155 ps ahead, and its outputs then took
+# hundreds of hold buffers. So the climb stops at the aim, and the level
+# nearest the aim is kept, which may be the one below it.
 estimate_parasitics -placement
 set core_mean [mean_clock_arrival core_clk slow]
+set ram_aim [expr {$core_mean - $layout(ram_clock_lead)}]
 foreach entry $ram_drivers {
   lassign $entry inst buffer net
   set pin [get_pins [$inst getName]/clk]
-  for {set level 0} {$level < $layout(ram_clock_levels)} {incr level} {
-    set arrival [pin_arrival $pin slow]
-    if {$arrival <= $core_mean - $layout(ram_clock_lead)} {
-      break
-    }
+  set arrival [pin_arrival $pin slow]
+  set best_net $net
+  set best_error [expr {abs($arrival - $ram_aim)}]
+  for {set level 0} {$level < $layout(ram_clock_levels) && $arrival > $ram_aim} {incr level} {
     set driver [driver_of $net]
     set input [[$driver getInst] findITerm A]
     if {$input eq "NULL"} {
@@ -170,8 +174,18 @@ foreach entry $ram_drivers {
     set net [$input getNet]
     [$buffer findITerm A] connect $net
     estimate_parasitics -placement
+    set arrival [pin_arrival $pin slow]
+    if {abs($arrival - $ram_aim) < $best_error} {
+      set best_net $net
+      set best_error [expr {abs($arrival - $ram_aim)}]
+    }
   }
-  puts [format "clock_tree: %s on %s by %s, %.1f ps against a mean of %.1f ps" [$inst getName] [$net getName] \
+  if {$net ne $best_net} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $best_net
+    estimate_parasitics -placement
+  }
+  puts [format "clock_tree: %s on %s by %s, %.1f ps against a mean of %.1f ps" [$inst getName] [$best_net getName] \
     [$buffer getName] [pin_arrival $pin slow] $core_mean]
 }
 
