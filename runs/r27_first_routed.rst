@@ -24,7 +24,9 @@ for 34.7 minutes. Every check passed except ``record``, which had no row of
    figures: ... die_area_um2=49381 ... power_mw=44.799 period_ns=1.111 setup_slack_ns=0.035668 hold_slack_ns=0.011356 ...
 
 Setup +35.7 ps at SS, hold +11.4 ps at FF, drop 1.32% (VSS, at
-``u_acc_3``), 44.80 mW. T4's layout carried 3,718 hold buffers, 1,250 of
+``u_acc_3``), 44.80 mW. The drc check ran its deck on 107 of the die's 532
+windows: 0 markers judged, 183,051 in the 14 rules that stock blocks break
+too. T4's layout carried 3,718 hold buffers, 1,250 of
 them behind the input ports and 2,412 between registers.
 
 Changes

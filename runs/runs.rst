@@ -198,6 +198,28 @@ judged.
      - as R24 (same layout)
      - 0, 243,807
      - 27,877
+   * - R26 (``r26_floorplan_trials.rst``)
+     - c38f88e, 0fa092a to 630b681
+     - release 2.1 rebuilt (DEF and GDS equal R24's); release 3.0 floorplan
+       trials T1 to T4 on the compact outline, routed, no sign-off
+     - +28.2 (T4, flow)
+     - 0
+     - +2.8
+     - 256 tracks on 219 gcell edges, 0 short of tracks (T4)
+     - not run
+     - 27,932
+   * - R27 (``r27_first_routed.rst``)
+     - 630b681, 52e2e24, 2e9ffd2
+     - release 3.0: whole sign-off on T4's layout (all checks but record
+       pass); first routed passes A and B with the spare sites, shared
+       inbound hold and SRAM clock hookup
+     - +35.7 (T4), +28.9 (B, flow)
+     - 0
+     - +11.4 (T4), +4.9 (B, flow)
+     - 208 tracks on 174 gcell edges, 0 short of tracks (B)
+     - 0, 183,051 (T4)
+     - 27,712 (B)
+
 Other runs
 ----------
 
