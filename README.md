@@ -75,7 +75,7 @@ It runs the project's own tests (`scripts/run_tests.sh`: the model's checks
 against a double-precision reference, the generated files, the unit benches,
 the twelve runs of the block bench with two checks bound inside the design,
 the tests of the DEF rule script, the power table, the spare check and the
-pin check), then `signoff run signoff/feu_900.toml --only
+pin check), then `signoff run signoff/feu_compact.toml --only
 lock,design,bench,coverage,mutants`, the flow through detailed placement
 (`make place`), equivalence of the placed netlist with the RTL (`make eq`),
 `signoff run --early` on the placed DEF, the floorplan and scan check, and
@@ -90,9 +90,10 @@ link to a folder outside the checkout.
 `make signoff` runs outside CI. It rebuilds the layout from the checkout to
 GDS (`make gds`), runs the project's own checks (feed points, the routed
 floorplan and chains, the spare groups and their reach, the SLVT share, the
-GDS layers, the reset-to-ready gates, the pin places against release 1.2,
-the scan shift and four-state reset runs on the routed netlist) and then
-the whole `signoff run signoff/feu_900.toml`; it fails if any of them fails.
+GDS layers, the reset-to-ready gates, the pins' edges, layers and order
+against release 1.2, the scan shift and four-state reset runs on the routed
+netlist) and then the whole `signoff run signoff/feu_compact.toml`; it
+fails if any of them fails.
 Only a SIGNOFF PASS from that run signs the block off. `make
 layout-reports` then gives the clock report with the SRAM clock pins, the
 hold buffers on scan links and on functional paths, and the three worst
@@ -100,8 +101,11 @@ setup and hold paths of each mode with their cause, and `make path-classes`
 the placed setup endpoints by class. `make gate-duty` gives every clock
 gate's share of enabled cycles on the workload run, `make power-table` the
 sign-off's power by unit and kind with those shares, and `make port-hold`
-the inbound ports' hold buffers and the hold slack they leave.
-`signoff run signoff/feu_900_full_rate.toml --only power` gives the power at
+the inbound ports' hold buffers and the hold slack they leave. `make
+region-reports` gives each floorplan region's room, cells by unit and kind,
+density, global-route overflow and wire length by driving unit, at
+placement, global route and on the routed database.
+`signoff run signoff/feu_compact_full_rate.toml --only power` gives the power at
 the full factor rate.
 
 ## Hand-off views
