@@ -33,6 +33,43 @@ proc hold_buffers_after {net} {
   return $count
 }
 
+# Hold buffers on a port's paths up to and through its first logic cell, as
+# the repair puts them on both sides of a select behind the port
+proc hold_buffers_through_gate {net} {
+  set seen {}
+  set count 0
+  set frontier [list [list $net 0]]
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier item]
+    lassign $item net gates
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[dict exists $seen [$inst getName]] || [$master isBlock] || [$master isSequential]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      if {[is_hold_buffer $inst]} {
+        incr count
+      } elseif {![string match BUF* [$master getName]]} {
+        incr gates
+      }
+      if {$gates > 1} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend frontier [list [$output getNet] $gates]
+        }
+      }
+    }
+  }
+  return $count
+}
+
 proc worst_slack {port delay corner} {
   set paths [find_timing_paths -from [get_ports $port] -path_delay $delay -corner $corner -group_path_count 1]
   if {[llength $paths] == 0} {
@@ -60,17 +97,18 @@ foreach bterm [$block getBTerms] {
     }
   }
   incr total $buffers
+  set through [hold_buffers_through_gate $net]
   set hold [worst_slack $name min fast]
   set setup [worst_slack $name max slow]
   if {$hold eq "" || $setup eq ""} {
     continue
   }
   regsub {\[[0-9]+\]$} $name {} bus
-  dict lappend buses $bus [list $buffers $hold $setup]
+  dict lappend buses $bus [list $buffers $hold $setup $through]
 }
 
 puts "port_hold: $total hold buffers behind [llength [dict keys $buses]] input buses"
-puts [format "%-16s %5s %7s %7s %9s %9s %9s" bus ports buffers max worst_hold median_hold worst_setup]
+puts [format "%-16s %5s %7s %7s %9s %9s %9s %8s" bus ports buffers max worst_hold median_hold worst_setup via_gate]
 set rows {}
 foreach bus [lsort [dict keys $buses]] {
   set entries [dict get $buses $bus]
@@ -80,8 +118,10 @@ foreach bus [lsort [dict keys $buses]] {
   set holds [lsort -real [lmap entry $entries {lindex $entry 1}]]
   set setups [lsort -real [lmap entry $entries {lindex $entry 2}]]
   set median [lindex $holds [expr {$count / 2}]]
-  puts [format "%-16s %5d %7d %7d %9.1f %9.1f %9.1f" $bus $count $buffers $most [lindex $holds 0] $median [lindex $setups 0]]
-  lappend rows [format {"%s": {"ports": %d, "hold_buffers": %d, "most_on_a_port": %d, "worst_hold_ps": %.1f, "median_hold_ps": %.1f, "worst_setup_ps": %.1f}} \
-    $bus $count $buffers $most [lindex $holds 0] $median [lindex $setups 0]]
+  set through [tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 3}]]
+  puts [format "%-16s %5d %7d %7d %9.1f %9.1f %9.1f %8d" $bus $count $buffers $most [lindex $holds 0] $median \
+    [lindex $setups 0] $through]
+  lappend rows [format {"%s": {"ports": %d, "hold_buffers": %d, "most_on_a_port": %d, "worst_hold_ps": %.1f, "median_hold_ps": %.1f, "worst_setup_ps": %.1f, "hold_buffers_through_first_gate": %d}} \
+    $bus $count $buffers $most [lindex $holds 0] $median [lindex $setups 0] $through]
 }
 write_json $::env(REPORT_JSON) "{\n  [join $rows ",\n  "]\n}"
