@@ -1381,3 +1381,23 @@ buffer that would leave the port's setup slack at SS under 50 ps is taken
 out again. The general repair then tops up only the registers that still
 need it. On R24's database this cut the hold buffers from 2,902 to 2,294,
 the inbound ones to 4.2 a bit.
+
+Clock trees of 3.0
+~~~~~~~~~~~~~~~~~~
+
+The core tree is held within 30 ps of its mean at SS and at FF, since the
+port budgets count from the mean at every corner, and the lite tree's mean
+within 10 ps of the core's at SS. On the compact floorplan the tree stage
+needs no new step for the registers: the first routed pass (R27) has every
+core register within 18.1 ps of the mean at SS and 9.9 ps at FF.
+
+The SRAMs did need one. Each SRAM's buffer joins the tree near its clock
+pin and climbs toward an aim of 45 ps ahead of the register mean at SS.
+The climb used to stop at the first level at or past the aim; on the
+compact tree one level above the nearest leaf jumped 95 ps, and
+``u_factor_3`` came out 155 ps ahead, so its read data launched far ahead
+of the registers that capture it and took 670 hold buffers on the SRAM
+outputs. The climb now keeps the level nearest the aim. The leads are then
+46.5 to 72.4 ps at SS (2.1: 18.8 to 99.9 ps). We want them at or a little
+above the aim and no wider: below it the SRAM inputs' 50 ps hold needs
+buffers, and far above it the outputs do.
