@@ -160,25 +160,29 @@ and the top must time it on its real drivers and wires.
 Outline and pins
 ----------------
 
-The die is an L: a rectangle of 311.040 x 207.360 um with its northeast
-corner cut out. The notch runs from (202.176, 125.280) to (311.040, 207.360)
-um. The block draws nothing in it: no cell, wire, pin or supply strap.
+The die is an L: a rectangle of 272.160 x 181.440 um with its northeast
+corner cut out (release 3.0; releases 1.0 to 2.1 used 311.040 x 207.360 um,
+see their sections). The notch runs from (177.120, 108.000) to (272.160,
+181.440) um. The block draws nothing in it: no cell, wire, pin or supply
+strap.
 
 The LEF cannot give a block an L-shaped outline. Its ``SIZE`` is the
 bounding rectangle, and the M1-M7 technology has no overlap layer (the kit's
 LEF has its ``OVERLAP`` layer commented out) that could describe the
 outline. The abstract therefore reserves only the L: its blockages on M1 to
-M7 are two rectangles, (0, 0) to (311.040, 125.280) and (0, 125.280) to
-(202.176, 207.360), and no pin lies in the notch. ``make views`` checks
+M7 are two rectangles, (0, 0) to (272.160, 108.000) and (0, 108.000) to
+(177.120, 181.440), and no pin lies in the notch. ``make views`` checks
 that no shape of the LEF lies over the notch. The top can route over and
 through the notch freely. Its placer, however, sees the whole rectangle as
 the block. Whatever goes into the notch (the feature tracker's SRAM column)
 must be placed by hand and fixed, and the overlap of its box with the
 block's box must be waived in the top's placement check.
 
-All pins are on the west and south edges. The west pins alternate between
-M4 and M6, the south pins between M5 and M7. The generated tables at the end
-of this page give every port's edge, layers and span.
+All pins are on the west and south edges, in release 1.2's order along each
+edge. The west pins alternate between M4 and M6, the south pins between M5
+and M7. The generated tables at the end of this page give every port's
+edge, layers and span, and ``flow/pin_places_3_0.csv`` every pin's
+rectangle.
 
 Clocks
 ------
@@ -479,6 +483,97 @@ and they belong to no scan chain. A fix that uses one connects CLK to the
 nearest leaf net of the core tree and, for a reset, puts a spare AND2 or
 NOR2 in front of D, since the design resets synchronously. The spares draw
 only leakage, and no sign-off check needed an entry for them.
+
+Release 3.0
+-----------
+
+Release 3.0 is release 2.1 on a compact outline: the same function and
+registers (CAPABILITY version 0x02), clocks, port and reset budgets, clock
+gates, scan plan and spare plan, with a new floorplan, layout, pins and
+feed points. A new outline is a new abstract, so the top must take the 3.0
+set whole. Figures in this section are from runs R28 and R29 unless noted;
+the generated tables at the end of this page are those of 3.0.
+
+Outline, notch and pins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 3.0
+     - Releases 1.0 to 2.1
+   * - Die (bounding box)
+     - 272.160 x 181.440 um, 49,381 um2
+     - 311.040 x 207.360 um, 64,497 um2
+   * - Notch
+     - (177.120, 108.000) to (272.160, 181.440), 95.040 x 73.440 um
+     - (202.176, 125.280) to (311.040, 207.360), 108.864 x 82.080 um
+   * - LEF blockages on M1 to M7
+     - (0, 0) to (272.160, 108.000) and (0, 108.000) to (177.120, 181.440)
+     - (0, 0) to (311.040, 125.280) and (0, 125.280) to (202.176, 207.360)
+
+The notch is smaller in absolute size, so the feature tracker's SRAM column
+must fit 95.04 x 73.44 um or overlap the block's box elsewhere. Every pin
+has moved; each edge keeps 1.2's order and layers, and no pin stands on a
+notch side. The groups now span:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Span (um)
+   * - ``s_axis_*`` (259)
+     - west
+     - y 4.140 to 104.844
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]``
+     - west
+     - y 105.852 to 120.012
+   * - ``lite_clk``, ``lite_rst_n``, ``s_axil_*`` (106), ``irq``
+     - west
+     - y 121.020 to 177.276
+   * - ``scan_out[7:0]``
+     - south
+     - x 111.420 to 119.440
+   * - ``m_axis_*`` (259)
+     - south
+     - x 121.404 to 176.412
+
+``flow/pin_places_3_0.csv``, generated from the release layout, gives every
+pin's rectangle; later releases hold their pins to it.
+
+Feed points
+~~~~~~~~~~~
+
+The lattice rule is unchanged (50 um for each rail on the M7 straps, VSS
+offset by 25 um), so on the smaller die the top feeds the block at 22 points
+on VDD and 16 on VSS (2.1: 29 and 20):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - x (um)
+     - y (um)
+   * - VDD
+     - 11.08, 61.08, 111.08, 161.08, 211.08, 261.08
+     - 3.22, 53.22, 103.22, and 153.22 for x up to 161.08
+   * - VSS
+     - 36.08, 86.08, 136.08, 186.08, 236.08
+     - 28.22, 78.22, and 128.22 and 178.22 for x up to 136.08
+
+What the top must redo
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Read the new abstract (``lef/feu.lef``) and place the block and the
+  feature tracker's column around the smaller notch.
+- Connect the pins at their new places and the feeds at the 38 points
+  above.
+- Read the new timing models, netlists and parasitics, and balance the
+  top's clocks to the new insertion delays.
+- Regenerate the tester's patterns for all eight chains from the 3.0
+  netlist: the chains are stitched anew.
 
 Release 2.1
 -----------

@@ -29,6 +29,21 @@ feu_900,setup_slack_ns,0.057411
 feu_900,synth_cells,61660
 feu_900,timed_endpoints,89695
 feu_900,wire_length_um,784682
+feu_compact,bench_factor_cycles,426
+feu_compact,bench_lanes,3
+feu_compact,cell_area_um2,12150.7
+feu_compact,core_area_um2,47439.8
+feu_compact,die_area_um2,49380.7
+feu_compact,excepted_endpoints,0
+feu_compact,exceptions,1
+feu_compact,factor_lane_cycles,1278
+feu_compact,hold_slack_ns,0.010667
+feu_compact,period_ns,1.111
+feu_compact,power_mw,44.4893
+feu_compact,setup_slack_ns,0.040446
+feu_compact,synth_cells,61660
+feu_compact,timed_endpoints,89695
+feu_compact,wire_length_um,782209
 feu_eco,bench_factor_cycles,426
 feu_eco,bench_lanes,3
 feu_eco,cell_area_um2,12203.4
