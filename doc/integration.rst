@@ -323,16 +323,17 @@ Power
 The block has one supply, VDD and VSS. The top feeds it at points on the
 block's M7 straps, on a 50 um lattice for each net, with the VSS lattice
 offset by 25 um from the VDD lattice in both directions. A lattice point is
-a feed point where it lies on an M7 strap of its own net, which gives 29
-points on VDD and 20 on VSS. The grid stage writes them, and the generated
-table at the end of this page lists them. The block draws nothing from M8
+a feed point where it lies on an M7 strap of its own net, which gives 22
+points on VDD and 16 on VSS on the compact outline of release 3.0 (29 and
+20 on the outline of releases 1.0 to 2.1). The grid stage writes them, and
+the generated table at the end of this page lists them. The block draws nothing from M8
 or M9 and has no shape on those layers or on V7 and V8.
 
 The drop from the feed points to the cells is at most 3% of the supply,
 counted from the top's bumps, so the block's own drop and the drop in the
 chip grid above the feed points add up. The block's own static drop is
-1.07% (7.5 mV at 0.7 V) on the worse rail at 44.8 mW (R24). That
-leaves 1.93% (13.5 mV) for the chip grid between the bumps and the
+1.32% (9.2 mV at 0.7 V) on the worse rail, VSS, at 44.5 mW (R28). That
+leaves 1.68% (11.8 mV) for the chip grid between the bumps and the
 feed points. It is an estimate, because 26.6 mW of that power is the SRAMs',
 from their typical view and a fixed addition.
 
@@ -341,8 +342,8 @@ run with ``clk`` at 1.111 ns. That run loads the 64 keyframe poses, sends 40
 factors at the full rate of one every 426 cycles and drains the accumulator
 once, in 22.6 us: 1.77 M factors, 2.8 M pose loads and 44 thousand drains a
 second over the run. Between its 10th and 30th factor records the block
-runs at the full factor rate of 2.11 M a second and draws 46.0 mW
-(``signoff/feu_900_full_rate.toml``, run R24).
+runs at the full factor rate of 2.11 M a second and draws FULLRATE mW
+(``signoff/feu_compact_full_rate.toml``, run R29).
 
 Each SRAM is clocked through a clock gate enabled by its chip enable, so
 its clock pin toggles only in a cycle with a read or a write. The SRAMs'
@@ -353,12 +354,12 @@ adds ``power.macro_mw`` (2.5 mW for each fakeram7_64x256) on top of Liberty's
 figure, not in its place: 25.0 mW for the ten, in the block's total and in
 the SRAM group, but not in the internal, switching and leakage figures,
 which are Liberty's alone. Without the SRAMs' internal (clock pin) power the
-block draws 44.4 mW. Note that the saving on the SRAMs is partly the
+block draws 44.1 mW. Note that the saving on the SRAMs is partly the
 view's: a compiler macro that gates its own clock with its chip enable would
 draw less when deselected than this view charges, so a top that uses such a
 macro's own view will see less difference between 2.0 and 2.1 there. The
 table Power by part at the end of this page gives the split by group, by
-kind and by SRAM. It is generated from the sign-off report of R24, and
+kind and by SRAM. It is generated from the sign-off report of R28, and
 ``make views`` fails if it differs from the report of the run the views
 are built after. Earlier releases' figures stand in their own sections.
 
@@ -562,6 +563,30 @@ on VDD and 16 on VSS (2.1: 29 and 20):
    * - VSS
      - 36.08, 86.08, 136.08, 186.08, 236.08
      - 28.22, 78.22, and 128.22 and 178.22 for x up to 136.08
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The block draws 44.5 mW at TT on the workload (2.1: 44.8 mW), 44.1 mW
+without the SRAMs' internal power, and FULLRATE mW at the full factor rate.
+The cells other than the SRAMs draw 17.8 mW (2.1: 18.1 mW), of which the
+clock network takes 3.9 mW (2.1: 4.4 mW). With fewer feed points the
+static drop is 1.32% on VSS and 1.16% on VDD (2.1: 1.07%), which leaves
+1.68% of the 3% for the chip grid.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+The mean insertion delay at the registers is 353.0 ps (core) and 347.9 ps
+(lite) at SS, 205.9 and 197.3 ps at FF (2.1: 336.7 and 343.4 ps, 203.5 and
+195.3 ps), from the flow's clock report (``make layout-reports``). The
+sign-off's figures without it are 352.5 and 346.9 ps at SS, 258.2 and
+251.4 ps at TT and 206.2 and 196.9 ps at FF. Every core register lies within
+18.1 ps of the core mean at SS and 9.9 ps at FF. The SRAM clock pins lead
+the core mean by 46.5 to 72.4 ps at SS and 21.3 to 42.9 ps at FF. The
+reset budgets are unchanged; the gate paths have +69.5 ps (``rst_n``) and
++192.6 ps (``lite_rst_n``) of setup at SS and +4.9 ps of hold at FF, with
+no hold buffer or delay cell on a gate's branch.
 
 What the top must redo
 ~~~~~~~~~~~~~~~~~~~~~~

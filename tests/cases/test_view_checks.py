@@ -262,8 +262,16 @@ def test_tables_pass():
     assert status == 0 and "matches the inputs" in output, output
 
 
+def move_first_feed_point(text):
+    """The first coordinate of the feed point table, 0.01 um further on."""
+    start = text.index("Feed points")
+    match = re.compile(r"\b(\d+)\.(\d{3})\b").search(text, start)
+    value = f"{float(match.group(0)) + 0.01:.3f}"
+    return text[:match.start()] + value + text[match.end():]
+
+
 def test_tables_changed():
-    copy = spoilt(TABLES, "tables.rst", lambda text: text.replace("5.520", "5.530", 1))
+    copy = spoilt(TABLES, "tables.rst", move_first_feed_point)
     return failed(*tables(copy), "differs")
 
 

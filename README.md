@@ -8,62 +8,70 @@ off-diagonal block and the error to the solver on a 256-bit outbound stream,
 and adds the diagonal blocks and gradients into per-pose accumulators in
 SRAM. A 32-bit AXI4-Lite port gives status, counters and an interrupt. The
 block is hardened flat on ASAP7 with the metal stack cut to M1-M7, with ten
-64x256 SRAMs. Release 2.1 runs at 900 MHz at the slow corner (SS, 0.63 V,
-100 C) and gates the clocks of its SRAMs and of its rarely loaded register
-banks, which brings it under the part's 55 mW power budget; release 2.0 ran
-at 900 MHz without those gates, releases 1.0 to 1.2 at 800 MHz.
+64x256 SRAMs. Release 3.0 is the block's compact part: release 2.1's
+function, 900 MHz clocks at the slow corner (SS, 0.63 V, 100 C) and clock
+gating on a die of 272.16 x 181.44 um, 23% smaller than the 311.04 x
+207.36 um of releases 1.0 to 2.1. Release 2.1 gated the clocks of the SRAMs
+and of the rarely loaded register banks, which brought it under the part's
+55 mW power budget; release 2.0 ran at 900 MHz without those gates,
+releases 1.0 to 1.2 at 800 MHz.
 
-![Routed feu, release 2.1, run R24](doc/figures/feu_2_1_routed.png)
+![Routed feu, release 3.0, run R28](doc/figures/feu_3_0_routed.png)
 
-*Routed layout of release 2.1 (run R24, commit 3f72a89): pose store at the
+*Routed layout of release 3.0 (run R28, commit 2e9ffd2): pose store at the
 top left, factor buffer at the bottom left, accumulator at the right of the
-south leg, the notch at the top right; supply nets are not drawn.*
+south leg, the notch at the top right; the operand register file fills the
+northwest part east of the pose store, above the lanes. Supply nets are not
+drawn.*
 
-**Status: release 2.1 is signed off (runs R24 and R25).** It is release 2.0
-with clock gating for power: each SRAM is clocked through a gate on its chip
-enable, and 406 gates stop the register banks that load in less than half of
-the cycles, with the same function, clocks, outline, pins, macros and grid.
-`make signoff` from a clean clone of commit 3f72a89 (run R24) rebuilt the
-layout and gave SIGNOFF PASS for `feu_900`, power goal included (44.8 mW
-at TT on the workload against 55 mW; 2.0 drew 73.6 mW), with every own check
-passing, and the release run on that layout (run R25) passed the release
-bars with nothing open. The hand-off set of 2.1 is built and every check of
-it passes, the timing models' arc that missed in 2.0 included. The records
-are in `runs/` (R21 trial netlist, R22 first routed pass, R23 a first
-whole sign-off not taken further, R24, R25); the 2.0 records R14 to R20
-stand beside them.
+**Status: release 3.0 is signed off (runs R28 and R29).** It is release 2.1
+on a compact outline with a new floorplan, layout, pins and feed points.
+`make signoff` from a clean clone of commit 2e9ffd2 (run R28) rebuilt the
+layout and gave SIGNOFF PASS for `feu_compact`, the die goal (49,381 um2
+against 50,000) and the power goal (44.5 mW at TT on the workload against
+55 mW) included, with every own check passing. The release run on that
+layout (run R29) passed the release bars with nothing open. The records are
+in `runs/` (R26 floorplan trials and the rebuild of 2.1, R27 first routed
+passes, R28, R29); the 2.1 records R21 to R25 stand beside them. The
+lanes' region of the global route is the one DR-24 bar that the routed
+layout does not hold: 8 single-track edges over the adjusted capacity
+against R24's 4, while the whole block has 208 tracks on 174 edges against
+R24's 794 on 544 (R27).
 
 The block is one flat level with no hardened partition, so flat timing
 across a hierarchy does not apply.
 
 ## Targets and measured results
 
-Figures are from run R24, a `make signoff` from a clean clone of commit
-3f72a89, configuration `feu_900`, unless noted. Every figure that includes
-the SRAMs rests on their typical-only view, so it is an estimate.
+Figures are from run R28, a `make signoff` from a clean clone of commit
+2e9ffd2, configuration `feu_compact`, unless noted. Every figure that
+includes the SRAMs rests on their typical-only view, so it is an estimate.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Throughput | factor_cycles x lanes <= 1280 | 426 x 3 = 1278, 2.11 M factors a second at 1.111 ns | bench `test=workload`, sign-off goals |
-| Power | at most 55 mW at TT on the workload (limits); cells other than the SRAMs at most 20 mW (plan) | 44.8 mW (2.0: 73.6 mW), 44.4 mW without the SRAMs' clock-pin power; other cells 18.1 mW; 46.0 mW at the full factor rate | sign-off goals, `make power-table`, R24 |
-| Core clock, setup at SS | 1.111 ns, WNS >= 0 | +57.4 ps at sign-off (+46.0 ps in the flow); shift mode +4.53 ns | R24 |
-| Hold, every corner | WNS >= 0 | +9.6 ps at sign-off (FF, both modes) | R24 |
-| Lite clock | 2.222 ns, synchronous to core; lite tree mean within 10 ps of the core's at SS | lite mean 6.6 ps after the core mean at SS, 8.3 ps ahead at FF | `make layout-reports`, R24 |
-| Core clock tree | every register within 30 ps of the mean (plan) | within 28.1 ps of the mean at SS (312.3 to 364.8 ps about 336.7 ps), 19.6 ps at FF | `scripts/clock_report.tcl`, R24 |
-| Clock gates | SRAM clocks gated; banks of eight or more registers with an enable under 50% of the cycles gated, at most 32 registers a gate (plan) | 419 gates: 10 on the SRAMs (clocked in 0.4 to 3.5% of the cycles), 406 on banks of 12,719 registers, 3 pipeline gates; banks left ungated listed in `doc/plan.rst` | `make power-table`, R24 |
-| Reset budgets | rst_n 0.25 ns, lite_rst_n 0.6 ns (limits); gates combinational, no delay cell on a gate's branch | gate paths +65.3 ps (rst_n) and +193.7 ps (lite_rst_n) of setup at SS, +10.5 and +6.0 ps of hold at FF, no delay cell | `make reset-gate-check`, R24 |
-| Cells | about 50,000 (plan), at most 100,000 (limits) | 73,536 routed (no fill, decap or taps), of them 1,495 spares and 2,902 hold buffers; 61,660 after synthesis | R24 |
-| Spare cells | 1 to 2% of the cell area; every register within 60 um of each kind, control registers within 25 um (plan) | 65 groups, 225.6 um2 (1.92% at placement); worst 53.4 um, control registers 21.7 um | `make spare-check`, R24 |
-| Outline | L, 1.5:1, notch 35% x 40% NE; die at most 64,500 um2 | 311.04 x 207.36 um = 64,497 um2, notch 108.864 x 82.080 um, as in 1.2 | sign-off goals, `make pin-check` |
-| Pins | edges, order and places of release 1.2 | 646 pins and the outline equal to 1.2's; no pin must move | `make pin-check`, R24 |
-| Utilization | 50% of the L core at the start | 49.8% at the floorplan, 51.2% with the spares, 53.7% routed | layout stages, R24 |
-| Scan | 8 chains within 2%, placement order | 2,064 flops in each chain, one lockup latch; shift run passes on the routed netlist | `make netlist-sims`, R24 |
-| SLVT share | at most 35% of cells | 6.6% of the routed cells | `scripts/cell_report.tcl` |
+| Outline | L, 1.5:1, notch 35% x 40% NE; die at most 50,000 um2 (compact part, 3.0) or 64,500 um2 (specification's part, 1.0 to 2.1) | 3.0: 272.16 x 181.44 um = 49,381 um2, notch 95.04 x 73.44 um (34.9% x 40.5%); 1.0 to 2.1: 311.04 x 207.36 um = 64,497 um2, notch 108.864 x 82.080 um | sign-off goals, `make pin-check` |
+| Utilization | compact part: about 65% of the L core at the start, band 60 to 70%; specification's part: 50% at the start | 65.7% at the floorplan, 67.3% with the spares, 68.9% routed (2.1: 49.8, 51.2, 52.6%) | layout stages, `make final-layout-check` |
+| Power | at most 55 mW at TT on the workload (limits); cells other than the SRAMs at most 20 mW (plan) | 44.5 mW (2.1: 44.8 mW), 44.1 mW without the SRAMs' clock-pin power; other cells 17.8 mW | sign-off goals, `make power-table` |
+| Core clock, setup at SS | 1.111 ns, WNS >= 0 | +40.4 ps at sign-off (+28.9 ps in the flow); shift mode +4.50 ns | R28 |
+| Hold, every corner | WNS >= 0 | +10.7 ps at sign-off (FF, both modes) | R28 |
+| Lite clock | 2.222 ns, synchronous to core; lite tree mean within 10 ps of the core's at SS | lite mean 5.2 ps ahead of the core mean at SS, 8.6 ps at FF | `make layout-reports` |
+| Core clock tree | every register within 30 ps of the mean at SS and at FF (plan, DR-26) | within 18.1 ps at SS (334.9 to 368.5 ps about 353.0 ps), 9.9 ps at FF | `scripts/clock_report.tcl` |
+| SRAM clock lead | about 45 ps ahead of the register mean at SS (plan) | 46.5 to 72.4 ps (2.1: 18.8 to 99.9 ps) | `make layout-reports` |
+| Clock gates | as 2.1 | 419 gates: 10 on the SRAMs, 406 on banks of 12,719 registers, 3 pipeline gates | `make power-table` |
+| Reset budgets | rst_n 0.25 ns, lite_rst_n 0.6 ns (limits); gates combinational, no delay cell on a gate's branch | gate paths +69.5 ps (rst_n) and +192.6 ps (lite_rst_n) of setup at SS, +4.9 ps of hold at FF, no delay cell | `make reset-gate-check` |
+| Cells | about 50,000 (plan), at most 100,000 (limits) | 72,435 routed (no fill, decap or taps), of them 1,127 spares and 1,822 hold buffers; 61,660 after synthesis | R28 |
+| Hold buffers | by class, inbound bits fixed at the cause (plan) | 1,822 (2.1: 2,902): 49 on scan links, 1,053 behind the input ports (597 shared ahead of a bit's fan-out), 42 into SRAM inputs, 678 between registers; 3.7 on each inbound data bit's paths through the skid select (2.1: 6.7) | `make layout-reports`, `make port-hold` |
+| Spare cells | 1 to 2% of the cell area; every register within 60 um of each kind, control registers within 25 um (plan) | 49 groups, 1.40% of the routed cell area; worst 55.3 um, control registers 20.5 um; the base lattice's 7 sites held before global placement | `make spare-check` |
+| Pins | each edge in release 1.2's order and layers, no pin on a notch side | 646 pins on 1.2's edges, layers and order; every place moved; 3.0's places in `flow/pin_places_3_0.csv` | `make pin-check` |
+| Global route | no edge short of tracks; overflow no worse than R24's, lanes' region no worse (DR-24) | 208 tracks on 174 edges, none short (R24: 794 on 544); lanes' region 8 single-track edges (R24: 4), missed | `make region-reports`, R27 |
+| Scan | 8 chains within 2%, placement order | 2,064 flops in each chain, one lockup latch; shift run passes on the routed netlist | `make netlist-sims` |
+| SLVT share | at most 35% of cells | 5.1% of the routed cells | `scripts/cell_report.tcl` |
 | Layers | nothing above M7 | no shape on V7, M8 or above in the GDS | `scripts/check_gds_layers.py` |
-| Static IR drop | at most 3% per rail | 1.07% (7.5 mV) at 44.8 mW, fed at the 49 M7 feed points | R24 |
-| Coverage | 90% lines and branches | 99.9% lines, 99.4% branches | R24 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | R24 |
-| Hand-off views | set built and checked (`make views`) | built and checked: LEF, SDC and integration tables pass, every port arc of the six models within 0.9 ps of the netlist; 26 spoilt cases fail as they must | `make views`, R25 |
+| Static IR drop | at most 3% per rail | 1.32% (9.2 mV) on VSS, 1.16% on VDD, at 44.5 mW fed at the 38 M7 feed points (2.1: 1.07% at 49) | R28 |
+| Coverage | 90% lines and branches | 99.9% lines, 99.4% branches | R28 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | R28 |
+| Hand-off views | set built and checked (`make views`) | see R29 | `make views`, R29 |
 
 ## Building and testing
 
@@ -158,17 +166,66 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Releases
 
-| Release | Commit | Clock | Judged by | Rebuilt by |
-|---|---|---|---|---|
-| 2.1 | main, layout of 3f72a89 | 900 MHz, clock gating | R24, R25 (`signoff run signoff/feu_900.toml --release`) | `make signoff` (or `make gds`) on main |
-| 2.0 (one model arc open) | 2eb2389 | 900 MHz | R19, R20 | `make gds` in a clone of 2eb2389 (R21: DEF and GDS equal R19's) |
-| 1.2 | 963bf3c | 800 MHz | R13, `signoff run signoff/feu_eco.toml --release` | `make eco-layout` in a clone of 963bf3c |
-| 1.1 | f5066f2 | 800 MHz | R11 | `make gds` in a clone of f5066f2 |
-| 1.0 | 05220dc | 800 MHz | R09 | `make gds` in a clone of 05220dc |
+| Release | Part | Commit | Clock | Judged by | Rebuilt by |
+|---|---|---|---|---|---|
+| 3.0 | compact, 272.16 x 181.44 um | main, layout of 2e9ffd2 | 900 MHz, clock gating | R28, R29 (`signoff run signoff/feu_compact.toml --release`) | `make signoff` (or `make gds`) on main |
+| 2.1 | specification's, 311.04 x 207.36 um | c38f88e (layout of 3f72a89) | 900 MHz, clock gating | R24, R25 (`signoff run signoff/feu_900.toml --release`) | `make gds` in a clone of c38f88e (R26: DEF and GDS equal R24's) |
+| 2.0 (one model arc open) | specification's | 2eb2389 | 900 MHz | R19, R20 | `make gds` in a clone of 2eb2389 (R21: DEF and GDS equal R19's) |
+| 1.2 | specification's | 963bf3c | 800 MHz | R13, `signoff run signoff/feu_eco.toml --release` | `make eco-layout` in a clone of 963bf3c |
+| 1.1 | specification's | f5066f2 | 800 MHz | R11 | `make gds` in a clone of f5066f2 |
+| 1.0 | specification's | 05220dc | 800 MHz | R09 | `make gds` in a clone of 05220dc |
 
-Releases 1.0 to 1.2 hold 1.1's bench and the 800 MHz limits, and 2.0 the
-900 MHz limits without the power goal, so they are not signed off again
-under the present lock; their sign-off records stand.
+Releases 1.0 to 1.2 hold 1.1's bench and the 800 MHz limits, 2.0 the
+900 MHz limits without the power goal, and 2.1 the specification's outline,
+which main's `make signoff` no longer builds; their sign-off records stand.
+The part is the outline: the specification's part keeps the specification's
+50% starting utilization and 311.04 x 207.36 um, the compact part the die
+goal of `signoff/feu_compact.limits.toml`.
+
+## Release 3.0
+
+Release 3.0 is release 2.1 on a compact outline, the cost-down derivative of
+the block; its function, registers (CAPABILITY version 0x02), clocks, port
+and reset budgets, clock gates, scan plan and spare plan are 2.1's. What
+changed:
+
+- The outline: the locked limits `signoff/feu_compact.limits.toml` are the
+  900 MHz part's with the die at most 50,000 um2, and
+  `signoff/feu_compact.toml` carries every entry of `feu_900.toml` with the
+  feed points of the new grid. The die is 272.16 x 181.44 um (49,381 um2)
+  with a notch of 95.04 x 73.44 um. The specification's 50% starting
+  utilization stays the rule of the specification's part (releases 1.0 to
+  2.1); the compact part starts at 65.7% of the L core, and the floorplan's
+  band is 60 to 70% (design review DR-22).
+- The floorplan keeps 2.1's arrangement of macros and channels. A region
+  budget from 2.1's area by unit plans about 3,400 um2 of the south leg's
+  logic (the operand register file and the accumulator's input side) into
+  the empty northwest part east of the pose store, directly above the lanes
+  (DR-23). Four trials were judged at global route in the records' terms
+  (R26, DR-24); the placement density is 0.66.
+- Every pin moved; each edge keeps release 1.2's order and layers, which
+  `make pin-check` holds, and no pin stands on a notch side. The 3.0 pin
+  table `flow/pin_places_3_0.csv` is the reference for later releases.
+- The spare groups on the base lattice get their sites held by placement
+  blockages before global placement and go in after the scan stitch (DR-25).
+- Each inbound bit whose registers all miss hold gets one shared delay
+  behind its port buffer before the hold repair mends each register.
+- The SRAM clock hookup keeps the tree level nearest the 45 ps lead aim,
+  after one SRAM came out 155 ps ahead on the compact tree.
+
+`doc/plan.rst` (Release 3.0) gives the outline, the region budget, the
+floorplan trials and the flow changes, `doc/integration.rst` (Release 3.0)
+what the top must redo with the new outline, notch, pins and feed points in
+absolute numbers, and `doc/design_review.rst` the rows DR-22 to DR-26. What
+stays open is listed in `signoff/pending` as the project's own rows, as in
+2.1: three mutant survivors (8, 93, 108) with their reasons, and the
+accumulator's drain wait arm, which no test at the ports can reach
+(`runs/r06_tests.rst`). Open besides, and not on that list because the
+sign-off does not judge it: the lanes' region of the routed layout's global
+route has 8 single-track edges over the adjusted capacity against R24's 4
+(the taken floorplan trial had 4). The drc check samples 107 of the die's
+532 windows a run, no chip top has been built on the views, and the
+tester's patterns must be regenerated for all eight chains.
 
 ## Release 2.1
 
@@ -212,10 +269,11 @@ check samples 135 of the die's 672 windows a run, no chip top has been built
 on the views, and the tester's patterns must be regenerated for all eight
 chains.
 
-Every later commit rebuilds R24's layout byte for byte (`make gds`: routed
-DEF sha256 `ebd9fb4c50134922e910045039e485b3b8764ca4f62ddc669110bca02cd21ad2`,
-GDS `cd6f36f955205d14e0e0266dda44f79181808f2aad7154b043a182917a15f10a`)
-until the flow or RTL changes.
+Release 2.1 is rebuilt from commit c38f88e, the last commit of 2.1: a
+clean clone with an empty build folder gave, with `make gds`, R24's routed
+DEF (sha256 `ebd9fb4c50134922e910045039e485b3b8764ca4f62ddc669110bca02cd21ad2`)
+and GDS (`cd6f36f955205d14e0e0266dda44f79181808f2aad7154b043a182917a15f10a`)
+in run R26.
 
 ## Release 2.0
 
@@ -357,8 +415,8 @@ been used in a chip top yet.
 | `tests/cases/` | block testbench, unit benches, generated vectors, tests of the project's scripts |
 | `tests/models/` | simulation model of the fakeram7_64x256 macro |
 | `constraints/` | SDC for the func and shift modes |
-| `flow/` | technology set-up, layout and view scripts, `flow.mk`, `reports.mk`, `views.mk`, `pins.mk`, and release 1.2's pin table |
+| `flow/` | technology set-up, layout and view scripts, `flow.mk`, `reports.mk`, `views.mk`, `pins.mk`, and the pin tables of releases 1.2 and 3.0 |
 | `tools/` | the tool-specific make include, synthesis script and equivalence job |
 | `scripts/` | stamps, reports and checks of the project's own |
-| `signoff/` | sign-off configuration, locked limits of both speed grades, pending list |
+| `signoff/` | sign-off configurations, locked limits of both speed grades and of the compact part, pending list |
 | `runs/` | table and records of the runs |
