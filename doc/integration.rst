@@ -588,6 +588,23 @@ reset budgets are unchanged; the gate paths have +69.5 ps (``rst_n``) and
 +192.6 ps (``lite_rst_n``) of setup at SS and +4.9 ps of hold at FF, with
 no hold buffer or delay cell on a gate's branch.
 
+Timing models
+~~~~~~~~~~~~~
+
+The 3.0 models must replace 2.1's. At SS, against 2.1's func models, the
+functional ports' clock to output arcs moved by -68.6 to +163.0 ps (mean
++5.4 ps), their setup arcs by -102.1 to +63.4 ps (mean -14.6 ps) and their
+hold arcs by -31.1 to +29.9 ps; the reset gates' combinational arcs moved
+by -8.8 to +3.6 ps (the arc tables of ``make views`` in R25 and R29). The
+largest move: ``m_axis_tdata`` leaves up to 684 ps after the clock edge at
+the port at SS (2.1: 551 ps): the outbound FIFO register that drives bit
+143 reaches its pin through three INVx1 repeaters, with 250 ps of the port
+budget to spare. The scan ports' arcs
+moved by up to 243 ps with the new chains. Every port arc of the six
+models agrees with the routed netlist within 2 ps or 0.5%; the largest
+difference is 2.30 ps (0.43%) on the clock to output arc of
+``scan_out[0]`` at SS.
+
 What the top must redo
 ~~~~~~~~~~~~~~~~~~~~~~
 

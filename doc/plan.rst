@@ -1379,8 +1379,12 @@ shared delay first (``flow/port_hold.tcl``): one BUFx2 at a time right
 behind the port buffer, until the least needy register is covered, and a
 buffer that would leave the port's setup slack at SS under 50 ps is taken
 out again. The general repair then tops up only the registers that still
-need it. On R24's database this cut the hold buffers from 2,902 to 2,294,
-the inbound ones to 4.2 a bit.
+need it. On R24's database this cut the hold buffers from 2,902 to 2,294.
+On the 3.0 layout (R28) the block has 1,822 hold buffers, and each bit of
+``s_axis_tdata`` carries 3.7 on its paths through the skid select (R24:
+6.7), of which 597 in all are shared ahead of a fan-out. The remaining
+need per bit is what the constraints ask at FF, 35 to 53 ps before the
+repair on R24's database; ``make port-hold`` gives both counts by bus.
 
 Clock trees of 3.0
 ~~~~~~~~~~~~~~~~~~

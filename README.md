@@ -71,7 +71,7 @@ includes the SRAMs rests on their typical-only view, so it is an estimate.
 | Static IR drop | at most 3% per rail | 1.32% (9.2 mV) on VSS, 1.16% on VDD, at 44.5 mW fed at the 38 M7 feed points (2.1: 1.07% at 49) | R28 |
 | Coverage | 90% lines and branches | 99.9% lines, 99.4% branches | R28 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | R28 |
-| Hand-off views | set built and checked (`make views`) | see R29 | `make views`, R29 |
+| Hand-off views | set built and checked (`make views`) | built and checked: LEF of the new L, SDC and integration tables pass, every port arc of the six models within 2 ps or 0.5% of the netlist (largest 2.30 ps, 0.43%); 26 spoilt cases fail as they must | `make views`, R29 |
 
 ## Building and testing
 
@@ -155,8 +155,13 @@ AO33's B1 arcs, and its model writer pairs the corrections with other arcs.
 The view sessions now time such inputs one by one, as the sign-off's timer
 does (`tools/views_timer.tcl`), and every port arc of the six models agrees
 with the netlist within 0.9 ps (run R25).
+On release 3.0's layout (views in R29) every check passes: the LEF of the
+new L with nothing over the notch, the SDC, the integration tables, and
+every port arc of the six models within 2 ps or 0.5% of the netlist, the
+largest difference 2.30 ps (0.43%) on the clock-to-output arc of
+`scan_out[0]` at SS; the 26 spoilt cases fail as they must.
 `doc/integration.rst` tells the top how to use the set, and its sections
-Release 2.1 and Release 2.0 what changes from 2.0 and from 1.2.
+Release 3.0, 2.1 and 2.0 what changes from 2.1, 2.0 and 1.2.
 
 Required tools: the `signoff` command, which is the project's sign-off; the
 synthesis, place-and-route, simulation and equivalence tools named in
