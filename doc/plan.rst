@@ -1321,7 +1321,12 @@ The layout takes 0.66.
 With T4's placement, ``make region-reports`` puts 1,453 um2 of the Hessian
 former and 555 um2 of the accumulator east of the pose store, 689 um2 of
 the Hessian former in the factor buffer's channel, and the lanes' region at
-a density of 0.57.
+a density of 0.57. The placer spreads the operand register file wider than
+the plan draws it: on the signed-off layout (R28) 928 um2 of it lie east of
+the pose store, 1,184 um2 in the lanes' region, 1,183 um2 in the factor
+buffer's channel, the strip above it and the inbound strip, and 390 um2
+under the pose store, while 532 um2 of the lanes' FMAs moved north of the
+leg too.
 
 Pins and grid
 ~~~~~~~~~~~~~

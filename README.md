@@ -20,9 +20,9 @@ releases 1.0 to 1.2 at 800 MHz.
 
 *Routed layout of release 3.0 (run R28, commit 2e9ffd2): pose store at the
 top left, factor buffer at the bottom left, accumulator at the right of the
-south leg, the notch at the top right; the operand register file fills the
-northwest part east of the pose store, above the lanes. Supply nets are not
-drawn.*
+south leg, the notch at the top right; the northwest part east of the pose
+store, above the lanes, holds part of the operand register file, of the
+lanes and of the accumulator. Supply nets are not drawn.*
 
 **Status: release 3.0 is signed off (runs R28 and R29).** It is release 2.1
 on a compact outline with a new floorplan, layout, pins and feed points.
