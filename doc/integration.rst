@@ -342,7 +342,7 @@ run with ``clk`` at 1.111 ns. That run loads the 64 keyframe poses, sends 40
 factors at the full rate of one every 426 cycles and drains the accumulator
 once, in 22.6 us: 1.77 M factors, 2.8 M pose loads and 44 thousand drains a
 second over the run. Between its 10th and 30th factor records the block
-runs at the full factor rate of 2.11 M a second and draws FULLRATE mW
+runs at the full factor rate of 2.11 M a second and draws 45.72 mW
 (``signoff/feu_compact_full_rate.toml``, run R29).
 
 Each SRAM is clocked through a clock gate enabled by its chip enable, so
@@ -568,7 +568,7 @@ Power and drop
 ~~~~~~~~~~~~~~
 
 The block draws 44.5 mW at TT on the workload (2.1: 44.8 mW), 44.1 mW
-without the SRAMs' internal power, and FULLRATE mW at the full factor rate.
+without the SRAMs' internal power, and 45.72 mW at the full factor rate.
 The cells other than the SRAMs draw 17.8 mW (2.1: 18.1 mW), of which the
 clock network takes 3.9 mW (2.1: 4.4 mW). With fewer feed points the
 static drop is 1.32% on VSS and 1.16% on VDD (2.1: 1.07%), which leaves

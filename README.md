@@ -52,7 +52,7 @@ includes the SRAMs rests on their typical-only view, so it is an estimate.
 | Throughput | factor_cycles x lanes <= 1280 | 426 x 3 = 1278, 2.11 M factors a second at 1.111 ns | bench `test=workload`, sign-off goals |
 | Outline | L, 1.5:1, notch 35% x 40% NE; die at most 50,000 um2 (compact part, 3.0) or 64,500 um2 (specification's part, 1.0 to 2.1) | 3.0: 272.16 x 181.44 um = 49,381 um2, notch 95.04 x 73.44 um (34.9% x 40.5%); 1.0 to 2.1: 311.04 x 207.36 um = 64,497 um2, notch 108.864 x 82.080 um | sign-off goals, `make pin-check` |
 | Utilization | compact part: about 65% of the L core at the start, band 60 to 70%; specification's part: 50% at the start | 65.7% at the floorplan, 67.3% with the spares, 68.9% routed (2.1: 49.8, 51.2, 52.6%) | layout stages, `make final-layout-check` |
-| Power | at most 55 mW at TT on the workload (limits); cells other than the SRAMs at most 20 mW (plan) | 44.5 mW (2.1: 44.8 mW), 44.1 mW without the SRAMs' clock-pin power; other cells 17.8 mW | sign-off goals, `make power-table` |
+| Power | at most 55 mW at TT on the workload (limits); cells other than the SRAMs at most 20 mW (plan) | 44.5 mW (2.1: 44.8 mW), 44.1 mW without the SRAMs' clock-pin power; other cells 17.8 mW; 45.7 mW at the full factor rate (R29) | sign-off goals, `make power-table` |
 | Core clock, setup at SS | 1.111 ns, WNS >= 0 | +40.4 ps at sign-off (+28.9 ps in the flow); shift mode +4.50 ns | R28 |
 | Hold, every corner | WNS >= 0 | +10.7 ps at sign-off (FF, both modes) | R28 |
 | Lite clock | 2.222 ns, synchronous to core; lite tree mean within 10 ps of the core's at SS | lite mean 5.2 ps ahead of the core mean at SS, 8.6 ps at FF | `make layout-reports` |
@@ -213,7 +213,7 @@ changed:
   table `flow/pin_places_3_0.csv` is the reference for later releases.
 - The spare groups on the base lattice get their sites held by placement
   blockages before global placement and go in after the scan stitch (DR-25).
-- Each inbound bit whose registers all miss hold gets one shared delay
+- Each inbound bit whose registers all miss hold gets a shared delay
   behind its port buffer before the hold repair mends each register.
 - The SRAM clock hookup keeps the tree level nearest the 45 ps lead aim,
   after one SRAM came out 155 ps ahead on the compact tree.
