@@ -219,6 +219,25 @@ judged.
      - 208 tracks on 174 gcell edges, 0 short of tracks (B)
      - 0, 183,051 (T4)
      - 27,712 (B)
+   * - R28 (``r28_signoff.rst``)
+     - 2e9ffd2
+     - release 3.0: routed, GDS, make signoff --record from a clean clone
+     - +40.4
+     - 0
+     - +10.7
+     - 208 tracks on 174 gcell edges, 0 short of tracks
+     - 0, 181,705
+     - 27,712
+   * - R29 (``r29_release.rst``)
+     - 5f56594, 26d1136
+     - release 3.0 run, hand-off views and the power at the full factor rate
+       on the layout of R28
+     - +40.4
+     - 0
+     - +10.7
+     - as R28 (same layout)
+     - 0, 181,705
+     - 27,712
 
 Other runs
 ----------
