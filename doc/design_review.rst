@@ -402,7 +402,8 @@ views).
        goal, about 65% of the L core at the start, and the floorplan's band
        is 60% to 70%. The README gives both parts' outlines.
      - The floorplan stage's utilization, 65.7% of the L core (R26); the
-       die goal of ``feu_compact`` in the sign-off; the README's targets.
+       die goal of ``feu_compact`` in the sign-off, 49,381 um2 (R28, R29);
+       the README's targets.
    * - DR-23
      - high
      - The plan's cell fill used the free area without the macros' halos
@@ -415,7 +416,7 @@ views).
        the pose store, with the data flow for it (``doc/plan.rst``, Region
        budget).
      - ``make region-reports`` on each trial: density and overflow by
-       region, the units' areas by region (R26 and the routed 3.0 runs).
+       region, the units' areas by region (R26, R27, R28).
    * - DR-24
      - medium
      - The gate "no overflow at global route" cannot pass as the records
@@ -426,7 +427,9 @@ views).
        lanes' region no worse than R24's, and the lanes' wire lengths beside
        R24's.
      - The four floorplan trials of R26; the taken floorplan has 256 tracks
-       on 219 edges and 4 edges in the lanes' region.
+       on 219 edges and 4 edges in the lanes' region. The signed-off layout
+       has 208 tracks on 174 edges and 8 single-track edges in the lanes'
+       region (R27, R28), which the README lists as open.
    * - DR-25
      - medium
      - Putting the spare groups in before global placement would take the
@@ -436,12 +439,14 @@ views).
      - Sites on the base spare lattice are held by placement blockages
        from before global placement; the groups go in after the scan stitch,
        as in 1.1, and the reach check runs then.
-     - The spare check and its negative on the routed 3.0 netlist; the
-       scan stitch and the shift run.
+     - The spare check and its negative on the routed 3.0 netlist, with the
+       7 reserved sites each holding a group; the scan stitch and the shift
+       run (R27, R28).
    * - DR-26
      - low
      - The plan held the core tree to 30 ps of its mean at SS only, while
        the port budgets count from the mean at every corner; the fast
        corner went unread.
      - The core tree stays within 30 ps of its mean at SS and at FF.
-     - The clock report of each routed 3.0 layout at SS and FF.
+     - The clock report of each routed 3.0 layout at SS and FF: within
+       18.1 ps of the mean at SS and 9.9 ps at FF (R28).

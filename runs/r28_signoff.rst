@@ -54,9 +54,9 @@ power-table`` in the same clone on the same layout.
    * - Setup at SS, TT and FF, func
      - +57.4, +150.2, +167.3 ps
      - +40.4, +157.6, +173.9 ps
-   * - Setup at SS, shift
-     - +4.53 ns
-     - +4.50 ns
+   * - Setup at SS, TT and FF, shift
+     - +4.53 ns at SS
+     - +4.50, +4.66, +4.75 ns
    * - Hold at SS, TT and FF (func and shift alike)
      - +30.0, +18.2, +9.6 ps
      - +28.0, +15.7, +10.7 ps
@@ -99,6 +99,28 @@ power-table`` in the same clone on the same layout.
    * - Coverage; mutants
      - 99.9%, 99.4%; 29 of 30, 18 of 20
      - 99.9%, 99.4%; 29 of 30, 18 of 20
+
+Global route by region (``make region-reports``, room less the macros):
+
+.. code-block:: text
+
+   region           room_um2 cells_um2 density   edges overflow
+   inbound            2597.8    1352.6   0.521       0        0
+   factor_channel     2364.6     855.5   0.362      15       16
+   above_factor        857.1     353.5   0.412       0        0
+   lanes              6182.4    3491.8   0.565       8        8
+   acc_channel        2364.6    1097.8   0.464     115      142
+   above_acc           857.2     317.6   0.371       0        0
+   northwest_west     5452.8    2641.3   0.484       2        2
+   northwest_east     4125.4    2197.6   0.533       1        1
+   over_macros           0.0       0.0   0.000       8        8
+   elsewhere             0.0       0.0   0.000      18       31
+
+The macros stand where R26 gives them for T4 (the floorplan is unchanged),
+with channels of 25 um and the factor buffer's and pose store's channels
+held to 30% density. Routed wire by driving unit: Hessian former 157,729
+um (R24: 159,287), accumulator 128,945 (133,088), front end 88,795 (87,760),
+outbound port 37,389 (41,466).
 
 Power by unit and kind (mW, ``make power-table``):
 

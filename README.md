@@ -232,6 +232,12 @@ route has 8 single-track edges over the adjusted capacity against R24's 4
 532 windows a run, no chip top has been built on the views, and the
 tester's patterns must be regenerated for all eight chains.
 
+Every later commit rebuilds R28's layout byte for byte (`make gds`: routed
+DEF sha256 `6eff7e7b9989cc98d9b619ee2b3ebe6be5e96262861540fa5ccd958f59757033`,
+GDS `0eef93c6fdfc855a7de309d5ab9b1a4c68d52063f9fc11ffdd78889ccb275593`)
+until the flow or RTL changes; the local CI of 26d1136 gave the same DEF
+(R29).
+
 ## Release 2.1
 
 Release 2.1 is release 2.0 with clock gating for power; its function,
