@@ -515,7 +515,7 @@ Outline, notch and pins
      - (0, 0) to (311.040, 125.280) and (0, 125.280) to (202.176, 207.360)
 
 The notch is smaller in absolute size, so the feature tracker's SRAM column
-must fit 95.04 x 73.44 um or overlap the block's box elsewhere. Every pin
+must now fit in 95.04 x 73.44 um. Every pin
 has moved; each edge keeps 1.2's order and layers, and no pin stands on a
 notch side. The groups now span:
 
@@ -580,8 +580,8 @@ Clocks and resets
 The mean insertion delay at the registers is 353.0 ps (core) and 347.9 ps
 (lite) at SS, 205.9 and 197.3 ps at FF (2.1: 336.7 and 343.4 ps, 203.5 and
 195.3 ps), from the flow's clock report (``make layout-reports``). The
-sign-off's figures without it are 352.5 and 346.9 ps at SS, 258.2 and
-251.4 ps at TT and 206.2 and 196.9 ps at FF. Every core register lies within
+sign-off gives 352.5 and 346.9 ps at SS, 258.2 and 251.4 ps at TT and
+206.2 and 196.9 ps at FF. Every core register lies within
 18.1 ps of the core mean at SS and 9.9 ps at FF. The SRAM clock pins lead
 the core mean by 46.5 to 72.4 ps at SS and 21.3 to 42.9 ps at FF. The
 reset budgets are unchanged; the gate paths have +69.5 ps (``rst_n``) and
@@ -599,8 +599,8 @@ by -8.8 to +3.6 ps (the arc tables of ``make views`` in R25 and R29). The
 largest move: ``m_axis_tdata`` leaves up to 684 ps after the clock edge at
 the port at SS (2.1: 551 ps): the outbound FIFO register that drives bit
 143 reaches its pin through three INVx1 repeaters, with 250 ps of the port
-budget to spare. The scan ports' arcs
-moved by up to 243 ps with the new chains. Every port arc of the six
+budget to spare. The scan ports' arcs moved by up to 243 ps with the new
+chains. Every port arc of the six
 models agrees with the routed netlist within 2 ps or 0.5%; the largest
 difference is 2.30 ps (0.43%) on the clock to output arc of
 ``scan_out[0]`` at SS.
