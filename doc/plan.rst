@@ -1218,7 +1218,8 @@ utilization band follows it (60% to 70%). With the same L (1.5:1, notch of
      - 103.68 um of rows; the two-macro stacks end at 96.48 um, 9.4 um
        under its top (2.1: 26.6 um)
    * - Northwest part
-     - 172.8 x 73.44 um of rows; 22.3 um of rows under the pose store
+     - 172.8 x 73.44 um of rows; 25.9 um of rows under the pose store, 23.9 um
+       outside its halo
 
 Region budget
 ~~~~~~~~~~~~~
