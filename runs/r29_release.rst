@@ -72,6 +72,8 @@ Local CI
 exit 0 after 26.3 minutes, on a machine shared with the release run. Its
 routed DEF equals R28's (sha256 ``6eff7e7b9989cc98d9b619ee2b3ebe6be5e96262861540fa5ccd958f59757033``;
 R28's GDS ``0eef93c6fdfc855a7de309d5ab9b1a4c68d52063f9fc11ffdd78889ccb275593``).
+A second local CI in a clean clone of c5fcb27, after the records of R28 and
+R29, ended with exit 0 after 25.6 minutes, again with R28's DEF.
 
 Not run: no chip top on the views; the tester's patterns were not
 regenerated.
