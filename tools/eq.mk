@@ -10,7 +10,7 @@ EQ_REMOVED_PORTS := scan_out
 EQ_CONSTANTS := scan_en: 0
 EQ_BUDGET_S := 1800
 EQ_THREADS := 4
-EQ_SETTINGS = $(SYNTH_VERSION) $(EQCHECK_VERSION) top=$(TOP) clocks=$(EQ_CLOCKS) removed=$(EQ_REMOVED_PORTS) constants=$(EQ_CONSTANTS) budget=$(EQ_BUDGET_S) threads=$(EQ_THREADS)
+EQ_SETTINGS = $(SYNTH_VERSION) $(EQCHECK_VERSION) top=$(TOP) defines=$(RTL_DEFINES) clocks=$(EQ_CLOCKS) removed=$(EQ_REMOVED_PORTS) constants=$(EQ_CONSTANTS) budget=$(EQ_BUDGET_S) threads=$(EQ_THREADS)
 
 $(EQ_DIR)/stamp: FORCE $(EQ_NETLIST) | $(SYNTH_DIR)/feu.v
 	@STAMP_SETTINGS='$(EQ_SETTINGS)' scripts/stamp $@ $(EQ_NETLIST) $(DESIGN_JSON) $(RTL_FILES) \
@@ -23,7 +23,7 @@ $(EQ_DIR)/pass: $(EQ_DIR)/stamp
 	rm -rf $$run/in; mkdir -p $$run/in; \
 	echo "eq: $(EQ_NETLIST) against $(DESIGN_JSON) in $$run"; \
 	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
-		$(addprefix --remove-port ,$(EQ_REMOVED_PORTS)) -o $$run/in/ref.v --findings $$run/in/ref.findings \
+		$(addprefix --remove-port ,$(EQ_REMOVED_PORTS)) $(addprefix -D ,$(RTL_DEFINES)) -o $$run/in/ref.v --findings $$run/in/ref.findings \
 		$(RTL_FILES) > $$run/ref.log 2>&1 || { tail -n 20 $$run/ref.log; exit 1; }; \
 	$(TCLSH) scripts/drop_ports.tcl $(EQ_NETLIST) $$run/in/net.v $(TOP) $(EQ_REMOVED_PORTS); \
 	cp -r $(SYNTH_DIR)/stages $$run/in/stages; \

@@ -41,7 +41,14 @@ set_design_rules -same_polarity
 # netlist (u_front._123_) without fencing logic at the module borders.
 set_keep_hierarchy -all -across
 
-read_rtl -top $top {*}[dict get $option files]
+# Keyframe count and other defines of the design description
+set defines {}
+if {[dict exists $option defines]} {
+    foreach define [dict get $option defines] {
+        lappend defines -define $define
+    }
+}
+read_rtl -top $top {*}$defines {*}[dict get $option files]
 read_sdc -read_dir [dict get $option sdc_dir] [dict get $option sdc]
 
 synthesize -stages [file join $out stages]

@@ -24,11 +24,12 @@ STA_RUN = $(STA) -no_init -exit
 # helper's folder readable from the SDC.
 SYNTH_THREADS := 4
 SYNTH_LEAK_PRICE := 0.04
-SYNTH_SETTINGS = $(SYNTH_VERSION) top=$(TOP) threads=$(SYNTH_THREADS) leak_price=$(SYNTH_LEAK_PRICE) dont_use=$(SYNTH_DONT_USE) sdc=$(SYNTH_SDC)
+SYNTH_SETTINGS = $(SYNTH_VERSION) top=$(TOP) defines=$(RTL_DEFINES) threads=$(SYNTH_THREADS) leak_price=$(SYNTH_LEAK_PRICE) dont_use=$(SYNTH_DONT_USE) sdc=$(SYNTH_SDC)
 synthesize = $(SYNTH) tools/synth.tcl -out $(1) -netlist $(2) -top $(TOP) \
 	-sdc $(SYNTH_SDC) -sdc_dir $(SIGNOFF_DIR) -tech $(TECH) \
 	-lefs '$(CELL_LEFS) $(MACRO_LEFS)' -libs '$(SLOW_LIBS) $(MACRO_LIBS)' \
-	-dont_use '$(SYNTH_DONT_USE)' -leak_price $(SYNTH_LEAK_PRICE) -threads $(SYNTH_THREADS) -files '$(RTL_FILES)'
+	-dont_use '$(SYNTH_DONT_USE)' -leak_price $(SYNTH_LEAK_PRICE) -threads $(SYNTH_THREADS) -files '$(RTL_FILES)' \
+	-defines '$(RTL_DEFINES)'
 
 
 # Every tool the flow calls must be on PATH, with the kit in FLOW_HOME.
