@@ -9,6 +9,7 @@ DESIGN_JSON := design.json
 SIGNOFF_CONFIG := signoff/feu_compact.toml
 TOP := $(shell $(TCLSH) scripts/design_json.tcl $(DESIGN_JSON) top 2>/dev/null)
 RTL_FILES := $(shell $(TCLSH) scripts/design_json.tcl $(DESIGN_JSON) files 2>/dev/null)
+RTL_DEFINES := $(shell $(TCLSH) scripts/design_json.tcl $(DESIGN_JSON) defines 2>/dev/null)
 
 # Kit views at the slow and fast corners
 KIT := $(FLOW_HOME)/platforms/asap7
