@@ -12,6 +12,33 @@ registers, fully enough to verify the block from it. How the values are
 computed is in ``plan.rst``, and the reference model in ``model/`` is
 bit-exact to the RTL.
 
+Parts
+-----
+
+The block is built in two parts that differ only in the number of keyframes
+K, which is the number of pose slots and accumulator entries. Pose IDs are P
+bits wide, and every field that holds a pose ID or the factor tag moves with
+P. Everything else in this document holds for both parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - K
+     - P
+     - Factor tag
+     - Drain
+   * - 64-keyframe part (releases 1.0 to 3.0)
+     - 64
+     - 6
+     - 16 bits
+     - 64 records, 256 beats
+   * - 256-keyframe part (``feu_kf256``, release 4.0)
+     - 256
+     - 8
+     - 12 bits
+     - 256 records, 1,024 beats
+
 Ports
 -----
 
@@ -136,10 +163,10 @@ word give its type.
      - Other fields
    * - 0x1
      - pose header
-     - [5:0] pose ID
+     - [P-1:0] pose ID
    * - 0x2
      - factor header
-     - [5:0] pose ID i, [11:6] pose ID j, [27:12] factor tag
+     - [P-1:0] pose ID i, [2P-1:P] pose ID j, [27:2P] factor tag
    * - 0x3
      - drain header
      -
@@ -148,7 +175,10 @@ word give its type.
      - [2:0] beat index within the packet
 
 Fields that the table does not name are ignored on input and sent as zero on
-output.
+output. For example, a factor header of the 256-keyframe part with pose IDs
+200 and 72 and tag 0xABC is 0x2ABC_48C8, and the same IDs cannot be sent to
+the 64-keyframe part, whose header 0x2ABC_48C8 names pose IDs 8 and 35 and
+tag 0xABC4.
 
 A **pose packet** is one beat with ``tlast`` high: word 0 pose header, words
 1 to 4 the quaternion (w, x, y, z), words 5 to 7 the translation (x, y, z).
@@ -216,10 +246,10 @@ Packets take effect in stream order.
   overwrites any earlier value of that pose ID.
 - Drain barrier. Every update of the factors ahead of a drain is in the
   accumulator before the drain reads it, and factors behind the drain add
-  nothing until the drain has sent all 64 entries.
+  nothing until the drain has sent all K entries.
 - The factor buffer holds 64 factors and drains. When it is full,
   ``s_axis_tready`` stays low.
-- Outbound order. A drain's 64 records leave after the record of every factor
+- Outbound order. A drain's K records leave after the record of every factor
   ahead of it and before the record of any factor behind it.
 
 Outbound records
@@ -236,10 +266,10 @@ record has ``m_axis_tlast`` high.
      - Other fields
    * - 0x5
      - factor record header
-     - [5:0] pose ID i, [11:6] pose ID j, [27:12] factor tag
+     - [P-1:0] pose ID i, [2P-1:P] pose ID j, [27:2P] factor tag
    * - 0x6
      - drain record header
-     - [5:0] pose ID
+     - [P-1:0] pose ID
    * - 0x4
      - continuation
      - [2:0] beat index within the record
@@ -264,7 +294,7 @@ the sum of the gradients. An entry to which nothing was added since the last
 drain or ``rst_n`` sends zeros.
 
 Factor records leave in the order of the factors in the inbound stream. A
-drain sends 64 records, for pose IDs 0 to 63 in that order, then clears every
+drain sends K records, for pose IDs 0 to K-1 in that order, then clears every
 entry.
 
 The numbers in every record are bit-exact to the reference model. The sums
@@ -274,7 +304,7 @@ round-to-nearest-even after each addition.
 Throughput
 ----------
 
-The block evaluates one factor every P = floor(1280 / LANES) core cycles
+The block evaluates one factor every floor(1280 / LANES) core cycles
 (320 at four lanes) when the inbound stream supplies factors at that rate and
 the outbound stream is always ready. The figure is held in the capability
 register. A factor's record leaves about three periods after its last beat
@@ -299,8 +329,8 @@ during and after a core reset.
    * - 0x000
      - CAPABILITY
      - RO
-     - [7:0] LANES, [15:8] pose slots (64), [23:16] factor slots (64),
-       [31:24] version (0x02)
+     - [7:0] LANES, [15:8] pose slots K modulo 256, [23:16] factor slots
+       (64), [31:24] version (0x02)
    * - 0x004
      - STATUS
      - RO
@@ -340,6 +370,10 @@ during and after a core reset.
      - SCRATCH
      - RW
      - 32 bits, for software's use
+
+CAPABILITY[15:8] reads 64 (0x40) in the 64-keyframe part and 0 in the
+256-keyframe part, which software takes as 256 slots. The pose-ID width P and
+the tag width follow from it.
 
 ``irq`` is high while (IRQ_STATUS AND IRQ_ENABLE) is not zero. IRQ_STATUS
 bits 0 to 2 are set when the matching counter (DRAIN_COUNT, PACKET_ERRORS,
@@ -399,4 +433,4 @@ After either reset the port behind it accepts a transfer in the first cycle
 after the reset ends: ``s_axis_tready`` is high in the first ``clk`` cycle
 with ``rst_n`` high (unless the port is full), and the three AXI4-Lite ready
 outputs are high in the first ``lite_clk`` cycle with ``lite_rst_n`` high.
-A drain accepted in the first cycle after ``rst_n`` sends 64 records of zeros.
+A drain accepted in the first cycle after ``rst_n`` sends K records of zeros.

@@ -1411,3 +1411,66 @@ outputs. The climb now keeps the level nearest the aim. The leads are then
 46.5 to 72.4 ps at SS (2.1: 18.8 to 99.9 ps). We want them at or a little
 above the aim and no wider: below it the SRAM inputs' 50 ps hold needs
 buffers, and far above it the outputs do.
+
+Release 4.0: a 256-keyframe part
+--------------------------------
+
+Release 4.0 adds a second part, ``feu_kf256``, for mapping software that
+keeps a window of 256 keyframes. It is the 900 MHz evaluator of release 3.0
+with a pose store and an accumulator four times as deep, and it takes the
+slot of release 2.1 on the chip, so the top keeps its outline, pin wiring
+and power feeds. The 64-keyframe part stays as it is. One RTL carries both
+parts: the define ``FEU_KF256`` (in ``design_kf256.json``) sets the keyframe
+count K to 256, and without it K is 64.
+
+What changes with K
+~~~~~~~~~~~~~~~~~~~
+
+Pose IDs are log2(K) bits wide, 8 in the new part. The header fields move
+with them (``interface.rst``, Parts), so the factor tag shrinks to 12 bits.
+The pose store's two copies and the accumulator's four slices become
+fakeram7_256x256 (33.25 x 84.0 um), behind ``feu_sram_256x256``, which is
+built as ``feu_sram_64x256`` and has its own simulation model. The factor
+buffer keeps its four 64x256 macros and 64 slots.
+
+The 256 pose-loaded bits and the 1,024 slice-valid bits (256 poses times
+four slices) stay in flops in clock-gated banks, so a core reset and a drain
+still clear them without a sweep of the macros. The accumulator keeps its
+single five-cycle loop. Its pose-ID compare in the select cycle takes all
+eight bits, so two poses whose IDs agree in their low six bits never forward
+to each other. A drain reads 256 entries and sends 1,024 beats, and the
+pipeline stays stopped for that long. CAPABILITY[15:8] holds K modulo 256,
+which is 0 in the new part.
+
+Everything that the new part adds is switched by K. At K = 64 the RTL
+elaborates to release 3.0's registers, one for one and under the same
+names, which is what lets the equivalence check prove 3.0's synthesized
+netlist equal to the current RTL.
+
+Pose write stage
+~~~~~~~~~~~~~~~~
+
+In the new floorplan the pose store stands at the east end of the south leg,
+about 250 um from the inbound pins, so at K = 256 the pose store's write
+(enable, ID and the 256-bit beat) goes through one register stage on its way
+there. Only the macro write is delayed. The loaded bit of the pose is still
+set at the edge after the pose packet is accepted, because the loaded check
+of a factor right behind it is made when that factor's header reaches the
+parser, one cycle later.
+
+The ordering rules still hold with the stage. Say the pose packet is
+accepted in cycle t, so its data reaches the macros at the edge after cycle
+t+1.
+
+- A factor behind the packet has its header parsed in cycle t+1 at the
+  earliest and its fourth beat in cycle t+4. It is committed only then, and
+  the front end reads its poses later still, well after the write.
+- A factor ahead of the packet has read its poses before cycle t, since the
+  pose fence held the packet until then. The stage only moves the write
+  later.
+- The pose store's macros have one port, and a read would win the address.
+  In cycle t+1 no factor can be reading poses: every factor ahead of the
+  packet has read, and no factor behind it can be committed yet. An
+  assertion in ``feu_pose_store`` checks that a staged write never meets a
+  pose read, and another that a read never names a pose whose write is
+  still in the stage.
