@@ -52,6 +52,7 @@ include flow/views.mk
 include flow/pins.mk
 include tests/cases/netlist.mk
 include tests/cases/bench.mk
+include tests/cases/release_eq.mk
 include flow/power.mk
 
 # Technology set-up
