@@ -17,12 +17,14 @@ KIT_LIB := $(KIT)/lib/NLDM
 VT_FLAVOURS := LVT RVT SLVT
 LIB_GROUPS := AO INVBUF OA SEQ SIMPLE
 SLOW_LIBS := $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(LIB_GROUPS),$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
-MACRO_LIBS := $(KIT_LIB)/fakeram7_64x256.lib
+# Macros of the design description (the 64x256 alone in design.json)
+MACROS := $(shell $(TCLSH) scripts/design_json.tcl $(DESIGN_JSON) macros 2>/dev/null)
+MACRO_LIBS := $(foreach macro,$(MACROS),$(KIT_LIB)/$(macro).lib)
 # The kit has two fast views of the RVT simple cells; the older one matches
 # the slow view's release.
 FAST_LIBS := $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(LIB_GROUPS),$(firstword $(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*))))
 CELL_LEFS := $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-MACRO_LEFS := $(KIT)/lef/fakeram7_64x256.lef
+MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT)/lef/$(macro).lef)
 SIGNOFF_DIR := /opt/signoff
 
 # Stage folders
@@ -71,7 +73,7 @@ $(TECH)/layers.mk: $(TECH)/stamp
 synth: $(SYNTH_DIR)/feu.v
 
 $(SYNTH_DIR)/stamp: FORCE | $(TECH)/layers.mk
-	@test -n "$(TOP)" -a -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_JSON) gives no top or files" >&2; exit 1; }
+	@test -n "$(TOP)" -a -n "$(RTL_FILES)" -a -n "$(MACROS)" || { echo "synth: $(DESIGN_JSON) gives no top, files or macros" >&2; exit 1; }
 	@test $(words $(SLOW_LIBS)) -eq 15 || { echo "synth: found $(words $(SLOW_LIBS)) of 15 slow libraries" >&2; exit 1; }
 	@STAMP_SETTINGS='$(SYNTH_SETTINGS) slvt=$(SLVT_LIMIT_PCT)' scripts/stamp $@ $(DESIGN_JSON) $(RTL_FILES) \
 		$(SYNTH_SDC_FILES) $(SIGNOFF_DIR)/sdc.tcl tools/synth.tcl tools/tools.mk scripts/cell_report.tcl \

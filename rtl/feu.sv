@@ -46,6 +46,15 @@ module feu #(
   output logic [7:0]   scan_out
 );
 
+  // Keyframe count of the part
+`ifdef FEU_KF256
+  localparam int KEYFRAMES = 256;
+`else
+  localparam int KEYFRAMES = 64;
+`endif
+  localparam int POSE_BITS = $clog2(KEYFRAMES);
+  localparam int TAG_BITS = 28 - 2 * POSE_BITS;
+
   assign scan_out = '0;
 
   // Factor buffer and pose store
@@ -63,14 +72,14 @@ module feu #(
   logic [767:0] factor_omega_data;
   logic [6:0]   occupancy;
   logic         pose_write_valid;
-  logic [5:0]   pose_write_id;
+  logic [POSE_BITS-1:0] pose_write_id;
   logic [255:0] pose_write_data;
   logic         pose_read;
-  logic [5:0]   pose_read_i;
-  logic [5:0]   pose_read_j;
+  logic [POSE_BITS-1:0] pose_read_i;
+  logic [POSE_BITS-1:0] pose_read_j;
   logic [255:0] pose_a_data;
   logic [255:0] pose_b_data;
-  logic [63:0]  pose_valid;
+  logic [KEYFRAMES-1:0] pose_valid;
 
   // Pipeline control and status
   logic         out_hold;
@@ -86,9 +95,9 @@ module feu #(
   logic [8:0]   period_cycle;
   logic         lane_half;
   logic         s2_factor;
-  logic [5:0]   s2_pose_i;
-  logic [5:0]   s2_pose_j;
-  logic [15:0]  s2_tag;
+  logic [POSE_BITS-1:0] s2_pose_i;
+  logic [POSE_BITS-1:0] s2_pose_j;
+  logic [TAG_BITS-1:0] s2_tag;
   logic         handoff_write;
   logic         handoff_half;
   logic [4:0]   handoff_slot;
@@ -96,7 +105,7 @@ module feu #(
 
   // Slice updates and record words
   logic         upd_valid;
-  logic [5:0]   upd_pose;
+  logic [POSE_BITS-1:0] upd_pose;
   logic [1:0]   upd_slice;
   logic [7:0]   upd_mask;
   logic [255:0] upd_data;
@@ -106,14 +115,14 @@ module feu #(
   logic [255:0] rec_data;
   logic         rec_beat_done;
   logic         rec_last;
-  logic [5:0]   rec_pose_i;
-  logic [5:0]   rec_pose_j;
-  logic [15:0]  rec_tag;
+  logic [POSE_BITS-1:0] rec_pose_i;
+  logic [POSE_BITS-1:0] rec_pose_j;
+  logic [TAG_BITS-1:0] rec_tag;
 
   // Drain records
   logic         drain_valid;
   logic [1:0]   drain_beat;
-  logic [5:0]   drain_pose;
+  logic [POSE_BITS-1:0] drain_pose;
   logic [255:0] drain_data;
   logic         drain_ready;
 
@@ -124,7 +133,10 @@ module feu #(
   logic         event_forward;
   logic         event_drain;
 
-  feu_axis_in u_axis_in (
+  feu_axis_in #(
+    .KEYFRAMES (KEYFRAMES),
+    .POSE_BITS (POSE_BITS)
+  ) u_axis_in (
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
@@ -152,7 +164,10 @@ module feu #(
     .fence_hold         (fence_hold)
   );
 
-  feu_pose_store u_pose_store (
+  feu_pose_store #(
+    .KEYFRAMES (KEYFRAMES),
+    .POSE_BITS (POSE_BITS)
+  ) u_pose_store (
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
@@ -187,7 +202,8 @@ module feu #(
   );
 
   feu_front #(
-    .LANES (LANES)
+    .LANES     (LANES),
+    .POSE_BITS (POSE_BITS)
   ) u_front (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -220,7 +236,8 @@ module feu #(
   );
 
   feu_hessian #(
-    .LANES (LANES)
+    .LANES     (LANES),
+    .POSE_BITS (POSE_BITS)
   ) u_hessian (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -254,7 +271,9 @@ module feu #(
   );
 
   feu_acc #(
-    .LANES (LANES)
+    .LANES     (LANES),
+    .KEYFRAMES (KEYFRAMES),
+    .POSE_BITS (POSE_BITS)
   ) u_acc (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -277,7 +296,9 @@ module feu #(
     .acc_busy      (acc_busy)
   );
 
-  feu_axis_out u_axis_out (
+  feu_axis_out #(
+    .POSE_BITS (POSE_BITS)
+  ) u_axis_out (
     .clk                 (clk),
     .rst_n               (rst_n),
     .scan_en             (scan_en),
@@ -304,7 +325,8 @@ module feu #(
   );
 
   feu_csr #(
-    .LANES (LANES)
+    .LANES     (LANES),
+    .KEYFRAMES (KEYFRAMES)
   ) u_csr (
     .clk                 (clk),
     .rst_n               (rst_n),

@@ -8,14 +8,16 @@
 // loop to empty, then reads every entry and hands four beats per pose to the
 // outbound port, clearing the slice-valid bits as it goes.
 module feu_acc #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int KEYFRAMES = 64,
+  parameter int POSE_BITS = $clog2(KEYFRAMES)
 ) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
 
   input  logic         upd_valid,
-  input  logic [5:0]   upd_pose,
+  input  logic [POSE_BITS-1:0] upd_pose,
   input  logic [1:0]   upd_slice,
   input  logic [7:0]   upd_mask,
   input  logic [255:0] upd_data,
@@ -26,7 +28,7 @@ module feu_acc #(
 
   output logic         drain_valid,
   output logic [1:0]   drain_beat,
-  output logic [5:0]   drain_pose,
+  output logic [POSE_BITS-1:0] drain_pose,
   output logic [255:0] drain_data,
   input  logic         drain_ready,
 
@@ -37,7 +39,8 @@ module feu_acc #(
 
   localparam int QUEUE_DEPTH = 8;
   localparam int SLOT_BITS = 36;
-  localparam int ENTRY_BITS = 8 + LANES * SLOT_BITS;
+  localparam int HEADER_BITS = POSE_BITS + 2;
+  localparam int ENTRY_BITS = HEADER_BITS + LANES * SLOT_BITS;
 
   // Queue entry: pose, slice and up to LANES (valid, word, value) slots. Slot
   // n takes the masked word that has n masked words below it; every index
@@ -56,14 +59,14 @@ module feu_acc #(
 
   always_comb begin
     upd_entry = '0;
-    upd_entry[5:0] = upd_pose;
-    upd_entry[7:6] = upd_slice;
+    upd_entry[POSE_BITS-1:0] = upd_pose;
+    upd_entry[POSE_BITS +: 2] = upd_slice;
     for (int slot = 0; slot < LANES; slot++) begin
       for (int word = 0; word < 8; word++) begin
         if (upd_mask[word] && word_rank[word] == 3'(slot)) begin
-          upd_entry[8 + slot*SLOT_BITS] = 1'b1;
-          upd_entry[8 + slot*SLOT_BITS + 1 +: 3] = 3'(word);
-          upd_entry[8 + slot*SLOT_BITS + 4 +: 32] = upd_data[32*word +: 32];
+          upd_entry[HEADER_BITS + slot*SLOT_BITS] = 1'b1;
+          upd_entry[HEADER_BITS + slot*SLOT_BITS + 1 +: 3] = 3'(word);
+          upd_entry[HEADER_BITS + slot*SLOT_BITS + 4 +: 32] = upd_data[32*word +: 32];
         end
       end
     end
@@ -79,13 +82,13 @@ module feu_acc #(
   logic [3:0] queue_count_next;
 
   logic [ENTRY_BITS-1:0] head_entry;
-  logic [5:0] head_pose;
+  logic [POSE_BITS-1:0] head_pose;
   logic [1:0] head_slice;
 
   assign queue_push = upd_valid && (upd_mask != 8'd0);
   assign head_entry = queue[queue_head];
-  assign head_pose = head_entry[5:0];
-  assign head_slice = head_entry[7:6];
+  assign head_pose = head_entry[POSE_BITS-1:0];
+  assign head_slice = head_entry[POSE_BITS +: 2];
 
   // Entry storage
   // An entry is clocked only while the tail points at it: pose, slice and the
@@ -98,7 +101,7 @@ module feu_acc #(
     logic                   entry_open;
     logic                   entry_write;
     logic                   tag_clk;
-    logic [7:0]             header;
+    logic [HEADER_BITS-1:0] header;
     logic [LANES-1:0][3:0]  tag;
     logic [LANES-1:0][31:0] value;
 
@@ -114,9 +117,9 @@ module feu_acc #(
 
     always_ff @(posedge tag_clk) begin
       if (entry_write) begin
-        header <= upd_entry[7:0];
+        header <= upd_entry[HEADER_BITS-1:0];
         for (int slot = 0; slot < LANES; slot++) begin
-          tag[slot] <= upd_entry[8 + slot*SLOT_BITS +: 4];
+          tag[slot] <= upd_entry[HEADER_BITS + slot*SLOT_BITS +: 4];
         end
       end
     end
@@ -134,7 +137,7 @@ module feu_acc #(
 
       always_ff @(posedge value_clk) begin
         if (entry_write) begin
-          word <= upd_entry[8 + slot*SLOT_BITS + 4 +: 32];
+          word <= upd_entry[HEADER_BITS + slot*SLOT_BITS + 4 +: 32];
         end
       end
 
@@ -142,9 +145,9 @@ module feu_acc #(
     end
 
     always_comb begin
-      queue[entry][7:0] = header;
+      queue[entry][HEADER_BITS-1:0] = header;
       for (int slot = 0; slot < LANES; slot++) begin
-        queue[entry][8 + slot*SLOT_BITS +: SLOT_BITS] = {value[slot], tag[slot]};
+        queue[entry][HEADER_BITS + slot*SLOT_BITS +: SLOT_BITS] = {value[slot], tag[slot]};
       end
     end
   end
@@ -173,7 +176,7 @@ module feu_acc #(
   // A slot tag is the slot's valid bit and word index. The slot values are
   // only needed up to add 1, where they enter the adders.
   logic                   read_valid;
-  logic [5:0]             read_pose;
+  logic [POSE_BITS-1:0]   read_pose;
   logic [1:0]             read_slice;
   logic [LANES-1:0][3:0]  read_tag;
   logic [LANES-1:0][31:0] read_value;
@@ -182,20 +185,20 @@ module feu_acc #(
   logic [255:0]           captured_slice;
 
   logic                   add1_valid;
-  logic [5:0]             add1_pose;
+  logic [POSE_BITS-1:0]   add1_pose;
   logic [1:0]             add1_slice;
   logic [LANES-1:0][3:0]  add1_tag;
   logic [LANES-1:0][31:0] add1_value;
   logic [255:0]           add1_old;
 
   logic                   add2_valid;
-  logic [5:0]             add2_pose;
+  logic [POSE_BITS-1:0]   add2_pose;
   logic [1:0]             add2_slice;
   logic [LANES-1:0][3:0]  add2_tag;
   logic [255:0]           add2_old;
 
   logic                   write_valid;
-  logic [5:0]             write_pose;
+  logic [POSE_BITS-1:0]   write_pose;
   logic [1:0]             write_slice;
   logic [LANES-1:0][3:0]  write_tag;
   logic [255:0]           write_old;
@@ -218,20 +221,20 @@ module feu_acc #(
   assign queue_pop = issue;
 
   // Slice-valid bits, one per pose and slice
-  logic [3:0] slice_valid [64];
+  logic [3:0] slice_valid [KEYFRAMES];
   logic       drain_clear;
-  logic [5:0] drain_clear_pose;
+  logic [POSE_BITS-1:0] drain_clear_pose;
 
   // Eight poses share a gate. It opens in every reset cycle as well, so the
   // bits clear with rst_n alone and a drain straight after reset sends zeros.
-  for (genvar group = 0; group < 8; group++) begin : g_valid
+  for (genvar group = 0; group < KEYFRAMES / 8; group++) begin : g_valid
     logic            set_hit;
     logic            clear_hit;
     logic            group_clk;
     logic [7:0][3:0] valid;
 
-    assign set_hit   = issue && (head_pose[5:3] == 3'(group));
-    assign clear_hit = drain_clear && (drain_clear_pose[5:3] == 3'(group));
+    assign set_hit   = issue && (head_pose[POSE_BITS-1:3] == (POSE_BITS - 3)'(group));
+    assign clear_hit = drain_clear && (drain_clear_pose[POSE_BITS-1:3] == (POSE_BITS - 3)'(group));
 
     feu_clock_gate u_gate (
       .clk         (clk),
@@ -284,7 +287,7 @@ module feu_acc #(
     read_captured <= write_same_entry;
     read_slice_valid <= slice_valid[head_pose][head_slice];
     for (int slot = 0; slot < LANES; slot++) begin
-      read_tag[slot] <= head_entry[8 + slot*SLOT_BITS +: 4];
+      read_tag[slot] <= head_entry[HEADER_BITS + slot*SLOT_BITS +: 4];
     end
   end
 
@@ -300,7 +303,7 @@ module feu_acc #(
     );
 
     always_ff @(posedge value_clk) begin
-      word <= head_entry[8 + slot*SLOT_BITS + 4 +: 32];
+      word <= head_entry[HEADER_BITS + slot*SLOT_BITS + 4 +: 32];
     end
 
     assign read_value[slot] = word;
@@ -333,8 +336,8 @@ module feu_acc #(
   logic [255:0] macro_read_data [4];
   logic [3:0]   macro_read;
   logic [3:0]   macro_write;
-  logic [5:0]   macro_address [4];
-  logic [5:0]   drain_read_pose;
+  logic [POSE_BITS-1:0] macro_address [4];
+  logic [POSE_BITS-1:0] drain_read_pose;
   logic         drain_read;
 
   for (genvar s = 0; s < 4; s++) begin : g_macro
@@ -343,7 +346,11 @@ module feu_acc #(
     assign macro_address[s] = macro_write[s] ? write_pose : (drain_read ? drain_read_pose : head_pose);
   end
 
+`ifdef FEU_KF256
+  feu_sram_256x256 u_acc_0 (
+`else
   feu_sram_64x256 u_acc_0 (
+`endif
     .clk          (clk),
     .test_enable  (scan_en),
     .read_enable  (macro_read[0]),
@@ -353,7 +360,11 @@ module feu_acc #(
     .read_data    (macro_read_data[0])
   );
 
+`ifdef FEU_KF256
+  feu_sram_256x256 u_acc_1 (
+`else
   feu_sram_64x256 u_acc_1 (
+`endif
     .clk          (clk),
     .test_enable  (scan_en),
     .read_enable  (macro_read[1]),
@@ -363,7 +374,11 @@ module feu_acc #(
     .read_data    (macro_read_data[1])
   );
 
+`ifdef FEU_KF256
+  feu_sram_256x256 u_acc_2 (
+`else
   feu_sram_64x256 u_acc_2 (
+`endif
     .clk          (clk),
     .test_enable  (scan_en),
     .read_enable  (macro_read[2]),
@@ -373,7 +388,11 @@ module feu_acc #(
     .read_data    (macro_read_data[2])
   );
 
+`ifdef FEU_KF256
+  feu_sram_256x256 u_acc_3 (
+`else
   feu_sram_64x256 u_acc_3 (
+`endif
     .clk          (clk),
     .test_enable  (scan_en),
     .read_enable  (macro_read[3]),
@@ -559,7 +578,7 @@ module feu_acc #(
   } drain_state_t;
 
   drain_state_t drain_state;
-  logic [5:0]   drain_counter;
+  logic [POSE_BITS-1:0] drain_counter;
   logic [1:0]   beat_counter;
   logic [3:0]   drain_slice_valid;
   logic         loop_empty;
@@ -611,12 +630,12 @@ module feu_acc #(
           if (beat_accepted) begin
             beat_counter <= beat_counter + 2'd1;
             if (beat_counter == 2'd3) begin
-              if (drain_counter == 6'd63) begin
+              if (drain_counter == POSE_BITS'(KEYFRAMES - 1)) begin
                 drain_state <= DRAIN_IDLE;
                 drain_busy <= 1'b0;
                 event_drain <= 1'b1;
               end else begin
-                drain_counter <= drain_counter + 6'd1;
+                drain_counter <= drain_counter + POSE_BITS'(1);
                 drain_state <= DRAIN_READ;
               end
             end

@@ -4,7 +4,10 @@
 // last beat, and a drain takes a slot of its own. Malformed packets are dropped through
 // tlast and counted once, and factors naming equal or unloaded poses are dropped at their
 // last beat. A pose packet is held on the port until the fence opens.
-module feu_axis_in (
+module feu_axis_in #(
+  parameter int KEYFRAMES = 64,
+  parameter int POSE_BITS = $clog2(KEYFRAMES)
+) (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          scan_en,
@@ -24,9 +27,9 @@ module feu_axis_in (
   input  logic [6:0]    occupancy,
 
   output logic          pose_write_valid,
-  output logic [5:0]    pose_write_id,
+  output logic [POSE_BITS-1:0] pose_write_id,
   output logic [255:0]  pose_write_data,
-  input  logic [63:0]   pose_valid,
+  input  logic [KEYFRAMES-1:0] pose_valid,
 
   input  logic          factor_take,
   input  logic [3:0]    take_header_type,
@@ -189,8 +192,8 @@ module feu_axis_in (
   logic         beat_good;
   logic         slot_free;
   logic         macro_free;
-  logic [5:0]   pose_i;
-  logic [5:0]   pose_j;
+  logic [POSE_BITS-1:0] pose_i;
+  logic [POSE_BITS-1:0] pose_j;
   logic         poses_loaded;
 
   assign head_type         = head_data[31:28];
@@ -204,8 +207,8 @@ module feu_axis_in (
   assign slot_free         = !full && !head_read_macros[0];
   assign macro_free        = !head_read_macros[factor_beat];
 
-  assign pose_i       = head_data[5:0];
-  assign pose_j       = head_data[11:6];
+  assign pose_i       = head_data[POSE_BITS-1:0];
+  assign pose_j       = head_data[2*POSE_BITS-1:POSE_BITS];
   assign poses_loaded = pose_valid[pose_i] && pose_valid[pose_j] && pose_i != pose_j;
 
   // Actions on the head beat

@@ -2,7 +2,9 @@
 // them, takes drain beats from the accumulator, and sends both through a
 // two-beat FIFO whose head is the m_axis register. Word 0 of every beat is
 // written here: the record header on beat 0, a continuation word otherwise.
-module feu_axis_out (
+module feu_axis_out #(
+  parameter int POSE_BITS = 6
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -13,13 +15,13 @@ module feu_axis_out (
   input  logic [255:0] rec_data,
   input  logic         rec_beat_done,
   input  logic         rec_last,
-  input  logic [5:0]   rec_pose_i,
-  input  logic [5:0]   rec_pose_j,
-  input  logic [15:0]  rec_tag,
+  input  logic [POSE_BITS-1:0] rec_pose_i,
+  input  logic [POSE_BITS-1:0] rec_pose_j,
+  input  logic [27-2*POSE_BITS:0] rec_tag,
 
   input  logic         drain_valid,
   input  logic [1:0]   drain_beat,
-  input  logic [5:0]   drain_pose,
+  input  logic [POSE_BITS-1:0] drain_pose,
   input  logic [255:0] drain_data,
   output logic         drain_ready,
 
@@ -96,7 +98,7 @@ module feu_axis_out (
   always_comb begin
     drain_beat_data = drain_data;
     if (drain_beat == 2'd0) begin
-      drain_beat_data[31:0] = {TYPE_DRAIN_RECORD, 22'd0, drain_pose};
+      drain_beat_data[31:0] = {TYPE_DRAIN_RECORD, (28 - POSE_BITS)'(0), drain_pose};
     end else begin
       drain_beat_data[31:0] = {TYPE_CONTINUATION, 26'd0, drain_beat};
     end

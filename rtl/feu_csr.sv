@@ -3,7 +3,8 @@
 // is an ordinary timed path. The lite half keeps a copy of each counter that raises an
 // interrupt and sets an IRQ_STATUS bit when the counter moves away from its copy.
 module feu_csr #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int KEYFRAMES = 64
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -64,7 +65,8 @@ module feu_csr #(
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
-  localparam logic [31:0] CAPABILITY_VALUE = {8'h02, 8'd64, 8'd64, 8'(LANES)};
+  // The pose-slot field is the slot count modulo 256, so the 256-keyframe part reads 0.
+  localparam logic [31:0] CAPABILITY_VALUE = {8'h02, 8'd64, 8'(KEYFRAMES % 256), 8'(LANES)};
 
   // Event samples. We register the pulses before counting, which takes their source logic
   // off the counter and copy paths.

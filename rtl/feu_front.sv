@@ -5,7 +5,8 @@
 // pipeline at every wrap, and it issues the reads of the factor buffer and the
 // pose store. Every register of the pipeline holds while stall is high.
 module feu_front #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int POSE_BITS = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -19,8 +20,8 @@ module feu_front #(
   input  logic         factor_head_valid,
   output logic         factor_take,
   output logic         pose_read,
-  output logic [5:0]   pose_read_i,
-  output logic [5:0]   pose_read_j,
+  output logic [POSE_BITS-1:0] pose_read_i,
+  output logic [POSE_BITS-1:0] pose_read_j,
   // The pose header and word 7 of a factor's first beat are not read.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [255:0] factor_take_data,
@@ -34,9 +35,9 @@ module feu_front #(
   output logic [8:0]   period_cycle,
   output logic         lane_half,
   output logic         s2_factor,
-  output logic [5:0]   s2_pose_i,
-  output logic [5:0]   s2_pose_j,
-  output logic [15:0]  s2_tag,
+  output logic [POSE_BITS-1:0] s2_pose_i,
+  output logic [POSE_BITS-1:0] s2_pose_j,
+  output logic [27-2*POSE_BITS:0] s2_tag,
 
   output logic         handoff_write,
   output logic         handoff_half,
@@ -104,8 +105,8 @@ module feu_front #(
   assign take_is_drain  = factor_take_data[31:28] == TYPE_DRAIN;
   assign factor_take    = take_cycle && !stall && factor_head_valid;
   assign pose_read      = last_cycle && !stall && taken && take_is_factor;
-  assign pose_read_i    = factor_take_data[5:0];
-  assign pose_read_j    = factor_take_data[11:6];
+  assign pose_read_i    = factor_take_data[POSE_BITS-1:0];
+  assign pose_read_j    = factor_take_data[2*POSE_BITS-1:POSE_BITS];
 
   always_ff @(posedge pipe_clk) begin
     if (!rst_n) begin
@@ -175,9 +176,9 @@ module feu_front #(
   assign pipe_busy         = s0_valid || s1_valid
                              || (s2_valid && (!s2_drain || period_cycle <= 9'(DRAIN_CYCLE)));
   assign s2_factor         = s2_valid && !s2_drain;
-  assign s2_pose_i         = s2_header[5:0];
-  assign s2_pose_j         = s2_header[11:6];
-  assign s2_tag            = s2_header[27:12];
+  assign s2_pose_i         = s2_header[POSE_BITS-1:0];
+  assign s2_pose_j         = s2_header[2*POSE_BITS-1:POSE_BITS];
+  assign s2_tag            = s2_header[27:2*POSE_BITS];
 
   // Program fetch
   // Each source is registered with its register index decoded into two

@@ -6,7 +6,8 @@
 // result finishes, to write it into J_i or W, the outbound record or a slice
 // update of the accumulator.
 module feu_hessian #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int POSE_BITS = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -16,9 +17,9 @@ module feu_hessian #(
   input  logic [8:0]   period_cycle,
   input  logic         lane_half,
   input  logic         s2_factor,
-  input  logic [5:0]   s2_pose_i,
-  input  logic [5:0]   s2_pose_j,
-  input  logic [15:0]  s2_tag,
+  input  logic [POSE_BITS-1:0] s2_pose_i,
+  input  logic [POSE_BITS-1:0] s2_pose_j,
+  input  logic [27-2*POSE_BITS:0] s2_tag,
 
   input  logic         handoff_write,
   input  logic         handoff_half,
@@ -27,7 +28,7 @@ module feu_hessian #(
   input  logic [767:0] factor_omega_data,
 
   output logic         upd_valid,
-  output logic [5:0]   upd_pose,
+  output logic [POSE_BITS-1:0] upd_pose,
   output logic [1:0]   upd_slice,
   output logic [7:0]   upd_mask,
   output logic [255:0] upd_data,
@@ -38,9 +39,9 @@ module feu_hessian #(
   output logic [255:0] rec_data,
   output logic         rec_beat_done,
   output logic         rec_last,
-  output logic [5:0]   rec_pose_i,
-  output logic [5:0]   rec_pose_j,
-  output logic [15:0]  rec_tag
+  output logic [POSE_BITS-1:0] rec_pose_i,
+  output logic [POSE_BITS-1:0] rec_pose_j,
+  output logic [27-2*POSE_BITS:0] rec_tag
 );
 
   localparam int PERIOD = 1280 / LANES;
