@@ -45,6 +45,8 @@ module feu_axis_in #(
   localparam logic [3:0] TYPE_DRAIN        = 4'h3;
   localparam logic [3:0] TYPE_CONTINUATION = 4'h4;
 
+  localparam bit CHECK_STAGE = KEYFRAMES > 64;
+
   typedef enum logic [1:0] {
     PARSE_HEADER,
     PARSE_FACTOR,
@@ -209,7 +211,39 @@ module feu_axis_in #(
 
   assign pose_i       = head_data[POSE_BITS-1:0];
   assign pose_j       = head_data[2*POSE_BITS-1:POSE_BITS];
-  assign poses_loaded = pose_valid[pose_i] && pose_valid[pose_j] && pose_i != pose_j;
+
+  // Loaded check
+  // With 256 keyframes the two 256:1 reads take a cycle of their own: the IDs are
+  // registered as the header pops, and the check is made in the next cycle, while the
+  // parser waits for beat 1. The last beat comes two cycles later at the earliest.
+  logic [POSE_BITS-1:0] check_i;
+  logic [POSE_BITS-1:0] check_j;
+
+  if (CHECK_STAGE) begin : g_check_stage
+    logic                 id_clk;
+    logic [POSE_BITS-1:0] held_i;
+    logic [POSE_BITS-1:0] held_j;
+
+    feu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pop && parse_state == PARSE_HEADER),
+      .test_enable (scan_en),
+      .gated_clk   (id_clk)
+    );
+
+    always_ff @(posedge id_clk) begin
+      held_i <= pose_i;
+      held_j <= pose_j;
+    end
+
+    assign check_i = held_i;
+    assign check_j = held_j;
+  end else begin : g_check_direct
+    assign check_i = pose_i;
+    assign check_j = pose_j;
+  end
+
+  assign poses_loaded = pose_valid[check_i] && pose_valid[check_j] && check_i != check_j;
 
   // Actions on the head beat
   logic in_header;
@@ -288,16 +322,22 @@ module feu_axis_in #(
     end
   end
 
-  // The pose check is made at beat 0. No pose can be written before the factor's last
-  // beat, so the result is the one that the last beat would see.
+  // The pose check is made at beat 0, or in the cycle after it behind the check stage. No
+  // pose can be written before the factor's last beat, so the result is the one that the
+  // last beat would see.
   always_ff @(posedge clk) begin
     if (pop) begin
       if (parse_state == PARSE_HEADER) begin
         factor_beat <= 2'd1;
-        poses_good  <= poses_loaded;
+        if (!CHECK_STAGE) begin
+          poses_good <= poses_loaded;
+        end
       end else begin
         factor_beat <= factor_beat + 2'd1;
       end
+    end
+    if (CHECK_STAGE && parse_state == PARSE_FACTOR && factor_beat == 2'd1) begin
+      poses_good <= poses_loaded;
     end
   end
 
