@@ -41,6 +41,7 @@ module feu_acc #(
   localparam int SLOT_BITS = 36;
   localparam int HEADER_BITS = POSE_BITS + 2;
   localparam int ENTRY_BITS = HEADER_BITS + LANES * SLOT_BITS;
+  localparam bit DRAIN_STAGE = KEYFRAMES > 64;
 
   // Queue entry: pose, slice and up to LANES (valid, word, value) slots. Slot
   // n takes the masked word that has n masked words below it; every index
@@ -582,21 +583,87 @@ module feu_acc #(
   logic [1:0]   beat_counter;
   logic [3:0]   drain_slice_valid;
   logic         loop_empty;
+  logic         send_valid;
+  logic         send_ready;
+  logic [255:0] send_data;
   logic         beat_accepted;
 
   assign loop_empty = (queue_count == 4'd0) && !read_valid && !add1_valid
                    && !add2_valid && !write_valid;
-  assign draining = (drain_state != DRAIN_IDLE);
+  assign draining = (drain_state != DRAIN_IDLE) || (DRAIN_STAGE && drain_busy);
   assign drain_reading = (drain_state == DRAIN_READ) || (drain_state == DRAIN_SEND);
   assign drain_read = (drain_state == DRAIN_READ);
   assign drain_read_pose = drain_counter;
   assign drain_clear = drain_read;
   assign drain_clear_pose = drain_counter;
-  assign drain_valid = (drain_state == DRAIN_SEND);
-  assign drain_beat = beat_counter;
-  assign drain_pose = drain_counter;
-  assign drain_data = drain_slice_valid[beat_counter] ? macro_read_data[beat_counter] : 256'd0;
-  assign beat_accepted = drain_valid && drain_ready;
+  assign send_valid = (drain_state == DRAIN_SEND);
+  assign send_data = drain_slice_valid[beat_counter] ? macro_read_data[beat_counter] : 256'd0;
+  assign beat_accepted = send_valid && send_ready;
+
+  // Record stage
+  // In the 256-keyframe part the macros stand 100 to 180 um from the outbound pins, so
+  // every drain beat is registered on its way there. The stage takes a beat whenever it
+  // is empty or its own beat leaves, so the drain keeps its rate.
+  logic                 record_valid;
+  logic [1:0]           record_beat;
+  logic [POSE_BITS-1:0] record_pose;
+  logic [255:0]         record_data;
+
+  if (DRAIN_STAGE) begin : g_record_stage
+    logic record_clk;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        record_valid <= 1'b0;
+      end else if (send_ready) begin
+        record_valid <= send_valid;
+      end
+    end
+
+    feu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (beat_accepted),
+      .test_enable (scan_en),
+      .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      record_beat <= beat_counter;
+      record_pose <= drain_counter;
+    end
+
+    // The outbound port writes word 0 of every beat, so it is not held.
+    assign record_data[31:0] = '0;
+
+    for (genvar word = 1; word < 8; word++) begin : g_word
+      logic        word_clk;
+      logic [31:0] held;
+
+      feu_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (beat_accepted),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        held <= send_data[32 * word +: 32];
+      end
+
+      assign record_data[32 * word +: 32] = held;
+    end
+  end else begin : g_record_direct
+    assign record_valid = 1'b0;
+    assign record_beat  = '0;
+    assign record_pose  = '0;
+    assign record_data  = '0;
+  end
+
+  assign send_ready = DRAIN_STAGE ? !record_valid || drain_ready : drain_ready;
+  assign drain_valid = DRAIN_STAGE ? record_valid : send_valid;
+  assign drain_beat = DRAIN_STAGE ? record_beat : beat_counter;
+  assign drain_pose = DRAIN_STAGE ? record_pose : drain_counter;
+  assign drain_data = DRAIN_STAGE ? record_data : send_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -613,6 +680,9 @@ module feu_acc #(
           if (drain_start) begin
             drain_state <= DRAIN_WAIT;
             drain_busy <= 1'b1;
+          end else if (DRAIN_STAGE && drain_busy && drain_valid && drain_ready) begin
+            drain_busy <= 1'b0;
+            event_drain <= 1'b1;
           end
         end
         DRAIN_WAIT: begin
@@ -631,9 +701,11 @@ module feu_acc #(
             beat_counter <= beat_counter + 2'd1;
             if (beat_counter == 2'd3) begin
               if (drain_counter == POSE_BITS'(KEYFRAMES - 1)) begin
+                // Behind the record stage the drain ends as its last beat leaves
+                // the stage, in the idle state.
                 drain_state <= DRAIN_IDLE;
-                drain_busy <= 1'b0;
-                event_drain <= 1'b1;
+                drain_busy <= DRAIN_STAGE;
+                event_drain <= !DRAIN_STAGE;
               end else begin
                 drain_counter <= drain_counter + POSE_BITS'(1);
                 drain_state <= DRAIN_READ;
