@@ -226,6 +226,24 @@ module feu_acc #(
   logic       drain_clear;
   logic [POSE_BITS-1:0] drain_clear_pose;
 
+  // Reset of the valid bits
+  // With 256 keyframes the 1,024 bits reset from a registered copy of rst_n. That
+  // keeps them off the rst_n net, which has to reach s_axis_tready within its budget,
+  // and keeps rst_n out of the drain's 256:1 read. The bits clear for one cycle more,
+  // in which no update can issue yet.
+  logic reset_copy;
+  logic valid_rst_n;
+
+  if (KEYFRAMES > 64) begin : g_valid_reset
+    always_ff @(posedge clk) begin
+      reset_copy <= rst_n;
+    end
+  end else begin : g_valid_reset_direct
+    assign reset_copy = 1'b1;
+  end
+
+  assign valid_rst_n = KEYFRAMES > 64 ? reset_copy : rst_n;
+
   // Eight poses share a gate. It opens in every reset cycle as well, so the
   // bits clear with rst_n alone and a drain straight after reset sends zeros.
   for (genvar group = 0; group < KEYFRAMES / 8; group++) begin : g_valid
@@ -239,13 +257,13 @@ module feu_acc #(
 
     feu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (!rst_n || set_hit || clear_hit),
+      .enable      (!valid_rst_n || set_hit || clear_hit),
       .test_enable (scan_en),
       .gated_clk   (group_clk)
     );
 
     always_ff @(posedge group_clk) begin
-      if (!rst_n) begin
+      if (!valid_rst_n) begin
         valid <= '0;
       end else begin
         if (set_hit) begin
