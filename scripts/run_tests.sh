@@ -32,11 +32,11 @@ generated() {
     git diff --exit-code --stat -- rtl doc tests/cases/vectors
 }
 
-# One unit bench in the simulator: bench TOP FILES...
+# One unit bench in the simulator, built in a folder of its own: bench NAME TOP OPTIONS_AND_FILES...
 bench() {
-  local top=$1
-  shift
-  local dir=$out/$top
+  local dir=$out/$1
+  local top=$2
+  shift 2
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module "$top" \
     -Mdir "$dir" "$@" > "$dir.build.log" 2>&1 || { cat "$dir.build.log"; return 1; }
   "$dir/V$top" > "$dir.run.log" 2>&1
@@ -56,15 +56,22 @@ run power_table python3 tests/cases/test_power_table.py "$out/power_table"
 run power_units python3 tests/cases/test_power_table2.py "$out/power_table2"
 run spare_check python3 tests/cases/test_spare_check.py --out "$out/spare_check"
 run pin_check python3 tests/cases/test_pin_check.py --out "$out/pin_check"
-run fma_bench bench feu_fma_tb tests/cases/feu_fma_tb.sv rtl/feu_fma.sv
-run fp_add_bench bench feu_fp_add_tb tests/cases/feu_fp_add_tb.sv rtl/feu_fp_add.sv rtl/feu_clock_gate.sv \
-  -Wno-SPECIFYIGN -v "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-run acc_bench bench feu_acc_tb tests/cases/feu_acc_tb.sv rtl/feu_acc.sv rtl/feu_fp_add.sv \
-  rtl/feu_sram_64x256.sv rtl/feu_clock_gate.sv tests/models/fakeram7_64x256.sv -Wno-SPECIFYIGN \
-  -v "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-run acc_reset_bench bench feu_acc_reset_tb tests/cases/feu_acc_reset_tb.sv rtl/feu_acc.sv rtl/feu_fp_add.sv \
-  rtl/feu_sram_64x256.sv rtl/feu_clock_gate.sv tests/models/fakeram7_64x256.sv -Wno-SPECIFYIGN \
-  -v "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+cells="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+acc_64="rtl/feu_acc.sv rtl/feu_fp_add.sv rtl/feu_sram_64x256.sv rtl/feu_clock_gate.sv tests/models/fakeram7_64x256.sv"
+acc_256="-GKEYFRAMES=256 -DFEU_KF256 rtl/feu_acc.sv rtl/feu_fp_add.sv rtl/feu_sram_256x256.sv rtl/feu_clock_gate.sv
+  tests/models/fakeram7_256x256.sv"
+run fma_bench bench feu_fma_tb feu_fma_tb tests/cases/feu_fma_tb.sv rtl/feu_fma.sv
+run fp_add_bench bench feu_fp_add_tb feu_fp_add_tb tests/cases/feu_fp_add_tb.sv rtl/feu_fp_add.sv rtl/feu_clock_gate.sv \
+  -Wno-SPECIFYIGN -v "$cells"
+# shellcheck disable=SC2086
+run acc_bench bench feu_acc_tb feu_acc_tb tests/cases/feu_acc_tb.sv $acc_64 -Wno-SPECIFYIGN -v "$cells"
+# shellcheck disable=SC2086
+run acc_reset_bench bench feu_acc_reset_tb feu_acc_reset_tb tests/cases/feu_acc_reset_tb.sv $acc_64 -Wno-SPECIFYIGN -v "$cells"
+# shellcheck disable=SC2086
+run acc_bench_kf256 bench feu_acc_tb_kf256 feu_acc_tb tests/cases/feu_acc_tb.sv $acc_256 -Wno-SPECIFYIGN -v "$cells"
+# shellcheck disable=SC2086
+run acc_reset_bench_kf256 bench feu_acc_reset_tb_kf256 feu_acc_reset_tb tests/cases/feu_acc_reset_tb.sv $acc_256 \
+  -Wno-SPECIFYIGN -v "$cells"
 run pipe_benches tests/cases/run_pipe_benches.sh "$out/pipe"
 run port_benches tests/cases/run_port_benches.sh "$out/ports"
 run block_bench make --no-print-directory B="$(dirname "$out")" bench-sim bench-sim-negative

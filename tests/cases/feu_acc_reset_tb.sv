@@ -1,7 +1,13 @@
 // Unit bench of the accumulator across a core reset: sums drained before it, zeros after it
 `timescale 1ns/1ps
 
-module feu_acc_reset_tb;
+module feu_acc_reset_tb #(
+  parameter int KEYFRAMES = 64
+);
+
+  localparam int POSE_BITS = $clog2(KEYFRAMES);
+  localparam int BEATS = 4 * KEYFRAMES;
+  localparam int LAST = KEYFRAMES - 1;
 
   localparam logic [31:0] HALF  = 32'h3F00_0000;
   localparam logic [31:0] ONE   = 32'h3F80_0000;
@@ -16,7 +22,7 @@ module feu_acc_reset_tb;
   always #0.625 clk = ~clk;
 
   logic         upd_valid = 1'b0;
-  logic [5:0]   upd_pose = '0;
+  logic [POSE_BITS-1:0] upd_pose = '0;
   logic [1:0]   upd_slice = '0;
   logic [7:0]   upd_mask = '0;
   logic [255:0] upd_data = '0;
@@ -25,17 +31,17 @@ module feu_acc_reset_tb;
   logic         drain_busy;
   logic         drain_valid;
   logic [1:0]   drain_beat;
-  logic [5:0]   drain_pose;
+  logic [POSE_BITS-1:0] drain_pose;
   logic [255:0] drain_data;
   logic         drain_ready = 1'b1;
   logic         event_forward;
   logic         event_drain;
   logic         acc_busy;
 
-  feu_acc #(.LANES(3)) dut (.*);
+  feu_acc #(.LANES(3), .KEYFRAMES(KEYFRAMES)) dut (.*);
 
-  logic [255:0] expected [256];
-  logic [255:0] received [256];
+  logic [255:0] expected [BEATS];
+  logic [255:0] received [BEATS];
   int beats;
   int errors = 0;
 
@@ -46,13 +52,13 @@ module feu_acc_reset_tb;
         $error("drain beat %0d came as pose %0d beat %0d", beats, drain_pose, drain_beat);
         errors++;
       end
-      received[beats % 256] <= drain_data;
+      received[beats % BEATS] <= drain_data;
       beats <= beats + 1;
     end
   end
 
   // Inputs change at the falling edge, away from the clock gates' latches.
-  task automatic update(input logic [5:0] pose, input logic [1:0] slice, input int word, input logic [31:0] value);
+  task automatic update(input logic [POSE_BITS-1:0] pose, input logic [1:0] slice, input int word, input logic [31:0] value);
     @(negedge clk);
     while (acc_hold) @(negedge clk);
     upd_valid = 1'b1;
@@ -67,7 +73,7 @@ module feu_acc_reset_tb;
   endtask
 
   task automatic clear_expected();
-    for (int index = 0; index < 256; index++) begin
+    for (int index = 0; index < BEATS; index++) begin
       expected[index] = '0;
     end
   endtask
@@ -88,11 +94,11 @@ module feu_acc_reset_tb;
       @(negedge clk);
       waited++;
     end
-    if (beats != 256) begin
-      $error("%s: %0d drain beats, expected 256", phase, beats);
+    if (beats != BEATS) begin
+      $error("%s: %0d drain beats, expected %0d", phase, beats, BEATS);
       errors++;
     end
-    for (int index = 0; index < 256; index++) begin
+    for (int index = 0; index < BEATS; index++) begin
       if (received[index] !== expected[index]) begin
         $error("%s: pose %0d slice %0d: expected %h got %h", phase, index / 4, index % 4, expected[index],
                received[index]);
@@ -123,11 +129,11 @@ module feu_acc_reset_tb;
     // Sums before any reset, one update per slice and a second one forwarded
     update(6'd5, 2'd1, 1, ONE);
     update(6'd5, 2'd1, 2, TWO);
-    update(6'd63, 2'd3, 1, THREE);
+    update(POSE_BITS'(LAST), 2'd3, 1, THREE);
     clear_expected();
     expect_word(5, 1, 1, ONE);
     expect_word(5, 1, 2, TWO);
-    expect_word(63, 3, 1, THREE);
+    expect_word(LAST, 3, 1, THREE);
     drain_and_compare("before reset");
 
     // Sums written to the macros, then two cycles of core reset

@@ -1,9 +1,14 @@
 // Unit bench of the accumulator: slice updates at every spacing, then a drain
 `timescale 1ns/1ps
 
-module feu_acc_tb;
+module feu_acc_tb #(
+  parameter int KEYFRAMES = 64
+);
 
   localparam int UPDATES_MAX = 512;
+  localparam int POSE_BITS = $clog2(KEYFRAMES);
+  localparam int BEATS = 4 * KEYFRAMES;
+  localparam string VECTORS = KEYFRAMES == 64 ? "tests/cases/vectors/acc" : "tests/cases/vectors/acc_kf256";
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -11,7 +16,7 @@ module feu_acc_tb;
   always #0.625 clk = ~clk;
 
   logic         upd_valid;
-  logic [5:0]   upd_pose;
+  logic [POSE_BITS-1:0] upd_pose;
   logic [1:0]   upd_slice;
   logic [7:0]   upd_mask;
   logic [255:0] upd_data;
@@ -20,17 +25,17 @@ module feu_acc_tb;
   logic         drain_busy;
   logic         drain_valid;
   logic [1:0]   drain_beat;
-  logic [5:0]   drain_pose;
+  logic [POSE_BITS-1:0] drain_pose;
   logic [255:0] drain_data;
   logic         drain_ready;
   logic         event_forward;
   logic         event_drain;
   logic         acc_busy;
 
-  feu_acc #(.LANES(4)) dut (.*);
+  feu_acc #(.LANES(4), .KEYFRAMES(KEYFRAMES)) dut (.*);
 
   logic [287:0] updates [UPDATES_MAX];
-  logic [255:0] expected [256];
+  logic [255:0] expected [BEATS];
   logic [31:0] size [1];
   int update_count;
   int forward_count;
@@ -38,9 +43,9 @@ module feu_acc_tb;
   int beats;
 
   initial begin
-    $readmemh("tests/cases/vectors/acc/size.hex", size);
-    $readmemh("tests/cases/vectors/acc/updates.hex", updates);
-    $readmemh("tests/cases/vectors/acc/expected.hex", expected);
+    $readmemh({VECTORS, "/size.hex"}, size);
+    $readmemh({VECTORS, "/updates.hex"}, updates);
+    $readmemh({VECTORS, "/expected.hex"}, expected);
     update_count = int'(size[0]);
   end
 
@@ -78,7 +83,7 @@ module feu_acc_tb;
       repeat (int'(updates[index][287:280])) @(posedge clk);
       while (acc_hold) @(posedge clk);
       upd_valid <= 1'b1;
-      upd_pose <= updates[index][277:272];
+      upd_pose <= updates[index][272 +: POSE_BITS];
       upd_slice <= updates[index][265:264];
       upd_mask <= updates[index][263:256];
       upd_data <= updates[index][255:0];
@@ -92,11 +97,11 @@ module feu_acc_tb;
     drain_start <= 1'b0;
     // Ready and the beat are taken at the falling edge, half a cycle before
     // the rising edge that completes the handshake.
-    while (beats < 256) begin
+    while (beats < BEATS) begin
       @(negedge clk);
       drain_ready = ($urandom_range(0, 3) != 0);
       if (drain_valid && drain_ready) begin
-        if (drain_pose != 6'(beats / 4) || drain_beat != 2'(beats % 4)) begin
+        if (drain_pose != POSE_BITS'(beats / 4) || drain_beat != 2'(beats % 4)) begin
           $error("drain beat %0d came as pose %0d beat %0d", beats, drain_pose, drain_beat);
           errors++;
         end
@@ -119,7 +124,7 @@ module feu_acc_tb;
       errors++;
     end
     $display("%0d updates, %0d forwarded, %0d drain beats compared", update_count, forward_count, beats);
-    if (errors == 0 && beats == 256 && update_count > 0) begin
+    if (errors == 0 && beats == BEATS && update_count > 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");

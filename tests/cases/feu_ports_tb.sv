@@ -1,7 +1,13 @@
 // Unit bench of the inbound port with the pose store and the factor buffer.
 `timescale 1ns/1ps
 
-module feu_ports_tb;
+module feu_ports_tb #(
+  parameter int KEYFRAMES = 64
+);
+
+  localparam int POSE_BITS = $clog2(KEYFRAMES);
+  localparam int TAG_BITS = 28 - 2 * POSE_BITS;
+  localparam int LAST = KEYFRAMES - 1;
 
   localparam logic [3:0] TYPE_POSE         = 4'h1;
   localparam logic [3:0] TYPE_FACTOR       = 4'h2;
@@ -27,13 +33,13 @@ module feu_ports_tb;
   logic          full;
   logic          all_taken;
   logic          pose_write_valid;
-  logic [5:0]    pose_write_id;
+  logic [POSE_BITS-1:0] pose_write_id;
   logic [255:0]  pose_write_data;
-  logic [63:0]   pose_valid;
+  logic [KEYFRAMES-1:0] pose_valid;
   logic          factor_take;
   logic          pose_read;
-  logic [5:0]    pose_read_i;
-  logic [5:0]    pose_read_j;
+  logic [POSE_BITS-1:0] pose_read_i;
+  logic [POSE_BITS-1:0] pose_read_j;
   logic [255:0]  pose_a_data;
   logic [255:0]  pose_b_data;
   logic          factor_head_valid;
@@ -45,7 +51,7 @@ module feu_ports_tb;
   logic          event_factor_error;
   logic          fence_hold;
 
-  feu_axis_in u_axis_in (
+  feu_axis_in #(.KEYFRAMES(KEYFRAMES)) u_axis_in (
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
@@ -73,7 +79,7 @@ module feu_ports_tb;
     .fence_hold         (fence_hold)
   );
 
-  feu_pose_store u_pose_store (
+  feu_pose_store #(.KEYFRAMES(KEYFRAMES)) u_pose_store (
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
@@ -129,8 +135,8 @@ module feu_ports_tb;
     logic [255:0] pose_j;
   } entry_t;
 
-  logic [255:0] model_pose [64];
-  logic         model_loaded [64];
+  logic [255:0] model_pose [KEYFRAMES];
+  logic         model_loaded [KEYFRAMES];
   entry_t       expected [$];
   int           expected_packet_errors = 0;
   int           expected_factor_errors = 0;
@@ -177,9 +183,9 @@ module feu_ports_tb;
   endfunction
 
   // Ignored header bits are filled with noise, so that the parser is seen to ignore them
-  function automatic void send_pose(input logic [5:0] id);
+  function automatic void send_pose(input logic [POSE_BITS-1:0] id);
     logic [255:0] data;
-    data = with_word0(random_words(), control_word(TYPE_POSE, {$urandom_range(0, 2**22 - 1), id}));
+    data = with_word0(random_words(), control_word(TYPE_POSE, {(28 - POSE_BITS)'($urandom_range(0, 2**(28 - POSE_BITS) - 1)), id}));
     send(data, 1'b1, factors_queued);
     model_pose[id]   = data;
     model_loaded[id] = 1'b1;
@@ -189,9 +195,9 @@ module feu_ports_tb;
     return with_word0(random_words(), control_word(TYPE_CONTINUATION, {$urandom_range(0, 2**25 - 1), 3'(index)}));
   endfunction
 
-  function automatic void send_factor(input logic [5:0] i, input logic [5:0] j);
+  function automatic void send_factor(input logic [POSE_BITS-1:0] i, input logic [POSE_BITS-1:0] j);
     entry_t entry;
-    entry.beats[0] = with_word0(random_words(), control_word(TYPE_FACTOR, {16'($urandom), j, i}));
+    entry.beats[0] = with_word0(random_words(), control_word(TYPE_FACTOR, {TAG_BITS'($urandom), j, i}));
     for (int beat = 1; beat < 4; beat++) begin
       entry.beats[beat] = continuation(beat);
     end
@@ -341,12 +347,12 @@ module feu_ports_tb;
     factor_count++;
     repeat ($urandom_range(0, 3)) @(negedge clk);
     pose_read   = 1'b1;
-    pose_read_i = entry.beats[0][5:0];
-    pose_read_j = entry.beats[0][11:6];
+    pose_read_i = entry.beats[0][POSE_BITS-1:0];
+    pose_read_j = entry.beats[0][2*POSE_BITS-1:POSE_BITS];
     @(negedge clk);
     pose_read   = 1'b0;
-    pose_read_i = 6'($urandom);
-    pose_read_j = 6'($urandom);
+    pose_read_i = POSE_BITS'($urandom);
+    pose_read_j = POSE_BITS'($urandom);
     pose_reads++;
     if (pose_a_data !== entry.pose_i || pose_b_data !== entry.pose_j) begin
       fail($sformatf("take %0d: poses read %h / %h, expected %h / %h", taken - 1,
@@ -423,7 +429,7 @@ module feu_ports_tb;
     if (taken != expected.size()) begin
       fail($sformatf("%s: %0d entries taken, expected %0d", phase, taken, expected.size()));
     end
-    for (int id = 0; id < 64; id++) begin
+    for (int id = 0; id < KEYFRAMES; id++) begin
       if (pose_valid[id] !== model_loaded[id]) begin
         fail($sformatf("%s: pose_valid[%0d] is %b", phase, id, pose_valid[id]));
       end
@@ -437,7 +443,7 @@ module feu_ports_tb;
 
   task automatic reset_model();
     expected.delete();
-    for (int id = 0; id < 64; id++) begin
+    for (int id = 0; id < KEYFRAMES; id++) begin
       model_loaded[id] = 1'b0;
     end
     taken = 0;
@@ -468,18 +474,18 @@ module feu_ports_tb;
   endtask
 
   initial begin
-    for (int id = 0; id < 64; id++) begin
+    for (int id = 0; id < KEYFRAMES; id++) begin
       model_pose[id]   = '0;
       model_loaded[id] = 1'b0;
     end
     apply_reset(3);
 
     // Poses, factors and drains
-    for (int id = 0; id < 64; id++) begin
-      send_pose(6'(id));
+    for (int id = 0; id < KEYFRAMES; id++) begin
+      send_pose(POSE_BITS'(id));
     end
     for (int n = 0; n < 40; n++) begin
-      send_factor(6'($urandom_range(0, 63)), 6'($urandom_range(0, 63)));
+      send_factor(POSE_BITS'($urandom_range(0, LAST)), POSE_BITS'($urandom_range(0, LAST)));
       if (n % 9 == 0) begin
         send_drain();
       end
@@ -489,10 +495,10 @@ module feu_ports_tb;
 
     // Fence: each pose follows a factor that reads the old value
     for (int n = 0; n < 30; n++) begin
-      logic [5:0] i;
-      logic [5:0] j;
-      i = 6'($urandom_range(0, 63));
-      j = 6'(i + 6'($urandom_range(1, 63)));
+      logic [POSE_BITS-1:0] i;
+      logic [POSE_BITS-1:0] j;
+      i = POSE_BITS'($urandom_range(0, LAST));
+      j = POSE_BITS'(i + POSE_BITS'($urandom_range(1, LAST)));
       send_factor(i, j);
       send_pose($urandom_range(0, 1) == 1 ? i : j);
     end
@@ -506,15 +512,15 @@ module feu_ports_tb;
     for (int n = 0; n < 60; n++) begin
       case ($urandom_range(0, 5))
         0: send_malformed($urandom_range(0, 9));
-        1: send_factor(6'(n), 6'(n));
+        1: send_factor(POSE_BITS'(n), POSE_BITS'(n));
         2: send_drain();
-        3: send_pose(6'($urandom_range(0, 63)));
-        default: send_factor(6'($urandom_range(0, 63)), 6'($urandom_range(0, 63)));
+        3: send_pose(POSE_BITS'($urandom_range(0, LAST)));
+        default: send_factor(POSE_BITS'($urandom_range(0, LAST)), POSE_BITS'($urandom_range(0, LAST)));
       endcase
     end
     for (int kind = 0; kind < 10; kind++) begin
       send_malformed(kind);
-      send_factor(6'($urandom_range(0, 31)), 6'($urandom_range(32, 63)));
+      send_factor(POSE_BITS'($urandom_range(0, KEYFRAMES / 2 - 1)), POSE_BITS'($urandom_range(KEYFRAMES / 2, LAST)));
     end
     wait_idle();
     check_counts("malformed");
@@ -537,7 +543,7 @@ module feu_ports_tb;
     take_percent  = 90;
     omega_percent = 90;
     for (int n = 0; n < 120; n++) begin
-      send_factor(6'($urandom_range(0, 63)), 6'($urandom_range(0, 63)));
+      send_factor(POSE_BITS'($urandom_range(0, LAST)), POSE_BITS'($urandom_range(0, LAST)));
     end
     wait_idle();
     check_counts("conflict");
@@ -549,7 +555,7 @@ module feu_ports_tb;
     front_enable = 1'b0;
     begin
       logic [255:0] header;
-      header = with_word0(random_words(), control_word(TYPE_FACTOR, {16'h0, 6'd2, 6'd1}));
+      header = with_word0(random_words(), control_word(TYPE_FACTOR, {TAG_BITS'(0), POSE_BITS'(2), POSE_BITS'(1)}));
       send(header, 1'b0);
       send(continuation(1), 1'b0);
       while (stream.size() != 0) @(negedge clk);
@@ -559,14 +565,40 @@ module feu_ports_tb;
       expected_packet_errors++;
     end
     front_enable = 1'b1;
-    send_factor(6'd1, 6'd2);
-    send_pose(6'd1);
-    send_pose(6'd2);
-    send_factor(6'd1, 6'd2);
+    send_factor(POSE_BITS'(1), POSE_BITS'(2));
+    send_pose(POSE_BITS'(1));
+    send_pose(POSE_BITS'(2));
+    send_factor(POSE_BITS'(1), POSE_BITS'(2));
     wait_idle();
     check_counts("reset");
-    if (pose_valid !== 64'h6) begin
+    if (pose_valid !== KEYFRAMES'(6)) begin
       fail($sformatf("pose_valid after reset %h", pose_valid));
+    end
+
+    // Beyond 64 keyframes: factors right behind the pose packets that they use, on poses
+    // not loaded since the reset, then IDs that are equal in their low six bits
+    if (KEYFRAMES > 64) begin
+      gap_percent = 0;
+      for (int n = 0; n < 16; n++) begin
+        send_pose(POSE_BITS'(67 + 12 * n));
+        send_factor(POSE_BITS'(67 + 12 * n), POSE_BITS'(1));
+      end
+      wait_idle();
+      check_counts("behind");
+
+      gap_percent = 30;
+      for (int n = 0; n < 4; n++) begin
+        send_pose(POSE_BITS'(5 + 64 * n));
+      end
+      for (int n = 0; n < 24; n++) begin
+        send_factor(POSE_BITS'(5 + 64 * (n % 4)), POSE_BITS'(5 + 64 * ((n + 1 + n / 4) % 4)));
+      end
+      send_pose(POSE_BITS'(37));
+      send_factor(POSE_BITS'(37), POSE_BITS'(101));
+      send_factor(POSE_BITS'(229), POSE_BITS'(37));
+      send_factor(POSE_BITS'(37), POSE_BITS'(5));
+      wait_idle();
+      check_counts("alias");
     end
 
     if (errors == 0) begin

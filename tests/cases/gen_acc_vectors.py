@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Writes the accumulator unit test's vectors into tests/cases/vectors/acc/.
+"""Writes the accumulator unit test's vectors into tests/cases/vectors/acc/ and,
+for the 256-keyframe part, tests/cases/vectors/acc_kf256/.
 
 updates.hex holds one slice update per line as {gap, pose, slice, mask, data}
-(72 hex digits: gap in cycles before the update, then 2'b0 + pose, 6'b0 +
-slice, the word mask and the 256-bit data). expected.hex holds the 256
-slices that the following drain must send, pose 0 slice 0 first, and
-size.hex the number of updates.
+(72 hex digits: gap in cycles before the update, then the pose in 8 bits,
+6'b0 + slice, the word mask and the 256-bit data). expected.hex holds the
+four slices of every pose that the following drain must send, pose 0 slice 0
+first, and size.hex the number of updates.
 """
 
 import os
@@ -33,8 +34,42 @@ def random_mask(generator):
     return mask
 
 
-def main():
-    generator = random.Random(20261222)
+def write_set(folder, updates, keyframes, generator):
+    slices = {}
+    lines = [HEADER]
+    for gap, pose, slice_number, mask in updates:
+        assert 0 <= pose < keyframes and 0 <= gap < 256
+        words = [0] * 8
+        old = slices.setdefault((pose, slice_number), [0] * 8)
+        for word in range(8):
+            if mask >> word & 1:
+                words[word] = random_value(generator)
+                old[word] = fp32.add(old[word], words[word])
+        data = 0
+        for word in range(8):
+            data |= words[word] << (32 * word)
+        lines.append("%02x%02x%02x%02x%064x" % (gap, pose, slice_number, mask, data))
+
+    expected = [HEADER]
+    for pose in range(keyframes):
+        for slice_number in range(4):
+            words = slices.get((pose, slice_number), [0] * 8)
+            data = 0
+            for word in range(8):
+                data |= words[word] << (32 * word)
+            expected.append("%064x" % data)
+
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "updates.hex"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    with open(os.path.join(folder, "expected.hex"), "w") as handle:
+        handle.write("\n".join(expected) + "\n")
+    with open(os.path.join(folder, "size.hex"), "w") as handle:
+        handle.write("%s\n%08x\n" % (HEADER, len(updates)))
+    print("%s: %d updates" % (os.path.basename(folder), len(updates)))
+
+
+def updates_64(generator):
     updates = []
 
     # W (slice 1), A (slice 0), V (slice 0), U (slice 1) of one pose on
@@ -57,39 +92,45 @@ def main():
         gap = generator.choice([0, 0, 0, 1, 2, 3, 4, 5])
         pose = generator.choice([20, 21, 22, 63, 0])
         updates.append((gap, pose, generator.randint(0, 3), random_mask(generator)))
+    return updates
 
-    slices = {}
-    lines = [HEADER]
-    for gap, pose, slice_number, mask in updates:
-        words = [0] * 8
-        old = slices.setdefault((pose, slice_number), [0] * 8)
-        for word in range(8):
-            if mask >> word & 1:
-                words[word] = random_value(generator)
-                old[word] = fp32.add(old[word], words[word])
-        data = 0
-        for word in range(8):
-            data |= words[word] << (32 * word)
-        lines.append("%02x%02x%02x%02x%064x" % (gap, pose, slice_number, mask, data))
 
-    expected = [HEADER]
-    for pose in range(64):
-        for slice_number in range(4):
-            words = slices.get((pose, slice_number), [0] * 8)
-            data = 0
-            for word in range(8):
-                data |= words[word] << (32 * word)
-            expected.append("%064x" % data)
+def updates_256(generator):
+    updates = []
 
-    folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "vectors", "acc")
-    os.makedirs(folder, exist_ok=True)
-    with open(os.path.join(folder, "updates.hex"), "w") as handle:
-        handle.write("\n".join(lines) + "\n")
-    with open(os.path.join(folder, "expected.hex"), "w") as handle:
-        handle.write("\n".join(expected) + "\n")
-    with open(os.path.join(folder, "size.hex"), "w") as handle:
-        handle.write("%s\n%08x\n" % (HEADER, len(updates)))
-    print("%d updates" % len(updates))
+    # the W, A, V, U case above pose 63
+    for slice_number in (1, 0, 0, 1):
+        updates.append((0, 197, slice_number, random_mask(generator)))
+
+    # same pose and slice at every spacing 1 to 6, on poses 64 to 255
+    for spacing in range(1, 7):
+        pose = 64 + 31 * spacing
+        for index in range(6):
+            updates.append((spacing if index else 3, pose, spacing % 4, random_mask(generator)))
+
+    # poses equal in their low six bits, back to back on one slice: an update
+    # that took another's sums would show in the drain
+    for index in range(24):
+        updates.append((generator.choice([0, 0, 1, 2]), 5 + 64 * (index % 4), 1, random_mask(generator)))
+
+    # two such poses alternating on one macro
+    for index in range(12):
+        updates.append((generator.randint(0, 3), 10 + 128 * (index % 2), 2, random_mask(generator)))
+
+    # back-to-back updates over slices and the whole pose range
+    for index in range(160):
+        gap = generator.choice([0, 0, 0, 1, 2, 3, 4, 5])
+        pose = generator.choice([0, 20, 84, 148, 212, 63, 64, 127, 128, 255])
+        updates.append((gap, pose, generator.randint(0, 3), random_mask(generator)))
+    return updates
+
+
+def main():
+    folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "vectors")
+    generator = random.Random(20261222)
+    write_set(os.path.join(folder, "acc"), updates_64(generator), 64, generator)
+    generator = random.Random(20261223)
+    write_set(os.path.join(folder, "acc_kf256"), updates_256(generator), 256, generator)
 
 
 if __name__ == "__main__":
