@@ -11,6 +11,10 @@ TOP := $(shell $(TCLSH) scripts/design_json.tcl $(DESIGN_JSON) top 2>/dev/null)
 RTL_FILES := $(shell $(TCLSH) scripts/design_json.tcl $(DESIGN_JSON) files 2>/dev/null)
 RTL_DEFINES := $(shell $(TCLSH) scripts/design_json.tcl $(DESIGN_JSON) defines 2>/dev/null)
 
+# The layout scripts find their settings through LAYOUT_SETTINGS in the
+# environment, which the layout rules set from this.
+LAYOUT_SETTINGS := flow/layout_settings.tcl
+
 # Kit views at the slow and fast corners
 KIT := $(FLOW_HOME)/platforms/asap7
 KIT_LIB := $(KIT)/lib/NLDM
@@ -147,7 +151,7 @@ power-sources-check: $(FINAL_DIR)/feed_points.json scripts/power_sources.py
 
 final-layout-check: $(FINAL_DIR)/final.def $(FINAL_DIR)/scan_chains_cts.json scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py --def $(FINAL_DIR)/final.def --chains $(FINAL_DIR)/scan_chains_cts.json \
-		--settings flow/layout_settings.tcl --tech $(TECH)/layers.tcl \
+		--settings $(LAYOUT_SETTINGS) --tech $(TECH)/layers.tcl \
 		--lef $(TECH)/asap7_tech_m7.lef $(CELL_LEFS) $(MACRO_LEFS)
 
 final-cells-check: $(FINAL_DIR)/final.v scripts/cell_report.tcl

@@ -5,12 +5,12 @@ LAYOUT_NETLIST ?= $(SYNTH_DIR)/feu.v
 LAYOUT_SDC := constraints/feu_func.sdc
 LAYOUT_SHIFT_SDC := constraints/feu_shift.sdc
 LAYOUT_SDC_FILES := $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) constraints/feu_common.tcl $(SIGNOFF_DIR)/sdc.tcl
-LAYOUT_COMMON := flow/layout_setup.tcl flow/layout_settings.tcl tools/tools.mk $(TECH)/layers.tcl \
+LAYOUT_COMMON := flow/layout_setup.tcl $(LAYOUT_SETTINGS) tools/tools.mk $(TECH)/layers.tcl \
 	$(TECH)/asap7_tech_m7.lef $(TECH)/setRC.tcl $(TECH)/make_tracks.tcl $(CELL_LEFS) $(MACRO_LEFS) \
 	$(SLOW_LIBS) $(MACRO_LIBS)
-LAYOUT_SETTINGS = $(shell $(PNR) -version 2>/dev/null | tail -n 1)
+LAYOUT_VERSION = $(shell $(PNR) -version 2>/dev/null | tail -n 1)
 
-layout_env = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_TECH=$(TECH) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
+layout_env = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) LAYOUT_TECH=$(TECH) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
 	LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
 	SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' MACRO_LIBS='$(MACRO_LIBS)'
 
@@ -18,7 +18,7 @@ layout_env = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_TECH=$(TECH) LAYOUT_NETLIST=$(LAYOU
 # Each stage reruns only when the content of its inputs changes.
 define layout_stage
 $(LAYOUT_DIR)/$(1).stamp: FORCE $(3) | $(TECH)/layers.mk
-	@STAMP_SETTINGS='$$(LAYOUT_SETTINGS)' scripts/stamp $$@ flow/$(2).tcl $(LAYOUT_COMMON) $(3)
+	@STAMP_SETTINGS='$$(LAYOUT_VERSION)' scripts/stamp $$@ flow/$(2).tcl $(LAYOUT_COMMON) $(3)
 
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).stamp
 	@echo "layout: $(1), log in $(LAYOUT_DIR)/$(1).log"
@@ -96,12 +96,12 @@ $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.odb flow/picture.tcl
 
 # Spare groups alone on the outline, with their reach
 $(LAYOUT_DIR)/final_spares.png: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/floorplan.json scripts/spare_picture.py \
-		flow/layout_settings.tcl
-	python3 scripts/spare_picture.py --def $(LAYOUT_DIR)/final.def --settings flow/layout_settings.tcl \
+		$(LAYOUT_SETTINGS)
+	python3 scripts/spare_picture.py --def $(LAYOUT_DIR)/final.def --settings $(LAYOUT_SETTINGS) \
 		--lef $(MACRO_LEFS) --channels $(LAYOUT_DIR)/floorplan.json --scale 3 --out $@
 
 # Floorplan and scan check
-LAYOUT_CHECK_INPUTS := $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/scan_chains.json flow/layout_settings.tcl \
+LAYOUT_CHECK_INPUTS := $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/scan_chains.json $(LAYOUT_SETTINGS) \
 	$(TECH)/layers.tcl $(TECH)/asap7_tech_m7.lef $(CELL_LEFS) $(MACRO_LEFS)
 
 .PHONY: place layout-check layout-report
@@ -109,7 +109,7 @@ place: $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.png layout-check layout-rep
 
 layout-check: $(LAYOUT_CHECK_INPUTS) scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/placed.def --chains $(LAYOUT_DIR)/scan_chains.json \
-		--settings flow/layout_settings.tcl --tech $(TECH)/layers.tcl \
+		--settings $(LAYOUT_SETTINGS) --tech $(TECH)/layers.tcl \
 		--lef $(TECH)/asap7_tech_m7.lef $(CELL_LEFS) $(MACRO_LEFS)
 
 layout-report: $(LAYOUT_DIR)/placed.json
@@ -121,14 +121,14 @@ layout-report: $(LAYOUT_DIR)/placed.json
 CI_CHECKS += layout-check
 
 # Spare cells
-SPARE_CHECK_INPUTS := $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/floorplan.json flow/layout_settings.tcl \
+SPARE_CHECK_INPUTS := $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/floorplan.json $(LAYOUT_SETTINGS) \
 	$(TECH)/asap7_tech_m7.lef $(CELL_LEFS) $(MACRO_LEFS) scripts/check_spares.py scripts/check_floorplan.py
 spare_lefs := $(TECH)/asap7_tech_m7.lef $(CELL_LEFS) $(MACRO_LEFS)
 
 .PHONY: spare-check spare-check-negative
 spare-check: $(SPARE_CHECK_INPUTS)
 	python3 scripts/check_spares.py --def $(LAYOUT_DIR)/final.def --floorplan $(LAYOUT_DIR)/floorplan.json \
-		--settings flow/layout_settings.tcl --lef $(spare_lefs) --table $(LAYOUT_DIR)/spares.csv
+		--settings $(LAYOUT_SETTINGS) --lef $(spare_lefs) --table $(LAYOUT_DIR)/spares.csv
 
 # The routed layout must pass, and fail once a group is taken away.
 spare-check-negative: $(SPARE_CHECK_INPUTS) tests/cases/test_spare_check.py

@@ -17,7 +17,7 @@ set spare_floor [file join $layout_dir spare_floor.json]
 write_spare_inputs $spare_floor 0
 set reserved [file join $layout_dir spare_reserved.json]
 puts [exec python3 [file join [file dirname [info script]] .. scripts spare_sites.py] --inputs $spare_floor \
-  --floorplan [file join $layout_dir floorplan.json] --settings [file join [file dirname [info script]] layout_settings.tcl] \
+  --floorplan [file join $layout_dir floorplan.json] --settings $::env(LAYOUT_SETTINGS) \
   --reserve $reserved]
 set source [open $reserved]
 foreach {match x0 y0 x1 y1} [regexp -all -inline {\[([0-9.]+), ([0-9.]+), ([0-9.]+), ([0-9.]+)\]} [read $source]] {

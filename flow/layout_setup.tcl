@@ -1,6 +1,9 @@
 # Views, settings and helpers shared by the layout stages
 
-source [file join [file dirname [info script]] layout_settings.tcl]
+if {![info exists ::env(LAYOUT_SETTINGS)] || ![file readable $::env(LAYOUT_SETTINGS)]} {
+  error "layout: LAYOUT_SETTINGS names no readable settings file"
+}
+source $::env(LAYOUT_SETTINGS)
 source $::env(LAYOUT_TECH)/layers.tcl
 set layout_dir $::env(LAYOUT_DIR)
 set stage_start [clock milliseconds]

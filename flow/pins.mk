@@ -1,8 +1,8 @@
 # Pin places of the routed layout: make pin-check
 #
 # The compact outline moves every pin, so for now the check holds each pin to
-# its edge, layer and order in release 1.2's table, on the outline that
-# flow/layout_settings.tcl gives. Once release 3.0's routed layout has given
+# its edge, layer and order in release 1.2's table, on the outline that the
+# layout settings give. Once release 3.0's routed layout has given
 # its own table (make pin-table-3-0), PIN_CHECK_MODE = place holds every pin
 # to its exact place there.
 #
@@ -17,9 +17,9 @@ pin_table_order := $(PIN_TABLE_1_2)
 pin_table_place := $(PIN_TABLE_3_0)
 PIN_TABLE := $(pin_table_$(PIN_CHECK_MODE))
 PIN_CHECK_ARGS := --table $(PIN_TABLE) --mode $(PIN_CHECK_MODE) \
-	$(if $(filter order,$(PIN_CHECK_MODE)),--settings flow/layout_settings.tcl)
+	$(if $(filter order,$(PIN_CHECK_MODE)),--settings $(LAYOUT_SETTINGS))
 PORT_REPORTS_DIR := $(LAYOUT_DIR)/reports
-PORT_REPORT_INPUTS := $(LAYOUT_DIR)/final.odb flow/layout_setup.tcl flow/layout_settings.tcl $(LAYOUT_SDC_FILES)
+PORT_REPORT_INPUTS := $(LAYOUT_DIR)/final.odb flow/layout_setup.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC_FILES)
 port_sdc_func := $(LAYOUT_SDC)
 port_sdc_shift := $(LAYOUT_SHIFT_SDC)
 PORT_REPORTS := $(foreach mode,func shift,$(foreach check,setup hold,$(PORT_REPORTS_DIR)/ports_$(mode)_$(check).json))
@@ -30,7 +30,7 @@ PIN_CHECK_SCRIPTS := scripts/check_pins.py scripts/pin_table.py
 pin-check-mode:
 	@test -n "$(PIN_TABLE)" || { echo "pin-check: PIN_CHECK_MODE is order or place, not '$(PIN_CHECK_MODE)'" >&2; exit 1; }
 
-pin-check: pin-check-mode $(LAYOUT_DIR)/final.def $(PIN_TABLE) $(PORT_REPORTS) $(PIN_CHECK_SCRIPTS) flow/layout_settings.tcl
+pin-check: pin-check-mode $(LAYOUT_DIR)/final.def $(PIN_TABLE) $(PORT_REPORTS) $(PIN_CHECK_SCRIPTS) $(LAYOUT_SETTINGS)
 	python3 scripts/check_pins.py --def $(LAYOUT_DIR)/final.def $(PIN_CHECK_ARGS) --ports $(PORT_REPORTS)
 
 # Worst path through each port
@@ -46,7 +46,7 @@ $(PORT_REPORTS_DIR)/ports_%.json: $(PORT_REPORT_INPUTS) scripts/port_paths.tcl
 # trades places with a neighbour on its edge, moves onto the notch or moves to
 # the south edge; in place mode it moves by one track. In both modes it also
 # goes onto another layer.
-pin-check-negative: pin-check-mode $(LAYOUT_DIR)/final.def $(PIN_TABLE) $(PIN_CHECK_SCRIPTS) flow/layout_settings.tcl \
+pin-check-negative: pin-check-mode $(LAYOUT_DIR)/final.def $(PIN_TABLE) $(PIN_CHECK_SCRIPTS) $(LAYOUT_SETTINGS) \
 		tests/cases/test_pin_check.py
 	python3 tests/cases/test_pin_check.py --out $(B)/tests/pin_check_routed --def $(LAYOUT_DIR)/final.def \
 		$(PIN_CHECK_ARGS)

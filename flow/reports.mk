@@ -4,7 +4,7 @@
 # after the final stage. A report that fails stops the target.
 
 REPORTS_DIR := $(LAYOUT_DIR)/reports
-REPORT_COMMON := $(LAYOUT_DIR)/final.odb flow/layout_setup.tcl flow/layout_settings.tcl $(LAYOUT_SDC_FILES)
+REPORT_COMMON := $(LAYOUT_DIR)/final.odb flow/layout_setup.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC_FILES)
 REPORT_MODES := func shift
 REPORT_CHECKS := setup hold
 report_sdc_func := $(LAYOUT_SDC)
@@ -24,7 +24,7 @@ $(REPORTS_DIR)/final_clocks.rpt: $(REPORT_COMMON) scripts/final_clocks.tcl scrip
 		{ rm -f $@; tail -n 20 $(LAYOUT_DIR)/final_clocks.log; exit 1; }
 
 # Hold buffers, against the counts in the logs of the stages that repair hold
-$(LAYOUT_DIR)/hold_buffers.json: $(LAYOUT_DIR)/final.odb scripts/hold_buffers.tcl flow/layout_settings.tcl
+$(LAYOUT_DIR)/hold_buffers.json: $(LAYOUT_DIR)/final.odb scripts/hold_buffers.tcl $(LAYOUT_SETTINGS)
 	@$(layout_env) REPORT_DB=$< REPORT_JSON=$@ REPORT_LOGS='$(LAYOUT_DIR)/cts.log $(LAYOUT_DIR)/grt.log' \
 		$(PNR_RUN) scripts/hold_buffers.tcl > $(LAYOUT_DIR)/hold_buffers.log 2>&1 || \
 		{ rm -f $@; tail -n 20 $(LAYOUT_DIR)/hold_buffers.log; exit 1; }
@@ -106,7 +106,7 @@ region_congestion_final := $(REPORTS_DIR)/congestion.rpt
 region-reports: $(foreach stage,$(REGION_STAGES),$(REPORTS_DIR)/regions_$(stage).txt)
 	@for stage in $(REGION_STAGES); do echo "== $$stage"; cat $(REPORTS_DIR)/regions_$$stage.txt; done
 
-$(REPORTS_DIR)/regions_%.txt: $(LAYOUT_DIR)/%.odb scripts/region_report.tcl flow/layout_settings.tcl
+$(REPORTS_DIR)/regions_%.txt: $(LAYOUT_DIR)/%.odb scripts/region_report.tcl $(LAYOUT_SETTINGS)
 	@mkdir -p $(@D)
 	@$(layout_env) REPORT_DB=$< REPORT_TEXT=$@ REPORT_JSON=$(REPORTS_DIR)/regions_$*.json \
 		REPORT_CONGESTION=$(region_congestion_$*) $(PNR_RUN) scripts/region_report.tcl \

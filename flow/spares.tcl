@@ -35,7 +35,7 @@ write_spare_inputs $inputs 1
 set places [file join $layout_dir spare_places.txt]
 set groups_json [file join $layout_dir spare_groups.json]
 puts [exec python3 [file join [file dirname [info script]] .. scripts spare_sites.py] --inputs $inputs \
-  --floorplan [file join $layout_dir floorplan.json] --settings [file join [file dirname [info script]] layout_settings.tcl] \
+  --floorplan [file join $layout_dir floorplan.json] --settings $::env(LAYOUT_SETTINGS) \
   --reserved $reserved --out $places --groups $groups_json]
 
 # Cells

@@ -26,7 +26,7 @@ VIEW_LIBS_FF := $(FAST_LIBS)
 VIEW_LIBS_TT := $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(LIB_GROUPS),$(firstword $(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*))))
 VIEW_TECH_FILES := asap7_tech_m7.lef layers.tcl layers.mk setRC.tcl rcx_patterns.rules make_tracks.tcl fastroute.tcl \
 	klayout.lyt asap7.lyp
-VIEW_SETUP := flow/views_setup.tcl flow/layout_setup.tcl flow/layout_settings.tcl $(TECH)/setRC.tcl $(TECH)/rcx_patterns.rules \
+VIEW_SETUP := flow/views_setup.tcl flow/layout_setup.tcl $(LAYOUT_SETTINGS) $(TECH)/setRC.tcl $(TECH)/rcx_patterns.rules \
 	$(VIEW_TOOL_HOOK)
 VIEW_LAYERS := M1 M2 M3 M4 M5 M6 M7
 
@@ -81,7 +81,7 @@ $(VIEWS_DIR)/spares/feu_spares.csv: $(SPARE_CHECK_INPUTS) $(VIEW_LAYOUT_DIR)/fin
 		$(VIEW_SPARE_MAP) $(VIEW_MOVED_PINS)
 	@mkdir -p $(@D)
 	python3 scripts/check_spares.py --def $(VIEW_LAYOUT_DIR)/final.def --floorplan $(VIEW_BASE_DIR)/floorplan.json \
-		--settings flow/layout_settings.tcl --lef $(spare_lefs) $(view_spare_eco) --table $@ \
+		--settings $(LAYOUT_SETTINGS) --lef $(spare_lefs) $(view_spare_eco) --table $@ \
 		> $(@D)/check_spares.txt 2>&1 || \
 		{ cat $(@D)/check_spares.txt; rm -f $@; exit 1; }
 	@tail -n 1 $(@D)/check_spares.txt
@@ -143,7 +143,7 @@ view_arcs_required = $(if $(filter shift,$(1)),--setup-hold 'scan_in*' --clock-t
 
 views-check:
 	python3 scripts/check_views.py lef $(VIEWS_DIR)/lef/feu.lef --def $(VIEW_LAYOUT_DIR)/final.def \
-		--settings flow/layout_settings.tcl --layers '$(VIEW_LAYERS)'
+		--settings $(LAYOUT_SETTINGS) --layers '$(VIEW_LAYERS)'
 	python3 scripts/check_views.py sdc $(VIEWS_DIR)/sdc/feu_func.sdc $(VIEWS_DIR)/sdc/feu_shift.sdc \
 		$(foreach mode,$(VIEW_MODES),$(call view_model_sdc,$(mode)))
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),python3 scripts/check_views.py arcs \
@@ -158,4 +158,4 @@ views-check:
 views-negative:
 	python3 tests/cases/test_view_checks.py $(VIEWS_DIR) $(VIEW_NEGATIVE_DIR) --def $(VIEW_LAYOUT_DIR)/final.def \
 		--feed-points $(VIEW_BASE_DIR)/feed_points.json --signoff $(VIEW_SIGNOFF) --config $(VIEW_SIGNOFF_CONFIG) \
-		--tables $(VIEW_TABLES)
+		--tables $(VIEW_TABLES) --settings $(LAYOUT_SETTINGS)

@@ -20,6 +20,7 @@ parser.add_argument("--feed-points", default=ROOT / "build" / "pnr" / "feed_poin
 parser.add_argument("--signoff", default=ROOT / "build" / "signoff" / "feu", help="sign-off report folder")
 parser.add_argument("--config", default=ROOT / "signoff" / "feu_900.toml", help="sign-off configuration of that run")
 parser.add_argument("--tables", default=ROOT / "doc" / "integration_tables.rst", help="committed integration tables")
+parser.add_argument("--settings", default=ROOT / "flow" / "layout_settings.tcl", help="layout settings of the part")
 ARGS = parser.parse_args()
 
 VIEWS = Path(ARGS.views).resolve()
@@ -29,6 +30,7 @@ FEED_POINTS = Path(ARGS.feed_points)
 SIGNOFF = Path(ARGS.signoff)
 CONFIG = Path(ARGS.config)
 TABLES = Path(ARGS.tables)
+SETTINGS = Path(ARGS.settings)
 LAYERS = "M1 M2 M3 M4 M5 M6 M7"
 MODEL_SDC = {mode: VIEWS / "check" / f"feu_{mode}_model.sdc" for mode in ("func", "shift")}
 SCAN_ARCS = ["--setup-hold", "scan_in*", "--clock-to-output", "scan_out*"]
@@ -44,7 +46,7 @@ def check(kind, *args):
 
 
 def lef(path):
-    return check("lef", path, "--def", DEF, "--settings", ROOT / "flow" / "layout_settings.tcl", "--layers", LAYERS)
+    return check("lef", path, "--def", DEF, "--settings", SETTINGS, "--layers", LAYERS)
 
 
 def arcs(model, ports, mode="func"):
