@@ -1,19 +1,35 @@
 # feu on ASAP7 cut to M1-M7
 
-B := build
-
 include tools/tools.mk
 
-# Design: release 3.0, the 900 MHz part on the compact outline
+# Part
+# PART=kf256 builds the 256-keyframe part in release 2.1's slot, PART=compact
+# release 3.0's part on the compact outline. Each has its own design
+# description, sign-off configuration, layout settings and build folder.
+PART ?= kf256
+ifeq ($(PART),kf256)
+B := build/kf256
+PART_NAME := feu_kf256
+DESIGN_JSON := design_kf256.json
+MACRO_NAMES := fakeram7_64x256 fakeram7_256x256
+LAYOUT_SETTINGS := flow/layout_settings_kf256.tcl
+PIN_CHECK_MODE := place
+VIEW_TABLES := doc/integration_tables_kf256.rst
+else ifeq ($(PART),compact)
+B := build
+PART_NAME := feu_compact
 DESIGN_JSON := design.json
-SIGNOFF_CONFIG := signoff/feu_compact.toml
+MACRO_NAMES := fakeram7_64x256
+LAYOUT_SETTINGS := flow/layout_settings.tcl
+PIN_CHECK_MODE := order
+VIEW_TABLES := doc/integration_tables.rst
+else
+$(error PART is kf256 or compact, not '$(PART)')
+endif
+SIGNOFF_CONFIG := signoff/$(PART_NAME).toml
 TOP := $(shell $(TCLSH) scripts/design_json.tcl $(DESIGN_JSON) top 2>/dev/null)
 RTL_FILES := $(shell $(TCLSH) scripts/design_json.tcl $(DESIGN_JSON) files 2>/dev/null)
 RTL_DEFINES := $(shell $(TCLSH) scripts/design_json.tcl $(DESIGN_JSON) defines 2>/dev/null)
-
-# The layout scripts find their settings through LAYOUT_SETTINGS in the
-# environment, which the layout rules set from this.
-LAYOUT_SETTINGS := flow/layout_settings.tcl
 
 # Kit views at the slow and fast corners
 KIT := $(FLOW_HOME)/platforms/asap7
@@ -21,12 +37,13 @@ KIT_LIB := $(KIT)/lib/NLDM
 VT_FLAVOURS := LVT RVT SLVT
 LIB_GROUPS := AO INVBUF OA SEQ SIMPLE
 SLOW_LIBS := $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(LIB_GROUPS),$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
-MACRO_LIBS := $(KIT_LIB)/fakeram7_64x256.lib
+MACRO_LIBS := $(foreach macro,$(MACRO_NAMES),$(KIT_LIB)/$(macro).lib)
 # The kit has two fast views of the RVT simple cells; the older one matches
 # the slow view's release.
 FAST_LIBS := $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(LIB_GROUPS),$(firstword $(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*))))
 CELL_LEFS := $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-MACRO_LEFS := $(KIT)/lef/fakeram7_64x256.lef
+MACRO_LEFS := $(foreach macro,$(MACRO_NAMES),$(KIT)/lef/$(macro).lef)
+MACRO_MODELS := $(foreach macro,$(MACRO_NAMES),tests/models/$(macro).sv)
 SIGNOFF_DIR := /opt/signoff
 
 # Stage folders
@@ -69,7 +86,7 @@ $(TECH)/stamp: FORCE
 	@scripts/stamp $@ flow/tech.tcl $(TECH_KIT_FILES)
 
 $(TECH)/layers.mk: $(TECH)/stamp
-	$(TCLSH) flow/tech.tcl $(TECH) $(KIT)
+	$(TCLSH) flow/tech.tcl $(TECH) $(KIT) $(MACRO_NAMES)
 
 # Synthesis
 synth: $(SYNTH_DIR)/feu.v
@@ -130,7 +147,7 @@ ci-checks: $(CI_CHECKS)
 # four-state reset runs on the routed netlist, the reset-to-ready gates and
 # the pin places against release 1.2. The sign-off run goes last and
 # runs even when an own check fails; make fails if any of them does.
-SIGNOFF_OUT := $(B)/signoff/feu_compact
+SIGNOFF_OUT := $(B)/signoff/$(PART_NAME)
 FINAL_DIR := $(B)/pnr
 
 .PHONY: signoff own-checks power-sources-check final-layout-check final-cells-check

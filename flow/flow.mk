@@ -54,8 +54,8 @@ $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.v $(LAYOUT_DIR)/placed.json: $(LAY
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef $(LAYOUT_DIR)/final.json: $(LAYOUT_DIR)/final.odb
 
 # GDS
-# The kit's cell layouts are merged into the routed DEF. The SRAM macro has
-# no layout in the kit and stays an empty cell.
+# The kit's cell layouts are merged into the routed DEF. The SRAM macros have
+# no layout in the kit and stay empty cells.
 GDS_DIR := $(B)/gds
 GDS_LYT := $(KIT)/KLayout/asap7.lyt
 GDS_CELLS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -65,7 +65,7 @@ $(GDS_DIR)/feu.gds: $(LAYOUT_DIR)/final.odb scripts/gds_merge.py $(GDS_LYT) $(GD
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/gds_merge.py --def $(LAYOUT_DIR)/final.def --lyt $(GDS_LYT) \
 		--tech-lef $(TECH)/asap7_tech_m7.lef $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
-		$(foreach gds,$(GDS_CELLS),--gds $(gds)) --empty $(layout_macro) --top $(TOP) --out $@ \
+		$(foreach gds,$(GDS_CELLS),--gds $(gds)) $(foreach macro,$(MACRO_NAMES),--empty $(macro)) --top $(TOP) --out $@ \
 		> $(GDS_DIR)/merge.log 2>&1 || { tail -n 20 $(GDS_DIR)/merge.log; exit 1; }
 	@tail -n 3 $(GDS_DIR)/merge.log
 
@@ -74,8 +74,6 @@ gds: $(GDS_DIR)/feu.gds gds-check
 
 gds-check: $(GDS_DIR)/feu.gds scripts/check_gds_layers.py
 	$(PYTHON_EXE) scripts/check_gds_layers.py --lyt $(GDS_LYT) $(GDS_DIR)/feu.gds
-
-layout_macro := fakeram7_64x256
 
 # Picture
 # The DEF comes with the placed database, which is the prerequisite that make

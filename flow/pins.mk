@@ -1,21 +1,19 @@
 # Pin places of the routed layout: make pin-check
 #
-# The compact outline moves every pin, so for now the check holds each pin to
-# its edge, layer and order in release 1.2's table, on the outline that the
-# layout settings give. Once release 3.0's routed layout has given
-# its own table (make pin-table-3-0), PIN_CHECK_MODE = place holds every pin
-# to its exact place there.
+# The part's PIN_CHECK_MODE sets how the routed pins are held to release
+# 1.2's table. In order mode each pin keeps its edge, layer and order, on the
+# outline that the layout settings give, which is how the compact outline is
+# checked. In place mode each pin stands exactly at its place in the table.
+# Release 3.0's own table (make pin-table-3-0) serves place mode for a later
+# compact release: PIN_TABLE=$(PIN_TABLE_3_0) PIN_CHECK_MODE=place.
 #
 # The port reports read the final database with its extracted parasitics, one
 # session for each mode and check, as the path reports do.
 
-PIN_CHECK_MODE := order
 PIN_TABLE_1_2 := flow/pin_places_1_2.csv
 PIN_TABLE_1_2_COMMIT := 963bf3c
 PIN_TABLE_3_0 := flow/pin_places_3_0.csv
-pin_table_order := $(PIN_TABLE_1_2)
-pin_table_place := $(PIN_TABLE_3_0)
-PIN_TABLE := $(pin_table_$(PIN_CHECK_MODE))
+PIN_TABLE := $(PIN_TABLE_1_2)
 PIN_CHECK_ARGS := --table $(PIN_TABLE) --mode $(PIN_CHECK_MODE) \
 	$(if $(filter order,$(PIN_CHECK_MODE)),--settings $(LAYOUT_SETTINGS))
 PORT_REPORTS_DIR := $(LAYOUT_DIR)/reports
@@ -28,7 +26,8 @@ PIN_CHECK_SCRIPTS := scripts/check_pins.py scripts/pin_table.py
 .PHONY: pin-check pin-check-negative pin-check-mode pin-table pin-table-3-0
 
 pin-check-mode:
-	@test -n "$(PIN_TABLE)" || { echo "pin-check: PIN_CHECK_MODE is order or place, not '$(PIN_CHECK_MODE)'" >&2; exit 1; }
+	@test -n "$(filter order place,$(PIN_CHECK_MODE))" || \
+		{ echo "pin-check: PIN_CHECK_MODE is order or place, not '$(PIN_CHECK_MODE)'" >&2; exit 1; }
 
 pin-check: pin-check-mode $(LAYOUT_DIR)/final.def $(PIN_TABLE) $(PORT_REPORTS) $(PIN_CHECK_SCRIPTS) $(LAYOUT_SETTINGS)
 	python3 scripts/check_pins.py --def $(LAYOUT_DIR)/final.def $(PIN_CHECK_ARGS) --ports $(PORT_REPORTS)

@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# Reduced-stack ASAP7 set-up: tclsh flow/tech.tcl OUTPUT_DIR [KIT_DIR]
+# Reduced-stack ASAP7 set-up: tclsh flow/tech.tcl OUTPUT_DIR [KIT_DIR [MACRO...]]
 
 # The stack ends at M7. Everything the kit draws above it (V7, M8, V8, M9, V9 and
 # Pad) goes, together with each VIA, VIARULE, RC line and extraction table that
@@ -64,9 +64,13 @@ proc block_layers {lines} {
     return $names
 }
 
-if {[llength $argv] < 1 || [llength $argv] > 2} { fail "usage: tclsh flow/tech.tcl OUTPUT_DIR \[KIT_DIR\]" }
+if {[llength $argv] < 1} { fail "usage: tclsh flow/tech.tcl OUTPUT_DIR \[KIT_DIR \[MACRO...\]\]" }
 set out [file normalize [lindex $argv 0]]
-if {[llength $argv] == 2} {
+set macros [lrange $argv 2 end]
+if {$macros eq {}} {
+    set macros fakeram7_64x256
+}
+if {[llength $argv] >= 2} {
     set kit [lindex $argv 1]
 } elseif {[info exists env(FLOW_HOME)]} {
     set kit $env(FLOW_HOME)/platforms/asap7
@@ -237,7 +241,7 @@ dict set written fastroute.tcl $fastroute
 set lyt [slurp $kit/KLayout/asap7.lyt]
 set lef_files [list $out/asap7_tech_m7.lef]
 foreach vt {R L SL} { lappend lef_files $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-lappend lef_files $kit/lef/fakeram7_64x256.lef
+foreach macro $macros { lappend lef_files $kit/lef/$macro.lef }
 foreach path $lef_files {
     if {$path ne "$out/asap7_tech_m7.lef" && ![file readable $path]} { fail "cannot read $path" }
 }

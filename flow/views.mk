@@ -12,7 +12,6 @@ VIEW_GDS := $(GDS_DIR)/feu.gds
 VIEW_GDS_GOAL := gds
 VIEW_SIGNOFF = $(SIGNOFF_OUT)
 VIEW_SIGNOFF_CONFIG := $(SIGNOFF_CONFIG)
-VIEW_TABLES := doc/integration_tables.rst
 VIEW_SPARE_MAP :=
 VIEW_MOVED_PINS :=
 VIEW_NEGATIVE_DIR := $(B)/tests/view_checks

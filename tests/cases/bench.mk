@@ -3,7 +3,7 @@
 
 BENCH_DIR := $(B)/bench
 BENCH_TOP := feu_tb
-BENCH_MODELS := tests/models/fakeram7_64x256.sv
+BENCH_MODELS := $(MACRO_MODELS)
 BENCH_CELLS := $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_CHECKS := tests/cases/feu_tb_internal_checks.sv
 BENCH_LISTS = python3 tests/cases/bench_runs.py lists --design $(DESIGN_JSON) --models $(BENCH_MODELS) \

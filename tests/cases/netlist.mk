@@ -7,7 +7,7 @@ GLS_KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 GLS_MODEL_GROUPS := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020
 GLS_RVT_MODELS := $(foreach group,$(GLS_MODEL_GROUPS),$(GLS_KIT_MODELS)/asap7sc7p5t_$(group).v) $(GLS_KIT_MODELS)/empty.v
 GLS_FLAVOUR_MODELS := $(GLS_DIR)/cells/models_L.v $(GLS_DIR)/cells/models_SL.v
-GLS_MACRO_MODELS := tests/models/fakeram7_64x256.sv
+GLS_MACRO_MODELS := $(MACRO_MODELS)
 
 .PHONY: scan-sim xcheck-sim scan-sim-negative xcheck-sim-negative netlist-sims
 
