@@ -116,7 +116,14 @@ layout-report: $(LAYOUT_DIR)/placed.json
 		printf 'layout: %-12s %8s s\n' $$stage "$$(cat $(LAYOUT_DIR)/$$stage.time)"; \
 	done
 
-CI_CHECKS += layout-check
+# Copies with a macro turned where its master may not stand must fail.
+.PHONY: layout-check-negative
+layout-check-negative: $(LAYOUT_CHECK_INPUTS) scripts/check_floorplan.py tests/cases/test_floorplan_check.py
+	python3 tests/cases/test_floorplan_check.py --out $(B)/tests/floorplan_check --def $(LAYOUT_DIR)/placed.def \
+		--chains $(LAYOUT_DIR)/scan_chains.json --settings $(LAYOUT_SETTINGS) --tech $(TECH)/layers.tcl \
+		--lef $(TECH)/asap7_tech_m7.lef $(CELL_LEFS) $(MACRO_LEFS)
+
+CI_CHECKS += layout-check layout-check-negative
 
 # Spare cells
 SPARE_CHECK_INPUTS := $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/floorplan.json $(LAYOUT_SETTINGS) \

@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   set strip [dbu $layout(pin_face_strip)]
-  if {[$inst getOrient] in {MY FN}} {
+  if {[$inst getOrient] in {MY FN R180 S}} {
     set region [list [$box xMax] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]]
   } else {
     set region [list [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]]

@@ -12,8 +12,8 @@ proc write_spare_inputs {path with_registers} {
     set box [$inst getBBox]
     set bounds [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
     if {[$master isBlock]} {
-      # R0 has the pins on the west edge, MY on the east edge.
-      set side [expr {[$inst getOrient] eq "MY" ? "east" : "west"}]
+      # R0 and MX have the pins on the west edge, MY and R180 on the east edge.
+      set side [expr {[$inst getOrient] in {MY R180} ? "east" : "west"}]
       lappend macros [format {{"box": [%s], "pins": "%s"}} [join $bounds ", "] $side]
     } elseif {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
       lappend fixed "\[[join $bounds ", "]\]"

@@ -358,7 +358,23 @@ def check(args):
 
     # Macros
     macros = {n: c for n, c in components.items() if masters[c[0]]["class"].startswith("BLOCK")}
-    allowed = {ORIENTATIONS[o] for o in setting(settings, "macro_orientations")}
+
+    # A master may have orientations of its own, with the reason in the settings.
+    def allowed(master):
+        names = settings.get("macro_orientations_" + master, setting(settings, "macro_orientations"))
+        return {ORIENTATIONS[o] for o in names}
+
+    def facing(component):
+        master = masters[component[0]]
+        if not master["pins"]:
+            raise CheckError(f"LEF macro {component[0]} has no signal pins")
+        mirrored = component[4] in ("FN", "S")
+        if max(p[3] for p in master["pins"]) <= master["size"][0] / 2:
+            return "east" if mirrored else "west"
+        if min(p[1] for p in master["pins"]) >= master["size"][0] / 2:
+            return "west" if mirrored else "east"
+        raise CheckError(f"pins of {component[0]} are not on one vertical edge")
+
     channel_min = setting(settings, "channel_min")
     core_boxes = [(margin, margin, width - margin, notch[1] - margin),
                   (margin, margin, notch[0] - margin, height - margin)]
@@ -366,50 +382,40 @@ def check(args):
     cells = [(n, component_box(c, masters)) for n, c in components.items()
              if masters[c[0]]["class"] == "CORE"]
     for name, component in sorted(macros.items()):
-        master = masters[component[0]]
         box = component_box(component, masters)
         orient = component[4]
-        if orient not in allowed:
+        if orient not in allowed(component[0]):
             macro_faults.append(f"{name} is {orient}")
             continue
-        if not master["pins"]:
-            raise CheckError(f"LEF macro {component[0]} has no signal pins")
-        pin_x0 = min(p[1] for p in master["pins"])
-        pin_x1 = max(p[3] for p in master["pins"])
-        if pin_x1 <= master["size"][0] / 2:
-            facing = "west" if orient == "N" else "east"
-        elif pin_x0 >= master["size"][0] / 2:
-            facing = "east" if orient == "N" else "west"
-        else:
-            raise CheckError(f"pins of {component[0]} are not on one vertical edge")
-        if facing == "west":
+        side = facing(component)
+        if side == "west":
             channel = (box[0] - channel_min, box[1], box[0], box[3])
         else:
             channel = (box[2], box[1], box[2] + channel_min, box[3])
         if not any(channel[0] >= c[0] - tolerance and channel[2] <= c[2] + tolerance
                    and channel[1] >= c[1] - tolerance and channel[3] <= c[3] + tolerance for c in core_boxes):
-            macro_faults.append(f"{name} faces the die edge or the notch on its {facing} side")
+            macro_faults.append(f"{name} faces the die edge or the notch on its {side} side")
             continue
         blocking = [other for other, c in macros.items() if other != name and overlap(component_box(c, masters), channel)]
         if blocking:
             macro_faults.append(f"{name} has {blocking[0]} within {channel_min} um of its pins")
             continue
-        reach = (channel[0] - 2 * channel_min, channel[1], channel[0], channel[3]) if facing == "west" \
+        # Across the channel the nearest macro must face back, not show its back.
+        reach = (channel[0] - 2 * channel_min, channel[1], channel[0], channel[3]) if side == "west" \
             else (channel[2], channel[1], channel[2] + 2 * channel_min, channel[3])
-        for other, c in macros.items():
-            other_box = component_box(c, masters)
-            if other != name and overlap(other_box, reach):
-                other_master = masters[c[0]]
-                other_pins_west = max(p[3] for p in other_master["pins"]) <= other_master["size"][0] / 2
-                other_facing = ("west" if other_pins_west else "east") if c[4] == "N" \
-                    else ("east" if other_pins_west else "west")
-                if other_facing == facing:
-                    macro_faults.append(f"{name} faces the back of {other}")
+        across = [(abs((b[2] if side == "west" else b[0]) - box[0 if side == "west" else 2]), other, c)
+                  for other, c in macros.items()
+                  for b in [component_box(c, masters)] if other != name and overlap(b, reach)]
+        if across:
+            _, other, c = min(across)
+            if facing(c) == side:
+                macro_faults.append(f"{name} faces the back of {other}")
         logic = sum(1 for _, cell_box in cells if overlap(cell_box, channel))
         if logic == 0:
             macro_faults.append(f"{name} faces a channel without logic")
+    orientations = sorted({o for c in macros.values() for o in allowed(c[0])})
     report(len(macros) > 0 and not macro_faults,
-           f"{len(macros)} macros in {'/'.join(sorted(allowed))}, pins facing logic channels of "
+           f"{len(macros)} macros in {'/'.join(orientations)}, pins facing logic channels of "
            f"{channel_min:.0f} um or more" + (f": {macro_faults}" if macro_faults else ""))
 
     # Channel keep-outs
@@ -420,8 +426,8 @@ def check(args):
     kept = setting(settings, "channel_keepouts")
     densities = []
     keepout_faults = []
-    facing_east = [(n, component_box(c, masters)) for n, c in macros.items() if c[4] == "FN"]
-    facing_west = [(n, component_box(c, masters)) for n, c in macros.items() if c[4] == "N"]
+    facing_east = [(n, component_box(c, masters)) for n, c in macros.items() if facing(c) == "east"]
+    facing_west = [(n, component_box(c, masters)) for n, c in macros.items() if facing(c) == "west"]
     for east_name, east in facing_east:
         for west_name, west in facing_west:
             low_y, high_y = max(east[1], west[1]), min(east[3], west[3])
