@@ -56,6 +56,7 @@ run power_table python3 tests/cases/test_power_table.py "$out/power_table"
 run power_units python3 tests/cases/test_power_table2.py "$out/power_table2"
 run spare_check python3 tests/cases/test_spare_check.py --out "$out/spare_check"
 run pin_check python3 tests/cases/test_pin_check.py --out "$out/pin_check"
+run feed_points python3 tests/cases/test_feed_points.py --out "$out/feed_points"
 run fma_bench bench feu_fma_tb tests/cases/feu_fma_tb.sv rtl/feu_fma.sv
 run fp_add_bench bench feu_fp_add_tb tests/cases/feu_fp_add_tb.sv rtl/feu_fp_add.sv rtl/feu_clock_gate.sv \
   -Wno-SPECIFYIGN -v "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
