@@ -25,7 +25,9 @@ foreach {match x0 y0 x1 y1} [regexp -all -inline {\[([0-9.]+), ([0-9.]+), ([0-9.
 }
 close $source
 
+set guides [hold_guides]
 global_placement -timing_driven -density $layout(density)
+release_guides $guides
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

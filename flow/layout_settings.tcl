@@ -18,7 +18,8 @@ set layout(die_grid_x) 0.432
 set layout(die_grid_y) 2.16
 
 # Macros
-set layout(macro_master) fakeram7_64x256
+set layout(macro_masters) {fakeram7_64x256}
+set layout(macro_plan) stacks
 set layout(macro_orientations) {R0 MY}
 set layout(channel) 25.0
 set layout(channel_min) 20.0

@@ -134,17 +134,55 @@ proc master_area {master} {
   return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
-# Names in a flat netlist keep their hierarchy joined by dots or slashes.
+# Placement guides
+# Each unit that the floorplan guides is held inside its box as a region
+# during the global placements only. The regions go again before the
+# database is saved, so that the detailed placer, the clock trees and the
+# repairs see no fence.
+proc hold_guides {} {
+  set block [ord::get_db_block]
+  set source [open [file join $::layout_dir floorplan.json]]
+  set text [read $source]
+  close $source
+  set pattern {\{"unit": "(\w+)", "place": "(\w+)", "box": \[([0-9.]+), ([0-9.]+), ([0-9.]+), ([0-9.]+)\]\}}
+  set regions {}
+  foreach {match unit place x0 y0 x1 y1} [regexp -all -inline $pattern $text] {
+    set region [odb::dbRegion_create $block $unit]
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    set members 0
+    foreach inst [$block getInsts] {
+      if {[regexp "^$unit\[./\]" [$inst getName]]} {
+        $region addInst $inst
+        incr members
+      }
+    }
+    if {$members == 0} {
+      error "layout: no cell of $unit for its guide"
+    }
+    puts "layout: $members cells of $unit guided to $place"
+    lappend regions $region
+  }
+  return $regions
+}
+
+proc release_guides {regions} {
+  foreach region $regions {
+    odb::dbRegion_destroy $region
+  }
+}
+
+# Names in a flat netlist keep their hierarchy joined by dots or slashes. A
+# macro is found as the one block instance below its wrapper's path.
 proc find_macro {path} {
-  set pattern "^[string map {/ {[./]}} $path]\[./\]u_ram$"
+  set pattern "^[string map {/ {[./]}} $path]\[./\]"
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $::layout(macro_master) && [regexp $pattern [$inst getName]]} {
+    if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
       lappend found $inst
     }
   }
   if {[llength $found] != 1} {
-    error "layout: [llength $found] instances of $::layout(macro_master) match $path"
+    error "layout: [llength $found] macros match $path"
   }
   return [lindex $found 0]
 }

@@ -59,7 +59,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
 # The M5 straps cross the macros and drop onto their M4 supply pins.
-define_pdn_grid -name macros -macro -cells $layout(macro_master) -voltage_domains CORE \
+define_pdn_grid -name macros -macro -cells $layout(macro_masters) -voltage_domains CORE \
   -halo [list $layout(macro_halo) $layout(macro_halo) $layout(macro_halo) $layout(macro_halo)]
 add_pdn_connect -grid macros -layers {M4 M5}
 

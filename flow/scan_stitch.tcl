@@ -180,6 +180,8 @@ global_connect
 write_json [file join $layout_dir scan_chains.json] "\{\n  \"chains\": \[\n[join $chains_json ",\n"]\n  \]\n\}"
 
 # Incremental placement
+set guides [hold_guides]
 global_placement -incremental -timing_driven -density $layout(density)
+release_guides $guides
 
 save_stage stitch
