@@ -1,13 +1,17 @@
 # Cell area, density, wire length and global-route overflow by floorplan region
 #
 # The regions follow the macro columns, so the same names fit every outline
-# that keeps the plan's arrangement: the inbound strip west of the factor
-# buffer, the factor buffer's channel and the strip above its stacks, the
-# lanes between the factor buffer and the accumulator, the accumulator's
-# channel and the strip above it, and the northwest part west and east of the
-# pose store's east edge. A cell counts where its centre lies. Overflow comes
-# from the global router's congestion report, edge by edge, and the edges over
-# the macros are counted apart.
+# that keeps a macro plan. With the plan of stacks they are the inbound strip
+# west of the factor buffer, the factor buffer's channel and the strip above
+# its stacks, the lanes between the factor buffer and the accumulator, the
+# accumulator's channel and the strip above it, and the northwest part west
+# and east of the pose store's east edge. With the accumulator's row along
+# the north edge they are the inbound strip, the channel of each group at the
+# ends of the south leg and the strip above it, the lanes between the groups
+# and the band above the lanes under the row, the AXI4-Lite strip west of
+# the row, the row's two channels and what is left east of it. A cell counts
+# where its centre lies. Overflow comes from the global router's congestion
+# report, edge by edge, and the edges over the macros are counted apart.
 
 source [file join [file dirname [info script]] .. flow layout_setup.tcl]
 read_db $::env(REPORT_DB)
@@ -33,7 +37,7 @@ foreach inst [$block getInsts] {
 if {[dict size $columns] != 10} {
   error "region_report: [dict size $columns] macros, not 10"
 }
-proc column {pattern} {
+proc column {pattern {count 2}} {
   set x0 1e9
   set y0 1e9
   set x1 -1e9
@@ -49,17 +53,11 @@ proc column {pattern} {
       incr found
     }
   }
-  if {$found != 2} {
+  if {$found != $count} {
     error "region_report: $found macros match $pattern"
   }
   return [list $x0 $y0 $x1 $y1]
 }
-lassign [column u_factor_buf.u_factor_\[01\]*] factor_west_x0 stack_y0 factor_west_x1 stack_y1
-lassign [column u_factor_buf.u_factor_\[23\]*] factor_east_x0 - factor_east_x1 -
-lassign [column u_acc.u_acc_\[01\]*] acc_west_x0 - acc_west_x1 -
-lassign [column u_acc.u_acc_\[23\]*] acc_east_x0 - acc_east_x1 -
-lassign [column u_pose_store.*] pose_x0 pose_y0 pose_x1 pose_y1
-
 # Core outline
 # Read from the rows, so that a database of another outline reports alike.
 # The top row ends at the notch, and the rows that reach further east end at
@@ -90,15 +88,55 @@ foreach row [$block getRows] {
   }
 }
 
-set regions [list \
-  inbound [list $core_x0 $core_y0 $factor_west_x0 $leg_top] \
-  factor_channel [list $factor_west_x1 $core_y0 $factor_east_x0 $stack_y1] \
-  above_factor [list $factor_west_x0 $stack_y1 $factor_east_x1 $leg_top] \
-  lanes [list $factor_east_x1 $core_y0 $acc_west_x0 $leg_top] \
-  acc_channel [list $acc_west_x1 $core_y0 $acc_east_x0 $stack_y1] \
-  above_acc [list $acc_west_x0 $stack_y1 $core_x1 $leg_top] \
-  northwest_west [list $core_x0 $leg_top $pose_x1 $core_y1] \
-  northwest_east [list $pose_x1 $leg_top $northwest_x1 $core_y1]]
+if {$layout(macro_plan) eq "stacks"} {
+  lassign [column u_factor_buf.u_factor_\[01\]*] factor_west_x0 stack_y0 factor_west_x1 stack_y1
+  lassign [column u_factor_buf.u_factor_\[23\]*] factor_east_x0 - factor_east_x1 -
+  lassign [column u_acc.u_acc_\[01\]*] acc_west_x0 - acc_west_x1 -
+  lassign [column u_acc.u_acc_\[23\]*] acc_east_x0 - acc_east_x1 -
+  lassign [column u_pose_store.*] pose_x0 pose_y0 pose_x1 pose_y1
+  set regions [list \
+    inbound [list $core_x0 $core_y0 $factor_west_x0 $leg_top] \
+    factor_channel [list $factor_west_x1 $core_y0 $factor_east_x0 $stack_y1] \
+    above_factor [list $factor_west_x0 $stack_y1 $factor_east_x1 $leg_top] \
+    lanes [list $factor_east_x1 $core_y0 $acc_west_x0 $leg_top] \
+    acc_channel [list $acc_west_x1 $core_y0 $acc_east_x0 $stack_y1] \
+    above_acc [list $acc_west_x0 $stack_y1 $core_x1 $leg_top] \
+    northwest_west [list $core_x0 $leg_top $pose_x1 $core_y1] \
+    northwest_east [list $pose_x1 $leg_top $northwest_x1 $core_y1]]
+} else {
+  lassign [column u_factor_buf.u_factor_\[01\]*] factor_x0 - factor_west_x1 factor_top
+  lassign [column u_factor_buf.u_factor_\[23\]*] factor_east_x0 - factor_x1 -
+  lassign [column u_pose_store.* 2] pose_x0 - pose_x1 pose_top
+  lassign [column u_pose_store.u_pose_a* 1] - - pose_west_x1 -
+  lassign [column u_pose_store.u_pose_b* 1] pose_east_x0 - - -
+  if {$factor_x0 < $pose_x0} {
+    set west [list $factor_x0 $factor_west_x1 $factor_east_x0 $factor_x1 $factor_top]
+    set east [list $pose_x0 $pose_west_x1 $pose_east_x0 $pose_x1 $pose_top]
+  } else {
+    set west [list $pose_x0 $pose_west_x1 $pose_east_x0 $pose_x1 $pose_top]
+    set east [list $factor_x0 $factor_west_x1 $factor_east_x0 $factor_x1 $factor_top]
+  }
+  lassign $west west_x0 west_channel_x0 west_channel_x1 west_x1 west_top
+  lassign $east east_x0 east_channel_x0 east_channel_x1 east_x1 east_top
+  lassign [column u_acc.u_acc_\[0-3\]* 4] row_x0 row_y0 row_x1 row_y1
+  lassign [column u_acc.u_acc_0* 1] - - acc_0_x1 -
+  lassign [column u_acc.u_acc_1* 1] acc_1_x0 - - -
+  lassign [column u_acc.u_acc_2* 1] - - acc_2_x1 -
+  lassign [column u_acc.u_acc_3* 1] acc_3_x0 - - -
+  set band_y0 [expr {max($west_top, $east_top)}]
+  set regions [list \
+    inbound [list $core_x0 $core_y0 $west_x0 $row_y0] \
+    west_channel [list $west_channel_x0 $core_y0 $west_channel_x1 $west_top] \
+    above_west [list $west_x0 $west_top $west_x1 $row_y0] \
+    lanes [list $west_x1 $core_y0 $east_x0 $band_y0] \
+    under_row [list $west_x1 $band_y0 $east_x0 $row_y0] \
+    east_channel [list $east_channel_x0 $core_y0 $east_channel_x1 $east_top] \
+    above_east [list $east_x0 $east_top $core_x1 $leg_top] \
+    csr [list $core_x0 $row_y0 $row_x0 $core_y1] \
+    acc_channel_west [list $acc_0_x1 $row_y0 $acc_1_x0 $row_y1] \
+    acc_channel_east [list $acc_2_x1 $row_y0 $acc_3_x0 $row_y1] \
+    row_east [list $row_x1 $row_y0 $northwest_x1 $core_y1]]
+}
 
 proc region_of {x y} {
   dict for {name box} $::columns {
