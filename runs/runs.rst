@@ -238,6 +238,16 @@ judged.
      - as R28 (same layout)
      - 0, 181,705
      - 27,712
+   * - R30 (``r30_kf256_trials.rst``)
+     - d115ce1
+     - feu_kf256 floorplan trials A and B on a scratch netlist (3.0's
+       synthesis with the 256x256 macros), to global route
+     - +24.4 (A, global route)
+     - 0
+     - +3.4 (A, global route)
+     - 182 tracks on 156 gcell edges, 0 short of tracks (A)
+     - not run
+     - 34,829 (A, placed)
 
 Other runs
 ----------
