@@ -75,6 +75,17 @@ includes the SRAMs rests on their typical-only view, so it is an estimate.
 
 ## Building and testing
 
+Main builds two parts, and the make variable `PART` selects one. `PART=kf256`,
+the default, is `feu_kf256`, the 256-keyframe part in release 2.1's slot: it
+takes `design_kf256.json`, `signoff/feu_kf256.toml`,
+`flow/layout_settings_kf256.tcl` and the build folder `build/kf256/`.
+`PART=compact` is release 3.0's part, with `design.json`,
+`signoff/feu_compact.toml`, `flow/layout_settings.tcl` and `build/`. Every
+target works for either part, for example `make PART=compact gds` or `make
+signoff`, which signs off `feu_kf256`. The layout scripts read the part's
+settings file from `LAYOUT_SETTINGS` in the environment, which make sets.
+The commands below are those of release 3.0's part unless noted.
+
 The test command, which CI runs from a clean clone, is
 
     make ci
@@ -426,8 +437,8 @@ been used in a chip top yet.
 | `tests/cases/` | block testbench, unit benches, generated vectors, tests of the project's scripts |
 | `tests/models/` | simulation model of the fakeram7_64x256 macro |
 | `constraints/` | SDC for the func and shift modes |
-| `flow/` | technology set-up, layout and view scripts, `flow.mk`, `reports.mk`, `views.mk`, `pins.mk`, and the pin tables of releases 1.2 and 3.0 |
+| `flow/` | technology set-up, layout and view scripts, the layout settings of each part, `flow.mk`, `reports.mk`, `views.mk`, `pins.mk`, the pin tables of releases 1.2 and 3.0 and the feed points of release 2.1 |
 | `tools/` | the tool-specific make include, synthesis script and equivalence job |
 | `scripts/` | stamps, reports and checks of the project's own |
-| `signoff/` | sign-off configurations, locked limits of both speed grades and of the compact part, pending list |
+| `signoff/` | sign-off configurations, locked limits of both speed grades, of the compact part and of the 256-keyframe part, pending list |
 | `runs/` | table and records of the runs |
