@@ -95,7 +95,7 @@ $(TECH)/layers.mk: $(TECH)/stamp
 synth: $(SYNTH_DIR)/feu.v
 
 $(SYNTH_DIR)/stamp: FORCE | $(TECH)/layers.mk
-	@test -n "$(TOP)" -a -n "$(RTL_FILES)" -a -n "$(MACROS)" || { echo "synth: $(DESIGN_JSON) gives no top, files or macros" >&2; exit 1; }
+	@test -n "$(TOP)" -a -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_JSON) gives no top or files" >&2; exit 1; }
 	@test $(words $(SLOW_LIBS)) -eq 15 || { echo "synth: found $(words $(SLOW_LIBS)) of 15 slow libraries" >&2; exit 1; }
 	@STAMP_SETTINGS='$(SYNTH_SETTINGS) slvt=$(SLVT_LIMIT_PCT)' scripts/stamp $@ $(DESIGN_JSON) $(RTL_FILES) \
 		$(SYNTH_SDC_FILES) $(SIGNOFF_DIR)/sdc.tcl tools/synth.tcl tools/tools.mk scripts/cell_report.tcl \
