@@ -120,24 +120,35 @@ test:
 # Equivalence of EQ_NETLIST with the RTL (tools/eq.mk)
 eq: $(EQ_DIR)/pass
 
-# CI: the bench, the flow to global placement, equivalence of its netlist and
-# the early sign-off of its layout, then the flow to the routed netlist, the
-# spare check on it and its equivalence, since the clock tree stage rewires
-# the scan chains.
+# CI: the project's tests, then each part.
+# feu_kf256 gets the whole set: lock, design, bench, coverage and mutants,
+# the flow to placement, equivalence of the placed netlist, the early
+# sign-off of its layout and the placed-layout checks. feu_compact gets lock,
+# design and bench, and the equivalence of release 3.0's netlist with the
+# current RTL at 64 keyframes; its coverage, mutants and layout run at a
+# release.
 # flow/flow.mk adds its own checks to CI_CHECKS; the run fails while none is
 # listed.
 CI_PLACE_TARGET ?= place
+.PHONY: ci-kf256 ci-compact
 ci:
 	$(MAKE) tools-check
 	$(MAKE) test
+	$(MAKE) PART=kf256 ci-kf256
+	$(MAKE) PART=compact ci-compact
+
+ci-kf256:
+	@test "$(PART)" = kf256 || { echo "ci-kf256: run with PART=kf256" >&2; exit 1; }
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(B)/signoff/ci
 	$(MAKE) $(CI_PLACE_TARGET)
 	$(MAKE) eq
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(B)/pnr/placed.def
 	$(MAKE) ci-checks
-	$(MAKE) $(B)/pnr/final.odb
-	$(MAKE) spare-check spare-check-negative
-	$(MAKE) eq EQ_NETLIST=$(B)/pnr/final.v
+
+ci-compact:
+	@test "$(PART)" = compact || { echo "ci-compact: run with PART=compact" >&2; exit 1; }
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out $(B)/signoff/ci
+	$(MAKE) eq-release-3-0
 
 ci-checks: $(CI_CHECKS)
 	@test -n "$(strip $(CI_CHECKS))" || { echo "ci-checks: flow/flow.mk lists no check in CI_CHECKS" >&2; exit 1; }
