@@ -1454,9 +1454,8 @@ In the new floorplan the pose store stands at the east end of the south leg,
 about 250 um from the inbound pins, so at K = 256 the pose store's write
 (enable, ID and the 256-bit beat) goes through one register stage on its way
 there. Only the macro write is delayed. The loaded bit of the pose is still
-set at the edge after the pose packet is accepted, because the loaded check
-of a factor right behind it is made when that factor's header reaches the
-parser, one cycle later.
+set at the edge after the pose packet is accepted, so that the loaded check
+of a factor right behind it sees the bit.
 
 The ordering rules still hold with the stage. Say the pose packet is
 accepted in cycle t, so its data reaches the macros at the edge after cycle
@@ -1474,3 +1473,23 @@ t+1.
   assertion in ``feu_pose_store`` checks that a staged write never meets a
   pose read, and another that a read never names a pose whose write is
   still in the stage.
+
+Other stages at K = 256
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Two more register stages and a reset copy exist only in the new part.
+
+- The loaded check takes a stage. The two pose IDs are registered as the
+  factor's header leaves the parser, and the two 256:1 reads and the
+  compares are made in the next cycle. Nothing can change the loaded bits
+  in between, because a pose packet is not accepted while a factor is in
+  the parser, and the result is needed only at the factor's last beat, at
+  least two cycles later.
+- A drain's record beats go through a stage in ``feu_acc`` before the
+  outbound port, since the accumulator stands in the northwest part and the
+  outbound pins are on the south edge. The drain counts as finished when
+  its last beat has left the stage.
+- The 1,024 slice-valid bits take their reset from a registered copy of
+  ``rst_n``, which takes about 1,400 loads off the reset input. The bits
+  then stay clear for one cycle after the reset ends, when no update can
+  reach them yet.
