@@ -19,7 +19,6 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import fp32  # noqa: E402
 import front  # noqa: E402
 
-POSES = 64
 WORD_MASK = 0xFFFFFFFF
 COUNTER_MASK = 0xFFFFFFFF
 
@@ -34,6 +33,48 @@ FACTOR_BEATS = 4
 TRIANGLE = 21
 GRADIENT = 6
 COUNTER_NAMES = ("FACTOR_COUNT", "PACKET_ERRORS", "FACTOR_ERRORS", "DRAIN_COUNT")
+
+
+@dataclass(frozen=True)
+class Part:
+    """Keyframe count K of a part, and the header fields that follow from it."""
+    keyframes: int
+
+    @property
+    def pose_bits(self):
+        return self.keyframes.bit_length() - 1
+
+    @property
+    def pose_mask(self):
+        return self.keyframes - 1
+
+    @property
+    def tag_bits(self):
+        return 28 - 2 * self.pose_bits
+
+    @property
+    def tag_mask(self):
+        return (1 << self.tag_bits) - 1
+
+    @property
+    def pose_slots(self):
+        """CAPABILITY[15:8], which reads 0 for 256 slots."""
+        return self.keyframes % 256
+
+    def pair_header(self, kind, pose_i, pose_j, tag):
+        if not (0 <= pose_i < self.keyframes and 0 <= pose_j < self.keyframes and 0 <= tag <= self.tag_mask):
+            raise ValueError(f"pose IDs {pose_i}, {pose_j} or tag {tag:#x} out of range for K = {self.keyframes}")
+        return kind << 28 | tag << 2 * self.pose_bits | pose_j << self.pose_bits | pose_i
+
+    def pair_fields(self, header):
+        """Returns (pose i, pose j, tag) of a factor header."""
+        return (header & self.pose_mask, header >> self.pose_bits & self.pose_mask,
+                header >> 2 * self.pose_bits & self.tag_mask)
+
+
+PART_64 = Part(64)
+PART_256 = Part(256)
+PARTS = {part.keyframes: part for part in (PART_64, PART_256)}
 
 
 class CoreReset:
@@ -141,8 +182,8 @@ def off_diagonal(block):
 
 # Records
 
-def factor_record(pose_i, pose_j, tag, error, coupling):
-    header = TYPE_FACTOR_RECORD << 28 | tag << 12 | pose_j << 6 | pose_i
+def factor_record(part, pose_i, pose_j, tag, error, coupling):
+    header = part.pair_header(TYPE_FACTOR_RECORD, pose_i, pose_j, tag)
     beats = [(False, beat_of([header] + list(error) + [coupling[0]]))]
     for n in range(1, 6):
         beats.append((n == 5, beat_of([continuation(n)] + coupling[7 * n - 6:7 * n + 1])))
@@ -171,7 +212,8 @@ class Result:
 
 
 class FeuModel:
-    def __init__(self):
+    def __init__(self, part=PART_64):
+        self.part = part
         self.reset()
 
     def reset(self):
@@ -204,7 +246,7 @@ class FeuModel:
                 self.factor(beats)
             return
         if kind == TYPE_POSE and last:
-            self.poses[words[0] & 63] = words[1:8]
+            self.poses[words[0] & self.part.pose_mask] = words[1:8]
         elif kind == TYPE_FACTOR and not last:
             self.factor_beats = [words]
         elif kind == TYPE_DRAIN and last:
@@ -220,10 +262,7 @@ class FeuModel:
     # Packets
 
     def factor(self, beats):
-        header = beats[0][0]
-        pose_i = header & 63
-        pose_j = header >> 6 & 63
-        tag = header >> 12 & 0xFFFF
+        pose_i, pose_j, tag = self.part.pair_fields(beats[0][0])
         if pose_i == pose_j or pose_i not in self.poses or pose_j not in self.poses:
             self.count("FACTOR_ERRORS")
             return
@@ -231,7 +270,7 @@ class FeuModel:
         handoff = front.evaluate(inputs)
         information = beats[1][1:8] + beats[2][1:8] + beats[3][1:8]
         block, gradient = hessian(handoff, information)
-        self.output += factor_record(pose_i, pose_j, tag, handoff[0:6], off_diagonal(block))
+        self.output += factor_record(self.part, pose_i, pose_j, tag, handoff[0:6], off_diagonal(block))
         self.count("FACTOR_COUNT")
         self.accumulate(pose_i, upper_triangle(block, 0), gradient[0:6])
         self.accumulate(pose_j, upper_triangle(block, 6), gradient[6:12])
@@ -244,7 +283,7 @@ class FeuModel:
 
     def drain(self):
         empty = ([fp32.POS_ZERO] * TRIANGLE, [fp32.POS_ZERO] * GRADIENT)
-        for pose in range(POSES):
+        for pose in range(self.part.keyframes):
             self.output += drain_record(pose, self.entries.get(pose, empty))
         self.entries = {}
         self.count("DRAIN_COUNT")
@@ -267,8 +306,8 @@ class FeuModel:
         return result
 
 
-def run(traffic):
-    return FeuModel().run(traffic)
+def run(traffic, part=PART_64):
+    return FeuModel(part).run(traffic)
 
 
 # Vector files
@@ -292,8 +331,9 @@ def beat_line(last, data):
 def main():
     parser = argparse.ArgumentParser(description="Runs the block model on an in.hex file.")
     parser.add_argument("inbound", help="inbound beats, one line of 65 hex digits each")
+    parser.add_argument("--keyframes", type=int, choices=sorted(PARTS), default=64, help="keyframe count K of the part")
     arguments = parser.parse_args()
-    result = run(read_beats(arguments.inbound))
+    result = run(read_beats(arguments.inbound), PARTS[arguments.keyframes])
     for last, data in result.beats:
         print(beat_line(last, data))
     for name in COUNTER_NAMES:

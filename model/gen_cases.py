@@ -54,13 +54,15 @@ def next_up(value, steps=1):
 
 # Packets
 
-def pose_packet(pose, quaternion, translation):
+def pose_packet(pose, quaternion, translation, part=feu_model.PART_64):
+    if not 0 <= pose < part.keyframes:
+        raise ValueError(f"pose ID {pose} out of range for K = {part.keyframes}")
     words = [feu_model.TYPE_POSE << 28 | pose] + [word(x) for x in list(quaternion) + list(translation)]
     return [(True, feu_model.beat_of(words))]
 
 
-def factor_packet(pose_i, pose_j, tag, rotation, translation, information):
-    header = feu_model.TYPE_FACTOR << 28 | tag << 12 | pose_j << 6 | pose_i
+def factor_packet(pose_i, pose_j, tag, rotation, translation, information, part=feu_model.PART_64):
+    header = part.pair_header(feu_model.TYPE_FACTOR, pose_i, pose_j, tag)
     words = [header] + [word(x) for x in list(rotation) + list(translation)] + [POS_ZERO]
     beats = [(False, feu_model.beat_of(words))]
     entries = [word(x) for x in information]
@@ -147,16 +149,39 @@ def information_matrix(rng, style):
 
 # Traffic builder
 
+def spread(part, pose):
+    """Pose ID that a case's pose gets in the part.
+
+    A case written for 64 poses keeps its poses' low six bits in the 256-keyframe part and takes
+    bits 7:6 from the pose's two low bits, so its IDs fall in all four quarters of 0 to 255.
+    """
+    if part.keyframes == 64:
+        return pose
+    return pose | (pose % 4) << 6
+
+
 class Traffic:
-    def __init__(self, seed):
+    def __init__(self, seed, part=feu_model.PART_64, spread_ids=True):
         self.rng = random.Random(seed)
+        self.part = part
+        self.spread_ids = spread_ids
         self.beats = []
         self.poses = {}
         self.tag = 0
 
+    def pose_id(self, pose):
+        return spread(self.part, pose) if self.spread_ids else pose
+
+    def pose_packet(self, pose, quaternion, translation):
+        return pose_packet(self.pose_id(pose), quaternion, translation, self.part)
+
+    def factor_packet(self, pose_i, pose_j, tag, rotation, translation, information):
+        return factor_packet(self.pose_id(pose_i), self.pose_id(pose_j), tag, rotation, translation, information,
+                             self.part)
+
     def pose(self, pose, quaternion, translation):
         self.poses[pose] = (np.asarray(quaternion, dtype=float), np.asarray(translation, dtype=float))
-        self.beats += pose_packet(pose, quaternion, translation)
+        self.beats += self.pose_packet(pose, quaternion, translation)
 
     def random_pose(self, pose, spread=5.0):
         translation = [self.rng.uniform(-spread, spread) for _ in range(3)]
@@ -169,8 +194,8 @@ class Traffic:
                                                 rotation_noise, translation_noise)
         if information is None:
             information = information_matrix(self.rng, style)
-        self.beats += factor_packet(pose_i, pose_j, self.tag, rotation, translation, information)
-        self.tag = (self.tag + 1) & 0xFFFF
+        self.beats += self.factor_packet(pose_i, pose_j, self.tag, rotation, translation, information)
+        self.tag = (self.tag + 1) & self.part.tag_mask
 
     def drain(self, junk=0):
         self.beats += drain_packet(junk)
@@ -198,8 +223,8 @@ def case_workload():
     return traffic.beats
 
 
-def case_odometry():
-    traffic = Traffic(202)
+def case_odometry(part=feu_model.PART_64):
+    traffic = Traffic(202, part)
     position = np.zeros(3)
     for pose in range(16):
         heading = axis_angle([0.1, 0.2, 1.0], 0.3 * pose)
@@ -230,8 +255,8 @@ def case_odometry():
     return traffic.beats
 
 
-def case_small_angle():
-    traffic = Traffic(303)
+def case_small_angle(part=feu_model.PART_64):
+    traffic = Traffic(303, part)
     identity = [1.0, 0.0, 0.0, 0.0]
     zero = [0.0, 0.0, 0.0]
     traffic.pose(0, identity, zero)
@@ -279,8 +304,8 @@ def case_small_angle():
     return traffic.beats
 
 
-def case_specials():
-    traffic = Traffic(404)
+def case_specials(part=feu_model.PART_64):
+    traffic = Traffic(404, part)
     identity = [1.0, 0.0, 0.0, 0.0]
     traffic.pose(0, identity, [0.0, 0.0, 0.0])
     traffic.pose(1, [1.0, Raw(NEG_ZERO), Raw(SUBNORMAL), Raw(NEG_ZERO)],
@@ -332,8 +357,8 @@ def case_specials():
     return traffic.beats
 
 
-def case_malformed():
-    traffic = Traffic(505)
+def case_malformed(part=feu_model.PART_64):
+    traffic = Traffic(505, part)
     for pose in range(6):
         traffic.random_pose(pose)
     beats = traffic.beats
@@ -351,9 +376,9 @@ def case_malformed():
     beats.append(raw_beat(True, 0x00000000))
     beats.append(raw_beat(True, 0x70000001))
     beats.append(raw_beat(False, 0xF0000000))
-    beats.extend(pose_packet(5, [1, 0, 0, 0], [9, 9, 9]))
+    beats.extend(traffic.pose_packet(5, [1, 0, 0, 0], [9, 9, 9]))
     beats.append(raw_beat(False, 0x50000000))
-    beats.append((False, pose_packet(4, [1, 0, 0, 0], [8, 8, 8])[0][1]))
+    beats.append((False, traffic.pose_packet(4, [1, 0, 0, 0], [8, 8, 8])[0][1]))
     beats.append(raw_beat(True, 0x60000000))
     good(1, 5)
 
@@ -363,14 +388,14 @@ def case_malformed():
     beats.append(raw_beat(True, 0x40000003))
 
     # Pose and drain headers with tlast late
-    beats.append((False, pose_packet(4, [1, 0, 0, 0], [7, 7, 7])[0][1]))
+    beats.append((False, traffic.pose_packet(4, [1, 0, 0, 0], [7, 7, 7])[0][1]))
     beats.append(raw_beat(True, 0x40000001))
     beats.append((False, drain_packet()[0][1]))
     beats.extend(drain_packet())
     good(2, 4)
 
     # Factors with tlast early, on the header and on beats 1 and 2, and late
-    packet = factor_packet(0, 1, 0x0AAA, [0, 0, 0], [1, 0, 0], identity)
+    packet = traffic.factor_packet(0, 1, 0x0AAA, [0, 0, 0], [1, 0, 0], identity)
     beats.append((True, packet[0][1]))
     beats.extend(packet[:1] + [(True, packet[1][1])])
     beats.extend(packet[:2] + [(True, packet[2][1])])
@@ -386,7 +411,7 @@ def case_malformed():
 
     # Truncated factors: the next packet starts where a continuation belongs and is lost
     beats.extend(packet[:2])
-    beats.extend(pose_packet(2, [0, 1, 0, 0], [5, 5, 5]))
+    beats.extend(traffic.pose_packet(2, [0, 1, 0, 0], [5, 5, 5]))
     beats.extend(packet[:3])
     beats.extend(drain_packet())
     beats.extend(packet[:1])
@@ -395,12 +420,12 @@ def case_malformed():
 
     # Ignored fields set in a pose header, a factor's word 7 and continuation words
     quaternion = axis_angle([0, 0, 1], 0.7)
-    pose_words = feu_model.words_of(pose_packet(3, quaternion, [1, 2, 3])[0][1])
-    pose_words[0] |= 0x0ABCDEC0
+    pose_words = feu_model.words_of(traffic.pose_packet(3, quaternion, [1, 2, 3])[0][1])
+    pose_words[0] |= 0x0ABCDEC0 & ~part.pose_mask
     beats.append((True, feu_model.beat_of(pose_words)))
     traffic.poses[3] = (quaternion, np.array([1.0, 2.0, 3.0]))
     rotation, translation = relative(traffic.poses[3], traffic.poses[4])
-    packet = factor_packet(3, 4, 0xBEEF, rotation, translation, information_matrix(traffic.rng, "full"))
+    packet = traffic.factor_packet(3, 4, 0xBEEF & part.tag_mask, rotation, translation, information_matrix(traffic.rng, "full"))
     packet = [(packet[0][0], packet[0][1] | 0xDEADBEEF << 224)] + [
         (last, data | 0x0FFFFFF8) for last, data in packet[1:]]
     beats.extend(packet)
@@ -415,8 +440,8 @@ def case_malformed():
     return beats
 
 
-def case_full():
-    traffic = Traffic(606)
+def case_full(part=feu_model.PART_64):
+    traffic = Traffic(606, part)
     for pose in range(8):
         traffic.random_pose(pose, spread=2.0)
     for index in range(66):
@@ -427,8 +452,8 @@ def case_full():
     return traffic.beats
 
 
-def case_reset_pre():
-    traffic = Traffic(707)
+def case_reset_pre(part=feu_model.PART_64):
+    traffic = Traffic(707, part)
     for pose in range(10):
         traffic.random_pose(pose)
     for index in range(6):
@@ -441,8 +466,8 @@ def case_reset_pre():
     return traffic.beats
 
 
-def case_reset_post():
-    traffic = Traffic(808)
+def case_reset_post(part=feu_model.PART_64):
+    traffic = Traffic(808, part)
     traffic.drain()
     for pose in range(6):
         traffic.random_pose(pose)
@@ -453,8 +478,8 @@ def case_reset_post():
     return traffic.beats
 
 
-def case_drain_barrier():
-    traffic = Traffic(909)
+def case_drain_barrier(part=feu_model.PART_64):
+    traffic = Traffic(909, part)
     for pose in range(8):
         traffic.random_pose(pose)
 
@@ -485,9 +510,9 @@ CASES = {
 
 # Files
 
-def case_files(beats):
+def case_files(beats, part=feu_model.PART_64):
     """Returns {file name: text} of one case."""
-    result = feu_model.run(beats)
+    result = feu_model.run(beats, part)
     inbound = "".join(feu_model.beat_line(last, data) + "\n" for last, data in beats)
     outbound = "".join(feu_model.beat_line(last, data) + "\n" for last, data in result.beats)
     counts = "".join(f"{result.counters[name]:08x}\n" for name in feu_model.COUNTER_NAMES)

@@ -9,6 +9,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
+import feu_model  # noqa: E402
 import fp32  # noqa: E402
 import gen_cases  # noqa: E402
 
@@ -29,8 +30,8 @@ def diagonal(values):
     return matrix
 
 
-def case_edges():
-    traffic = gen_cases.Traffic(1111)
+def case_edges(part=feu_model.PART_64):
+    traffic = gen_cases.Traffic(1111, part)
     for pose in range(8):
         traffic.pose(pose, IDENTITY, ORIGIN)
     unit = diagonal([1.0] * 6)

@@ -10,6 +10,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
+import feu_model  # noqa: E402
 import gen_cases  # noqa: E402
 import hessian_schedule  # noqa: E402
 
@@ -40,6 +41,39 @@ def test_vectors_match_model():
                 elif stored.read_text() != fresh.read_text():
                     problems.append(f"{case}/{name}: {first_difference(stored.read_text(), fresh.read_text())}")
     assert not problems, "vectors differ from the model:\n" + "\n".join(problems)
+
+
+def test_part_fields():
+    small, large = feu_model.PART_64, feu_model.PART_256
+    assert (small.pose_bits, small.tag_bits, small.pose_slots) == (6, 16, 64)
+    assert (large.pose_bits, large.tag_bits, large.pose_slots) == (8, 12, 0)
+    assert large.pair_header(feu_model.TYPE_FACTOR, 200, 72, 0xABC) == 0x2ABC48C8
+    assert small.pair_fields(0x2ABC48C8) == (8, 35, 0xABC4)
+    assert large.pair_fields(0x2ABC48C8) == (200, 72, 0xABC)
+    for pose_i, pose_j, tag in [(64, 0, 0), (0, 1, 0x10000)]:
+        try:
+            small.pair_header(feu_model.TYPE_FACTOR, pose_i, pose_j, tag)
+        except ValueError:
+            continue
+        raise AssertionError(f"64-keyframe header took pose {pose_i}, {pose_j} and tag {tag:#x}")
+
+
+def test_aliases_and_drain_at_256():
+    part = feu_model.PART_256
+    identity = [1.0, 0.0, 0.0, 0.0]
+    information = [1.0 if r == c else 0.0 for r in range(6) for c in range(r, 6)]
+    beats = gen_cases.pose_packet(5, identity, [0, 0, 0], part) + gen_cases.pose_packet(197, identity, [1, 0, 0], part)
+    for pose_i, pose_j in [(69, 5), (5, 133), (5, 197)]:
+        beats += gen_cases.factor_packet(pose_i, pose_j, 0xFFF, [0, 0, 0], [1, 0, 0], information, part)
+    beats += gen_cases.drain_packet()
+    result = feu_model.run(beats, part)
+    assert result.counters == {"FACTOR_COUNT": 1, "PACKET_ERRORS": 0, "FACTOR_ERRORS": 2, "DRAIN_COUNT": 1}
+    assert result.beats[0][1] & feu_model.WORD_MASK == 0x5FFFC505
+    drain = result.beats[6:]
+    assert len(drain) == 1024
+    assert [data & feu_model.WORD_MASK for _, data in drain[::4]] == [0x60000000 | pose for pose in range(256)]
+    touched = {data & 0xFF for _, data in drain[::4] if data >> 32 & feu_model.WORD_MASK}
+    assert touched == {5, 197}
 
 
 def test_rom_passes_checker():
