@@ -525,10 +525,10 @@ def case_files(beats, part=feu_model.PART_64):
     }, result
 
 
-def cycle_estimate(beats, result):
+def cycle_estimate(beats, result, drain_cycles=DRAIN_CYCLES):
     factors = result.counters["FACTOR_COUNT"] + result.counters["FACTOR_ERRORS"]
     drains = result.counters["DRAIN_COUNT"]
-    return len(beats) + FACTOR_CYCLES * (factors + drains + PIPELINE_PERIODS) + DRAIN_CYCLES * drains
+    return len(beats) + FACTOR_CYCLES * (factors + drains + PIPELINE_PERIODS) + drain_cycles * drains
 
 
 def write_cases(directory, names=None):

@@ -12,10 +12,12 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import feu_model  # noqa: E402
 import gen_cases  # noqa: E402
+import gen_cases_kf256  # noqa: E402
 import hessian_schedule  # noqa: E402
 
 VECTOR_FILES = ("in.hex", "out.hex", "counts.hex", "size.hex")
-settings = {"vectors": ROOT / "tests" / "cases" / "vectors"}
+settings = {"vectors": ROOT / "tests" / "cases" / "vectors",
+            "vectors_kf256": ROOT / "tests" / "cases" / "vectors_kf256"}
 
 
 def first_difference(expected, actual):
@@ -27,12 +29,12 @@ def first_difference(expected, actual):
     return f"committed has {len(expected_lines)} lines, model {len(actual_lines)}"
 
 
-def test_vectors_match_model():
-    committed = Path(settings["vectors"])
+def compare_with_generator(generator, committed):
+    committed = Path(committed)
     with tempfile.TemporaryDirectory() as scratch:
-        gen_cases.write_cases(scratch)
+        generator.write_cases(scratch)
         problems = []
-        for case in gen_cases.CASES:
+        for case in generator.CASES:
             for name in VECTOR_FILES:
                 fresh = Path(scratch) / case / name
                 stored = committed / case / name
@@ -41,6 +43,60 @@ def test_vectors_match_model():
                 elif stored.read_text() != fresh.read_text():
                     problems.append(f"{case}/{name}: {first_difference(stored.read_text(), fresh.read_text())}")
     assert not problems, "vectors differ from the model:\n" + "\n".join(problems)
+
+
+def test_vectors_match_model():
+    compare_with_generator(gen_cases, settings["vectors"])
+
+
+def test_kf256_vectors_match_model():
+    compare_with_generator(gen_cases_kf256, settings["vectors_kf256"])
+
+
+def read_case(name):
+    folder = Path(settings["vectors_kf256"]) / name
+    return feu_model.read_beats(folder / "in.hex"), feu_model.read_beats(folder / "out.hex")
+
+
+def factor_headers(beats, kind=feu_model.TYPE_FACTOR):
+    """(index, pose i, pose j, tag) of every beat that starts with a factor header or record header."""
+    part = feu_model.PART_256
+    return [(index, *part.pair_fields(data & feu_model.WORD_MASK)) for index, (_, data) in enumerate(beats)
+            if data >> 28 & 0xF == kind]
+
+
+def test_kf256_cases_reach():
+    pose_ids = set()
+    for case in gen_cases_kf256.CASES:
+        inbound, _ = read_case(case)
+        pose_ids |= {data & 0xFF for _, data in inbound if data >> 28 & 0xF == feu_model.TYPE_POSE}
+    assert pose_ids >= set(range(64, 256)), f"pose IDs never loaded: {sorted(set(range(64, 256)) - pose_ids)}"
+
+    # Workload: every ID in a factor, and back-to-back factors sharing a pose with an alias of it
+    inbound, _ = read_case("workload")
+    headers = factor_headers(inbound)
+    assert {pose for _, i, j, _ in headers for pose in (i, j)} == set(range(256))
+    shared = [(first, second) for first, second in zip(headers, headers[1:])
+              if {first[1], first[2]} & {second[1], second[2]}
+              and (second[1] ^ second[2]) & 0x3F == 0]
+    assert len(shared) >= 40, f"{len(shared)} back-to-back factors on a pose and its alias"
+
+    # Aliases: a factor right behind each pose it names, and tags setting and clearing every bit
+    inbound, outbound = read_case("aliases")
+    behind = [index for index, i, j, _ in factor_headers(inbound)
+              if index > 0 and inbound[index - 1][1] >> 28 & 0xF == feu_model.TYPE_POSE
+              and inbound[index - 1][1] & 0xFF in (i, j)]
+    assert len(behind) >= 2
+    tags = [tag for _, _, _, tag in factor_headers(outbound, feu_model.TYPE_FACTOR_RECORD)]
+    ones = zeros = 0
+    for tag in tags:
+        ones |= tag
+        zeros |= ~tag & 0xFFF
+    assert ones == zeros == 0xFFF, f"tags {[hex(tag) for tag in tags]}"
+    counts = (Path(settings["vectors_kf256"]) / "aliases" / "counts.hex").read_text().split()
+    assert int(counts[-2], 16) == 4, "factors on unloaded aliases not all dropped"
+    drained = [data & feu_model.WORD_MASK for _, data in outbound if data >> 28 & 0xF == feu_model.TYPE_DRAIN_RECORD]
+    assert drained == [0x60000000 | pose for pose in range(256)] * 2
 
 
 def test_part_fields():
@@ -122,8 +178,11 @@ def test_checker_rejects_broken_schedules():
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--vectors", default=str(settings["vectors"]), help="committed vector folder to compare")
+    parser.add_argument("--vectors-kf256", default=str(settings["vectors_kf256"]),
+                        help="committed vector folder of the 256-keyframe part to compare")
     arguments = parser.parse_args()
     settings["vectors"] = Path(arguments.vectors)
+    settings["vectors_kf256"] = Path(arguments.vectors_kf256)
 
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
     passed = failed = 0
