@@ -1,12 +1,34 @@
 # feu on ASAP7 cut to M1-M7
 
-B := build
-
 include tools/tools.mk
 
-# Design: release 3.0, the 900 MHz part on the compact outline
+# Part
+# PART=kf256 builds the 256-keyframe part in release 2.1's slot, PART=compact
+# release 3.0's part on the compact outline. Each has its own design
+# description, sign-off configuration, layout settings and build folder.
+PART ?= kf256
+ifeq ($(PART),kf256)
+B := build/kf256
+PART_NAME := feu_kf256
+DESIGN_JSON := design_kf256.json
+MACRO_NAMES := fakeram7_64x256 fakeram7_256x256
+FEED_PLACES := flow/feed_points_2_1.toml
+LAYOUT_SETTINGS := flow/layout_settings_kf256.tcl
+PIN_CHECK_MODE := place
+VIEW_TABLES := doc/integration_tables_kf256.rst
+else ifeq ($(PART),compact)
+B := build
+PART_NAME := feu_compact
 DESIGN_JSON := design.json
-SIGNOFF_CONFIG := signoff/feu_compact.toml
+MACRO_NAMES := fakeram7_64x256
+FEED_PLACES :=
+LAYOUT_SETTINGS := flow/layout_settings.tcl
+PIN_CHECK_MODE := order
+VIEW_TABLES := doc/integration_tables.rst
+else
+$(error PART is kf256 or compact, not '$(PART)')
+endif
+SIGNOFF_CONFIG := signoff/$(PART_NAME).toml
 TOP := $(shell $(TCLSH) scripts/design_json.tcl $(DESIGN_JSON) top 2>/dev/null)
 RTL_FILES := $(shell $(TCLSH) scripts/design_json.tcl $(DESIGN_JSON) files 2>/dev/null)
 RTL_DEFINES := $(shell $(TCLSH) scripts/design_json.tcl $(DESIGN_JSON) defines 2>/dev/null)
@@ -17,12 +39,13 @@ KIT_LIB := $(KIT)/lib/NLDM
 VT_FLAVOURS := LVT RVT SLVT
 LIB_GROUPS := AO INVBUF OA SEQ SIMPLE
 SLOW_LIBS := $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(LIB_GROUPS),$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
-MACRO_LIBS := $(KIT_LIB)/fakeram7_64x256.lib
+MACRO_LIBS := $(foreach macro,$(MACRO_NAMES),$(KIT_LIB)/$(macro).lib)
 # The kit has two fast views of the RVT simple cells; the older one matches
 # the slow view's release.
 FAST_LIBS := $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(LIB_GROUPS),$(firstword $(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*))))
 CELL_LEFS := $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-MACRO_LEFS := $(KIT)/lef/fakeram7_64x256.lef
+MACRO_LEFS := $(foreach macro,$(MACRO_NAMES),$(KIT)/lef/$(macro).lef)
+MACRO_MODELS := $(foreach macro,$(MACRO_NAMES),tests/models/$(macro).sv)
 SIGNOFF_DIR := /opt/signoff
 
 # Stage folders
@@ -52,6 +75,7 @@ include flow/views.mk
 include flow/pins.mk
 include tests/cases/netlist.mk
 include tests/cases/bench.mk
+include tests/cases/release_eq.mk
 include flow/power.mk
 
 # Technology set-up
@@ -65,7 +89,7 @@ $(TECH)/stamp: FORCE
 	@scripts/stamp $@ flow/tech.tcl $(TECH_KIT_FILES)
 
 $(TECH)/layers.mk: $(TECH)/stamp
-	$(TCLSH) flow/tech.tcl $(TECH) $(KIT)
+	$(TCLSH) flow/tech.tcl $(TECH) $(KIT) $(MACRO_NAMES)
 
 # Synthesis
 synth: $(SYNTH_DIR)/feu.v
@@ -126,7 +150,7 @@ ci-checks: $(CI_CHECKS)
 # four-state reset runs on the routed netlist, the reset-to-ready gates and
 # the pin places against release 1.2. The sign-off run goes last and
 # runs even when an own check fails; make fails if any of them does.
-SIGNOFF_OUT := $(B)/signoff/feu_compact
+SIGNOFF_OUT := $(B)/signoff/$(PART_NAME)
 FINAL_DIR := $(B)/pnr
 
 .PHONY: signoff own-checks power-sources-check final-layout-check final-cells-check
@@ -139,15 +163,43 @@ signoff:
 	exit $$status
 
 own-checks: power-sources-check final-layout-check final-cells-check gds-check spare-check spare-check-negative \
-	reset-gate-check reset-gate-check-negative pin-check pin-check-negative
+	reset-gate-check reset-gate-check-negative pin-check pin-check-negative \
+	$(if $(FEED_PLACES),feed-places-check feed-places-check-negative)
 	$(MAKE) netlist-sims NETLIST=$(FINAL_DIR)/final.v SCAN_CHAINS=$(FINAL_DIR)/scan_chains_cts.json
 
 power-sources-check: $(FINAL_DIR)/feed_points.json scripts/power_sources.py
 	python3 scripts/power_sources.py $(FINAL_DIR)/feed_points.json --check $(SIGNOFF_CONFIG)
 
+# Feed points of a part that takes another release's slot
+# The chip top feeds the 256-keyframe part where it fed release 2.1, so its
+# grid must give exactly 2.1's places, which flow/feed_points_2_1.toml keeps
+# as 2.1's sign-off configuration listed them. Spoilt copies must fail.
+FEED_PLACES_2_1 := flow/feed_points_2_1.toml
+FEED_PLACES_2_1_COMMIT := c38f88e
+
+.PHONY: feed-places-check feed-places-check-negative feed-points-2-1
+feed-places-check: $(FINAL_DIR)/feed_points.json $(FEED_PLACES) scripts/power_sources.py
+	@test -n "$(FEED_PLACES)" || { echo "feed-places-check: $(PART_NAME) names no feed places" >&2; exit 1; }
+	python3 scripts/power_sources.py $(FINAL_DIR)/feed_points.json --places $(FEED_PLACES)
+
+feed-places-check-negative: $(FINAL_DIR)/feed_points.json $(FEED_PLACES) scripts/power_sources.py \
+		tests/cases/test_feed_points.py
+	@test -n "$(FEED_PLACES)" || { echo "feed-places-check: $(PART_NAME) names no feed places" >&2; exit 1; }
+	python3 tests/cases/test_feed_points.py --out $(B)/tests/feed_points --feed-points $(FINAL_DIR)/feed_points.json \
+		--places $(FEED_PLACES)
+
+feed-points-2-1:
+	git show $(FEED_PLACES_2_1_COMMIT):signoff/feu_900.toml > $(FEED_PLACES_2_1).part
+	{ echo "# Feed points of release 2.1, generated by make feed-points-2-1 from signoff/feu_900.toml at" \
+		"$(FEED_PLACES_2_1_COMMIT); edit nothing here."; \
+		sed -n '/^# power sources: generated/,/^# end of power sources/p' $(FEED_PLACES_2_1).part; } > $(FEED_PLACES_2_1)
+	rm -f $(FEED_PLACES_2_1).part
+	python3 -c 'import sys; sys.path.insert(0, "scripts"); import power_sources as p; \
+		print({net: len(points) for net, points in p.block_places(open("$(FEED_PLACES_2_1)").read(), "").items()})'
+
 final-layout-check: $(FINAL_DIR)/final.def $(FINAL_DIR)/scan_chains_cts.json scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py --def $(FINAL_DIR)/final.def --chains $(FINAL_DIR)/scan_chains_cts.json \
-		--settings flow/layout_settings.tcl --tech $(TECH)/layers.tcl \
+		--settings $(LAYOUT_SETTINGS) --tech $(TECH)/layers.tcl \
 		--lef $(TECH)/asap7_tech_m7.lef $(CELL_LEFS) $(MACRO_LEFS)
 
 final-cells-check: $(FINAL_DIR)/final.v scripts/cell_report.tcl
