@@ -427,20 +427,29 @@ module feu_kf256_tb;
     if (bound > buffer_bound_max) buffer_bound_max <= bound;
   end
 
-  // Factors taken in the cycle after the pose packet that they name
+  // Factors right behind the pose packet that they name
+  // The port keeps tready low for a cycle after each packet, so such a factor is offered in the
+  // cycle after the pose is taken and held, with no gap, until the port takes it.
   int                   factors_behind_pose = 0;
-  logic                 pose_taken          = 1'b0;
-  logic [POSE_BITS-1:0] pose_taken_id       = '0;
+  longint               behind_pose_wait    = 0;
+  logic                 pose_open           = 1'b0;
+  logic [POSE_BITS-1:0] pose_open_id        = '0;
+  longint               pose_open_cycle     = 0;
 
   always @(posedge clk) begin : behind_pose_watch
-    logic taken;
-    taken = rst_n && s_axis_tvalid && s_axis_tready;
-    if (taken && pose_taken && s_axis_tdata[31:28] == 4'h2 &&
-        (s_axis_tdata[POSE_BITS-1:0] == pose_taken_id ||
-         s_axis_tdata[2*POSE_BITS-1:POSE_BITS] == pose_taken_id))
-      factors_behind_pose++;
-    pose_taken    <= taken && s_axis_tlast && s_axis_tdata[31:28] == 4'h1;
-    pose_taken_id <= s_axis_tdata[POSE_BITS-1:0];
+    if (!rst_n || !s_axis_tvalid) begin
+      pose_open <= 1'b0;
+    end else if (s_axis_tready) begin
+      if (pose_open && s_axis_tdata[31:28] == 4'h2 &&
+          (s_axis_tdata[POSE_BITS-1:0] == pose_open_id ||
+           s_axis_tdata[2*POSE_BITS-1:POSE_BITS] == pose_open_id)) begin
+        factors_behind_pose++;
+        if (cycle - pose_open_cycle > behind_pose_wait) behind_pose_wait = cycle - pose_open_cycle;
+      end
+      pose_open       <= s_axis_tlast && s_axis_tdata[31:28] == 4'h1;
+      pose_open_id    <= s_axis_tdata[POSE_BITS-1:0];
+      pose_open_cycle <= cycle;
+    end
   end
 
   // Mask and value of IRQ_STATUS[3]
@@ -967,7 +976,7 @@ module feu_kf256_tb;
           $sformatf("%s: %0d drains of %0d records in ID order seen, %0d expected", label, drains_seen,
                     KEYFRAMES, case_counts[3]));
     if (behind_pose_due)
-      check(factors_behind_pose > 0, $sformatf("%s: no factor was taken in the cycle after its pose packet", label));
+      check(factors_behind_pose > 0, $sformatf("%s: no factor was offered right behind its pose packet", label));
     pending = {case_counts[2] != 0, case_counts[1] != 0, case_counts[3] != 0};
     expect_irq_status(pending, label);
     full_bit = full_bit_expected();
@@ -981,6 +990,7 @@ module feu_kf256_tb;
 
   // Cases named in a comma-separated list go back to back, with their counts added. Every case
   // loads its own poses and ends with a drain, so each one's records stay as the model gave them.
+  // The loaded flags outlive a case, so a case that needs unloaded poses (aliases) goes first.
   task automatic load_cases(input string names);
     logic [31:0] totals [4];
     int          start;
@@ -1749,7 +1759,7 @@ module feu_kf256_tb;
     send_and_wait("loaded-pose flags, second reset");
     check_counters("loaded-pose flags, second reset", 1, 0, 4, 1);
     check_idle("loaded-pose flags, second reset");
-    check(factors_behind_pose > 0, "loaded-pose flags: no factor was taken in the cycle after its pose packet");
+    check(factors_behind_pose > 0, "loaded-pose flags: no factor was offered right behind its pose packet");
   endtask
 
   // A drain ahead of 66 factors, with the sink held: the drain stops the pipeline before any
@@ -2174,8 +2184,8 @@ module feu_kf256_tb;
     endcase
     $display("feu_kf256_tb: IRQ_STATUS[3] from the buffer watch: checked %0d times, left open %0d times (buffer bound at most %0d%s)",
              full_bit_checked, full_bit_open, buffer_bound_max, buffer_seen_full ? ", full seen" : "");
-    $display("feu_kf256_tb: %0d drains of %0d records in ID order, %0d factors taken right behind their pose packet",
-             drains_seen, KEYFRAMES, factors_behind_pose);
+    $display("feu_kf256_tb: %0d drains of %0d records in ID order, %0d factors right behind their pose packet, taken at most %0d cycles after it",
+             drains_seen, KEYFRAMES, factors_behind_pose, behind_pose_wait);
 
     finish_run();
   end
