@@ -1,8 +1,8 @@
-# Block bench in the simulator: every run of design.json, with the checks of
+# Block bench in the simulator: every run of the part's design description, with the checks of
 # feu_tb_internal_checks.sv bound inside the design
 
 BENCH_DIR := $(B)/bench
-BENCH_TOP := feu_tb
+BENCH_TOP := $(shell python3 tests/cases/bench_runs.py top --design $(DESIGN_JSON))
 BENCH_MODELS := $(MACRO_MODELS)
 BENCH_CELLS := $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_CHECKS := tests/cases/feu_tb_internal_checks.sv

@@ -3,6 +3,7 @@
 
     bench_runs.py lists --design design.json --out DIR --models FILE... --cells FILE
                         [--add FILE...] [--swap RTL=COPY...] [--only NAME]
+    bench_runs.py top --design design.json
     bench_runs.py judge LOG STATUS [--fails CHECK]
 """
 
@@ -35,6 +36,7 @@ def write_lists(options):
         if not os.path.isfile(path):
             sys.exit("bench_runs: no file %s" % path)
     period = design["clocks"][0]["period_ns"]
+    defines = ["+define+%s" % name for name in design.get("defines", []) + bench.get("defines", [])]
 
     names = []
     os.makedirs(options.out, exist_ok=True)
@@ -42,7 +44,7 @@ def write_lists(options):
         name = run_name(plusargs)
         if options.only and name != options.only:
             continue
-        lines = sources + ["-v", options.cells] + plusargs.split() + ["+period_ns=%s" % period]
+        lines = defines + sources + ["-v", options.cells] + plusargs.split() + ["+period_ns=%s" % period]
         with open(os.path.join(options.out, name + ".f"), "w") as handle:
             handle.write("\n".join(lines) + "\n")
         names.append(name)
@@ -107,6 +109,8 @@ def main():
     lists.add_argument("--add", nargs="*", default=[])
     lists.add_argument("--swap", nargs="*", default=[])
     lists.add_argument("--only", default="")
+    top = commands.add_parser("top")
+    top.add_argument("--design", required=True)
     verdict = commands.add_parser("judge")
     verdict.add_argument("log")
     verdict.add_argument("status", type=int)
@@ -114,6 +118,10 @@ def main():
     options = parser.parse_args()
     if options.command == "lists":
         write_lists(options)
+        return 0
+    if options.command == "top":
+        with open(options.design) as handle:
+            print(json.load(handle)["bench"]["top"])
         return 0
     return judge(options)
 
