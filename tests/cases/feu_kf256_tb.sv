@@ -1762,6 +1762,21 @@ module feu_kf256_tb;
     check(factors_behind_pose > 0, "loaded-pose flags: no factor was offered right behind its pose packet");
   endtask
 
+  // Every pose loaded from 255 down to 0 after rst_n, then one factor on each pair p and p + 128.
+  // In this order the highest ID of each bank of loaded flags is set first and must hold while its
+  // bank takes the later sets. The workload loads upward and checks the other end of each bank.
+  task automatic edges_descending_loads();
+    pulse_core_reset("descending loads");
+    for (int p = KEYFRAMES - 1; p >= 0; p--) push_pose(p);
+    for (int p = 0; p < KEYFRAMES / 2; p++) begin
+      push_factor(p, p + KEYFRAMES / 2, TAG_BITS'(12'hC00 + p));
+      expect_zero_factor_record(p, p + KEYFRAMES / 2, TAG_BITS'(12'hC00 + p));
+    end
+    send_and_wait("descending loads");
+    check_counters("descending loads", KEYFRAMES / 2, 0, 0, 0);
+    check_idle("descending loads");
+  endtask
+
   // A drain ahead of 66 factors, with the sink held: the drain stops the pipeline before any
   // slot behind it is freed, so the port takes the 64 factors that fill the buffer and then at
   // most the two beats of its skid buffer, and keeps tready low from there.
@@ -1813,6 +1828,7 @@ module feu_kf256_tb;
   task automatic run_edges();
     edges_case();
     edges_pose_flags();
+    edges_descending_loads();
     edges_full_buffer();
     expect_irq_status(3'h0, "edges, end", 3'h0);
   endtask
