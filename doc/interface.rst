@@ -243,7 +243,11 @@ Packets take effect in stream order.
 - Pose fence. A pose packet waits (``s_axis_tready`` low while it is the next
   beat) until every earlier factor has read its poses. A factor therefore
   always uses the poses loaded before it in the stream, and a pose packet
-  overwrites any earlier value of that pose ID.
+  overwrites any earlier value of that pose ID. Because the port must see
+  the next header before it can tell whether the fence applies,
+  ``s_axis_tready`` is low for at least one cycle after the last beat of
+  every packet, so the first beat of the next packet is taken two cycles
+  after the last beat of the one before at the earliest.
 - Drain barrier. Every update of the factors ahead of a drain is in the
   accumulator before the drain reads it, and factors behind the drain add
   nothing until the drain has sent all K entries.
