@@ -76,6 +76,7 @@ run acc_reset_bench_kf256 bench feu_acc_reset_tb_kf256 feu_acc_reset_tb tests/ca
 run pipe_benches tests/cases/run_pipe_benches.sh "$out/pipe"
 run port_benches tests/cases/run_port_benches.sh "$out/ports"
 run block_bench make --no-print-directory PART=compact B="$(dirname "$out")" bench-sim bench-sim-negative
+run block_bench_kf256 make --no-print-directory PART=kf256 B="$(dirname "$out")/bench_kf256" bench-sim bench-sim-negative
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
