@@ -87,6 +87,25 @@ path-classes: $(LAYOUT_DIR)/placed.odb scripts/path_classes.tcl
 		> $(REPORTS_DIR)/path_classes.log 2>&1 || { tail -n 20 $(REPORTS_DIR)/path_classes.log; exit 1; }
 	@sed -n '/^path_classes: /,$$p' $(REPORTS_DIR)/path_classes.log
 
+# Setup into the SRAM enables and the valid gates, placed with ideal clocks
+.PHONY: enable-paths
+enable-paths: $(LAYOUT_DIR)/placed.odb scripts/enable_paths.tcl
+	@mkdir -p $(REPORTS_DIR)
+	@$(layout_env) $(PNR_RUN) scripts/enable_paths.tcl > $(REPORTS_DIR)/enable_paths.log 2>&1 || \
+		{ tail -n 20 $(REPORTS_DIR)/enable_paths.log; exit 1; }
+	@grep -h "^enable_paths: " $(REPORTS_DIR)/enable_paths.log
+
+# Nets on the congested edges of one region at global route, by the units
+# they join (REGION=lanes by default)
+.PHONY: region-crossings
+REGION ?= lanes
+region-crossings: $(REPORTS_DIR)/regions_grt.txt scripts/region_crossings.tcl
+	@$(layout_env) REPORT_DB=$(LAYOUT_DIR)/grt.odb REPORT_CONGESTION=$(REPORTS_DIR)/congestion.rpt REPORT_REGION=$(REGION) \
+		REPORT_BOX="$$(python3 -c 'import json,sys; print(*json.load(open(sys.argv[1]))["regions"][sys.argv[2]]["box"])' \
+		$(REPORTS_DIR)/regions_grt.json $(REGION))" $(PNR_RUN) scripts/region_crossings.tcl \
+		> $(REPORTS_DIR)/crossings_$(REGION).log 2>&1 || { tail -n 20 $(REPORTS_DIR)/crossings_$(REGION).log; exit 1; }
+	@grep -h "^region_crossings: " $(REPORTS_DIR)/crossings_$(REGION).log
+
 # Hold buffers behind each inbound port and the slack they leave
 .PHONY: port-hold
 port-hold: $(LAYOUT_DIR)/final.odb scripts/port_hold.tcl
