@@ -206,10 +206,12 @@ if {$layout(macro_plan) eq "stacks"} {
   }
   set row_x0 [snap_up [expr {$core_x0 + $layout(csr_width)}] $grid_x]
   set x $row_x0
+  set row_channels {}
   foreach {west east} {u_acc/u_acc_0 u_acc/u_acc_1 u_acc/u_acc_2 u_acc/u_acc_3} {
     place_ram $west $x $row_y $pair_west
     set east_x [snap_up [expr {$x + $row_width + $layout(row_channel)}] $grid_x]
     place_ram $east $east_x $row_y $pair_east
+    lappend row_channels [list [expr {$x + $row_width}] $row_y $east_x $core_y1]
     set row_x1 [expr {$east_x + $row_width}]
     set x [snap_up $row_x1 $grid_x]
   }
@@ -238,6 +240,21 @@ if {$layout(macro_plan) eq "stacks"} {
   # up to the row or, under the notch, to the south leg's top.
   set pose_top [expr {$pose_x1 + $pose_width <= $notch_x - $margin ? $row_y - $layout(macro_halo) : $leg_top}]
   dict set guide_boxes pose_store [list $pose_x0 $core_y0 [expr {$pose_x1 + $pose_width}] $pose_top]
+  # The lanes' box runs between the two groups up to the higher one's top,
+  # and the strip above the west group continues it west to the inbound
+  # strip. The band above the lanes, the row's two channels and the room east
+  # of the row are the accumulator's.
+  set band_top [expr {$row_y - $layout(macro_halo)}]
+  set west_top [expr {$factor_x0 < $pose_x0 ? $stack_y + $macro_height : $core_y0 + $pose_height}]
+  set east_top [expr {$factor_x0 < $pose_x0 ? $core_y0 + $pose_height : $stack_y + $macro_height}]
+  set band_y0 [expr {max($west_top, $east_top)}]
+  set lanes_x0 [expr {$west_x1 + $macro_width}]
+  dict set guide_boxes lanes [list $lanes_x0 $core_y0 $east_x0 $band_y0]
+  dict set guide_boxes above_west [list $west_x0 [expr {$west_top + $layout(macro_halo)}] $lanes_x0 $band_top]
+  dict set guide_boxes under_row [list $lanes_x0 $band_y0 $east_x0 $band_top]
+  dict set guide_boxes row_west [lindex $row_channels 0]
+  dict set guide_boxes row_east [lindex $row_channels 1]
+  dict set guide_boxes row_end [list [expr {$row_x1 + $layout(macro_halo)}] $row_y [expr {$notch_x - $margin}] $core_y1]
 } else {
   error "floorplan: macro_plan is stacks or row, not $layout(macro_plan)"
 }

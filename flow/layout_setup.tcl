@@ -135,8 +135,10 @@ proc master_area {master} {
 }
 
 # Placement guides
-# Each unit that the floorplan guides is held inside its box as a region
-# during the global placements only. The regions go again before the
+# Each unit or block that the floorplan guides is held inside its boxes as a
+# region during the global placements only. A unit listed more than once gets
+# one region of several boxes. A block's guide is made before its unit's, so
+# that its cells stay in its own region. The regions go again before the
 # database is saved, so that the detailed placer, the clock trees and the
 # repairs see no fence.
 proc hold_guides {} {
@@ -144,14 +146,26 @@ proc hold_guides {} {
   set source [open [file join $::layout_dir floorplan.json]]
   set text [read $source]
   close $source
-  set pattern {\{"unit": "(\w+)", "place": "(\w+)", "box": \[([0-9.]+), ([0-9.]+), ([0-9.]+), ([0-9.]+)\]\}}
-  set regions {}
+  set pattern {\{"unit": "([\w.]+)", "place": "(\w+)", "box": \[([0-9.]+), ([0-9.]+), ([0-9.]+), ([0-9.]+)\]\}}
+  set guides {}
   foreach {match unit place x0 y0 x1 y1} [regexp -all -inline $pattern $text] {
+    dict lappend guides $unit [list $place $x0 $y0 $x1 $y1]
+  }
+  set units [lsort -command {apply {{a b} {expr {[string length $b] - [string length $a]}}}} [dict keys $guides]]
+  set regions {}
+  foreach unit $units {
     set region [odb::dbRegion_create $block $unit]
-    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    set places {}
+    foreach box [dict get $guides $unit] {
+      lassign $box place x0 y0 x1 y1
+      odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+      lappend places $place
+    }
+    set pattern "^[string map {. {[./]}} $unit]"
+    append pattern {[./\\[]}
     set members 0
     foreach inst [$block getInsts] {
-      if {[regexp "^$unit\[./\]" [$inst getName]]} {
+      if {[$inst getRegion] eq "NULL" && [regexp $pattern [$inst getName]]} {
         $region addInst $inst
         incr members
       }
@@ -159,7 +173,7 @@ proc hold_guides {} {
     if {$members == 0} {
       error "layout: no cell of $unit for its guide"
     }
-    puts "layout: $members cells of $unit guided to $place"
+    puts "layout: $members cells of $unit guided to [join $places { and }]"
     lappend regions $region
   }
   return $regions
