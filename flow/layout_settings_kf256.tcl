@@ -104,7 +104,10 @@ set layout(spare_control_registers) {
   ^u_front[.](s[012]_|decode_cycle|fetch_cycle|decoded|period_cycle|taken|opcode|issue_|second_period|lane_half)
   ^u_acc[.]((read|write|add1|add2)_(pose|slice|slots|tag|valid|captured)|read_slice_valid|queue_(count|head|tail)|beat_counter|acc_hold|drain_|event_drain)
 }
-set layout(spare_pin_margin) 8.0
+# The pin strip along the west edge leaves only 4.3 um of the AXI4-Lite
+# strip at 8 um, too little for a group 6.5 um wide, and the CSR's registers
+# then lay up to 68 um from a group. At 4 um a group fits beside them.
+set layout(spare_pin_margin) 4.0
 set layout(spare_allowance) 4.0
 
 # Placement
