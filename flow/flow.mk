@@ -138,4 +138,4 @@ spare-check: $(SPARE_CHECK_INPUTS)
 # The routed layout must pass, and fail once a group is taken away.
 spare-check-negative: $(SPARE_CHECK_INPUTS) tests/cases/test_spare_check.py
 	python3 tests/cases/test_spare_check.py --out $(B)/tests/spare_check_routed --def $(LAYOUT_DIR)/final.def \
-		--floorplan $(LAYOUT_DIR)/floorplan.json --lef $(spare_lefs)
+		--floorplan $(LAYOUT_DIR)/floorplan.json --settings $(LAYOUT_SETTINGS) --lef $(spare_lefs)

@@ -186,9 +186,9 @@ def remove_group(text, number):
     return text
 
 
-def check(def_path, floorplan, lefs, table=None, eco=()):
+def check(def_path, floorplan, lefs, table=None, eco=(), settings=SETTINGS):
     command = [sys.executable, str(ROOT / "scripts" / "check_spares.py"), "--def", str(def_path),
-               "--floorplan", str(floorplan), "--settings", str(SETTINGS), "--lef", *map(str, lefs), *map(str, eco)]
+               "--floorplan", str(floorplan), "--settings", str(settings), "--lef", *map(str, lefs), *map(str, eco)]
     if table:
         command += ["--table", str(table)]
     result = subprocess.run(command, capture_output=True, text=True, timeout=900)
@@ -655,8 +655,12 @@ class SyntheticEco(Synthetic):
 
 # Routed layout
 
+# The routed cases read the settings of the part whose DEF they spoil.
+routed_settings = SETTINGS
+
+
 def routed(out, def_path, floorplan, lefs):
-    status, output, verdicts = check(def_path, floorplan, lefs)
+    status, output, verdicts = check(def_path, floorplan, lefs, settings=routed_settings)
     assert status == 0, f"the routed layout fails the check, so a spoilt copy shows nothing\n{output}"
 
     # The check names the groups that alone reach some register with a
@@ -667,7 +671,7 @@ def routed(out, def_path, floorplan, lefs):
     number, alone = int(found.group(1)), int(found.group(2))
     copy_path = out / "routed_group_removed.def"
     copy_path.write_text(remove_group(Path(def_path).read_text(), number))
-    status, spoilt, verdicts = check(copy_path, floorplan, lefs)
+    status, spoilt, verdicts = check(copy_path, floorplan, lefs, settings=routed_settings)
     failed = {rule for rule, verdict in verdicts.items() if verdict == "FAIL"}
     line = re.search(r"^\S+\s+reach:.*$", spoilt, re.M)
     assert status == 1 and failed and failed <= {"reach", "control reach"} and line \
@@ -747,7 +751,7 @@ def routed_eco(out, def_path, floorplan, lefs):
     for name, move, expected in (("routed_eco", True, set()), ("routed_eco_pin_not_moved", False, {"moved pins"})):
         copy_path = out / f"{name}.def"
         copy_path.write_text(edited(move))
-        status, output, verdicts = check(copy_path, floorplan, lefs, eco=options)
+        status, output, verdicts = check(copy_path, floorplan, lefs, eco=options, settings=routed_settings)
         copy_path.unlink()
         failed = {rule for rule, verdict in verdicts.items() if verdict == "FAIL"}
         assert status == (1 if expected else 0) and set(verdicts) == set(ECO_RULES) and failed == expected, \
@@ -763,7 +767,11 @@ def main():
     parser.add_argument("--floorplan", help="floorplan.json beside the routed DEF")
     parser.add_argument("--lef", nargs="+", help="LEF files for the routed DEF (default: the kit's)")
     parser.add_argument("--reserved", help="spare_reserved.json beside the routed DEF")
+    parser.add_argument("--settings", help="layout settings of the routed DEF's part (default: the compact part's)")
     args = parser.parse_args()
+    global routed_settings
+    if args.settings:
+        routed_settings = Path(args.settings).resolve()
     out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     if not (KIT_LEF / "asap7sc7p5t_28_R_1x_220121a.lef").is_file():
