@@ -239,15 +239,17 @@ judged.
      - 0, 181,705
      - 27,712
    * - R30 (``r30_kf256_trials.rst``)
-     - d115ce1
-     - feu_kf256 floorplan trials A and B on a scratch netlist (3.0's
-       synthesis with the 256x256 macros), to global route
-     - +24.4 (A, global route)
+     - d115ce1; 75e243d
+     - feu_kf256 floorplan trials A and B to global route, on a scratch
+       netlist (3.0's synthesis with the 256x256 macros) and on the RTL's
+       netlist, with three attempts at the lanes' region on A
+     - +24.4 (scratch A), +30.6 (A, global route)
      - 0
-     - +3.4 (A, global route)
-     - 182 tracks on 156 gcell edges, 0 short of tracks (A)
+     - +3.4 (scratch A), +3.6 (A, global route)
+     - 345 tracks on 294 gcell edges (scratch A); 2,142 on 2,119 (A), 0
+       short of tracks
      - not run
-     - 34,829 (A, placed)
+     - 34,829 (scratch A, placed); 35,839 (A, placed)
 
 Other runs
 ----------
