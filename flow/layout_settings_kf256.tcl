@@ -39,7 +39,11 @@ set layout(channel_min) 20.0
 set layout(inbound_width) 25.0
 set layout(csr_width) 12.0
 set layout(macro_halo) 2.0
-set layout(channel_density) 30
+# At 30% the factor buffer's channel took 698 um2 of the operand register
+# file, which then straddled the buffer's east column, and ended 46% full
+# routed. At 20% the file keeps to the lanes' side and the block's global
+# route overflow falls from 2,373 to 655 tracks.
+set layout(channel_density) 20
 set layout(channel_keepouts) {u_factor_buf.* u_pose_store.*}
 
 # Pins
@@ -153,7 +157,9 @@ set layout(gate_sizes) {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L IC
 set layout(leaf_trim_margin) 15
 set layout(leaf_climb_levels) 2
 set layout(leaf_sizes) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set layout(tree_balance_target) 24
+# Routed, this part's core mean came out 16 ps earlier than the tree stage
+# estimates and the lite mean 4 ps, so the lite tree aims 12 ps low.
+set layout(tree_balance_target) 12
 set layout(tree_balance_step) 14
 set layout(tree_balance_trim) {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
   BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
