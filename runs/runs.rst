@@ -250,6 +250,16 @@ judged.
        short of tracks
      - not run
      - 34,829 (scratch A, placed); 35,839 (A, placed)
+   * - R31 (``r31_kf256_first_routed.rst``)
+     - a788ca5, 6266ff1
+     - feu_kf256 first routed layout of trial A, two passes to GDS; own
+       checks and the sign-off's timing and layout checks on pass B
+     - +33.9 (B, flow), +45.5 (B, sign-off)
+     - 0
+     - +1.7 (B, flow), +5.4 (B, sign-off)
+     - 489 tracks on 476 gcell edges, 0 short of tracks (B)
+     - not run; 4 router violations
+     - 36,588 (B)
 
 Other runs
 ----------
