@@ -123,7 +123,11 @@ sign-off's power by unit and kind with those shares, and `make port-hold`
 the inbound ports' hold buffers and the hold slack they leave. `make
 region-reports` gives each floorplan region's room, cells by unit and kind,
 density, global-route overflow and wire length by driving unit, at
-placement, global route and on the routed database.
+placement, global route and on the routed database. `make region-crossings
+REGION=lanes` lists the nets on one region's overflowed edges at global
+route by the units they join, and `make enable-paths` the placed setup
+slack into the SRAMs' chip and clock-gate enables and the accumulator's
+valid gates.
 `signoff run signoff/feu_compact_full_rate.toml --only power` gives the power at
 the full factor rate.
 
