@@ -213,6 +213,13 @@ against ``u_pose_b``'s pins (x 272 to 273 um). East of ``u_pose_b`` is the
 core's edge, groups may not stand in the channel, and the nearest room
 west of ``u_pose_a`` is 58 um away, so no group can serve them there.
 
+The compact part
+----------------
+
+The floorplan and guide changes of this run touch only the row plan, so
+``make PART=compact gds`` at e11ef75 still rebuilds R28's routed DEF
+(``6eff7e7b...``) and GDS (``0eef93c6...``) byte for byte.
+
 Open
 ----
 
