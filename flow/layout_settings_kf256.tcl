@@ -39,7 +39,11 @@ set layout(channel_min) 20.0
 set layout(inbound_width) 25.0
 set layout(csr_width) 12.0
 set layout(macro_halo) 2.0
-set layout(channel_density) 30
+# At 30% the factor buffer's channel took 698 um2 of the operand register
+# file, which then straddled the buffer's east column, and ended 46% full
+# routed. At 20% the file keeps to the lanes' side and the block's global
+# route overflow falls from 2,373 to 655 tracks.
+set layout(channel_density) 20
 set layout(channel_keepouts) {u_factor_buf.* u_pose_store.*}
 
 # Pins
@@ -104,7 +108,10 @@ set layout(spare_control_registers) {
   ^u_front[.](s[012]_|decode_cycle|fetch_cycle|decoded|period_cycle|taken|opcode|issue_|second_period|lane_half)
   ^u_acc[.]((read|write|add1|add2)_(pose|slice|slots|tag|valid|captured)|read_slice_valid|queue_(count|head|tail)|beat_counter|acc_hold|drain_|event_drain)
 }
-set layout(spare_pin_margin) 8.0
+# The pin strip along the west edge leaves only 4.3 um of the AXI4-Lite
+# strip at 8 um, too little for a group 6.5 um wide, and the CSR's registers
+# then lay up to 68 um from a group. At 4 um a group fits beside them.
+set layout(spare_pin_margin) 4.0
 set layout(spare_allowance) 4.0
 
 # Placement
@@ -150,7 +157,9 @@ set layout(gate_sizes) {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L IC
 set layout(leaf_trim_margin) 15
 set layout(leaf_climb_levels) 2
 set layout(leaf_sizes) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set layout(tree_balance_target) 24
+# Routed, this part's core mean came out 16 ps earlier than the tree stage
+# estimates and the lite mean 4 ps, so the lite tree aims 12 ps low.
+set layout(tree_balance_target) 12
 set layout(tree_balance_step) 14
 set layout(tree_balance_trim) {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
   BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
