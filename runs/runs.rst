@@ -238,7 +238,17 @@ judged.
      - as R28 (same layout)
      - 0, 181,705
      - 27,712
-   * - R30 (``r30_kf256_trials.rst``)
+   * - R30 (``r30_kf256_synthesis.rst``)
+     - 75e243d
+     - feu_kf256 trial synthesis by module; release 3.0 rebuilt from 2e9ffd2;
+       3.0's netlist against the RTL at 64 keyframes
+     - +3.4 (synthesis estimate)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 33,609.7 (synthesis, with macros)
+   * - R31 (``r31_kf256_trials.rst``)
      - d115ce1; 75e243d
      - feu_kf256 floorplan trials A and B to global route, on a scratch
        netlist (3.0's synthesis with the 256x256 macros) and on the RTL's
@@ -250,7 +260,7 @@ judged.
        short of tracks
      - not run
      - 34,829 (scratch A, placed); 35,839 (A, placed)
-   * - R31 (``r31_kf256_first_routed.rst``)
+   * - R32 (``r32_kf256_first_routed.rst``)
      - a788ca5, 6266ff1
      - feu_kf256 first routed layout of trial A, two passes to GDS; own
        checks and the sign-off's timing and layout checks on pass B

@@ -1,4 +1,4 @@
-R30: floorplan trials of feu_kf256
+R31: floorplan trials of feu_kf256
 ==================================
 
 The 256-keyframe part takes release 2.1's slot, with the accumulator's four
@@ -562,9 +562,9 @@ route misses DR-24 in total (2,499 tracks on 2,091 edges against 794 on 544)
 and in the lanes' region (30 edges against 4), with no edge short of real
 tracks. Trial B routes with less overflow (452 on 356) but misses placed
 timing by 154 ps and needs a write stage on the factor buffer, which the RTL
-does not have. The first routed layout of trial A is R31.
+does not have. The first routed layout of trial A is R32.
 
-Routing trial A in R31 found the lever that the attempts above missed: the
+Routing trial A in R32 found the lever that the attempts above missed: the
 keep-out of the factor buffer's channel. At 20% instead of 30% the operand
 register file no longer straddles the buffer's east column, and the first
 global route comes to 655 tracks on 508 edges, inside R24's figure. The

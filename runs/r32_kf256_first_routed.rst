@@ -1,7 +1,7 @@
-R31: first routed layout of feu_kf256
+R32: first routed layout of feu_kf256
 =====================================
 
-Trial A of R30 (pose store at the east end, front end guided to the strip
+Trial A of R31 (pose store at the east end, front end guided to the strip
 above it) was taken through detailed routing, the routing ECO and the final
 stage with ``make PART=kf256 gds``, four threads pinned to four cores. Two
 passes ran. Pass A is the flow of a788ca5, where the spare groups first fit
@@ -13,7 +13,7 @@ GDS a pass takes about six minutes (350 s in the layout stages, of which
 
 .. figure:: ../doc/figures/feu_kf256_routed.png
 
-   Routed feu_kf256, run R31 pass B (6266ff1): the accumulator's row along
+   Routed feu_kf256, run R32 pass B (6266ff1): the accumulator's row along
    the north edge, the factor buffer at the west end of the south leg and
    the pose store at the east end, the outbound pins at the bottom.
 
@@ -130,7 +130,7 @@ Changes between the passes
 Pass A's floorplan check found the factor buffer's channel 46% full, over
 its limit for a kept-out channel. At 30% the keep-out had let 698 um2 of
 the operand register file into that channel, so the file straddled the
-factor buffer's east column, as R30 found for trial A. Its gated banks were
+factor buffer's east column, as R31 found for trial A. Its gated banks were
 then split across the column, and their leaves were the core tree's latest
 registers, up to 48 ps after the mean (for example the bank of
 ``u_hessian.u_orf.g_result_word[106]``, whose 32 flops spread from x 43 to
@@ -223,7 +223,7 @@ The floorplan and guide changes of this run touch only the row plan, so
 Open
 ----
 
-- Lanes' region: 37 edges over the adjusted capacity against R24's 4 (R30).
+- Lanes' region: 37 edges over the adjusted capacity against R24's 4 (R31).
 - Core tree: 40.9 ps after the mean and 39.3 ps before it at SS, 35.1 ps
   after at FF, against 30 ps. The late leaves are gated banks spread over
   30 to 100 um. Lite mean 11.4 ps ahead at SS against 10 ps, and the aim
