@@ -1493,3 +1493,106 @@ Two more register stages and a reset copy exist only in the new part.
   ``rst_n``, which takes about 1,400 loads off the reset input. The bits
   then stay clear for one cycle after the reset ends, when no update can
   reach them yet.
+
+Size of the new part
+~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis (R30) gives 66,712 cells and 18,015 registers, against
+an estimate of about 64,500 cells and 3.0's 61,670 and 16,512. The
+accumulator grows by 3,610 cells (960 more valid flops, their decode and the
+record stage), the pose store by 1,135 (loaded flags and the write stage)
+and the inbound port by 280; the other units move by less than 160 each.
+The cells without the macros take 10,627 um2 (3.0: 9,822 um2), and the
+macros 22,982 um2 (six 256x256 and four 64x256). LANES stays 3.
+
+Outline and region budget
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 2.1's, 311.04 x 207.36 um with its notch of 108.864 x 82.080 um,
+because the part takes 2.1's slot on the chip. The L core is 53,341 um2,
+and the netlist with its scan flops and the macros fills 65.5% of it at the
+floorplan, so the floorplan's utilization band is 60% to 70%, as for the
+compact part.
+
+Each unit was budgeted before the macros were fixed, from its routed cell
+area in 3.0 (R28) plus what the new RTL adds, with 11.4% on top for the
+tree, repair, hold buffers and spares (the share that the flow added on
+R28). Rooms are the regions of the floorplan less the macros, taken at 0.6,
+and at 0.3 in a channel that its keep-out holds to 30%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Budget (um2)
+     - Planned region
+     - Room at the fill (um2)
+   * - Hessian former (lanes, operand register file, sequencer)
+     - 5,994
+     - the lanes between the two macro groups, with the band under the row
+       and the strip above the factor buffer
+     - 5,575 in the lanes
+   * - Outbound port
+     - 596
+     - the lanes, over the outbound pins
+     - (in the lanes)
+   * - Accumulator
+     - 3,021
+     - the row's two 23 um channels and the band under the row
+     - 2,353 in the channels, 1,445 in the band
+   * - Front end with FMA and SFU
+     - 2,563
+     - the pose store's channel and the strip above it
+     - 2,663
+   * - CSR
+     - 308
+     - the AXI4-Lite strip west of the row
+     - 612
+   * - Inbound port and the macro groups' logic
+     - 627
+     - the inbound strip and the macros' channels
+     - 1,786 in the inbound strip
+
+The block needs about 13,100 um2 in 30,223 um2 of room, an average fill of
+0.43 (R28: 0.50). The tight places are the front end's strip and the lanes,
+which need about 1,000 um2 more than they hold, so the band under the row
+and the strip above the factor buffer take the rest of the Hessian former.
+
+Floorplan
+~~~~~~~~~
+
+The accumulator's four 256x256 macros stand side by side along the north
+edge of the northwest part, 4.3 um below the notch line: a 12 um AXI4-Lite
+strip, then ``u_acc_0`` and ``u_acc_1`` facing a 23.3 um channel and
+``u_acc_2`` and ``u_acc_3`` facing another, with 6.1 um left at the east
+end. The row is turned (R180 and MX) so that the macros' address, enable and
+clock pins, which sit at the top of the west edge in R0, come down to the
+loop in the band under the row. The floorplan check allows R180 and MX for
+the 256x256 alone, for that reason. Turned, the pins sat half an M4 pitch
+off the tracks on the 2.16 um row grid, so the row stands 0.024 um lower.
+
+The factor buffer keeps 2.1's two columns of two 64x256 at the west end of
+the south leg, beside the inbound strip. The pose store's two 256x256 stand
+side by side at the east end, one macro high, facing a 25 um channel, with
+the front end guided into that channel and the strip above it. The lanes,
+the operand register file and the outbound port fill the middle, about
+98 x 119 um, over the outbound pins.
+
+This is trial A of R31. Trial B, with the pose store at the west end and
+the factor buffer at the east, placed 106 ps worse (-154.4 against -48.6 ps
+at SS), because the front end then filled the band under the west pair and
+split the accumulator's loop between the row's two channels. Trial A also
+matches the RTL, whose write stage is on the pose store. The channels'
+keep-outs are 20% in this part (30% in 3.0), which keeps the operand
+register file out of the factor buffer's channel and took the first global
+route from 2,373 to 655 tracks over (R32).
+
+Pins and grid
+~~~~~~~~~~~~~
+
+Every pin stands at its release 1.2 place (``flow/pin_places_1_2.csv``; the
+pin check runs in place mode), and the grid is 2.1's, with the M7 feed
+points at 2.1's 29 places on VDD and 20 on VSS. ``make feed-places-check``
+holds the grid's points to those places, which
+``flow/feed_points_2_1.toml`` keeps as 2.1's sign-off configuration listed
+them.
