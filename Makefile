@@ -16,6 +16,7 @@ FEED_PLACES := flow/feed_points_2_1.toml
 LAYOUT_SETTINGS := flow/layout_settings_kf256.tcl
 PIN_CHECK_MODE := place
 VIEW_TABLES := doc/integration_tables_kf256.rst
+ABSTRACT_REFERENCE := 2-1
 else ifeq ($(PART),compact)
 B := build
 PART_NAME := feu_compact
@@ -25,6 +26,7 @@ FEED_PLACES :=
 LAYOUT_SETTINGS := flow/layout_settings.tcl
 PIN_CHECK_MODE := order
 VIEW_TABLES := doc/integration_tables.rst
+ABSTRACT_REFERENCE :=
 else
 $(error PART is kf256 or compact, not '$(PART)')
 endif

@@ -152,9 +152,11 @@ views-check:
 	python3 scripts/integration_tables.py --def $(VIEW_LAYOUT_DIR)/final.def \
 		--feed-points $(VIEW_BASE_DIR)/feed_points.json --signoff $(VIEW_SIGNOFF) --config $(VIEW_SIGNOFF_CONFIG) \
 		--check $(VIEW_TABLES)
+	$(if $(ABSTRACT_REFERENCE),$(MAKE) abstract-check-$(ABSTRACT_REFERENCE))
 
 # Each check must fail on a spoilt copy of the set
 views-negative:
 	python3 tests/cases/test_view_checks.py $(VIEWS_DIR) $(VIEW_NEGATIVE_DIR) --def $(VIEW_LAYOUT_DIR)/final.def \
 		--feed-points $(VIEW_BASE_DIR)/feed_points.json --signoff $(VIEW_SIGNOFF) --config $(VIEW_SIGNOFF_CONFIG) \
 		--tables $(VIEW_TABLES) --settings $(LAYOUT_SETTINGS)
+	$(if $(ABSTRACT_REFERENCE),$(MAKE) abstract-check-$(ABSTRACT_REFERENCE)-negative)

@@ -57,6 +57,7 @@ run power_units python3 tests/cases/test_power_table2.py "$out/power_table2"
 run spare_check python3 tests/cases/test_spare_check.py --out "$out/spare_check"
 run pin_check python3 tests/cases/test_pin_check.py --out "$out/pin_check"
 run feed_points python3 tests/cases/test_feed_points.py --out "$out/feed_points"
+run compare_abstracts python3 tests/cases/test_compare_abstracts.py --out "$out/compare_abstracts"
 cells="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 acc_64="rtl/feu_acc.sv rtl/feu_fp_add.sv rtl/feu_sram_64x256.sv rtl/feu_clock_gate.sv tests/models/fakeram7_64x256.sv"
 acc_256="-GKEYFRAMES=256 -DFEU_KF256 rtl/feu_acc.sv rtl/feu_fp_add.sv rtl/feu_sram_256x256.sv rtl/feu_clock_gate.sv

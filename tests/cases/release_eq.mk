@@ -23,3 +23,30 @@ $(RELEASE_3_0_DIR)/src/Makefile:
 # The release's own makefile runs without this run's command-line settings.
 $(RELEASE_3_0_NETLIST): $(RELEASE_3_0_DIR)/src/Makefile
 	env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS make -C $(RELEASE_3_0_DIR)/src synth
+
+# Abstract of the 256-keyframe part against release 2.1's: make abstract-check-2-1
+# The part takes 2.1's slot, so its LEF abstract must give 2.1's outline,
+# notch, pins and supply straps exactly. 2.1's abstract is rebuilt from its
+# commit by its own makefile.
+RELEASE_2_1_COMMIT := c38f88e
+RELEASE_2_1_DIR := build/release_2_1
+RELEASE_2_1_LEF := $(RELEASE_2_1_DIR)/src/build/views/lef/feu.lef
+
+.PHONY: abstract-check-2-1 abstract-check-2-1-negative
+abstract-check-2-1: $(RELEASE_2_1_LEF) $(VIEWS_DIR)/lef/feu.lef scripts/compare_abstracts.py
+	python3 scripts/compare_abstracts.py --reference $(RELEASE_2_1_LEF) --abstract $(VIEWS_DIR)/lef/feu.lef
+
+abstract-check-2-1-negative: $(RELEASE_2_1_LEF) $(VIEWS_DIR)/lef/feu.lef scripts/compare_abstracts.py \
+		tests/cases/test_compare_abstracts.py
+	python3 tests/cases/test_compare_abstracts.py --out $(B)/tests/compare_abstracts --reference $(RELEASE_2_1_LEF) \
+		--abstract $(VIEWS_DIR)/lef/feu.lef
+
+$(RELEASE_2_1_DIR)/src/Makefile:
+	@git cat-file -e $(RELEASE_2_1_COMMIT)^{commit} || \
+		{ echo "abstract-check-2-1: commit $(RELEASE_2_1_COMMIT) is not in this clone's history" >&2; exit 1; }
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	git archive $(RELEASE_2_1_COMMIT) | tar -x -C $(@D)
+
+$(RELEASE_2_1_LEF): $(RELEASE_2_1_DIR)/src/Makefile
+	env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS make -C $(RELEASE_2_1_DIR)/src build/views/lef/feu.lef
