@@ -485,6 +485,136 @@ nearest leaf net of the core tree and, for a reset, puts a spare AND2 or
 NOR2 in front of D, since the design resets synchronously. The spares draw
 only leakage, and no sign-off check needed an entry for them.
 
+Release 4.0
+-----------
+
+Release 4.0 is a second part, ``feu_kf256``, built from the same RTL with
+the define ``FEU_KF256``. It is the 900 MHz evaluator of release 3.0 with a
+pose store and an accumulator four times as deep, for a window of 256
+keyframes, and it takes the slot of release 2.1 on the chip. The
+64-keyframe part (``feu_compact``, release 3.0) is unchanged, register for
+register. Figures in this section come from runs R30 (synthesis), R31
+(floorplan trials) and R32 (first routed layout) unless noted. The views of
+4.0 and their generated tables are written after the part's sign-off.
+
+What stays for the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+A top that was laid out for release 2.1 keeps its floorplan, pin wiring and
+power feeds. The table lists what 4.0 holds to earlier releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Item
+     - Release 4.0
+     - Held to
+   * - Die and notch
+     - 311.040 x 207.360 um (64,497 um2), notch from (202.176, 125.280) to
+       (311.040, 207.360), 108.864 x 82.080 um
+     - release 2.1
+   * - LEF blockages on M1 to M7
+     - (0, 0) to (311.040, 125.280) and (0, 125.280) to (202.176, 207.360)
+     - release 2.1 (``make abstract-check-2-1``)
+   * - Pins
+     - all 646 at their release 1.2 places, edges, layers and order
+     - ``flow/pin_places_1_2.csv`` (pin check in place mode)
+   * - M7 feed points
+     - 29 on VDD and 20 on VSS
+     - release 2.1 (``flow/feed_points_2_1.toml``, ``make feed-places-check``)
+   * - Clocks
+     - ``clk`` at 1.111 ns, ``lite_clk`` at 2.222 ns divided from it,
+       10 ns in shift
+     - release 3.0
+   * - Resets, port budgets
+     - as in the sections Resets and Port timing above
+     - release 3.0
+   * - Scan plan
+     - eight chains within 2%, placement order, lockup latch in chain 0
+     - release 3.0
+   * - AXI4-Lite map
+     - every address and field of release 3.0, CAPABILITY[15:8] excepted
+     - release 3.0
+
+The pin check compares every pin's rectangle with release 1.2's routed
+layout and is seen to fail on a moved pin (its negative). The feed point
+check holds the grid's M7 points to the places that 2.1's sign-off listed,
+and the abstract check rebuilds 2.1's LEF from its release commit and
+compares outline, notch, pins and supply straps with the new one. On R32's
+layout the pin and feed point checks pass. The pins group along the edges
+as in 2.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Span (um)
+   * - ``s_axis_*`` (259)
+     - west
+     - y 4.140 to 122.124
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]``
+     - west
+     - y 123.132 to 137.292
+   * - ``lite_clk``, ``lite_rst_n``, ``s_axil_*`` (106), ``irq``
+     - west
+     - y 138.300 to 203.196
+   * - ``scan_out[7:0]``
+     - south
+     - x 150.300 to 158.288
+   * - ``m_axis_*`` (259)
+     - south
+     - x 160.284 to 215.292
+
+The feed points lie on the 50 um lattice of each rail, VSS offset by 25 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - x (um)
+     - y (um)
+   * - VDD (29)
+     - 5.52, 55.52, 105.52, 155.52, 205.52, 255.52, 305.52
+     - 3.68, 53.68, 103.68, and 153.68 and 203.68 for x up to 155.52
+   * - VSS (20)
+     - 30.52, 80.52, 130.52, 180.52, 230.52, 280.52
+     - 28.68, 78.68, and 128.68 and 178.68 for x up to 180.52
+
+Macros
+~~~~~~
+
+The block holds ten macros, as before, but six of them are now the deeper
+fakeram7_256x256. The kit's views of the two types differ only in depth,
+height and two address bits. Both are typical-only, with the same timing
+arcs, and every signal pin sits on M4 along the macro's west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Instances
+     - Size (um)
+     - Signal pins
+   * - fakeram7_256x256
+     - ``u_pose_store.u_pose_a.u_ram``, ``u_pose_store.u_pose_b.u_ram``,
+       ``u_acc.u_acc_0.u_ram`` to ``u_acc.u_acc_3.u_ram``
+     - 33.25 x 84.0 (2,793 um2)
+     - 523
+   * - fakeram7_64x256
+     - ``u_factor_buf.u_factor_0.u_ram`` to ``u_factor_buf.u_factor_3.u_ram``
+     - 33.25 x 46.8 (1,556 um2)
+     - 521
+
+The macros take 22,982 um2 (2.1: 15,561 um2). The accumulator's four stand
+in a row along the north edge of the northwest part, turned R180 and MX so
+that their address, enable and clock pins face the logic under the row.
+The factor buffer keeps 2.1's two columns of two at the west end of the
+south leg, and the pose store's two stand side by side at the east end
+(``doc/plan.rst``, Floorplan). None of this changes the abstract, which
+shows only the L.
+
 Release 3.0
 -----------
 
