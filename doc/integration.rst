@@ -615,6 +615,123 @@ south leg, and the pose store's two stand side by side at the east end
 (``doc/plan.rst``, Floorplan). None of this changes the abstract, which
 shows only the L.
 
+Power and drop
+~~~~~~~~~~~~~~
+
+The power budget is the 900 MHz part's, at most 55 mW at TT on the
+workload, because the part takes the same slot and the same feed points.
+The latest full sign-off of ``feu_kf256`` gives 47.2 mW at TT on the
+bench's workload run.
+
+Every macro counts at the specification's 2.5 mW, the deeper type too.
+The placement stage's estimate of power and drop takes ``layout(macro_mw)``
+(2.5 mW in ``flow/layout_settings_kf256.tcl``) in place of each macro's
+Liberty power. The sign-off adds ``power.macro_mw`` (2.5 mW for each type
+in ``signoff/feu_kf256.limits.toml``) on top of the Liberty figure, 25.0 mW
+for the ten macros as in 3.0. The kit's Liberty views give both types the
+same figures at 0.7 V typical:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Liberty figure
+     - fakeram7_64x256
+     - fakeram7_256x256
+   * - Clock pin, each edge, rising and falling
+     - 1.345 pJ
+     - 1.345 pJ
+   * - Each input pin (``ce_in``, ``we_in``, ``addr_in``, ``wd_in``), each
+       transition
+     - 0.013 pJ
+     - 0.013 pJ
+   * - Leakage
+     - 128.9 uW
+     - 128.9 uW
+
+Each macro's clock is gated by its chip enable (release 2.1), so a macro
+costs 2.69 pJ of clock power in a cycle with an access and none in between.
+Nothing in these figures grows with the macro's depth. A top that has real
+models of the two macros must rescale the block's figure: take out the
+25.0 mW of the configured addition and the SRAMs' Liberty power, then add
+its own figure for each of the six 256x256 and four 64x256 macros.
+
+.. note:: **Figures of the clean-checkout sign-off.** The static drop, the
+   SRAMs' Liberty share and the power split by part are to be taken from
+   the clean-checkout sign-off of ``feu_kf256`` and replace the estimate
+   below.
+
+Until then the drop figures are the first routed run's (R32, pass B). The
+sign-off's power and drop checks did not run there, so they are the
+placement stage's estimate: 1.93% on VDD and 2.35% on VSS, at an
+estimated 67.4 mW with every cell toggling at 0.1 of its clock and no clock
+tree. That estimate takes 20 mW more than the sign-off finds on the
+workload, so its drop is on the high side. Taken as it is, the worse rail
+leaves 0.65% of the 3% (4.6 mV at 0.7 V) for the chip grid between the
+bumps and the feed points, against 1.93% with release 2.1.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+The clocks, reset budgets and port budgets are unchanged. The trees are
+built anew for the new layout, and on R32's layout the flow's clock report
+(``make layout-reports``) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R32 (4.0)
+     - R24 (2.1)
+   * - Core tree at SS, earliest, mean, latest (ps)
+     - 359.5, 398.8, 439.7
+     - 312.3, 336.7, 364.8
+   * - Core tree at FF (ps)
+     - 218.8, 232.3, 267.4
+     - 189.2, 203.5, 223.1
+   * - Lite mean against the core mean, SS and FF (ps)
+     - +11.4, +0.1
+     - +6.6, -8.3
+   * - SRAM lead at SS (ps)
+     - 17.5 to 74.5
+     - 18.8 to 99.9
+
+R32's tree is 40.9 ps later and 39.3 ps earlier than its mean at SS, which
+misses the 30 ps budget, and its lite mean is 1.4 ps past the 10 ps offset,
+so these figures will move before the release. The top should balance its
+clocks to the insertion delays of the 4.0 models, not to this table. The
+reset-to-ready gates pass their check on R32 (``make reset-gate-check``
+and its probe).
+
+Timing models
+~~~~~~~~~~~~~
+
+The 4.0 models must replace 2.1's. Every input of the block still lands in
+a register and every output still leaves one, so no port arc gains or
+loses a stage, and the port budgets are those of 2.1. The arcs move for two
+reasons.
+
+- Every port register has a new place and a new clock branch, and the core
+  tree's mean at SS is about 62 ps later than in 2.1 (table above). Clock
+  to output arcs grow by about that much and setup arcs shrink by it,
+  before any change in the paths themselves.
+- ``m_axis_tready`` now reaches the drain's record stage. At 256 keyframes
+  a drain's beats pass through a register stage in ``u_acc`` before the
+  outbound port, and the outbound port's ready is also the advance of that
+  stage. The stage stands with the accumulator in the northwest part, so
+  the setup arc of ``m_axis_tready`` lengthens with that wire.
+
+The pose store's reads and its new write stage lie between registers
+inside the block, and no port arc passes through them. The write stage
+takes its data from the inbound port's header register, not from
+``s_axis_tdata``.
+
+.. note:: **Figures of the clean-checkout sign-off.** The arc moves against
+   2.1's models and the models' check against the routed netlist come with
+   the views of that run. R32 wrote no views.
+
+On R32's layout the sign-off's timing check gives +45.5 ps of setup at SS
+and +5.4 ps of hold at FF in func mode, with every port inside its budget.
+
 Release 3.0
 -----------
 
