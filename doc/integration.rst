@@ -712,8 +712,8 @@ reasons.
 
 - Every port register has a new place and a new clock branch, and the core
   tree's mean at SS is about 62 ps later than in 2.1 (table above). Clock
-  to output arcs grow by about that much and setup arcs shrink by it,
-  before any change in the paths themselves.
+  to output arcs can be expected to grow by about that much and setup
+  arcs to shrink by it, before any change in the paths themselves.
 - ``m_axis_tready`` now reaches the drain's record stage. At 256 keyframes
   a drain's beats pass through a register stage in ``u_acc`` before the
   outbound port, and the outbound port's ready is also the advance of that
@@ -730,7 +730,110 @@ takes its data from the inbound port's header register, not from
    the views of that run. R32 wrote no views.
 
 On R32's layout the sign-off's timing check gives +45.5 ps of setup at SS
-and +5.4 ps of hold at FF in func mode, with every port inside its budget.
+and +5.4 ps of hold at FF in func mode, and its slack, clock and
+constraint checks pass.
+
+What changes for software
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pose IDs are P bits wide, and every header field that holds a pose ID or
+the factor tag moves with P. The 64-keyframe part has P = 6, as before,
+and ``feu_kf256`` has P = 8, so its factor tag is 12 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Field
+     - 64-keyframe part (3.0)
+     - ``feu_kf256`` (4.0)
+   * - Pose header (0x1), pose ID
+     - [5:0]
+     - [7:0]
+   * - Factor header (0x2) and factor record header (0x5), pose ID i
+     - [5:0]
+     - [7:0]
+   * - Same headers, pose ID j
+     - [11:6]
+     - [15:8]
+   * - Same headers, factor tag
+     - [27:12], 16 bits
+     - [27:16], 12 bits
+   * - Drain record header (0x6), pose ID
+     - [5:0]
+     - [7:0]
+
+``interface.rst`` (Inbound packets) works one header through both
+parts. Software written for the 64-keyframe part must not drive the new
+part unchanged: its tag bits [3:0] would land in pose ID j, and most
+factors would name the wrong pose or be dropped as unloaded. A tag counter
+must wrap at 4,096.
+
+A drain now sends 256 records, for pose IDs 0 to 255 in order, which is
+1,024 beats (3.0: 64 records, 256 beats). Factors behind the drain add
+nothing until the last record has left, so the drain holds them for at
+least 1,024 core cycles (1.14 us) even with the sink always ready. Records
+of poses that received nothing since the last drain or core reset are
+zeros, as before.
+
+The register map keeps every address and field, and only the pose-slot
+field of CAPABILITY reads differently:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - 64-keyframe part (3.0)
+     - ``feu_kf256`` (4.0)
+   * - CAPABILITY
+     - [7:0] LANES
+     - 3
+     - 3
+   * - CAPABILITY
+     - [15:8] pose slots K modulo 256
+     - 0x40
+     - 0x00
+   * - CAPABILITY
+     - [23:16] factor slots
+     - 64
+     - 64
+   * - CAPABILITY
+     - [31:24] version
+     - 0x02
+     - 0x02
+   * - CAPABILITY
+     - whole word
+     - 0x0240_4003
+     - 0x0240_0003
+
+The version is 0x02 in both parts, so it does not tell them apart.
+Software reads CAPABILITY[15:8] before it builds its first header: 0x40
+means 64 pose slots and P = 6, and 0 means 256 slots and P = 8.
+
+The inbound port lowers ``s_axis_tready`` for at least one cycle after the
+last beat of every packet, so the first beat of the next packet is taken
+two cycles after that last beat at the earliest. The gap is the same in
+both parts (the 64-keyframe RTL is 3.0's, R30) and is now stated in
+``interface.rst`` (Ordering). A source that streams one-beat pose packets
+back to back therefore loads the 256 poses in no fewer than 511 cycles,
+even with the fence open.
+
+What the top must redo
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Read the 4.0 abstract in place of 2.1's. The outline, notch, pins and
+  supply straps are 2.1's, so the block's place, its pin wiring and the
+  feature tracker's column stay.
+- Read the 4.0 timing models, netlists and parasitics, and balance the
+  top's clocks to their insertion delays.
+- Plan the chip grid's share of the drop with the 4.0 figure (Power and
+  drop above).
+- Rescale the block's power if the top has its own macro figures.
+- Regenerate the tester's patterns for all eight chains from the 4.0
+  netlist, since the chains are stitched anew.
+- Select the part in software by CAPABILITY[15:8] and build headers with
+  its P.
 
 Release 3.0
 -----------
