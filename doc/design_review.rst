@@ -450,3 +450,111 @@ views).
      - The core tree stays within 30 ps of its mean at SS and at FF.
      - The clock report of each routed 3.0 layout at SS and FF: within
        18.1 ps of the mean at SS and 9.9 ps at FF (R28).
+
+Release 4.0 plan
+----------------
+
+The plan's section on the 256-keyframe part was read against release 3.0's
+floorplan, RTL and run records, the kit's views of the 256x256 macro and
+the locked limits, for faults between the parts, before the work began. The
+rows name the run records R30 (trial synthesis), R31 (floorplan trials) and
+R32 (first routed layout). The clean-checkout sign-offs will be R33
+(``feu_kf256``) and R34 (``feu_compact``), and the release run R35.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR-27
+     - high
+     - The first floorplan split the accumulator into two pairs 235 um
+       apart, each with its own adders and forward selects. In the
+       accumulator's RTL that is a second read-add-write loop, with about
+       1,400 flops, three adders and a 256-bit forward select (about
+       1,100 um2 that no budget held). The northwest pair's 20 um channel
+       holds about 890 um2 at 0.66 and would have run at 0.85 to 1.0,
+       where R28's worst region was at 0.46.
+     - One loop. The four accumulator macros stand side by side along the
+       north edge of the northwest part with 23 um channels, and the loop
+       and the valid bits sit in the channels and the band under the row.
+       The pose store and the factor buffer take the two ends of the south
+       leg (trial A with the pose store east, trial B west).
+     - The region budget in ``doc/plan.rst`` (3,021 um2 for the
+       accumulator against 2,353 um2 in the channels and 1,445 um2 in the
+       band). The cell count by module in R30 (``u_acc`` 17,261 cells, one
+       loop). Density and overflow by region at global route for trials A
+       and B in R31 (row channels at 0.45 and 0.39 in A) and the routed
+       layout in R32 (146 edges over in the busiest row channel).
+   * - DR-28
+     - high
+     - The locked limits first took the 256x256 at 4.5 mW (the 64x256's
+       2.5 mW scaled by area) with a power goal of 60 mW. No source gives
+       that figure, since the kit's views charge both macros alike, and the
+       goal lay above the 900 MHz part's 55 mW for the same slot. Estimates
+       with it (56.4 to 58.0 mW) all fell between the two budgets.
+     - Every macro is taken at the specification's 2.5 mW and the goal
+       stays at 55 mW (estimate about 45 mW). The integration notes give
+       the per-macro figure and the Liberty figures of both types, so that
+       the top can rescale.
+     - ``signoff/feu_kf256.limits.toml`` (``power.macro_mw`` 2.5 for both
+       types, ``power_mw`` at most 55) and CI's lock check. R32's power
+       check did not run, for want of the part's bench. The power goal of
+       the clean-checkout sign-off R33 closes the row.
+   * - DR-29
+     - medium
+     - With the pairs apart, the queue head's issue rule drives every
+       macro's chip enable (since 2.1 also its clock-gate enable) and the
+       slice-valid gates, whose groups span all four slices. R21 measured
+       these at 165.8 and 156.6 ps at placement with the macros beside the
+       queue, and a 200 um crossing adds about 100 ps. The 256x256 has its
+       enable and clock pins 83.7 um up its west edge.
+     - Removed with DR-27's single row. The row is turned (R180 and MX) so
+       that those pins face the loop, and the floorplan check allows these
+       orientations for the 256x256 alone, with the reason in the layout
+       settings. The enables are read at placement.
+     - ``make enable-paths`` on both trials in R31, worst setup slack with
+       ideal clocks at SS: the accumulator's clock-gate enables +228.7 ps
+       (B +169.0 ps), chip enables +247.8 ps and valid gates +245.9 ps in
+       trial A. Sign-off setup of +45.5 ps at SS on R32. The timing check
+       of the clean-checkout sign-off R33 closes the row.
+   * - DR-30
+     - medium
+     - The front end did not fit between the two macro groups. The 24 um
+       strip between the factor buffer and the pose store holds about
+       1,240 um2 at 0.66 against the front end's 2,581 um2, and the rest
+       pushed the lanes' region to about 0.72, where R26's trial at 0.70
+       had 17 edges over.
+     - The front end takes the pose store's channel and the strip above it
+       (about 37 x 92 um), and the region budget is made before the macros
+       are fixed.
+     - The region budget in ``doc/plan.rst`` (2,563 um2 for the front end
+       against 2,663 um2 of room). In R31 the unguided trials put 1,940
+       and 1,489 um2 of the front end into the lanes, so the front end is
+       guided to its region. Guided, its strip ran at 0.52 and its channel
+       at 0.34, with no edge over. The
+       lanes' region stays over R24's 4 edges (30 in R31, 37 in R32) and
+       is open.
+   * - DR-31
+     - low
+     - Two parts on main would take CI to about 30 to 40 minutes, where
+       CI of the compact part alone took about 26 (R29), and the plan did
+       not say what CI runs for each part. The equivalence run against
+       3.0's netlist was taken to pair registers by name, so any change for
+       the derivative that is not switched by the keyframe count breaks
+       it.
+     - CI runs the whole set for ``feu_kf256``, and lock, design, bench
+       and the equivalence run for ``feu_compact``. The compact part's
+       coverage, mutants and layout run at the release. Everything the
+       derivative adds is switched by the keyframe count.
+     - ``make ci`` (``ci-kf256``, ``ci-compact``). R30: at 64 keyframes
+       synthesis gives 3.0's netlist byte for byte with the same 16,512
+       register names, and ``make eq-release-3-0`` proves 3.0's netlist
+       equal to the RTL. That check leaves registers free, so the names
+       are compared on their own. CI's run time with both parts is not yet
+       recorded. The clean-checkout sign-off R34 closes the compact part's
+       coverage, mutants and layout.
