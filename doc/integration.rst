@@ -664,10 +664,10 @@ Until then the drop figures are the first routed run's (R32, pass B). The
 sign-off's power and drop checks did not run there, so they are the
 placement stage's estimate: 1.93% on VDD and 2.35% on VSS, at an
 estimated 67.4 mW with every cell toggling at 0.1 of its clock and no clock
-tree. That estimate takes 20 mW more than the sign-off finds on the
+tree. The estimate's power is 20 mW above the sign-off's figure on the
 workload, so its drop is on the high side. Taken as it is, the worse rail
 leaves 0.65% of the 3% (4.6 mV at 0.7 V) for the chip grid between the
-bumps and the feed points, against 1.93% with release 2.1.
+bumps and the feed points, where release 2.1's routed block left 1.93%.
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
