@@ -1583,9 +1583,35 @@ the factor buffer at the east, placed 106 ps worse (-154.4 against -48.6 ps
 at SS), because the front end then filled the band under the west pair and
 split the accumulator's loop between the row's two channels. Trial A also
 matches the RTL, whose write stage is on the pose store. The channels'
-keep-outs are 20% in this part (30% in 3.0), which keeps the operand
-register file out of the factor buffer's channel and took the first global
+keep-outs are 20% in this part (30% in 3.0), which took the first global
 route from 2,373 to 655 tracks over (R32).
+
+The keep-outs alone did not hold the factor buffer's channel. The operand
+register file reads the buffer's 256 data outputs, and unguided it filled
+the channel to 21% and 28% of its area, with the pose store's write stage
+another 7% (R33, routed: 35% and 32% against the check's 30%). Both are now
+guided into the lanes' box during global placement. The write stage then
+stands about halfway along its 250 um path from the inbound port, and the
+register file reads the buffer across its east column. With them out, the
+channel takes only the lanes' overflow that the keep-out allows (24% and
+26% at placement, R35).
+
+Spares
+~~~~~~
+
+The pose store's macros are 84 um high, so the front end's registers at the
+south end of their channel are up to 65 um from the nearest clear site
+outside it (R33: 75 registers beyond the 60 um reach). Groups may stand in
+that channel's middle, between the 5 um pin-face strips
+(``spare_open_channels``). The factor buffer's channel stays closed, since
+its registers are within reach from beside it.
+
+Global placement leaves a few of the front end's header registers over the
+pose store's west macro, where the front end's guide ends, and the legalizer
+moved one of them 52 um west, 38 um from a group against the control reach
+of 25 um. In this part the stitched cells are legalized before the groups
+are sited (``spare_after_legalization``), and again around the groups in
+the next stage.
 
 Pins and grid
 ~~~~~~~~~~~~~

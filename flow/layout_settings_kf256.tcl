@@ -112,6 +112,15 @@ set layout(spare_control_registers) {
 # strip at 8 um, too little for a group 6.5 um wide, and the CSR's registers
 # then lay up to 68 um from a group. At 4 um a group fits beside them.
 set layout(spare_pin_margin) 4.0
+# The pose store's macros are 84 um high, and the front end's registers at
+# the south end of their channel lay up to 64.9 um from the nearest clear
+# site outside it (R33). Groups may stand in that channel's middle, between
+# the pin-face strips.
+set layout(spare_open_channels) {u_pose_store.*}
+# The front end's guide ends on the pose store's west macro, where global
+# placement left six header registers. The legalizer then moved one of them
+# 52 um west, 38 um from a group against the control reach of 25 um.
+set layout(spare_after_legalization) 1
 set layout(spare_allowance) 4.0
 
 # Placement
@@ -124,8 +133,10 @@ set layout(density) 0.62
 # and the strip above it, where its room is planned, since it reads the
 # pose store's 512 data pins. Unguided, it took 1,500 to 1,900 um2 of the
 # lanes' room beside the pose store and pushed the Hessian former up into
-# the band under the accumulator's row.
-set layout(guides) {u_front pose_store}
+# the band under the accumulator's row. The pose store's write stage goes
+# to the lanes' box, halfway along its 250 um path from the inbound port.
+# Unguided, it sat in the factor buffer's channel (6.8% of it, R33).
+set layout(guides) {u_front pose_store u_pose_store.g_write_stage lanes u_hessian.u_orf lanes}
 
 # Repair
 set layout(max_fanout) 32

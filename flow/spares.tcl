@@ -5,6 +5,22 @@ load_stage stitch
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Legal places first
+# Where global placement leaves registers over a macro, the legalizer may
+# carry them far away, out of the reach that the groups were sited for. With
+# spare_after_legalization set, the stitched cells are legalized before the
+# groups are sited, and legalized again around the groups in the next stage.
+# The channels' partial blockages go first, as in that stage, so that the
+# legalizer does not take them for hard ones.
+if {[info exists layout(spare_after_legalization)] && $layout(spare_after_legalization)} {
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+  detailed_placement
+}
+
 # Reserved sites
 # Global placement kept the base lattice's sites free under hard blockages,
 # which come out here so that the groups can take those boxes.

@@ -217,6 +217,21 @@ def overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def open_channels(channels, macros, patterns, tolerance=0.01):
+    """Channels that a macro named by one of patterns borders with a long edge.
+
+    macros maps instance names to boxes."""
+    found = []
+    for box in channels:
+        for name, macro in macros.items():
+            touches = abs(macro[2] - box[0]) < tolerance or abs(macro[0] - box[2]) < tolerance
+            if touches and min(macro[3], box[3]) - max(macro[1], box[1]) > 1.0 \
+                    and any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+                found.append(box)
+                break
+    return found
+
+
 def component_box(component, masters):
     master, status, x, y, orient = component
     width, height = masters[master]["size"]

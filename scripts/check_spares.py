@@ -11,7 +11,8 @@ from bisect import bisect_left, bisect_right
 from collections import defaultdict
 from pathlib import Path
 
-from check_floorplan import CheckError, component_box, outline, overlap, read_lef, read_settings, setting
+from check_floorplan import CheckError, component_box, open_channels, outline, overlap, read_lef, read_settings, \
+    setting
 
 PLACEMENT = re.compile(r"(PLACED|FIXED|COVER|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(N|S|E|W|FN|FS|FE|FW)")
 COMPONENT_OPTION = re.compile(r"SOURCE\s+(NETLIST|DIST|USER|TIMING)|WEIGHT\s+\d+|REGION\s+\S+|EEQMASTER\s+\S+"
@@ -430,6 +431,9 @@ def check(args):
     shapes = [(name, shape) for name, port in design["ports"].items() for shape in port["shapes"]]
     if not shapes:
         raise CheckError("the DEF has no signal ports")
+    opened = open_channels(channels, dict(macros), setting(settings, "spare_open_channels")
+                           if "spare_open_channels" in settings else [])
+    closed = [channel for channel in channels if channel not in opened]
     faults = []
     closest = (float("inf"), None, None)
     for name in spares:
@@ -440,7 +444,7 @@ def check(args):
         if not any(box[0] >= c[0] - 1e-6 and box[1] >= c[1] - 1e-6 and box[2] <= c[2] + 1e-6
                    and box[3] <= c[3] + 1e-6 for c in core):
             faults.append(f"{name} is outside the L core")
-        for channel in channels:
+        for channel in closed:
             if overlap(box, channel):
                 faults.append(f"{name} is in the channel at ({channel[0]:.3f}, {channel[1]:.3f})")
         for macro, macro_box in macros:
@@ -452,7 +456,8 @@ def check(args):
         closest = min(closest, (distance, name, port))
     nearest = f", the closest {closest[0]:.2f} um ({closest[1]} to {closest[2]})" if closest[1] else ""
     report(bool(spares) and not faults, "places",
-           f"no spare outside the L core, in a channel ({len(channels)}), over a macro ({len(macros)}) "
+           f"no spare outside the L core, in a closed channel ({len(closed)} of {len(channels)}), "
+           f"over a macro ({len(macros)}) "
            f"or within {pin_margin:.1f} um of a port shape ({len(shapes)}){nearest}" + such_as(faults))
 
     # Reach

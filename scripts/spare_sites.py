@@ -8,7 +8,7 @@ import sys
 
 import numpy
 
-from check_floorplan import CheckError, read_settings, setting
+from check_floorplan import CheckError, open_channels, read_settings, setting
 
 
 def mix_rows(settings):
@@ -70,7 +70,17 @@ class Floor:
             east = halo + (strip if macro["pins"] == "east" else 0.0)
             self.keep_out.append((x0 - west, y0 - halo, x1 + east, y1 + halo))
         self.channels = [tuple(box) for box in plan["channels"]]
-        self.keep_out.extend(self.channels)
+        # Groups may stand in the middle of an open channel, clear of the
+        # pin-face strips that the macros' own keep-outs already hold.
+        if settings.get("spare_open_channels") and "macros" not in plan:
+            raise CheckError("the settings open channels to spares, and the floorplan lists no macros")
+        named = {}
+        for macro in inputs["macros"]:
+            for placed in plan.get("macros", []):
+                if abs(placed["x"] - macro["box"][0]) < 0.01 and abs(placed["y"] - macro["box"][1]) < 0.01:
+                    named[placed["instance"]] = tuple(macro["box"])
+        opened = open_channels(self.channels, named, settings.get("spare_open_channels", []))
+        self.keep_out.extend(box for box in self.channels if box not in opened)
         # Pins on the west and south edges make one strip each.
         margin = setting(settings, "spare_pin_margin")
         west = [y for x, y in inputs["pins"] if x < 1.0]

@@ -207,10 +207,10 @@ class Synthetic:
         self.floorplan = out / "floorplan.json"
         self.floorplan.write_text(json.dumps({"channels": [CHANNEL]}))
 
-    def run(self, name, design=None, text=None, floorplan=None, table=None):
+    def run(self, name, design=None, text=None, floorplan=None, table=None, settings=SETTINGS):
         path = self.out / f"{name}.def"
         path.write_text(text if text is not None else render(design or layout()))
-        return check(path, floorplan or self.floorplan, self.lefs, table)
+        return check(path, floorplan or self.floorplan, self.lefs, table, settings=settings)
 
     def failing(self, name, expected, design=None, text=None):
         status, output, verdicts = self.run(name, design, text)
@@ -322,6 +322,20 @@ class Synthetic:
             assert "spare_g000_nor2_1 is in the channel" in output, output
             return output
 
+        # A channel that the settings open takes groups, and only that one.
+        def in_open_channel():
+            outputs = []
+            for pattern, opened in (("u_acc.u_acc_0.*", True), ("u_pose_store.*", False)):
+                settings = self.out / f"open_{opened}.tcl"
+                settings.write_text(SETTINGS.read_text() + f"set layout(spare_open_channels) {{{pattern}}}\n")
+                status, output, verdicts = self.run(f"in_open_channel_{opened}",
+                                                    moved("spare_g000_nor2_1", 85.0, 40.0), settings=settings)
+                places = "ok" if opened else "FAIL"
+                assert status == (0 if opened else 1) and verdicts["places"] == places, output
+                assert f"in a closed channel ({0 if opened else 1} of 1)" in output, output
+                outputs.append(output)
+            return "\n".join(outputs)
+
         def not_fixed():
             design = layout()
             design["components"]["spare_g001_aoi21_0"][1] = "PLACED"
@@ -399,7 +413,7 @@ class Synthetic:
             assert status == 2 and not verdicts and "lists no channels" in output, output
             return output
 
-        return [good, group_removed, input_moved, kind_missing, in_channel, not_fixed, at_the_limit, shared_group,
+        return [good, group_removed, input_moved, kind_missing, in_channel, in_open_channel, not_fixed, at_the_limit, shared_group,
                 resized, output_used, tie_feeds_logic, in_notch, over_macro, near_port, control_far, stray_name,
                 no_spares, unparsed_net, unparsed_component, turned_pin, wrong_count, no_channels]
 
