@@ -270,6 +270,16 @@ judged.
      - 489 tracks on 476 gcell edges, 0 short of tracks (B)
      - not run; 4 router violations
      - 36,588 (B)
+   * - R33 (``r33_kf256_signoff.rst``)
+     - 25cdf1c
+     - feu_kf256: make signoff --record from a clean clone, on R32 pass B's
+       layout; sign-off passed, three own checks failed
+     - +45.5
+     - 0
+     - +5.4
+     - as R32 pass B (same layout)
+     - 0, 249,055
+     - 36,588
 
 Other runs
 ----------
