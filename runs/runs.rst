@@ -280,6 +280,16 @@ judged.
      - as R32 pass B (same layout)
      - 0, 249,055
      - 36,588
+   * - R34 (``r34_compact_signoff.rst``)
+     - cc4b08d
+     - feu_compact: make signoff --record from a clean clone of the main
+       that builds both parts; DEF and GDS equal R28's
+     - +40.4
+     - 0
+     - +10.7
+     - as R28 (same layout)
+     - 0, 181,705
+     - 27,712
 
 Other runs
 ----------
