@@ -108,6 +108,21 @@ proc pin_arrival {pin corner} {
   return [expr {($early + $late) / 2.0}]
 }
 
+# SRAM taps
+# A buffer beside its SRAM hangs the whole distance to the tree on the tree
+# net that it joins. On feu_kf256 two SRAM buffers added 24 fF of wire to
+# the trunk of 2,217 registers, which then came 27 ps late, and the gate
+# collapse and leaf trims below only partly made up for it. With ram_clock_tap
+# the buffer stands beside the driver of the net it joins, so that net grows
+# by a pin, and the long wire runs on the buffer's own net to the gate.
+proc place_ram_tap {buffer net} {
+  if {![info exists ::layout(ram_clock_tap)] || !$::layout(ram_clock_tap)} {
+    return
+  }
+  lassign [[[driver_of $net] getInst] getLocation] x y
+  $buffer setLocation $x $y
+}
+
 set ram_buffer_master [[ord::get_db] findMaster $layout(ram_clock_buffer)]
 set ram_gate_master [[ord::get_db] findMaster $layout(ram_gate_cell)]
 set ram_drivers {}
@@ -141,6 +156,7 @@ foreach ram $rams {
   set buffer [odb::dbInst_create $block $ram_buffer_master $name]
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
+  place_ram_tap $buffer $best
   set ram_net [odb::dbNet_create $block "ram_clknet_[llength $ram_drivers]"]
   $ram_net setSigType CLOCK
   [$buffer findITerm Y] connect $ram_net
@@ -173,6 +189,7 @@ foreach entry $ram_drivers {
     [$buffer findITerm A] disconnect
     set net [$input getNet]
     [$buffer findITerm A] connect $net
+    place_ram_tap $buffer $net
     estimate_parasitics -placement
     set arrival [pin_arrival $pin slow]
     if {abs($arrival - $ram_aim) < $best_error} {
@@ -183,10 +200,33 @@ foreach entry $ram_drivers {
   if {$net ne $best_net} {
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $best_net
+    place_ram_tap $buffer $best_net
     estimate_parasitics -placement
   }
-  puts [format "clock_tree: %s on %s by %s, %.1f ps against a mean of %.1f ps" [$inst getName] [$best_net getName] \
-    [$buffer getName] [pin_arrival $pin slow] $core_mean]
+
+  # A level moves the pin by 20 to 30 ps, so the buffer then takes the size
+  # that lands it nearest the aim.
+  set size [[$buffer getMaster] getName]
+  if {[info exists layout(ram_clock_buffer_sizes)]} {
+    set best_error [expr {abs([pin_arrival $pin slow] - $ram_aim)}]
+    foreach candidate $layout(ram_clock_buffer_sizes) {
+      $buffer swapMaster [[ord::get_db] findMaster $candidate]
+      estimate_parasitics -placement
+      set error [expr {abs([pin_arrival $pin slow] - $ram_aim)}]
+      if {$error < $best_error} {
+        set size $candidate
+        set best_error $error
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+  }
+  puts [format "clock_tree: %s on %s by %s as %s, %.1f ps against a mean of %.1f ps" [$inst getName] \
+    [$best_net getName] [$buffer getName] $size [pin_arrival $pin slow] $core_mean]
+}
+if {[info exists layout(ram_clock_tap)] && $layout(ram_clock_tap)} {
+  detailed_placement
+  estimate_parasitics -placement
 }
 
 # The clock port that a tree net comes from, through buffers and gates
@@ -398,6 +438,7 @@ proc trim_late_leaves {margin sizes climb_levels} {
     # as that brings it nearer the mean. Inside a gated branch the climbs
     # loaded the gate's net and slowed the branch's other leaves.
     set input [$buffer findITerm A]
+    set start_net [$input getNet]
     set climbed 0
     while {$climbed < $climb_levels && [leaf_mean $registers] > $core_mean + $margin} {
       set parent [driver_of [$input getNet]]
@@ -417,6 +458,17 @@ proc trim_late_leaves {margin sizes climb_levels} {
         break
       }
       incr climbed
+    }
+    # A level can jump past the mean by as much as the leaf was late: one
+    # leaf of feu_kf256 went from 31 ps late to 33 ps early. A climb that
+    # lands more than leaf_climb_limit before the mean is undone, since an
+    # early leaf costs hold.
+    if {$climbed > 0 && [info exists ::layout(leaf_climb_limit)]
+        && [leaf_mean $registers] < $core_mean - $::layout(leaf_climb_limit)} {
+      $input disconnect
+      $input connect $start_net
+      estimate_parasitics -placement
+      set climbed 0
     }
     puts [format "clock_tree: leaf %s of %d registers at %+.1f ps of the core mean, %s to %s, %d levels up, now %+.1f ps" \
       [$buffer getName] [llength $registers] [expr {$before - $core_mean}] $start $best $climbed \

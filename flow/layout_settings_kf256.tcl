@@ -152,14 +152,20 @@ set layout(ram_clock_buffer) BUFx8_ASAP7_75t_L
 set layout(ram_clock_buffer_offset) 2.0
 set layout(ram_gate_cell) ICGx3_ASAP7_75t_L
 set layout(ram_clock_levels) 8
+# Each SRAM's buffer stands beside the driver of the tree net it joins, so
+# that its long wire stays off the tree, and takes the size that lands the
+# SRAM nearest its lead.
+set layout(ram_clock_tap) 1
+set layout(ram_clock_buffer_sizes) {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_R BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set layout(gate_collapse_margin) 10
 set layout(gate_sizes) {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set layout(leaf_trim_margin) 15
 set layout(leaf_climb_levels) 2
 set layout(leaf_sizes) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-# Routed, this part's core mean came out 16 ps earlier than the tree stage
-# estimates and the lite mean 4 ps, so the lite tree aims 12 ps low.
-set layout(tree_balance_target) 12
+set layout(leaf_climb_limit) 20
+# Routed, pass B's core mean came out 26.2 ps earlier than the tree stage
+# estimates and the lite mean 2.1 ps, so the lite tree aims 24 ps low.
+set layout(tree_balance_target) 24
 set layout(tree_balance_step) 14
 set layout(tree_balance_trim) {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
   BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
