@@ -485,6 +485,356 @@ nearest leaf net of the core tree and, for a reset, puts a spare AND2 or
 NOR2 in front of D, since the design resets synchronously. The spares draw
 only leakage, and no sign-off check needed an entry for them.
 
+Release 4.0
+-----------
+
+Release 4.0 is a second part, ``feu_kf256``, built from the same RTL with
+the define ``FEU_KF256``. It is the 900 MHz evaluator of release 3.0 with a
+pose store and an accumulator four times as deep, for a window of 256
+keyframes, and it takes the slot of release 2.1 on the chip. The
+64-keyframe part (``feu_compact``, release 3.0) is unchanged, register for
+register. Figures in this section come from runs R30 (synthesis), R31
+(floorplan trials) and R32 (first routed layout) unless noted. The views of
+4.0 and their generated tables are written after the part's sign-off.
+
+What stays for the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+A top that was laid out for release 2.1 keeps its floorplan, pin wiring and
+power feeds. The table lists what 4.0 holds to earlier releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Item
+     - Release 4.0
+     - Held to
+   * - Die and notch
+     - 311.040 x 207.360 um (64,497 um2), notch from (202.176, 125.280) to
+       (311.040, 207.360), 108.864 x 82.080 um
+     - release 2.1
+   * - LEF blockages on M1 to M7
+     - (0, 0) to (311.040, 125.280) and (0, 125.280) to (202.176, 207.360)
+     - release 2.1 (``make abstract-check-2-1``)
+   * - Pins
+     - all 646 at their release 1.2 places, edges, layers and order
+     - ``flow/pin_places_1_2.csv`` (pin check in place mode)
+   * - M7 feed points
+     - 29 on VDD and 20 on VSS
+     - release 2.1 (``flow/feed_points_2_1.toml``, ``make feed-places-check``)
+   * - Clocks
+     - ``clk`` at 1.111 ns, ``lite_clk`` at 2.222 ns divided from it,
+       10 ns in shift
+     - release 3.0
+   * - Resets, port budgets
+     - as in the sections Resets and Port timing above
+     - release 3.0
+   * - Scan plan
+     - eight chains within 2%, placement order, lockup latch in chain 0
+     - release 3.0
+   * - AXI4-Lite map
+     - every address and field of release 3.0, CAPABILITY[15:8] excepted
+     - release 3.0
+
+The pin check compares every pin's rectangle with release 1.2's routed
+layout and is seen to fail on a moved pin (its negative). The feed point
+check holds the grid's M7 points to the places that 2.1's sign-off listed,
+and the abstract check rebuilds 2.1's LEF from its release commit and
+compares outline, notch, pins and supply straps with the new one. On R32's
+layout the pin and feed point checks pass. The pins group along the edges
+as in 2.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Span (um)
+   * - ``s_axis_*`` (259)
+     - west
+     - y 4.140 to 122.124
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]``
+     - west
+     - y 123.132 to 137.292
+   * - ``lite_clk``, ``lite_rst_n``, ``s_axil_*`` (106), ``irq``
+     - west
+     - y 138.300 to 203.196
+   * - ``scan_out[7:0]``
+     - south
+     - x 150.300 to 158.288
+   * - ``m_axis_*`` (259)
+     - south
+     - x 160.284 to 215.292
+
+The feed points lie on the 50 um lattice of each rail, VSS offset by 25 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - x (um)
+     - y (um)
+   * - VDD (29)
+     - 5.52, 55.52, 105.52, 155.52, 205.52, 255.52, 305.52
+     - 3.68, 53.68, 103.68, and 153.68 and 203.68 for x up to 155.52
+   * - VSS (20)
+     - 30.52, 80.52, 130.52, 180.52, 230.52, 280.52
+     - 28.68, 78.68, and 128.68 and 178.68 for x up to 180.52
+
+Macros
+~~~~~~
+
+The block holds ten macros, as before, but six of them are now the deeper
+fakeram7_256x256. The kit's views of the two types differ only in depth,
+height and two address bits. Both are typical-only, with the same timing
+arcs, and every signal pin sits on M4 along the macro's west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Instances
+     - Size (um)
+     - Signal pins
+   * - fakeram7_256x256
+     - ``u_pose_store.u_pose_a.u_ram``, ``u_pose_store.u_pose_b.u_ram``,
+       ``u_acc.u_acc_0.u_ram`` to ``u_acc.u_acc_3.u_ram``
+     - 33.25 x 84.0 (2,793 um2)
+     - 523
+   * - fakeram7_64x256
+     - ``u_factor_buf.u_factor_0.u_ram`` to ``u_factor_buf.u_factor_3.u_ram``
+     - 33.25 x 46.8 (1,556 um2)
+     - 521
+
+The macros take 22,982 um2 (2.1: 15,561 um2). The accumulator's four stand
+in a row along the north edge of the northwest part, turned R180 and MX so
+that their address, enable and clock pins face the logic under the row.
+The factor buffer keeps 2.1's two columns of two at the west end of the
+south leg, and the pose store's two stand side by side at the east end
+(``doc/plan.rst``, Floorplan). None of this changes the abstract, which
+shows only the L.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The power budget is the 900 MHz part's, at most 55 mW at TT on the
+workload, because the part takes the same slot and the same feed points.
+The latest full sign-off of ``feu_kf256`` gives 47.2 mW at TT on the
+bench's workload run.
+
+Every macro counts at the specification's 2.5 mW, the deeper type too.
+The placement stage's estimate of power and drop takes ``layout(macro_mw)``
+(2.5 mW in ``flow/layout_settings_kf256.tcl``) in place of each macro's
+Liberty power. The sign-off adds ``power.macro_mw`` (2.5 mW for each type
+in ``signoff/feu_kf256.limits.toml``) on top of the Liberty figure, 25.0 mW
+for the ten macros as in 3.0. The kit's Liberty views give both types the
+same figures at 0.7 V typical:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Liberty figure
+     - fakeram7_64x256
+     - fakeram7_256x256
+   * - Clock pin, each edge, rising and falling
+     - 1.345 pJ
+     - 1.345 pJ
+   * - Each input pin (``ce_in``, ``we_in``, ``addr_in``, ``wd_in``), each
+       transition
+     - 0.013 pJ
+     - 0.013 pJ
+   * - Leakage
+     - 128.9 uW
+     - 128.9 uW
+
+Each macro's clock is gated by its chip enable (release 2.1), so a macro
+costs 2.69 pJ of clock power in a cycle with an access and none in between.
+Nothing in these figures grows with the macro's depth. A top that has real
+models of the two macros must rescale the block's figure: take out the
+25.0 mW of the configured addition and the SRAMs' Liberty power, then add
+its own figure for each of the six 256x256 and four 64x256 macros.
+
+.. note:: **Figures of the clean-checkout sign-off.** The static drop, the
+   SRAMs' Liberty share and the power split by part are to be taken from
+   the clean-checkout sign-off of ``feu_kf256`` and replace the estimate
+   below.
+
+Until then the drop figures are the first routed run's (R32, pass B). The
+sign-off's power and drop checks did not run there, so they are the
+placement stage's estimate: 1.93% on VDD and 2.35% on VSS, at an
+estimated 67.4 mW with every cell toggling at 0.1 of its clock and no clock
+tree. The estimate's power is 20 mW above the sign-off's figure on the
+workload, so its drop is on the high side. Taken as it is, the worse rail
+leaves 0.65% of the 3% (4.6 mV at 0.7 V) for the chip grid between the
+bumps and the feed points, where release 2.1's routed block left 1.93%.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+The clocks, reset budgets and port budgets are unchanged. The trees are
+built anew for the new layout, and on R32's layout the flow's clock report
+(``make layout-reports``) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R32 (4.0)
+     - R24 (2.1)
+   * - Core tree at SS, earliest, mean, latest (ps)
+     - 359.5, 398.8, 439.7
+     - 312.3, 336.7, 364.8
+   * - Core tree at FF (ps)
+     - 218.8, 232.3, 267.4
+     - 189.2, 203.5, 223.1
+   * - Lite mean against the core mean, SS and FF (ps)
+     - +11.4, +0.1
+     - +6.6, -8.3
+   * - SRAM lead at SS (ps)
+     - 17.5 to 74.5
+     - 18.8 to 99.9
+
+R32's tree is 40.9 ps later and 39.3 ps earlier than its mean at SS, which
+misses the 30 ps budget, and its lite mean is 1.4 ps past the 10 ps offset,
+so these figures will move before the release. The top should balance its
+clocks to the insertion delays of the 4.0 models, not to this table. The
+reset-to-ready gates pass their check on R32 (``make reset-gate-check``
+and its probe).
+
+Timing models
+~~~~~~~~~~~~~
+
+The 4.0 models must replace 2.1's. Every input of the block still lands in
+a register and every output still leaves one, so no port arc gains or
+loses a stage, and the port budgets are those of 2.1. The arcs move for two
+reasons.
+
+- Every port register has a new place and a new clock branch, and the core
+  tree's mean at SS is about 62 ps later than in 2.1 (table above). Clock
+  to output arcs can be expected to grow by about that much and setup
+  arcs to shrink by it, before any change in the paths themselves.
+- ``m_axis_tready`` now reaches the drain's record stage. At 256 keyframes
+  a drain's beats pass through a register stage in ``u_acc`` before the
+  outbound port, and the outbound port's ready is also the advance of that
+  stage. The stage stands with the accumulator in the northwest part, so
+  the setup arc of ``m_axis_tready`` lengthens with that wire.
+
+The pose store's reads and its new write stage lie between registers
+inside the block, and no port arc passes through them. The write stage
+takes its data from the inbound port's header register, not from
+``s_axis_tdata``.
+
+.. note:: **Figures of the clean-checkout sign-off.** The arc moves against
+   2.1's models and the models' check against the routed netlist come with
+   the views of that run. R32 wrote no views.
+
+On R32's layout the sign-off's timing check gives +45.5 ps of setup at SS
+and +5.4 ps of hold at FF in func mode, and its slack, clock and
+constraint checks pass.
+
+What changes for software
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pose IDs are P bits wide, and every header field that holds a pose ID or
+the factor tag moves with P. The 64-keyframe part has P = 6, as before,
+and ``feu_kf256`` has P = 8, so its factor tag is 12 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Field
+     - 64-keyframe part (3.0)
+     - ``feu_kf256`` (4.0)
+   * - Pose header (0x1), pose ID
+     - [5:0]
+     - [7:0]
+   * - Factor header (0x2) and factor record header (0x5), pose ID i
+     - [5:0]
+     - [7:0]
+   * - Same headers, pose ID j
+     - [11:6]
+     - [15:8]
+   * - Same headers, factor tag
+     - [27:12], 16 bits
+     - [27:16], 12 bits
+   * - Drain record header (0x6), pose ID
+     - [5:0]
+     - [7:0]
+
+``interface.rst`` (Inbound packets) works one header through both
+parts. Software written for the 64-keyframe part must not drive the new
+part unchanged: its tag bits [3:0] would land in pose ID j, and most
+factors would name the wrong pose or be dropped as unloaded. A tag counter
+must wrap at 4,096.
+
+A drain now sends 256 records, for pose IDs 0 to 255 in order, which is
+1,024 beats (3.0: 64 records, 256 beats). Factors behind the drain add
+nothing until the last record has left, so the drain holds them for at
+least 1,024 core cycles (1.14 us) even with the sink always ready. Records
+of poses that received nothing since the last drain or core reset are
+zeros, as before.
+
+The register map keeps every address and field, and only the pose-slot
+field of CAPABILITY reads differently:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - 64-keyframe part (3.0)
+     - ``feu_kf256`` (4.0)
+   * - CAPABILITY
+     - [7:0] LANES
+     - 3
+     - 3
+   * - CAPABILITY
+     - [15:8] pose slots K modulo 256
+     - 0x40
+     - 0x00
+   * - CAPABILITY
+     - [23:16] factor slots
+     - 64
+     - 64
+   * - CAPABILITY
+     - [31:24] version
+     - 0x02
+     - 0x02
+   * - CAPABILITY
+     - whole word
+     - 0x0240_4003
+     - 0x0240_0003
+
+The version is 0x02 in both parts, so it does not tell them apart.
+Software reads CAPABILITY[15:8] before it builds its first header: 0x40
+means 64 pose slots and P = 6, and 0 means 256 slots and P = 8.
+
+The inbound port lowers ``s_axis_tready`` for at least one cycle after the
+last beat of every packet, so the first beat of the next packet is taken
+two cycles after that last beat at the earliest. The gap is the same in
+both parts (the 64-keyframe RTL is 3.0's, R30) and is now stated in
+``interface.rst`` (Ordering). A source that streams one-beat pose packets
+back to back therefore loads the 256 poses in no fewer than 511 cycles,
+even with the fence open.
+
+What the top must redo
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Read the 4.0 abstract in place of 2.1's. The outline, notch, pins and
+  supply straps are 2.1's, so the block's place, its pin wiring and the
+  feature tracker's column stay.
+- Read the 4.0 timing models, netlists and parasitics, and balance the
+  top's clocks to their insertion delays.
+- Plan the chip grid's share of the drop with the 4.0 figure (Power and
+  drop above).
+- Rescale the block's power if the top has its own macro figures.
+- Regenerate the tester's patterns for all eight chains from the 4.0
+  netlist, since the chains are stitched anew.
+- Select the part in software by CAPABILITY[15:8] and build headers with
+  its P.
+
 Release 3.0
 -----------
 
