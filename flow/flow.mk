@@ -41,7 +41,8 @@ $(eval $(call layout_stage,cts,clock_tree,$(LAYOUT_DIR)/repaired.odb flow/scan_r
 	$(LAYOUT_SDC_FILES) $(FAST_LIBS)))
 $(eval $(call layout_stage,grt,global_route,$(LAYOUT_DIR)/cts.odb $(LAYOUT_SDC_FILES) $(FAST_LIBS)))
 $(eval $(call layout_stage,routed,detail_route,$(LAYOUT_DIR)/grt.odb $(LAYOUT_SDC_FILES) $(FAST_LIBS)))
-$(eval $(call layout_stage,route_eco,route_eco,$(LAYOUT_DIR)/routed.odb $(LAYOUT_SDC_FILES) $(FAST_LIBS)))
+$(eval $(call layout_stage,route_eco,route_eco,$(LAYOUT_DIR)/routed.odb $(LAYOUT_SDC_FILES) $(FAST_LIBS) \
+	scripts/clock_report.tcl))
 $(eval $(call layout_stage,final,final,$(LAYOUT_DIR)/route_eco.odb $(LAYOUT_SDC_FILES) $(FAST_LIBS) scripts/clock_report.tcl scripts/complete_def_rules.py))
 
 $(LAYOUT_DIR)/floorplan.json: $(LAYOUT_DIR)/floorplan.odb

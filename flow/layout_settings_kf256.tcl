@@ -200,6 +200,13 @@ set layout(pin_face_strip) 3.0
 set layout(pin_face_adjustments) {M3 0.6 M4 0.7}
 set layout(eco_pin_reach) 2.0
 set layout(hold_trim_floor) 15
+# On the extracted wires the lite tree's balance buffers and the SRAMs'
+# clock buffers and gates may change threshold voltage, which keeps their
+# routes, to bring the lite mean to the core mean and each SRAM's lead to
+# ram_clock_lead. A swap that takes the worst setup or hold slack under
+# trim_slack_floor, or under its value before where that is lower, is not kept.
+set layout(routed_tree_trim) 1
+set layout(trim_slack_floor) 5
 set layout(trim_fillers) {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 # Decap cells fill the wider gaps, so the rows close with about 80,000
 # cells instead of 800,000 one-site fillers, and the grid gains capacitance.

@@ -1,6 +1,7 @@
 # Routing ECO: the nets of the router's last violations are routed again
 
 source [file join [file dirname [info script]] layout_setup.tcl]
+source [file join [file dirname [info script]] .. scripts clock_report.tcl]
 load_stage routed both
 set block [ord::get_db_block]
 set reports [file join $layout_dir reports]
@@ -61,6 +62,153 @@ set eco_spef [file join $layout_dir route_eco.spef]
 write_spef $eco_spef
 read_spef $eco_spef
 read_sdc $::env(LAYOUT_SDC)
+
+# Routed tree trim
+# The tree stage balances the trees on estimated wires. Routed, the core
+# mean moved 16 to 28 ps from that estimate and the lite mean and the SRAM
+# clock pins by other amounts, so the lite offset and the SRAM leads missed
+# their aims by up to 28 ps. With routed_tree_trim the lite tree's balance
+# buffers and each SRAM's clock buffer and gate change threshold voltage on
+# the extracted wires. A flavor keeps the cell's footprint and pins, so no
+# wire moves. A choice that takes the block's worst setup or hold slack
+# under the lower of its value before and trim_slack_floor is not kept.
+proc flavor {master step} {
+  set flavors {R L SL}
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavor]} {
+    return $master
+  }
+  set index [expr {[lsearch $flavors $flavor] + $step}]
+  if {$index < 0 || $index >= [llength $flavors]} {
+    return $master
+  }
+  return $stem[lindex $flavors $index]
+}
+
+proc register_mean {clock corner} {
+  set rams [clock_report_rams]
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[get_full_name [$pin instance]] in $rams} {
+      continue
+    }
+    lassign [clock_report_arrival $pin $corner $clock] early late
+    set total [expr {$total + ($early + $late) / 2.0}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+proc ram_arrival {pin} {
+  lassign [clock_report_arrival $pin slow core_clk] early late
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc lite_cost {core_mean} {
+  return [expr {abs([register_mean lite_clk slow] - $core_mean)}]
+}
+
+# A lead under the aim counts double, since the SRAM inputs' hold then needs
+# buffers.
+proc ram_cost {pin core_mean aim} {
+  set lead [expr {$core_mean - [ram_arrival $pin]}]
+  return [expr {$lead < $aim ? 2.0 * ($aim - $lead) : $lead - $aim}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "route_eco: [$net getName] has no driver"
+}
+
+proc worst_slacks {} {
+  return [list [expr {1e12 * [sta::time_ui_sta [sta::worst_slack -max]]}] \
+    [expr {1e12 * [sta::time_ui_sta [sta::worst_slack -min]]}]]
+}
+
+# Each choice is a list of instance and master pairs. The choices are tried
+# at the lowest cost first, and the first that keeps the slacks is kept.
+proc trim_choose {choices cost floor} {
+  set masters [lmap pair [lindex $choices 0] {[[lindex $pair 0] getMaster] getName}]
+  lassign [worst_slacks] setup_before hold_before
+  set setup_floor [expr {min($setup_before, $floor)}]
+  set hold_floor [expr {min($hold_before, $floor)}]
+  set ranked {}
+  foreach choice $choices {
+    foreach pair $choice {
+      lassign $pair inst master
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    lappend ranked [list [{*}$cost] $choice]
+  }
+  foreach entry [lsort -real -index 0 $ranked] {
+    lassign $entry value choice
+    foreach pair $choice {
+      lassign $pair inst master
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    lassign [worst_slacks] setup hold
+    if {$setup >= $setup_floor && $hold >= $hold_floor} {
+      return $choice
+    }
+  }
+  foreach pair [lindex $choices 0] master $masters {
+    [lindex $pair 0] swapMaster [[ord::get_db] findMaster $master]
+  }
+  return [lindex $choices 0]
+}
+
+if {[info exists layout(routed_tree_trim)] && $layout(routed_tree_trim)} {
+  set core_mean [register_mean core_clk slow]
+
+  # Lite tree: the first k balance buffers one flavor slower or faster
+  set balance {}
+  foreach inst [$block getInsts] {
+    if {[string match lite_balance* [$inst getName]]} {
+      lappend balance $inst
+    }
+  }
+  set choices [list [lmap inst $balance {list $inst [[$inst getMaster] getName]}]]
+  foreach step {1 -1} {
+    for {set count 1} {$count <= [llength $balance]} {incr count} {
+      set choice {}
+      foreach inst $balance {
+        set master [[$inst getMaster] getName]
+        if {[llength $choice] < $count} {
+          set master [flavor $master [expr {-$step}]]
+        }
+        lappend choice [list $inst $master]
+      }
+      lappend choices $choice
+    }
+  }
+  set before [expr {[register_mean lite_clk slow] - $core_mean}]
+  trim_choose $choices [list lite_cost $core_mean] $layout(trim_slack_floor)
+  puts [format "route_eco: lite mean %+.1f ps of the core mean at slow after the trim of %d balance buffers, was %+.1f" \
+    [expr {[register_mean lite_clk slow] - $core_mean}] [llength $balance] $before]
+
+  # SRAM clocks: buffer and gate, each in three flavors
+  foreach ram [clock_report_rams] {
+    set gate [[driver_of [[[$block findInst $ram] findITerm clk] getNet]] getInst]
+    set buffer [[driver_of [[$gate findITerm CLK] getNet]] getInst]
+    set choices {}
+    foreach buffer_step {0 1 -1} {
+      foreach gate_step {0 1 -1} {
+        lappend choices [list [list $buffer [flavor [[$buffer getMaster] getName] $buffer_step]] \
+          [list $gate [flavor [[$gate getMaster] getName] $gate_step]]]
+      }
+    }
+    set pin [get_pins $ram/clk]
+    set before [expr {$core_mean - [ram_arrival $pin]}]
+    set choice [trim_choose $choices [list ram_cost $pin $core_mean $layout(ram_clock_lead)] $layout(trim_slack_floor)]
+    puts [format "route_eco: %s leads by %.1f ps at slow as %s, was %.1f" $ram \
+      [expr {$core_mean - [ram_arrival $pin]}] [join [lmap pair $choice {lindex $pair 1}] " and "] $before]
+  }
+  read_sdc $::env(LAYOUT_SDC)
+}
 
 proc is_hold_buffer {inst} {
   return [regexp {^hold(_shared)?[0-9]+$} [$inst getName]]
