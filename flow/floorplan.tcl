@@ -191,9 +191,6 @@ if {$layout(macro_plan) eq "stacks"} {
   # One row along the north edge of the northwest part, behind the AXI4-Lite
   # strip, as two pairs that face a channel each. A row turned upside down
   # moves its pins off the M4 tracks, so it moves down onto the nearest ones.
-  # The pairs stand back to back at least row_pair_gap apart. Snapped to the
-  # grid alone they stood 14 nm apart, and the router flagged the two
-  # macros' obstructions on M1 to M4 as spacing faults.
   lassign [ram_size u_acc/u_acc_0] row_width row_height
   lassign $layout(row_orientations) pair_west pair_east
   set row_y [snap_down [expr {$core_y1 - $row_height}] $grid_y]
@@ -216,7 +213,7 @@ if {$layout(macro_plan) eq "stacks"} {
     place_ram $east $east_x $row_y $pair_east
     lappend row_channels [list [expr {$x + $row_width}] $row_y $east_x $core_y1]
     set row_x1 [expr {$east_x + $row_width}]
-    set x [snap_up [expr {$row_x1 + $layout(row_pair_gap)}] $grid_x]
+    set x [snap_up $row_x1 $grid_x]
   }
   puts [format "floorplan: accumulator row from %.3f to %.3f um at y %.3f, %.3f um below the notch, %.3f um left at the east end" \
     $row_x0 $row_x1 $row_y [expr {$notch_y - $row_y}] [expr {$notch_x - $margin - $row_x1}]]

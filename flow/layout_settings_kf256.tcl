@@ -35,7 +35,6 @@ set layout(macro_orientations_fakeram7_256x256) {R0 MY MX R180}
 set layout(row_orientations) {R180 MX}
 set layout(channel) 25.0
 set layout(row_channel) 23.0
-set layout(row_pair_gap) 0.1
 set layout(channel_min) 20.0
 set layout(inbound_width) 25.0
 set layout(csr_width) 12.0
