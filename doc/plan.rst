@@ -1570,6 +1570,12 @@ clock pins, which sit at the top of the west edge in R0, come down to the
 loop in the band under the row. The floorplan check allows R180 and MX for
 the 256x256 alone, for that reason. Turned, the pins sat half an M4 pitch
 off the tracks on the 2.16 um row grid, so the row stands 0.024 um lower.
+Snapped to the 0.432 um grid, ``u_acc_1`` and ``u_acc_2`` stand back to
+back 14 nm apart, and the router counts their obstructions on M1 to M4 as
+four spacing faults. The GDS has no layout for them, so sign-off does not
+see these. A grid step between the pairs cleared them but changed the
+global placement enough to take two control registers out of a spare's
+reach (R32 pass E), so the row keeps its places.
 
 The factor buffer keeps 2.1's two columns of two 64x256 at the west end of
 the south leg, beside the inbound strip. The pose store's two 256x256 stand
@@ -1622,3 +1628,53 @@ points at 2.1's 29 places on VDD and 20 on VSS. ``make feed-places-check``
 holds the grid's points to those places, which
 ``flow/feed_points_2_1.toml`` keeps as 2.1's sign-off configuration listed
 them.
+
+Clock trees
+~~~~~~~~~~~
+
+The tree builder balances this part's tree as well as the compact one's:
+estimated on the placed design, before the SRAMs join it, every core
+register arrives within 11 ps of the mean at SS. What spread it in the first
+routed layouts were the SRAM clock buffers. Each stood beside its SRAM and
+joined a tree net two to four levels above the leaves, so the wire to the
+SRAM, up to 110 um here, hung on that tree net. On R32 pass B two of them
+put 25 fF on the trunk of 2,217 registers, which came 27 ps late, and the
+registers routed from 39 ps before the mean to 41 ps after it. In this part
+the buffer stands beside the driver of the tree net that it joins
+(``ram_clock_tap``), and the long wire is its own. It then takes the size,
+BUFx6f to BUFx16f, that lands its SRAM nearest the 45 ps lead.
+
+Routed, the core mean comes 16 to 26 ps earlier than the tree stage
+estimates it, the lite mean 2 to 4 ps, and an SRAM clock pin anywhere from
+2 to 47 ps, the pose store's the most since their wires are longest. The
+tree stage therefore aims the lite tree 24 ps under the core mean, and the
+routing ECO stage trims both on the extracted wires (``routed_tree_trim``):
+the lite tree's balance buffers and each SRAM's buffer and gate may change
+threshold voltage (R, L or SL), which keeps every route. A swap is taken
+back where it brings the block's worst setup or hold slack under 5 ps, or
+under its value before where that was lower already. On R32 pass F the trim brought the SRAM leads from
+43.1 to 70.1 ps to 42.6 to 50.1 ps.
+
+.. list-table:: Clock figures of the routed design (R32)
+   :header-rows: 1
+
+   * - Figure
+     - Budget
+     - Pass B
+     - Pass F
+   * - Core registers against the mean at SS (ps)
+     - within 30
+     - -39.3, +40.9
+     - -19.4, +17.1
+   * - Core registers against the mean at FF (ps)
+     - within 30
+     - -13.5, +35.1
+     - -10.7, +13.3
+   * - Lite mean against the core mean at SS (ps)
+     - within 10
+     - +11.4
+     - -5.7
+   * - SRAM lead at SS (ps)
+     - about 45
+     - 17.5 to 74.5
+     - 42.6 to 50.1
