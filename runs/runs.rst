@@ -261,15 +261,19 @@ judged.
      - not run
      - 34,829 (scratch A, placed); 35,839 (A, placed)
    * - R32 (``r32_kf256_first_routed.rst``)
-     - a788ca5, 6266ff1
-     - feu_kf256 first routed layout of trial A, two passes to GDS; own
-       checks and the sign-off's timing and layout checks on pass B
-     - +33.9 (B, flow), +45.5 (B, sign-off)
+     - a788ca5, 6266ff1; passes C to F 29f0ba1 to 38f6c1c
+     - feu_kf256 first routed layout of trial A, six passes to GDS; own
+       checks and the sign-off's timing and layout checks on passes B, C
+       and F, decks on F
+     - +33.9 (B, flow), +45.5 (B, sign-off); +26.6 (F, flow), +32.8 (F,
+       sign-off)
      - 0
-     - +1.7 (B, flow), +5.4 (B, sign-off)
-     - 489 tracks on 476 gcell edges, 0 short of tracks (B)
-     - not run; 4 router violations
-     - 36,588 (B)
+     - +1.7 (B, flow), +5.4 (B, sign-off); +3.2 (F, flow), +9.2 (F,
+       sign-off)
+     - 489 tracks on 476 gcell edges, 0 short of tracks (B); 476 on 422, 0
+       short (F)
+     - not run; 4 router violations (B); 0 judged, 244,125 stock (F); 4 router violations (F)
+     - 36,588 (B); 36,267 (F)
    * - R33 (``r33_kf256_signoff.rst``)
      - 25cdf1c
      - feu_kf256: make signoff --record from a clean clone, on R32 pass B's
