@@ -458,8 +458,9 @@ The plan's section on the 256-keyframe part was read against release 3.0's
 floorplan, RTL and run records, the kit's views of the 256x256 macro and
 the locked limits, for faults between the parts, before the work began. The
 rows name the run records R30 (trial synthesis), R31 (floorplan trials) and
-R32 (first routed layout). The clean-checkout sign-offs will be R33
-(``feu_kf256``) and R34 (``feu_compact``), and the release run R35.
+R32 (first routed layout). R33 is the first clean-checkout sign-off of
+``feu_kf256``, whose own checks failed, R35 the one that passed, R34 the
+clean-checkout sign-off of ``feu_compact`` and R36 the release run.
 
 .. list-table::
    :header-rows: 1
@@ -489,7 +490,8 @@ R32 (first routed layout). The clean-checkout sign-offs will be R33
        band). The cell count by module in R30 (``u_acc`` 17,261 cells, one
        loop). Density and overflow by region at global route for trials A
        and B in R31 (row channels at 0.45 and 0.39 in A) and the routed
-       layout in R32 (146 edges over in the busiest row channel).
+       layout in R32 (146 edges over in the busiest row channel; 17 in
+       R35).
    * - DR-28
      - high
      - The locked limits first took the 256x256 at 4.5 mW (the 64x256's
@@ -504,7 +506,8 @@ R32 (first routed layout). The clean-checkout sign-offs will be R33
      - ``signoff/feu_kf256.limits.toml`` (``power.macro_mw`` 2.5 for both
        types, ``power_mw`` at most 55) and CI's lock check. R32's power
        check did not run, for want of the part's bench. The power goal of
-       the clean-checkout sign-off R33 closes the row.
+       the clean-checkout sign-off closes the row: 46.0 mW at TT on the
+       workload in R35 (47.2 mW in R33).
    * - DR-29
      - medium
      - With the pairs apart, the queue head's issue rule drives every
@@ -520,8 +523,8 @@ R32 (first routed layout). The clean-checkout sign-offs will be R33
      - ``make enable-paths`` on both trials in R31, worst setup slack with
        ideal clocks at SS: the accumulator's clock-gate enables +228.7 ps
        (B +169.0 ps), chip enables +247.8 ps and valid gates +245.9 ps in
-       trial A. Sign-off setup of +45.5 ps at SS on R32. The timing check
-       of the clean-checkout sign-off R33 closes the row.
+       trial A. The timing check of the clean-checkout sign-off closes the
+       row: +32.8 ps of setup at SS in R35.
    * - DR-30
      - medium
      - The front end did not fit between the two macro groups. The 24 um
@@ -537,8 +540,8 @@ R32 (first routed layout). The clean-checkout sign-offs will be R33
        and 1,489 um2 of the front end into the lanes, so the front end is
        guided to its region. Guided, its strip ran at 0.52 and its channel
        at 0.34, with no edge over. The
-       lanes' region stays over R24's 4 edges (30 in R31, 37 in R32) and
-       is open.
+       lanes' region stays over R24's 4 edges (30 in R31, 37 in R32, 10
+       in R35) and is open.
    * - DR-31
      - low
      - Two parts on main would take CI to about 30 to 40 minutes, where
@@ -555,6 +558,7 @@ R32 (first routed layout). The clean-checkout sign-offs will be R33
        synthesis gives 3.0's netlist byte for byte with the same 16,512
        register names, and ``make eq-release-3-0`` proves 3.0's netlist
        equal to the RTL. That check leaves registers free, so the names
-       are compared on their own. CI's run time with both parts is not yet
-       recorded. The clean-checkout sign-off R34 closes the compact part's
-       coverage, mutants and layout.
+       are compared on their own. CI with both parts ran in 25.8 minutes
+       from a clean clone of 80659df. The clean-checkout sign-off R34
+       closes the compact part's coverage, mutants and layout, with R28's
+       DEF and GDS.

@@ -294,6 +294,16 @@ judged.
      - as R28 (same layout)
      - 0, 181,705
      - 27,712
+   * - R35 (``r35_kf256_signoff.rst``)
+     - 58ecda0
+     - feu_kf256: routed, GDS, make signoff --record from a clean clone,
+       on R32 pass F's layout; three attempts at the accumulator row's seam
+     - +32.8
+     - 0
+     - +9.2
+     - 476 tracks on 422 gcell edges, 0 short of tracks
+     - 0, 244,125
+     - 36,267
 
 Other runs
 ----------
