@@ -493,9 +493,9 @@ the define ``FEU_KF256``. It is the 900 MHz evaluator of release 3.0 with a
 pose store and an accumulator four times as deep, for a window of 256
 keyframes, and it takes the slot of release 2.1 on the chip. The
 64-keyframe part (``feu_compact``, release 3.0) is unchanged, register for
-register. Figures in this section come from runs R30 (synthesis), R31
-(floorplan trials) and R32 (first routed layout) unless noted. The views of
-4.0 and their generated tables are written after the part's sign-off.
+register. Figures in this section come from run R35, the clean-checkout
+sign-off of ``feu_kf256``, and from the views built on its layout (R36),
+unless noted.
 
 What stays for the top
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -541,8 +541,9 @@ The pin check compares every pin's rectangle with release 1.2's routed
 layout and is seen to fail on a moved pin (its negative). The feed point
 check holds the grid's M7 points to the places that 2.1's sign-off listed,
 and the abstract check rebuilds 2.1's LEF from its release commit and
-compares outline, notch, pins and supply straps with the new one. On R32's
-layout the pin and feed point checks pass. The pins group along the edges
+compares outline, notch, pins and supply straps with the new one. On R35's
+layout the pin and feed point checks pass, and the abstract equals 2.1's:
+outline, 646 signal pins, 2 supply pins and 14 blockage rectangles. The pins group along the edges
 as in 2.1:
 
 .. list-table::
@@ -620,8 +621,9 @@ Power and drop
 
 The power budget is the 900 MHz part's, at most 55 mW at TT on the
 workload, because the part takes the same slot and the same feed points.
-The latest full sign-off of ``feu_kf256`` gives 47.2 mW at TT on the
-bench's workload run.
+The sign-off of ``feu_kf256`` gives 46.0 mW at TT on the bench's workload
+run (R35): 26.7 mW in the ten SRAMs, 7.1 mW in the registers, 4.3 mW in
+the clock network and 8.0 mW in the logic.
 
 Every macro counts at the specification's 2.5 mW, the deeper type too.
 The placement stage's estimate of power and drop takes ``layout(macro_mw)``
@@ -655,52 +657,45 @@ models of the two macros must rescale the block's figure: take out the
 25.0 mW of the configured addition and the SRAMs' Liberty power, then add
 its own figure for each of the six 256x256 and four 64x256 macros.
 
-.. note:: **Figures of the clean-checkout sign-off.** The static drop, the
-   SRAMs' Liberty share and the power split by part are to be taken from
-   the clean-checkout sign-off of ``feu_kf256`` and replace the estimate
-   below.
-
-Until then the drop figures are the first routed run's (R32, pass B). The
-sign-off's power and drop checks did not run there, so they are the
-placement stage's estimate: 1.93% on VDD and 2.35% on VSS, at an
-estimated 67.4 mW with every cell toggling at 0.1 of its clock and no clock
-tree. The estimate's power is 20 mW above the sign-off's figure on the
-workload, so its drop is on the high side. Taken as it is, the worse rail
-leaves 0.65% of the 3% (4.6 mV at 0.7 V) for the chip grid between the
-bumps and the feed points, where release 2.1's routed block left 1.93%.
+The static drop at R35 is 1.50% (10.5 mV) on VSS, at the clock leaf in the
+front end's strip at (295.1, 118.8), and 1.26% (8.8 mV) on VDD, fed at
+2.1's 29 and 20 points. The worse rail leaves 1.50% of the 3% for the chip
+grid between the bumps and the feed points, where release 2.1's routed
+block left 1.93%. A top built for 2.1 must check that its grid drop stays
+within that smaller share.
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
 
 The clocks, reset budgets and port budgets are unchanged. The trees are
-built anew for the new layout, and on R32's layout the flow's clock report
-(``make layout-reports``) gives:
+built anew for the new layout, and the flow's clock report (``make
+layout-reports``) gives:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - R32 (4.0)
+     - R35 (4.0)
      - R24 (2.1)
    * - Core tree at SS, earliest, mean, latest (ps)
-     - 359.5, 398.8, 439.7
+     - 372.7, 392.1, 409.2
      - 312.3, 336.7, 364.8
    * - Core tree at FF (ps)
-     - 218.8, 232.3, 267.4
+     - 219.9, 230.6, 243.9
      - 189.2, 203.5, 223.1
    * - Lite mean against the core mean, SS and FF (ps)
-     - +11.4, +0.1
+     - -5.7, -11.8
      - +6.6, -8.3
    * - SRAM lead at SS (ps)
-     - 17.5 to 74.5
+     - 42.6 to 50.1
      - 18.8 to 99.9
 
-R32's tree is 40.9 ps later and 39.3 ps earlier than its mean at SS, which
-misses the 30 ps budget, and its lite mean is 1.4 ps past the 10 ps offset,
-so these figures will move before the release. The top should balance its
-clocks to the insertion delays of the 4.0 models, not to this table. The
-reset-to-ready gates pass their check on R32 (``make reset-gate-check``
-and its probe).
+Every register is within 19.4 ps of the core mean at SS and 13.3 ps at FF,
+and the lite mean is within 10 ps of the core's at SS. The core tree's mean
+is 55 ps later than 2.1's at SS, so the top must balance its clocks to the
+insertion delays of the 4.0 models. The reset-to-ready gates pass their
+check (``make reset-gate-check`` and its probe) with +58.1 ps of setup on
+``rst_n`` and +3.1 ps of hold on ``lite_rst_n`` at FF.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -725,13 +720,38 @@ inside the block, and no port arc passes through them. The write stage
 takes its data from the inbound port's header register, not from
 ``s_axis_tdata``.
 
-.. note:: **Figures of the clean-checkout sign-off.** The arc moves against
-   2.1's models and the models' check against the routed netlist come with
-   the views of that run. R32 wrote no views.
+At SS, against 2.1's func models (rebuilt from commit c38f88e), the port
+arcs of the 4.0 models move as follows (``scripts/compare_models.py`` on the
+two ``feu_ss.lib`` at the loads of the model SDC):
 
-On R32's layout the sign-off's timing check gives +45.5 ps of setup at SS
-and +5.4 ps of hold at FF in func mode, and its slack, clock and
-constraint checks pass.
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - Moved (ps)
+     - Mean (ps)
+   * - Clock to output, 1,236 arcs
+     - -26.6 to +337.6
+     - +158.6
+   * - Setup, 660 arcs
+     - -189.1 to +225.8
+     - -52.4
+   * - Hold, 660 arcs
+     - -191.3 to +182.8
+     - +42.5
+   * - Reset gates (combinational), 16 arcs
+     - -2.4 to +4.6
+     - +1.3
+
+The largest move: ``m_axis_tdata`` leaves up to 865 ps after the clock edge
+at the port at SS (2.1: 551 ps). The outbound FIFO stands in the band
+under the accumulator's row, about 105 um from the south pins, and its worst bit keeps 120 ps of the port budget
+(``m_axis_tdata[131]``, R35's port report). ``m_axis_tvalid`` leaves up to
+716 ps (2.1: 506 ps). The inbound data's setup arcs reach -176.6 to
++25.8 ps (2.1: -127.0 to -5.9 ps) and their hold arcs 244.4 to 281.2 ps.
+The scan ports' arcs move by up to 226 ps with the new chains, and
+``scan_in[6]`` has a hold arc of -23.3 ps. Every port arc of the six models
+agrees with the routed netlist within 2 ps or 0.5% (``make views``, R36).
 
 What changes for software
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1288,5 +1308,15 @@ The ten SRAM macros have a typical-only timing view, which the block's
 timing derates by 10%. Every timing figure that includes them is an estimate.
 No port arc of the models passes through an SRAM (R10), but the block's
 internal paths, its minimum period and its power do.
+
+Generated tables
+----------------
+
+The tables below are generated from the routed layouts and sign-off reports
+and checked by ``make views``. The first set, up to the second "Pins by
+edge", is ``feu_kf256``'s (release 4.0, R35), the second ``feu_compact``'s
+(release 3.0, R28).
+
+.. include:: integration_tables_kf256.rst
 
 .. include:: integration_tables.rst
