@@ -304,6 +304,15 @@ judged.
      - 476 tracks on 422 gcell edges, 0 short of tracks
      - 0, 244,125
      - 36,267
+   * - R36 (``r36_kf256_release.rst``)
+     - 83620f5
+     - release 4.0 run and hand-off views on the layout of R35
+     - +32.8
+     - 0
+     - +9.2
+     - as R35 (same layout)
+     - 0, 244,125
+     - 36,267
 
 Other runs
 ----------

@@ -7,71 +7,77 @@ information-weighted 12x12 Hessian block on three FP32 FMA lanes, sends the
 off-diagonal block and the error to the solver on a 256-bit outbound stream,
 and adds the diagonal blocks and gradients into per-pose accumulators in
 SRAM. A 32-bit AXI4-Lite port gives status, counters and an interrupt. The
-block is hardened flat on ASAP7 with the metal stack cut to M1-M7, with ten
-64x256 SRAMs. Release 3.0 is the block's compact part: release 2.1's
-function, 900 MHz clocks at the slow corner (SS, 0.63 V, 100 C) and clock
-gating on a die of 272.16 x 181.44 um, 23% smaller than the 311.04 x
-207.36 um of releases 1.0 to 2.1. Release 2.1 gated the clocks of the SRAMs
-and of the rarely loaded register banks, which brought it under the part's
-55 mW power budget; release 2.0 ran at 900 MHz without those gates,
-releases 1.0 to 1.2 at 800 MHz.
+block is hardened flat on ASAP7 with the metal stack cut to M1-M7. Main
+builds two parts from one RTL, at 900 MHz at the slow corner (SS, 0.63 V,
+100 C) with clock gating. Release 4.0, `feu_kf256`, holds a window of 256
+keyframes: its pose store and accumulator are six 256x256 SRAMs, the factor
+buffer four 64x256, and it takes release 2.1's slot (311.04 x 207.36 um,
+2.1's notch, pins and feed points), so a chip top laid out for 2.1 keeps
+its floorplan, pin wiring and power feeds. Release 3.0, `feu_compact`, is
+the 64-keyframe part on a die of 272.16 x 181.44 um with ten 64x256 SRAMs,
+and it stays register for register as released. Release 2.1 gated the
+clocks of the SRAMs and of the rarely loaded register banks, which brought
+the block under the 55 mW power budget; release 2.0 ran at 900 MHz without
+those gates, releases 1.0 to 1.2 at 800 MHz.
 
-![Routed feu, release 3.0, run R28](doc/figures/feu_3_0_routed.png)
+![Routed feu_kf256, release 4.0, run R35](doc/figures/feu_kf256_routed.png)
 
-*Routed layout of release 3.0 (run R28, commit 2e9ffd2): pose store at the
-top left, factor buffer at the bottom left, accumulator at the right of the
-south leg, the notch at the top right; the northwest part east of the pose
-store, above the lanes, holds part of the operand register file, of the
-lanes and of the accumulator. Supply nets are not drawn.*
+*Routed layout of release 4.0 (run R35, commit 58ecda0): the accumulator's
+four 256x256 SRAMs in a row along the north edge, the factor buffer's four
+64x256 at the west end of the south leg, the pose store's two 256x256 at
+its east end, the lanes between them, the notch at the top right. Supply
+nets are not drawn.*
 
-**Status: release 3.0 is signed off (runs R28 and R29).** It is release 2.1
-on a compact outline with a new floorplan, layout, pins and feed points.
-`make signoff` from a clean clone of commit 2e9ffd2 (run R28) rebuilt the
-layout and gave SIGNOFF PASS for `feu_compact`, the die goal (49,381 um2
-against 50,000) and the power goal (44.5 mW at TT on the workload against
-55 mW) included, with every own check passing. The release run on that
-layout (run R29) passed the release bars with nothing open. The records are
-in `runs/` (R26 floorplan trials and the rebuild of 2.1, R27 first routed
-passes, R28, R29); the 2.1 records R21 to R25 stand beside them. The
-lanes' region of the global route is the one DR-24 bar that the routed
-layout does not hold: 8 single-track edges over the adjusted capacity
-against R24's 4, while the whole block has 208 tracks on 174 edges against
-R24's 794 on 544 (R27).
+**Status: release 4.0 (`feu_kf256`) is signed off (runs R35 and R36), and
+release 3.0 (`feu_compact`) stays signed off on this main (R34).** `make
+signoff` from a clean clone of commit 58ecda0 (run R35) rebuilt the layout
+and gave SIGNOFF PASS for `feu_kf256`, the die goal (64,497 um2 against
+64,500), the power goal (46.0 mW at TT on the workload against 55 mW) and
+the throughput goal included, with every own check passing. The release run
+on that layout (run R36) passed the release bars with nothing open, and the
+hand-off views were built and checked on it. `make PART=compact signoff`
+from a clean clone of cc4b08d (run R34) gave SIGNOFF PASS for `feu_compact`
+with R28's DEF and GDS byte for byte. The 4.0 figures below come from R35
+(commit 58ecda0) and R36 on its layout, the 3.0 figures from R28 (2e9ffd2),
+which R34 rebuilt. What stays open is listed under Release 4.0 and Release
+3.0.
 
 The block is one flat level with no hardened partition, so flat timing
 across a hierarchy does not apply.
 
 ## Targets and measured results
 
-Figures are from run R28, a `make signoff` from a clean clone of commit
-2e9ffd2, configuration `feu_compact`, unless noted. Every figure that
+The 4.0 column is from run R35, a `make signoff` from a clean clone of
+commit 58ecda0 (`feu_kf256`), and the 3.0 column from run R28, a clean
+clone of 2e9ffd2 (`feu_compact`), whose DEF and GDS main rebuilt byte for
+byte in R34, unless noted. Every figure that
 includes the SRAMs rests on their typical-only view, so it is an estimate.
 
-| Target | Specification | Measured | Where |
-|---|---|---|---|
-| Throughput | factor_cycles x lanes <= 1280 | 426 x 3 = 1278, 2.11 M factors a second at 1.111 ns | bench `test=workload`, sign-off goals |
-| Outline | L, 1.5:1, notch 35% x 40% NE; die at most 50,000 um2 (compact part, 3.0) or 64,500 um2 (specification's part, 1.0 to 2.1) | 3.0: 272.16 x 181.44 um = 49,381 um2, notch 95.04 x 73.44 um (34.9% x 40.5%); 1.0 to 2.1: 311.04 x 207.36 um = 64,497 um2, notch 108.864 x 82.080 um | sign-off goals, `make pin-check` |
-| Utilization | compact part: about 65% of the L core at the start, band 60 to 70%; specification's part: 50% at the start | 65.7% at the floorplan, 67.3% with the spares, 68.9% routed (2.1: 49.8, 51.2, 52.6%) | layout stages, `make final-layout-check` |
-| Power | at most 55 mW at TT on the workload (limits); cells other than the SRAMs at most 20 mW (plan) | 44.5 mW (2.1: 44.8 mW), 44.1 mW without the SRAMs' clock-pin power; other cells 17.8 mW; 45.7 mW at the full factor rate (R29) | sign-off goals, `make power-table` |
-| Core clock, setup at SS | 1.111 ns, WNS >= 0 | +40.4 ps at sign-off (+28.9 ps in the flow); shift mode +4.50 ns | R28 |
-| Hold, every corner | WNS >= 0 | +10.7 ps at sign-off (FF, both modes) | R28 |
-| Lite clock | 2.222 ns, synchronous to core; lite tree mean within 10 ps of the core's at SS | lite mean 5.2 ps ahead of the core mean at SS, 8.6 ps at FF | `make layout-reports` |
-| Core clock tree | every register within 30 ps of the mean at SS and at FF (plan, DR-26) | within 18.1 ps at SS (334.9 to 368.5 ps about 353.0 ps), 9.9 ps at FF | `scripts/clock_report.tcl` |
-| SRAM clock lead | about 45 ps ahead of the register mean at SS (plan) | 46.5 to 72.4 ps (2.1: 18.8 to 99.9 ps) | `make layout-reports` |
-| Clock gates | as 2.1 | 419 gates: 10 on the SRAMs, 406 on banks of 12,719 registers, 3 pipeline gates | `make power-table` |
-| Reset budgets | rst_n 0.25 ns, lite_rst_n 0.6 ns (limits); gates combinational, no delay cell on a gate's branch | gate paths +69.5 ps (rst_n) and +192.6 ps (lite_rst_n) of setup at SS, +4.9 ps of hold at FF, no delay cell | `make reset-gate-check` |
-| Cells | about 50,000 (plan), at most 100,000 (limits) | 72,435 routed (no fill, decap or taps), of them 1,127 spares and 1,822 hold buffers; 61,660 after synthesis | R28 |
-| Hold buffers | by class, inbound bits fixed at the cause (plan) | 1,822 (2.1: 2,902): 49 on scan links, 1,053 behind the input ports (597 shared ahead of a bit's fan-out), 42 into SRAM inputs, 678 between registers; 3.7 on each inbound data bit's paths through the skid select (2.1: 6.7) | `make layout-reports`, `make port-hold` |
-| Spare cells | 1 to 2% of the cell area; every register within 60 um of each kind, control registers within 25 um (plan) | 49 groups, 1.40% of the routed cell area; worst 55.3 um, control registers 20.5 um; the base lattice's 7 sites held before global placement | `make spare-check` |
-| Pins | each edge in release 1.2's order and layers, no pin on a notch side | 646 pins on 1.2's edges, layers and order; every place moved; 3.0's places in `flow/pin_places_3_0.csv` | `make pin-check` |
-| Global route | no edge short of tracks; overflow no worse than R24's, lanes' region no worse (DR-24) | 208 tracks on 174 edges, none short (R24: 794 on 544); lanes' region 8 single-track edges (R24: 4), missed | `make region-reports`, R27 |
-| Scan | 8 chains within 2%, placement order | 2,064 flops in each chain, one lockup latch; shift run passes on the routed netlist | `make netlist-sims` |
-| SLVT share | at most 35% of cells | 5.1% of the routed cells | `scripts/cell_report.tcl` |
-| Layers | nothing above M7 | no shape on V7, M8 or above in the GDS | `scripts/check_gds_layers.py` |
-| Static IR drop | at most 3% per rail | 1.32% (9.2 mV) on VSS, 1.16% on VDD, at 44.5 mW fed at the 38 M7 feed points (2.1: 1.07% at 49) | R28 |
-| Coverage | 90% lines and branches | 99.9% lines, 99.4% branches | R28 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | R28 |
-| Hand-off views | set built and checked (`make views`) | built and checked: LEF of the new L, SDC and integration tables pass, every port arc of the six models within 2 ps or 0.5% of the netlist (largest 2.30 ps, 0.43%); 26 spoilt cases fail as they must | `make views`, R29 |
+| Target | Specification | 4.0, `feu_kf256` (R35) | 3.0, `feu_compact` (R28) | Where |
+|---|---|---|---|---|
+| Throughput | factor_cycles x lanes <= 1280 | 426 x 3 = 1278, as 3.0 | 426 x 3 = 1278, 2.11 M factors a second at 1.111 ns | bench `test=workload`, sign-off goals |
+| Outline | L, 1.5:1, notch 35% x 40% NE; die at most 50,000 um2 (compact part, 3.0) or 64,500 um2 (specification's part, 1.0 to 2.1, and `feu_kf256`, 4.0) | 2.1's slot: 311.04 x 207.36 um = 64,497 um2 (goal at most 64,500), notch 108.864 x 82.080 um; LEF outline, notch, pins and supply straps equal 2.1's (`make abstract-check-2-1`) | 3.0: 272.16 x 181.44 um = 49,381 um2, notch 95.04 x 73.44 um (34.9% x 40.5%); 1.0 to 2.1: 311.04 x 207.36 um = 64,497 um2, notch 108.864 x 82.080 um | sign-off goals, `make pin-check` |
+| Utilization | compact part and `feu_kf256`: about 65% of the L core at the start, band 60 to 70%; specification's part: 50% at the start | 65.5% at the floorplan, 66.9% with the spares, 68.4% routed (band 60 to 70%) | 65.7% at the floorplan, 67.3% with the spares, 68.9% routed (2.1: 49.8, 51.2, 52.6%) | layout stages, `make final-layout-check` |
+| Power | at most 55 mW at TT on the workload (limits); cells other than the SRAMs at most 20 mW (plan) | 46.0 mW (DR-28), of it 26.7 mW in the ten SRAMs, 25 mW of that the configured 2.5 mW each | 44.5 mW (2.1: 44.8 mW), 44.1 mW without the SRAMs' clock-pin power; other cells 17.8 mW; 45.7 mW at the full factor rate (R29) | sign-off goals, `make power-table` |
+| Core clock, setup at SS | 1.111 ns, WNS >= 0 | +32.8 ps at sign-off (+26.6 ps in the flow); shift mode +4.50 ns | +40.4 ps at sign-off (+28.9 ps in the flow); shift mode +4.50 ns | R28 |
+| Hold, every corner | WNS >= 0 | +9.2 ps at sign-off (FF, shift), +10.4 ps in func | +10.7 ps at sign-off (FF, both modes) | R28 |
+| Lite clock | 2.222 ns, synchronous to core; lite tree mean within 10 ps of the core's at SS | lite mean 5.7 ps ahead of the core mean at SS, 11.8 ps at FF | lite mean 5.2 ps ahead of the core mean at SS, 8.6 ps at FF | `make layout-reports` |
+| Core clock tree | every register within 30 ps of the mean at SS and at FF (plan, DR-26) | within 19.4 ps at SS (372.7 to 409.2 ps about 392.1 ps), 13.3 ps at FF | within 18.1 ps at SS (334.9 to 368.5 ps about 353.0 ps), 9.9 ps at FF | `scripts/clock_report.tcl` |
+| SRAM clock lead | about 45 ps ahead of the register mean at SS (plan) | 42.6 to 50.1 ps | 46.5 to 72.4 ps (2.1: 18.8 to 99.9 ps) | `make layout-reports` |
+| Clock gates | as 2.1 | 467 clock gates in the netlist | 419 gates: 10 on the SRAMs, 406 on banks of 12,719 registers, 3 pipeline gates | `make power-table` |
+| Reset budgets | rst_n 0.25 ns, lite_rst_n 0.6 ns (limits); gates combinational, no delay cell on a gate's branch | gate paths +58.1 ps (rst_n) and +185.9 ps (lite_rst_n) of setup at SS, +3.1 ps of hold at FF, no delay cell | gate paths +69.5 ps (rst_n) and +192.6 ps (lite_rst_n) of setup at SS, +4.9 ps of hold at FF, no delay cell | `make reset-gate-check` |
+| Cells | about 50,000 (plan), at most 100,000 (limits) | 78,971 routed, of them 1,035 spares and 1,996 hold buffers; 66,702 after synthesis (plan: about 64,500) | 72,435 routed (no fill, decap or taps), of them 1,127 spares and 1,822 hold buffers; 61,660 after synthesis | R28 |
+| Hold buffers | by class, inbound bits fixed at the cause (plan) | 1,996: 46 on scan links, 1,065 behind the input ports (460 shared), 7 into SRAM inputs, 878 between registers (R28: 678) | 1,822 (2.1: 2,902): 49 on scan links, 1,053 behind the input ports (597 shared ahead of a bit's fan-out), 42 into SRAM inputs, 678 between registers; 3.7 on each inbound data bit's paths through the skid select (2.1: 6.7) | `make layout-reports`, `make port-hold` |
+| Spare cells | 1 to 2% of the cell area; every register within 60 um of each kind, control registers within 25 um (plan) | 45 groups, 1.23% of the cell area; worst 55.4 um, control registers 24.1 um; groups allowed in the pose store's channel | 49 groups, 1.40% of the routed cell area; worst 55.3 um, control registers 20.5 um; the base lattice's 7 sites held before global placement | `make spare-check` |
+| Pins | each edge in release 1.2's order and layers, no pin on a notch side | 646 pins at release 1.2's places (place mode), no pin moved | 646 pins on 1.2's edges, layers and order; every place moved; 3.0's places in `flow/pin_places_3_0.csv` | `make pin-check` |
+| Global route | no edge short of tracks; overflow no worse than R24's, lanes' region no worse (DR-24) | 476 tracks on 422 edges, none short (R24: 794 on 544); lanes' region 10 single-track edges (R24: 4), missed | 208 tracks on 174 edges, none short (R24: 794 on 544); lanes' region 8 single-track edges (R24: 4), missed | `make region-reports`, R27 |
+| Scan | 8 chains within 2%, placement order | 2,251 or 2,252 flops in each chain, one lockup latch; shift run passes | 2,064 flops in each chain, one lockup latch; shift run passes on the routed netlist | `make netlist-sims` |
+| SLVT share | at most 35% of cells | 3.8% of the routed cells | 5.1% of the routed cells | `scripts/cell_report.tcl` |
+| Layers | nothing above M7 | no shape on V7, M8 or above | no shape on V7, M8 or above in the GDS | `scripts/check_gds_layers.py` |
+| Static IR drop | at most 3% per rail | 1.50% (10.5 mV) at 46.0 mW fed at 2.1's 49 M7 points | 1.32% (9.2 mV) on VSS, 1.16% on VDD, at 44.5 mW fed at the 38 M7 feed points (2.1: 1.07% at 49) | R28 |
+| Coverage | 90% lines and branches | 100% lines, 99.6% branches | 99.9% lines, 99.4% branches | R28 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 (survivors 9, 94, 109 with their reasons in `signoff/pending`) | 29 of 30, 18 of 20 | R28 |
+| Hand-off views | set built and checked (`make views`) | built and checked on R35's layout: LEF with 2.1's outline, notch, pins and supply straps (`make abstract-check-2-1`), SDC and integration tables pass, every port arc of the six models within 1.14 ps of the netlist; 22 spoilt cases of the view checks and 2 of the abstract comparison fail as they must | built and checked: LEF of the new L, SDC and integration tables pass, every port arc of the six models within 2 ps or 0.5% of the netlist (largest 2.30 ps, 0.43%); 26 spoilt cases fail as they must | `make views`, R29 |
 
 ## Building and testing
 
@@ -91,28 +97,32 @@ The test command, which CI runs from a clean clone, is
     make ci
 
 It runs the project's own tests (`scripts/run_tests.sh`: the model's checks
-against a double-precision reference, the generated files, the unit benches,
-the twelve runs of the block bench with two checks bound inside the design,
-the tests of the DEF rule script, the power table, the spare check and the
-pin check), then `signoff run signoff/feu_compact.toml --only
+against a double-precision reference, the generated files, the unit benches
+of both parts, the block bench of each part with its negative copies, the
+tests of the DEF rule script, the power table, the spare check, the pin
+check, the feed points and the abstract comparison). Then, for `feu_kf256`,
+`signoff run signoff/feu_kf256.toml --only
 lock,design,bench,coverage,mutants`, the flow through detailed placement
-(`make place`), equivalence of the placed netlist with the RTL (`make eq`),
-`signoff run --early` on the placed DEF, the floorplan and scan check, and
-then the flow to the routed netlist, the spare check on it (`make
-spare-check`, and `make spare-check-negative`, which must see it fail once a
-group is taken away) and the routed netlist's equivalence with the RTL,
-since the clock tree stage reorders the scan chains. `make place` alone
-rebuilds the technology set-up, synthesis and every layout stage; a stage
-reruns only when the content of its inputs changes. `build/` should be a
-link to a folder outside the checkout.
+with the floorplan and scan check (`make place`), equivalence of the placed
+netlist with the RTL (`make eq`), `signoff run --early` on the placed DEF
+and the CI checks of the flow. For `feu_compact` it runs the lock, design
+and bench checks and `make eq-release-3-0`, which proves release 3.0's
+synthesized netlist (rebuilt from commit 2e9ffd2) equal to main's RTL at 64
+keyframes. `make place` alone rebuilds the technology set-up, synthesis and
+every layout stage; a stage reruns only when the content of its inputs
+changes. `build/` should be a link to a folder outside the checkout.
+
+CI from a clean clone of 0b43982 with an empty HOME ran for 23.5 minutes
+on this machine and passed.
 
 `make signoff` runs outside CI. It rebuilds the layout from the checkout to
-GDS (`make gds`), runs the project's own checks (feed points, the routed
-floorplan and chains, the spare groups and their reach, the SLVT share, the
-GDS layers, the reset-to-ready gates, the pins' edges, layers and order
-against release 1.2, the scan shift and four-state reset runs on the routed
-netlist) and then the whole `signoff run signoff/feu_compact.toml`; it
-fails if any of them fails.
+GDS (`make gds`), runs the project's own checks (feed points, and for
+`feu_kf256` their places against release 2.1's, the routed floorplan and
+chains, the spare groups and their reach, the SLVT share, the GDS layers,
+the reset-to-ready gates, the pins against release 1.2, in place mode for
+`feu_kf256` and in order mode for `feu_compact`, the scan shift and
+four-state reset runs on the routed netlist) and then the whole `signoff
+run` of the part's configuration; it fails if any of them fails.
 Only a SIGNOFF PASS from that run signs the block off. `make
 layout-reports` then gives the clock report with the SRAM clock pins, the
 hold buffers on scan links and on functional paths, and the three worst
@@ -134,7 +144,8 @@ the full factor rate.
 ## Hand-off views
 
 `make views`, after `make signoff`, builds the set that the chip top uses
-into `build/views/` from the final database. Nothing of it is committed.
+into `build/kf256/views/` for `feu_kf256` (or `build/views/` with
+`PART=compact`) from the final database. Nothing of it is committed.
 
 | View | File in `build/views/` |
 |---|---|
@@ -170,13 +181,19 @@ AO33's B1 arcs, and its model writer pairs the corrections with other arcs.
 The view sessions now time such inputs one by one, as the sign-off's timer
 does (`tools/views_timer.tcl`), and every port arc of the six models agrees
 with the netlist within 0.9 ps (run R25).
+On release 4.0's layout (views in R36) every check passes: the LEF, whose
+outline, notch, 646 pins and supply straps equal release 2.1's abstract
+rebuilt from c38f88e (`make abstract-check-2-1`), the SDC, the integration
+tables `doc/integration_tables_kf256.rst`, and every port arc of the six
+models within 1.14 ps of the netlist; the 22 spoilt cases of the view
+checks and the 2 of the abstract comparison fail as they must.
 On release 3.0's layout (views in R29) every check passes: the LEF of the
 new L with nothing over the notch, the SDC, the integration tables, and
 every port arc of the six models within 2 ps or 0.5% of the netlist, the
 largest difference 2.30 ps (0.43%) on the clock-to-output arc of
 `scan_out[0]` at SS; the 26 spoilt cases fail as they must.
 `doc/integration.rst` tells the top how to use the set, and its sections
-Release 3.0, 2.1 and 2.0 what changes from 2.1, 2.0 and 1.2.
+Release 4.0, 3.0, 2.1 and 2.0 what changes from 2.1, 2.1, 2.0 and 1.2.
 
 Required tools: the `signoff` command, which is the project's sign-off; the
 synthesis, place-and-route, simulation and equivalence tools named in
@@ -188,7 +205,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Release | Part | Commit | Clock | Judged by | Rebuilt by |
 |---|---|---|---|---|---|
-| 3.0 | compact, 272.16 x 181.44 um | main, layout of 2e9ffd2 | 900 MHz, clock gating | R28, R29 (`signoff run signoff/feu_compact.toml --release`) | `make signoff` (or `make gds`) on main |
+| 4.0 | 256 keyframes (`feu_kf256`), in 2.1's slot, 311.04 x 207.36 um | main, layout of 58ecda0 | 900 MHz, clock gating | R35, R36 (`signoff run signoff/feu_kf256.toml --release`) | `make signoff` (or `make gds`) on main |
+| 3.0 | compact (`feu_compact`), 272.16 x 181.44 um | 2e9ffd2 | 900 MHz, clock gating | R28, R29 (`signoff run signoff/feu_compact.toml --release`); on main R34 | `make gds` in a clone of 2e9ffd2 (R30: DEF and GDS equal R28's), or `make PART=compact signoff` on main (R34: the same DEF and GDS) |
 | 2.1 | specification's, 311.04 x 207.36 um | c38f88e (layout of 3f72a89) | 900 MHz, clock gating | R24, R25 (`signoff run signoff/feu_900.toml --release`) | `make gds` in a clone of c38f88e (R26: DEF and GDS equal R24's) |
 | 2.0 (one model arc open) | specification's | 2eb2389 | 900 MHz | R19, R20 | `make gds` in a clone of 2eb2389 (R21: DEF and GDS equal R19's) |
 | 1.2 | specification's | 963bf3c | 800 MHz | R13, `signoff run signoff/feu_eco.toml --release` | `make eco-layout` in a clone of 963bf3c |
@@ -196,11 +214,78 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | 1.0 | specification's | 05220dc | 800 MHz | R09 | `make gds` in a clone of 05220dc |
 
 Releases 1.0 to 1.2 hold 1.1's bench and the 800 MHz limits, 2.0 the
-900 MHz limits without the power goal, and 2.1 the specification's outline,
-which main's `make signoff` no longer builds; their sign-off records stand.
-The part is the outline: the specification's part keeps the specification's
-50% starting utilization and 311.04 x 207.36 um, the compact part the die
-goal of `signoff/feu_compact.limits.toml`.
+900 MHz limits without the power goal, and 2.1 the specification's outline
+with 64 keyframes, which main no longer builds; their sign-off records
+stand. Main builds two parts from one RTL: `feu_kf256` (4.0, the default)
+and `feu_compact` (3.0), which stays register for register release 3.0's.
+
+## Release 4.0
+
+Release 4.0 is a derivative part, `feu_kf256`: release 3.0's evaluator with
+256 keyframes in place of 64, on release 2.1's outline. The define
+`FEU_KF256` in `design_kf256.json` selects it, and everything the part adds
+is switched by the keyframe count, so the 64-keyframe RTL stays register
+for register release 3.0's. That is proven: `make eq-release-3-0` rebuilds
+3.0's synthesized netlist from commit 2e9ffd2 and checks it equal to main's
+RTL at 64 keyframes (R30, and in CI). What changed:
+
+- Function. Pose IDs have 8 bits, so the factor header holds the poses at
+  [7:0] and [15:8] and a 12-bit tag at [27:16]; a drain gives 256 records
+  (1,024 beats); CAPABILITY[15:8] reads 0 (the keyframe count mod 256,
+  64 on the compact part); the version stays 0x02 (`doc/interface.rst`,
+  Parts). The model and the vectors take the keyframe count, and the part
+  has a bench of its own, `tests/cases/feu_kf256_tb.sv`.
+- RTL. The pose store and the accumulator use fakeram7_256x256, with its
+  wrapper and a simulation model in `tests/models/`. The loaded bits (256)
+  and slice-valid bits (1,024) stay in flops, and the accumulator keeps one
+  five-cycle loop (DR-27). Three register stages exist only in this part:
+  the pose store's write stage, the loaded check and the drain's record
+  stage, with the ordering argument and two assertions for the write stage
+  (`doc/plan.rst`, Release 4.0).
+- Floorplan. The accumulator's four macros stand in a row along the north
+  edge, turned so that their enable and clock pins face the loop (DR-27,
+  DR-29); the factor buffer keeps 2.1's place at the west end of the south
+  leg and the pose store takes the east end (trial A of R31, judged at
+  global route against trial B). A region budget by unit came first
+  (DR-30). Every pin stands at its release 1.2 place, held in place mode
+  by `make pin-check`, and the M7 feed points at 2.1's 49 places, held by
+  `make feed-places-check`.
+- Layout. The operand register file and the pose store's write stage are
+  guided into the lanes' box, which keeps the factor buffer's channel at
+  its keep-out; spare groups may stand in the pose store's channel, whose
+  84 um macros left registers out of reach; the SRAM clock buffers tap the
+  tree beside its drivers, which keeps the core tree within 20 ps of its
+  mean; the routing ECO trims the lite tree and the SRAM clocks on the
+  extracted wires (R32, R35).
+- Sign-off. `signoff/feu_kf256.toml` carries every entry of
+  `feu_compact.toml`, the 256x256 macro and 2.1's feed points, and
+  includes the locked limits `signoff/feu_kf256.limits.toml` (die at most
+  64,500 um2, power at most 55 mW, DR-28). CI runs the whole function set
+  for `feu_kf256` and the flow through placement, and for `feu_compact` the
+  lock, design and bench checks with the equivalence to 3.0 (DR-31).
+
+`doc/plan.rst` (Release 4.0) gives the design, the region budget and the
+floorplan, `doc/integration.rst` (Release 4.0) what stays and what changes
+for the chip top and for software, and `doc/design_review.rst` rows DR-27 to
+DR-31. The records are R30 (trial synthesis), R31 (floorplan trials), R32
+(first routed, passes A to F), R33 (first clean-checkout sign-off, own
+checks failed), R34 (the compact part on this main), R35 (clean-checkout
+sign-off) and R36 (release run).
+
+What stays open for 4.0, in `signoff/pending` as the project's own rows:
+the three mutant survivors (9, 94, 109) with their reasons, as in 3.0; the
+accumulator's drain wait arm (`runs/r06_tests.rst`); the four spacing
+faults that the router counts between the obstructions of `u_acc_1` and
+`u_acc_2`, which stand back to back 14 nm apart (the sign-off's routing and
+drc checks pass, since the macros have no layout in the GDS; three fixes
+each cleared them but moved the placement so that front-end registers fell
+out of the spare control reach, R35); and the lanes' region of the global
+route, 10 single-track edges over the adjusted capacity against R24's 4
+(37 in R32). Open besides: the spare control reach has 0.9 um of margin
+(24.1 um against 25 um), the layout has 1,996 hold buffers against 3.0's
+1,822, the drc check samples 135 of the die's 672 windows a run, no chip
+top has been built on the views, and the tester's patterns must be
+regenerated for the new chains.
 
 ## Release 3.0
 
@@ -247,11 +332,12 @@ route has 8 single-track edges over the adjusted capacity against R24's 4
 532 windows a run, no chip top has been built on the views, and the
 tester's patterns must be regenerated for all eight chains.
 
-Every later commit rebuilds R28's layout byte for byte (`make gds`: routed
+Every later commit rebuilds R28's layout byte for byte (`make PART=compact gds`: routed
 DEF sha256 `6eff7e7b9989cc98d9b619ee2b3ebe6be5e96262861540fa5ccd958f59757033`,
 GDS `0eef93c6fdfc855a7de309d5ab9b1a4c68d52063f9fc11ffdd78889ccb275593`)
 until the flow or RTL changes; the local CI of 26d1136 gave the same DEF
-(R29).
+(R29), and `make PART=compact signoff` from a clean clone of cc4b08d, the
+main that builds both parts, gave the same DEF and GDS (R34).
 
 ## Release 2.1
 
