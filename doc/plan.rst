@@ -1599,8 +1599,8 @@ another 7% (R33, routed: 35% and 32% against the check's 30%). Both are now
 guided into the lanes' box during global placement. The write stage then
 stands about halfway along its 250 um path from the inbound port, and the
 register file reads the buffer across its east column. With them out, the
-channel takes only the lanes' overflow that the keep-out allows (24% and
-26% at placement, R35).
+channel takes only the lanes' overflow that the keep-out allows (25% and
+26% routed, R35).
 
 Spares
 ~~~~~~
