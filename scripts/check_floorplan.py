@@ -261,6 +261,165 @@ def outline(die, settings, report):
     return width, height, (notch_x, notch_y, xs[2], ys[2])
 
 
+# Spacing between macros
+
+def read_layer_spacing(paths):
+    """Spacing rules of the routing layers: plain, width ranges and parallel-run tables."""
+    layers = {}
+    for path in paths:
+        with open(path) as handle:
+            text = "\n".join(line.split("#")[0] for line in handle)
+        text = re.sub(r'"[^"]*"', " ", text)
+        text = re.sub(r"^\s*PROPERTYDEFINITIONS\b.*?^\s*END PROPERTYDEFINITIONS", " ", text, flags=re.S | re.M)
+        tokens = text.split()
+        index = 0
+        layer = None
+        while index < len(tokens):
+            word = tokens[index]
+            if word == "LAYER" and layer is None and index + 1 < len(tokens):
+                layer = tokens[index + 1]
+                rules = {"type": None, "plain": [], "ranges": [], "tables": []}
+                index += 2
+                continue
+            if layer is not None and word == "END" and index + 1 < len(tokens) and tokens[index + 1] == layer:
+                if rules["type"] == "ROUTING":
+                    layers[layer] = rules
+                layer = None
+                index += 2
+                continue
+            if layer is None:
+                index += 1
+                continue
+            if word == "TYPE":
+                rules["type"] = tokens[index + 1]
+            elif word == "SPACING":
+                end = tokens.index(";", index)
+                statement = tokens[index + 1:end]
+                if len(statement) == 1:
+                    rules["plain"].append(float(statement[0]))
+                elif len(statement) == 4 and statement[1] == "RANGE":
+                    rules["ranges"].append((float(statement[2]), float(statement[3]), float(statement[0])))
+                index = end
+            elif word == "SPACINGTABLE":
+                end = tokens.index(";", index)
+                statement = tokens[index + 1:end]
+                if statement[0] != "PARALLELRUNLENGTH":
+                    raise CheckError(f"{path}: {layer} has a spacing table of kind {statement[0]}")
+                first = statement.index("WIDTH")
+                lengths = [float(v) for v in statement[1:first]]
+                rows = []
+                position = first
+                while position < len(statement):
+                    if statement[position] != "WIDTH":
+                        raise CheckError(f"{path}: unparsed spacing table of {layer}")
+                    values = [float(v) for v in statement[position + 1:position + 2 + len(lengths)]]
+                    rows.append((values[0], values[1:]))
+                    position += 2 + len(lengths)
+                rules["tables"].append((lengths, rows))
+                index = end
+            index += 1
+    return layers
+
+
+def needed_spacing(rules, width, length):
+    """Spacing that two shapes need when the wider is width wide and they run length side by side."""
+    needs = list(rules["plain"])
+    needs += [value for low, high, value in rules["ranges"] if low <= width <= high]
+    for lengths, rows in rules["tables"]:
+        column = max(i for i, value in enumerate(lengths) if i == 0 or length > value)
+        row = max(i for i, (value, _) in enumerate(rows) if i == 0 or width > value)
+        needs.append(rows[row][1][column])
+    return max(needs) if needs else None
+
+
+def read_obstructions(paths):
+    """OBS rectangles of each macro, by layer."""
+    found = {}
+    for path in paths:
+        name = None
+        inside = False
+        layer = None
+        with open(path) as handle:
+            for raw in handle:
+                words = raw.split("#")[0].split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    found[name] = []
+                elif name is None:
+                    continue
+                elif words[0] == "OBS":
+                    inside = True
+                elif inside and words[0] == "END":
+                    inside = False
+                elif inside and words[0] == "LAYER":
+                    layer = words[1]
+                elif inside and words[0] == "RECT":
+                    found[name].append((layer, *(float(w) for w in words[1:5])))
+                elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                    name = None
+    return found
+
+
+def placed_shape(component, size, shape):
+    _, _, x, y, orient = component
+    width, height = size
+    layer, x0, y0, x1, y1 = shape
+    if orient in ("FN", "S"):
+        x0, x1 = width - x1, width - x0
+    if orient in ("FS", "S"):
+        y0, y1 = height - y1, height - y0
+    return layer, x + x0, y + y0, x + x1, y + y1
+
+
+def check_macro_spacing(macros, masters, obstructions, spacing, report):
+    """Obstructions of two macros either touch or stand at least the layer's spacing apart."""
+    shapes = {}
+    for name, component in macros.items():
+        rects = obstructions.get(component[0])
+        if not rects:
+            raise CheckError(f"LEF macro {component[0]} has no obstructions")
+        shapes[name] = [placed_shape(component, masters[component[0]]["size"], rect) for rect in rects]
+    gaps = []
+    faults = []
+    worst_need = 0.0
+    names = sorted(shapes)
+    for first_index, first in enumerate(names):
+        for second in names[first_index + 1:]:
+            for layer, ax0, ay0, ax1, ay1 in shapes[first]:
+                for other, bx0, by0, bx1, by1 in shapes[second]:
+                    if other != layer:
+                        continue
+                    if layer not in spacing:
+                        raise CheckError(f"the technology LEF has no spacing rule for {layer}")
+                    run_y = min(ay1, by1) - max(ay0, by0)
+                    run_x = min(ax1, bx1) - max(ax0, bx0)
+                    if run_y > 0 and run_x > 0:
+                        faults.append(f"{first} and {second} overlap on {layer}")
+                        continue
+                    if run_y > 0:
+                        gap, run = max(bx0 - ax1, ax0 - bx1), run_y
+                    elif run_x > 0:
+                        gap, run = max(by0 - ay1, ay0 - by1), run_x
+                    else:
+                        continue
+                    gap = round(gap, 4)
+                    if gap > 2.0:
+                        continue
+                    width = max(min(ax1 - ax0, ay1 - ay0), min(bx1 - bx0, by1 - by0))
+                    need = needed_spacing(spacing[layer], width, run)
+                    worst_need = max(worst_need, need)
+                    gaps.append((gap, first, second, layer, need))
+                    if 0 < gap < need - 1e-6:
+                        faults.append(f"{first} and {second} {gap:.3f} um apart on {layer}, under {need:.3f} um")
+    pairs = sorted({(first, second, gap) for gap, first, second, _, _ in gaps})
+    text = ", ".join(f"{gap:.3f}" for gap in sorted({gap for _, _, gap in pairs})) or "none"
+    report(not faults, f"macro spacing: {len(pairs)} pairs of macros within 2 um, gaps {text} um; "
+           f"touching or at least the obstructions' spacing, up to {worst_need:.3f} um"
+           + (f": {len(faults)} fault{'' if len(faults) == 1 else 's'}, such as {faults[0]}" if faults else ""))
+
+
 # Checks
 
 def check(args):
@@ -432,6 +591,7 @@ def check(args):
     report(len(macros) > 0 and not macro_faults,
            f"{len(macros)} macros in {'/'.join(orientations)}, pins facing logic channels of "
            f"{channel_min:.0f} um or more" + (f": {macro_faults}" if macro_faults else ""))
+    check_macro_spacing(macros, masters, read_obstructions(args.lef), read_layer_spacing(args.lef), report)
 
     # Channel keep-outs
     # Each pair of macros that face each other bounds a channel. The factor

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Spoilt copies of a placed DEF that scripts/check_floorplan.py must fail on its macro rule (python3
-tests/cases/test_floorplan_check.py --out DIR --def DEF --chains JSON --settings TCL --tech TCL --lef LEF...)."""
+"""Spoilt copies of a placed DEF that scripts/check_floorplan.py must fail on its macro and macro spacing
+rules (python3 tests/cases/test_floorplan_check.py --out DIR --def DEF --chains JSON --settings TCL --tech TCL
+--lef LEF...)."""
 
 import argparse
 import re
@@ -10,7 +11,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "scripts"))
-from check_floorplan import read_settings  # noqa: E402
+from check_floorplan import read_lef, read_settings  # noqa: E402
 
 MACRO_LINE = r"^(\s*- (\S+) ({master}) \+ (?:FIXED|FIRM|PLACED) \( -?\d+ -?\d+ \) )(\S+)( ;)$"
 
@@ -28,6 +29,37 @@ def turned(text, master, orientation):
     assert match, f"no placed {master} in the DEF"
     line = match.group(1) + orientation + match.group(5)
     return text[:match.start()] + line + text[match.end():], match.group(2)
+
+
+PLACED = re.compile(r"^(\s*- (\S+) (\S+) \+ (?:FIXED|FIRM|PLACED) \( )(-?\d+) (-?\d+)( \) \S+ ;)$", re.M)
+
+# Gaps between the obstructions of two macros side by side, in um, and
+# whether the spacing rule must pass
+SEAM_CASES = ((0.014, False), (0.05, False), (0.0, True), (0.446, True))
+
+
+def closest_pair(text, masters):
+    """The two macros of a row that stand closest side by side, west first, and the DEF's scale."""
+    scale = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    macros = []
+    for match in PLACED.finditer(text):
+        master = masters.get(match.group(3))
+        if master and master["class"].startswith("BLOCK"):
+            width, height = master["size"]
+            macros.append((match.group(2), int(match.group(4)) / scale, int(match.group(5)) / scale, width, height))
+    pairs = [(second[1] - first[1] - first[3], first, second) for first in macros for second in macros
+             if first[2] == second[2] and second[1] > first[1]]
+    assert pairs, "no two macros side by side in the DEF"
+    return min(pairs), scale
+
+
+def moved(text, name, x, scale):
+    """The text with macro name moved to x um, same y."""
+    pattern = re.compile(r"^(\s*- %s \S+ \+ (?:FIXED|FIRM|PLACED) \( )(-?\d+)( -?\d+ \) \S+ ;)$" % re.escape(name), re.M)
+    match = pattern.search(text)
+    assert match, f"no placed {name} in the DEF"
+    line = match.group(1) + str(round(x * scale)) + match.group(3)
+    return text[:match.start()] + line + text[match.end():]
 
 
 def main():
@@ -74,6 +106,29 @@ def main():
             failures += 1
             print(f"FAIL {name} turned {orientation}: exit {status}, no '{name} {expected}' in\n{output}")
         path.unlink()
+
+    # The east macro of the closest pair moved to each seam gap
+    (gap, first, second), scale = closest_pair(text, read_lef(args.lef))
+    print(f"      closest pair {first[0]} and {second[0]}, {gap:.3f} um apart")
+    for seam, passes in SEAM_CASES:
+        path = out / f"seam_{seam:.3f}.def"
+        path.write_text(moved(text, second[0], first[1] + first[3] + seam, scale))
+        status, output = run(args, path)
+        line = [row for row in output.splitlines() if " macro spacing: " in row]
+        if not line:
+            ok = False
+        elif passes:
+            ok = line[0].startswith("ok")
+        else:
+            ok = status == 1 and line[0].startswith("FAIL") and f"{seam:.3f} um apart" in line[0]
+        if ok:
+            print(f"PASS seam {seam:.3f} um {'passes' if passes else 'fails'}: {line[0]}")
+        else:
+            failures += 1
+            print(f"FAIL seam {seam:.3f} um should {'pass' if passes else 'fail'}: exit {status}, "
+                  f"{line[0] if line else 'no macro spacing line'}")
+        path.unlink()
+    cases += list(SEAM_CASES)
     print(f"{len(cases) + 1 - failures} of {len(cases) + 1} passed")
     return 1 if failures else 0
 
