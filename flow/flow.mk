@@ -99,6 +99,24 @@ $(LAYOUT_DIR)/final_spares.png: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/floorplan.
 	python3 scripts/spare_picture.py --def $(LAYOUT_DIR)/final.def --settings $(LAYOUT_SETTINGS) \
 		--lef $(MACRO_LEFS) --channels $(LAYOUT_DIR)/floorplan.json --scale 3 --out $@
 
+# The compact part's placement against release 3.0's
+# Every change to the layout scripts is switched by the 256-keyframe part's
+# settings, so the compact part must still place exactly as R28 and R34 did.
+# The checksum is that of R28's placed DEF, which main placed again before the
+# 256-keyframe part's row was changed.
+COMPACT_PLACED_SHA256 := a32a13ed7b7edf8ebdc49cf76cdb717680745b8407efc17404918843593f508c
+
+.PHONY: compact-place-check
+compact-place-check:
+	$(MAKE) --no-print-directory PART=compact place
+	@sum=$$(sha256sum build/pnr/placed.def | cut -c1-64); \
+	if [ "$$sum" = "$(COMPACT_PLACED_SHA256)" ]; then \
+		echo "compact-place-check: build/pnr/placed.def is release 3.0's, sha256 $$sum"; \
+	else \
+		echo "compact-place-check: build/pnr/placed.def has sha256 $$sum, not release 3.0's $(COMPACT_PLACED_SHA256)" >&2; \
+		exit 1; \
+	fi
+
 # Floorplan and scan check
 LAYOUT_CHECK_INPUTS := $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/scan_chains.json $(LAYOUT_SETTINGS) \
 	$(TECH)/layers.tcl $(TECH)/asap7_tech_m7.lef $(CELL_LEFS) $(MACRO_LEFS)
