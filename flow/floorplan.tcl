@@ -204,17 +204,34 @@ if {$layout(macro_plan) eq "stacks"} {
     lassign [track_grid M4] first pitch
     set row_y [expr {$row_y - fmod($pin_y - $first + 100.0 * $pitch, $pitch)}]
   }
-  set row_x0 [snap_up [expr {$core_x0 + $layout(csr_width)}] $grid_x]
+  # The macro is 33.25 um wide, so a pair snapped to the die grid ends 14 nm
+  # short of the next step, and the next pair's obstructions then stand 14 nm
+  # from its own. With row_pair_gap the east pair moves that many grid steps
+  # further, and a hard blockage fills the gap. With row_pairs_abut the east
+  # pair starts where the west pair ends, off the grid. row_shift moves the
+  # whole row east by whole grid steps.
+  set pair_gap [expr {[info exists layout(row_pair_gap)] ? $layout(row_pair_gap) : 0}]
+  set pairs_abut [expr {[info exists layout(row_pairs_abut)] && $layout(row_pairs_abut)}]
+  set row_shift [expr {[info exists layout(row_shift)] ? $layout(row_shift) : 0}]
+  set row_x0 [expr {[snap_up [expr {$core_x0 + $layout(csr_width)}] $grid_x] + $row_shift * $grid_x}]
   set x $row_x0
   set row_channels {}
+  set seams {}
   foreach {west east} {u_acc/u_acc_0 u_acc/u_acc_1 u_acc/u_acc_2 u_acc/u_acc_3} {
     place_ram $west $x $row_y $pair_west
     set east_x [snap_up [expr {$x + $row_width + $layout(row_channel)}] $grid_x]
     place_ram $east $east_x $row_y $pair_east
     lappend row_channels [list [expr {$x + $row_width}] $row_y $east_x $core_y1]
     set row_x1 [expr {$east_x + $row_width}]
-    set x [snap_up $row_x1 $grid_x]
+    set x [expr {($pairs_abut ? $row_x1 : [snap_up $row_x1 $grid_x]) + $pair_gap * $grid_x}]
+    lappend seams [list $row_x1 $row_y $x [expr {$row_y + $row_height}]]
   }
+  lassign [lindex $seams 0] seam_x0 seam_y0 seam_x1 seam_y1
+  if {$pair_gap > 0} {
+    create_blockage -region [list $seam_x0 $seam_y0 $seam_x1 $seam_y1]
+  }
+  puts [format "floorplan: the pairs stand %.3f um apart%s" [expr {$seam_x1 - $seam_x0}] \
+    [expr {$pair_gap > 0 ? ", a hard blockage between them" : ""}]]
   puts [format "floorplan: accumulator row from %.3f to %.3f um at y %.3f, %.3f um below the notch, %.3f um left at the east end" \
     $row_x0 $row_x1 $row_y [expr {$notch_y - $row_y}] [expr {$notch_x - $margin - $row_x1}]]
 
