@@ -14,8 +14,42 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-detailed_placement
-improve_placement
+# With spare_after_improvement the cells were improved before the groups
+# were sited, so they are only legalized around the groups here, and no cell
+# may move further than the groups' allowance.
+if {[info exists layout(spare_after_improvement)] && $layout(spare_after_improvement)} {
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  detailed_placement
+  set moved 0
+  set farthest 0.0
+  set farthest_name ""
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      continue
+    }
+    lassign [dict get $before [$inst getName]] x0 y0
+    lassign [$inst getLocation] x1 y1
+    set distance [microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+    if {$distance > 0} {
+      incr moved
+    }
+    if {$distance > $farthest} {
+      set farthest $distance
+      set farthest_name [$inst getName]
+    }
+  }
+  puts [format "detail_place: legalization moved %d cells, at most %.3f um (%s)" $moved $farthest $farthest_name]
+  if {$farthest > $layout(spare_allowance)} {
+    error [format "detail_place: %s moved %.3f um, more than the spare allowance of %.1f um" \
+      $farthest_name $farthest $layout(spare_allowance)]
+  }
+} else {
+  detailed_placement
+  improve_placement
+}
 check_placement -verbose -report_file_name [file join $reports check_placement.rpt]
 
 # Timing at the slow corner

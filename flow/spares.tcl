@@ -12,13 +12,20 @@ set db [ord::get_db]
 # groups are sited, and legalized again around the groups in the next stage.
 # The channels' partial blockages go first, as in that stage, so that the
 # legalizer does not take them for hard ones.
-if {[info exists layout(spare_after_legalization)] && $layout(spare_after_legalization)} {
+# With spare_after_improvement the improvement pass runs here as well, and
+# the next stage only legalizes around the groups. The improver carried
+# front-end registers 35 to 50 um away from the groups sited for them (R35).
+set improve_first [expr {[info exists layout(spare_after_improvement)] && $layout(spare_after_improvement)}]
+if {$improve_first || ([info exists layout(spare_after_legalization)] && $layout(spare_after_legalization))} {
   foreach blockage [$block getBlockages] {
     if {[$blockage getMaxDensity] > 0} {
       odb::dbBlockage_destroy $blockage
     }
   }
   detailed_placement
+  if {$improve_first} {
+    improve_placement
+  }
 }
 
 # Reserved sites
