@@ -48,11 +48,25 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair
+# With hold_placement_estimate the hold repairs below time every net on the
+# placement's estimate, on which the tree stage balanced the clocks. On the
+# global routes' estimate, register pairs whose routed clocks were 0.5 ps
+# apart in the median stood 2.4 ps further apart, and the repair put about
+# 1,000 buffers on that error (R32).
+proc hold_parasitics {estimate} {
+  global layout
+  if {[info exists layout(hold_placement_estimate)] && $layout(hold_placement_estimate)} {
+    estimate_parasitics -$estimate
+  }
+}
+
 global_route -start_incremental
 repair_design
 hold_reset_gates 1
 repair_timing -setup -setup_margin $layout(setup_margin)
+hold_parasitics placement
 repair_timing -hold -hold_margin $layout(hold_margin)
+hold_parasitics global_routing
 hold_reset_gates 0
 
 # Scan enable tree
@@ -73,7 +87,9 @@ set_case_analysis 0 [get_ports scan_en]
 read_sdc $::env(LAYOUT_SHIFT_SDC)
 unset_case_analysis [get_ports scan_en]
 hold_reset_gates 1
+hold_parasitics placement
 repair_timing -hold -hold_margin $layout(hold_margin)
+hold_parasitics global_routing
 hold_reset_gates 0
 
 read_sdc $::env(LAYOUT_SDC)
