@@ -91,7 +91,8 @@ proc scan_reorder_sweep {net} {
 set ::scan_swept 0
 
 # The chains as stitched, traced from each scan_in port through buffers,
-# inverters and the lockup latch
+# inverters and the lockup latch. The placement's repairs may drive a heavy
+# link with a clock inverter (CKINVDC), which counts as an inverter.
 proc scan_reorder_next {net} {
   set found {}
   set pending [list $net]
@@ -119,7 +120,7 @@ proc scan_reorder_next {net} {
         lappend found [list flop $load]
       } elseif {$pin eq "D" && [string match DLL* $master]} {
         lappend found [list latch $load]
-      } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      } elseif {[string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master]} {
         lappend pending [[$load findITerm Y] getNet]
       }
     }
