@@ -26,6 +26,7 @@ foreach {match x0 y0 x1 y1} [regexp -all -inline {\[([0-9.]+), ([0-9.]+), ([0-9.
 close $source
 
 set guides [hold_guides]
+write_placer_inputs [file join $layout_dir placer_inputs.txt]
 global_placement -timing_driven -density $layout(density)
 release_guides $guides
 

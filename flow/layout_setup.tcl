@@ -179,6 +179,46 @@ proc hold_guides {} {
   return $regions
 }
 
+# What the global placer starts from, in sorted lines: rows, fixed cells,
+# blockages, regions and the movable cells' count and area
+proc write_placer_inputs {path} {
+  set block [ord::get_db_block]
+  set lines {}
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    lappend lines [format "row %.3f %.3f %d %s" [microns $x] [microns $y] [$row getSiteCount] [$row getOrient]]
+  }
+  set movable 0
+  set movable_area 0.0
+  foreach inst [$block getInsts] {
+    set status [$inst getPlacementStatus]
+    if {$status in {FIRM FIXED LOCKED COVER}} {
+      lassign [$inst getLocation] x y
+      lappend lines [format "fixed %s %s %.3f %.3f %s %s" [$inst getName] [[$inst getMaster] getName] \
+        [microns $x] [microns $y] [$inst getOrient] $status]
+    } else {
+      incr movable
+      set movable_area [expr {$movable_area + [master_area [$inst getMaster]]}]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend lines [format "blockage %.3f %.3f %.3f %.3f %.1f" [microns [$box xMin]] [microns [$box yMin]] \
+      [microns [$box xMax]] [microns [$box yMax]] [$blockage getMaxDensity]]
+  }
+  foreach region [$block getRegions] {
+    set members [llength [$region getRegionInsts]]
+    foreach box [$region getBoundaries] {
+      lappend lines [format "region %s %.3f %.3f %.3f %.3f %d" [$region getName] [microns [$box xMin]] \
+        [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] $members]
+    }
+  }
+  lappend lines [format "movable %d %.3f" $movable $movable_area]
+  set out [open $path w]
+  puts $out [join [lsort $lines] \n]
+  close $out
+}
+
 proc release_guides {regions} {
   foreach region $regions {
     odb::dbRegion_destroy $region
