@@ -35,6 +35,14 @@ set layout(macro_orientations_fakeram7_256x256) {R0 MY MX R180}
 set layout(row_orientations) {R180 MX}
 set layout(channel) 25.0
 set layout(row_channel) 23.0
+# The 256x256's obstructions cover M1 to M4 over its whole outline, and its
+# pins stand on M4 at one edge only, so the pinless edges of u_acc_1 and
+# u_acc_2 meet at the seam. Snapped to the grid they stood 14 nm apart,
+# under the 18 nm of M1 to M3 and the 72 nm that M4's spacing table gives a
+# wide shape. Abutted, the two obstructions make one shape. The east pair
+# then stands 14 nm off the x grid, which moves its M4 pins along their
+# tracks only (doc/plan.rst, Release 4.1).
+set layout(row_pairs_abut) 1
 set layout(channel_min) 20.0
 set layout(inbound_width) 25.0
 set layout(csr_width) 12.0
@@ -101,7 +109,9 @@ set layout(spare_mix) {
 }
 set layout(spare_ties) {lo TIELOx1_ASAP7_75t_R hi TIEHIx1_ASAP7_75t_R}
 set layout(spare_reach) 60.0
-set layout(spare_control_reach) 25.0
+# The control reach is 3 um inside earlier releases' 25 um, as the floorplan's
+# stability bar asks (doc/plan.rst, Release 4.1).
+set layout(spare_control_reach) 22.0
 set layout(spare_control_registers) {
   ^u_csr[.]
   ^u_axis_in[.](parse_state|boundary|factor_beat|head_valid|head_last|pose_read_pending|poses_good|ready|spare_valid|spare_last|take_seen)
@@ -121,6 +131,10 @@ set layout(spare_open_channels) {u_pose_store.*}
 # placement left six header registers. The legalizer then moved one of them
 # 52 um west, 38 um from a group against the control reach of 25 um.
 set layout(spare_after_legalization) 1
+# The improvement pass then carried header registers 35 to 50 um west of the
+# groups sited for them (R35), so it runs before the siting, and afterwards
+# the cells are only legalized, none by more than spare_allowance.
+set layout(spare_after_improvement) 1
 set layout(spare_allowance) 4.0
 
 # Placement
@@ -183,6 +197,10 @@ set layout(tree_balance_trim) {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_7
 set layout(tree_balance_cell) BUFx4_ASAP7_75t_L
 set layout(tree_balance_buffers) 40
 set layout(hold_margin) 10
+# The global route's estimate put register pairs 2.4 ps further apart than
+# their routed clocks in the median (R32), so the hold repairs at global
+# route time on the placement's estimate, which the trees were balanced on.
+set layout(hold_placement_estimate) 1
 # Inbound bits whose registers all miss hold share a chain of hold buffers
 # behind the port buffer, at most port_hold_chain long. The hold repair that
 # follows can still spend setup slack on the same paths, so a chain stops
