@@ -79,6 +79,7 @@ include tests/cases/netlist.mk
 include tests/cases/bench.mk
 include tests/cases/release_eq.mk
 include flow/power.mk
+include flow/stability.mk
 
 # Technology set-up
 TECH_KIT_FILES := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules \
