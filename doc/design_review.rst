@@ -562,3 +562,89 @@ clean-checkout sign-off of ``feu_compact`` and R36 the release run.
        from a clean clone of 80659df. The clean-checkout sign-off R34
        closes the compact part's coverage, mutants and layout, with R28's
        DEF and GDS.
+
+Release 4.1 plan
+----------------
+
+The plan's section on release 4.1 was read against R32 and R35 and the
+kit's abstracts before the work began. The rows name the run records R37
+(placer inputs and stability set), R38 (first routed layout), R39
+(clean-checkout sign-off) and R40 (release run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR-32
+     - high
+     - The suspects for the swing in overflow (guide or keep-out boxes
+       computed from macro edges) do not move with the row: the guides in
+       use and the channel keep-outs are fixed, and R32's pass E moved
+       overflow over the whole die. A check of two floorplans could pass by
+       luck (R35's four seams gave 476 to 2,267 tracks about a bar of 794)
+       and names no cause if it fails.
+     - The placer's inputs of two seams are compared first, and anything
+       that differs beyond the two macros is named. If nothing does, the
+       cause is the placer's sensitivity and the fix is margin by
+       construction. The stability set has four cases, each held to the
+       bars, with the spread recorded.
+     - R37: between R35's seam and the abutted row only ``u_acc_2``'s
+       place differs, by 14 nm, so the cause is the placer's sensitivity.
+       The set misses the overflow bar in three of four cases (558 to
+       4,552 tracks) after three attempts at margin, and stays pending
+       with its cause, the factor buffer's crossing on M6.
+   * - DR-33
+     - high
+     - A spare group sited in the front end's box cannot hold the control
+       reach, because the groups are sited before the improvement pass,
+       which carried the header registers 35 to 50 um west, at least 38 um
+       from any group. R35's third attempt (improved before siting) still
+       ended at 30.2 um.
+     - The improvement pass runs before the siting, and afterwards only
+       legalization runs, with a displacement no larger than the spare
+       allowance (4 um); the detailed placement stage fails otherwise.
+     - R37: the spare check after detailed placement passes in every case
+       of every set, worst control register 17.1 to 20.0 um against 22 um,
+       legalization at most 3.1 um. R39 closes it on the routed layout.
+   * - DR-34
+     - medium
+     - The overflow bar mixed stages and metrics: R24's 794 tracks on 544
+       edges is a first-pass figure, while R35's 476 on 422 and the
+       attempts' 773 to 2,267 are after the stage's repairs. The hold
+       repair in that stage put in 989 of pass F's 1,050 buffers, so
+       changing it moves the figure the bar is read on.
+     - The bar is read at the first global route before repairs, with the
+       after-repair figure recorded. The hold change is switched by the
+       256-keyframe part's settings, and the set ran after it landed.
+     - R37's tables give both figures. The global route stage's hold
+       repairs put in 8 to 214 buffers a case; R38 and R39 give the hold
+       buffers by class beside R28 and R35.
+   * - DR-35
+     - medium
+     - The compact part's byte identity was checked only at the release,
+       though the floorplan check is an input of both parts' placement, and
+       CI runs no placement of the compact part.
+     - Every change is switched by a setting of the 256-keyframe part whose
+       default reproduces the earlier code, the spacing rule lives in the
+       check itself, and every landing that touches the flow or the
+       placement scripts runs the compact part's placement against R28's
+       placed DEF.
+     - ``make compact-place-check`` (sha256 ``a32a13ed...``) in each such
+       commit, and ``make PART=compact gds`` to R28's DEF and GDS at the
+       release (R40).
+   * - DR-36
+     - low
+     - A spacing rule built on M4's plain 0.024 um would pass gaps that the
+       router flags: obstructions are not held to minimum spacing, so the
+       33.25 um wide obstructions take the wide-metal entry of M4's spacing
+       table, 0.072 um (M1 to M3: 0.018 um).
+     - The threshold comes from the technology abstract with its width
+       table. The failing cases are edited copies of a placed DEF.
+     - ``make layout-check-negative``: gaps of 0.014 and 0.05 um fail, 0 and
+       0.446 um pass. On R35's layout the rule finds the four faults that
+       the router counted on the same floorplan.

@@ -1678,3 +1678,105 @@ under its value before where that was lower already. On R32 pass F the trim brou
      - about 45
      - 17.5 to 74.5
      - 42.6 to 50.1
+
+Release 4.1: a legal accumulator row
+------------------------------------
+
+Release 4.1 is the same part, ``feu_kf256``, with 4.0's RTL, netlist, die,
+notch, pins and feed points. Its layout is a base-layer respin: the
+accumulator's row is made legal, and the spare groups and the hold repair
+are built so that their figures no longer rest on where the global placer
+happens to put the front end.
+
+The seam
+~~~~~~~~
+
+The 256x256 is 33.25 um wide, 76.97 steps of the 0.432 um die grid. With
+every macro snapped to the grid, the middle pair ``u_acc_1`` and
+``u_acc_2`` stood back to back 14 nm apart. Their abstracts cover M1 to M4
+with one obstruction over the whole outline, so two 33.25 um wide shapes
+faced each other at 14 nm, where M1 to M3 ask for 18 nm and M4's spacing
+table asks 72 nm of a shape wider than 25 nm. The router counted four
+faults there, one a layer. The drc check of the sign-off cannot see them,
+since the kit's memories have no layout in the GDS.
+
+The pairs now abut (``row_pairs_abut``): the east pair starts where the west
+pair ends, so the two obstructions make one shape. We took abutment over a
+gap because the abstract leaves nothing at that edge. The 256x256's signal
+pins are all on M4 in the first 24 nm of its west edge (the east edge once
+turned R180 or MX), so the edges that meet carry no signal pin. Its supply
+pins cross it on M4 and stop 48 nm inside both edges, so in the abutted pair
+they stand 96 nm apart, over M4's 72 nm. The east pair moves 14 nm off the
+grid, which slides its M4 pins along their horizontal tracks and keeps them
+on the tracks. The row keeps its 5.6 um of room at the east end. The
+alternative is a gap of whole grid steps with a hard blockage
+(``row_pair_gap``), 0.446 um for one step, above every layer's spacing.
+
+Abutment assumes of a real memory that it allows two instances to abut on
+these edges: its layout stays inside its outline, and the memory's own
+abutment rule (a boundary ring, or shapes held half a spacing inside the
+edge) makes the pair legal. A memory without such a rule needs the gap, and
+the flow builds it with one setting.
+
+The floorplan check holds the rule: the obstructions of two macros either
+touch or stand at least the spacing that the technology abstract gives for
+their layer, the wider shape's width and their parallel run.
+
+Why the overflow swings
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The placer's inputs of R35's seam and of the abutted row differ in one
+entry, ``u_acc_2``'s place, by 14 nm (R37). Rows, taps, keep-outs, spare
+sites, guides and the netlist are the same, yet the first global route went
+from 511 to 892 tracks over capacity. The cause is the timing-driven global
+placer's sensitivity, and the floorplan has too little margin to absorb it.
+
+Where the margin is missing, the congestion maps show. The factor buffer's
+pins face the channel between its two columns, while the operand register
+file that reads it sits in the lanes' box east of the east column. Their 674
+nets cross that column, where only M5 to M7 are free and M6 is the one
+horizontal layer. That crossing runs near its capacity in every placement.
+When a Hessian lane or an accumulator slot moves, as a 14 nm or 0.43 um move
+of a macro can make it do, the crossing overflows and the overflow spreads
+over the macros. The stability set of the abutted row gives 558 to 4,552
+tracks at the first global route against a bar of 794, and three attempts
+at margin (guides on the two units that move, routability-driven placement,
+a lane guided to its register file) made it worse. The guide attempt showed
+that a guide region is a fence: it keeps every other cell out of its box.
+
+A floorplan that removes the crossing would turn a factor buffer column to
+face the lanes or take the register file into the factor buffer's channel.
+Release 4.1 does not make that change, and the stability bars stay on the
+pending list with this cause.
+
+Spare reach by construction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare groups were sited on the legalized cells, and the improvement pass
+after them carried header registers 35 to 50 um away. Now the improvement
+pass runs in the spares stage, before the siting
+(``spare_after_improvement``), and the detailed placement stage only
+legalizes around the groups, failing if a cell moves more than the spare
+allowance of 4 um. The siting aims at the reach less that allowance, so the
+reach holds by construction, and the control reach is 22 um in this part.
+In every case of R37 the worst control register lies 17.1 to 20.0 um from a
+spare of each kind, with at most 3.1 um of legalization.
+
+Hold repair at global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold repair at global route timed on the global routes' estimate, which
+put register pairs 2.4 ps further apart in the median than their routed
+clocks (R32), and it put in about 1,000 buffers on that error. In this part
+the two hold repairs of that stage time on the placement's estimate, on
+which the trees were balanced (``hold_placement_estimate``). The stage now
+puts in 29 buffers on the chosen layout, and the routed layout has 643 hold
+buffers between registers against R35's 878 and R28's 678.
+
+Checks of the compact part
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every change above is switched by a setting of the 256-keyframe part, and
+unset it gives the earlier code. ``make compact-place-check`` places the
+compact part and compares its placed DEF with R28's, and every commit that
+touches the layout scripts gives its result.
