@@ -61,16 +61,16 @@ feu_eco,timed_endpoints,89149
 feu_eco,wire_length_um,759997
 feu_kf256,bench_factor_cycles,426
 feu_kf256,bench_lanes,3
-feu_kf256,cell_area_um2,13284.5
+feu_kf256,cell_area_um2,13324.5
 feu_kf256,core_area_um2,62276.4
 feu_kf256,die_area_um2,64497.3
 feu_kf256,excepted_endpoints,0
 feu_kf256,exceptions,1
 feu_kf256,factor_lane_cycles,1278
-feu_kf256,hold_slack_ns,0.009173
+feu_kf256,hold_slack_ns,0.007105
 feu_kf256,period_ns,1.111
-feu_kf256,power_mw,46.0093
-feu_kf256,setup_slack_ns,0.032826
+feu_kf256,power_mw,46.0419
+feu_kf256,setup_slack_ns,0.029586
 feu_kf256,synth_cells,66702
 feu_kf256,timed_endpoints,97378
-feu_kf256,wire_length_um,1.04228e+06
+feu_kf256,wire_length_um,1.11895e+06
