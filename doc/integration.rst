@@ -485,6 +485,73 @@ nearest leaf net of the core tree and, for a reset, puts a spare AND2 or
 NOR2 in front of D, since the design resets synchronously. The spares draw
 only leakage, and no sign-off check needed an entry for them.
 
+Release 4.1
+-----------
+
+Release 4.1 is release 4.0's part, ``feu_kf256``, laid out again. The RTL,
+the synthesized netlist, the registers, the interface, the clocks and the
+port and reset budgets are 4.0's, and so is everything that software sees.
+The top takes the new set of views.
+
+What stays for the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract is unchanged for the top: its outline, notch, 646 pins and
+supply straps are 4.0's, which are release 2.1's (``make abstract-check-2-1``
+on 4.1's LEF). The M7 feed points stand at 2.1's 29 places on VDD and 20 on
+VSS, and the power, at 46.0 mW at TT on the workload, and the static drop,
+1.51%, are 4.0's within 0.1 mW and 0.01 points.
+
+What is new
+~~~~~~~~~~~
+
+The netlist, the parasitics and the timing models are new: the cells are
+placed and routed again, with 79,258 cells against 4.0's 78,971 and 1,861 hold
+buffers against 1,996. At SS, against 4.0's func models, the port arcs of
+the 4.1 models move as follows (``scripts/compare_models.py`` on the two
+``feu_ss.lib`` at the loads of the model SDC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - Moved (ps)
+     - Mean (ps)
+   * - Clock to output, 1,236 arcs
+     - -231.5 to +198.5
+     - -25.1
+   * - Setup, 660 arcs
+     - -121.4 to +236.3
+     - +25.1
+   * - Hold, 660 arcs
+     - -208.5 to +103.1
+     - -19.5
+   * - Reset gates (combinational), 16 arcs
+     - -0.6 to +15.4
+     - +5.4
+
+The core tree's mean at SS is 26.6 ps earlier than 4.0's (365.5 against
+392.1 ps), which shortens the clock-to-output arcs on average. The largest
+moves are on single bits whose registers changed place. ``m_axis_tdata``
+leaves up to 826.6 ps after the clock edge at SS (4.0: 865.0 ps) and
+``m_axis_tvalid`` up to 712.5 ps (4.0: 715.6 ps). The scan ports move most,
+since the chains are stitched again on the new placement: ``scan_in[5]``'s
+setup arc goes from -142.5 to +93.8 ps and its hold arc from 252.9 to
+44.4 ps. The reset gates' arcs grow by up to 15.4 ps, from 88.7 to 104.1 ps
+for ``rst_n`` to ``s_axis_tready``.
+
+The seam
+~~~~~~~~
+
+The accumulator's middle pair, ``u_acc_1`` and ``u_acc_2``, now abut: the
+east edge of one touches the west edge of the other, where neither has a
+signal pin, and their obstructions make one shape. In 4.0 they stood 14 nm
+apart, which the router counted as four spacing faults. A chip that merges
+the memories' own layout must check that the memory allows two instances to
+abut on those edges. If it does not, the layout can stand the pairs one die
+grid step apart (0.446 um, with a hard placement blockage between them) with
+one setting, at the cost of a new layout.
+
 Release 4.0
 -----------
 
