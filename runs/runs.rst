@@ -313,6 +313,37 @@ judged.
      - as R35 (same layout)
      - 0, 244,125
      - 36,267
+   * - R38 (``r38_kf256_first_routed.rst``)
+     - f5a3ac2
+     - feu_kf256 release 4.1: abutted accumulator pairs, spares sited after
+       the improvement pass, hold at global route on the placement's
+       estimate; routed, GDS, own checks, partial sign-off
+     - +29.6
+     - 0
+     - +7.1
+     - 717 tracks on 590 gcell edges, 0 short of tracks (892 on 720 at the
+       first route); 0 router violations
+     - not run
+     - 36,307
+   * - R39 (``r39_kf256_signoff.rst``)
+     - 405fa52
+     - feu_kf256: make signoff --record from a clean clone; the DEF of R38
+     - +29.6
+     - 0
+     - +7.1
+     - as R38 (same layout)
+     - 0, 244,404
+     - 36,307
+   * - R40 (``r40_kf256_release.rst``)
+     - a8737e9
+     - release 4.1 run and hand-off views on the layout of R39; main's
+       compact part and release 4.0 rebuilt
+     - +29.6
+     - 0
+     - +7.1
+     - as R38 (same layout)
+     - 0, 244,404
+     - 36,307
 
 Other runs
 ----------
@@ -352,3 +383,11 @@ Other runs
      - bb284a2
      - first hand-off view set, on the layout of R05
      - 2,572 port arcs a corner within 1.6 ps of the netlist
+   * - R37 (``r37_kf256_stability.rst``)
+     - 8157c34 to 405fa52
+     - feu_kf256: the global placer's inputs of two seams compared; the
+       stability set, to global route, on a one-step gap, three attempts at
+       margin and the abutted row
+     - only ``u_acc_2``'s place differs (14 nm); the abutted row's four
+       cases give 558 to 4,552 tracks at the first global route, three over
+       the bar of 794; control reach 17.1 to 20.0 um by construction
