@@ -9,75 +9,79 @@ and adds the diagonal blocks and gradients into per-pose accumulators in
 SRAM. A 32-bit AXI4-Lite port gives status, counters and an interrupt. The
 block is hardened flat on ASAP7 with the metal stack cut to M1-M7. Main
 builds two parts from one RTL, at 900 MHz at the slow corner (SS, 0.63 V,
-100 C) with clock gating. Release 4.0, `feu_kf256`, holds a window of 256
+100 C) with clock gating. Release 4.1, `feu_kf256`, holds a window of 256
 keyframes: its pose store and accumulator are six 256x256 SRAMs, the factor
 buffer four 64x256, and it takes release 2.1's slot (311.04 x 207.36 um,
 2.1's notch, pins and feed points), so a chip top laid out for 2.1 keeps
-its floorplan, pin wiring and power feeds. Release 3.0, `feu_compact`, is
+its floorplan, pin wiring and power feeds. It is release 4.0's part laid
+out again with a legal accumulator row. Release 3.0, `feu_compact`, is
 the 64-keyframe part on a die of 272.16 x 181.44 um with ten 64x256 SRAMs,
 and it stays register for register as released. Release 2.1 gated the
 clocks of the SRAMs and of the rarely loaded register banks, which brought
 the block under the 55 mW power budget; release 2.0 ran at 900 MHz without
 those gates, releases 1.0 to 1.2 at 800 MHz.
 
-![Routed feu_kf256, release 4.0, run R35](doc/figures/feu_kf256_routed.png)
+![Routed feu_kf256, release 4.1, run R38](doc/figures/feu_kf256_4_1_routed.png)
 
-*Routed layout of release 4.0 (run R35, commit 58ecda0): the accumulator's
-four 256x256 SRAMs in a row along the north edge, the factor buffer's four
-64x256 at the west end of the south leg, the pose store's two 256x256 at
-its east end, the lanes between them, the notch at the top right. Supply
-nets are not drawn.*
+*Routed layout of release 4.1 (run R38, commit f5a3ac2; R39 rebuilt the same
+DEF from a clean clone): the accumulator's four 256x256 SRAMs in a row along
+the north edge, its middle pair abutted, the factor buffer's four 64x256 at
+the west end of the south leg, the pose store's two 256x256 at its east end,
+the lanes between them, the notch at the top right. Supply nets are not
+drawn. Release 4.0's layout (R35) is in `doc/figures/feu_kf256_routed.png`.*
 
-**Status: release 4.0 (`feu_kf256`) is signed off (runs R35 and R36), and
-release 3.0 (`feu_compact`) stays signed off on this main (R34).** `make
-signoff` from a clean clone of commit 58ecda0 (run R35) rebuilt the layout
-and gave SIGNOFF PASS for `feu_kf256`, the die goal (64,497 um2 against
-64,500), the power goal (46.0 mW at TT on the workload against 55 mW) and
-the throughput goal included, with every own check passing. The release run
-on that layout (run R36) passed the release bars with nothing open, and the
-hand-off views were built and checked on it. `make PART=compact signoff`
-from a clean clone of cc4b08d (run R34) gave SIGNOFF PASS for `feu_compact`
-with R28's DEF and GDS byte for byte. The 4.0 figures below come from R35
-(commit 58ecda0) and R36 on its layout, the 3.0 figures from R28 (2e9ffd2),
-which R34 rebuilt. What stays open is listed under Release 4.0 and Release
-3.0.
+**Status: release 4.1 (`feu_kf256`) is signed off (runs R39 and R40), and
+release 3.0 (`feu_compact`) stays signed off on this main (R34, R40).**
+`make signoff` from a clean clone of commit 405fa52 (run R39) rebuilt the
+layout and gave SIGNOFF PASS for `feu_kf256`, the die goal (64,497 um2
+against 64,500), the power goal (46.0 mW at TT on the workload against
+55 mW) and the throughput goal included, with every own check passing. The
+router counts no fault in the routed layout, where R35's had four at the
+accumulator row's seam. The release run on that layout (run R40) passed the
+release bars with nothing open, and the hand-off views were built and
+checked on it. Main's compact part still builds R28's DEF and GDS byte for
+byte, and a clean clone of release 4.0's commit 1ad92f1 rebuilds R35's
+(R40). The 4.1 figures below come from R39 (commit 405fa52), R38 on the same
+layout and R40, the 3.0 figures from R28 (2e9ffd2), which R34 rebuilt. What
+stays open is listed under Release 4.1 and Release 3.0.
 
 The block is one flat level with no hardened partition, so flat timing
 across a hierarchy does not apply.
 
 ## Targets and measured results
 
-The 4.0 column is from run R35, a `make signoff` from a clean clone of
-commit 58ecda0 (`feu_kf256`), and the 3.0 column from run R28, a clean
+The 4.1 column is from run R39, a `make signoff` from a clean clone of
+commit 405fa52 (`feu_kf256`), with the layout's own figures from R38 on the
+same DEF, and the 3.0 column from run R28, a clean
 clone of 2e9ffd2 (`feu_compact`), whose DEF and GDS main rebuilt byte for
 byte in R34, unless noted. Every figure that
 includes the SRAMs rests on their typical-only view, so it is an estimate.
 
-| Target | Specification | 4.0, `feu_kf256` (R35) | 3.0, `feu_compact` (R28) | Where |
+| Target | Specification | 4.1, `feu_kf256` (R39) | 3.0, `feu_compact` (R28) | Where |
 |---|---|---|---|---|
 | Throughput | factor_cycles x lanes <= 1280 | 426 x 3 = 1278, as 3.0 | 426 x 3 = 1278, 2.11 M factors a second at 1.111 ns | bench `test=workload`, sign-off goals |
 | Outline | L, 1.5:1, notch 35% x 40% NE; die at most 50,000 um2 (compact part, 3.0) or 64,500 um2 (specification's part, 1.0 to 2.1, and `feu_kf256`, 4.0) | 2.1's slot: 311.04 x 207.36 um = 64,497 um2 (goal at most 64,500), notch 108.864 x 82.080 um; LEF outline, notch, pins and supply straps equal 2.1's (`make abstract-check-2-1`) | 3.0: 272.16 x 181.44 um = 49,381 um2, notch 95.04 x 73.44 um (34.9% x 40.5%); 1.0 to 2.1: 311.04 x 207.36 um = 64,497 um2, notch 108.864 x 82.080 um | sign-off goals, `make pin-check` |
-| Utilization | compact part and `feu_kf256`: about 65% of the L core at the start, band 60 to 70%; specification's part: 50% at the start | 65.5% at the floorplan, 66.9% with the spares, 68.4% routed (band 60 to 70%) | 65.7% at the floorplan, 67.3% with the spares, 68.9% routed (2.1: 49.8, 51.2, 52.6%) | layout stages, `make final-layout-check` |
+| Utilization | compact part and `feu_kf256`: about 65% of the L core at the start, band 60 to 70%; specification's part: 50% at the start | 65.5% at the floorplan, 67.0% with the spares, 68.4% routed (band 60 to 70%) | 65.7% at the floorplan, 67.3% with the spares, 68.9% routed (2.1: 49.8, 51.2, 52.6%) | layout stages, `make final-layout-check` |
 | Power | at most 55 mW at TT on the workload (limits); cells other than the SRAMs at most 20 mW (plan) | 46.0 mW (DR-28), of it 26.7 mW in the ten SRAMs, 25 mW of that the configured 2.5 mW each | 44.5 mW (2.1: 44.8 mW), 44.1 mW without the SRAMs' clock-pin power; other cells 17.8 mW; 45.7 mW at the full factor rate (R29) | sign-off goals, `make power-table` |
-| Core clock, setup at SS | 1.111 ns, WNS >= 0 | +32.8 ps at sign-off (+26.6 ps in the flow); shift mode +4.50 ns | +40.4 ps at sign-off (+28.9 ps in the flow); shift mode +4.50 ns | R28 |
-| Hold, every corner | WNS >= 0 | +9.2 ps at sign-off (FF, shift), +10.4 ps in func | +10.7 ps at sign-off (FF, both modes) | R28 |
-| Lite clock | 2.222 ns, synchronous to core; lite tree mean within 10 ps of the core's at SS | lite mean 5.7 ps ahead of the core mean at SS, 11.8 ps at FF | lite mean 5.2 ps ahead of the core mean at SS, 8.6 ps at FF | `make layout-reports` |
-| Core clock tree | every register within 30 ps of the mean at SS and at FF (plan, DR-26) | within 19.4 ps at SS (372.7 to 409.2 ps about 392.1 ps), 13.3 ps at FF | within 18.1 ps at SS (334.9 to 368.5 ps about 353.0 ps), 9.9 ps at FF | `scripts/clock_report.tcl` |
-| SRAM clock lead | about 45 ps ahead of the register mean at SS (plan) | 42.6 to 50.1 ps | 46.5 to 72.4 ps (2.1: 18.8 to 99.9 ps) | `make layout-reports` |
+| Core clock, setup at SS | 1.111 ns, WNS >= 0 | +29.6 ps at sign-off (+12.6 ps in the flow); shift mode +4.50 ns | +40.4 ps at sign-off (+28.9 ps in the flow); shift mode +4.50 ns | R28 |
+| Hold, every corner | WNS >= 0 | +7.1 ps at sign-off (FF, both modes) | +10.7 ps at sign-off (FF, both modes) | R28 |
+| Lite clock | 2.222 ns, synchronous to core; lite tree mean within 10 ps of the core's at SS | lite mean 0.8 ps ahead of the core mean at SS, 14.1 ps at FF | lite mean 5.2 ps ahead of the core mean at SS, 8.6 ps at FF | `make layout-reports` |
+| Core clock tree | every register within 30 ps of the mean at SS and at FF (plan, DR-26) | within 24.9 ps at SS (345.1 to 390.4 ps about 365.5 ps), 15.6 ps at FF | within 18.1 ps at SS (334.9 to 368.5 ps about 353.0 ps), 9.9 ps at FF | `scripts/clock_report.tcl` |
+| SRAM clock lead | about 45 ps ahead of the register mean at SS (plan) | 40.9 to 54.0 ps | 46.5 to 72.4 ps (2.1: 18.8 to 99.9 ps) | `make layout-reports` |
 | Clock gates | as 2.1 | 467 clock gates in the netlist | 419 gates: 10 on the SRAMs, 406 on banks of 12,719 registers, 3 pipeline gates | `make power-table` |
-| Reset budgets | rst_n 0.25 ns, lite_rst_n 0.6 ns (limits); gates combinational, no delay cell on a gate's branch | gate paths +58.1 ps (rst_n) and +185.9 ps (lite_rst_n) of setup at SS, +3.1 ps of hold at FF, no delay cell | gate paths +69.5 ps (rst_n) and +192.6 ps (lite_rst_n) of setup at SS, +4.9 ps of hold at FF, no delay cell | `make reset-gate-check` |
-| Cells | about 50,000 (plan), at most 100,000 (limits) | 78,971 routed, of them 1,035 spares and 1,996 hold buffers; 66,702 after synthesis (plan: about 64,500) | 72,435 routed (no fill, decap or taps), of them 1,127 spares and 1,822 hold buffers; 61,660 after synthesis | R28 |
-| Hold buffers | by class, inbound bits fixed at the cause (plan) | 1,996: 46 on scan links, 1,065 behind the input ports (460 shared), 7 into SRAM inputs, 878 between registers (R28: 678) | 1,822 (2.1: 2,902): 49 on scan links, 1,053 behind the input ports (597 shared ahead of a bit's fan-out), 42 into SRAM inputs, 678 between registers; 3.7 on each inbound data bit's paths through the skid select (2.1: 6.7) | `make layout-reports`, `make port-hold` |
-| Spare cells | 1 to 2% of the cell area; every register within 60 um of each kind, control registers within 25 um (plan) | 45 groups, 1.23% of the cell area; worst 55.4 um, control registers 24.1 um; groups allowed in the pose store's channel | 49 groups, 1.40% of the routed cell area; worst 55.3 um, control registers 20.5 um; the base lattice's 7 sites held before global placement | `make spare-check` |
+| Reset budgets | rst_n 0.25 ns, lite_rst_n 0.6 ns (limits); gates combinational, no delay cell on a gate's branch | gate paths +41.6 ps (rst_n) and +185.4 ps (lite_rst_n) of setup at SS, +7.0 ps of hold at FF, no delay cell | gate paths +69.5 ps (rst_n) and +192.6 ps (lite_rst_n) of setup at SS, +4.9 ps of hold at FF, no delay cell | `make reset-gate-check` |
+| Cells | about 50,000 (plan), at most 100,000 (limits) | 79,258 routed, of them 1,058 spares and 1,861 hold buffers; 66,702 after synthesis, 4.0's netlist | 72,435 routed (no fill, decap or taps), of them 1,127 spares and 1,822 hold buffers; 61,660 after synthesis | R28 |
+| Hold buffers | by class, inbound bits fixed at the cause (plan) | 1,861: 27 on scan links, 1,167 behind the input ports (738 shared), 24 into SRAM inputs, 643 between registers (4.0: 878; R28: 678) | 1,822 (2.1: 2,902): 49 on scan links, 1,053 behind the input ports (597 shared ahead of a bit's fan-out), 42 into SRAM inputs, 678 between registers; 3.7 on each inbound data bit's paths through the skid select (2.1: 6.7) | `make layout-reports`, `make port-hold` |
+| Spare cells | 1 to 2% of the cell area; every register within 60 um of each kind, control registers within 25 um (plan) | 46 groups, 1.20% of the cell area; worst 55.9 um, control registers 20.0 um against 22 um; sited after the improvement pass, legalization only after | 49 groups, 1.40% of the routed cell area; worst 55.3 um, control registers 20.5 um; the base lattice's 7 sites held before global placement | `make spare-check` |
 | Pins | each edge in release 1.2's order and layers, no pin on a notch side | 646 pins at release 1.2's places (place mode), no pin moved | 646 pins on 1.2's edges, layers and order; every place moved; 3.0's places in `flow/pin_places_3_0.csv` | `make pin-check` |
-| Global route | no edge short of tracks; overflow no worse than R24's, lanes' region no worse (DR-24) | 476 tracks on 422 edges, none short (R24: 794 on 544); lanes' region 10 single-track edges (R24: 4), missed | 208 tracks on 174 edges, none short (R24: 794 on 544); lanes' region 8 single-track edges (R24: 4), missed | `make region-reports`, R27 |
+| Global route | no edge short of tracks; overflow no worse than R24's, lanes' region no worse (DR-24) | 892 tracks on 720 edges at the first route, 717 on 590 after the repairs, none short (R24: 794 on 544), missed; lanes' region 20 single-track edges (R24: 4), missed; stability set 558 to 4,552 tracks, missed (R37) | 208 tracks on 174 edges, none short (R24: 794 on 544); lanes' region 8 single-track edges (R24: 4), missed | `make region-reports`, R27 |
 | Scan | 8 chains within 2%, placement order | 2,251 or 2,252 flops in each chain, one lockup latch; shift run passes | 2,064 flops in each chain, one lockup latch; shift run passes on the routed netlist | `make netlist-sims` |
-| SLVT share | at most 35% of cells | 3.8% of the routed cells | 5.1% of the routed cells | `scripts/cell_report.tcl` |
+| SLVT share | at most 35% of cells | 3.3% of the routed cells | 5.1% of the routed cells | `scripts/cell_report.tcl` |
 | Layers | nothing above M7 | no shape on V7, M8 or above | no shape on V7, M8 or above in the GDS | `scripts/check_gds_layers.py` |
-| Static IR drop | at most 3% per rail | 1.50% (10.5 mV) at 46.0 mW fed at 2.1's 49 M7 points | 1.32% (9.2 mV) on VSS, 1.16% on VDD, at 44.5 mW fed at the 38 M7 feed points (2.1: 1.07% at 49) | R28 |
+| Static IR drop | at most 3% per rail | 1.51% (10.6 mV) at 46.0 mW fed at 2.1's 49 M7 points | 1.32% (9.2 mV) on VSS, 1.16% on VDD, at 44.5 mW fed at the 38 M7 feed points (2.1: 1.07% at 49) | R28 |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches | 99.9% lines, 99.4% branches | R28 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 (survivors 9, 94, 109 with their reasons in `signoff/pending`) | 29 of 30, 18 of 20 | R28 |
-| Hand-off views | set built and checked (`make views`) | built and checked on R35's layout: LEF with 2.1's outline, notch, pins and supply straps (`make abstract-check-2-1`), SDC and integration tables pass, every port arc of the six models within 1.14 ps of the netlist; 22 spoilt cases of the view checks and 2 of the abstract comparison fail as they must | built and checked: LEF of the new L, SDC and integration tables pass, every port arc of the six models within 2 ps or 0.5% of the netlist (largest 2.30 ps, 0.43%); 26 spoilt cases fail as they must | `make views`, R29 |
+| Hand-off views | set built and checked (`make views`) | built and checked on R39's layout (R40): LEF with 2.1's outline, notch, pins and supply straps (`make abstract-check-2-1`), SDC and integration tables pass, every port arc of the six models within 1.06 ps of the netlist; 22 spoilt cases of the view checks and 2 of the abstract comparison fail as they must | built and checked: LEF of the new L, SDC and integration tables pass, every port arc of the six models within 2 ps or 0.5% of the netlist (largest 2.30 ps, 0.43%); 26 spoilt cases fail as they must | `make views`, R29 |
 
 ## Building and testing
 
@@ -140,6 +144,12 @@ slack into the SRAMs' chip and clock-gate enables and the accumulator's
 valid gates.
 `signoff run signoff/feu_compact_full_rate.toml --only power` gives the power at
 the full factor rate.
+`make PART=kf256 stability-set` runs the 256-keyframe floorplan's stability
+set (the accumulator row's east pair one and two grid steps further east and
+the row one step east) to global route and reads each case against the
+bars of `doc/plan.rst`; `scripts/compare_placer_inputs.py` compares the
+global placer's inputs of two layouts. `make compact-place-check` places the
+compact part and compares its placed DEF with R28's.
 
 ## Hand-off views
 
@@ -181,6 +191,9 @@ AO33's B1 arcs, and its model writer pairs the corrections with other arcs.
 The view sessions now time such inputs one by one, as the sign-off's timer
 does (`tools/views_timer.tcl`), and every port arc of the six models agrees
 with the netlist within 0.9 ps (run R25).
+On release 4.1's layout (views in R40) every check passes, with the
+abstract equal to release 2.1's and every port arc of the six models within
+1.06 ps of the netlist; the spoilt cases fail as they must.
 On release 4.0's layout (views in R36) every check passes: the LEF, whose
 outline, notch, 646 pins and supply straps equal release 2.1's abstract
 rebuilt from c38f88e (`make abstract-check-2-1`), the SDC, the integration
@@ -193,7 +206,8 @@ every port arc of the six models within 2 ps or 0.5% of the netlist, the
 largest difference 2.30 ps (0.43%) on the clock-to-output arc of
 `scan_out[0]` at SS; the 26 spoilt cases fail as they must.
 `doc/integration.rst` tells the top how to use the set, and its sections
-Release 4.0, 3.0, 2.1 and 2.0 what changes from 2.1, 2.1, 2.0 and 1.2.
+Release 4.1, 4.0, 3.0, 2.1 and 2.0 what changes from 4.0, 2.1, 2.1, 2.0 and
+1.2.
 
 Required tools: the `signoff` command, which is the project's sign-off; the
 synthesis, place-and-route, simulation and equivalence tools named in
@@ -205,7 +219,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Release | Part | Commit | Clock | Judged by | Rebuilt by |
 |---|---|---|---|---|---|
-| 4.0 | 256 keyframes (`feu_kf256`), in 2.1's slot, 311.04 x 207.36 um | main, layout of 58ecda0 | 900 MHz, clock gating | R35, R36 (`signoff run signoff/feu_kf256.toml --release`) | `make signoff` (or `make gds`) on main |
+| 4.1 | 256 keyframes (`feu_kf256`), in 2.1's slot, 311.04 x 207.36 um | main, layout of 405fa52 | 900 MHz, clock gating | R39, R40 (`signoff run signoff/feu_kf256.toml --release`) | `make signoff` (or `make gds`) on main |
+| 4.0 | 256 keyframes (`feu_kf256`), in 2.1's slot | 1ad92f1 (layout of 58ecda0) | 900 MHz, clock gating | R35, R36 | `make gds` in a clone of 1ad92f1 (R40: DEF and GDS equal R35's) |
 | 3.0 | compact (`feu_compact`), 272.16 x 181.44 um | 2e9ffd2 | 900 MHz, clock gating | R28, R29 (`signoff run signoff/feu_compact.toml --release`); on main R34 | `make gds` in a clone of 2e9ffd2 (R30: DEF and GDS equal R28's), or `make PART=compact signoff` on main (R34: the same DEF and GDS) |
 | 2.1 | specification's, 311.04 x 207.36 um | c38f88e (layout of 3f72a89) | 900 MHz, clock gating | R24, R25 (`signoff run signoff/feu_900.toml --release`) | `make gds` in a clone of c38f88e (R26: DEF and GDS equal R24's) |
 | 2.0 (one model arc open) | specification's | 2eb2389 | 900 MHz | R19, R20 | `make gds` in a clone of 2eb2389 (R21: DEF and GDS equal R19's) |
@@ -216,8 +231,62 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 Releases 1.0 to 1.2 hold 1.1's bench and the 800 MHz limits, 2.0 the
 900 MHz limits without the power goal, and 2.1 the specification's outline
 with 64 keyframes, which main no longer builds; their sign-off records
-stand. Main builds two parts from one RTL: `feu_kf256` (4.0, the default)
+stand. Main builds two parts from one RTL: `feu_kf256` (4.1, the default)
 and `feu_compact` (3.0), which stays register for register release 3.0's.
+
+## Release 4.1
+
+Release 4.1 is release 4.0's part, `feu_kf256`, laid out again with the same
+RTL, netlist (4.0's byte for byte), locked limits, die, notch, pins and feed
+points. What changed, each behind a setting of this part only
+(`flow/layout_settings_kf256.tcl`), so that the compact part places exactly
+as before (`make compact-place-check` against R28's placed DEF):
+
+- The seam. The accumulator's middle pair abuts (`row_pairs_abut`): the
+  pinless edges of `u_acc_1` and `u_acc_2` touch and their obstructions make
+  one shape, where 4.0 had them 14 nm apart and the router counted four
+  spacing faults. The floorplan check now holds every pair of macros to
+  touching or to the spacing that the technology abstract gives for their
+  obstructions (0.072 um on M4), with edited-DEF cases at 0.014, 0.05, 0 and
+  0.446 um (`make layout-check-negative`). A memory that does not allow
+  abutment needs the gap of one grid step (`row_pair_gap`); the choice and
+  what it assumes are in `doc/plan.rst` and `doc/integration.rst`.
+- Spares by construction. The improvement pass runs before the spare
+  groups are sited, and afterwards only legalization runs, at most 4 um a
+  cell, so the control reach holds whatever the placement (20.0 um against
+  22 um routed; R35: 24.1 against 25).
+- Hold. The hold repairs at global route time on the placement's estimate,
+  which the trees were balanced on: 643 hold buffers between registers
+  against 4.0's 878, 1,861 in all against 1,996.
+- Stability. `make PART=kf256 stability-set` runs the chosen floorplan with
+  the row's east pair one and two grid steps further east and the row one
+  step east, to global route, against the bars of `doc/plan.rst`.
+
+The records are R37 (placer inputs and stability set), R38 (first routed
+layout), R39 (clean-checkout sign-off) and R40 (release run, views, and the
+rebuilds of 3.0 and 4.0); `doc/design_review.rst` has rows DR-32 to DR-36.
+
+What stays open for 4.1, in `signoff/pending` as the project's own rows:
+
+- The stability bar on overflow. The global placer's inputs of the two
+  seams differ only in one macro's place, yet its result swings: the
+  stability set gives 558 to 4,552 tracks at the first global route against
+  R24's 794, and three of its four cases miss (R37). The cause is the
+  operand register file's 674 nets to the factor buffer, which cross the
+  buffer's east column where M6 is the only horizontal layer, near capacity
+  in every placement. Three attempts at margin made it worse; a floorplan
+  that moves the crossing was not tried. The chosen layout's first global
+  route is 892 tracks on 720 edges.
+- The lanes' region: 20 single-track edges at global route against R24's 4
+  and R35's 10.
+- As in 4.0: the mutant survivors 9, 94 and 109 with their reasons, and
+  the accumulator's drain wait arm. The drc check samples 135 of the die's
+  672 windows a run, and the memories are black boxes in the GDS. No chip
+  top has been built on the views, and the tester's patterns must be
+  regenerated for the new chains.
+
+Smaller margins than 4.0: hold at FF +7.1 ps (4.0: +10.4 ps) and setup at SS
++29.6 ps (4.0: +32.8 ps).
 
 ## Release 4.0
 
@@ -272,20 +341,14 @@ DR-31. The records are R30 (trial synthesis), R31 (floorplan trials), R32
 checks failed), R34 (the compact part on this main), R35 (clean-checkout
 sign-off) and R36 (release run).
 
-What stays open for 4.0, in `signoff/pending` as the project's own rows:
-the three mutant survivors (9, 94, 109) with their reasons, as in 3.0; the
-accumulator's drain wait arm (`runs/r06_tests.rst`); the four spacing
-faults that the router counts between the obstructions of `u_acc_1` and
-`u_acc_2`, which stand back to back 14 nm apart (the sign-off's routing and
-drc checks pass, since the macros have no layout in the GDS; three fixes
-each cleared them but moved the placement so that front-end registers fell
-out of the spare control reach, R35); and the lanes' region of the global
-route, 10 single-track edges over the adjusted capacity against R24's 4
-(37 in R32). Open besides: the spare control reach has 0.9 um of margin
-(24.1 um against 25 um), the layout has 1,996 hold buffers against 3.0's
-1,822, the drc check samples 135 of the die's 672 windows a run, no chip
-top has been built on the views, and the tester's patterns must be
-regenerated for the new chains.
+What stayed open for 4.0: the three mutant survivors (9, 94, 109) with
+their reasons, as in 3.0; the accumulator's drain wait arm
+(`runs/r06_tests.rst`); the four spacing faults that the router counted
+between the obstructions of `u_acc_1` and `u_acc_2`, which stood back to
+back 14 nm apart, fixed in 4.1; and the lanes' region of the global route,
+10 single-track edges over the adjusted capacity against R24's 4. The spare
+control reach had 0.9 um of margin (24.1 um against 25 um), which 4.1 builds
+in by construction.
 
 ## Release 3.0
 
