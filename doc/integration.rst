@@ -856,11 +856,12 @@ part unchanged: its tag bits [3:0] would land in pose ID j, and most
 factors would name the wrong pose or be dropped as unloaded. A tag counter
 must wrap at 4,096.
 
-A drain now sends 256 records, for pose IDs 0 to 255 in order, which is
-1,024 beats (3.0: 64 records, 256 beats). Factors behind the drain add
-nothing until the last record has left, so the drain holds them for at
-least 1,024 core cycles (1.14 us) even with the sink always ready. Records
-of poses that received nothing since the last drain or core reset are
+A drain now sends 256 records, for pose IDs 0 to 255 in order, which is 1,024
+beats (3.0: 64 records, 256 beats). Factors behind the drain add nothing until
+the drain has completed, which is when its last beat enters the outbound
+port's two-beat FIFO (``interface.rst``, Registers), so the drain holds them
+for at least 1,024 core cycles (1.14 us) even with the sink always ready.
+Records of poses that received nothing since the last drain or core reset are
 zeros, as before.
 
 The register map keeps every address and field, and only the pose-slot

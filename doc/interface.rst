@@ -225,9 +225,10 @@ header, when ``tlast`` comes earlier or later than the header's length, or
 when a later beat of a factor does not start with a continuation word of the
 right index. A malformed packet is dropped whole: every beat is accepted and
 discarded up to and including the next beat with ``tlast`` high, nothing of it
-is stored, and PACKET_ERRORS counts it once. For example, after a core reset
-in the middle of a factor packet, the beats that remain start with
-continuation words, so they are dropped as one malformed packet.
+is stored, and PACKET_ERRORS counts it once, at the beat that makes it
+malformed. For example, after a core reset in the middle of a factor packet,
+the beats that remain start with continuation words, so they are dropped as
+one malformed packet.
 
 A well-formed factor whose pose IDs are equal, or that names a pose that has
 not been loaded since ``rst_n`` was last low, is dropped: it produces no
@@ -241,7 +242,8 @@ Ordering
 Packets take effect in stream order.
 
 - Pose fence. A pose packet waits (``s_axis_tready`` low while it is the next
-  beat) until every earlier factor has read its poses. A factor therefore
+  beat) until the front end has taken every earlier factor and drain from the
+  factor buffer and every earlier factor has read its poses. A factor therefore
   always uses the poses loaded before it in the stream, and a pose packet
   overwrites any earlier value of that pose ID. Because the port must see
   the next header before it can tell whether the fence applies,
@@ -250,9 +252,15 @@ Packets take effect in stream order.
   after the last beat of the one before at the earliest.
 - Drain barrier. Every update of the factors ahead of a drain is in the
   accumulator before the drain reads it, and factors behind the drain add
-  nothing until the drain has sent all K entries.
+  nothing until the drain has completed (Registers).
 - The factor buffer holds 64 factors and drains. When it is full,
   ``s_axis_tready`` stays low.
+- Other waits. Apart from a core reset and the reasons above, the port holds
+  a beat back for at most two cycles: a waiting pose packet is taken up to two
+  cycles after the fence opens, and a beat waits one cycle when the buffer has
+  just stopped being full, when it is a header presented to an idle port while
+  the fence is closed, or when an accepted beat waits for the factor buffer
+  macro that the front end is reading.
 - Outbound order. A drain's K records leave after the record of every factor
   ahead of it and before the record of any factor behind it.
 
@@ -308,12 +316,13 @@ round-to-nearest-even after each addition.
 Throughput
 ----------
 
-The block evaluates one factor every floor(1280 / LANES) core cycles
-(320 at four lanes) when the inbound stream supplies factors at that rate and
-the outbound stream is always ready. The figure is held in the capability
-register. A factor's record leaves about three periods after its last beat
-is accepted. Back-pressure on the outbound stream stops the whole pipeline,
-and nothing is lost.
+The block evaluates one factor every floor(1280 / LANES) core cycles (320 at
+four lanes) when the inbound stream supplies factors at that rate and the
+outbound stream is always ready. The figure is held in the capability
+register. A factor's record starts to leave between two and four periods after
+its last beat is accepted, when nothing is ahead of it and the outbound stream
+is ready. Back-pressure on the outbound stream stops the whole pipeline, and
+nothing is lost.
 
 Registers
 ---------
@@ -365,7 +374,8 @@ during and after a core reset.
    * - 0x01C
      - FORWARD_COUNT
      - RO
-     - accumulator updates that took in-flight data from an earlier update
+     - accumulator updates that took in-flight data from an earlier update;
+       the count depends on timing and stalls, and its value is not specified
    * - 0x020
      - DRAIN_COUNT
      - RO
@@ -374,6 +384,12 @@ during and after a core reset.
      - SCRATCH
      - RW
      - 32 bits, for software's use
+
+Bits that the table does not name read as zero, and writes to them are
+ignored. A drain counts as completed (DRAIN_COUNT, IRQ_STATUS[0]) when its
+last beat enters the outbound port's two-beat FIFO, so up to two beats can
+still wait for the sink; from then on the drain no longer counts in STATUS[1]
+or STATUS[2].
 
 CAPABILITY[15:8] reads 64 (0x40) in the 64-keyframe part and 0 in the
 256-keyframe part, which software takes as 256 slots. The pose-ID width P and
@@ -397,12 +413,16 @@ of one returns zero.
 
 The port accepts a write address and write data independently, in either
 order or together, and holds ``s_axil_awready`` or ``s_axil_wready`` low
-once it has one of them until the write has been answered. It answers a
+once it has one of them until the B handshake of that write. It answers a
 write with ``s_axil_bvalid``, held until ``s_axil_bready``. A read is
 answered with ``s_axil_rvalid``, held until ``s_axil_rready``; a new read
-address is not accepted before then. A read and a write may be in progress at
-the same time. A read whose address is accepted at the same edge as the last
-part of a write to the same register returns the value before the write.
+address is not accepted before then. ``s_axil_bvalid`` goes high at the
+``lite_clk`` edge after the one that accepts the write's last part, and
+``s_axil_rvalid`` at the edge after the one that accepts the read address.
+A read and a write may be in progress at the same time. A read returns the
+register as written by every write whose last part was accepted before the
+edge that accepts the read address; a write accepted at that edge or later
+does not change what it returns.
 
 Resets
 ------
