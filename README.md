@@ -116,7 +116,7 @@ keyframes. `make place` alone rebuilds the technology set-up, synthesis and
 every layout stage; a stage reruns only when the content of its inputs
 changes. `build/` should be a link to a folder outside the checkout.
 
-CI from a clean clone of eb04658 with an empty HOME ran for 22.5 minutes
+CI from a clean clone of 76f55f7 with an empty HOME ran for 22.1 minutes
 on this machine and passed.
 
 `make signoff` runs outside CI. It rebuilds the layout from the checkout to
